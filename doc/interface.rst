@@ -1,0 +1,144 @@
+Dibber-UDC interface
+====================
+
+Dibber-UDC has two pixel streams on ``clk_core``, an AXI4-Lite register port
+and an interrupt on ``clk_reg``, and scan. This document gives everything that
+can be seen at those ports, enough to verify the block from outside. The
+processing itself is in the design plan (``plan.rst``).
+
+Ports
+-----
+
+=================== ===== ====== ========= ===================================================
+Port                Dir   Width  Clock     Use
+=================== ===== ====== ========= ===================================================
+clk_core            in    1                core clock, 709 ps
+clk_reg             in    1                register clock, 1,418 ps, rises with every other
+                                           rising edge of clk_core
+rst_core_n          in    1                core reset, active low, at least 8 clk_core cycles
+rst_reg_n           in    1                register reset (ARESETn), at least 8 clk_reg cycles
+s_axis_tdata        in    96     clk_core  input pixel pair
+s_axis_tuser        in    1      clk_core  first beat of a frame
+s_axis_tlast        in    1      clk_core  last beat of a row
+s_axis_tvalid       in    1      clk_core
+s_axis_tready       out   1      clk_core  driven by a register
+m_axis_tdata        out   96     clk_core  output pixel pair
+m_axis_tuser        out   1      clk_core  first beat of a frame
+m_axis_tlast        out   1      clk_core  last beat of a row
+m_axis_tvalid       out   1      clk_core
+m_axis_tready       in    1      clk_core
+s_axil_awaddr       in    14     clk_reg   byte address, bits 1:0 ignored
+s_axil_awvalid      in    1      clk_reg
+s_axil_awready      out   1      clk_reg
+s_axil_wdata        in    32     clk_reg
+s_axil_wstrb        in    4      clk_reg
+s_axil_wvalid       in    1      clk_reg
+s_axil_wready       out   1      clk_reg
+s_axil_bresp        out   2      clk_reg   OKAY (0) or SLVERR (2)
+s_axil_bvalid       out   1      clk_reg
+s_axil_bready       in    1      clk_reg
+s_axil_araddr       in    14     clk_reg
+s_axil_arvalid      in    1      clk_reg
+s_axil_arready      out   1      clk_reg
+s_axil_rdata        out   32     clk_reg
+s_axil_rresp        out   2      clk_reg   OKAY (0) or SLVERR (2)
+s_axil_rvalid       out   1      clk_reg
+s_axil_rready       in    1      clk_reg
+irq                 out   1      clk_reg   level, high while an enabled status bit is set
+scan_en             in    1                scan shift enable, 0 in functional mode
+scan_mode           in    1                scan test mode, 0 in functional mode
+scan_in             in    16               scan chain inputs
+scan_out            out   16               scan chain outputs
+=================== ===== ====== ========= ===================================================
+
+Pixel streams
+-------------
+
+Both streams follow AXI4-Stream. A beat transfers when TVALID and TREADY are
+both high at a rising edge of ``clk_core``. TDATA holds lane 0 (the even
+pixel) R, G and B in bits 15:0, 31:16 and 47:32 and lane 1 in 63:48, 79:64 and
+95:80, each unsigned. A frame is H rows of W/2 beats, TUSER marks its first
+beat and TLAST the last beat of each row.
+
+The output carries the same frame size, with TUSER and TLAST in the same
+places, one row and at most 24 cycles after the input when nothing stalls.
+The output never waits for the input once a row is formed, and the input may
+be held (TREADY low) by output backpressure, by a correction row that is not
+ready, by the start-up clear and while the core is stopped or in reset.
+``s_axis_tready`` changes only at clock edges.
+
+Registers
+---------
+
+Addresses are byte addresses. All registers are 32 bits wide. Bits not listed
+read as 0 and ignore writes. Registers take the write strobes byte by byte.
+
+====== ============= ====== ============ ======================================================
+Offset Name          Access Reset        Fields
+====== ============= ====== ============ ======================================================
+0x000  CTRL          RW     0x0000_0000  0: ENABLE
+0x004  STATUS        RO     see fields   0: ACTIVE (core started and not stopped),
+                                         1: CORE_RESET (core domain in reset),
+                                         2: CONFIG_ERROR (ENABLE set with geometry out of range)
+0x008  IRQ_STATUS    W1C    0x0000_0000  0: FRAME_DONE, 1: FRAME_ERROR, 2: HL_OVERFLOW
+0x00C  IRQ_ENABLE    RW     0x0000_0000  2:0, one bit for each IRQ_STATUS bit
+0x010  FRAME_SIZE    RW     0x0300_0400  10:0 WIDTH, 27:16 HEIGHT (bit 0 of each reads 0)
+0x014  THRESHOLD     RW     0x0000_0000  15:0, luma threshold of the detector
+0x018  FIELD_CENTRE  RW     0x0000_0000  9:0 CENTRE_X, 27:16 CENTRE_Y
+0x01C  TILE_PHASE    RW     0x0000_0000  2:0 PHASE_X (in steps of four pixels), 20:16 PHASE_Y
+0x020  BLEND         RW     0x0000_0000  7:0 WEIGHT (U0.8)
+0x024  HL_COUNT      RO     0x0000_0000  8:0, records in the last closed highlight list
+0x028  FRAME_COUNT   RO     0x0000_0000  15:0, output frames completed, wrapping
+0x02C  ID            RO     0x5544_C00n  3:0 KERNEL_LANES (n), 31:4 0x5544_C00
+====== ============= ====== ============ ======================================================
+
+``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. FRAME_DONE is
+set when the last beat of an output frame transfers, FRAME_ERROR on a framing
+error and HL_OVERFLOW when a highlight is dropped because its list is full.
+An event and a write of 1 to the same bit in the same cycle leave the bit set.
+
+The geometry is in range when WIDTH is 32 to 1,024 and HEIGHT is 32 to 4,094.
+While ENABLE is 1 with a geometry out of range the core stays stopped and
+CONFIG_ERROR reads 1.
+
+Tables
+------
+
+The tables are write-only windows. A 64-bit or 240-bit macro word is written
+from several 32-bit writes, and the last of them commits the word.
+
+====== ============= ==================================================================================
+Offset Name          Layout
+====== ============= ==================================================================================
+0x1000 TILE          entry (tx, ty) at ``0x1000 + 4 * (ty * 32 + tx)``; bits 9:0 R, 19:10 G, 29:20 B
+0x2000 KERNEL        tap (q, u, t) at ``0x2000 + 4 * (q * 256 + u * 16 + t)``; bits 9:0 R, 19:10 G, 29:20 B
+====== ============= ==================================================================================
+
+A tile entry with bit 1 of tx clear is held in a staging register of its lane
+and written to the macro together with entry tx + 2, whose write commits the
+word. A kernel tap with t mod 8 below 7 is held in a staging register for its
+position, and the write of tap 7 or 15 commits the eight taps of that half
+row. Writing every table in ascending address order therefore writes every
+word completely.
+
+Responses
+---------
+
+========================================================= ======= ===========================================
+Access                                                    Resp    Outcome
+========================================================= ======= ===========================================
+Read or write of a register                               OKAY    as the table above
+Write to a read-only register                             OKAY    ignored
+Table write that only stages                              OKAY    the staging register takes the value
+Table write that commits                                  OKAY    response once the word is in the macro
+Table write with WSTRB other than 0xF                     SLVERR  nothing written
+Table write while the core domain is in reset             SLVERR  nothing written, staging unchanged
+Read of a table window                                    SLVERR  data 0
+Access to any other address                               SLVERR  read data 0, write ignored
+========================================================= ======= ===========================================
+
+The slave handles one write and one read at a time. AW and W may arrive in
+either order, and the write is performed when both have. A read and a write
+of the same register performed in the same cycle give the read the value
+from before the write. A committing table write waits at most a few core
+cycles for a free cycle of its macro, and never stalls the pixel path.

@@ -1,0 +1,405 @@
+Dibber-UDC design plan
+======================
+
+Dibber-UDC corrects the transmission loss and the diffraction glare of an
+under-display front camera. It sits on the ISP spine, takes linear RGB as an
+AXI4-Stream of two pixels a cycle and returns the corrected stream in the same
+format one stripe row later. It is closed flat on ASAP7 at 709 ps (1.41 GHz)
+at the SS corner, 0.63 V and 100 C, with 18 SRAM macros.
+
+This document is the specification. The ports, registers and tables, with
+what happens when requests meet, are in the interface specification
+(``interface.rst``). Numbers here are the ones that the reference model in
+``model/`` and the testbench in ``tb/`` check.
+
+Data flow
+---------
+
+A pixel pair passes these units in order. The kernel engine works beside the
+pixel path and builds each correction row one row ahead of its use.
+
+============================ ======================= =========================================================
+Unit                         Module                  Job
+============================ ======================= =========================================================
+Stream input                 ``udc_axis_in``         Port registers, x and y counts, framing checks, padding
+Shading                      ``udc_shading``         Per-color gain from the 32x32 tile, rounding, saturation
+Luma window                  ``udc_luma_window``     Luma of each shaded pixel, two line stores, 3x3 windows
+Detector                     ``udc_detector``        Thresholded 3x3 luma maxima, one record each
+Highlight store              ``udc_highlight_store`` Two lists of up to 256 records, one written, one read
+Kernel engine                ``udc_kernel_engine``   Scatters highlights through the kernels into the banks
+Correction banks             ``udc_corr_banks``      Eight read-add-write pipelines, fetch and clear
+Row delay                    ``udc_row_delay``       Holds the shaded row until the row below has arrived
+Subtract and blend           ``udc_correct``         Subtracts the correction, adds luma detail, clamps
+Stream output                ``udc_axis_out``        Output registers and skid buffer
+Core control                 ``udc_core_ctrl``       Enable, start-up clear, stop at frame end, table writes
+Registers                    ``udc_regs``            AXI4-Lite slave on ``clk_reg``, status, interrupt
+============================ ======================= =========================================================
+
+SRAMs, clock gates and reset synchronizers sit behind the wrappers
+``udc_sram_256x64``, ``udc_sram_256x128``, ``udc_sram_64x256``,
+``udc_sram_128x64_2p``, ``udc_clock_gate`` and ``udc_reset_sync``.
+
+Image geometry
+--------------
+
+A frame is W pixels wide and H rows high. W is even, from 32 to 1,024, and H
+is even, from 32 to 4,094. A beat carries pixels 2b (lane 0) and 2b+1
+(lane 1) of a row, so a row is W/2 beats. Pixel coordinates are (x, y) with
+(0, 0) the first pixel of the frame.
+
+The correction has half the resolution of the image. Correction row r holds
+one sample for each 2x2 group of image rows 2r and 2r+1, so a row has W/2
+samples and a frame has H/2 rows. Sample s of row r covers pixels 2s and
+2s+1 of image rows 2r and 2r+1, which are exactly the two pixels of beat s in
+those two rows.
+
+Number formats
+--------------
+
+All arithmetic is unsigned unless stated, and every result is exact integer
+arithmetic on the formats below. ``>>`` is a shift toward minus infinity.
+
+=============================== ========== ====================================
+Quantity                        Format     Bits
+=============================== ========== ====================================
+Input pixel color               U16.0      16
+Gain                            U3.7       10
+Shaded pixel color              U16.4      20
+Luma                            U16.0      16
+Highlight intensity             U14.0      14
+Kernel coefficient              U0.10      10
+Kernel product                  U14.4      18
+Correction accumulator, sample  U16.4      20, saturating
+Blend weight                    U0.8       8
+Output pixel color              U16.0      16, clamped
+=============================== ========== ====================================
+
+The steps, for each color c of a pixel:
+
+- Shading: ``P = in * g`` (U19.7), then ``S = min((P + 4) >> 3, 2^20 - 1)``.
+  That rounds half up to four fraction bits and saturates to U16.4.
+- Luma: ``Y = (S_R + 2 * S_G + S_B) >> 6``. The largest value is 65,535, so
+  no saturation is needed.
+- Highlight intensity: ``I = S >> 6``, the upper 14 bits of the shaded value.
+- Kernel product: ``Q = (I * k + 32) >> 6``, rounded half up to U14.4.
+- Accumulation: ``A = min(A + Q, 2^20 - 1)``. All terms are positive, so
+  the result does not depend on the order of the additions.
+- Subtraction: ``D = max(S - K, 0)`` with K the correction sample (U16.4).
+- Luma detail: ``T = 16 * Y(x, y) - sum(w_ij * Y(x + i, y + j))`` over the
+  3x3 window with weights 1, 2, 1 / 2, 4, 2 / 1, 2, 1. T is signed and in
+  units of 1/16 of a luma step, the same units as a U16.4 color.
+- Blend: ``V = D + ((weight * T + 128) >> 8)``, signed.
+- Output: ``out = clamp((V + 8) >> 4, 0, 65535)``.
+
+The window for the blend takes coordinates outside the frame from the nearest
+edge pixel, so row -1 is row 0, row H is row H-1, and likewise for columns.
+
+Shading
+-------
+
+The gain tile covers a 32x32-pixel period of the display mask. The gain of
+pixel (x, y) is the table entry at tile column ``tx = (x + 4 * PHASE_X) mod
+32`` and tile row ``ty = (y + PHASE_Y) mod 32``. The x phase moves in steps of
+four pixels, so a tile column keeps the parity of x and each lane reads only
+its own half of the tile.
+
+Each lane has its own 256x64 macro. Word ``ty * 8 + (tx >> 2)`` holds the
+gains of tile columns ``4k + l`` (bits 29:0) and ``4k + 2 + l`` (bits 59:30)
+for lane l, with R in the low ten bits of each triple, then G, then B. A lane
+needs a new word every second beat, which leaves every other cycle free for a
+table write.
+
+Luma window and detector
+------------------------
+
+The luma window keeps the luma of the two rows above the incoming row in two
+256x64 macros, one a lane. A word holds the luma of the lane's pixels of two
+consecutive beats in both stored rows (four 16-bit values). While row y
+arrives, the window presents the 3x3 neighbourhoods of row y-1 to the
+detector and to the blend.
+
+Pixel (x, y) is a highlight when all of these hold:
+
+- 1 <= x <= W-2 and 1 <= y <= H-2, so all eight neighbours lie in the frame,
+- ``Y(x, y) > THRESHOLD``,
+- ``Y(x, y) >= Y`` of the four neighbours earlier in raster order,
+  (x-1, y-1), (x, y-1), (x+1, y-1) and (x-1, y),
+- ``Y(x, y) > Y`` of the four later neighbours, (x+1, y), (x-1, y+1),
+  (x, y+1) and (x+1, y+1).
+
+A plateau of equal luma therefore gives exactly one highlight, its first pixel
+in raster order, and the two pixels of one beat are never both highlights.
+The detector emits at most one record a beat, in raster order:
+
+====== ========= ===================================
+Bits   Field     Value
+====== ========= ===================================
+9:0    x         pixel column
+21:10  y         pixel row
+35:22  R         intensity ``S_R >> 6``
+49:36  G         intensity ``S_G >> 6``
+63:50  B         intensity ``S_B >> 6``
+====== ========= ===================================
+
+Highlight store
+---------------
+
+Two lists of 256 records each, one a 256x64 macro. The list of input frame n
+is written while frame n arrives. It is closed at the end of frame n and
+holds the first 256 highlights in raster order. Further highlights of the
+frame are dropped and raise the highlight overflow interrupt. ``HL_COUNT``
+gives the length of the last closed list.
+
+The kernel engine reads the list of frame n to build the correction rows of
+frame n+1. It starts on row 0 of frame n+1 before frame n has ended (see
+Frame and row schedule), so it reads a list that the detector is still
+writing. Row 0 uses only records with y up to 17, which are final by then,
+and in a cycle where both want the macro the detector's write goes first.
+
+Kernel engine
+-------------
+
+The kernels are 16x16 taps of three colors for each field quadrant. The
+quadrant of a highlight at (x, y) is ``q = (x >= CENTRE_X) + 2 * (y >=
+CENTRE_Y)``. A highlight scatters over samples ``s = (x >> 1) - 8 + t`` for
+taps t = 0 to 15 of correction rows ``r = (y >> 1) - 8 + u`` for kernel rows u
+= 0 to 15. For each such sample inside the frame it adds, for each color, the
+kernel product of the highlight's intensity and tap ``k[q][u][t][c]``.
+Samples outside 0 to W/2-1 and rows outside 0 to H/2-1 are skipped, never
+wrapped.
+
+The engine builds one correction row at a time. Highlights are in raster
+order, so those that cover row r are one run of the list, from a start
+pointer that only moves forward within a frame to the first record whose
+footprint starts below row r. For each covered highlight the engine reads
+kernel row u of its quadrant and multiplies the intensity by the taps in
+``KERNEL_LANES`` (L) lanes of three multipliers, taking ceil(16/L) cycles for
+the sixteen taps.
+
+Two 64x256 macros hold the kernels: taps 0 to 7 in the first and 8 to 15 in
+the second. Word ``q * 16 + u`` holds eight taps, tap j in bits 30j+29:30j,
+each with R in the low ten bits, then G, then B.
+
+Correction banks
+----------------
+
+The correction rows live in eight two-port 128x64 macros. Sample s of row r
+is in bank ``s mod 8`` at address ``(r mod 2) * 64 + (s >> 3)``, with R in
+bits 19:0, G in 39:20 and B in 59:40. Two rows are held at a time, one being
+built and one being used. Row parity comes from a correction row count that
+runs on across frames.
+
+In cycle c of a highlight's row (c from 0 to ceil(16/L)-1), lane j handles
+tap ``t = L * c + j`` and so sample ``s0 + L * c + j`` with ``s0 = (x >> 1) -
+8``. An 8x8 rotator sends it to bank ``(s0 + L * c + j) mod 8``, so lanes
+never meet in one bank and every repeated address is in the same bank. A bank
+reads the sample, adds the rounded product with saturation and writes the sum
+back three cycles later. Up to three writes are in flight in a bank, so the
+bank compares its read address with them and takes the youngest match.
+
+The subtractor takes one sample a beat. Once every eight beats it takes the
+read ports of all eight banks in one cycle and loads the next eight samples
+into the second of two 480-bit fetch registers, so a fetch never overwrites a
+sample that a stalled beat still needs. On the second image row of a pair,
+each fetch is followed three cycles later by a write of zeros to the same
+addresses, in the write slot that the engine leaves free, so a row is cleared
+as it is consumed. A row counts as ready only when its last write has landed.
+
+Row delay and subtract and blend
+--------------------------------
+
+The row delay keeps the shaded pixels of the previous row in two 256x128
+macros, one a lane, a word holding the lane's two pixels of two consecutive
+beats (two 60-bit pixels). Output row y is formed while input row y+1 arrives.
+The subtractor removes the correction sample of (x >> 1, y >> 1) from each of
+the four pixels of its 2x2 group, and the blend adds the weighted luma detail,
+as given under Number formats.
+
+When W/2 is odd the last beat of a row has no partner in its macro word. Its
+pixels, luma and gains are kept in registers beside the macros, so each line
+macro still needs only one access a beat and a row of W/2 beats never needs
+more than W/2 accesses.
+
+Frame and row schedule
+----------------------
+
+Output row y needs the luma of row y+1, so the pixel path pairs input row y+1
+with output row y, beat by beat. After the last input row of a frame the block
+produces the last output row itself, taking the window's bottom row from row
+H-1. If the first beat of the next frame (with TUSER) is waiting when that row
+starts, the next frame's row 0 is taken in step with it. Otherwise the last
+row is sent alone and the next frame's row 0 follows with no output of its
+own. Both cases give the same output stream.
+
+Correction row r is built while row r-1 is being used, which takes two image
+rows or W beats. The engine may use the bank read ports in seven cycles of
+eight while pixels flow, so at W = 1,024 it has 896 cycles for a row. A
+highlight row takes ceil(16/L) cycles, which is 512 cycles for 256 highlights
+at L = 8 and would be 2,048 at L = 2.
+
+Row r of a frame (r >= 1) is started when the first beat of output row 2r-2
+takes its sample, which is when row r-2 has been cleared. Row 0 of frame n+1
+is started when output row H-3 of frame n has been used and its clears have
+landed, from the list of frame n. That gives row 0 the same two image rows as
+any other row, also for back-to-back frames. Row 1 of a frame is therefore
+never started before output row 0 of the same frame.
+
+The pixel path stalls, with ``s_axis_tready`` low, when the sample that the
+next output beat needs is not ready. That happens only when the engine needs
+more cycles for a row than the two image rows give. For a correction row
+covered by N highlights the engine needs at most ``N * ceil(16/L) + 32``
+cycles, against ``7W/8`` while pixels flow at full rate. With 256 highlights
+the stripe must be at least 622 pixels wide at L = 8 for no stall, and at
+L = 2 about 108 highlights fit in a 1,024-pixel stripe. A stall holds every
+stage and loses no data.
+
+Pixel latency, from the cycle that a beat is accepted at the input to the
+first cycle that the same pixels are offered at the output, is W/2 beats plus
+a pipeline of at most 24 cycles, when nothing stalls.
+
+The workload that sets the power and throughput figures is back-to-back frames
+of 1,024 x 32 pixels with 256 highlights each, the source always valid and
+the sink always ready. Every highlight then covers nearly every correction
+row, so the engine runs about half of all cycles. The block must accept at
+least 1,990 pixels per 1,000 core cycles there.
+
+Enable, tables and errors
+-------------------------
+
+Width, height, threshold, field centre, tile phase and blend weight are taken
+when the core starts and hold until it stops, because the engine builds row 0
+of a frame before its TUSER. The core starts when ``ENABLE`` is 1, the core
+domain is out of reset, and the geometry is in range. It then clears both
+correction rows and empties both highlight lists (128 cycles), with
+``s_axis_tready`` low, and then accepts frames. The first frame after a start
+therefore gets no correction.
+
+A fall of ``ENABLE`` acts at the end of the current frame: a frame in progress
+is completed at the input and drained at the output with its correction, and
+no further frame is accepted. If ``ENABLE`` is 1 again by then, the core starts
+anew with the values in the registers at that moment. So clearing and setting
+``ENABLE`` during a frame reconfigures the block at the frame's end.
+
+Tile and kernel words can be written at any time while the core domain is out
+of reset. Each write waits for a free cycle of its macro and never stalls the
+pixel path. Software writes the tables between frames, after the frame-done
+interrupt. A write during a frame takes effect from the next read of that word,
+so the frame uses a mix of old and new values. A kernel write that lands after
+row 0 of the next frame was started, and before the first beat of that frame's
+output row 0, makes the engine clear row 0, drop any samples already fetched
+from it and build it again with the new kernels. That can hold the next frame
+for up to about 600 cycles.
+
+A framing error is an early TLAST (before the row's last beat), a missing
+TLAST (on the row's last beat), TUSER on any beat but a frame's first, or a
+beat without TUSER where a frame must start. It sets the framing error
+interrupt. The broken frame is completed at the output to its configured size:
+its beats up to and including the faulty one are used, and the rest of the
+frame is padded with zero pixels while the input is held. The beat with the
+early TUSER is then taken as the first beat of the next frame, and other beats
+are dropped until a TUSER arrives. The frame before the broken one drains with
+its correction. The broken frame's highlight list is emptied, so the frame
+after it gets no correction, and if row 0 of that frame was already built from
+the list it is cleared and built again from the empty list.
+
+Clocks, resets and modes
+------------------------
+
+========== ========== ========== ============ =================================
+Clock      Port       Period     Uncertainty  Drives
+========== ========== ========== ============ =================================
+Core       clk_core   709 ps     21 / 8 ps    all but the register slave, SRAMs
+Register   clk_reg    1,418 ps   43 / 8 ps    ``udc_regs``, AXI4-Lite, ``irq``
+========== ========== ========== ============ =================================
+
+Both clocks come from one source. ``clk_reg`` runs at half the rate and rises
+with every other rising edge of ``clk_core``. Paths between them are timed as
+single-cycle 709 ps paths, with no synchronizer. Every signal that crosses is a
+level held for at least one ``clk_reg`` cycle, and requests and events cross
+as toggles. The core-side registers of each crossing sit in ``udc_core_ctrl``,
+beside the register slave.
+
+Each domain has its own active-low reset. ``rst_reg_n`` is the register port's
+ARESETn, shared with the AXI4-Lite master. ``rst_core_n`` resets the core
+alone. Each is taken through a two-stage synchronizer on both edges, so every
+flop of the domain sees its reset only at a clock edge, and every other flop
+takes the synchronized reset synchronously. Clock gates are held open while
+their domain is in reset, so every gated flop sees the reset. A reset must be
+held low for at least eight cycles of its own clock (5.7 ns for the core, 11.4
+ns for the registers). Readies of a port are low while its domain's
+synchronized reset is active.
+
+A reset of the register domain alone clears the registers, so ``ENABLE`` falls
+and the core stops after the frame in progress, which runs on the values taken
+at its start. A reset of the core domain alone drops the frame in progress at
+both streams at once, and table writes answer SLVERR until it ends. The tables
+keep their contents. Once the core reset ends the core starts again if
+``ENABLE`` is 1.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 5 ns and
+``scan_en`` and ``scan_mode`` are 1. There are 16 chains, each inside one
+clock domain, balanced and stitched by location after global placement.
+``scan_mode`` holds the reset synchronizers' outputs inactive and the clock
+gates' test enables on, and ``scan_en`` holds the macros' chip and write
+enables off. In ``func`` both are 0.
+
+Memories
+--------
+
+======================= ======================== ===== ================================================ ===================================
+Memory                  Macro (w x h um)         Count Organisation                                     Access
+======================= ======================== ===== ================================================ ===================================
+Gain tile               fakeram_256x64 (16.7x42) 2     a lane each, two gain triples a word              one read every two beats
+Highlight lists         fakeram_256x64           2     one 64-bit record per highlight                   one write a beat at most, reads
+Luma lines              fakeram_256x64           2     a lane each, rows y-1 and y-2 of two beats        a read and a write every two beats
+Kernels                 fakeram7_64x256 (33x47)  2     taps 0 to 7 and 8 to 15, half a kernel row a word one read every other cycle each
+One-row RGB delay       fakeram_256x128 (16.7x84) 2    a lane each, two U16.4 pixels a word              a read and a write every two beats
+Correction rows         fakeregfile_128x64 (8.4x34) 8  bank = sample mod 8, two rows                     one read and one write a cycle
+======================= ======================== ===== ================================================ ===================================
+
+Every macro input needs 50 ps of hold at every corner. The clock-to-output of
+the SRAMs is 218 ps, so read data goes straight into a register.
+
+Power
+-----
+
+Power is reported for standard cells only, at TT and 25 C, for three runs:
+the workload, ``idle`` (clocks running, no valid) and ``halfrate`` (valid every
+other cycle, no highlights). Idle must stay within 15% and half rate within
+50% of the workload. At least 90% of the flops sit behind clock gates,
+enabled from valids registered a cycle ahead, and the operand registers of an
+idle lane hold their values so its multipliers do not toggle.
+
+Unit boundaries
+---------------
+
+The units meet at the signals below. All are in the core domain unless
+stated, and a pulse lasts one cycle.
+
+============================== ======================= ======================= =====================================================
+Signal                         From                    To                      Meaning
+============================== ======================= ======================= =====================================================
+``core_rst_n``                 ``udc_reset_sync``      core units              synchronized core reset, active low
+``cfg_*``                      ``udc_core_ctrl``       pixel path, engine      geometry, threshold, centre, phase, weight, held
+``core_init``                  ``udc_core_ctrl``       all core units          pulse: clear rows and lists, reset frame state
+``init_done``                  ``udc_corr_banks``      ``udc_core_ctrl``       pulse: the clear has finished
+``run``                        ``udc_core_ctrl``       ``udc_axis_in``         level: frames may be accepted
+``stop_req``                   ``udc_core_ctrl``       ``udc_axis_in``         level: accept no new frame
+``pixel_idle``                 pixel path              ``udc_core_ctrl``       level: no frame in progress and the last row drained
+``in_frame_start``             ``udc_axis_in``         ``udc_highlight_store`` pulse: a frame's first beat entered the pipeline
+``in_frame_end``               ``udc_axis_in``         ``udc_highlight_store`` pulse: the frame's last beat passed the detector
+``in_frame_abort``             ``udc_axis_in``         store, engine           pulse: framing error in the frame being written
+``hl_wr_valid``, ``hl_record`` ``udc_detector``        ``udc_highlight_store`` one record a beat at most
+``corr_valid``, ``corr_sample`` ``udc_corr_banks``     ``udc_correct``         the sample for the next output beat, 60 bits
+``corr_take``                  ``udc_correct``         ``udc_corr_banks``      pulse: an output beat used the sample
+``tile_wr_*``                  ``udc_core_ctrl``       ``udc_shading``         request, lane, address, 60-bit word; ack pulse
+``kernel_wr_*``                ``udc_core_ctrl``       ``udc_kernel_engine``   request, half, address, 240-bit word; ack pulse
+``ev_frame_done``              ``udc_axis_out``        ``udc_core_ctrl``       pulse: last beat of an output frame transferred
+``ev_frame_error``             ``udc_axis_in``         ``udc_core_ctrl``       pulse: framing error
+``ev_hl_overflow``             ``udc_highlight_store`` ``udc_core_ctrl``       pulse: a highlight was dropped
+``hl_count``                   ``udc_highlight_store`` ``udc_core_ctrl``       length of the last closed list
+============================== ======================= ======================= =====================================================
+
+The correction banks count the samples taken to know which output row and
+frame is being used, since every output row takes exactly W/2 samples, so the
+pixel path passes no row numbers across.
