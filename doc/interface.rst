@@ -4,7 +4,7 @@ Dibber-UDC interface
 Dibber-UDC has two pixel streams on ``clk_core``, an AXI4-Lite register port
 and an interrupt on ``clk_reg``, and scan. This document gives everything that
 can be seen at those ports, enough to verify the block from outside. The
-processing itself is in the design plan (``plan.rst``).
+processing itself is in the Dibber-UDC design plan.
 
 Ports
 -----

@@ -8,9 +8,9 @@ format one stripe row later. It is closed flat on ASAP7 at 709 ps (1.41 GHz)
 at the SS corner, 0.63 V and 100 C, with 18 SRAM macros.
 
 This document is the specification. The ports, registers and tables, with
-what happens when requests meet, are in the interface specification
-(``interface.rst``). Numbers here are the ones that the reference model in
-``model/`` and the testbench in ``tb/`` check.
+what happens when requests meet, are in the companion document, Dibber-UDC
+interface. Numbers here are the ones that the reference model and the
+testbench check.
 
 Data flow
 ---------
@@ -35,7 +35,9 @@ Core control                 ``udc_core_ctrl``       Enable, start-up clear, sto
 Registers                    ``udc_regs``            AXI4-Lite slave on ``clk_reg``, status, interrupt
 ============================ ======================= =========================================================
 
-SRAMs, clock gates and reset synchronizers sit behind the wrappers
+The stream units from input to output form ``udc_pixel_path``, and the
+highlight store, kernel engine and banks form ``udc_correction``. SRAMs, clock
+gates and reset synchronizers sit behind the wrappers
 ``udc_sram_256x64``, ``udc_sram_256x128``, ``udc_sram_64x256``,
 ``udc_sram_128x64_2p``, ``udc_clock_gate`` and ``udc_reset_sync``.
 
@@ -386,9 +388,9 @@ Signal                         From                    To                      M
 ``run``                        ``udc_core_ctrl``       ``udc_axis_in``         level: frames may be accepted
 ``stop_req``                   ``udc_core_ctrl``       ``udc_axis_in``         level: accept no new frame
 ``pixel_idle``                 pixel path              ``udc_core_ctrl``       level: no frame in progress and the last row drained
-``in_frame_start``             ``udc_axis_in``         ``udc_highlight_store`` pulse: a frame's first beat entered the pipeline
-``in_frame_end``               ``udc_axis_in``         ``udc_highlight_store`` pulse: the frame's last beat passed the detector
-``in_frame_abort``             ``udc_axis_in``         store, engine           pulse: framing error in the frame being written
+``in_frame_start``             ``udc_pixel_path``      ``udc_correction``      pulse: a frame's first beat reached the detector stage
+``in_frame_end``               ``udc_pixel_path``      ``udc_correction``      pulse: the frame's last beat passed the detector stage
+``in_frame_abort``             ``udc_pixel_path``      ``udc_correction``      pulse: framing error, aligned to the detector stage
 ``hl_wr_valid``, ``hl_record`` ``udc_detector``        ``udc_highlight_store`` one record a beat at most
 ``corr_valid``, ``corr_sample`` ``udc_corr_banks``     ``udc_correct``         the sample for the next output beat, 60 bits
 ``corr_take``                  ``udc_correct``         ``udc_corr_banks``      pulse: an output beat used the sample
