@@ -64,7 +64,8 @@ The output carries the same frame size, with TUSER and TLAST in the same
 places, one row and at most 24 cycles after the input when nothing stalls.
 The output never waits for the input once a row is formed, and the input may
 be held (TREADY low) by output backpressure, by a correction row that is not
-ready, by the start-up clear and while the core is stopped or in reset.
+ready, by the start-up clear and a kernel rebuild, and while the core is
+stopped or in reset.
 ``s_axis_tready`` changes only at clock edges.
 
 Registers

@@ -246,9 +246,10 @@ landed, from the list of frame n. That gives row 0 the same two image rows as
 any other row, also for back-to-back frames. Row 1 of a frame is therefore
 never started before output row 0 of the same frame.
 
-The pixel path stalls, with ``s_axis_tready`` low, when the sample that the
-next output beat needs is not ready. That happens only when the engine needs
-more cycles for a row than the two image rows give. For a correction row
+Besides output backpressure, the start-up clear and a kernel rebuild (see
+Enable, tables and errors), the pixel path stalls, with ``s_axis_tready`` low,
+when the sample that the next output beat needs is not ready. That happens
+when the engine needs more cycles for a row than the two image rows give. For a correction row
 covered by N highlights the engine needs at most ``N * ceil(16/L) + 32``
 cycles, against ``7W/8`` while pixels flow at full rate. With 256 highlights
 the stripe must be at least 622 pixels wide at L = 8 for no stall, and at
@@ -285,7 +286,9 @@ anew with the values in the registers at that moment. So clearing and setting
 Tile and kernel words can be written at any time while the core domain is out
 of reset. Each write waits for a free cycle of its macro and never stalls the
 pixel path. Software writes the tables between frames, after the frame-done
-interrupt. A write during a frame takes effect from the next read of that word,
+interrupt, and for a clean change the source holds the next frame until the
+writes have been answered, since row 0 of a frame that follows back to back is
+already being shaded. A write during a frame takes effect from the next read of that word,
 so the frame uses a mix of old and new values. A kernel write that lands after
 row 0 of the next frame was started, and before the first beat of that frame's
 output row 0, makes the engine clear row 0, drop any samples already fetched
@@ -297,9 +300,12 @@ TLAST (on the row's last beat), TUSER on any beat but a frame's first, or a
 beat without TUSER where a frame must start. It sets the framing error
 interrupt. The broken frame is completed at the output to its configured size:
 its beats up to and including the faulty one are used, and the rest of the
-frame is padded with zero pixels while the input is held. The beat with the
-early TUSER is then taken as the first beat of the next frame, and other beats
-are dropped until a TUSER arrives. The frame before the broken one drains with
+frame is padded with zero pixels while the input is held. A beat with an early
+TUSER is not part of the broken frame: it is held and taken as the first beat
+of the next frame once the padding is done. After an early or missing TLAST,
+beats are dropped until one with TUSER arrives. A beat without TUSER where a
+frame must start is dropped on its own, with no frame to pad and no list
+changed. The frame before the broken one drains with
 its correction. The broken frame's highlight list is emptied, so the frame
 after it gets no correction, and if row 0 of that frame was already built from
 the list it is cleared and built again from the empty list.
@@ -307,12 +313,13 @@ the list it is cleared and built again from the empty list.
 Clocks, resets and modes
 ------------------------
 
-========== ========== ========== ============ =================================
-Clock      Port       Period     Uncertainty  Drives
-========== ========== ========== ============ =================================
-Core       clk_core   709 ps     21 / 8 ps    all but the register slave, SRAMs
-Register   clk_reg    1,418 ps   43 / 8 ps    ``udc_regs``, AXI4-Lite, ``irq``
-========== ========== ========== ============ =================================
+========== ========== ========== ==================== =================================
+Clock      Port       Period     Uncertainty (setup,  Drives
+                                 hold)
+========== ========== ========== ==================== =================================
+Core       clk_core   709 ps     21 ps, 8 ps          all but the register slave, SRAMs
+Register   clk_reg    1,418 ps   43 ps, 8 ps          ``udc_regs``, AXI4-Lite, ``irq``
+========== ========== ========== ==================== =================================
 
 Both clocks come from one source. ``clk_reg`` runs at half the rate and rises
 with every other rising edge of ``clk_core``. Paths between them are timed as
@@ -362,6 +369,69 @@ Correction rows         fakeregfile_128x64 (8.4x34) 8  bank = sample mod 8, two 
 Every macro input needs 50 ps of hold at every corner. The clock-to-output of
 the SRAMs is 218 ps, so read data goes straight into a register.
 
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle with the long edge south, sized at RTL freeze
+from the frozen netlist at 62% starting utilization. The derivation of the
+outline, channels, pin pitch and power grid is in Dibber-UDC floorplan. The
+macros' footprints total about 12,400 um2, so with about 60,000 synthesized
+cells (about 9,000 um2) the core comes to about 35,000 um2, near 235 x 147 um.
+
+The south edge carries both pixel streams in the ISP spine's order, west to
+east: the framing bits, lane 0 R, G and B, then lane 1, with input and output
+bits interleaved (``s_axis_tdata[0]``, ``m_axis_tdata[0]``,
+``s_axis_tdata[1]`` and so on) for the spine's bypass mux. That is 200 pins on
+M5 at a pitch of 0.96 um (20 M5 tracks), 192 um in all. The west edge carries
+the register port, ``irq``, the clocks, resets and scan on M4 and M6. The pin
+order is a committed file that the floorplan reads.
+
+The macros stand in two tiers. A band about 30 um high along the south edge
+holds the pixel datapath, each color's shading, subtract and blend above its
+own pins. Above it a tier 42 um high holds lane 0's tile and luma macros over
+lane 0, the eight banks in facing pairs in the centre over the subtractor, and
+lane 1's luma and tile macros over lane 1. The two 84 um row-delay macros
+stand alone against the west and east edges. The kernel and highlight macros
+line the north edge, with the kernel engine between the tiers above the banks,
+and the register slave sits in the north-west corner. Every macro's pins are
+on one long edge on M4, so each is placed unrotated (R0 or MY) with that edge
+facing its logic. Channels are sized from their pin counts and the rows of
+hold buffers that the macro inputs need, and blockages keep other logic out.
+
+``m_axis_tready`` arrives 390 ps into the cycle and must reach the hold select
+of all 98 output registers, spread over about 190 um. It is planned as a
+buffered trunk along the south edge on low-Vt cells and checked at the first
+placement. The pipeline's advance enable, which also fans out over the die,
+comes from registers through at most two gate levels.
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, M7
+straps where it carries vias up, and M8 and M9 straps that carry power alone
+and form the block's supply pins. Macro grids reach each SRAM's M4 supply
+pins. Static IR drop stays within 3% per rail at the typical corner, with 2.5
+mW for each 128x64, 2 mW for each 256x64 and 3 mW for each larger macro.
+
+Clock trees
+-----------
+
+The tree builder balances each clock alone, so the root of the register tree
+gets a delay sized from the core tree's insertion delay, to bring the two
+within 30 ps of each other. The SRAMs' clock pins sit behind their own clock
+gates on the core tree, beside their logic, rather than on a separate macro
+tree. Every macro input needs 50 ps of hold at every corner, about five delay
+buffers an input, so the hold delay cells are allowed and rows are left free
+at the macros' pin edges.
+
+Size
+----
+
+Estimated synthesized cells at eight lanes: kernel engine 25,000, correction
+banks 7,000, shading 7,000, luma window and detector 5,000, row delay,
+subtract and blend 8,000, registers and control 3,000, stream ports 1,500,
+about 56,000 in all. Scan, the clock trees, timing repair and hold buffers
+bring that to some 70,000 to 80,000 placed cells. The first synthesis counts
+the cells, and ``KERNEL_LANES`` is then set within 2 to 8 to come nearest
+80,000 placed cells.
+
 Power
 -----
 
@@ -370,7 +440,10 @@ the workload, ``idle`` (clocks running, no valid) and ``halfrate`` (valid every
 other cycle, no highlights). Idle must stay within 15% and half rate within
 50% of the workload. At least 90% of the flops sit behind clock gates,
 enabled from valids registered a cycle ahead, and the operand registers of an
-idle lane hold their values so its multipliers do not toggle.
+idle lane hold their values so its multipliers do not toggle. The SRAM clocks
+are gated with their accesses. Half rate stays within 50% of full load only if
+the engine's share of full load exceeds what idle costs, so the gating is
+designed for idle first.
 
 Unit boundaries
 ---------------
