@@ -1,0 +1,54 @@
+include = "signoff/dibber_udc.limits.toml"
+design = "design.json"
+
+# Clocks of one source, timed together
+related_clocks = [["clk_core", "clk_reg"]]
+
+[files]
+synth = "build/synth/dibber_udc.v"
+def = "build/flow/results/asap7/dibber_udc/base/6_final.def"
+gds = "build/flow/results/asap7/dibber_udc/base/6_final.gds"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+# Macros
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+# Scan
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the 16 chains are stitched by location after global placement"
+
+# Resets
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "raw resets from outside, each taken through a two-stage synchronizer on both edges"
