@@ -1,0 +1,28 @@
+# Synthesis
+
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/dibber_udc.v
+SYNTH_RTL := $(sort $(wildcard rtl/*.sv))
+
+.PHONY: synth synth-lanes
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): tools/synth.tcl flow/constraints/func.sdc $(SYNTH_RTL)
+	rm -rf $(SYNTH_DIR)/hints $(SYNTH_DIR)/reports
+	mkdir -p $(SYNTH_DIR)
+	TMPDIR=/tmp gatesyn tools/synth.tcl $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040\|PROOF-001' $(SYNTH_DIR)/synth.log >> $(SYNTH_DIR)/reports/summary.txt
+	cat $(SYNTH_DIR)/reports/summary.txt
+
+# Trial build at another lane count, for sizing only: make synth-lanes LANES=4
+synth-lanes:
+	test -n "$(LANES)"
+	rm -rf $(SYNTH_DIR)/lanes$(LANES)
+	mkdir -p $(SYNTH_DIR)/lanes$(LANES)
+	TMPDIR=/tmp gatesyn tools/synth.tcl $(SYNTH_DIR)/lanes$(LANES) $(LANES) \
+	    > $(SYNTH_DIR)/lanes$(LANES)/synth.log 2>&1 \
+	    || { tail -n 30 $(SYNTH_DIR)/lanes$(LANES)/synth.log; exit 1; }
+	grep -h 'FLOW-040\|PROOF-001' $(SYNTH_DIR)/lanes$(LANES)/synth.log >> $(SYNTH_DIR)/lanes$(LANES)/reports/summary.txt
+	cat $(SYNTH_DIR)/lanes$(LANES)/reports/summary.txt
