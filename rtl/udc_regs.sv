@@ -221,11 +221,8 @@ module udc_regs #(
     // toggle, which the core resets to 0, and so starts equal to it. A reset of
     // the register domain alone leaves it untouched, so the core never sees a
     // request that was not made, and an abandoned request completes in the core.
-    logic table_follow;
-    assign table_follow = !core_ready_q;
-
     always_ff @(posedge clk) begin
-        if (table_follow) begin
+        if (!core_ready_q) begin
             table_req <= table_done_q;
         end else if (table_issue) begin
             table_req <= !table_req;
