@@ -19,6 +19,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# The SRAMs have a typical view only, so their own delays get 10% each way
+set macro_cells [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeram7_64x256 */fakeregfile_128x64}]
+set_timing_derate -early 0.90 -cell_delay $macro_cells
+set_timing_derate -late 1.10 -cell_delay $macro_cells
+
 # Test controls
 # Shift holds scan_en and scan_mode high: the chains shift through the scan
 # muxes, the macros' enables are off, the clock gates are open and the reset
