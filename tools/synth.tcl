@@ -74,16 +74,20 @@ write_register_record -flat $out/reports/registers.tsv
 
 # Flops, clock gates and threshold mix
 set cells 0
-set slvt 0
 set area 0.0
+array set flavour {L 0 R 0 SL 0}
 foreach cell [get_cells *] {
     if {[get_property $cell is_macro]} continue
     incr cells
     set area [expr {$area + [get_property $cell area]}]
-    if {[string match *_ASAP7_75t_SL [get_property $cell ref_name]]} { incr slvt }
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [get_property $cell ref_name] -> vt]} { incr flavour($vt) }
 }
+set slvt $flavour(SL)
 
-set flops [all_registers -edge_triggered -cells]
+set flops {}
+foreach flop [all_registers -edge_triggered -cells] {
+    if {![get_property $flop is_macro]} { lappend flops $flop }
+}
 set gated 0
 foreach flop $flops {
     set clock_pin [get_pins -of_objects $flop -filter "is_register_clock == true"]
@@ -104,8 +108,8 @@ puts $summary [format "%-28s %d" "flops" $flop_count]
 puts $summary [format "%-28s %d" "clock gates" $gate_count]
 puts $summary [format "%-28s %d" "gated flops" $gated]
 puts $summary [format "%-28s %.1f" "gated share (%)" [expr {$flop_count ? 100.0 * $gated / $flop_count : 0}]]
-puts $summary [format "%-28s %d" "SLVT cells" $slvt]
+puts $summary [format "%-28s %d / %d / %d" "LVT / RVT / SLVT cells" $flavour(L) $flavour(R) $flavour(SL)]
 puts $summary [format "%-28s %.1f" "SLVT share (%)" [expr {$cells ? 100.0 * $slvt / $cells : 0}]]
-puts $summary [format "%-28s %.1f" "worst setup slack (ps)" [worst_slack -max]]
-puts $summary [format "%-28s %.1f" "total negative slack (ps)" [total_negative_slack -max]]
+puts $summary [format "%-28s %.1f" "worst slack, unrepaired (ps)" [worst_slack -max]]
+puts $summary [format "%-28s %.1f" "total negative, unrepaired (ps)" [total_negative_slack -max]]
 close $summary
