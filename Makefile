@@ -1,0 +1,29 @@
+# Dibber-UDC build: make all rebuilds every result from the committed files
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+TOP := dibber_udc
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+.PHONY: all ci early signoff-ci
+
+all: bench synth eqcheck place early check-floorplan
+
+include tools/synth.mk
+include tools/eqcheck.mk
+-include tb/bench.mk
+-include tools/sim.mk
+-include tools/flow.mk
+
+# Sign-off
+PLACED_DEF ?= build/flow/results/asap7/$(TOP)/base/3_place.def
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci
+
+ci:
+	bash .ci/run
