@@ -1,0 +1,15 @@
+Runs
+====
+
+One row for each run that decided something, with its record beside this
+file. Slacks are in picoseconds at the slow corner (SS) in the functional
+mode. A dash means the stage does not give the figure yet.
+
+============================ ========== ====== ========== ======== ====== ========= ====== =================
+Run                          Stage      Cells  WNS (ps)   TNS (ps) Hold   Overflow  DRC    Area (um2)
+============================ ========== ====== ========== ======== ====== ========= ====== =================
+`synth_full_rtl`_ (10babc9)  synthesis  43,851 -12 (est.) \-       \-     \-        \-     19,053 (6,937 in
+                                                                                           standard cells)
+============================ ========== ====== ========== ======== ====== ========= ====== =================
+
+.. _synth_full_rtl: synth_full_rtl.rst

@@ -1,0 +1,73 @@
+First synthesis of the full RTL
+===============================
+
+This is the first synthesis of the whole design, at commit 10babc9, once the
+pixel path, the correction side and the filled top were in. It was run with
+``make synth`` from the committed files at the RTL's default of eight kernel
+lanes, in the functional mode's constraints at SS. The tool and its settings
+are described in ``tools/``.
+
+Result
+------
+
+================================ ===================================
+Figure                           Value
+================================ ===================================
+Cells (macros included)          43,851
+Standard cells                   43,833 (LVT 7,969, RVT 27,845, SLVT 8,019)
+SLVT share                       18.3% (the specification allows 35%)
+Area                             19,053 um2, of which 6,937 um2 in standard cells
+Flops                            11,270, all DFFHQNx1 to x3
+Clock gates                      1,936 ICGx1 (1,910 inferred, 26 in the SRAM wrappers)
+Flops behind a clock gate        11,004, 97.6% (the specification asks for 90%)
+Worst slack, synthesis estimate  -12 ps against 709 ps
+Equivalence with the RTL         proved (``make eqcheck``, 28 s)
+================================ ===================================
+
+The synthesis estimate counts wires, the clock tree and port buffers. Its two
+worst paths are the ``s_axis_tready`` output (ready flop to port, -12 ps)
+and the kernel lanes' product registers (-10 ps)::
+
+    Path from u_pixel_path.u_axis_in.ready$_DFF_P_/QN to s_axis_tready: ... slack -12.128
+    Path from u_correction.u_kernel_engine.gen_lane[7].u_lane.operand_intensity[4]$_DFFE_PP_/QN
+      to u_correction.u_kernel_engine.gen_lane[7].u_lane.product[14]$_DFFE_PP_/D: ... slack -10.343
+
+The output path is an artefact of the estimate, which takes an output on a
+real clock to lose the whole tree depth (36 ps here). Sign-off counts port
+budgets from the registers' mean clock arrival, where the depth cancels.
+The multiplier path is within the 3% by which layouts part from the estimate,
+and placement repair should recover it. The synthesis report's own timing,
+with ideal clocks and unbuffered nets, reads -253 ps. Its worst path starts at
+``u_kernel_engine.capture_q``, which drives 104 loads through one inverter
+before any buffering, so that figure says little before placement.
+
+Kernel lanes
+------------
+
+The lane count was swept at synthesis to see how far it moves the size.
+
+======== ======= ============ =================
+Lanes    Cells   Area (um2)   Estimate (ps)
+======== ======= ============ =================
+2        35,624  17,919       -12
+4        38,793  18,324       -10
+6        41,338  18,686       -3
+8        43,851  19,053       -12
+======== ======= ============ =================
+
+Each pair of lanes adds about 2,700 cells. Placement adds port buffers and
+repair buffers, and the clock tree and the hold buffers in front of the SRAM
+inputs come later. None of that brings eight lanes near 80,000 placed cells,
+so eight, the largest count allowed, is the one nearest that size. It is also
+the count at which 256 highlights never stall a 1,024-pixel stripe.
+
+Checks
+------
+
+The early sign-off run (lock, sdc, constrained and exceptions in both modes)
+passed on this netlist with ideal clocks. Equivalence was also run once on a
+copy of the netlist with one AND2 changed into an OR2: the checker ended with
+NOT-EQUIVALENT (exit 1) and named the changed cell.
+
+Not checked here: hold (synthesis does not time it), the shift mode's slack,
+and anything after placement.
