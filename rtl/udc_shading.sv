@@ -150,10 +150,18 @@ module udc_shading (
     // Gain buffer
     // A shift register with the head in entry 0. An even beat takes the low
     // triples of the head word, and the odd beat after it, or a lone last
-    // beat, takes the high ones and frees the word.
+    // beat, takes the high ones and frees the word. A table write also
+    // patches any buffered or arriving copy of its word, so the buffer never
+    // serves a value older than the last answered write.
     logic [119:0] gain_word [3];
+    logic [7:0]   gain_address [3];
+    logic [7:0]   read_address;
     logic         gain_pop;
     logic [1:0]   gain_after_pop;
+    logic [119:0] arriving_word;
+    logic [119:0] patched_word [3];
+    logic         patch_arriving;
+    logic [2:0]   patch_entry;
 
     assign gain_pop = advance & slot_input & (slot_beat[0] | slot_solo);
     assign gain_after_pop = gain_count - {1'b0, gain_pop};
@@ -164,6 +172,24 @@ module udc_shading (
         end else if (read_pending || gain_pop) begin
             gain_count <= gain_after_pop + {1'b0, read_pending};
         end
+    end
+
+    always_ff @(posedge clk) begin
+        if (read_gain) begin
+            read_address <= tile_addr;
+        end
+    end
+
+    assign patch_arriving = write_grant & (tile_wr_addr == read_address);
+    assign arriving_word[59:0] = (patch_arriving & ~tile_wr_lane) ? tile_wr_data : tile_read[0][59:0];
+    assign arriving_word[119:60] = (patch_arriving & tile_wr_lane) ? tile_wr_data : tile_read[1][59:0];
+
+    for (genvar entry = 0; entry < 3; entry++) begin : g_patch
+        assign patch_entry[entry] = write_grant & (tile_wr_addr == gain_address[entry]);
+        assign patched_word[entry][59:0] = (patch_entry[entry] & ~tile_wr_lane) ? tile_wr_data
+                                                                                : gain_word[entry][59:0];
+        assign patched_word[entry][119:60] = (patch_entry[entry] & tile_wr_lane) ? tile_wr_data
+                                                                                 : gain_word[entry][119:60];
     end
 
     for (genvar entry = 0; entry < 3; entry++) begin : g_gain
@@ -179,9 +205,13 @@ module udc_shading (
 
         always_ff @(posedge clk) begin
             if (take_read) begin
-                gain_word[entry] <= {tile_read[1][59:0], tile_read[0][59:0]};
+                gain_word[entry] <= arriving_word;
+                gain_address[entry] <= read_address;
             end else if (shift) begin
-                gain_word[entry] <= gain_word[(entry + 1) % 3];
+                gain_word[entry] <= patched_word[(entry + 1) % 3];
+                gain_address[entry] <= gain_address[(entry + 1) % 3];
+            end else if (patch_entry[entry]) begin
+                gain_word[entry] <= patched_word[entry];
             end
         end
     end
