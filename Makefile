@@ -6,9 +6,9 @@ export TMPDIR := /tmp
 TOP := dibber_udc
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: all ci early signoff-ci
+.PHONY: all ci early signoff-ci check-floorplan
 
-all: bench synth eqcheck place early check-floorplan
+all: bench synth place check-floorplan early eqcheck
 
 include tools/synth.mk
 include tools/eqcheck.mk
@@ -16,10 +16,12 @@ include tools/eqcheck.mk
 -include tools/sim.mk
 -include tools/flow.mk
 
-# Sign-off
+# Placed layout checks
 PLACED_DEF ?= build/flow/results/asap7/$(TOP)/base/3_place.def
 
-early: $(PLACED_DEF)
+check-floorplan: place floorplan-check
+
+early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
 signoff-ci:
