@@ -1,0 +1,88 @@
+# Layout flow: the stock OpenROAD flow scripts run by laypnr, from the
+# synthesized netlist to placement
+#
+#   make place          floorplan, macros, grid, scan and placement in build/flow
+#   make place-report   placement timing in func and shift, and the placed DEF
+#   make place-image    runs/layout_place.png from the placed DEF
+#   make floorplan-check
+#
+# FLOW_NETLIST, FLOW_SDC and FLOW_WORK point a run elsewhere, such as a stub.
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_NETLIST ?= build/synth/dibber_udc.v
+FLOW_SDC     ?= flow/constraints/func.sdc
+FLOW_WORK    ?= build/flow
+FLOW_VARIANT ?= base
+FLOW_THREADS ?= 8
+LAYPNR       ?= $(shell command -v laypnr)
+OPENROAD     ?= $(shell command -v openroad)
+
+FLOW_ROOT    := $(abspath .)
+FLOW_RESULTS  = $(FLOW_ROOT)/$(FLOW_WORK)/results/asap7/dibber_udc/$(FLOW_VARIANT)
+FLOW_REPORTS  = $(FLOW_ROOT)/$(FLOW_WORK)/reports/asap7/dibber_udc/$(FLOW_VARIANT)
+FLOW_STAMPS   = $(FLOW_ROOT)/$(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+
+# The platform's list is set on the command line, since the platform
+# overwrites the design's: DFFHQx4 and DFFLQx4 have no scan twins
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	WORK_HOME=$(FLOW_ROOT)/$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+	FLOW_NETLIST=$(FLOW_ROOT)/$(FLOW_NETLIST) FLOW_SDC=$(FLOW_ROOT)/$(FLOW_SDC) \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+export TMPDIR = /tmp
+
+# Netlist
+# The synthesized netlist stands in for the flow's own synthesis; a new one
+# restarts the flow at its first stage.
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC)
+	mkdir -p $(FLOW_RESULTS)
+	cp $(FLOW_NETLIST) $@
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	rm -f $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc
+
+# Stages
+# A changed script restarts the flow at the stage that runs it.
+$(FLOW_STAMPS)/floorplan: flow/config.mk flow/outline.tcl flow/pins.tcl flow/pins/dibber_udc.pins flow/scan_swap.tcl
+	rm -f $(FLOW_RESULTS)/2_1_floorplan.odb
+	mkdir -p $(@D) && touch $@
+$(FLOW_STAMPS)/macros: flow/macros.tcl flow/blockages.tcl
+	rm -f $(FLOW_RESULTS)/2_2_floorplan_macro.odb
+	mkdir -p $(@D) && touch $@
+$(FLOW_STAMPS)/grid: flow/pdn.tcl
+	rm -f $(FLOW_RESULTS)/2_4_floorplan_pdn.odb
+	mkdir -p $(@D) && touch $@
+$(FLOW_STAMPS)/stitch: flow/scan_stitch.tcl
+	rm -f $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb
+	mkdir -p $(@D) && touch $@
+
+FLOW_STAGE_STAMPS = $(addprefix $(FLOW_STAMPS)/,floorplan macros grid stitch)
+
+.PHONY: place place-report place-image floorplan-check
+place: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_STAGE_STAMPS)
+	$(FLOW_MAKE) place
+
+place-report: place
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_func \
+		FLOW_MODE=func FLOW_CONSTRAINTS=$(FLOW_ROOT)/flow/constraints
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_shift \
+		FLOW_MODE=shift FLOW_CONSTRAINTS=$(FLOW_ROOT)/flow/constraints
+	cat $(FLOW_REPORTS)/place_timing_func.txt $(FLOW_REPORTS)/place_timing_shift.txt $(FLOW_REPORTS)/place_tready.txt | grep -v '^ '
+
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeregfile_128x64,$(FLOW_PLATFORM)/lef/$(macro).lef)
+FLOW_IMAGE ?= runs/layout_place.png
+
+place-image: $(FLOW_RESULTS)/3_place.def
+	QT_QPA_PLATFORM=offscreen FLOW_LEFS='$(FLOW_LEFS)' FLOW_DEF=$< FLOW_IMAGE=$(abspath $(FLOW_IMAGE)) \
+		$(OPENROAD) -exit -no_splash flow/layout_image.tcl > $(FLOW_ROOT)/$(FLOW_WORK)/logs/asap7/dibber_udc/$(FLOW_VARIANT)/3_image.log 2>&1
+
+floorplan-check: $(FLOW_RESULTS)/3_place.def
+	FLOW_DEF=$(FLOW_RESULTS)/3_place.def $(FLOW_MAKE) run OPENROAD_EXE=$(OPENROAD) \
+		RUN_SCRIPT=$(FLOW_ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check
