@@ -14,7 +14,7 @@ include tools/synth.mk
 include tools/eqcheck.mk
 -include tb/bench.mk
 -include tools/sim.mk
--include tools/flow.mk
+include tools/flow.mk
 
 # Placed layout checks
 PLACED_DEF ?= build/flow/results/asap7/$(TOP)/base/3_place.def
