@@ -606,6 +606,17 @@ module pixel_tb;
         end
     end
 
+    // Control outputs are never unknown once the reset has been seen
+    always @(posedge clk) begin
+        if (rst_n && cycle > 12) begin
+            if ($isunknown({s_axis_tready, m_axis_tvalid, m_axis_tuser, m_axis_tlast, pixel_idle, tile_wr_ack,
+                            in_frame_start, in_frame_end, in_frame_abort, hl_wr_valid, corr_take, ev_frame_done,
+                            ev_frame_error})) begin
+                fail("unknown control output");
+            end
+        end
+    end
+
     // Records and frame events
     int  frame_open = -1;
     int  frames_started = 0;
