@@ -1,13 +1,15 @@
 # Placement blockages around the macros
 # The strip beside each pin edge is kept for the hold buffers of the macro's
-# inputs: the global placer leaves it free and the repair steps may fill it.
+# inputs. The global placer fills soft blockages like open rows, so the strips
+# are hard, and they come off ahead of hold repair. Each strip starts past the
+# end cap of the rows that the macro's halo cuts.
 # Gaps between the back edges of two macros that are too narrow for useful
 # rows are closed to all cells.
 
 global macro placed
 
 set min_gap $::env(FLOW_MIN_GAP)
-set halo $::env(FLOW_MACRO_HALO)
+set halo [expr {$::env(FLOW_MACRO_HALO) + $::env(FLOW_END_CAP)}]
 set strips 0
 set closed 0
 
@@ -20,7 +22,7 @@ foreach role [lsort [array names placed]] {
     } else {
         set region [list [expr {$x1 + $halo}] $y0 [expr {$x1 + $halo + $width}] $y1]
     }
-    create_blockage -region $region -soft
+    create_blockage -region $region
     incr strips
 }
 

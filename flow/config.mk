@@ -46,6 +46,7 @@ export FLOW_HOLD_BUFFER         = BUFx2_ASAP7_75t_R
 export FLOW_SCAN_FLOP           = SDFHx1_ASAP7_75t_R
 export FLOW_CHANNEL_UTILIZATION = 60
 export FLOW_MIN_GAP             = 6
+export FLOW_END_CAP             = 0.216
 export MACRO_PLACEMENT_TCL      = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL     = $(FLOW_DIR)/blockages.tcl
 export MACRO_PLACE_HALO         = 1 1
@@ -70,3 +71,7 @@ export TNS_END_PERCENT    = 100
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Floorplan check
+export FLOW_MAX_UTILIZATION = 75
+export FLOW_MIN_CHANNEL     = 3

@@ -23,6 +23,9 @@ if {$planned != [llength [$block getBTerms]]} {
     utl::error FLW 912 "Pin order has $planned pins, the netlist [llength [$block getBTerms]]."
 }
 
+# Pins reach this far into the die from its edge
+set depth 0.12
+
 # South edge
 # The pitch is a whole number of M5 tracks, and the row starts on a track.
 set pitch $::env(FLOW_SOUTH_PIN_PITCH)
@@ -33,7 +36,7 @@ set x [expr {$centre - ([llength $south] - 1) * $pitch / 2.0}]
 set x [expr {round(($x - $track_offset) / $track) * $track + $track_offset}]
 foreach pin $south {
     lassign $pin layer port
-    place_pin -pin_name $port -layer $layer -location [list $x 0] -pin_size {0.024 0.24}
+    place_pin -pin_name $port -layer $layer -location [list $x $depth] -pin_size [list 0.024 [expr {2 * $depth}]]
     set x [expr {$x + $pitch}]
 }
 
@@ -48,8 +51,8 @@ set y [expr {round($y / $step) * $step}]
 foreach pin $west {
     lassign $pin layer port
     set offset [expr {$layer eq "M4" ? 0.012 : 0.016}]
-    place_pin -pin_name $port -layer $layer -location [list 0 [expr {$y + $offset}]] \
-        -pin_size [expr {$layer eq "M4" ? {0.24 0.024} : {0.24 0.032}}]
+    place_pin -pin_name $port -layer $layer -location [list $depth [expr {$y + $offset}]] \
+        -pin_size [list [expr {2 * $depth}] [expr {$layer eq "M4" ? 0.024 : 0.032}]]
     set y [expr {$y + $pitch}]
 }
 puts [format "Pins: %d south at %.3f um, %d west at %.3f um" [llength $south] \

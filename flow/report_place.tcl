@@ -35,9 +35,12 @@ foreach row [lrange $rows 0 39] {
 }
 close $out
 
+set tns 0.0
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
+    set tns [expr {$tns + [get_property $path slack]}]
+}
 set out [open $reports/place_timing_$mode.txt w]
-puts $out [format "mode %s corner slow wns_ps %.1f tns_ps %.1f" $mode [lindex $rows 0 0] \
-    [sta::total_negative_slack_cmd max]]
+puts $out [format "mode %s corner slow wns_ps %.1f tns_ps %.1f" $mode [lindex $rows 0 0] $tns]
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set worst ""
