@@ -283,8 +283,8 @@ module udc_kernel_engine #(
 
     // Kernel read issue
     // A read may go out when the lanes are done with the kernel register by
-    // the end of the cycle after it, counting a fetch that holds them next
-    // cycle. The fetch in turn never follows a read directly.
+    // the end of the cycle after it, counting a fetch that holds them this
+    // cycle or the next. The fetch in turn never follows a read directly.
     logic        active_q;
     logic [3:0]  step_q;
     logic        read_q;
@@ -294,8 +294,9 @@ module udc_kernel_engine #(
     logic [41:0] hold_intensity_q;
     logic [4:0]  busy;
 
-    assign busy = (active_q ? 5'(STEPS) - {1'b0, step_q} : 5'd0)
-                + (capture_q ? 5'(STEPS) : 5'd0)
+    // A highlight whose kernel row loads this cycle starts its lanes next
+    // cycle, after the last step of the one before it or after a gap.
+    assign busy = (capture_q ? 5'(STEPS + 1) : active_q ? 5'(STEPS) - {1'b0, step_q} : 5'd0)
                 + {4'd0, fetch_now} + {4'd0, fetch_pending};
     assign pop = build_q & ~flush & (queue_count_q != 3'd0) & ~read_q & (busy <= 5'd3);
     assign kernel_read_next = pop;
