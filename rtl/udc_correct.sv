@@ -21,7 +21,7 @@ module udc_correct (
     // Correction sample
     input  logic [59:0]  corr_sample,
 
-    // Result, valid with result_valid
+    // Result, stage 10
     output logic         result_valid,
     output logic [95:0]  result_pixels,
     output logic         result_user,
@@ -150,21 +150,41 @@ module udc_correct (
         end
     end
 
-    // Result: sum, shift and clamp
+    // Stage 10: sum, shift and clamp
+    logic result_enable;
+
+    assign result_enable = advance & s9_valid;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || core_init) begin
+            result_valid <= 1'b0;
+        end else if (advance) begin
+            result_valid <= s9_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (result_enable) begin
+            {result_user, result_last, result_frame_end} <= s9_flags;
+        end
+    end
+
     for (genvar color = 0; color < 6; color++) begin : g_clamp
         logic signed [23:0] sum;
         logic signed [19:0] scaled;
 
         assign sum = $signed({3'd0, s9_difference[color]}) + 24'(s9_blend[color / 3] >>> 8);
         assign scaled = 20'(sum >>> 4);
-        assign result_pixels[16*color +: 16] = scaled[19] ? 16'd0
-                                             : (scaled[18:16] != 3'd0) ? 16'hffff
-                                             : scaled[15:0];
+
+        always_ff @(posedge clk) begin
+            if (result_enable) begin
+                result_pixels[16*color +: 16] <= scaled[19] ? 16'd0
+                                               : (scaled[18:16] != 3'd0) ? 16'hffff
+                                               : scaled[15:0];
+            end
+        end
     end
 
-    assign result_valid = s9_valid;
-    assign {result_user, result_last, result_frame_end} = s9_flags;
-
-    assign busy = s7_valid | s8_valid | s9_valid;
+    assign busy = s7_valid | s8_valid | s9_valid | result_valid;
 
 endmodule

@@ -251,12 +251,15 @@ module udc_shading (
         end
     end
 
-    // Stage 2: products, U19.7
+    // Stage 2: partial products
+    // The gain is split into its upper and lower five bits, and the round
+    // stage adds the two products, to keep a 16x10 multiply out of one cycle.
     logic                s2_column;
     logic                s2_input;
     logic                s2_output;
     logic [TagWidth-1:0] s2_tag;
-    logic [25:0]         s2_product [6];
+    logic [20:0]         s2_upper [6];
+    logic [20:0]         s2_lower [6];
 
     always_ff @(posedge clk) begin
         if (!rst_n || core_init) begin
@@ -277,14 +280,21 @@ module udc_shading (
     end
 
     for (genvar color = 0; color < 6; color++) begin : g_multiply
+        logic [15:0] pixel;
+        logic [9:0]  gain;
+
+        assign pixel = s1_pixels[16*color +: 16];
+        assign gain = s1_gain[color / 3][10*(color % 3) +: 10];
+
         always_ff @(posedge clk) begin
             if (advance && s1_input) begin
-                s2_product[color] <= s1_pixels[16*color +: 16] * s1_gain[color / 3][10*(color % 3) +: 10];
+                s2_upper[color] <= pixel * gain[9:5];
+                s2_lower[color] <= pixel * gain[4:0];
             end
         end
     end
 
-    // Stage 3: rounded to U16.4 and saturated
+    // Stage 3: product U19.7 rounded to U16.4 and saturated
     logic                s3_column;
     logic                s3_input;
     logic                s3_output;
@@ -309,9 +319,11 @@ module udc_shading (
     end
 
     for (genvar color = 0; color < 6; color++) begin : g_round
+        logic [26:0] product;
         logic [23:0] rounded;
 
-        assign rounded = 24'(({1'b0, s2_product[color]} + 27'd4) >> 3);
+        assign product = {1'b0, s2_upper[color], 5'd0} + 27'(s2_lower[color]) + 27'd4;
+        assign rounded = 24'(product >> 3);
 
         always_ff @(posedge clk) begin
             if (advance && s2_input) begin

@@ -38,7 +38,7 @@ PY
     fi
 }
 
-mutant shading_rounding udc_shading.sv "27'd4) >> 3" "27'd0) >> 3"
+mutant shading_rounding udc_shading.sv "+ 27'd4;" "+ 27'd0;"
 mutant shading_patch udc_shading.sv "assign patch_entry[entry] = write_grant &" "assign patch_entry[entry] = 1'b0 &"
 mutant plateau udc_detector.sv "(centre > luma[1][lane+2])" "(centre >= luma[1][lane+2])"
 mutant threshold udc_detector.sv "(centre > cfg_threshold)" "(centre >= cfg_threshold)"
