@@ -177,9 +177,13 @@ module udc_core_ctrl (
 
     // Table write requests
     // The register side flips reg_table_req for each committed word and holds
-    // the word until table_done follows. Both toggles restart at 0 here, and
-    // the register side copies table_done into its toggle while core_ready is
-    // low, so neither reset alone can leave the two toggles different.
+    // the word until table_done follows. A core reset returns table_done to 0
+    // and drops core_ready, the register side answers a waiting write with
+    // SLVERR and copies table_done into its own toggle, which takes no reset.
+    // The copy settles within five core cycles, well inside the eight-cycle
+    // minimum reset, so the core never wakes up to a stale request. A register
+    // reset alone leaves the toggle as it was, the core finishes the abandoned
+    // word, and the next commit waits until table_done has caught up.
     logic table_req_q;
     logic table_taken;
     logic table_take;

@@ -230,9 +230,12 @@ module udc_regs #(
     end
 
     // Table staging and commit registers
+    // The low two entries of the word are chosen here at the commit, so that
+    // the whole word crosses from flops with no select on the way.
     logic [29:0] tile_stage [2];
     logic [29:0] kernel_stage [7];
     logic [29:0] commit_entry;
+    logic [59:0] commit_low;
 
     always_ff @(posedge clk) begin
         if (write_valid & table_stage & write_tile) begin
@@ -249,17 +252,17 @@ module udc_regs #(
     always_ff @(posedge clk) begin
         if (table_issue) begin
             commit_entry <= w_data[29:0];
+            commit_low <= write_kernel ? {kernel_stage[1], kernel_stage[0]} : {w_data[29:0], tile_stage[aw_addr[2]]};
             table_kernel <= write_kernel;
             table_select <= write_kernel ? aw_addr[5] : aw_addr[2];
             table_addr <= write_kernel ? {2'b00, aw_addr[11:6]} : aw_addr[11:4];
         end
     end
 
-    // Tile words take the lane's staged entry below the committing one; kernel
-    // words take taps 0 to 6 from staging and the committing tap as tap 7.
+    // Tile words use the low 60 bits; kernel words take taps 2 to 6 from
+    // staging and the committing tap as tap 7.
     always_comb begin
-        table_word[29:0] = table_kernel ? kernel_stage[0] : tile_stage[table_select];
-        table_word[59:30] = table_kernel ? kernel_stage[1] : commit_entry;
+        table_word[59:0] = commit_low;
         for (int tap = 2; tap < 7; tap++) begin
             table_word[30*tap +: 30] = kernel_stage[tap];
         end

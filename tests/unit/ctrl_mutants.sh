@@ -49,7 +49,7 @@ mutate request_reset_and_follow udc_regs.sv \
     "        if (!core_ready_q) begin" \
     "        if (!rst_n) begin
             table_req <= 1'b0;
-        end else if (table_follow) begin"
+        end else if (!core_ready_q) begin"
 mutate no_issue_wait udc_regs.sv \
     "                         (table_req == table_done_q);" \
     "                         1'b1;"
@@ -57,8 +57,8 @@ mutate no_event_mask udc_regs.sv \
     "assign event_seen = (event_q ^ event_last) & {3{core_ready_q}};" \
     "assign event_seen = (event_q ^ event_last);"
 mutate tile_lane_swap udc_regs.sv \
-    "tile_stage[table_select];" \
-    "tile_stage[!table_select];"
+    "tile_stage[aw_addr[2]]};" \
+    "tile_stage[!aw_addr[2]]};"
 mutate no_drain_wait udc_core_ctrl.sv \
     "assign drain_done = &drain_wait;" \
     "assign drain_done = 1'b1;"
