@@ -1,0 +1,62 @@
+{
+  "top": "dibber_udc",
+  "files": [
+    "rtl/udc_core_ctrl.sv",
+    "rtl/udc_bank_pipe.sv",
+    "rtl/udc_clock_gate.sv",
+    "rtl/udc_sram_128x64_2p.sv",
+    "rtl/udc_corr_banks.sv",
+    "rtl/udc_sram_256x64.sv",
+    "rtl/udc_highlight_store.sv",
+    "rtl/udc_kernel_lane.sv",
+    "rtl/udc_lane_rotator.sv",
+    "rtl/udc_sram_64x256.sv",
+    "rtl/udc_kernel_engine.sv",
+    "rtl/udc_correction.sv",
+    "rtl/udc_axis_in.sv",
+    "rtl/udc_axis_out.sv",
+    "rtl/udc_correct.sv",
+    "rtl/udc_detector.sv",
+    "rtl/udc_luma_window.sv",
+    "rtl/udc_sram_256x128.sv",
+    "rtl/udc_row_delay.sv",
+    "rtl/udc_shading.sv",
+    "rtl/udc_pixel_path.sv",
+    "rtl/udc_regs.sv",
+    "rtl/udc_reset_sync.sv",
+    "rtl/dibber_udc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 0.709, "target_ns": 0.709},
+    {"port": "clk_reg", "period_ns": 1.418, "target_ns": 1.418}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "dibber_udc_tb",
+    "files": ["model/udc_model_pkg.sv", "tb/udc_tb_pkg.sv", "tb/dibber_udc_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=halfrate",
+      "+test=backpressure",
+      "+test=narrow",
+      "+test=framing",
+      "+test=registers",
+      "+test=tables",
+      "+test=highlights",
+      "+test=resets"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/udc_model_pkg.sv",
+  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeram7_64x256", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/func.sdc"]},
+  "goal": {"figure": "bench_pixels_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
