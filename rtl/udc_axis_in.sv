@@ -150,6 +150,12 @@ module udc_axis_in (
         end
     end
 
+    always_ff @(posedge clk) begin
+        if (rst_n && push) begin
+            assert (count_after_pop != 2'd3) else $error("beat buffer overflow");
+        end
+    end
+
     // Sequencer state
     logic [1:0]  row_kind;
     logic [8:0]  beat;

@@ -159,6 +159,12 @@ module udc_luma_window (
     end
 
     always_ff @(posedge clk) begin
+        if (rst_n && queue_write) begin
+            assert (!write_pending || write_line) else $error("line write-back overwritten");
+        end
+    end
+
+    always_ff @(posedge clk) begin
         if (queue_write) begin
             write_address <= s4_beat[8:1];
             write_word[0] <= {line_read[0][31:0], s4_luma[0], even_luma[0]};

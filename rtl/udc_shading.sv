@@ -216,6 +216,12 @@ module udc_shading (
         end
     end
 
+    always_ff @(posedge clk) begin
+        if (rst_n && advance && slot_input) begin
+            assert (gain_count != 2'd0) else $error("gain buffer empty at use");
+        end
+    end
+
     // Stage 1: pixels and their gains
     logic                s1_column;
     logic                s1_input;

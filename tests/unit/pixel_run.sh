@@ -6,7 +6,7 @@ build=${BUILD_DIR:-$root/build/rtl_pixel/pixel_tb}
 rtl=${RTL_DIR:-$root/rtl}
 mkdir -p "$build"
 cd "$root"
-TMPDIR=/tmp verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+TMPDIR=/tmp verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
     --top-module pixel_tb -Mdir "$build" -o pixel_tb \
     tests/unit/pixel_tb.sv "$rtl"/udc_pixel_path.sv "$rtl"/udc_axis_in.sv "$rtl"/udc_shading.sv \
     "$rtl"/udc_luma_window.sv "$rtl"/udc_detector.sv "$rtl"/udc_row_delay.sv "$rtl"/udc_correct.sv \
