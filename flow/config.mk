@@ -67,6 +67,7 @@ export PLACE_DENSITY      = 0.60
 export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT    = 100
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

@@ -142,9 +142,10 @@ foreach role {delay0 delay1 luma0 luma1 tile0 tile1 list0 list1} {
 for {set pair 0} {$pair < 4} {incr pair} {
     set west $macro(bank[expr {2 * $pair}])
     set east $macro(bank[expr {2 * $pair + 1}])
-    set logic [expr {([bank_logic [expr {2 * $pair}]] + [bank_logic [expr {2 * $pair + 1}]]) \
+    set bank_pins($pair) [channel $west $east]
+    set bank_logic($pair) [expr {([bank_logic [expr {2 * $pair}]] + [bank_logic [expr {2 * $pair + 1}]]) \
         / ([macro_height $west] * $channel_utilization)}]
-    set channel(banks$pair) [snap_up [expr {[channel $west $east] + $logic}] $site_step]
+    set channel(banks$pair) [snap_up [expr {$bank_pins($pair) + $bank_logic($pair)}] $site_step]
 }
 set channel(kernel) [channel $macro(kernel0) $macro(kernel1)]
 foreach name [lsort [array names channel]] {
@@ -177,7 +178,30 @@ set lane0_end [expr {$west_limit + [macro_width $macro(luma0)] + $channel(luma0)
 set lane1_start [expr {$east_limit - [macro_width $macro(luma1)] - $channel(luma1)}]
 place luma1 [expr {$east_limit - [macro_width $macro(luma1)]}] $tier_y R0
 
+# Where the tier is too narrow for the whole of the banks' pipelines, each
+# channel keeps its pins' share and the same part of its pipeline, and the rest
+# of the pipeline is placed above the banks, next to the kernel engine
 set bank_width [macro_width $macro(bank0)]
+set room [expr {$lane1_start - $lane0_end - 8 * $bank_width - 10 * $halo}]
+set pins_width 0.0
+set logic_width 0.0
+for {set pair 0} {$pair < 4} {incr pair} {
+    set pins_width [expr {$pins_width + $bank_pins($pair)}]
+    set logic_width [expr {$logic_width + $bank_logic($pair)}]
+}
+set share [expr {$logic_width > 0 ? min(1.0, ($room - $pins_width) / $logic_width) : 1.0}]
+if {$share < 0} {
+    utl::error FLW 903 [format "The lower tier is %.1f um too narrow for the banks' pins." \
+        [expr {$pins_width - $room}]]
+}
+if {$share < 1.0} {
+    for {set pair 0} {$pair < 4} {incr pair} {
+        set width [expr {$bank_pins($pair) + $share * $bank_logic($pair)}]
+        set channel(banks$pair) [expr {floor($width / $site_step) * $site_step}]
+    }
+    puts [format "Channel banks: %.0f%% of the pipelines fit, %.2f um a channel" \
+        [expr {100 * $share}] $channel(banks0)]
+}
 set banks_width 0.0
 for {set pair 0} {$pair < 4} {incr pair} {
     set banks_width [expr {$banks_width + 2 * $bank_width + $channel(banks$pair)}]
