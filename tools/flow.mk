@@ -23,8 +23,9 @@ FLOW_REPORTS  = $(FLOW_ROOT)/$(FLOW_WORK)/reports/asap7/dibber_udc/$(FLOW_VARIAN
 FLOW_STAMPS   = $(FLOW_ROOT)/$(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 
 # The platform's list is set on the command line, since the platform
-# overwrites the design's: DFFHQx4 and DFFLQx4 have no scan twins
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+# overwrites the design's. DFFHQx4 and DFFLQx4 have no scan twins, and the
+# scan flops stay free for sizing and threshold swaps after the swap.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
@@ -59,8 +60,11 @@ $(FLOW_STAMPS)/grid: flow/pdn.tcl
 $(FLOW_STAMPS)/stitch: flow/scan_stitch.tcl
 	rm -f $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb
 	mkdir -p $(@D) && touch $@
+$(FLOW_STAMPS)/repair: flow/place_repair.tcl
+	rm -f $(FLOW_RESULTS)/3_5_place_dp.odb
+	mkdir -p $(@D) && touch $@
 
-FLOW_STAGE_STAMPS = $(addprefix $(FLOW_STAMPS)/,floorplan macros grid stitch)
+FLOW_STAGE_STAMPS = $(addprefix $(FLOW_STAMPS)/,floorplan macros grid stitch repair)
 
 .PHONY: place place-report place-image floorplan-check
 place: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_STAGE_STAMPS)
