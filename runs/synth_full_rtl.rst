@@ -57,9 +57,11 @@ Lanes    Cells   Area (um2)   Estimate (ps)
 
 Each pair of lanes adds about 2,700 cells. Placement adds port buffers and
 repair buffers, and the clock tree and the hold buffers in front of the SRAM
-inputs come later. None of that brings eight lanes near 80,000 placed cells,
-so eight, the largest count allowed, is the one nearest that size. It is also
-the count at which 256 highlights never stall a 1,024-pixel stripe.
+inputs come later. The first placed layout (netlist of commit 17f34c2, 44,055
+cells at synthesis) holds 50,138 standard cells without the 5,791 taps, 14%
+more than synthesis gave. None of that brings eight lanes near 80,000 placed
+cells, so eight, the largest count allowed, is the one nearest that size. It is
+also the count at which 256 highlights never stall a 1,024-pixel stripe.
 
 Checks
 ------
@@ -68,6 +70,13 @@ The early sign-off run (lock, sdc, constrained and exceptions in both modes)
 passed on this netlist with ideal clocks. Equivalence was also run once on a
 copy of the netlist with one AND2 changed into an OR2: the checker ended with
 NOT-EQUIVALENT (exit 1) and named the changed cell.
+
+The first placed layout was checked the same way. Its netlist, written from
+the placed DEF with the 16 scan chains stitched (11,298 scan flops), was proved
+equal to the RTL of commit 17f34c2 with ``scan_en`` held low and the scan
+outputs taken off both sides (``make eqcheck-final``, 26 s). The early sign-off
+run on that DEF passed lock, the tap rule, sdc (21 items), constrained (19) and
+exceptions (3) in both modes, over 49,367 timed endpoints.
 
 Not checked here: hold (synthesis does not time it), the shift mode's slack,
 and anything after placement.
