@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 TOP := dibber_udc
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: all ci early signoff-ci check-floorplan
+.PHONY: all ci early signoff-ci signoff-mutants check-floorplan
 
 all: bench synth place check-floorplan early eqcheck
 
@@ -26,6 +26,9 @@ early: place
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci
+
+signoff-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
 
 ci:
 	bash .ci/run
