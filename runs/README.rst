@@ -10,6 +10,9 @@ Run                          Stage      Cells  WNS (ps)   TNS (ps) Hold   Overfl
 ============================ ========== ====== ========== ======== ====== ========= ====== =================
 `synth_full_rtl`_ (10babc9)  synthesis  43,851 -12 (est.) \-       \-     \-        \-     19,053 (6,937 in
                                                                                            standard cells)
+`effort_high`_ (c4934df)     synthesis  42,910 -10 (est.) \-       \-     \-        \-     19,101 (6,985 in
+                                                                                           standard cells)
 ============================ ========== ====== ========== ======== ====== ========= ====== =================
 
 .. _synth_full_rtl: synth_full_rtl.rst
+.. _effort_high: synth_effort_high.rst

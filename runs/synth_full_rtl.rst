@@ -25,12 +25,15 @@ Equivalence with the RTL         proved (``make eqcheck``, 28 s)
 ================================ ===================================
 
 The synthesis estimate counts wires, the clock tree and port buffers. Its two
-worst paths are the ``s_axis_tready`` output (ready flop to port, -12 ps)
-and the kernel lanes' product registers (-10 ps)::
+worst paths are these (the tool's report lines are in
+``tools/logs/synth_full_rtl.txt``):
 
-    Path from u_pixel_path.u_axis_in.ready$_DFF_P_/QN to s_axis_tready: ... slack -12.128
-    Path from u_correction.u_kernel_engine.gen_lane[7].u_lane.operand_intensity[4]$_DFFE_PP_/QN
-      to u_correction.u_kernel_engine.gen_lane[7].u_lane.product[14]$_DFFE_PP_/D: ... slack -10.343
+============================================= =================================== ===========
+Start                                         End                                 Slack (ps)
+============================================= =================================== ===========
+``u_pixel_path.u_axis_in.ready`` flop         port ``s_axis_tready``              -12
+``gen_lane[7].u_lane.operand_intensity[4]``   ``gen_lane[7].u_lane.product[14]``  -10
+============================================= =================================== ===========
 
 The output path is an artefact of the estimate, which takes an output on a
 real clock to lose the whole tree depth (36 ps here). Sign-off counts port
