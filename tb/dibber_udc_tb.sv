@@ -201,7 +201,16 @@ module dibber_udc_tb;
 
   function automatic void fail(string message);
     failures++;
-    if (failures <= 20) $error("cycle %0d: %s", core_cycle, message);
+    $error("cycle %0d: %s", core_cycle, message);
+  endfunction
+
+  // Output mismatches are reported for the first few beats, then counted
+  int beat_mismatches = 0;
+
+  function automatic void fail_beat(string message);
+    beat_mismatches++;
+    if (beat_mismatches <= 10) fail(message);
+    else failures++;
   endfunction
 
   // Watchdog
@@ -220,6 +229,18 @@ module dibber_udc_tb;
   bit reg_armed = 0;
   int core_reset_edges = 0;
   int reg_reset_edges = 0;
+
+  // Gaps on the streams draw from their own generators, so the frames of a
+  // run do not depend on the design's timing
+  int unsigned source_gap_state = 32'h1234_5678;
+  int unsigned sink_gap_state = 32'h8765_4321;
+
+  function automatic int percent(ref int unsigned state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return int'(state % 100) + 1;
+  endfunction
 
   // Pixel source
 
@@ -259,7 +280,7 @@ module dibber_udc_tb;
       source_phase = !source_phase;
       case (source_mode)
         SOURCE_HALF:   offer = source_phase;
-        SOURCE_RANDOM: offer = random_range(1, 100) > source_gap_percent;
+        SOURCE_RANDOM: offer = percent(source_gap_state) > source_gap_percent;
         default:       offer = 1'b1;
       endcase
       if (offer && !source_hold && source_queue.size() > 0) begin
@@ -325,12 +346,12 @@ module dibber_udc_tb;
     if (core_armed && seen_m_valid && m_axis_tready) begin
       if (model.expected.size() == 0) begin
         unexpected_beats++;
-        fail($sformatf("output beat %0d with no beat expected: %s user %0b last %0b", output_beats,
+        fail_beat($sformatf("output beat %0d with no beat expected: %s user %0b last %0b", output_beats,
                        pixel_text(seen_m_data), seen_m_user, seen_m_last));
       end else begin
         want = model.expected.pop_front();
         if (seen_m_data !== want.beat.data || seen_m_user !== want.beat.user || seen_m_last !== want.beat.last)
-          fail($sformatf("output frame %0d row %0d beat %0d (x %0d): got %s user %0b last %0b, expected %s user %0b last %0b",
+          fail_beat($sformatf("output frame %0d row %0d beat %0d (x %0d): got %s user %0b last %0b, expected %s user %0b last %0b",
                          want.frame, want.row, want.column, 2 * want.column, pixel_text(seen_m_data),
                          seen_m_user, seen_m_last, pixel_text(want.beat.data), want.beat.user, want.beat.last));
         if (track_latency && accept_cycles.size() > 0) begin
@@ -354,7 +375,7 @@ module dibber_udc_tb;
 
     // Next cycle's ready
     case (sink_mode)
-      SINK_RANDOM: m_axis_tready <= random_range(1, 100) > sink_gap_percent;
+      SINK_RANDOM: m_axis_tready <= percent(sink_gap_state) > sink_gap_percent;
       SINK_FETCH: begin
         // Low once for the beat at each eighth position, the phase moving each row
         low = 0;
@@ -364,7 +385,7 @@ module dibber_udc_tb;
         end else if (output_beat % 8 != fetch_phase) begin
           fetch_stalled = 0;
         end
-        m_axis_tready <= !low && random_range(1, 100) > sink_gap_percent;
+        m_axis_tready <= !low && percent(sink_gap_state) > sink_gap_percent;
       end
       default: m_axis_tready <= 1'b1;
     endcase
@@ -609,10 +630,8 @@ module dibber_udc_tb;
     read_reg(REG_ID, id);
     if (id[31:4] != ID_BASE[31:4]) fail($sformatf("ID reads %08h", id));
     lanes = id[3:0];
-    if (lanes < 1 || lanes > 8) begin
-      fail($sformatf("ID gives %0d kernel lanes", lanes));
-      lanes = 8;
-    end
+    if (lanes != expected_lanes) fail($sformatf("ID gives %0d kernel lanes, expected %0d", lanes, expected_lanes));
+    if (lanes < 1 || lanes > 8) lanes = 8;
   endtask
 
   // Frames
@@ -1563,6 +1582,7 @@ module dibber_udc_tb;
     endcase
 
     if (model.expected.size() != 0) fail($sformatf("%0d output beats never arrived", model.expected.size()));
+    if (beat_mismatches > 10) $display("%0d output beats differed from the model in all", beat_mismatches);
     $display("%s: %0d output beats, %0d frames checked, %0d core cycles", test_name, output_beats,
              output_frames, core_cycle);
     if (failures == 0) $display("BENCH PASS");
