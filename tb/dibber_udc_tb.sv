@@ -1561,10 +1561,11 @@ module dibber_udc_tb;
   // ------------------------------------------------------------------
 
   initial begin
-    int seed = 1;
+    int seed;
+    seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("lanes=%d", expected_lanes));
-    if ($value$plusargs("seed=%d", seed)) ;
+    void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
 
     case (test_name)
