@@ -43,3 +43,31 @@ for {set index 1} {$index < [llength $tier]} {incr index} {
     }
 }
 puts "Blockages: $strips hold-buffer strips, $closed closed gaps"
+
+# Register slave fence
+# The slave's registers are held to the north-west corner, above the west
+# delay column and down its channel to the lower tier, and its gates follow
+# them. The fence is inclusive, so other cells may share it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign $placed(delay0) dx0 dy0 dx1 dy1
+lassign $placed(luma0) lx0 ly0 lx1 ly1
+lassign $placed(list0) hx0 hy0 hx1 hy1
+set core [$block getCoreArea]
+set region [odb::dbRegion_create $block register_slave]
+set boxes [list \
+    [list [$core xMin] [expr {round(($dy1 + $halo) * $dbu)}] [expr {round(($hx0 - $halo) * $dbu)}] [$core yMax]] \
+    [list [expr {round(($dx1 + $halo) * $dbu)}] [expr {round(($ly1 + $halo) * $dbu)}] \
+          [expr {round(($hx0 - $halo) * $dbu)}] [expr {round(($dy1 + $halo) * $dbu)}]]]
+foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+}
+set group [odb::dbGroup_create $region register_slave]
+set members 0
+foreach inst [$block getInsts] {
+    if {[string match $::env(FLOW_REGISTER_SLAVE) [$inst getName]]} {
+        $group addInst $inst
+        incr members
+    }
+}
+puts "Fence: $members cells of the register slave in the north-west corner"

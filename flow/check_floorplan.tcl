@@ -108,6 +108,17 @@ foreach inst $macros {
 }
 check macros [expr {[llength $bad] == 0}] [expr {[llength $bad] ? [join [lrange $bad 0 4] "; "] : "18 unrotated, pins toward their channels"}]
 
+# Register slave in the north-west quarter of the core
+set bad 0
+set members 0
+foreach inst $cells {
+    if {![string match $::env(FLOW_REGISTER_SLAVE) [$inst getName]]} continue
+    incr members
+    lassign [$inst getLocation] x y
+    if {$x > [$core xMin] + [$core dx] / 4 || $y < [$core yMin] + [$core dy] / 2} { incr bad }
+}
+check register_slave [expr {$members > 0 && $bad == 0}] "$bad of $members registers outside the north-west quarter"
+
 # Keep-outs: no cell on a macro or in a blockage, the hold-buffer strips
 # beside every macro's pin edge among them
 set blockages [lmap blockage [$block getBlockages] { corners [$blockage getBBox] }]

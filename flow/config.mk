@@ -47,6 +47,7 @@ export FLOW_SCAN_FLOP           = SDFHx1_ASAP7_75t_R
 export FLOW_CHANNEL_UTILIZATION = 60
 export FLOW_MIN_GAP             = 6
 export FLOW_END_CAP             = 0.216
+export FLOW_REGISTER_SLAVE      = u_regs.*
 export MACRO_PLACEMENT_TCL      = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL     = $(FLOW_DIR)/blockages.tcl
 export MACRO_PLACE_HALO         = 1 1
