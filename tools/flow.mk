@@ -87,6 +87,8 @@ place-image: $(FLOW_RESULTS)/3_place.def
 	QT_QPA_PLATFORM=offscreen FLOW_LEFS='$(FLOW_LEFS)' FLOW_DEF=$< FLOW_IMAGE=$(abspath $(FLOW_IMAGE)) \
 		$(OPENROAD) -exit -no_splash flow/layout_image.tcl > $(FLOW_ROOT)/$(FLOW_WORK)/logs/asap7/dibber_udc/$(FLOW_VARIANT)/3_image.log 2>&1
 
-floorplan-check: $(FLOW_RESULTS)/3_place.def
-	FLOW_DEF=$(FLOW_RESULTS)/3_place.def $(FLOW_MAKE) run OPENROAD_EXE=$(OPENROAD) \
+FLOW_CHECK_DEF ?= $(FLOW_RESULTS)/3_place.def
+
+floorplan-check: $(FLOW_CHECK_DEF)
+	FLOW_DEF=$(abspath $(FLOW_CHECK_DEF)) $(FLOW_MAKE) run OPENROAD_EXE=$(OPENROAD) \
 		RUN_SCRIPT=$(FLOW_ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check
