@@ -13,7 +13,7 @@ all: bench synth place check-floorplan early eqcheck
 include tools/synth.mk
 include tools/eqcheck.mk
 include tb/bench.mk
--include tools/sim.mk
+include tools/sim.mk
 include tools/flow.mk
 
 # Placed layout checks
