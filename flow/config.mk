@@ -59,6 +59,10 @@ export FLOW_PDN_M5_PITCH  = 5.4
 export FLOW_PDN_M6_PITCH  = 5.4
 export FLOW_PDN_TOP_PITCH = 20
 export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
+# Drop estimate at placement, in mW for each macro
+export FLOW_MACRO_POWER    = fakeregfile_128x64 2.5 fakeram_256x64 2.0 fakeram_256x128 3.0 fakeram7_64x256 3.0
+export FLOW_INPUT_ACTIVITY = 0.2
+export FLOW_TYPICAL_LIBS   = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Placement
 export FLOW_SCAN_ROW_HEIGHT         = 10
