@@ -4,6 +4,7 @@
 #   make place          floorplan, macros, grid, scan and placement in build/flow
 #   make place-report   placement timing in func and shift, and the placed DEF
 #   make place-image    runs/layout_place.png from the placed DEF
+#   make place-ir       static drop of the grid at the typical corner
 #   make floorplan-check
 #
 # FLOW_NETLIST, FLOW_SDC and FLOW_WORK point a run elsewhere, such as a stub.
@@ -66,7 +67,7 @@ $(FLOW_STAMPS)/repair: flow/place_repair.tcl
 
 FLOW_STAGE_STAMPS = $(addprefix $(FLOW_STAMPS)/,floorplan macros grid stitch repair)
 
-.PHONY: place place-report place-image floorplan-check
+.PHONY: place place-report place-image floorplan-check place-ir
 place: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_STAGE_STAMPS)
 	$(FLOW_MAKE) place
 
@@ -76,6 +77,10 @@ place-report: place
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_shift \
 		FLOW_MODE=shift FLOW_CONSTRAINTS=$(FLOW_ROOT)/flow/constraints
 	cat $(FLOW_REPORTS)/place_timing_func.txt $(FLOW_REPORTS)/place_timing_shift.txt $(FLOW_REPORTS)/place_tready.txt | grep -v '^ '
+
+place-ir: place
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/ir_estimate.tcl RUN_LOG_NAME_STEM=3_ir \
+		FLOW_CONSTRAINTS=$(FLOW_ROOT)/flow/constraints | grep -A12 'IR report'
 
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
 FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
