@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .PHONY: all ci early signoff-ci signoff-mutants check-floorplan
 
-all: bench synth place check-floorplan early eqcheck
+all: bench synth place place-report place-image check-floorplan early eqcheck
 
 include tools/synth.mk
 include tools/eqcheck.mk
@@ -16,12 +16,12 @@ include tb/bench.mk
 include tools/sim.mk
 include tools/flow.mk
 
-# Placed layout checks
+# Placed layout checks, on the DEF that the placement report writes
 PLACED_DEF ?= build/flow/results/asap7/$(TOP)/base/3_place.def
 
-check-floorplan: place floorplan-check
+check-floorplan: place-report floorplan-check
 
-early: place
+early: place-report
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
 signoff-ci:
