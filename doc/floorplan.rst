@@ -1,0 +1,226 @@
+Dibber-UDC floorplan
+====================
+
+Dibber-UDC is placed as one flat block, a 1.6:1 rectangle with its long edge
+to the south, where both pixel streams enter and leave. The pixel datapath
+runs in a band along that edge, the macros stand in two rows above it, and
+the register port comes in from the west. This document derives the outline,
+pins, macro positions, channels and power grid that the layout scripts in
+``flow/`` build. The figures below are those of the first placement of the
+full netlist, whose run record is First placement of the full netlist.
+
+.. image:: ../runs/layout_place.png
+   :width: 100%
+
+The picture shows the placed block with the power grid and wires hidden.
+Hatched strips beside the macros' pin edges are placement blockages.
+
+Outline
+-------
+
+The core is sized from the synthesized netlist at 62% starting utilization,
+counting the standard cells and the macros. Its width is the square root of
+1.6 times the core area, rounded to 0.432 um (eight placement sites, nine M5
+tracks), and its height is the width over 1.6, rounded to whole rows of
+0.27 um. A margin of 1.08 um (four rows, twenty sites) separates core and die.
+
+================================ ==========================
+Quantity                         Value
+================================ ==========================
+Standard cells in the netlist    6,985 um2 (42,910 cells)
+Macros (18)                      12,382 um2
+Core area at 62%                 31,297 um2
+Core                             223.776 x 139.860 um
+Die                              225.936 x 142.020 um
+================================ ==========================
+
+Until RTL freeze the floorplan script computes the outline from whichever
+netlist it is given. At freeze the core size is written into
+``FLOW_CORE_SIZE`` in ``flow/config.mk``, and later netlists keep that
+outline.
+
+Pins
+----
+
+The pin order is the committed file ``flow/pins/dibber_udc.pins``, generated
+from the top level's ports by ``flow/pins/make_pin_order.py``. The generator
+fails if a port is left out or named wrongly.
+
+The south edge carries the 200 pins of the two pixel streams on M5, west to
+east in the order of the ISP spine:
+
+#. the framing bits of both streams, each input beside its output:
+   ``s_axis_tuser``, ``m_axis_tuser``, ``s_axis_tlast``, ``m_axis_tlast``,
+   ``s_axis_tvalid``, ``m_axis_tvalid``, ``s_axis_tready``,
+   ``m_axis_tready``,
+#. lane 0 R, G and B, then lane 1 R, G and B, as ``s_axis_tdata[0]``,
+   ``m_axis_tdata[0]``, ``s_axis_tdata[1]`` and so on up to bit 95.
+
+The pitch is 0.96 um, which is 20 M5 tracks, so the row spans 191 um and is
+centred on the core, leaving 16 um at each end. Each color's shading,
+subtract and blend logic then sits above its own 32 pins.
+
+The west edge carries the other 149 pins. From north to south they are the
+register port by channel (write address, write data, write response, read
+address, read data), ``irq``, ``clk_reg``, ``rst_reg_n``, ``clk_core``,
+``rst_core_n``, ``scan_mode``, ``scan_en`` and the 16 ``scan_in`` and
+``scan_out`` pairs. The pitch is the core height over the pin count, rounded
+down to 0.192 um, which is whole tracks on both M4 (0.048 um) and M6
+(0.064 um). For this outline that is 0.768 um. Pins alternate between M4 and
+M6, so each layer has a pin every 1.536 um. Every pin reaches 0.24 um into
+the die from its edge.
+
+Macros
+------
+
+Each macro has all of its signal pins on one long edge, on M4, so it is
+placed unrotated: R0 puts the pins to the west, MY to the east. The pin edge
+always faces the channel that holds the macro's own logic.
+
+============== ================================================== ======= ===================
+Macro          Instance                                           Orient  Lower left (um)
+============== ================================================== ======= ===================
+delay0         ``u_pixel_path.u_row_delay.u_delay_ram0``          MY      1.080, 31.080
+delay1         ``u_pixel_path.u_row_delay.u_delay_ram1``          R0      208.136, 31.080
+luma0          ``u_pixel_path.u_luma_window.u_line_ram0``         MY      21.688, 31.080
+luma1          ``u_pixel_path.u_luma_window.u_line_ram1``         R0      187.528, 31.080
+bank0 to 7     ``u_correction.u_corr_banks.gen_bank[n]``          MY, R0  44.712 to 173.000,
+                                                                          31.080
+tile0          ``u_pixel_path.u_shading.u_tile_ram0``             MY      21.600, 98.940
+list0          ``u_correction.u_highlight_store.u_list_ram0``     MY      46.008, 98.940
+kernel0        ``u_correction.u_kernel_engine.u_kernel_ram0``     MY      68.904, 94.140
+kernel1        ``u_correction.u_kernel_engine.u_kernel_ram1``     R0      123.754, 94.140
+list1          ``u_correction.u_highlight_store.u_list_ram1``     R0      163.080, 98.940
+tile1          ``u_pixel_path.u_shading.u_tile_ram1``             R0      187.488, 98.940
+============== ================================================== ======= ===================
+
+The south band is 30 um high and holds the pixel datapath. The lower tier
+starts on top of it. The two row-delay macros (84 um high) stand against the
+west and east edges with their pins toward the centre and nothing stacked on
+them. Beside them, facing the centre too, are the luma line macros of lane 0
+and lane 1. The eight banks stand between the luma macros in facing pairs,
+bank 2k in MY and bank 2k+1 in R0, so each pair shares one channel. The
+kernel macros face each other in the middle of the north edge, a highlight
+list stands on each side of them with its pins toward the kernels, and the
+gain tiles stand outermost over their lanes. The kernel engine fills the
+space between the tiers above the banks. The register slave is fenced into
+the north-west corner, above the west delay column and down its channel to
+the lower tier. West-edge signals reach it over the delay macro on M5 to M7,
+since the macros block only M1 to M4.
+
+This arrangement departs from the plan in two ways, both because the lower
+tier is too narrow.
+
+* The gain tiles were to share the lower tier with the luma macros, a facing
+  pair over each lane. The delay columns with their channels take 41.2 um,
+  the two lane pairs 83.3 um, the eight banks 66.9 um, the pin share of the
+  four bank channels 39.2 um, and the five gaps between groups 10 um. That is
+  240.6 um against a core 223.8 um wide, before any of the banks' pipelines.
+  The tiles moved to the north edge, where they are read once every two
+  beats at an address from the row and column counts, so the longer wires
+  cost little. With them gone the tier has 16.0 um for each bank channel.
+* Each bank channel would need 24.2 um to hold the pair's whole
+  read-add-write pipeline: 9.8 um for the pins and 14.4 um for the rest of
+  the pipeline. In the 16.0 um available, 43% of that rest fits, and the
+  placer puts the remainder just above the banks, beside the kernel engine
+  that feeds them.
+
+Channels
+--------
+
+A channel is sized from the macro pins that face it. Every macro input needs
+50 ps of hold at every corner, which we allow for with five BUFx2 cells an
+input. Every signal pin has one register beside it, since read data goes
+straight into a register and the macros' inputs are driven from registers.
+With the hold buffers and registers at 60% density along the macro's edge,
+plus 1 um for pin access, the width of one macro's share is
+
+   w = (inputs x 5 x 0.0729 um2 + signals x 0.3645 um2) / (0.6 x edge) + 1 um
+
+where 0.0729 um2 is a BUFx2 and 0.3645 um2 a scan flop (SDFHx1). Clock pins
+and inputs held by tie cells are left out of the counts, since they need no
+hold buffers. Widths are rounded up to 0.216 um.
+
+=========================== ====== ======= ========= ========== ============
+Macro                       Inputs Signals Edge (um) Share (um) Channel (um)
+=========================== ====== ======= ========= ========== ============
+fakeram_256x64 (tile, luma) 74     138     42.0      4.07       4.10
+fakeram_256x128 (delay)     132    260     84.0      3.83       3.89
+fakeram7_64x256 (kernel)    248    504     46.8      10.76      21.60 (pair)
+fakeregfile_128x64 (bank)   76     140     33.6      4.91       15.98 (pair)
+=========================== ====== ======= ========= ========== ============
+
+The bank channel adds the pipeline's registers beyond those at the pins,
+found by their names under ``gen_bank[n]``, with as much area again for the
+adders and forwarding muxes between them. That comes to 14.4 um a pair, of
+which 6.2 um fit (see Macros).
+
+Blockages keep the channels for their own logic:
+
+* Beside each pin edge, past the macro's 1 um halo and the rows' end cap,
+  a hard blockage as wide as the hold buffers of that edge need at 60%
+  (1.1 to 3.2 um). The global placer fills soft blockages like open rows,
+  so these are hard, and they must be removed ahead of hold repair.
+* Gaps narrower than 6 um between the back edges of two macros are closed.
+  Three such gaps are between the bank pairs.
+
+Power grid
+----------
+
+============= ========== ========== ========== ==========================================
+Layer         Direction  Width (um) Pitch (um) Role
+============= ========== ========== ========== ==========================================
+M1, M2        along rows 0.018      0.54       rails on every row
+M5            vertical   0.120      5.4        straps, 7% of the layer's tracks
+M6            horizontal 0.288      5.4        straps
+M7            vertical   0.544      20         straps carrying vias up to M8
+M8            horizontal 1.6        20         power only, supply pins
+M9            vertical   1.6        20         power only, supply pins
+M5 over SRAMs vertical   0.120      2.7        macro grid to each SRAM's M4 supply pins
+============= ========== ========== ========== ==========================================
+
+The M6 to M7 vias use a cut pitch of 0.08 um and the M8 to M9 vias 0.114 um,
+which keeps the via arrays within the design rules above M6. The core grid's
+straps stop 0.5 um from each SRAM. With 1 um the rails of the row above each
+delay column had no via up, and that row set the worst drop.
+
+The static drop was estimated at placement at the typical corner
+(``make place-ir``), with vectorless cell power at an input activity of 0.2
+(74 mW) and the specification's figures for the macros (2.5 mW each 128x64,
+2 mW each 256x64 and 3 mW each larger macro, 44 mW in all). The supplies are
+fed over their M8 and M9 pins. The worst drop was 13.3 mV on VDD and 13.2 mV
+on VSS, 1.9% of 0.7 V, against the specification's 3% per rail. The clock
+tree will add power, so the margin is worth keeping.
+
+Scan
+----
+
+After the floorplan every plain rising-edge flop is swapped for the scan
+flop of the same drive and threshold, with its enable on ``scan_en``. The
+flops of the two reset synchronizers stay out of the chains. After a first
+global placement the 11,554 scan flops are cut into 16 chains by location,
+each inside one clock domain: 15 chains of 730 or 731 flops on ``clk_core``
+and one of 594 on ``clk_reg``. A domain's flops are split into vertical
+slabs of equal count, and each slab is walked in 10 um rows of alternating
+direction. The scan flop has only QN, so each chain inverts. Each chain ends
+on a buffer that drives its ``scan_out`` port. The placer's repair builds
+``scan_en`` into a buffer tree of 708 leaf nets with at most 32 loads each.
+
+Checking the floorplan
+----------------------
+
+``make floorplan-check`` runs ``flow/check_floorplan.tcl`` on the placed DEF
+and fails on any of these:
+
+* an outline that is not 1.6:1, or more than 75% of the core in cells and
+  macros,
+* a macro that is missing, rotated, outside the core, overlapping another,
+  facing the die edge or facing another macro within 3 um,
+* a cell in a blockage or on a macro, or a register-slave register outside
+  the north-west quarter of the core,
+* a pin that is missing, on the wrong edge or layer, or out of order, or a
+  south pitch other than 0.96 um,
+* a signal pin or wire above M7, or a supply net without M8 and M9 straps,
+* a scan chain that does not run from ``scan_in[i]`` to ``scan_out[i]``,
+  mixes clock domains, ends on a synchronizer flop, or is out of balance,
+  and any scan flop outside the chains.
