@@ -1,5 +1,4 @@
-# Placement timing in one mode at the slow corner, with ideal clocks, and the
-# placed DEF for the open tools and the early sign-off run
+# Placement timing in one mode at the slow corner, with ideal clocks
 
 set mode $::env(FLOW_MODE)
 set results $::env(RESULTS_DIR)
@@ -12,10 +11,6 @@ read_db $results/3_place.odb
 read_sdc $::env(FLOW_CONSTRAINTS)/$mode.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
-
-if {$mode eq "func"} {
-    write_def $results/3_place.def
-}
 
 # Worst paths: slack, logic depth, start and end
 set rows [list]
