@@ -1,7 +1,8 @@
 # Layout flow: the stock OpenROAD flow scripts run by laypnr, from the
 # synthesized netlist to placement
 #
-#   make place          floorplan, macros, grid, scan and placement in build/flow
+#   make place          floorplan, macros, grid, scan and placement in build/flow,
+#                       and the placed DEF
 #   make place-report   placement timing in func and shift, and the placed DEF
 #   make place-image    runs/layout_place.png from the placed DEF
 #   make place-ir       static drop of the grid at the typical corner
@@ -70,6 +71,7 @@ FLOW_STAGE_STAMPS = $(addprefix $(FLOW_STAMPS)/,floorplan macros grid stitch rep
 .PHONY: place place-report place-image floorplan-check place-ir
 place: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_STAGE_STAMPS)
 	$(FLOW_MAKE) place
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_place_def.tcl RUN_LOG_NAME_STEM=3_def > /dev/null
 
 place-report: place
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_func \
