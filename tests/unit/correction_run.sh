@@ -25,6 +25,14 @@ for l in $lanes; do
         --top-module correction_tb -GLANES=$l -Mdir "$dir" -o correction_tb $sources \
         >"$dir/build.log" 2>&1 || { tail -30 "$dir/build.log"; exit 1; }
 
+    # Highlights a row that fit a 1,024-wide stripe with no stall at this
+    # lane count: N * ceil(16/L) + 32 <= 7W/8
+    steps=$(( (16 + l - 1) / l ))
+    fit=$(( (896 - 32) / steps ))
+    [ "$fit" -gt 256 ] && fit=256
+    nostall=0
+    [ "$l" -eq 8 ] && nostall=1
+
     # name and plusargs of each case
     while read -r name args; do
         [ -z "$name" ] && continue
@@ -34,6 +42,7 @@ for l in $lanes; do
         if grep -q "^correction_tb PASS" "$log"; then
             passed=$((passed + 1))
             echo "PASS lanes=$l $name: $(grep 'engine overhead' "$log" | sed 's/correction_tb: //')"
+            grep -E 'forwarded|held back' "$log" | sed 's/correction_tb: /    /'
         else
             failed=$((failed + 1))
             echo "FAIL lanes=$l $name ($log)"
@@ -46,7 +55,8 @@ hazard   +test=hazard +width=96 +height=32 +records=120 +take=100 +seed=13
 odd      +test=basic +width=34 +height=34 +records=40 +take=90 +frames=5 +seed=14
 narrow   +test=basic +width=64 +height=32 +records=256 +take=100 +seed=15
 kernel   +test=kernel +width=160 +height=36 +records=90 +frames=7 +seed=16
-workload +test=workload +width=1024 +height=32 +records=256 +take=100 +emit=100 +frames=3 +seed=17
+workload +test=workload +width=1024 +height=32 +records=256 +take=100 +emit=100 +frames=3 +no_stall=$nostall +seed=17
+fit      +test=basic +width=1024 +height=32 +records=$fit +take=100 +emit=100 +frames=3 +no_stall=1 +seed=18
 CASES
 done
 echo "$passed passed, $failed failed"

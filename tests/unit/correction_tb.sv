@@ -246,6 +246,27 @@ module correction_tb #(
         end
     end
 
+    // Forwarding coverage: reads that took the sum of the write one, two or
+    // three cycles ahead instead of the macro's word
+    int forwarded [3] = '{0, 0, 0};
+
+    for (genvar b = 0; b < 8; b++) begin : gen_cover
+        always @(posedge clk) begin
+            if (dut.u_corr_banks.gen_bank[b].u_pipe.add1_q) begin
+                for (int k = 0; k < 3; k++) begin
+                    if (dut.u_corr_banks.gen_bank[b].u_pipe.forward[k]) forwarded[k]++;
+                end
+            end
+        end
+    end
+
+    // List reads held back by a record write in the same cycle
+    int list_conflicts = 0;
+
+    always @(posedge clk) begin
+        if (dut.u_highlight_store.read_request && !dut.u_highlight_store.read_grant) list_conflicts++;
+    end
+
     // Job trace, with +trace=1
     int trace;
 
@@ -295,6 +316,7 @@ module correction_tb #(
     bit  in_ended = 0;
     bit  paused = 0;
     int  stall_cycles = 0;
+    int  waiting = 0;
     int  stall_cycles_late = 0;
     int  samples_checked = 0;
     int  nonzero_samples = 0;
@@ -476,7 +498,8 @@ module correction_tb #(
                         out_sample++;
                         continue;
                     end
-                    released_row = out_row + 1;
+                    // The detector finds row y's highlights while output row y is formed
+                    released_row = out_row;
                     if (out_row == abort_row && in_open) begin
                         @(negedge clk);
                         corr_take = 1'b0;
@@ -512,7 +535,12 @@ module correction_tb #(
             @(negedge clk);
             corr_take = 1'b0;
 
-            if (stall_cycles > 2000000) fail("no correction sample for too long");
+            if (want && !corr_valid) waiting++;
+            else if (corr_take) waiting = 0;
+            if (waiting > 100000) begin
+                fail("no correction sample for 100,000 cycles");
+                break;
+            end
         end
 
         $display("loop exit: frame %0d errors %0d keep %0d", out_frame, errors, keep_going);
@@ -520,6 +548,12 @@ module correction_tb #(
                  samples_checked, nonzero_samples, overhead_rows);
         $display("correction_tb: init %0d cycles, stall %0d cycles (%0d after frame 0), engine overhead at most %0d cycles",
                  init_cycles, stall_cycles, stall_cycles_late, overhead_max);
+        $display("correction_tb: forwarded from the write 1, 2 and 3 cycles ahead: %0d, %0d, %0d",
+                 forwarded[0], forwarded[1], forwarded[2]);
+        $display("correction_tb: %0d list reads held back by a record write", list_conflicts);
+        if (test == "basic" && list_conflicts == 0) fail("no list read met a record write");
+        if (test == "hazard" && (forwarded[0] == 0 || forwarded[1] == 0 || forwarded[2] == 0))
+            fail("a forwarding distance was never used");
         if (expect_no_stall != 0 && stall_cycles_late != 0) fail("the sample stream stalled");
         if (samples_checked != frames * height * width / 2) fail("not every sample was checked");
         if (errors == 0) $display("correction_tb PASS");
