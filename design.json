@@ -38,7 +38,7 @@
     "files": ["model/udc_model_pkg.sv", "tb/udc_tb_pkg.sv", "tb/dibber_udc_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 8,
     "plusargs": [
       "+test=workload",
       "+test=idle",
