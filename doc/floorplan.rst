@@ -160,7 +160,9 @@ Blockages keep the channels for their own logic:
 * Beside each pin edge, past the macro's 1 um halo and the rows' end cap,
   a hard blockage as wide as the hold buffers of that edge need at 60%
   (1.1 to 3.2 um). The global placer fills soft blockages like open rows,
-  so these are hard, and they must be removed ahead of hold repair.
+  so these are hard. Each belongs to its macro, and the clock tree step
+  removes them first (``flow/strips_off.tcl``), so that hold repair can use
+  the room.
 * Gaps narrower than 6 um between the back edges of two macros are closed.
   Three such gaps are between the bank pairs.
 

@@ -2,7 +2,7 @@
 # The strip beside each pin edge is kept for the hold buffers of the macro's
 # inputs. The global placer fills soft blockages like open rows, so the strips
 # are hard, and they come off ahead of hold repair. Each strip starts past the
-# end cap of the rows that the macro's halo cuts.
+# end cap of the rows that the macro's halo cuts, and belongs to its macro.
 # Gaps between the back edges of two macros that are too narrow for useful
 # rows are closed to all cells.
 
@@ -22,7 +22,7 @@ foreach role [lsort [array names placed]] {
     } else {
         set region [list [expr {$x1 + $halo}] $y0 [expr {$x1 + $halo + $width}] $y1]
     }
-    create_blockage -region $region
+    create_blockage -region $region -inst [$macro($role) getName]
     incr strips
 }
 

@@ -74,6 +74,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT    = 100
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
+# Clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/strips_off.tcl
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

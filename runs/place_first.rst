@@ -92,8 +92,8 @@ Not checked
 
 Hold, the clock trees, routing and the routed drop are later steps and were
 not run. The drop is an estimate from vectorless cell power without the
-clock tree. The hold-buffer strips are hard blockages that the hold repair
-step must remove first. The power grid reports 122 M4 to M5 vias that it
+clock tree. The hold-buffer strips are hard blockages, and the hook that
+removes them ahead of the clock tree was tried only on the placed database. The power grid reports 122 M4 to M5 vias that it
 could not place at the east edge of each kernel macro, where the macro grid's
 strap meets the end of its supply pins; the other vias of those macros are
 in place. The scan chains were traced by the check but not shifted in
