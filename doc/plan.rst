@@ -129,8 +129,7 @@ Pixel (x, y) is a highlight when all of these hold:
 - ``Y(x, y) > Y`` of the four later neighbours, (x+1, y), (x-1, y+1),
   (x, y+1) and (x+1, y+1).
 
-A plateau of equal luma therefore gives exactly one highlight, its first pixel
-in raster order, and the two pixels of one beat are never both highlights.
+A plateau of equal luma therefore gives exactly one highlight, its last pixel in raster order, and the two pixels of one beat are never both highlights.
 The detector emits at most one record a beat, in raster order:
 
 ====== ========= ===================================

@@ -188,11 +188,9 @@ package udc_model_pkg;
             open_frame();
             take(beat);
           end else begin
-            // The stray beat becomes pixel 0 of a broken frame
+                        // A stray beat is dropped with no frame to pad, and so are the
+            // beats after it until a TUSER
             frame_errors++;
-            open_frame();
-            store(beat);
-            close_frame(1);
             state = HUNT;
           end
         end

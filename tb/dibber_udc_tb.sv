@@ -994,9 +994,9 @@ module dibber_udc_tb;
     write_reg(REG_IRQ_STATUS, IRQ_FRAME_ERROR);
     expect_irq_status(IRQ_FRAME_DONE, "framing, after W1C");
 
-    // Beats without TUSER where a frame must start, last because the rest of
-    // the run follows from it. The first becomes pixel pair 0 of a broken
-    // frame, and the others are dropped until the next TUSER.
+        // Beats without TUSER where a frame must start, last because the rest of
+    // the run follows from it. They are dropped with no frame to pad, and
+    // the first raises the framing error.
     errors = model.frame_errors;
     source_mode = SOURCE_FULL;
     beats.delete();
