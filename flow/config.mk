@@ -84,3 +84,6 @@ export MAX_ROUTING_LAYER = M7
 # Floorplan check
 export FLOW_MAX_UTILIZATION = 75
 export FLOW_MIN_CHANNEL     = 3
+
+# Clock tree and routing
+include $(FLOW_DIR)/config_route.mk

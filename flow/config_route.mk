@@ -1,0 +1,26 @@
+# Dibber-UDC layout settings from the clock tree on, by stage of the flow
+
+# Corners
+# The stages from the clock tree on see the slow and the fast corner
+# together, with the SRAMs' typical view in both. FLOW_ROUTE_STAGES is set by
+# the route targets alone, so that placement keeps its single corner.
+ifeq ($(FLOW_ROUTE_STAGES),1)
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+endif
+
+# Clock tree
+# Skew is bounded so that the builder does not spend it on data paths.
+export FLOW_ROUTE_SDC   = $(FLOW_SDC)
+export CTS_ARGS         = -max_skew 20 -max_slew 55 -root_buf BUFx12f_ASAP7_75t_R
+export FLOW_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_R
+export FLOW_MACRO_CLOCK_PINS   = clk rclk wclk
+export FLOW_MACRO_CLOCK_GATE   = ICGx4_ASAP7_75t_R
+export PRE_CTS_TCL      = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL     = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Timing repair
+export HOLD_SLACK_MARGIN = 10
+export FLOW_HOLD_CELLS   = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
