@@ -15,6 +15,7 @@ include tools/eqcheck.mk
 include tb/bench.mk
 include tools/sim.mk
 include tools/flow.mk
+include tools/route.mk
 
 # Placed layout checks, on the DEF that the placement report writes
 PLACED_DEF ?= build/flow/results/asap7/$(TOP)/base/3_place.def
