@@ -45,6 +45,8 @@ module udc_corr_banks (
 );
 
     // Geometry
+    // The configuration is held from before the start-up clear, so the
+    // derived limits are taken once, at core_init.
     logic [9:0]  width_minus1;
     logic [5:0]  last_group;
     logic [2:0]  last_index;
@@ -52,12 +54,17 @@ module udc_corr_banks (
     logic [11:0] height_minus3;
     logic [11:0] height_minus4;
 
-    assign width_minus1 = half_width - 10'd1;
+    always_ff @(posedge clk) begin
+        if (core_init) begin
+            width_minus1 <= half_width - 10'd1;
+            height_minus1 <= cfg_height - 12'd1;
+            height_minus3 <= cfg_height - 12'd3;
+            height_minus4 <= cfg_height - 12'd4;
+        end
+    end
+
     assign last_group = width_minus1[8:3];
     assign last_index = width_minus1[2:0];
-    assign height_minus1 = cfg_height - 12'd1;
-    assign height_minus3 = cfg_height - 12'd3;
-    assign height_minus4 = cfg_height - 12'd4;
 
     // Output position
     logic        take;
@@ -312,6 +319,7 @@ module udc_corr_banks (
     logic             a_row0_q;
     logic [2:0]       a_next_q;
     logic [2:0]       a_last_q;
+    logic             a_on_last_q;
     logic [7:0][59:0] a_data_q;
     logic             b_valid_q;
     logic             b_row0_q;
@@ -335,7 +343,7 @@ module udc_corr_banks (
     assign consume = take | ~sample_valid_q;
     assign load_from_a = consume & a_valid_q;
     assign load_from_b = consume & ~a_valid_q & b_valid_q;
-    assign a_drained = load_from_a & (a_next_q == a_last_q);
+    assign a_drained = load_from_a & a_on_last_q;
     assign move_b = b_valid_q & (~a_valid_q | a_drained);
     assign land_load = land_q & ~pend_drop_q[2] & ~(rebuild & pend_row0_q[2]);
 
@@ -394,8 +402,10 @@ module udc_corr_banks (
             a_row0_q <= b_row0_q;
             a_last_q <= b_last_q;
             a_next_q <= load_from_b ? 3'd1 : 3'd0;
+            a_on_last_q <= load_from_b ? (b_last_q == 3'd1) : (b_last_q == 3'd0);
         end else if (load_from_a) begin
             a_next_q <= a_next_q + 3'd1;
+            a_on_last_q <= (a_next_q + 3'd1) == a_last_q;
         end
     end
 

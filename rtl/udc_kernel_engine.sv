@@ -400,6 +400,8 @@ module udc_kernel_engine #(
     logic [10:0]             base_next;
     logic [3:0]              step_next;
     logic [LANES-1:0]        mask_next;
+    logic [LANES-1:0]        mask_first;
+    logic [LANES-1:0]        mask_later;
 
     function automatic logic [LANES-1:0] lane_mask(input logic [3:0] step, input logic [10:0] base,
                                                    input logic [9:0] limit);
@@ -413,9 +415,12 @@ module udc_kernel_engine #(
     endfunction
 
     assign execute = active_q & advance;
+    // Both masks are formed in parallel, so the late capture only selects
     assign step_next = capture_q ? 4'd0 : step_q + 4'd1;
     assign base_next = capture_q ? hold_first_q : base_q + 11'(LANES);
-    assign mask_next = lane_mask(step_next, base_next, half_width);
+    assign mask_first = lane_mask(4'd0, hold_first_q, half_width);
+    assign mask_later = lane_mask(step_q + 4'd1, base_q + 11'(LANES), half_width);
+    assign mask_next = capture_q ? mask_first : mask_later;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -538,7 +543,7 @@ module udc_kernel_engine #(
         end
     end
 
-    // Products to the banks, in the cycle after the bank read
+    // Products to the banks, summed and rotated in the cycle after the bank read
     udc_lane_rotator #(
         .LANES (LANES),
         .WIDTH (57)

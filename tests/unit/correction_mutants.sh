@@ -47,9 +47,11 @@ mutate no_forward_1 udc_bank_pipe.sv \
 mutate no_forward_3 udc_bank_pipe.sv \
     "assign forward[2] = match[2] & ~match[1] & ~match[0];" \
     "assign forward[2] = 1'b0;"
-mutate older_forward_first udc_bank_pipe.sv \
+# Writes one and two cycles ahead never share a word of one bank, so the
+# youngest-first rule is tested against the write three cycles ahead.
+mutate oldest_forward_first udc_bank_pipe.sv \
     "assign forward[0] = match[0];" \
-    "assign forward[0] = match[0] & ~match[1];"
+    "assign forward[0] = match[0] & ~match[2];"
 mutate no_saturation udc_bank_pipe.sv \
     "sum2[20*color +: 20] = total[20] ? 20'hfffff : total[19:0];" \
     "sum2[20*color +: 20] = total[19:0];"

@@ -177,6 +177,9 @@ module correction_tb #(
         while (positions.size() < count) begin
             int x;
             int y = urand(1, height - 2);
+            // Half the records at the top, which row 0 of the next frame
+            // reads, and half in the last row, written during that walk
+            if (test == "collide") y = (urand(0, 1) == 0) ? urand(1, 17) : height - 2;
             if (test == "hazard") begin
                 x = base_x + hazard_spots[urand(0, 5)];
             end else begin
@@ -463,7 +466,8 @@ module correction_tb #(
                 if (out_row == height - 1 && !in_ended) row_gate = 0;
             end
 
-            if (in_open && !in_ended && in_frame == out_frame && out_row >= height - 2 && out_sample > 0
+            if (in_open && !in_ended && in_frame == out_frame
+                && (out_row == height - 1 || (out_row == height - 2 && out_sample > 0))
                 && (emitted == frame_records.size() || int'(frame_records[emitted][21:10]) > released_row)) begin
                 end_input_frame();
                 continue;
@@ -551,7 +555,7 @@ module correction_tb #(
         $display("correction_tb: forwarded from the write 1, 2 and 3 cycles ahead: %0d, %0d, %0d",
                  forwarded[0], forwarded[1], forwarded[2]);
         $display("correction_tb: %0d list reads held back by a record write", list_conflicts);
-        if (test == "basic" && list_conflicts == 0) fail("no list read met a record write");
+        if (test == "collide" && list_conflicts == 0) fail("no list read met a record write");
         if (test == "hazard" && (forwarded[0] == 0 || forwarded[1] == 0 || forwarded[2] == 0))
             fail("a forwarding distance was never used");
         if (expect_no_stall != 0 && stall_cycles_late != 0) fail("the sample stream stalled");
@@ -563,8 +567,9 @@ module correction_tb #(
 
     // Time-out
     initial begin
-        #50000000;
-        $display("correction_tb FAIL: time-out");
+        #5000000;
+        $display("correction_tb FAIL: time-out at output frame %0d row %0d sample %0d, %0d of %0d records emitted",
+                 out_frame, out_row, out_sample, emitted, frame_records.size());
         $finish;
     end
 
