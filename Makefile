@@ -15,6 +15,8 @@ include tools/eqcheck.mk
 include tb/bench.mk
 include tools/sim.mk
 include tools/flow.mk
+include tools/power.mk
+include tests/power/power.mk
 include tools/route.mk
 
 # Placed layout checks, on the DEF that the placement report writes

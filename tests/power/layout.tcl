@@ -1,0 +1,29 @@
+# Libraries of one corner, the LEFs and the stage's DEF, for the power and
+# metrics scripts
+
+set platform $::env(ASAP7_PLATFORM)
+set nldm $platform/lib/NLDM
+
+# Liberty of the corner named by LAYOUT_CORNER (TT, SS or FF). The macros
+# have a single view.
+if {[info exists ::env(LAYOUT_CORNER)]} {
+    set corner $::env(LAYOUT_CORNER)
+    foreach flavour {RVT LVT SLVT} {
+        foreach family {AO INVBUF OA SIMPLE} {
+            read_liberty [lindex [lsort [glob $nldm/asap7sc7p5t_${family}_${flavour}_${corner}_nldm_2*.lib*]] 0]
+        }
+        read_liberty $nldm/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+    }
+    foreach macro $::env(LAYOUT_MACROS) {
+        read_liberty $nldm/$macro.lib
+    }
+}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro $::env(LAYOUT_MACROS) {
+    read_lef $platform/lef/$macro.lef
+}
+read_def $::env(LAYOUT_DEF)

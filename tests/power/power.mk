@@ -1,0 +1,71 @@
+# Power of the bench's power runs at the typical corner (TT, 0.7 V, 25 C)
+#   make power                      placed layout, parasitics estimated
+#   make power LAYOUT_STAGE=final   final layout, extracted parasitics
+# The layout settings below also serve scan-sim and metrics.
+
+# Layout of the stage
+LAYOUT_STAGE   ?= place
+LAYOUT_RESULTS ?= build/flow/results/asap7/dibber_udc/base
+layout_name_place = 3_place
+layout_name_cts   = 4_cts
+layout_name_final = 6_final
+LAYOUT_DEF     ?= $(LAYOUT_RESULTS)/$(layout_name_$(LAYOUT_STAGE)).def
+LAYOUT_SPEF    ?= $(if $(filter final,$(LAYOUT_STAGE)),$(LAYOUT_RESULTS)/6_final.spef)
+LAYOUT_MACROS  := fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeregfile_128x64
+ASAP7_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+export LAYOUT_STAGE LAYOUT_DEF LAYOUT_SPEF LAYOUT_MACROS ASAP7_PLATFORM
+
+POWER_DIR     := build/power
+POWER_WORK     = $(POWER_DIR)/$(LAYOUT_STAGE)
+POWER_RUNS    := workload idle halfrate
+POWER_NETLIST  = $(POWER_WORK)/dibber_udc.v
+POWER_MODELS  := $(POWER_DIR)/cells.v
+POWER_SDC     ?= flow/constraints/func.sdc
+POWER_REPORTS  = $(foreach run,$(POWER_RUNS),$(POWER_WORK)/$(run).rpt)
+
+.PHONY: power power-netlist
+.SECONDARY: $(POWER_REPORTS) $(foreach run,$(POWER_RUNS),$(POWER_WORK)/$(run).saif)
+
+power-netlist: $(POWER_NETLIST)
+
+# Netlist of the stage's DEF
+$(POWER_NETLIST): $(LAYOUT_DEF) tests/power/write_netlist.tcl tests/power/layout.tcl
+	mkdir -p $(@D)
+	NETLIST=$@ openroad -no_init -exit tests/power/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	    || { tail -n 20 $(@D)/netlist.log; exit 1; }
+
+$(POWER_MODELS): tests/power/cell_models.py sim/ICGx1_ASAP7_75t_R.sv
+	mkdir -p $(@D)
+	python3 $< $(ASAP7_PLATFORM)/verilog/stdcell $@ sim/ICGx1_ASAP7_75t_R.sv
+
+# Macro and clock-gate models, cells, netlist, then the bench and its window
+$(POWER_WORK)/sources.f: $(POWER_NETLIST) $(POWER_MODELS) tb/files.f
+	{ ls sim/*.v sim/*.sv; echo $(POWER_MODELS); echo $(POWER_NETLIST); cat tb/files.f; \
+	  echo tests/power/power_window.sv; } > $@
+
+# Activity
+# The whole run goes first on the netlist. It must pass, and it prints the
+# window of steady traffic. A second run then records that window alone and
+# stops at its end.
+$(POWER_WORK)/%.saif: $(POWER_WORK)/sources.f tests/power/power_window.sv tests/power/saif_pins.py
+	$(call NETLIST_SIM,$(@D)/cache) -f $< --top dibber_udc_tb --top power_window +test=$* +period_ns=0.709 \
+	    > $(@D)/$*.bench.log 2>&1; \
+	    [ "$$(grep -v '^FIGURE \|^POWER ' $(@D)/$*.bench.log | grep . | tail -1)" = "BENCH PASS" ] \
+	    || { tail -n 20 $(@D)/$*.bench.log; echo "$*: the bench fails on the netlist"; exit 1; }
+	set -- $$(grep '^POWER WINDOW' $(@D)/$*.bench.log); \
+	$(call NETLIST_SIM,$(@D)/cache) -f $< --top dibber_udc_tb --top power_window +test=$* +period_ns=0.709 +power_window_stop \
+	    $(call NETLIST_ACTIVITY,$(@D)/$*.nets.saif,$$3) > $(@D)/$*.window.log 2>&1 \
+	    || { tail -n 20 $(@D)/$*.window.log; echo "$*: the window run fails"; exit 1; }; \
+	echo "window $$3 to $$4 ps, $$(( ($$4 - $$3) / 709 )) core cycles" > $(@D)/$*.window
+	python3 tests/power/saif_pins.py $(POWER_NETLIST) $(@D)/$*.nets.saif $@
+
+$(POWER_WORK)/%.rpt: $(POWER_WORK)/%.saif tests/power/power.tcl tests/power/layout.tcl $(POWER_SDC)
+	POWER_RUN=$* POWER_SAIF=$< POWER_REPORT=$@ POWER_SDC=$(POWER_SDC) POWER_WINDOW="$$(cat $(@D)/$*.window)" \
+	    openroad -no_init -exit tests/power/power.tcl > $(@D)/$*.power.log 2>&1 \
+	    || { tail -n 20 $(@D)/$*.power.log; rm -f $@; exit 1; }
+
+# Reports of the stage, copied up, and the ratios
+power: $(POWER_REPORTS)
+	cp $^ $(POWER_DIR)/
+	python3 tests/power/power_summary.py $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).rpt) \
+	    | tee $(POWER_DIR)/summary.txt; exit $${PIPESTATUS[0]}
