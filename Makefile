@@ -17,6 +17,7 @@ include tools/sim.mk
 include tools/flow.mk
 include tools/power.mk
 include tests/power/power.mk
+include tests/scan/scan.mk
 include tools/route.mk
 
 # Placed layout checks, on the DEF that the placement report writes
