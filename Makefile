@@ -18,6 +18,8 @@ include tools/flow.mk
 include tools/power.mk
 include tests/power/power.mk
 include tests/scan/scan.mk
+include tools/fourstate.mk
+include tests/fourstate/fourstate.mk
 include tools/route.mk
 
 # Placed layout checks, on the DEF that the placement report writes
