@@ -299,6 +299,7 @@ module dibber_udc_tb;
   localparam int SINK_READY = 0;
   localparam int SINK_RANDOM = 1;
   localparam int SINK_FETCH = 2;
+  localparam int SINK_FRAME_END = 3;
 
   int     sink_mode = SINK_READY;
   int     sink_gap_percent = 0;
@@ -313,6 +314,7 @@ module dibber_udc_tb;
   longint unexpected_beats = 0;
   int     fetch_phase = 0;
   bit     fetch_stalled = 0;
+  int     end_hold_cycles = 0;
 
   logic        previous_valid = 1'b0;
   logic        previous_ready = 1'b0;
@@ -327,6 +329,7 @@ module dibber_udc_tb;
     udc_expected_t want;
     longint latency;
     bit low;
+    int depth;
     #(drive_delay);
     // Handshake rules while the output is held
     if (core_armed && rst_core_n && previous_valid && !previous_ready) begin
@@ -361,6 +364,7 @@ module dibber_udc_tb;
             fail($sformatf("latency %0d cycles at frame %0d row %0d beat %0d, limit %0d", latency,
                            want.frame, want.row, want.column, latency_limit));
         end
+        end_hold_cycles = 0;
         output_beat = want.beat.last ? 0 : want.column + 1;
         if (want.beat.last) fetch_phase = (fetch_phase + 1) % 8;
         if (want.frame_end) output_frames++;
@@ -386,6 +390,14 @@ module dibber_udc_tb;
           fetch_stalled = 0;
         end
         m_axis_tready <= !low && percent(sink_gap_state) > sink_gap_percent;
+      end
+      SINK_FRAME_END: begin
+        // Held two cycles on the second- or third-last beat of each frame,
+        // by turns, so that the frame's end queues up behind it
+        depth = 1 + int'(output_frames % 2);
+        low = model.expected.size() > depth && model.expected[depth].frame_end && end_hold_cycles < 2;
+        if (low && seen_m_valid) end_hold_cycles++;
+        m_axis_tready <= !low;
       end
       default: m_axis_tready <= 1'b1;
     endcase
@@ -484,6 +496,37 @@ module dibber_udc_tb;
         return;
       end
     end
+  endtask
+
+  // Two reads back to back, the second address offered as soon as the first
+  // is taken. Each address taken must be answered once, in order.
+  task automatic axil_read_two(input int first, input int second, input int ready_delay, output int data [2],
+                               output int resp [2]);
+    int taken = 0;
+    int answered = 0;
+    data = '{0, 0};
+    resp = '{-1, -1};
+    s_axil_araddr <= 14'(first);
+    s_axil_arvalid <= 1'b1;
+    s_axil_rready <= ready_delay == 0;
+    for (int cycle = 1; cycle <= 64 && answered < 2; cycle++) begin
+      reg_edge();
+      if (s_axil_arvalid && seen_arready) begin
+        taken++;
+        if (taken == 1) s_axil_araddr <= 14'(second);
+        else s_axil_arvalid <= 1'b0;
+      end
+      if (seen_rvalid && s_axil_rready) begin
+        if (answered >= taken) fail("RVALID with no read address taken");
+        data[answered] = seen_rdata;
+        resp[answered] = seen_rresp;
+        answered++;
+      end
+      s_axil_rready <= cycle >= ready_delay && answered < 2;
+    end
+    s_axil_arvalid <= 1'b0;
+    s_axil_rready <= 1'b0;
+    if (answered < 2) fail($sformatf("two reads back to back: %0d addresses taken, %0d answered", taken, answered));
   endtask
 
   task automatic write_reg(input int address, input int data, input int strobes = 'hf);
@@ -818,7 +861,7 @@ module dibber_udc_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // backpressure: random gaps on both streams, ready low around the fetches
+  // backpressure: random gaps on both streams, ready low around the fetches and the frame ends
 
   function automatic udc_image scattered_image(int width, int height, int count);
     udc_image image = quiet_image(width, height);
@@ -863,6 +906,15 @@ module dibber_udc_tb;
     send_image(scattered_image(1022, 32, 40));
     wait_drained();
     check_events("backpressure, W = 1,022");
+
+    // Back-to-back frames held around each frame's end
+    stop_core();
+    cfg = make_config(96, 32, 20000, 40, 12, 128);
+    start_core(cfg);
+    sink_mode = SINK_FRAME_END;
+    for (int n = 0; n < 4; n++) send_image(scattered_image(96, 32, 20));
+    wait_drained();
+    check_events("backpressure, held at frame ends");
   endtask
 
   // ------------------------------------------------------------------
@@ -895,6 +947,14 @@ module dibber_udc_tb;
     image.set_bright(centre_x - 1, centre_y + 1, 40000);
     image.set_bright(centre_x + 2, centre_y, 40000);
     for (int y = 8; y < height - 8; y += 2) image.set_bright(stack_x, y, 40000);
+    return image;
+  endfunction
+
+  // One highlight in each of the last 24 columns but the edge one, on rows
+  // two apart, so every lane meets the right edge in every step
+  function automatic udc_image right_edge_image(int width, int height);
+    udc_image image = quiet_image(width, height);
+    for (int k = 0; k < 24 && 1 + 2 * k < height - 1; k++) image.set_bright(width - 2 - k, 1 + 2 * k, 40000);
     return image;
   endfunction
 
@@ -934,6 +994,17 @@ module dibber_udc_tb;
     send_image(quiet_image(32, 32));
     wait_drained();
     check_events("narrow, 32 wide");
+
+    // W/2 = 23, odd and not a multiple of eight, so the right edge falls
+    // inside a lane group
+    stop_core();
+    cfg = make_config(46, 64, 20000, 23, 32, 80);
+    start_core(cfg);
+    send_image(right_edge_image(46, 64));
+    send_image(right_edge_image(46, 64));
+    send_image(quiet_image(46, 64));
+    wait_drained();
+    check_events("narrow, 46 wide");
   endtask
 
   // ------------------------------------------------------------------
@@ -1139,6 +1210,19 @@ module dibber_udc_tb;
     if (!seen_new) fail("no read beside a write saw the new value");
     write_reg(REG_THRESHOLD, 0);
 
+    // Back-to-back reads, with RREADY late by 0 to 4 cycles
+    write_reg(REG_BLEND, 'h5c);
+    for (int delay = 0; delay < 5; delay++) begin
+      int pair_data [2];
+      int pair_resp [2];
+      axil_read_two(REG_BLEND, REG_ID, delay, pair_data, pair_resp);
+      if (pair_resp[0] != RESP_OKAY || pair_data[0] != 'h5c || pair_resp[1] != RESP_OKAY
+          || pair_data[1] != (ID_BASE | expected_lanes))
+        fail($sformatf("back-to-back reads, RREADY %0d late: %08h (%0d) and %08h (%0d)", delay, pair_data[0],
+                       pair_resp[0], pair_data[1], pair_resp[1]));
+    end
+    write_reg(REG_BLEND, 0);
+
     // Responses of the table windows and of unused addresses
     foreach (registers[i]) shadow[registers[i].address] = registers[i].reset;
     shadow[REG_THRESHOLD] = 0;
@@ -1259,7 +1343,8 @@ module dibber_udc_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // tables: loads between frames, while stopped, late kernel writes, reconfiguration
+  // tables: loads between frames, while stopped, during the start-up clear, late kernel writes,
+  // reconfiguration
 
   // Quadrant of the first record in the list that corrects the next frame
   function automatic int first_quadrant();
@@ -1305,6 +1390,8 @@ module dibber_udc_tb;
     wait_drained();
     check_events("tables, loaded while stopped");
 
+    run_start_kernel_sweep();
+
     // Kernel half rows written once the next frame's first beats are in. In
     // the second round the frame before is still draining its last row.
     for (int round = 0; round < 2; round++) begin
@@ -1349,6 +1436,28 @@ module dibber_udc_tb;
     send_image(scattered_image(96, 32, 16));
     wait_drained();
     check_events("tables, reconfigured mid-frame");
+  endtask
+
+  // A kernel commit a register cycle later each time, until the core is
+  // running before it. A commit that lands after row 0 of the first frame
+  // was started makes the engine build that row again, inside the clear.
+  task automatic run_start_kernel_sweep();
+    int address = KERNEL_BASE + 4 * (2 * 256 + 5 * 16);
+    bit running = 0;
+    for (int offset = 0; offset < 200 && !running; offset++) begin
+      longint deadline;
+      stop_core();
+      for (int t = 0; t < 7; t++) table_write(address + 4 * t, random_triple(0, 63));
+      start_core(cfg);
+      repeat (offset) reg_edge();
+      running = seen_s_ready;
+      table_write(address + 4 * 7, random_triple(0, 63));
+      deadline = core_cycle + 2000;
+      while (!seen_s_ready && core_cycle < deadline) core_edge();
+      if (!seen_s_ready)
+        fail($sformatf("no start within 2,000 cycles of a kernel commit %0d register cycles after ENABLE", offset));
+    end
+    if (!running) fail("the kernel commits never reached the end of the start-up clear");
   endtask
 
   // ------------------------------------------------------------------
