@@ -24,3 +24,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Timing repair
 export HOLD_SLACK_MARGIN = 10
 export FLOW_HOLD_CELLS   = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# Final reports and GDS
+# The fakeregfile ships no layout.
+export GDS_ALLOW_EMPTY       = fake.*
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
