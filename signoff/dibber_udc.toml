@@ -52,3 +52,8 @@ scheme = "synchroniser"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "raw resets from outside, each taken through a two-stage synchronizer on both edges"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "registers are word-aligned, so address bits 1:0 are ignored, and no register or table entry has bits 31:30"
