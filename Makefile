@@ -20,6 +20,7 @@ include tests/power/power.mk
 include tests/scan/scan.mk
 include tools/fourstate.mk
 include tests/fourstate/fourstate.mk
+include tests/metrics/metrics.mk
 include tools/route.mk
 
 # Placed layout checks, on the DEF that the placement report writes

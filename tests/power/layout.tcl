@@ -1,13 +1,12 @@
-# Libraries of one corner, the LEFs and the stage's DEF, for the power and
-# metrics scripts
+# The stage's layout from its LEFs and DEF, and the Liberty of one corner, for
+# the power and metrics scripts
 
 set platform $::env(ASAP7_PLATFORM)
-set nldm $platform/lib/NLDM
 
-# Liberty of the corner named by LAYOUT_CORNER (TT, SS or FF). The macros
-# have a single view.
-if {[info exists ::env(LAYOUT_CORNER)]} {
-    set corner $::env(LAYOUT_CORNER)
+# Standard cells of the three flavours at TT, SS or FF. The macros have a
+# single view.
+proc read_libraries {corner} {
+    set nldm $::platform/lib/NLDM
     foreach flavour {RVT LVT SLVT} {
         foreach family {AO INVBUF OA SIMPLE} {
             read_liberty [lindex [lsort [glob $nldm/asap7sc7p5t_${family}_${flavour}_${corner}_nldm_2*.lib*]] 0]

@@ -39,7 +39,7 @@ $(POWER_MODELS): tests/power/cell_models.py sim/ICGx1_ASAP7_75t_R.sv
 	python3 $< $(ASAP7_PLATFORM)/verilog/stdcell $@ sim/ICGx1_ASAP7_75t_R.sv
 
 # Macro and clock-gate models, cells, netlist, then the bench and its window
-$(POWER_WORK)/sources.f: $(POWER_NETLIST) $(POWER_MODELS) tb/files.f
+$(POWER_WORK)/sources.f: $(POWER_NETLIST) $(POWER_MODELS) tb/files.f $(shell cat tb/files.f) $(wildcard sim/*)
 	{ ls sim/*.v sim/*.sv; echo $(POWER_MODELS); echo $(POWER_NETLIST); cat tb/files.f; \
 	  echo tests/power/power_window.sv; } > $@
 

@@ -1,7 +1,7 @@
 # Standard-cell power of one bench run at the typical corner (TT, 0.7 V, 25 C)
 
-set ::env(LAYOUT_CORNER) TT
 source [file dirname [info script]]/layout.tcl
+read_libraries TT
 
 # The tree exists from the clock tree stage on, so clocks propagate
 set stage $::env(LAYOUT_STAGE)

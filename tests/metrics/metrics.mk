@@ -1,0 +1,36 @@
+# Clock-gate share, SLVT share and utilization of the stage's layout, and from
+# the clock tree on the skew and insertion delay at the port registers of both
+# clocks at each corner (stage settings in tests/power/power.mk)
+#   make metrics          the stage's layout
+#   make metrics-broken   a copy of the DEF with every cell SLVT and the clock
+#                         gates' outputs cut, which must fail both shares
+
+METRICS_DIR     := build/metrics
+METRICS_WORK     = $(METRICS_DIR)/$(LAYOUT_STAGE)
+METRICS_CORNERS := TT SS FF
+METRICS_SDC     ?= flow/constraints/func.sdc
+METRICS_MAX_UTILIZATION ?= $(shell sed -n 's/^export FLOW_MAX_UTILIZATION *= *//p' flow/config.mk)
+export METRICS_SDC METRICS_MAX_UTILIZATION
+
+.PHONY: metrics metrics-broken
+.SECONDARY: $(foreach corner,$(METRICS_CORNERS),$(METRICS_WORK)/$(corner).txt)
+
+$(METRICS_WORK)/%.txt: $(LAYOUT_DEF) $(LAYOUT_SPEF) tests/metrics/metrics.tcl tests/power/layout.tcl $(METRICS_SDC)
+	mkdir -p $(@D)
+	METRICS_CORNER=$* METRICS_REPORT=$@ openroad -no_init -exit tests/metrics/metrics.tcl > $(@D)/$*.log 2>&1 \
+	    || { tail -n 20 $(@D)/$*.log; rm -f $@; exit 1; }
+
+# Every figure must be there and none may fail
+metrics: $(foreach corner,$(METRICS_CORNERS),$(METRICS_WORK)/$(corner).txt)
+	cat $^ | tee $(METRICS_DIR)/summary.txt
+	for figure in gated_flops slvt_cells utilization; do grep -q " $$figure " $(METRICS_DIR)/summary.txt || exit 1; done
+	! grep -q '^FAIL' $(METRICS_DIR)/summary.txt
+
+metrics-broken: $(LAYOUT_DEF) tests/metrics/metrics.tcl tests/power/layout.tcl
+	mkdir -p $(METRICS_DIR)/broken
+	sed -E -e 's/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /g' -e 's/ \( [^ ]+ GCLK \)//g' $(LAYOUT_DEF) > $(METRICS_DIR)/broken/layout.def
+	LAYOUT_DEF=$(METRICS_DIR)/broken/layout.def METRICS_CORNER=TT METRICS_REPORT=$(METRICS_DIR)/broken/TT.txt \
+	    openroad -no_init -exit tests/metrics/metrics.tcl > $(METRICS_DIR)/broken/TT.log 2>&1
+	cat $(METRICS_DIR)/broken/TT.txt
+	grep -q '^FAIL gated_flops' $(METRICS_DIR)/broken/TT.txt && grep -q '^FAIL slvt_cells' $(METRICS_DIR)/broken/TT.txt
+	@echo "metrics-broken: both shares failed on the copy"

@@ -1,0 +1,160 @@
+# Register and tree figures of the stage's layout at one corner. The netlist
+# figures (clock-gate share, SLVT share, utilization) come from the TT run.
+# Each line starts with PASS, FAIL or a figure's name.
+
+set corner $::env(METRICS_CORNER)
+source [file dirname [info script]]/../power/layout.tcl
+set block [ord::get_db_block]
+set out [open $::env(METRICS_REPORT) w]
+
+proc master_of {inst} {
+    return [[$inst getMaster] getName]
+}
+
+# Clock source of a clock pin: the clock gate or port behind the tree's
+# buffers and inverters, or the cell that stops the walk
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]] > 0} {
+            return port
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return undriven
+        }
+        set master [master_of [$driver getInst]]
+        if {[string match ICG* $master]} {
+            return gate
+        }
+        if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
+            return $master
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return undriven
+}
+
+if {$corner eq "TT"} {
+    # Clock gates
+    set flops 0
+    set gated 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(DFF|SDF)} [master_of $inst]]} continue
+        incr flops
+        if {[clock_source [$inst findITerm CLK]] eq "gate"} {
+            incr gated
+        }
+    }
+    set share [expr {100.0 * $gated / max($flops, 1)}]
+    puts $out [format "%s gated_flops %.1f%% (%d of %d flops behind a clock gate, at least 90%%)" \
+        [expr {$share >= 90.0 ? "PASS" : "FAIL"}] $share $gated $flops]
+
+    # Threshold mix and utilization. Taps count as cells of the core, fill
+    # and decap do not.
+    set cells 0
+    set slvt 0
+    set cell_area 0.0
+    set slvt_area 0.0
+    set used_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        set area [expr {[$master getWidth] * [$master getHeight] / double([$block getDbUnitsPerMicron])**2}]
+        if {[regexp {^(FILLER|DECAP)} $name]} continue
+        set used_area [expr {$used_area + $area}]
+        if {[$master isBlock] || [string match TAPCELL* $name]} continue
+        incr cells
+        set cell_area [expr {$cell_area + $area}]
+        if {[string match *_ASAP7_75t_SL $name]} {
+            incr slvt
+            set slvt_area [expr {$slvt_area + $area}]
+        }
+    }
+    set share [expr {100.0 * $slvt / max($cells, 1)}]
+    puts $out [format "%s slvt_cells %.1f%% (%d of %d standard cells, %.1f%% of their area, at most 35%%)" \
+        [expr {$share <= 35.0 ? "PASS" : "FAIL"}] $share $slvt $cells [expr {100.0 * $slvt_area / max($cell_area, 1e-9)}]]
+
+    set core [$block getCoreArea]
+    set core_area [expr {[$core dx] * [$core dy] / double([$block getDbUnitsPerMicron])**2}]
+    set utilization [expr {100.0 * $used_area / $core_area}]
+    set ceiling $::env(METRICS_MAX_UTILIZATION)
+    puts $out [format "%s utilization %.1f%% (cells, taps and macros over a core of %.0f um2, at most %s%%)" \
+        [expr {$utilization <= $ceiling ? "PASS" : "FAIL"}] $utilization $core_area $ceiling]
+}
+
+# Clock trees
+# The tree builder puts a root buffer behind each clock port, so a port that
+# still drives registers or clock gates itself has no tree.
+set clocks {clk_core clk_reg}
+set trees 1
+foreach clock $clocks {
+    foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+        if {![regexp {^(BUF|HB|INV|CKINV)} [master_of [$iterm getInst]]]} {
+            set trees 0
+        }
+    }
+}
+if {!$trees} {
+    foreach clock $clocks {
+        puts $out "FAIL tree $clock $corner: no tree"
+    }
+    close $out
+    exit
+}
+
+read_libraries $corner
+set ::clock_tree_built 1
+read_sdc $::env(METRICS_SDC)
+if {$::env(LAYOUT_SPEF) ne ""} {
+    read_spef $::env(LAYOUT_SPEF)
+} else {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+}
+
+# Port registers: every flop that captures a path from a data or handshake
+# input, or launches one to such an output. Clocks, resets and scan are left
+# out.
+set inputs [get_ports [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_name $port}] {^(clk_|rst_|scan_)}]]
+set outputs [get_ports [lsearch -all -inline -not -regexp [lmap port [all_outputs] {get_name $port}] {^scan_}]]
+set registers [dict create]
+foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    set inst [[get_property $path endpoint] instance]
+    dict set registers [get_full_name $inst] [get_name [get_property $path endpoint_clock]]
+}
+foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+        -unique_paths_to_endpoint] {
+    set inst [[get_property $path startpoint] instance]
+    dict set registers [get_full_name $inst] [get_name [get_property $path startpoint_clock]]
+}
+
+# Latency of each register's clock pin, midway between early and late
+set means {}
+foreach clock $clocks {
+    set latencies {}
+    dict for {name register_clock} $registers {
+        if {$register_clock ne $clock} continue
+        if {![regexp {^(DFF|SDF)} [get_property [get_cells $name] ref_name]]} continue
+        set pin [get_pins $name/CLK]
+        lappend latencies [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+    }
+    if {[llength $latencies] == 0} {
+        puts $out "FAIL tree $clock $corner: no port registers found"
+        continue
+    }
+    set low [tcl::mathfunc::min {*}$latencies]
+    set high [tcl::mathfunc::max {*}$latencies]
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    lappend means $mean
+    puts $out [format "PASS tree %s %s: %d port registers, insertion %.1f ps mean (%.1f to %.1f), skew %.1f ps" \
+        $clock $corner [llength $latencies] $mean $low $high [expr {$high - $low}]]
+}
+
+# The register tree's root delay brings the two mean insertions within 30 ps
+if {[llength $means] == 2} {
+    set gap [expr {abs([lindex $means 0] - [lindex $means 1])}]
+    puts $out [format "%s balance %s: mean insertions %.1f ps apart at the port registers (at most 30 ps)" \
+        [expr {$gap <= 30.0 ? "PASS" : "FAIL"}] $corner $gap]
+}
+close $out
