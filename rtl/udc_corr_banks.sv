@@ -35,6 +35,7 @@ module udc_corr_banks (
     input  logic                 write_list,
 
     input  logic                 kernel_read_next,
+    input  logic                 fetch_free,
     output logic                 fetch_pending,
     output logic                 fetch_now,
 
@@ -100,8 +101,9 @@ module udc_corr_banks (
         end
     end
 
-    // Fetch stages: decided, bank read, data landing, then the clear's way
-    // to its write three cycles after the read
+    // Fetch stages: announced, bank read, data landing, then the clear's way
+    // to its write three cycles after the read. Each stage keeps its group's
+    // address, clear flag, row 0 tag, last sample index and drop flag.
     logic       pend_q;
     logic       now_q;
     logic       land_q;
@@ -109,15 +111,18 @@ module udc_corr_banks (
     logic       clear3_q;
     logic [6:0] pend_address_q;
     logic [6:0] now_address_q;
-    logic [2:0] pend_clear_q;
-    logic [2:0] pend_row0_q;
-    logic [2:0] pend_drop_q;
-    logic [2:0] pend_last_q [3];
+    logic [2:0] stage_clear_q;
+    logic [2:0] stage_row0_q;
+    logic [2:0] stage_drop_q;
+    logic [2:0] stage_last_q [3];
     logic       clear_busy;
+    logic       fetch_want;
+    logic       fetch_direct;
+    logic       fetch_announce;
     logic       fetch_decide;
     logic       rebuild;
 
-    assign clear_busy = (pend_q & pend_clear_q[0]) | (now_q & pend_clear_q[1]) | (land_q & pend_clear_q[2])
+    assign clear_busy = (pend_q & stage_clear_q[0]) | (now_q & stage_clear_q[1]) | (land_q & stage_clear_q[2])
                       | clear2_q | clear3_q;
 
     // Schedule
@@ -345,7 +350,7 @@ module udc_corr_banks (
     assign load_from_b = consume & ~a_valid_q & b_valid_q;
     assign a_drained = load_from_a & a_on_last_q;
     assign move_b = b_valid_q & (~a_valid_q | a_drained);
-    assign land_load = land_q & ~pend_drop_q[2] & ~(rebuild & pend_row0_q[2]);
+    assign land_load = land_q & ~stage_drop_q[2] & ~(rebuild & stage_row0_q[2]);
 
     always_comb begin
         sample_valid_next = consume ? (a_valid_q | b_valid_q) : sample_valid_q;
@@ -361,7 +366,7 @@ module udc_corr_banks (
         a_row0_next = move_b ? b_row0_q : a_row0_q;
 
         b_valid_next = land_load | (b_valid_q & ~move_b);
-        b_row0_next = land_load ? pend_row0_q[2] : b_row0_q;
+        b_row0_next = land_load ? stage_row0_q[2] : b_row0_q;
 
         // Drop the next frame's row 0 when it is rebuilt
         if (rebuild) begin
@@ -414,8 +419,8 @@ module udc_corr_banks (
             for (int b = 0; b < 8; b++) begin
                 b_data_q[b] <= bank_read_data[b][59:0];
             end
-            b_row0_q <= pend_row0_q[2];
-            b_last_q <= pend_last_q[2];
+            b_row0_q <= stage_row0_q[2];
+            b_last_q <= stage_last_q[2];
         end
     end
 
@@ -423,15 +428,20 @@ module udc_corr_banks (
     assign corr_sample = sample_q;
 
     // Fetch pointer and decision
-    // A fetch never follows a kernel read directly, so the engine's kernel
-    // register is never reloaded in a cycle that holds its lanes.
+    // A fetch goes out next cycle where the engine can take the hold
+    // unannounced. Otherwise it is announced a cycle ahead and never follows
+    // a kernel read directly, so the engine's kernel register is never
+    // reloaded in a cycle that holds its lanes.
     logic [11:0] fetch_row_q;
     logic [5:0]  fetch_group_q;
     logic        group_last;
 
     assign group_last = fetch_group_q == last_group;
-    assign fetch_decide = ~pend_q & ~now_q & ~land_q & ~b_valid_next & ready_q[fetch_parity_q]
-                        & ~kernel_read_next & ~rebuild & ~core_init;
+    assign fetch_want = ~pend_q & ~now_q & ~land_q & ~b_valid_next & ready_q[fetch_parity_q]
+                      & ~rebuild & ~core_init;
+    assign fetch_direct = fetch_want & fetch_free;
+    assign fetch_announce = fetch_want & ~fetch_free & ~kernel_read_next;
+    assign fetch_decide = fetch_direct | fetch_announce;
     assign row_consumed = fetch_decide & group_last & fetch_row_q[0];
 
     always_ff @(posedge clk) begin
@@ -459,6 +469,11 @@ module udc_corr_banks (
         end
     end
 
+    // A restart or a rebuild of row 0 drops the data of a fetch in flight
+    // (the landing stage is dropped in land_load, and a restart empties the queue)
+    logic [1:0] drop_now;
+    assign drop_now = {2{core_init}} | ({2{rebuild}} & stage_row0_q[1:0]);
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             pend_q <= 1'b0;
@@ -466,36 +481,49 @@ module udc_corr_banks (
             land_q <= 1'b0;
             clear2_q <= 1'b0;
             clear3_q <= 1'b0;
-            pend_drop_q <= 3'd0;
+            stage_drop_q <= 3'd0;
         end else if (fetch_decide | pend_q | now_q | land_q | clear2_q | clear3_q) begin
-            pend_q <= fetch_decide;
-            now_q <= pend_q;
+            pend_q <= fetch_announce;
+            now_q <= pend_q | fetch_direct;
             land_q <= now_q;
-            clear2_q <= land_q & pend_clear_q[2];
+            clear2_q <= land_q & stage_clear_q[2];
             clear3_q <= clear2_q;
-            pend_drop_q <= {pend_drop_q[1:0], 1'b0} | ({3{rebuild}} & {pend_row0_q[1:0], 1'b0});
+            stage_drop_q[0] <= 1'b0;
+            stage_drop_q[1] <= pend_q ? (stage_drop_q[0] | drop_now[0]) : 1'b0;
+            stage_drop_q[2] <= stage_drop_q[1] | drop_now[1];
+        end
+    end
+
+    // Group tags
+    logic [6:0] decide_address;
+    logic [2:0] decide_last;
+
+    assign decide_address = {fetch_parity_q, fetch_group_q};
+    assign decide_last = group_last ? last_index : 3'd7;
+
+    always_ff @(posedge clk) begin
+        if (fetch_announce) begin
+            pend_address_q <= decide_address;
+            stage_clear_q[0] <= fetch_row_q[0];
+            stage_row0_q[0] <= fetch_row_q == 12'd0;
+            stage_last_q[0] <= decide_last;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (fetch_decide) begin
-            pend_address_q <= {fetch_parity_q, fetch_group_q};
+        if (pend_q | fetch_direct) begin
+            now_address_q <= pend_q ? pend_address_q : decide_address;
+            stage_clear_q[1] <= pend_q ? stage_clear_q[0] : fetch_row_q[0];
+            stage_row0_q[1] <= pend_q ? stage_row0_q[0] : fetch_row_q == 12'd0;
+            stage_last_q[1] <= pend_q ? stage_last_q[0] : decide_last;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (pend_q) begin
-            now_address_q <= pend_address_q;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (fetch_decide | pend_q | now_q) begin
-            pend_clear_q <= {pend_clear_q[1:0], fetch_row_q[0]};
-            pend_row0_q <= {pend_row0_q[1:0], fetch_row_q == 12'd0};
-            pend_last_q[0] <= group_last ? last_index : 3'd7;
-            pend_last_q[1] <= pend_last_q[0];
-            pend_last_q[2] <= pend_last_q[1];
+        if (now_q) begin
+            stage_clear_q[2] <= stage_clear_q[1];
+            stage_row0_q[2] <= stage_row0_q[1];
+            stage_last_q[2] <= stage_last_q[1];
         end
     end
 
@@ -513,7 +541,7 @@ module udc_corr_banks (
         logic [63:0] write_data;
 
         assign add_op = bank_valid[i] & ~bank_sweep & ~now_q;
-        assign zero_op = now_q ? pend_clear_q[1] : (bank_valid[i] & bank_sweep);
+        assign zero_op = now_q ? stage_clear_q[1] : (bank_valid[i] & bank_sweep);
         assign read_en = now_q | add_op;
         assign read_address = now_q ? now_address_q : bank_address[i];
 

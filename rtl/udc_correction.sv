@@ -60,6 +60,7 @@ module udc_correction #(
     logic        job_abort;
     logic        job_done;
     logic        kernel_read_next;
+    logic        fetch_free;
     logic        fetch_pending;
     logic        fetch_now;
 
@@ -125,6 +126,7 @@ module udc_correction #(
         .fetch_pending     (fetch_pending),
         .fetch_now         (fetch_now),
         .kernel_read_next  (kernel_read_next),
+        .fetch_free        (fetch_free),
         .bank_valid        (bank_valid),
         .bank_sweep        (bank_sweep),
         .bank_address      (bank_address),
@@ -156,6 +158,7 @@ module udc_correction #(
         .abort_list       (abort_list),
         .write_list       (write_list),
         .kernel_read_next (kernel_read_next),
+        .fetch_free       (fetch_free),
         .fetch_pending    (fetch_pending),
         .fetch_now        (fetch_now),
         .bank_valid       (bank_valid),

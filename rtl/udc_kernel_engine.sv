@@ -43,6 +43,7 @@ module udc_kernel_engine #(
     input  logic                 fetch_pending,
     input  logic                 fetch_now,
     output logic                 kernel_read_next,
+    output logic                 fetch_free,
 
     output logic [7:0]           bank_valid,
     output logic                 bank_sweep,
@@ -300,6 +301,10 @@ module udc_kernel_engine #(
                 + {4'd0, fetch_now} + {4'd0, fetch_pending};
     assign pop = build_q & ~flush & (queue_count_q != 3'd0) & ~read_q & (busy <= 5'd3);
     assign kernel_read_next = pop;
+
+    // A fetch next cycle that was not announced is harmless when no kernel
+    // row loads in it and a read issued now has a cycle to spare.
+    assign fetch_free = ~read_q & (~pop | (busy <= 5'd2));
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

@@ -65,8 +65,14 @@ mutate fetch_not_counted udc_kernel_engine.sv \
     "+ {4'd0, fetch_now} + {4'd0, fetch_pending};" \
     "+ {4'd0, fetch_now};"
 mutate fetch_after_read udc_corr_banks.sv \
-    "& ~kernel_read_next & ~rebuild & ~core_init;" \
-    "& ~rebuild & ~core_init;"
+    "assign fetch_announce = fetch_want & ~fetch_free & ~kernel_read_next;" \
+    "assign fetch_announce = fetch_want & ~fetch_free;"
+mutate unannounced_fetch udc_kernel_engine.sv \
+    "assign fetch_free = ~read_q & (~pop | (busy <= 5'd2));" \
+    "assign fetch_free = ~read_q;"
+mutate restart_keeps_fetch udc_corr_banks.sv \
+    "assign drop_now = {2{core_init}} | " \
+    "assign drop_now = "
 mutate no_rebuild udc_corr_banks.sv \
     "assign rebuild = row0_armed_q" \
     "assign rebuild = 1'b0 & row0_armed_q"

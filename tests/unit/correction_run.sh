@@ -54,6 +54,7 @@ edges    +test=edges +width=64 +height=34 +records=60 +take=100 +seed=12
 hazard   +test=hazard +width=96 +height=32 +records=120 +take=100 +seed=13
 odd      +test=basic +width=34 +height=34 +records=40 +take=90 +frames=5 +seed=14
 collide  +test=collide +width=256 +height=40 +records=200 +take=100 +emit=50 +seed=19
+restart  +test=restart +width=96 +height=32 +records=80 +take=100 +frames=7 +seed=20
 narrow   +test=basic +width=64 +height=32 +records=256 +take=100 +seed=15
 kernel   +test=kernel +width=160 +height=36 +records=90 +frames=7 +seed=16
 workload +test=workload +width=1024 +height=32 +records=256 +take=100 +emit=100 +frames=3 +no_stall=$nostall +seed=17

@@ -291,7 +291,7 @@ module correction_tb #(
                 $display("%0d bank 2 write %0d %h", cycle, dut.u_corr_banks.gen_bank[2].write_address,
                          dut.u_corr_banks.gen_bank[2].write_data);
             if (trace > 1 && dut.u_corr_banks.fetch_now)
-                $display("%0d fetch %0d clear=%0d", cycle, dut.u_corr_banks.now_address_q, dut.u_corr_banks.pend_clear_q[1]);
+                $display("%0d fetch %0d clear=%0d", cycle, dut.u_corr_banks.now_address_q, dut.u_corr_banks.stage_clear_q[1]);
             if (trace > 2 && (dut.u_kernel_engine.read_q || dut.u_kernel_engine.capture_q || dut.u_kernel_engine.active_q))
                 $display("%0d engine read=%0d address=%0d capture=%0d active=%0d step=%0d base=%0d mask=%b tap0=%h intensity=%h product0=%h shift=%0d bank2=%h",
                          cycle, dut.u_kernel_engine.read_q, dut.u_kernel_engine.read_address_q, dut.u_kernel_engine.capture_q,
@@ -326,6 +326,7 @@ module correction_tb #(
     int  overflow_events = 0;
     int  abort_row = -1;
     int  kernel_frames [$];
+    int  restarts = 0;
     int  hl_count_check = -1;
     int  hl_count_expect = 0;
     longint init_cycles = 0;
@@ -389,6 +390,31 @@ module correction_tb #(
         frame_dropped[in_frame] = 0;
     endtask
 
+    // Core restart between output frames, as after ENABLE falls and rises
+    task automatic restart_core();
+        longint begin_cycle;
+        repeat (urand(0, 3)) @(negedge clk);
+        core_init = 1'b1;
+        @(negedge clk);
+        core_init = 1'b0;
+        begin_cycle = cycle;
+        while (!init_done) begin
+            @(negedge clk);
+            if (cycle - begin_cycle > 2000) begin
+                fail("no init_done after a restart");
+                break;
+            end
+        end
+        if (hl_count != 9'd0) fail("HL_COUNT not cleared by the restart");
+        // The first frame after a start gets no correction, and the input
+        // frame begun before the restart starts again
+        frame_lists[out_frame - 1] = {};
+        in_frame = out_frame - 1;
+        start_input_frame();
+        overflow_events = 0;
+        restarts++;
+    endtask
+
     initial begin
         if (!$value$plusargs("test=%s", test)) test = "basic";
         if (!$value$plusargs("width=%d", width)) width = 128;
@@ -415,6 +441,10 @@ module correction_tb #(
         repeat (10) @(negedge clk);
         rst_n = 1'b1;
         repeat (3) @(negedge clk);
+
+        // Control outputs are known from reset on (a four-state simulator sees X)
+        if ($isunknown({init_done, ev_hl_overflow, hl_count, corr_valid, kernel_wr_ack}))
+            fail("a control output is unknown after reset");
 
         // Start-up clear and the first row 0
         core_init = 1'b1;
@@ -531,6 +561,13 @@ module correction_tb #(
                             build_expected(out_frame - 1);
                             continue;
                         end
+                        if (test == "restart" && out_frame % 2 == 0) begin
+                            @(negedge clk);
+                            corr_take = 1'b0;
+                            restart_core();
+                            build_expected(out_frame - 1);
+                            continue;
+                        end
                         build_expected(out_frame - 1);
                     end
                 end
@@ -555,6 +592,7 @@ module correction_tb #(
         $display("correction_tb: forwarded from the write 1, 2 and 3 cycles ahead: %0d, %0d, %0d",
                  forwarded[0], forwarded[1], forwarded[2]);
         $display("correction_tb: %0d list reads held back by a record write", list_conflicts);
+        if (test == "restart" && restarts == 0) fail("no restart was made");
         if (test == "collide" && list_conflicts == 0) fail("no list read met a record write");
         if (test == "hazard" && (forwarded[0] == 0 || forwarded[1] == 0 || forwarded[2] == 0))
             fail("a forwarding distance was never used");
