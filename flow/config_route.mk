@@ -15,15 +15,31 @@ endif
 export FLOW_ROUTE_SDC   = $(FLOW_SDC)
 export CTS_ARGS         = -max_skew 20 -max_slew 55 -root_buf BUFx12f_ASAP7_75t_R
 export FLOW_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_R
+export FLOW_CLOCK_ROOT_BIAS    = 18
 export FLOW_MACRO_CLOCK_PINS   = clk rclk wclk
 export FLOW_MACRO_CLOCK_GATE   = ICGx4_ASAP7_75t_R
+export FLOW_MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
+export FLOW_MACRO_CLOCK_REACH  = 8
 export PRE_CTS_TCL      = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL     = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Timing repair
+export FLOW_GATE_SLACK   = 25
 export HOLD_SLACK_MARGIN = 10
 export FLOW_HOLD_CELLS   = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# Raw resets in the shift mode
+export FLOW_RESET_DELAY_CELL   = HB4xp67_ASAP7_75t_R
+export FLOW_RESET_DELAY_STAGES = 2
+
+# Global routing
+# Slew is repaired again after hold repair, whose delay cells are weak
+# drivers, with a margin for what extraction adds to the estimate.
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_global.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_global_post.tcl
+export SLEW_MARGIN           = 20
+export FLOW_LAYER_ADJUSTMENT = 0.10
 
 # Final reports and GDS
 # The fakeregfile ships no layout.
