@@ -58,8 +58,3 @@ set_input_delay {*}$reg_edge -max 2000 $reg_in
 set_input_delay {*}$reg_edge -min 0 $reg_in
 set_output_delay {*}$reg_edge -max 2000 $reg_out
 set_output_delay {*}$reg_edge -min 0 $reg_out
-
-# Resets
-# The raw resets feed only the first stage of their synchronizers, which take
-# either edge at any time, so they keep their setup bound and no hold check
-set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
