@@ -6,15 +6,19 @@ work began. Each concrete case was worked by hand through the requirements
 and the plan alone, and a fault was kept only where the case showed it. That
 gave twelve serious and seven minor findings (rows 1 to 19). A later reading
 of the plan against the requirements added five cases (rows 20 to 24). No
-case was simulated in either reading. The fix column gives the rule as the
-Dibber-UDC design plan and the Dibber-UDC interface now state it, and says so
-where they do not state it yet. The last column names the testbench run
-(``+test=NAME``) or flow step that covers the case. None of them exists yet,
-so every one is marked planned.
+case was simulated in either reading.
+
+The fix column gives the rule as the Dibber-UDC design plan, the Dibber-UDC
+interface and Dibber-UDC floorplan now state it, and says so where they do not
+state it yet. The last column names the testbench run (``+test=NAME``) and the
+case inside it that drives the failing case and checks the outcome, as read
+in the testbench code, or the flow step that checks it. A unit bench is named
+where it adds to the top-level run. Where no test covers a row, or covers it
+only in part, the cell says so.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 38 20
+   :widths: 4 24 7 34 31
 
    * - #
      - Failing case
@@ -31,7 +35,13 @@ so every one is marked planned.
        used and its clears have landed. It uses only the records of frame n
        with y up to 17, which are final by then, and the detector's write
        wins when both want the list macro.
-     - ``+test=workload`` and the 2-lane limit in ``make lanes`` (planned)
+     - ``+test=workload``, four back-to-back 1,024 x 32 frames with 256
+       highlights each on rows 14 to 19. The run fails on any input stall,
+       because at eight lanes a row needs 544 of the 896 engine cycles. The
+       2-lane run with 108 highlights in ``make lanes`` does the same at its
+       limit. The correction unit bench's ``collide`` case puts half the
+       records in the last row, so that their writes meet the reads for row
+       0, and fails unless a list read is held back.
    * - 2
      - H = 1,080, so H/2 is odd. A row parity that toggles once a frame puts
        row 0 of the next frame into the bank that is still being read and
@@ -39,7 +49,10 @@ so every one is marked planned.
      - Serious
      - Row parity comes from a correction row count that runs on across
        frames.
-     - ``+test=highlights`` (planned)
+     - ``+test=highlights``, the H = 34 round: four back-to-back 64 x 34
+       frames (H/2 = 17) with 24 highlights each against the model, then
+       the same at H = 32. The correction unit bench's ``odd`` and ``edges``
+       cases also use H = 34.
    * - 3
      - An odd height, or TUSER inside a frame. The last correction row is
        fetched once and never cleared, and the next frame's row 1
@@ -49,7 +62,11 @@ so every one is marked planned.
        completed at the output to its configured size, so each of its
        correction rows is used and cleared, and its highlight list is
        emptied.
-     - ``+test=framing`` (planned)
+     - ``+test=registers``, the writable bits. Ones written to FRAME_SIZE
+       read back with bit 0 of WIDTH and HEIGHT clear. ``+test=framing``,
+       TUSER at beat 4 of row 3 and the early and missing TLAST cases. Each
+       broken frame is padded to 64 x 32, and the frames after it are checked
+       against the model, so a correction row left uncleared shows there.
    * - 4
      - A highlight at x = 1 scatters to samples -8 to -1, which wrapped to
        the far edge. In a narrow stripe, writes reached samples that are never
@@ -58,7 +75,11 @@ so every one is marked planned.
      - Samples outside 0 to W/2-1 and rows outside 0 to H/2-1 are skipped,
        never wrapped. The geometry is taken when the core starts and held
        until it stops, because row 0 is built before its frame's TUSER.
-     - ``+test=narrow`` (planned)
+     - ``+test=narrow``, the edge images, with highlights at x = 1, 2, W-3
+       and W-2 and on rows 1 and H-2, in stripes 64, 1,024 and 32 pixels wide,
+       and a 46-pixel stripe with a highlight in each of its last 24 columns,
+       against the model. The held geometry is checked by the mid-frame
+       reconfiguration of ``+test=tables`` (row 23).
    * - 5
      - Clock gates opened only on valids, which are 0 in reset, so gated
        flops kept their power-up state. An in-frame flag that powered up set
@@ -66,7 +87,14 @@ so every one is marked planned.
      - Serious
      - Clock gates are held open while their domain is in reset, and a reset
        lasts at least eight cycles of its own clock.
-     - ``+test=resets`` and the four-state simulation (planned)
+     - ``make fourstate``. Every flop starts unknown, both resets are held
+       for eight cycles of their own clock, and from then on no control
+       output may be unknown through an idle stream and two frames, with
+       FRAME_COUNT at 2 after them. ``make fourstate-broken`` shows it
+       failing on a copy with one reset removed. ``+test=resets``, the core
+       reset alone in mid-frame. An in-frame flag that kept its state would
+       turn the next TUSER into a framing error, and the frames after the
+       reset are checked against the model.
    * - 6
      - Tables could be written only while disabled, so every update cost a
        frame of correction, and a row 0 built before a disable survived the
@@ -74,10 +102,17 @@ so every one is marked planned.
      - Serious
      - Tile and kernel words can be written whenever the core domain is out
        of reset, each in a free cycle of its macro. A kernel write that lands
-       after row 0 of the next frame was started, and before that frame's
-       output row 0, makes the engine clear and rebuild row 0. Every core
-       start clears both correction rows and both lists.
-     - ``+test=tables`` (planned)
+       after row 0 of the next frame was started, and before the first beat
+       of that frame's output row 0, makes the engine clear and rebuild row
+       0. Every core start clears both correction rows and both lists.
+     - ``+test=tables``. With ENABLE set, 128 tile writes and the whole
+       kernel table are written after frame-done, when row 0 of the next
+       frame is already built, and that frame is checked against the model.
+       The tables are also loaded while the core is stopped, and the first
+       frame after the start must get no correction, so a row 0 built before
+       the stop must not survive. A kernel commit is moved through the
+       start-up clear one register cycle at a time, and the core must still
+       start within 2,000 cycles. The late kernel writes are under row 21.
    * - 7
      - ``m_axis_tready`` low in the cycle before a fetch. The single fetch
        register was overwritten while the stalled beat still needed a
@@ -85,7 +120,11 @@ so every one is marked planned.
      - Serious
      - Two 480-bit fetch registers, the fetch loading the second one, one
        group ahead.
-     - ``+test=backpressure`` (planned)
+     - ``+test=backpressure``, the fetch-pattern sink. Ready is low once at
+       one beat in every eight, at a position that moves by one beat each
+       row, so every position around a fetch is held. It runs with 10% random
+       gaps on 96-pixel frames and alone on a 1,022-pixel frame, against the
+       model.
    * - 8
      - A clipped lamp gives a plateau of equal luma. A strict compare found
        no highlight in it, a non-strict one found 36, two of them in one beat.
@@ -93,30 +132,47 @@ so every one is marked planned.
      - A highlight is at least its four earlier neighbours and greater than
        its four later ones, so a plateau gives exactly one and a beat at most
        one.
-     - ``+test=highlights`` (planned)
+     - ``+test=highlights``, the plateau frame. A clipped 6 x 6 plateau and
+       equal pairs inside a beat, across beats and across rows give four
+       highlights in all. Their list corrects the next frame, which is
+       checked against the model.
    * - 9
      - As drawn, the west column of macros and logic reached 161 um and the
        kernel column 157 um, in a core 147 um high.
      - Serious
-     - Not stated yet. The design plan has no floorplan section.
-     - ``make floorplan`` with ``make check-floorplan`` (planned)
+     - Stated in the design plan, Floorplan: a 30 um datapath band along the
+       south edge, a 42 um macro tier above it, the 84 um row-delay macros
+       alone against the west and east edges, and the kernel and highlight
+       macros along the north edge. Dibber-UDC floorplan also moves the gain
+       tiles to the north edge, because the lower tier is too narrow for
+       them.
+     - ``make place`` and ``make check-floorplan``, which fails on a macro
+       outside the core or overlapping another. The check passes on the
+       first placement.
    * - 10
      - 200 pins on the south edge at a 1.2 um pitch need 239 um on a 235 um
        edge.
      - Serious
-     - Not stated yet. Neither document gives the pin pitch or the pin
-       plan.
-     - ``make check-floorplan`` (planned)
+     - Stated. The 200 pins are on M5 at 0.96 um (20 M5 tracks), 192 um in
+       all, in a committed pin order. Dibber-UDC floorplan centres the row on
+       the core with 16 um to spare at each end.
+     - ``make check-floorplan``, the pins item, which checks each pin's
+       edge, layer and order and the 0.96 um south pitch. It passes on the
+       first placement and was seen to fail on a copy with two pins swapped.
    * - 11
      - ``m_axis_tready`` enters at the west end and must hold output
        registers 190 um away, about 285 ps at SS against about 270 ps left
        inside the 390 ps budget.
      - Serious
-     - Partly stated. ``s_axis_tready`` is driven by a register and the
-       output has a skid buffer. The buffered low-Vt trunk for the output
-       hold select is not stated.
-     - Placed timing, ``make place``, every path from ``m_axis_tready`` in
-       ``func`` at SS (planned)
+     - Stated. ``s_axis_tready`` is driven by a register and the output has
+       a skid buffer. ``m_axis_tready`` reaches the hold select of all 98
+       output registers over a buffered low-Vt trunk along the south edge,
+       checked at the first placement.
+     - ``make place-report``, the ``m_axis_tready`` report, with a latest
+       arrival of 596 ps and 53.9 ps of slack at the first placement.
+       ``make final`` on the first routed layout, where the worst setup paths
+       run from ``m_axis_tready`` into clock-gate enables and meet the cycle
+       by 1.0 ps at SS (3.2 ps in sign-off's extraction).
    * - 12
      - Full load depended on frame height. At 1,024 x 768 the engine is busy
        2% of cycles, so half rate with no highlights exceeds 50% of full
@@ -125,52 +181,89 @@ so every one is marked planned.
      - The workload is fixed as back-to-back 1,024 x 32 frames with 256
        highlights each, with the engine busy about half of all cycles. At
        least 90% of flops are gated from valids registered a cycle ahead, and
-       idle multiplier operands hold. Gating of the SRAM clock branches is
-       not stated.
-     - Power runs workload, idle and halfrate (planned)
+       idle multiplier operands hold. Each SRAM's clock sits behind its own
+       clock gate and is gated with its accesses.
+     - Partly. ``make power`` takes the ``workload``, ``idle`` and
+       ``halfrate`` runs through the layout's netlist at TT and fails unless
+       idle stays within 15% and half rate within 50% of the workload.
+       ``make metrics`` fails on fewer than 90% of flops behind a clock
+       gate, and gives 97.7% on the placed and on the routed layout. Not
+       covered: no power run is recorded yet.
    * - 13
      - ``KERNEL_LANES`` of 3, 5, 6 or 7 does not divide the 16 taps.
      - Minor
      - A highlight row takes ceil(16/L) cycles, and lane j of cycle c takes
        tap L·c + j, so the rotator offset includes L·c.
-     - ``make lanes``, 3 and 5 lanes against the model (planned)
+     - Partly. ``make lanes``, the workload at 3 and 5 lanes against the
+       model. Not covered: 6 and 7 lanes are not built.
    * - 14
      - A reset of the register domain alone lost an AXI4-Lite response that
        was still due.
      - Minor
      - ``rst_reg_n`` is the port's ARESETn, shared with the master.
-     - ``+test=resets`` (planned)
+     - ``+test=resets``, the register reset in mid-frame. A register read is
+       in flight when ``rst_reg_n`` falls and is dropped with the master, and
+       the first read and write after the reset must be answered correctly.
+       The table-write sweep of the same run resets the register domain at
+       every cycle of a committing write.
    * - 15
      - Shifting scan data drove the macros' chip and write enables.
      - Minor
      - ``scan_en`` holds them off.
-     - Planned (no listed run covers scan shift)
+     - Not covered. ``make scan-sim`` shifts a known stream through the 16
+       chains of the layout's netlist with ``scan_en`` and ``scan_mode`` at
+       1, but it checks only ``scan_out``. Nothing looks at the macros' chip
+       and write enables while data shifts. On the placed netlist the shift
+       fails anyway, because the inferred clock gates' test enables are tied
+       low (Scan shift on the placed netlist).
    * - 16
      - A fetch released at the engine's last read saw sums still in flight.
      - Minor
      - A row counts as ready only when its last write has landed.
-     - ``+test=narrow`` (planned)
+     - ``+test=narrow``, the 64-pixel stripe with 256 highlights a row,
+       which must stall. Each fetch there waits for a row that has just been
+       built, and the output is checked against the model. The correction
+       unit bench's ``narrow`` case, which takes each sample as soon as it is
+       ready, does the same at the unit.
    * - 17
      - The tree builder balances each clock alone, which leaves skew on the
        synchronous crossings between ``clk_core`` and ``clk_reg``.
      - Minor
-     - Partly stated. The core-side registers of each crossing sit in
-       ``udc_core_ctrl``, beside the register slave. A root delay for the
-       register tree is not stated.
-     - Placed timing, ``make place`` (planned)
+     - Stated. The core-side registers of each crossing sit in
+       ``udc_core_ctrl``, beside the register slave, and the root of the
+       register tree gets a delay sized from the core tree's insertion delay,
+       to bring the two within 30 ps.
+     - ``make metrics``, which fails when the mean insertions of the two
+       clocks at the port registers are more than 30 ps apart at any corner.
+       On the first routed layout they are 25.6 ps apart at SS, 15.1 ps at
+       TT and 8.6 ps at FF. ``make check-floorplan`` fails on a
+       register-slave register outside the north-west quarter.
    * - 18
      - Each of the 2,400 macro inputs needs 50 ps of hold, perhaps five
        buffers each.
      - Minor
-     - Partly stated. The 50 ps hold requirement is given. Freeing the hold
-       delay cells and leaving rows at the macros' pin edges are not.
-     - ``make floorplan`` and ``make place`` (planned)
+     - Stated. Every macro input needs 50 ps of hold at every corner, hold
+       delay cells are allowed, and rows are left free at the macros' pin
+       edges. Dibber-UDC floorplan sizes these strips for five buffers an
+       input and takes them off ahead of the clock tree.
+     - ``make place`` keeps the strips as blockages and ``make
+       check-floorplan`` fails on a cell inside one. ``make cts`` repairs
+       hold with the delay cells, and ``make final`` reports hold at both
+       corners. The first routed layout meets hold by 2.0 ps at FF (1.6 ps
+       in sign-off's extraction) with 8,588 repair and hold buffers, and
+       routes with no router violation. Sixteen of its hold delay cells
+       still drive more than the slew limit.
    * - 19
      - The size figures disagreed (56,000 against 60,000 to 70,000 cells,
        and Liberty against LEF macro area).
      - Minor
-     - Not stated. The design plan now gives no cell count or area.
-     - ``make floorplan`` (planned)
+     - Partly stated. The design plan's Size section estimates 56,000
+       synthesized cells, while its Floorplan section sizes the core from
+       about 60,000. Dibber-UDC floorplan derives the outline from the
+       synthesized netlist (42,910 cells) and the macros' LEF footprints.
+     - ``make place``, which sizes the outline from the netlist, and ``make
+       check-floorplan``, which fails on an outline that is not 1.6:1 or more
+       than 75% full.
    * - 20
      - Only ``rst_core_n`` falls, 5 ps before an edge, during a table write.
        An assertion that reaches running logic unsynchronized can upset
@@ -181,7 +274,16 @@ so every one is marked planned.
        every other flop takes the synchronized reset synchronously. Readies
        are low while their domain's synchronized reset is active. A reset
        lasts at least eight cycles of its own clock.
-     - ``+test=resets`` and the four-state simulation (planned)
+     - Partly. ``+test=resets``, the table-write sweep. ``rst_core_n``, then
+       ``rst_reg_n``, is held low for eight cycles from every cycle of a
+       committing table write. Each write must be answered OKAY or SLVERR,
+       the readies must be low in reset, and two frames after the sweep are
+       checked against the model. A repeated BVALID shows as a response
+       before the next write is complete. The control unit bench sweeps
+       both resets in the same way, and ``make fourstate`` checks the
+       minimum resets from an unknown start. Not covered: the bench moves a
+       reset just after a clock edge, and RTL simulation can neither place it
+       5 ps before one nor see ``s_axis_tready`` between edges.
    * - 21
      - Kernels rewritten after frame-done while row 0 of the next frame is
        built and its first eight samples are already fetched. The fetched
@@ -190,14 +292,29 @@ so every one is marked planned.
      - Such a kernel write makes the engine clear row 0, drop any samples
        already fetched from it and rebuild it. Row 1 is never started before
        output row 0 of the same frame.
-     - ``+test=tables`` (planned)
+     - Partly. ``+test=tables``, the table rewrite with ENABLE set. The
+       whole kernel table is written after frame-done, when row 0 of the
+       next frame is built from 16 highlights and its first samples are
+       fetched, and that frame is checked against the model with the new
+       kernels. The second round of the late kernel writes commits taps 8 to
+       15 while the frame before still sends its last row, with row 0 built
+       but not yet fetched. In both, the writes end long before output row
+       0, so a row 1 started early would keep old kernels and fail. The
+       first round now follows a fresh start with empty lists, so the rebuild
+       it causes cannot show. Not covered: a commit in the last eight beats
+       of a frame, when the first group of the next row 0 is already fetched
+       behind that frame's own samples.
    * - 22
      - W = 1,022 at full rate with no line gaps. A row of 511 beats needs 512
        accesses of each single-port line macro, so one access a row is lost.
      - Serious
      - When W/2 is odd, the last beat's pixels, luma and gains are kept in
        registers beside the macros, so a row needs at most W/2 accesses.
-     - ``+test=backpressure`` (planned)
+     - ``+test=backpressure``, the W = 1,022 case. Two back-to-back 1,022 x
+       32 frames go through at full rate with the sink always ready, and a
+       third with the fetch pattern, all checked against the model. That run
+       does not count stalls. The pixel path unit bench's ``odd_row_1022``
+       case fails on any input stall at full rate.
    * - 23
      - ``rst_reg_n`` alone in mid-frame, then a new width and ``ENABLE`` set
        while that frame runs. One rule changes the running frame, the other
@@ -207,16 +324,55 @@ so every one is marked planned.
        completed and drained with its correction. If ``ENABLE`` is 1 again by
        then, the core starts anew with the register values of that moment.
        The input is held while the core is stopped.
-     - ``+test=tables`` and ``+test=resets`` (planned)
+     - ``+test=resets``, the register reset in mid-frame. ``rst_reg_n``
+       falls alone with about 600 beats of a 64-pixel frame to come, and a
+       96-pixel geometry and ``ENABLE`` are written before the frame ends.
+       ``+test=tables``, the mid-frame reconfiguration. After 12 rows
+       ``ENABLE`` is cleared, new values are written and ``ENABLE`` is set
+       again. In both, the running frame must complete with its correction,
+       and the 96-pixel frames that follow at once must wait for the new
+       start.
    * - 24
      - An early TLAST in row 10 leaves output row 9 half sent, with no defined
        stream after it. A broken frame that directly follows a good one
        cleared the correction that the good frame's last row still needed.
      - Serious
      - The frame before the broken one drains with its correction. The
-       broken frame is completed at the output to its configured size, padded
-       with zero pixels while the input is held. An early TUSER beat starts the
-       next frame, and other beats are dropped until a TUSER arrives. The
-       broken frame's list is emptied, and a row 0 already built from it is
-       rebuilt from the empty list.
-     - ``+test=framing`` (planned)
+       broken frame's beats up to and including the faulty one are used, and
+       it is padded to its configured size with zero pixels while the input
+       is held. An early TUSER beat is held and starts the next frame once the
+       padding is done. After an early or missing TLAST, beats are dropped
+       until a TUSER arrives, and a beat without TUSER where a frame must
+       start is dropped on its own, with no frame to pad. The broken frame's
+       list is emptied, and a row 0 already built from it is rebuilt from the
+       empty list.
+     - Partly. ``+test=framing``: an early TLAST at beat 10 of row 5, a
+       missing TLAST at the end of row 7, TUSER at beat 4 of row 3, a frame
+       broken in its last row right after a good one (with source gaps),
+       which makes the engine rebuild row 0, and stray beats without TUSER.
+       The padded frames, the frames after them and FRAME_ERROR are checked
+       against the model. Not covered: a frame broken in its first row right
+       after a good one, while the good frame's last row is still going out.
+
+What was run
+------------
+
+The column above was checked against commit d80a850. On it the ten runs of
+``make bench`` pass, and so do the same ten runs in the four-state simulator,
+``make fourstate`` (with ``make fourstate-broken`` failing as it should), the
+four runs of ``make lanes``, and the pixel path, control and correction unit
+benches, the last at eight lanes. ``make check-floorplan`` passes on the
+current placed layout.
+
+The late kernel writes of row 21, the framing errors of row 24 and the
+W = 1,022 frames of row 22 were also traced inside the design. At each
+kernel commit after frame-done the fetched samples of row 0 were dropped and
+the row was built again, row 1 was started only at the first beat of output
+row 0, and the W = 1,022 frames went through at full rate with no input
+stall.
+
+The layout figures of rows 11, 12, 17 and 18 and the scan shift of row 15
+are taken from the run records First routed layout, Register and tree
+metrics at placement and on the final layout, and Scan shift on the placed
+netlist, and were not run again here. ``make power`` has no recorded run
+yet.
