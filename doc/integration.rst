@@ -340,7 +340,8 @@ stitched by location after global placement. At the first placement they hold
 11,554 flops, 730 or 731 on each ``clk_core`` chain and 594 on the
 ``clk_reg`` chain, and the final lengths and order come with the routed
 netlist. The scan flop has only an inverted output, so a chain can invert
-what it shifts, and each chain's polarity comes with the netlist. The flops of the two reset synchronizers are not in any chain.
+what it shifts, and each chain's polarity comes with the netlist. The flops
+of the two reset synchronizers are not in any chain.
 
 For shift, both clocks run at 5 ns (200 MHz) with ``scan_en`` and
 ``scan_mode`` at 1. ``scan_mode`` holds the reset synchronizers' outputs
