@@ -54,3 +54,35 @@ foreach inst [$block getInsts] {
     }
 }
 puts "Scan swap: $swapped flops swapped, $kept kept out of the chains"
+
+# Clock gate test enables
+# Synthesis ties the test enable of every clock gate that it infers low, which
+# would stop the flops behind those gates in shift. Each gate's test enable
+# goes to scan_mode instead, and tie cells left with no load go.
+set scan_mode [[$block findBTerm scan_mode] getNet]
+set rewired 0
+set old_nets [dict create]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_mode} continue
+    if {$net ne "NULL"} {
+        dict set old_nets [$net getName] $net
+        $test_enable disconnect
+    }
+    $test_enable connect $scan_mode
+    incr rewired
+}
+dict for {name net} $old_nets {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads > 0} continue
+    foreach iterm [$net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+}
+puts "Clock gates: $rewired test enables moved to scan_mode"

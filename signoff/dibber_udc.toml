@@ -40,10 +40,10 @@ model = ["sim/fakeregfile_128x64.v"]
 # Scan
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the 16 chains are stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan and the 16 chains are stitched by location after global placement; the test enables of the clock gates that synthesis infers are joined to scan_mode there too"
 
 # Resets
 
