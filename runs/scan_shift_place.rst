@@ -1,5 +1,5 @@
-Scan shift on the placed netlist
-================================
+Scan shift of the layout's netlist
+==================================
 
 The 16 scan chains of the placed layout were shifted in gate-level simulation
 with ``make scan-sim`` (scripts at commit 536e4b9). The netlist was written
@@ -47,5 +47,17 @@ Chain lengths are 730 or 731 flops for the 15 core chains and 594 for the
 register chain, 11,554 scan flops in all. Chains 1, 2, 4, 5, 7, 8, 10, 11, 13
 and 14 invert, the others do not.
 
+After the fix
+-------------
+
+Commit 393e903 moves the test enable of every clock gate to ``scan_mode`` in
+the layout's scan swap. The RTL at d80a850 was then synthesized, placed and
+taken to the final stage again, and ``make scan-sim`` passed on both the
+placed and the final netlist: every chain gave its stream back with no
+wrong bit. The chains now hold 760 or 761 flops on the core clock and 594 on
+the register clock (11,999 in all), and 12,625 bits were checked. Chains 2,
+5, 8, 11 and 14 invert. ``make scan-sim-broken`` on the placed netlist
+itself fails on chain 0 (405 of 779 bits wrong) and on no other chain.
+
 Not checked here: shift at speed or with the layout's delays (the cells'
-timing was off), capture, and the routed netlist.
+timing was off), and capture.
