@@ -1,13 +1,18 @@
 # Dibber-UDC layout settings from the clock tree on, by stage of the flow
 
-# Corners
+# Corners and repair margins
 # The stages from the clock tree on see the slow and the fast corner
-# together, with the SRAMs' typical view in both. FLOW_ROUTE_STAGES is set by
-# the route targets alone, so that placement keeps its single corner.
+# together, with the SRAMs' typical view in both. Setup is repaired to a few
+# ps over what the estimates need, and slew with a margin for what extraction
+# adds. FLOW_ROUTE_STAGES is set by the route targets alone, so that placement
+# keeps its own corner and margins.
 ifeq ($(FLOW_ROUTE_STAGES),1)
-export CORNERS         = slow fast
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export CORNERS            = slow fast
+export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN  = 10
+export SLEW_MARGIN        = 20
 endif
 
 # Clock tree
@@ -26,7 +31,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # Timing repair
 export FLOW_GATE_SLACK   = 25
-export HOLD_SLACK_MARGIN = 10
 export FLOW_HOLD_CELLS   = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Raw resets in the shift mode
@@ -34,11 +38,8 @@ export FLOW_RESET_DELAY_CELL   = HB4xp67_ASAP7_75t_R
 export FLOW_RESET_DELAY_STAGES = 2
 
 # Global routing
-# Slew is repaired again after hold repair, whose delay cells are weak
-# drivers, with a margin for what extraction adds to the estimate.
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_global.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_global_post.tcl
-export SLEW_MARGIN           = 20
 export FLOW_LAYER_ADJUSTMENT = 0.10
 
 # Final reports and GDS

@@ -80,6 +80,11 @@ puts "Macros moved onto tracks: $moved"
 # Hold-buffer strips off
 source [file join [file dirname [info script]] strips_off.tcl]
 
+# Tree cells
+# The hold delay cells are free from the tree on, but the builder would take
+# them as slow buffers; they stay barred until the tree is built.
+set_dont_use $::env(FLOW_HOLD_CELLS)
+
 # Clock wires on M5
 # The platform's clock estimate is far above M5's resistance, which would
 # size the tree for wires it never uses.
