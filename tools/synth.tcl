@@ -54,7 +54,10 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Clock gating
-set_clock_gating -cells ICGx1_ASAP7_75t_R
+# A gate serves at least 16 register bits. With a gate for every enable, the
+# 2,000 gates needed a clock tree above them that ran at the full rate and
+# cost the idle run 20% of the workload's power.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
 
 # Constraints
 read_sdc -read_dir /opt/signoff flow/constraints/func.sdc
