@@ -20,11 +20,12 @@ export ADDITIONAL_LEFS = $(foreach macro,$(FLOW_MACROS),$(PLATFORM_DIR)/lef/$(ma
 export ADDITIONAL_LIBS = $(foreach macro,$(FLOW_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # Floorplan
-# The outline follows the netlist until RTL freeze, when FLOW_CORE_SIZE fixes it.
+# The outline is fixed at RTL freeze: 62% of the frozen netlist's 6,807.6 um2
+# of cells and 12,381.8 um2 of macros at 1.6:1 gives this core.
 export FLOW_UTILIZATION  = 62
 export FLOW_ASPECT       = 1.6
 export FLOW_CORE_MARGIN  = 1.08
-export FLOW_CORE_SIZE   ?=
+export FLOW_CORE_SIZE   ?= 222.480 139.050
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export REMOVE_ABC_BUFFERS = 0
 
