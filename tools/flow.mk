@@ -68,7 +68,7 @@ $(FLOW_STAMPS)/repair: flow/place_repair.tcl
 
 FLOW_STAGE_STAMPS = $(addprefix $(FLOW_STAMPS)/,floorplan macros grid stitch repair)
 
-.PHONY: place place-report place-image floorplan-check place-ir
+.PHONY: place place-report place-image final-image floorplan-check place-ir
 place: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_STAGE_STAMPS)
 	$(FLOW_MAKE) place
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/write_place_def.tcl RUN_LOG_NAME_STEM=3_def > /dev/null
@@ -93,6 +93,12 @@ FLOW_IMAGE ?= runs/layout_place.png
 place-image: $(FLOW_RESULTS)/3_place.def
 	QT_QPA_PLATFORM=offscreen FLOW_LEFS='$(FLOW_LEFS)' FLOW_DEF=$< FLOW_IMAGE=$(abspath $(FLOW_IMAGE)) \
 		$(OPENROAD) -exit -no_splash flow/layout_image.tcl > $(FLOW_ROOT)/$(FLOW_WORK)/logs/asap7/dibber_udc/$(FLOW_VARIANT)/3_image.log 2>&1
+
+# Picture of the routed layout with its wires, small enough for the README
+final-image: $(FLOW_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen FLOW_LEFS='$(FLOW_LEFS)' FLOW_DEF=$< FLOW_IMAGE=$(abspath runs/layout_final.png) \
+		FLOW_IMAGE_WIRES=1 FLOW_IMAGE_WIDTH=800 \
+		$(OPENROAD) -exit -no_splash flow/layout_image.tcl > $(FLOW_ROOT)/$(FLOW_WORK)/logs/asap7/dibber_udc/$(FLOW_VARIANT)/6_image.log 2>&1
 
 FLOW_CHECK_DEF ?= $(FLOW_RESULTS)/3_place.def
 
