@@ -101,5 +101,9 @@ mutate ready_early udc_corr_banks.sv \
     "assign ready_set = ready_delay_q & ~rebuild;" \
     "assign ready_set = done_accept & engine_build_q;"
 
+mutate no_tail_group udc_corr_banks.sv \
+    "assign land_tail = land_load & (stage_last_q[2] == 3'd0);" \
+    "assign land_tail = 1'b0;"
+
 echo "$total mutants, $((total - escaped)) caught, $escaped escaped or not run"
 [ "$escaped" -eq 0 ]
