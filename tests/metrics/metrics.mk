@@ -15,9 +15,10 @@ export METRICS_SDC METRICS_MAX_UTILIZATION
 .PHONY: metrics metrics-broken
 .SECONDARY: $(foreach corner,$(METRICS_CORNERS),$(METRICS_WORK)/$(corner).txt)
 
-$(METRICS_WORK)/%.txt: $(LAYOUT_DEF) $(LAYOUT_SPEF) tests/metrics/metrics.tcl tests/power/layout.tcl $(METRICS_SDC)
+# The layout is the copy that the power runs read (tests/power/power.mk)
+$(METRICS_WORK)/%.txt: $(POWER_WORK)/layout.def tests/metrics/metrics.tcl tests/power/layout.tcl $(METRICS_SDC)
 	mkdir -p $(@D)
-	METRICS_CORNER=$* METRICS_REPORT=$@ openroad -no_init -exit tests/metrics/metrics.tcl > $(@D)/$*.log 2>&1 \
+	$(POWER_LAYOUT) METRICS_CORNER=$* METRICS_REPORT=$@ openroad -no_init -exit tests/metrics/metrics.tcl > $(@D)/$*.log 2>&1 \
 	    || { tail -n 20 $(@D)/$*.log; rm -f $@; exit 1; }
 
 # Every figure must be there and none may fail
@@ -26,9 +27,9 @@ metrics: $(foreach corner,$(METRICS_CORNERS),$(METRICS_WORK)/$(corner).txt)
 	for figure in gated_flops slvt_cells utilization; do grep -q " $$figure " $(METRICS_DIR)/summary.txt || exit 1; done
 	! grep -q '^FAIL' $(METRICS_DIR)/summary.txt
 
-metrics-broken: $(LAYOUT_DEF) tests/metrics/metrics.tcl tests/power/layout.tcl
+metrics-broken: $(POWER_WORK)/layout.def tests/metrics/metrics.tcl tests/power/layout.tcl
 	mkdir -p $(METRICS_DIR)/broken
-	sed -E -e 's/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /g' -e 's/ \( [^ ]+ GCLK \)//g' $(LAYOUT_DEF) > $(METRICS_DIR)/broken/layout.def
+	sed -E -e 's/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /g' -e 's/ \( [^ ]+ GCLK \)//g' $< > $(METRICS_DIR)/broken/layout.def
 	LAYOUT_DEF=$(METRICS_DIR)/broken/layout.def METRICS_CORNER=TT METRICS_REPORT=$(METRICS_DIR)/broken/TT.txt \
 	    openroad -no_init -exit tests/metrics/metrics.tcl > $(METRICS_DIR)/broken/TT.log 2>&1
 	cat $(METRICS_DIR)/broken/TT.txt

@@ -28,10 +28,20 @@ POWER_REPORTS  = $(foreach run,$(POWER_RUNS),$(POWER_WORK)/$(run).rpt)
 
 power-netlist: $(POWER_NETLIST)
 
-# Netlist of the stage's DEF
-$(POWER_NETLIST): $(LAYOUT_DEF) tests/power/write_netlist.tcl tests/power/layout.tcl
+# Copy of the stage's DEF and SPEF. Every later step reads the copy, so a run
+# sees one layout while the flow goes on writing its own.
+POWER_LAYOUT = LAYOUT_DEF=$(POWER_WORK)/layout.def LAYOUT_SPEF=$(if $(LAYOUT_SPEF),$(POWER_WORK)/layout.spef)
+
+$(POWER_WORK)/layout.def: $(LAYOUT_DEF) $(LAYOUT_SPEF)
 	mkdir -p $(@D)
-	NETLIST=$@ openroad -no_init -exit tests/power/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	cp $(LAYOUT_DEF) $@
+	$(if $(LAYOUT_SPEF),cp $(LAYOUT_SPEF) $(@D)/layout.spef,rm -f $(@D)/layout.spef)
+	echo "$(LAYOUT_DEF)$(if $(LAYOUT_SPEF), and $(LAYOUT_SPEF)), copied $$(date -u '+%F %H:%M') UTC" \
+	    > $(@D)/layout.source
+
+# Netlist of the stage's DEF
+$(POWER_NETLIST): $(POWER_WORK)/layout.def tests/power/write_netlist.tcl tests/power/layout.tcl
+	$(POWER_LAYOUT) NETLIST=$@ openroad -no_init -exit tests/power/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
 	    || { tail -n 20 $(@D)/netlist.log; exit 1; }
 
 $(POWER_MODELS): tests/power/cell_models.py sim/ICGx1_ASAP7_75t_R.sv
@@ -59,8 +69,9 @@ $(POWER_WORK)/%.saif: $(POWER_WORK)/sources.f tests/power/power_window.sv tests/
 	echo "window $$3 to $$4 ps, $$(( ($$4 - $$3) / 709 )) core cycles" > $(@D)/$*.window
 	python3 tests/power/saif_pins.py $(POWER_NETLIST) $(@D)/$*.nets.saif $@
 
-$(POWER_WORK)/%.rpt: $(POWER_WORK)/%.saif tests/power/power.tcl tests/power/layout.tcl $(POWER_SDC)
-	POWER_RUN=$* POWER_SAIF=$< POWER_REPORT=$@ POWER_SDC=$(POWER_SDC) POWER_WINDOW="$$(cat $(@D)/$*.window)" \
+$(POWER_WORK)/%.rpt: $(POWER_WORK)/%.saif $(POWER_WORK)/layout.def tests/power/power.tcl tests/power/layout.tcl $(POWER_SDC)
+	$(POWER_LAYOUT) POWER_SOURCE="$$(cat $(@D)/layout.source)" POWER_WINDOW="$$(cat $(@D)/$*.window)" \
+	    POWER_RUN=$* POWER_SAIF=$< POWER_REPORT=$@ POWER_SDC=$(POWER_SDC) \
 	    openroad -no_init -exit tests/power/power.tcl > $(@D)/$*.power.log 2>&1 \
 	    || { tail -n 20 $(@D)/$*.power.log; rm -f $@; exit 1; }
 

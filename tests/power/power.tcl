@@ -11,7 +11,7 @@ read_sdc $::env(POWER_SDC)
 # Parasitics
 if {$::env(LAYOUT_SPEF) ne ""} {
     read_spef $::env(LAYOUT_SPEF)
-    set parasitics "extracted, $::env(LAYOUT_SPEF)"
+    set parasitics "extracted (SPEF)"
 } else {
     source $platform/setRC.tcl
     estimate_parasitics -placement
@@ -23,7 +23,7 @@ read_saif -scope dibber_udc_tb/dut $::env(POWER_SAIF)
 set out [open $::env(POWER_REPORT) w]
 puts $out "Dibber-UDC power, run $::env(POWER_RUN), stage $stage"
 puts $out ""
-puts $out "layout      $::env(LAYOUT_DEF)"
+puts $out "layout      $::env(POWER_SOURCE)"
 puts $out "parasitics  $parasitics"
 puts $out "corner      TT, 0.70 V, 25 C"
 puts $out "activity    $::env(POWER_SAIF), $::env(POWER_WINDOW)"
