@@ -1,6 +1,4 @@
-// Four-state check of the RTL top: both domains are reset for their minimum
-// eight cycles, and from the end of each reset on no control output may be
-// unknown, first with an idle stream and then with an active one.
+// Four-state check of the control outputs after the minimum resets
 module fourstate_tb;
 
   localparam int WIDTH = 32;

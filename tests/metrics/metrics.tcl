@@ -1,6 +1,4 @@
-# Register and tree figures of the stage's layout at one corner. The netlist
-# figures (clock-gate share, SLVT share, utilization) come from the TT run.
-# Each line starts with PASS, FAIL or a figure's name.
+# Register and clock tree figures of the stage's layout at one corner
 
 set corner $::env(METRICS_CORNER)
 source [file dirname [info script]]/../power/layout.tcl
@@ -35,6 +33,7 @@ proc clock_source {iterm} {
     return undriven
 }
 
+# The netlist figures need no corner and come from the TT run alone
 if {$corner eq "TT"} {
     # Clock gates
     set flops 0

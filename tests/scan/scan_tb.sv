@@ -1,6 +1,4 @@
-// Scan shift through the 16 chains of the layout's netlist. A pseudo-random
-// stream goes into each scan input, and each scan output must give it back
-// after the chain's length, inverted where the chain inverts.
+// Scan shift through the 16 chains of the layout's netlist
 module scan_tb;
 
   localparam int CHAINS = 16;
