@@ -62,13 +62,13 @@ mutate kernel_gap udc_kernel_engine.sv \
     "5'(STEPS + 1)" \
     "5'(STEPS)"
 mutate fetch_not_counted udc_kernel_engine.sv \
-    "+ {4'd0, fetch_now} + {4'd0, fetch_pending};" \
-    "+ {4'd0, fetch_now};"
+    "default: room = lanes_within_q[2];" \
+    "default: room = lanes_within_q[3];"
 mutate fetch_after_read udc_corr_banks.sv \
     "assign fetch_announce = fetch_want & ~fetch_free & ~kernel_read_next;" \
     "assign fetch_announce = fetch_want & ~fetch_free;"
 mutate unannounced_fetch udc_kernel_engine.sv \
-    "assign fetch_free = ~read_q & (~pop | (busy <= 5'd2));" \
+    "assign fetch_free = ~read_q & (~pop | lanes_within_q[2]);" \
     "assign fetch_free = ~read_q;"
 mutate restart_keeps_fetch udc_corr_banks.sv \
     "assign drop_now = {2{core_init}} | " \
@@ -101,9 +101,12 @@ mutate ready_early udc_corr_banks.sv \
     "assign ready_set = ready_delay_q & ~rebuild;" \
     "assign ready_set = done_accept & engine_build_q;"
 
-mutate no_tail_group udc_corr_banks.sv \
-    "assign land_tail = land_load & (stage_last_q[2] == 3'd0);" \
-    "assign land_tail = 1'b0;"
+mutate tail_blocks_fetch udc_corr_banks.sv \
+    "~(t_valid_next & (decide_last == 3'd0))" \
+    "~t_valid_next"
+mutate refill_past_tail udc_corr_banks.sv \
+    "refill_q <= b_valid_next & (~a_valid_next | (a_on_last_next & ~t_valid_next));" \
+    "refill_q <= b_valid_next & (~a_valid_next | a_on_last_next);"
 
 echo "$total mutants, $((total - escaped)) caught, $escaped escaped or not run"
 [ "$escaped" -eq 0 ]
