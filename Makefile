@@ -6,9 +6,9 @@ export TMPDIR := /tmp
 TOP := dibber_udc
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: all ci early signoff-ci signoff-mutants check-floorplan
+.PHONY: all ci early signoff signoff-ci signoff-mutants check-floorplan route-check
 
-all: bench synth place place-report place-image check-floorplan early eqcheck
+all: bench synth place place-report place-image check-floorplan early final final-image eqcheck
 
 include tools/synth.mk
 include tools/eqcheck.mk
@@ -32,10 +32,25 @@ early: place-report
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff/ci
 
 signoff-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
 
 ci:
 	bash .ci/run
+
+# Routed layout: no router DRC marker and no negative slack unless listed
+route-check: final
+	python3 tests/ci/route_check.py
+
+# Whole sign-off: the layout from a clean checkout, the sign-off command, and
+# the project's own checks that the command does not make
+signoff: final final-image
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	$(MAKE) power LAYOUT_STAGE=final || status=1; \
+	$(MAKE) scan-sim LAYOUT_STAGE=final || status=1; \
+	$(MAKE) metrics LAYOUT_STAGE=final || status=1; \
+	$(MAKE) fourstate || status=1; \
+	exit $$status

@@ -48,7 +48,7 @@ eqcheck-synth: $(SYNTH_NETLIST)
 
 # Last netlist of the layout flow, written from its DEF. Scan is held off and
 # the scan outputs, which the RTL ties low, are taken off both designs.
-EQCHECK_DEF ?= build/flow/results/asap7/dibber_udc/base/3_place.def
+EQCHECK_DEF ?= build/flow/results/asap7/dibber_udc/base/6_final.def
 ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
 eqcheck-final: $(SYNTH_NETLIST)
