@@ -68,62 +68,35 @@ module udc_corr_banks (
     assign last_index = width_minus1[2:0];
 
     // Output position
-    // Flags about the current sample and row are kept in registers, so a
-    // take needs one gate to start a row build or end the row 0 window.
     logic        take;
     logic [9:0]  take_sample_q;
     logic [11:0] take_row_q;
-    logic        first_q;
-    logic        last_q;
-    logic        request_row_q;
-    logic        row0_q;
-    logic        row_h3_q;
-    logic [9:0]  sample_next;
-    logic [11:0] row_next;
+    logic        sample_last;
+    logic        first_beat;
     logic        row_request;
     logic        window_end;
     logic        row_h3_used;
 
     assign take = corr_take & corr_valid;
-    assign row_request = take & first_q & request_row_q;
-    assign window_end = take & first_q & row0_q;
-    assign row_h3_used = take & last_q & row_h3_q;
-
-    always_comb begin
-        sample_next = take_sample_q + 10'd1;
-        row_next = take_row_q;
-        if (last_q) begin
-            sample_next = 10'd0;
-            row_next = (take_row_q == height_minus1) ? 12'd0 : take_row_q + 12'd1;
-        end
-    end
+    assign sample_last = take_sample_q == width_minus1;
+    assign first_beat = take & (take_sample_q == 10'd0);
+    assign row_request = first_beat & ~take_row_q[0] & (take_row_q <= height_minus4);
+    assign window_end = first_beat & (take_row_q == 12'd0);
+    assign row_h3_used = take & sample_last & (take_row_q == height_minus3);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             take_sample_q <= 10'd0;
             take_row_q <= 12'd0;
-            first_q <= 1'b1;
-            last_q <= 1'b0;
-            request_row_q <= 1'b1;
-            row0_q <= 1'b1;
-            row_h3_q <= 1'b0;
         end else if (core_init | take) begin
             if (core_init) begin
                 take_sample_q <= 10'd0;
                 take_row_q <= 12'd0;
-                first_q <= 1'b1;
-                last_q <= 1'b0;
-                request_row_q <= 1'b1;
-                row0_q <= 1'b1;
-                row_h3_q <= 1'b0;
+            end else if (sample_last) begin
+                take_sample_q <= 10'd0;
+                take_row_q <= (take_row_q == height_minus1) ? 12'd0 : take_row_q + 12'd1;
             end else begin
-                take_sample_q <= sample_next;
-                take_row_q <= row_next;
-                first_q <= sample_next == 10'd0;
-                last_q <= sample_next == width_minus1;
-                request_row_q <= ~row_next[0] & (row_next <= height_minus4);
-                row0_q <= row_next == 12'd0;
-                row_h3_q <= row_next == height_minus3;
+                take_sample_q <= take_sample_q + 10'd1;
             end
         end
     end
@@ -141,12 +114,12 @@ module udc_corr_banks (
     logic [2:0] stage_clear_q;
     logic [2:0] stage_row0_q;
     logic [2:0] stage_drop_q;
-    logic [2:0] stage_end_q;
     logic [2:0] stage_last_q [3];
     logic       clear_busy;
     logic       fetch_want;
     logic       fetch_direct;
     logic       fetch_announce;
+    logic       fetch_decide;
     logic       rebuild;
 
     assign clear_busy = (pend_q & stage_clear_q[0]) | (now_q & stage_clear_q[1]) | (land_q & stage_clear_q[2])
@@ -333,7 +306,7 @@ module udc_corr_banks (
                     init_busy_q <= 1'b0;
                 end
                 if (row_consumed) begin
-                    ready_q[now_address_q[6]] <= 1'b0;
+                    ready_q[fetch_parity_q] <= 1'b0;
                 end
                 if (rebuild) begin
                     ready_q[row0_parity_q] <= 1'b0;
@@ -342,13 +315,8 @@ module udc_corr_banks (
         end
     end
 
-    // Sample queue: the presented sample, the current group (A), a one-sample
-    // group (T) and the fetched group ahead of them (B). The last group of a
-    // row holds one sample when W/2 mod 8 is 1. It lands in T rather than
-    // taking all of B, so the next group can be fetched at once and the
-    // samples still follow one a cycle. B moves to A only with a take, under
-    // flags kept in registers, so the wide registers load on one gate from
-    // corr_take.
+    // Sample queue: the presented sample, the current group (A) and the
+    // fetched group ahead of it (B)
     logic             sample_valid_q;
     logic             sample_row0_q;
     logic [59:0]      sample_q;
@@ -358,74 +326,52 @@ module udc_corr_banks (
     logic [2:0]       a_last_q;
     logic             a_on_last_q;
     logic [7:0][59:0] a_data_q;
-    logic             t_valid_q;
-    logic             t_row0_q;
-    logic [59:0]      t_data_q;
     logic             b_valid_q;
     logic             b_row0_q;
     logic [2:0]       b_last_q;
     logic [7:0][59:0] b_data_q;
-    logic             any_valid_q;
-    logic             refill_q;
     logic [7:0][63:0] bank_read_data;
 
     logic consume;
     logic load_from_a;
-    logic load_from_t;
     logic load_from_b;
-    logic refill;
-    logic refill_first;
     logic a_drained;
-    logic land_ok;
-    logic land_tail;
-    logic land_group;
+    logic move_b;
+    logic land_load;
     logic sample_valid_next;
     logic sample_row0_next;
     logic a_valid_next;
     logic a_row0_next;
-    logic a_on_last_next;
-    logic t_valid_next;
-    logic t_row0_next;
     logic b_valid_next;
     logic b_row0_next;
 
-    // corr_take is only ever 1 with a valid sample
-    assign consume = corr_take | ~sample_valid_q;
+    assign consume = take | ~sample_valid_q;
     assign load_from_a = consume & a_valid_q;
-    assign load_from_t = consume & ~a_valid_q & t_valid_q;
-    assign load_from_b = consume & ~a_valid_q & ~t_valid_q & b_valid_q;
-    assign refill = consume & refill_q;
-    assign refill_first = ~a_valid_q & ~t_valid_q;
+    assign load_from_b = consume & ~a_valid_q & b_valid_q;
     assign a_drained = load_from_a & a_on_last_q;
-    assign land_ok = land_q & ~stage_drop_q[2] & ~(rebuild & stage_row0_q[2]);
-    assign land_tail = land_ok & (stage_last_q[2] == 3'd0);
-    assign land_group = land_ok & (stage_last_q[2] != 3'd0);
+    assign move_b = b_valid_q & (~a_valid_q | a_drained);
+    assign land_load = land_q & ~stage_drop_q[2] & ~(rebuild & stage_row0_q[2]);
 
     always_comb begin
-        sample_valid_next = consume ? any_valid_q : sample_valid_q;
-        sample_row0_next = load_from_a ? a_row0_q : load_from_t ? t_row0_q : load_from_b ? b_row0_q
-                         : sample_row0_q;
+        sample_valid_next = consume ? (a_valid_q | b_valid_q) : sample_valid_q;
+        sample_row0_next = load_from_a ? a_row0_q : load_from_b ? b_row0_q : sample_row0_q;
 
-        if (refill) begin
-            a_valid_next = refill_first ? (b_last_q != 3'd0) : 1'b1;
-            a_on_last_next = refill_first ? (b_last_q == 3'd1) : (b_last_q == 3'd0);
+        if (load_from_b) begin
+            a_valid_next = b_last_q != 3'd0;
+        end else if (move_b) begin
+            a_valid_next = 1'b1;
         end else begin
             a_valid_next = a_valid_q & ~a_drained;
-            a_on_last_next = load_from_a ? ((a_next_q + 3'd1) == a_last_q) : a_on_last_q;
         end
-        a_row0_next = refill ? b_row0_q : a_row0_q;
+        a_row0_next = move_b ? b_row0_q : a_row0_q;
 
-        t_valid_next = land_tail | (t_valid_q & ~load_from_t);
-        t_row0_next = land_tail ? stage_row0_q[2] : t_row0_q;
-
-        b_valid_next = land_group | (b_valid_q & ~refill);
-        b_row0_next = land_group ? stage_row0_q[2] : b_row0_q;
+        b_valid_next = land_load | (b_valid_q & ~move_b);
+        b_row0_next = land_load ? stage_row0_q[2] : b_row0_q;
 
         // Drop the next frame's row 0 when it is rebuilt
         if (rebuild) begin
             sample_valid_next = sample_valid_next & ~sample_row0_next;
             a_valid_next = a_valid_next & ~a_row0_next;
-            t_valid_next = t_valid_next & ~t_row0_next;
             b_valid_next = b_valid_next & ~b_row0_next;
         end
     end
@@ -434,75 +380,47 @@ module udc_corr_banks (
         if (!rst_n) begin
             sample_valid_q <= 1'b0;
             a_valid_q <= 1'b0;
-            t_valid_q <= 1'b0;
             b_valid_q <= 1'b0;
-            any_valid_q <= 1'b0;
-            refill_q <= 1'b0;
-        end else if (core_init | consume | land_q | rebuild) begin
+        end else if (core_init | consume | move_b | land_load | rebuild) begin
             if (core_init) begin
                 sample_valid_q <= 1'b0;
                 a_valid_q <= 1'b0;
-                t_valid_q <= 1'b0;
                 b_valid_q <= 1'b0;
-                any_valid_q <= 1'b0;
-                refill_q <= 1'b0;
             end else begin
                 sample_valid_q <= sample_valid_next;
                 a_valid_q <= a_valid_next;
-                t_valid_q <= t_valid_next;
                 b_valid_q <= b_valid_next;
-                any_valid_q <= a_valid_next | t_valid_next | b_valid_next;
-                refill_q <= b_valid_next & (~a_valid_next | (a_on_last_next & ~t_valid_next));
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (consume & any_valid_q) begin
-            sample_q <= a_valid_q ? a_data_q[a_next_q] : t_valid_q ? t_data_q : b_data_q[0];
+        if (load_from_a | load_from_b) begin
+            sample_q <= load_from_a ? a_data_q[a_next_q] : b_data_q[0];
             sample_row0_q <= sample_row0_next;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (refill) begin
+        if (load_from_b | move_b) begin
             a_data_q <= b_data_q;
+            a_row0_q <= b_row0_q;
+            a_last_q <= b_last_q;
+            a_next_q <= load_from_b ? 3'd1 : 3'd0;
+            a_on_last_q <= load_from_b ? (b_last_q == 3'd1) : (b_last_q == 3'd0);
+        end else if (load_from_a) begin
+            a_next_q <= a_next_q + 3'd1;
+            a_on_last_q <= (a_next_q + 3'd1) == a_last_q;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (refill | load_from_a) begin
-            a_row0_q <= a_row0_next;
-            a_on_last_q <= a_on_last_next;
-            if (refill) begin
-                a_last_q <= b_last_q;
-                a_next_q <= refill_first ? 3'd1 : 3'd0;
-            end else begin
-                a_next_q <= a_next_q + 3'd1;
-            end
-        end
-    end
-
-    // Fetched data lands straight from the macros
-    always_ff @(posedge clk) begin
-        if (land_q & (stage_last_q[2] == 3'd0)) begin
-            t_data_q <= bank_read_data[0][59:0];
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (land_q & (stage_last_q[2] != 3'd0)) begin
+        if (land_load) begin
             for (int b = 0; b < 8; b++) begin
                 b_data_q[b] <= bank_read_data[b][59:0];
             end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (land_q) begin
-            t_row0_q <= t_row0_next;
-            b_row0_q <= b_row0_next;
-            b_last_q <= (stage_last_q[2] != 3'd0) ? stage_last_q[2] : b_last_q;
+            b_row0_q <= stage_row0_q[2];
+            b_last_q <= stage_last_q[2];
         end
     end
 
@@ -513,33 +431,25 @@ module udc_corr_banks (
     // A fetch goes out next cycle where the engine can take the hold
     // unannounced. Otherwise it is announced a cycle ahead and never follows
     // a kernel read directly, so the engine's kernel register is never
-    // reloaded in a cycle that holds its lanes. The pointer moves on when
-    // the fetched group lands, before the next decision can be made.
+    // reloaded in a cycle that holds its lanes.
     logic [11:0] fetch_row_q;
     logic [5:0]  fetch_group_q;
     logic        group_last;
-    logic [6:0]  decide_address;
-    logic [2:0]  decide_last;
-    logic        fetch_idle;
-    logic        advance;
 
     assign group_last = fetch_group_q == last_group;
-    assign decide_address = {fetch_parity_q, fetch_group_q};
-    assign decide_last = group_last ? last_index : 3'd7;
-    assign fetch_idle = ~pend_q & ~now_q & ~land_q;
-    assign fetch_want = fetch_idle & ~b_valid_next & ~(t_valid_next & (decide_last == 3'd0))
-                      & ready_q[fetch_parity_q] & ~rebuild & ~core_init;
+    assign fetch_want = ~pend_q & ~now_q & ~land_q & ~b_valid_next & ready_q[fetch_parity_q]
+                      & ~rebuild & ~core_init;
     assign fetch_direct = fetch_want & fetch_free;
     assign fetch_announce = fetch_want & ~fetch_free & ~kernel_read_next;
-    assign advance = land_q & ~stage_drop_q[2] & ~(rebuild & stage_row0_q[2]);
-    assign row_consumed = advance & stage_end_q[2];
+    assign fetch_decide = fetch_direct | fetch_announce;
+    assign row_consumed = fetch_decide & group_last & fetch_row_q[0];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             fetch_row_q <= 12'd0;
             fetch_group_q <= 6'd0;
             fetch_parity_q <= 1'b0;
-        end else if (core_init | advance | rebuild) begin
+        end else if (core_init | fetch_decide | rebuild) begin
             if (core_init) begin
                 fetch_row_q <= 12'd0;
                 fetch_group_q <= 6'd0;
@@ -560,12 +470,9 @@ module udc_corr_banks (
     end
 
     // A restart or a rebuild of row 0 drops the data of a fetch in flight
-    // (the landing stage is dropped in land_ok, and a restart empties the queue)
+    // (the landing stage is dropped in land_load, and a restart empties the queue)
     logic [1:0] drop_now;
-    logic       fetch_enable;
-
     assign drop_now = {2{core_init}} | ({2{rebuild}} & stage_row0_q[1:0]);
-    assign fetch_enable = (fetch_idle & (~b_valid_q | refill_q)) | ~fetch_idle | clear2_q | clear3_q;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -575,7 +482,7 @@ module udc_corr_banks (
             clear2_q <= 1'b0;
             clear3_q <= 1'b0;
             stage_drop_q <= 3'd0;
-        end else if (fetch_enable) begin
+        end else if (fetch_decide | pend_q | now_q | land_q | clear2_q | clear3_q) begin
             pend_q <= fetch_announce;
             now_q <= pend_q | fetch_direct;
             land_q <= now_q;
@@ -587,23 +494,27 @@ module udc_corr_banks (
         end
     end
 
-    // Group tags, taken in every idle cycle and kept while the fetch is in flight
+    // Group tags
+    logic [6:0] decide_address;
+    logic [2:0] decide_last;
+
+    assign decide_address = {fetch_parity_q, fetch_group_q};
+    assign decide_last = group_last ? last_index : 3'd7;
+
     always_ff @(posedge clk) begin
-        if (fetch_idle) begin
+        if (fetch_announce) begin
             pend_address_q <= decide_address;
             stage_clear_q[0] <= fetch_row_q[0];
             stage_row0_q[0] <= fetch_row_q == 12'd0;
-            stage_end_q[0] <= fetch_row_q[0] & group_last;
             stage_last_q[0] <= decide_last;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (pend_q | fetch_idle) begin
+        if (pend_q | fetch_direct) begin
             now_address_q <= pend_q ? pend_address_q : decide_address;
             stage_clear_q[1] <= pend_q ? stage_clear_q[0] : fetch_row_q[0];
             stage_row0_q[1] <= pend_q ? stage_row0_q[0] : fetch_row_q == 12'd0;
-            stage_end_q[1] <= pend_q ? stage_end_q[0] : fetch_row_q[0] & group_last;
             stage_last_q[1] <= pend_q ? stage_last_q[0] : decide_last;
         end
     end
@@ -612,7 +523,6 @@ module udc_corr_banks (
         if (now_q) begin
             stage_clear_q[2] <= stage_clear_q[1];
             stage_row0_q[2] <= stage_row0_q[1];
-            stage_end_q[2] <= stage_end_q[1];
             stage_last_q[2] <= stage_last_q[1];
         end
     end

@@ -175,9 +175,8 @@ module udc_kernel_engine #(
         end else if (request_q & ~grant) begin
             request_next = 1'b1;
         end else begin
-            // Room counted without this cycle's pop, which comes late
             request_next = (pointer_after < length)
-                         & ({2'b00, grant} + {2'b00, got_q} + {2'b00, record_valid_q} + queue_count_q < 3'(DEPTH));
+                         & ({2'b00, got_next} + {2'b00, record_valid_next} + queue_count_next < 3'(DEPTH));
         end
     end
 
@@ -294,28 +293,18 @@ module udc_kernel_engine #(
     logic [5:0]  read_address_q;
     logic [10:0] hold_first_q;
     logic [41:0] hold_intensity_q;
-    logic [3:1]  lanes_within_q;
-    logic        room;
+    logic [4:0]  busy;
 
-    // Lane cycles still owed to highlights whose kernel row is loaded or
-    // loading, held as registered thresholds: at most 1, 2 or 3. A
-    // highlight whose kernel row loads this cycle starts its lanes next
+    // A highlight whose kernel row loads this cycle starts its lanes next
     // cycle, after the last step of the one before it or after a gap.
-    always_comb begin
-        case ({fetch_now, fetch_pending})
-            2'b00:   room = lanes_within_q[3];
-            2'b11:   room = lanes_within_q[1];
-            default: room = lanes_within_q[2];
-        endcase
-    end
-
-    assign pop = build_q & ~flush & (queue_count_q != 3'd0) & ~read_q & room;
+    assign busy = (capture_q ? 5'(STEPS + 1) : active_q ? 5'(STEPS) - {1'b0, step_q} : 5'd0)
+                + {4'd0, fetch_now} + {4'd0, fetch_pending};
+    assign pop = build_q & ~flush & (queue_count_q != 3'd0) & ~read_q & (busy <= 5'd3);
     assign kernel_read_next = pop;
 
     // A fetch next cycle that was not announced is harmless when no kernel
-    // row loads in it and a read issued now has a cycle to spare. The banks
-    // use this only with no fetch in flight.
-    assign fetch_free = ~read_q & (~pop | lanes_within_q[2]);
+    // row loads in it and a read issued now has a cycle to spare.
+    assign fetch_free = ~read_q & (~pop | (busy <= 5'd2));
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -460,39 +449,6 @@ module udc_kernel_engine #(
         if (capture_q | execute) begin
             base_q <= base_next;
             mask_q <= mask_next;
-        end
-    end
-
-    // Lane cycles owed from next cycle on
-    logic       capture_next;
-    logic       active_next;
-    logic [3:0] step_after;
-    logic [4:0] lanes_next;
-
-    always_comb begin
-        capture_next = read_q & ~flush;
-        active_next = active_q;
-        step_after = step_q;
-        if (flush) begin
-            active_next = 1'b0;
-        end else if (capture_q) begin
-            active_next = 1'b1;
-            step_after = 4'd0;
-        end else if (execute) begin
-            if (step_q == 4'(STEPS - 1)) begin
-                active_next = 1'b0;
-            end else begin
-                step_after = step_q + 4'd1;
-            end
-        end
-        lanes_next = capture_next ? 5'(STEPS + 1) : active_next ? 5'(STEPS) - {1'b0, step_after} : 5'd0;
-    end
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            lanes_within_q <= 3'b111;
-        end else if (flush | read_q | capture_q | active_q) begin
-            lanes_within_q <= {lanes_next <= 5'd3, lanes_next <= 5'd2, lanes_next <= 5'd1};
         end
     end
 

@@ -62,13 +62,13 @@ mutate kernel_gap udc_kernel_engine.sv \
     "5'(STEPS + 1)" \
     "5'(STEPS)"
 mutate fetch_not_counted udc_kernel_engine.sv \
-    "default: room = lanes_within_q[2];" \
-    "default: room = lanes_within_q[3];"
+    "+ {4'd0, fetch_now} + {4'd0, fetch_pending};" \
+    "+ {4'd0, fetch_now};"
 mutate fetch_after_read udc_corr_banks.sv \
     "assign fetch_announce = fetch_want & ~fetch_free & ~kernel_read_next;" \
     "assign fetch_announce = fetch_want & ~fetch_free;"
 mutate unannounced_fetch udc_kernel_engine.sv \
-    "assign fetch_free = ~read_q & (~pop | lanes_within_q[2]);" \
+    "assign fetch_free = ~read_q & (~pop | (busy <= 5'd2));" \
     "assign fetch_free = ~read_q;"
 mutate restart_keeps_fetch udc_corr_banks.sv \
     "assign drop_now = {2{core_init}} | " \
@@ -100,13 +100,6 @@ mutate no_overflow_limit udc_highlight_store.sv \
 mutate ready_early udc_corr_banks.sv \
     "assign ready_set = ready_delay_q & ~rebuild;" \
     "assign ready_set = done_accept & engine_build_q;"
-
-mutate tail_blocks_fetch udc_corr_banks.sv \
-    "~(t_valid_next & (decide_last == 3'd0))" \
-    "~t_valid_next"
-mutate refill_past_tail udc_corr_banks.sv \
-    "refill_q <= b_valid_next & (~a_valid_next | (a_on_last_next & ~t_valid_next));" \
-    "refill_q <= b_valid_next & (~a_valid_next | a_on_last_next);"
 
 echo "$total mutants, $((total - escaped)) caught, $escaped escaped or not run"
 [ "$escaped" -eq 0 ]

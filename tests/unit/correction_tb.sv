@@ -91,19 +91,8 @@ module correction_tb #(
         return low + int'($urandom % (high - low + 1));
     endfunction
 
-    // Output position
-    int  out_frame = 0;
-    int  out_row = 0;
-    int  out_sample = 0;
-
     // Kernel table model
     int kernel_table [4][16][16][3];
-
-    // Input frames: the records offered, and the list the model keeps
-    logic [63:0] frame_records [$];
-    logic [63:0] frame_lists [int][$];
-    bit          frame_aborted [int];
-    int          frame_dropped [int];
 
     // Behavioural model of one frame's correction rows
     int unsigned expected [];
@@ -144,6 +133,12 @@ module correction_tb #(
         end
     endfunction
 
+    // Input frames: the records offered, and the list the model keeps
+    logic [63:0] frame_records [$];
+    logic [63:0] frame_lists [int][$];
+    bit          frame_aborted [int];
+    int          frame_dropped [int];
+
     function automatic logic [63:0] make_record(int x, int y);
         logic [63:0] record;
         record[9:0] = 10'(x);
@@ -161,7 +156,7 @@ module correction_tb #(
     // hazard test so that neighbouring highlights hit the same samples.
     function automatic void plan_frame(int count);
         int positions [$];
-        int base_x = urand(1, (width > 48) ? width - 40 : 8);
+        int base_x = urand(8, width - 40);
         frame_records.delete();
         if (test == "edges" || test == "kernel") begin
             positions.push_back(1 * 4096 + 1);
@@ -185,12 +180,12 @@ module correction_tb #(
             // Half the records at the top, which row 0 of the next frame
             // reads, and half in the last row, written during that walk
             if (test == "collide") y = (urand(0, 1) == 0) ? urand(1, 17) : height - 2;
-            if (test == "hazard" || test == "clustered") begin
+            if (test == "hazard") begin
                 x = base_x + hazard_spots[urand(0, 5)];
             end else begin
                 x = urand(1, width - 2);
             end
-            if (x > width - 2) x = urand(1, width - 2);
+            if (x < 1 || x > width - 2) continue;
             positions.push_back(y * 4096 + x);
         end
         positions.sort();
@@ -314,6 +309,9 @@ module correction_tb #(
     end
 
     // Main sequence
+    int  out_frame = 0;
+    int  out_row = 0;
+    int  out_sample = 0;
     int  in_frame = 0;
     int  emitted = 0;
     int  released_row = -1;
@@ -586,6 +584,7 @@ module correction_tb #(
             end
         end
 
+        $display("loop exit: frame %0d errors %0d keep %0d", out_frame, errors, keep_going);
         $display("correction_tb: %0d samples checked, %0d non-zero colors, %0d rows timed",
                  samples_checked, nonzero_samples, overhead_rows);
         $display("correction_tb: init %0d cycles, stall %0d cycles (%0d after frame 0), engine overhead at most %0d cycles",
