@@ -187,8 +187,10 @@ only in part, the cell says so.
        ``halfrate`` runs through the layout's netlist at TT and fails unless
        idle stays within 15% and half rate within 50% of the workload.
        ``make metrics`` fails on fewer than 90% of flops behind a clock
-       gate, and gives 97.7% on the placed and on the routed layout. Not
-       covered: no power run is recorded yet.
+       gate. On the frozen layout (Frozen RTL to GDS, and the whole sign-off
+       run) half rate is 47.9% of the workload and passes, and idle is 16.6%
+       and misses its 15%, because the clock tree above the clock gates runs
+       at the full rate. The miss is listed as open.
    * - 13
      - ``KERNEL_LANES`` of 3, 5, 6 or 7 does not divide the 16 taps.
      - Minor

@@ -3,7 +3,9 @@ Runs
 
 One row for each run that decided something, with its record beside this
 file. Slacks are in picoseconds at the slow corner (SS) in the functional
-mode. A dash means the stage does not give the figure yet.
+mode, from sign-off (s/o) or the flow's own extraction (flow); hold is the
+worst over both modes and corners. A dash means the stage does not give the
+figure yet.
 
 ============================ ========== ====== ========== ======== ====== ========= ====== =================
 Run                          Stage      Cells  WNS (ps)   TNS (ps) Hold   Overflow  DRC    Area (um2)
@@ -14,8 +16,20 @@ Run                          Stage      Cells  WNS (ps)   TNS (ps) Hold   Overfl
                                                                                            standard cells)
 `place_first`_ (ccc8a15)     placement  49,798 +12.8      0        \-     \-        \-     20,630 (8,248 in
                                                                                            standard cells)
+`route_first`_ (cb974a1)     final      58,655 +3.2 (s/o) 0        -53.7  55        0      21,802 (9,251 in
+                                                                                           standard cells)
+`route_balanced`_ (50d8341)  final      57,874 +19.6      0        +1.8   0         0      21,751 (9,200 in
+                                        (s/o)                                              standard cells)
+`route_signoff`_ (3a74c03)   final      57,952 +15.3      0        +8.8   0         0      21,852 (9,301 in
+                                        (s/o)                                              standard cells)
+`final_signoff`_ (967e369)   final      56,860 +16.7      0        +5.9   0         0      21,347 (8,797 in
+                                        (flow)                                             standard cells)
 ============================ ========== ====== ========== ======== ====== ========= ====== =================
 
 .. _synth_full_rtl: synth_full_rtl.rst
 .. _effort_high: synth_effort_high.rst
 .. _place_first: place_first.rst
+.. _route_first: route_first.rst
+.. _route_balanced: route_balanced.rst
+.. _route_signoff: route_signoff.rst
+.. _final_signoff: final_signoff.rst
