@@ -118,6 +118,13 @@ test.
     FAIL idle/workload 16.6% (at most 15%)
     PASS halfrate/workload 47.9% (at most 50%)
 
+``make metrics`` on the final layout gives 93.5% of the flops behind a clock
+gate, 16.2% SLVT cells, 69.0% utilization, and at TT the port registers of
+the two trees 6.8 ps apart in mean insertion (skew 15.0 ps on ``clk_core``
+and 9.2 ps on ``clk_reg``). ``make scan-sim`` shifts all 16 chains of the
+final netlist with no wrong bit. The SS and FF parts of the metrics run were
+still running when this record was written.
+
 Not met here: the idle ratio, which misses its limit by 1.6 points. The
 half-rate run passes at 47.9%. The next step for idle is a
 coarse gate at each unit's clock root, held open by a registered busy level,
