@@ -47,5 +47,30 @@ between the trees (Dibber-UDC design plan, Clock trees). At SS it leaves
 The three SPEF files of the final stage are identical, so one extraction
 serves every corner here.
 
+Layouts of the frozen RTL with the scan fix
+-------------------------------------------
+
+The same run (scripts at bc0f41f) on the layouts of the RTL frozen at
+d80a850, laid out after 393e903, read the copies that the power runs made.
+
+================================== ======================== ========================
+Figure                             Placed                   Final
+================================== ======================== ========================
+Flops behind a clock gate          97.8% (11,736 of 12,003) 97.8% (11,736 of 12,003)
+                                   PASS                     PASS
+SLVT cells                         13.4% (6,470 of 48,366)  17.3% (10,019 of 57,952)
+                                   PASS                     PASS
+Utilization (core 31,539 um2)      65.9% PASS               69.3% PASS
+Clock trees                        no tree, FAIL            both built, PASS
+================================== ======================== ========================
+
+====== ============= ============= ============ ============ ===========
+Corner Core mean     Core skew     Reg mean     Reg skew     Gap
+====== ============= ============= ============ ============ ===========
+TT     251.2         20.0          257.0        9.2          5.7 PASS
+SS     348.6         30.0          364.4        13.4         15.9 PASS
+FF     195.7         17.3          195.8        7.8          0.0 PASS
+====== ============= ============= ============ ============ ===========
+
 Not checked here: the tree at ``4_cts``, for which no DEF was written, and
 registers that only reach a port through a macro.

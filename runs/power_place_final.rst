@@ -63,5 +63,33 @@ each unit's own gates held by a registered busy level, would cut that part.
 The half-rate run carries the same fixed cost and misses its bound by 1.3
 points.
 
+Layouts of the frozen RTL with the scan fix
+-------------------------------------------
+
+The RTL frozen at d80a850 was laid out again after the clock gates' test
+enables were joined to ``scan_mode`` (393e903), and ``make power`` ran on
+both of its layouts (scripts at bc0f41f, which read one copy of the DEF and
+SPEF through the whole run). The placed layout was copied at 00:31 and the
+final one, written at 23:41, at 23:57. The windows were the same, every run
+passed the bench on the netlist, and all 218,869 pins but the macros' and the
+ports' were annotated on the final layout.
+
+========== ========= ======= ======= ======= ========= ======= ======= =======
+Run        Placed    Seq.    Comb.   Clock   Final     Seq.    Comb.   Clock
+========== ========= ======= ======= ======= ========= ======= ======= =======
+workload   30.24     15.80   9.69    4.75    47.60     15.90   10.60   21.10
+idle       1.78      0.60    0.04    1.14    9.76      0.60    0.07    9.10
+halfrate   12.94     6.17    4.16    2.61    24.06     6.20    4.66    13.20
+========== ========= ======= ======= ======= ========= ======= ======= =======
+
+====================== ============== ==============
+Ratio (limit)          Placed         Final
+====================== ============== ==============
+idle (at most 15%)     5.9% PASS      20.5% FAIL
+halfrate (at most 50%) 42.8% PASS     50.5% FAIL
+====================== ============== ==============
+
+The scan fix leaves the power where it was, and the cause above stands.
+
 Not checked here: the power of the macros, glitches (the simulation has no
 delays), and corners other than TT.
