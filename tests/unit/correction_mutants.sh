@@ -101,5 +101,9 @@ mutate ready_early udc_corr_banks.sv \
     "assign ready_set = ready_delay_q & ~rebuild;" \
     "assign ready_set = done_accept & engine_build_q;"
 
+mutate restart_keeps_read_fetch udc_corr_banks.sv \
+    "stage_drop_q[2] <= stage_drop_q[1] | drop_now[1];" \
+    "stage_drop_q[2] <= stage_drop_q[1];"
+
 echo "$total mutants, $((total - escaped)) caught, $escaped escaped or not run"
 [ "$escaped" -eq 0 ]

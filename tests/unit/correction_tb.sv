@@ -415,6 +415,47 @@ module correction_tb #(
         restarts++;
     endtask
 
+    // Core restart in mid-frame, timed so that a fetch is in flight: at its
+    // bank read on even restarts, announced on odd ones where that happens
+    // before the frame's last rows. The fetched group must not land.
+    int  partial_samples = 0;
+    int  restart_frame = -1;
+    int  restarts_reading = 0;
+    int  restarts_announced = 0;
+
+    task automatic restart_mid_frame();
+        longint begin_cycle;
+        if (dut.u_corr_banks.now_q) restarts_reading++;
+        else restarts_announced++;
+        corr_take = 1'b0;
+        core_init = 1'b1;
+        @(negedge clk);
+        core_init = 1'b0;
+        begin_cycle = cycle;
+        while (!init_done) begin
+            @(negedge clk);
+            if (cycle - begin_cycle > 2000) begin
+                fail("no init_done after a restart");
+                break;
+            end
+        end
+        if (hl_count != 9'd0) fail("HL_COUNT not cleared by the restart");
+        partial_samples += out_row * (width / 2) + out_sample;
+        restart_frame = out_frame;
+        out_frame++;
+        out_row = 0;
+        out_sample = 0;
+        in_open = 0;
+        in_ended = 1;
+        hl_count_check = 0;
+        frame_lists[out_frame - 1] = {};
+        in_frame = out_frame - 1;
+        start_input_frame();
+        overflow_events = 0;
+        build_expected(out_frame - 1);
+        restarts++;
+    endtask
+
     initial begin
         if (!$value$plusargs("test=%s", test)) test = "basic";
         if (!$value$plusargs("width=%d", width)) width = 128;
@@ -500,6 +541,13 @@ module correction_tb #(
                 && (out_row == height - 1 || (out_row == height - 2 && out_sample > 0))
                 && (emitted == frame_records.size() || int'(frame_records[emitted][21:10]) > released_row)) begin
                 end_input_frame();
+                continue;
+            end
+
+            if (test == "restart" && out_frame % 2 == 1 && restart_frame < out_frame && out_row >= 4
+                && out_frame < frames - 1
+                && ((restarts % 2 == 0 || out_row >= height - 8) ? dut.u_corr_banks.now_q : dut.u_corr_banks.pend_q)) begin
+                restart_mid_frame();
                 continue;
             end
 
@@ -592,12 +640,17 @@ module correction_tb #(
         $display("correction_tb: forwarded from the write 1, 2 and 3 cycles ahead: %0d, %0d, %0d",
                  forwarded[0], forwarded[1], forwarded[2]);
         $display("correction_tb: %0d list reads held back by a record write", list_conflicts);
-        if (test == "restart" && restarts == 0) fail("no restart was made");
+        if (test == "restart") begin
+            $display("correction_tb: %0d restarts, %0d in mid-frame with a fetch at its bank read and %0d with one announced",
+                     restarts, restarts_reading, restarts_announced);
+            if (restarts_reading == 0) fail("no restart met a fetch in flight");
+        end
         if (test == "collide" && list_conflicts == 0) fail("no list read met a record write");
         if (test == "hazard" && (forwarded[0] == 0 || forwarded[1] == 0 || forwarded[2] == 0))
             fail("a forwarding distance was never used");
         if (expect_no_stall != 0 && stall_cycles_late != 0) fail("the sample stream stalled");
-        if (samples_checked != frames * height * width / 2) fail("not every sample was checked");
+        if (samples_checked != (frames - restarts_reading - restarts_announced) * height * width / 2 + partial_samples)
+            fail("not every sample was checked");
         if (errors == 0) $display("correction_tb PASS");
         else $display("correction_tb FAIL: %0d errors", errors);
         $finish;
