@@ -91,8 +91,19 @@ module correction_tb #(
         return low + int'($urandom % (high - low + 1));
     endfunction
 
+    // Output position
+    int  out_frame = 0;
+    int  out_row = 0;
+    int  out_sample = 0;
+
     // Kernel table model
     int kernel_table [4][16][16][3];
+
+    // Input frames: the records offered, and the list the model keeps
+    logic [63:0] frame_records [$];
+    logic [63:0] frame_lists [int][$];
+    bit          frame_aborted [int];
+    int          frame_dropped [int];
 
     // Behavioural model of one frame's correction rows
     int unsigned expected [];
@@ -132,12 +143,6 @@ module correction_tb #(
             $display("model frame %0d: %0d records, total %0d", frame, list.size(), total);
         end
     endfunction
-
-    // Input frames: the records offered, and the list the model keeps
-    logic [63:0] frame_records [$];
-    logic [63:0] frame_lists [int][$];
-    bit          frame_aborted [int];
-    int          frame_dropped [int];
 
     function automatic logic [63:0] make_record(int x, int y);
         logic [63:0] record;
@@ -309,9 +314,6 @@ module correction_tb #(
     end
 
     // Main sequence
-    int  out_frame = 0;
-    int  out_row = 0;
-    int  out_sample = 0;
     int  in_frame = 0;
     int  emitted = 0;
     int  released_row = -1;
@@ -632,7 +634,6 @@ module correction_tb #(
             end
         end
 
-        $display("loop exit: frame %0d errors %0d keep %0d", out_frame, errors, keep_going);
         $display("correction_tb: %0d samples checked, %0d non-zero colors, %0d rows timed",
                  samples_checked, nonzero_samples, overhead_rows);
         $display("correction_tb: init %0d cycles, stall %0d cycles (%0d after frame 0), engine overhead at most %0d cycles",
