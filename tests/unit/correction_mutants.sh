@@ -1,19 +1,19 @@
-#!/bin/sh
+#!/usr/bin/env bash
 # Runs the correction unit bench at eight lanes on deliberately broken copies
-# of the RTL; each must fail
+# of the RTL, four at a time with one build thread each; each must fail
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${BUILD_DIR:-$root/build/rtl_correction/mutants}
-escaped=0
-total=0
+rm -rf "$work"
+mkdir -p "$work"
 
-mutate() {
+# One mutant: copy the RTL, make one replacement, run the bench, record the verdict
+check() {
     name=$1
     file=$2
     from=$3
     to=$4
     dir=$work/$name
-    rm -rf "$dir"
     mkdir -p "$dir"
     cp "$root"/rtl/udc_*.sv "$dir/"
     if ! python3 - "$dir/$file" "$from" "$to" <<'PY'
@@ -25,20 +25,24 @@ if old not in text:
 open(path, "w").write(text.replace(old, new, 1))
 PY
     then
-        echo "$name: pattern not found, the mutant could not be made"
-        escaped=$((escaped + 1))
+        echo "$name: pattern not found, the mutant could not be made" >"$dir/verdict"
         return
     fi
-    total=$((total + 1))
-    if LANES_LIST=8 RTL_DIR=$dir BUILD_DIR=$dir/obj "$root/tests/unit/correction_run.sh" >"$dir/log" 2>&1; then
-        echo "$name: ESCAPED"
-        escaped=$((escaped + 1))
+    if FAIL_FAST=1 BUILD_JOBS=1 LANES_LIST=8 RTL_DIR=$dir BUILD_DIR=$dir/obj \
+        "$root/tests/unit/correction_run.sh" >"$dir/log" 2>&1; then
+        echo "$name: ESCAPED" >"$dir/verdict"
     elif grep -q "^FAIL" "$dir/log"; then
-        echo "$name: caught ($(grep -c '^FAIL' "$dir/log") cases, first $(grep -m1 '^FAIL' "$dir/log" | cut -d' ' -f2-3))"
+        echo "$name: caught ($(grep -m1 '^FAIL' "$dir/log" | cut -d' ' -f2-3))" >"$dir/verdict"
     else
-        echo "$name: bench did not run"
-        escaped=$((escaped + 1))
+        echo "$name: bench did not run" >"$dir/verdict"
     fi
+}
+
+mutate() {
+    while [ "$(jobs -rp | wc -l)" -ge 4 ]; do
+        wait -n
+    done
+    check "$@" &
 }
 
 mutate no_forward_1 udc_bank_pipe.sv \
@@ -82,7 +86,7 @@ mutate no_drop udc_corr_banks.sv \
     "        if (1'b0) begin
             sample_valid_next"
 mutate no_clear udc_corr_banks.sv \
-    "assign zero_op = now_q ? pend_clear_q[1]" \
+    "assign zero_op = now_q ? stage_clear_q[1]" \
     "assign zero_op = now_q ? 1'b0"
 mutate no_upper_mask udc_kernel_engine.sv \
     "& (sample[10:0] < {1'b0, limit})" \
@@ -105,5 +109,13 @@ mutate restart_keeps_read_fetch udc_corr_banks.sv \
     "stage_drop_q[2] <= stage_drop_q[1] | drop_now[1];" \
     "stage_drop_q[2] <= stage_drop_q[1];"
 
-echo "$total mutants, $((total - escaped)) caught, $escaped escaped or not run"
-[ "$escaped" -eq 0 ]
+wait
+total=0
+caught=0
+for verdict in "$work"/*/verdict; do
+    cat "$verdict"
+    total=$((total + 1))
+    grep -q ": caught" "$verdict" && caught=$((caught + 1))
+done
+echo "$total mutants, $caught caught, $((total - caught)) escaped or not run"
+[ "$total" -gt 0 ] && [ "$caught" -eq "$total" ]

@@ -21,7 +21,7 @@ failed=0
 for l in $lanes; do
     dir=$build/lanes$l
     mkdir -p "$dir"
-    TMPDIR=/tmp verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+    TMPDIR=/tmp verilator --binary --timing -j ${BUILD_JOBS:-4} -Wno-fatal -Wno-lint -Wno-style \
         --top-module correction_tb -GLANES=$l -Mdir "$dir" -o correction_tb $sources \
         >"$dir/build.log" 2>&1 || { tail -30 "$dir/build.log"; exit 1; }
 
@@ -47,6 +47,11 @@ for l in $lanes; do
             failed=$((failed + 1))
             echo "FAIL lanes=$l $name ($log)"
             grep -m 5 -E "ERROR|FAIL" "$log" || tail -5 "$log"
+            # FAIL_FAST stops at the first failing case (mutant runs)
+            if [ -n "${FAIL_FAST:-}" ]; then
+                echo "$passed passed, $failed failed"
+                exit 1
+            fi
         fi
     done <<CASES
 basic    +test=basic +width=128 +height=32 +records=100 +seed=11
