@@ -3,6 +3,7 @@
 signoff/pending does not list."""
 import re
 import sys
+from fnmatch import fnmatchcase
 from pathlib import Path
 
 reports = Path(sys.argv[1] if len(sys.argv) > 1 else "build/flow/reports/asap7/dibber_udc/base")
@@ -16,8 +17,8 @@ if pending_file.exists():
 
 
 def listed(check):
-    return any(re.fullmatch(key.replace("*", ".*"), f"dibber_udc:{check}") or key == f"dibber_udc:{check}"
-               or key.startswith(f"dibber_udc:{check}:") for key in pending)
+    item = f"dibber_udc:{check}"
+    return any(fnmatchcase(item, key) or key.startswith(item + ":") for key in pending)
 
 
 problems = []
