@@ -258,7 +258,7 @@ proc clock_root {iterm} {
     return ""
 }
 # Scan inputs and scan outputs behind a net, also through buffers and
-# inverters that repair has put in
+# inverters that repair has put in, clock inverters among them
 proc next_in_chain {net} {
     set found [list]
     set nets [list $net]
@@ -270,7 +270,7 @@ proc next_in_chain {net} {
             set inst [$iterm getInst]
             if {$name eq "SI"} {
                 lappend found [list flop $inst]
-            } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            } elseif {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} { lappend nets $output }
             }
