@@ -100,3 +100,10 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_pixels_per_kcycle"
 min = 1990
+
+# Outline: fixed at RTL freeze by 62% starting utilization on a 1.6:1 core
+# with its long edge south (core 222.480 x 139.050 um, die 224.640 x 141.210 um)
+
+[[goal]]
+figure = "die_area_um2"
+max = 31722
