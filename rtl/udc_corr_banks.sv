@@ -315,8 +315,11 @@ module udc_corr_banks (
         end
     end
 
-    // Sample queue: the presented sample, the current group (A) and the
-    // fetched group ahead of it (B)
+    // Sample queue: the presented sample, the current group (A), a one-sample
+    // group (T) and the fetched group ahead of them (B). The last group of a
+    // row holds one sample when W/2 mod 8 is 1. It lands in T rather than
+    // taking all of B, so the next group can be fetched at once and the
+    // samples still follow one a cycle.
     logic             sample_valid_q;
     logic             sample_row0_q;
     logic [59:0]      sample_q;
@@ -326,6 +329,9 @@ module udc_corr_banks (
     logic [2:0]       a_last_q;
     logic             a_on_last_q;
     logic [7:0][59:0] a_data_q;
+    logic             t_valid_q;
+    logic             t_row0_q;
+    logic [59:0]      t_data_q;
     logic             b_valid_q;
     logic             b_row0_q;
     logic [2:0]       b_last_q;
@@ -334,10 +340,15 @@ module udc_corr_banks (
 
     logic consume;
     logic load_from_a;
+    logic load_from_t;
     logic load_from_b;
     logic a_drained;
     logic move_b;
     logic land_load;
+    logic land_tail;
+    logic land_group;
+    logic t_valid_next;
+    logic t_row0_next;
     logic sample_valid_next;
     logic sample_row0_next;
     logic a_valid_next;
@@ -347,14 +358,18 @@ module udc_corr_banks (
 
     assign consume = take | ~sample_valid_q;
     assign load_from_a = consume & a_valid_q;
-    assign load_from_b = consume & ~a_valid_q & b_valid_q;
+    assign load_from_t = consume & ~a_valid_q & t_valid_q;
+    assign load_from_b = consume & ~a_valid_q & ~t_valid_q & b_valid_q;
     assign a_drained = load_from_a & a_on_last_q;
-    assign move_b = b_valid_q & (~a_valid_q | a_drained);
+    assign move_b = b_valid_q & ~load_from_b & (~a_valid_q | a_drained) & (~t_valid_q | load_from_t);
     assign land_load = land_q & ~stage_drop_q[2] & ~(rebuild & stage_row0_q[2]);
+    assign land_tail = land_load & (stage_last_q[2] == 3'd0);
+    assign land_group = land_load & (stage_last_q[2] != 3'd0);
 
     always_comb begin
-        sample_valid_next = consume ? (a_valid_q | b_valid_q) : sample_valid_q;
-        sample_row0_next = load_from_a ? a_row0_q : load_from_b ? b_row0_q : sample_row0_q;
+        sample_valid_next = consume ? (a_valid_q | t_valid_q | b_valid_q) : sample_valid_q;
+        sample_row0_next = load_from_a ? a_row0_q : load_from_t ? t_row0_q : load_from_b ? b_row0_q
+                         : sample_row0_q;
 
         if (load_from_b) begin
             a_valid_next = b_last_q != 3'd0;
@@ -363,15 +378,19 @@ module udc_corr_banks (
         end else begin
             a_valid_next = a_valid_q & ~a_drained;
         end
-        a_row0_next = move_b ? b_row0_q : a_row0_q;
+        a_row0_next = (move_b | load_from_b) ? b_row0_q : a_row0_q;
 
-        b_valid_next = land_load | (b_valid_q & ~move_b);
-        b_row0_next = land_load ? stage_row0_q[2] : b_row0_q;
+        t_valid_next = land_tail | (t_valid_q & ~load_from_t);
+        t_row0_next = land_tail ? stage_row0_q[2] : t_row0_q;
+
+        b_valid_next = land_group | (b_valid_q & ~move_b & ~load_from_b);
+        b_row0_next = land_group ? stage_row0_q[2] : b_row0_q;
 
         // Drop the next frame's row 0 when it is rebuilt
         if (rebuild) begin
             sample_valid_next = sample_valid_next & ~sample_row0_next;
             a_valid_next = a_valid_next & ~a_row0_next;
+            t_valid_next = t_valid_next & ~t_row0_next;
             b_valid_next = b_valid_next & ~b_row0_next;
         end
     end
@@ -380,23 +399,26 @@ module udc_corr_banks (
         if (!rst_n) begin
             sample_valid_q <= 1'b0;
             a_valid_q <= 1'b0;
+            t_valid_q <= 1'b0;
             b_valid_q <= 1'b0;
         end else if (core_init | consume | move_b | land_load | rebuild) begin
             if (core_init) begin
                 sample_valid_q <= 1'b0;
                 a_valid_q <= 1'b0;
+                t_valid_q <= 1'b0;
                 b_valid_q <= 1'b0;
             end else begin
                 sample_valid_q <= sample_valid_next;
                 a_valid_q <= a_valid_next;
+                t_valid_q <= t_valid_next;
                 b_valid_q <= b_valid_next;
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (load_from_a | load_from_b) begin
-            sample_q <= load_from_a ? a_data_q[a_next_q] : b_data_q[0];
+        if (load_from_a | load_from_t | load_from_b) begin
+            sample_q <= load_from_a ? a_data_q[a_next_q] : load_from_t ? t_data_q : b_data_q[0];
             sample_row0_q <= sample_row0_next;
         end
     end
@@ -415,7 +437,14 @@ module udc_corr_banks (
     end
 
     always_ff @(posedge clk) begin
-        if (land_load) begin
+        if (land_tail) begin
+            t_data_q <= bank_read_data[0][59:0];
+            t_row0_q <= stage_row0_q[2];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (land_group) begin
             for (int b = 0; b < 8; b++) begin
                 b_data_q[b] <= bank_read_data[b][59:0];
             end
@@ -437,8 +466,14 @@ module udc_corr_banks (
     logic        group_last;
 
     assign group_last = fetch_group_q == last_group;
-    assign fetch_want = ~pend_q & ~now_q & ~land_q & ~b_valid_next & ready_q[fetch_parity_q]
-                      & ~rebuild & ~core_init;
+
+    logic [6:0] decide_address;
+    logic [2:0] decide_last;
+
+    assign decide_address = {fetch_parity_q, fetch_group_q};
+    assign decide_last = group_last ? last_index : 3'd7;
+    assign fetch_want = ~pend_q & ~now_q & ~land_q & ~b_valid_next & ~(t_valid_next & (decide_last == 3'd0))
+                      & ready_q[fetch_parity_q] & ~rebuild & ~core_init;
     assign fetch_direct = fetch_want & fetch_free;
     assign fetch_announce = fetch_want & ~fetch_free & ~kernel_read_next;
     assign fetch_decide = fetch_direct | fetch_announce;
@@ -495,12 +530,6 @@ module udc_corr_banks (
     end
 
     // Group tags
-    logic [6:0] decide_address;
-    logic [2:0] decide_last;
-
-    assign decide_address = {fetch_parity_q, fetch_group_q};
-    assign decide_last = group_last ? last_index : 3'd7;
-
     always_ff @(posedge clk) begin
         if (fetch_announce) begin
             pend_address_q <= decide_address;

@@ -109,6 +109,10 @@ mutate restart_keeps_read_fetch udc_corr_banks.sv \
     "stage_drop_q[2] <= stage_drop_q[1] | drop_now[1];" \
     "stage_drop_q[2] <= stage_drop_q[1];"
 
+mutate no_tail_group udc_corr_banks.sv \
+    "assign land_tail = land_load & (stage_last_q[2] == 3'd0);" \
+    "assign land_tail = 1'b0;"
+
 wait
 total=0
 caught=0

@@ -57,6 +57,7 @@ for l in $lanes; do
 basic    +test=basic +width=128 +height=32 +records=100 +seed=11
 edges    +test=edges +width=64 +height=34 +records=60 +take=100 +seed=12
 hazard   +test=hazard +width=96 +height=32 +records=120 +take=100 +seed=13
+stream   +test=basic +width=34 +height=32 +records=0 +take=100 +no_stall=1 +seed=21
 odd      +test=basic +width=34 +height=34 +records=40 +take=90 +frames=5 +seed=14
 collide  +test=collide +width=256 +height=40 +records=200 +take=100 +emit=50 +seed=19
 restart  +test=restart +width=96 +height=32 +records=80 +take=100 +frames=7 +seed=20

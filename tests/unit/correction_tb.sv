@@ -161,7 +161,7 @@ module correction_tb #(
     // hazard test so that neighbouring highlights hit the same samples.
     function automatic void plan_frame(int count);
         int positions [$];
-        int base_x = urand(8, width - 40);
+        int base_x = urand(1, (width > 48) ? width - 40 : 8);
         frame_records.delete();
         if (test == "edges" || test == "kernel") begin
             positions.push_back(1 * 4096 + 1);
@@ -185,12 +185,12 @@ module correction_tb #(
             // Half the records at the top, which row 0 of the next frame
             // reads, and half in the last row, written during that walk
             if (test == "collide") y = (urand(0, 1) == 0) ? urand(1, 17) : height - 2;
-            if (test == "hazard") begin
+            if (test == "hazard" || test == "clustered") begin
                 x = base_x + hazard_spots[urand(0, 5)];
             end else begin
                 x = urand(1, width - 2);
             end
-            if (x < 1 || x > width - 2) continue;
+            if (x > width - 2) x = urand(1, width - 2);
             positions.push_back(y * 4096 + x);
         end
         positions.sort();
