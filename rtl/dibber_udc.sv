@@ -144,6 +144,8 @@ module dibber_udc #(
     logic [4:0]   cfg_phase_y;
     logic [7:0]   cfg_blend_weight;
     logic         core_init;
+    logic         unit_wake;
+    logic         pixel_wake;
     logic         init_done;
     logic         run;
     logic         stop_req;
@@ -195,6 +197,7 @@ module dibber_udc #(
         .cfg_phase_y      (cfg_phase_y),
         .cfg_blend_weight (cfg_blend_weight),
         .core_init        (core_init),
+        .unit_wake        (unit_wake),
         .init_done        (init_done),
         .run              (run),
         .stop_req         (stop_req),
@@ -241,6 +244,8 @@ module dibber_udc #(
         .m_axis_tvalid    (m_axis_tvalid),
         .m_axis_tready    (m_axis_tready),
         .core_init        (core_init),
+        .unit_wake        (unit_wake),
+        .stage_wake       (pixel_wake),
         .run              (run),
         .stop_req         (stop_req),
         .pixel_idle       (pixel_idle),
@@ -276,6 +281,8 @@ module dibber_udc #(
         .scan_en        (scan_en),
         .scan_mode      (scan_mode),
         .core_init      (core_init),
+        .unit_wake      (unit_wake),
+        .pixel_wake     (pixel_wake),
         .init_done      (init_done),
         .cfg_width      (cfg_width),
         .cfg_height     (cfg_height),

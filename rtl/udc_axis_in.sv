@@ -3,8 +3,11 @@
 // current row (an input beat, a zero pad or a drain column), carries the
 // output beat one column behind it, or only closes the previous output row.
 // The framing checks run on the buffer head and decide padding and drops.
+// The port registers and the ready run on the free clock, the rest on the
+// path's stage clock, which stops while the path holds nothing.
 module udc_axis_in (
     input  logic        clk,
+    input  logic        stage_clk,
     input  logic        rst_n,
     input  logic        advance,
     input  logic        core_init,
@@ -36,7 +39,8 @@ module udc_axis_in (
     output logic        slot_last_beat,
 
     output logic        frame_error,
-    output logic        input_idle
+    output logic        input_idle,
+    output logic        input_waiting
 );
 
     localparam logic [1:0] KindIdle = 2'd0;
@@ -51,7 +55,7 @@ module udc_axis_in (
 
     assign unused_width_bit = cfg_width[0];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
         if (!rst_n || core_init) begin
             last_beat <= 9'(cfg_width[10:1] - 10'd1);
             odd_beats <= cfg_width[1];
@@ -77,8 +81,9 @@ module udc_axis_in (
         end
     end
 
+    // The payload loads only with a beat, so its flops stay still while idle
     always_ff @(posedge clk) begin
-        if (ready) begin
+        if (ready && s_axis_tvalid) begin
             port_user <= s_axis_tuser;
             port_last <= s_axis_tlast;
             port_data <= s_axis_tdata;
@@ -118,7 +123,7 @@ module udc_axis_in (
     assign head_user = buffer_user[0];
     assign head_last = buffer_last[0];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
         if (!rst_n) begin
             buffer_count <= 2'd0;
         end else if (push || pop) begin
@@ -137,7 +142,7 @@ module udc_axis_in (
             assign shift = 1'b0;
         end
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge stage_clk) begin
             if (take_port) begin
                 buffer_data[entry] <= port_data;
                 buffer_user[entry] <= port_user;
@@ -150,7 +155,7 @@ module udc_axis_in (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
         if (rst_n && push) begin
             assert (count_after_pop != 2'd3) else $error("beat buffer overflow");
         end
@@ -218,7 +223,7 @@ module udc_axis_in (
     assign issue = column_ready | pending;
 
     // Slot control
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
         if (!rst_n || core_init) begin
             slot_column <= 1'b0;
             slot_input <= 1'b0;
@@ -231,7 +236,7 @@ module udc_axis_in (
     end
 
     // Slot payload
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
         if (advance && issue) begin
             slot_beat <= beat;
             slot_solo <= at_row_end & odd_beats;
@@ -252,7 +257,7 @@ module udc_axis_in (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
         if (advance && column_ready && column_input) begin
             slot_pixels <= take_beat ? buffer_data[0] : 96'd0;
         end
@@ -261,7 +266,7 @@ module udc_axis_in (
     // Row and frame state
     // The next row is known at the end of each row. A drain row takes the
     // next frame's row 0 in step only if its TUSER beat waits at the start.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
         if (!rst_n || core_init) begin
             row_kind <= KindIdle;
             beat <= 9'd0;
@@ -327,7 +332,7 @@ module udc_axis_in (
     // Framing error event
     // After an early or missing TLAST the stray beats up to the next TUSER
     // belong to that error. Any other stray beat is an error of its own.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
         if (!rst_n) begin
             frame_error <= 1'b0;
         end else if (frame_error || advance || drop_beat) begin
@@ -351,5 +356,8 @@ module udc_axis_in (
     end
 
     assign input_idle = ~in_frame & (row_kind == KindIdle) & at_row_start & ~pending;
+
+    // A beat at the port, in the port register or in the buffer
+    assign input_waiting = (s_axis_tvalid & ready) | push | head_valid;
 
 endmodule

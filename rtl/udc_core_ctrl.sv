@@ -42,6 +42,7 @@ module udc_core_ctrl (
 
     // Start and stop
     output logic         core_init,
+    output logic         unit_wake,
     input  logic         init_done,
     output logic         run,
     output logic         stop_req,
@@ -213,6 +214,9 @@ module udc_core_ctrl (
     logic         table_select;
     logic [7:0]   table_addr;
     logic [239:0] table_word;
+
+    // Unit clocks open a cycle ahead of a start-up clear or a table write
+    assign unit_wake = start | table_take;
 
     always_ff @(posedge clk) begin
         if (table_take) begin

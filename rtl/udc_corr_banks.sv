@@ -12,6 +12,7 @@ module udc_corr_banks (
     input  logic                 scan_mode,
     input  logic                 core_init,
     output logic                 init_done,
+    output logic                 active,
 
     input  logic [9:0]           half_width,
     input  logic [11:0]          cfg_height,
@@ -555,6 +556,12 @@ module udc_corr_banks (
             stage_last_q[2] <= stage_last_q[1];
         end
     end
+
+    // Work in hand, for the unit clock: a job or clear on its way, a fetch in
+    // any stage, or a sample queue that would still move
+    assign active = engine_busy_q | build_pending_q | sweep_pending_q | row0_wait_q | job_start | job_abort
+                  | ready_delay_q | init_busy_q | init_done | fetch_want | pend_q | now_q | land_q
+                  | clear2_q | clear3_q | (consume & (a_valid_q | t_valid_q | b_valid_q)) | move_b;
 
     assign fetch_pending = pend_q;
     assign fetch_now = now_q;

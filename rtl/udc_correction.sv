@@ -1,4 +1,6 @@
-// Correction side: highlight store, kernel engine and correction banks
+// Correction side: highlight store, kernel engine and correction banks. The
+// three run on clocks that stop while the pixel path and the engine are both
+// idle and no table write or start-up clear is on its way.
 module udc_correction #(
     parameter int KERNEL_LANES = 8
 ) (
@@ -7,6 +9,8 @@ module udc_correction #(
     input  logic         scan_en,
     input  logic         scan_mode,
     input  logic         core_init,
+    input  logic         unit_wake,
+    input  logic         pixel_wake,
     output logic         init_done,
     input  logic [10:0]  cfg_width,
     input  logic [11:0]  cfg_height,
@@ -38,6 +42,60 @@ module udc_correction #(
     logic width_odd_unused;
     assign width_odd_unused = cfg_width[0];
     // verilator lint_on UNUSEDSIGNAL
+
+    // Unit clocks
+    // The level rises a cycle ahead of work, since the pixel path's own level
+    // is taken before its register, and it stays up for eight cycles after the
+    // banks and the engine have settled, which covers the bank pipelines.
+    localparam int UnitHold = 8;
+
+    logic       unit_busy_q;
+    logic       unit_work;
+    logic       unit_wake_next;
+    logic [3:0] unit_hold_q;
+    logic       banks_active;
+    logic       engine_active;
+    logic       store_clk;
+    logic       engine_clk;
+    logic       banks_clk;
+
+    assign unit_work = unit_wake | pixel_wake | kernel_wr_req | banks_active | engine_active;
+    assign unit_wake_next = unit_work | (unit_hold_q != 4'd0);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            unit_busy_q <= 1'b1;
+            unit_hold_q <= 4'(UnitHold);
+        end else begin
+            unit_busy_q <= unit_wake_next;
+            if (unit_work) begin
+                unit_hold_q <= 4'(UnitHold);
+            end else if (unit_hold_q != 4'd0) begin
+                unit_hold_q <= unit_hold_q - 4'd1;
+            end
+        end
+    end
+
+    udc_clock_gate u_store_gate (
+        .clk         (clk),
+        .enable      (unit_busy_q),
+        .test_enable (scan_mode),
+        .gated_clk   (store_clk)
+    );
+
+    udc_clock_gate u_engine_gate (
+        .clk         (clk),
+        .enable      (unit_busy_q),
+        .test_enable (scan_mode),
+        .gated_clk   (engine_clk)
+    );
+
+    udc_clock_gate u_banks_gate (
+        .clk         (clk),
+        .enable      (unit_busy_q),
+        .test_enable (scan_mode),
+        .gated_clk   (banks_clk)
+    );
 
     // Store to engine and schedule
     logic            write_list;
@@ -71,7 +129,7 @@ module udc_correction #(
     logic [7:0][56:0] bank_product;
 
     udc_highlight_store u_highlight_store (
-        .clk            (clk),
+        .clk            (store_clk),
         .rst_n          (rst_n),
         .scan_en        (scan_en),
         .scan_mode      (scan_mode),
@@ -97,7 +155,7 @@ module udc_correction #(
     udc_kernel_engine #(
         .KERNEL_LANES (KERNEL_LANES)
     ) u_kernel_engine (
-        .clk               (clk),
+        .clk               (engine_clk),
         .rst_n             (rst_n),
         .scan_en           (scan_en),
         .scan_mode         (scan_mode),
@@ -123,6 +181,7 @@ module udc_correction #(
         .kernel_wr_addr    (kernel_wr_addr),
         .kernel_wr_data    (kernel_wr_data),
         .kernel_wr_ack     (kernel_wr_ack),
+        .active            (engine_active),
         .fetch_pending     (fetch_pending),
         .fetch_now         (fetch_now),
         .kernel_read_next  (kernel_read_next),
@@ -134,12 +193,13 @@ module udc_correction #(
     );
 
     udc_corr_banks u_corr_banks (
-        .clk              (clk),
+        .clk              (banks_clk),
         .rst_n            (rst_n),
         .scan_en          (scan_en),
         .scan_mode        (scan_mode),
         .core_init        (core_init),
         .init_done        (init_done),
+        .active           (banks_active),
         .half_width       (half_width),
         .cfg_height       (cfg_height),
         .corr_valid       (corr_valid),

@@ -39,6 +39,7 @@ module udc_kernel_engine #(
     input  logic [5:0]           kernel_wr_addr,
     input  logic [239:0]         kernel_wr_data,
     output logic                 kernel_wr_ack,
+    output logic                 active,
 
     input  logic                 fetch_pending,
     input  logic                 fetch_now,
@@ -348,6 +349,9 @@ module udc_kernel_engine #(
     end
 
     assign kernel_wr_ack = write_q;
+
+    // Work in hand, for the unit clock
+    assign active = job_q | sweep_q | job_done | ~engine_empty | write_q | kernel_wr_req | (|bank_valid);
 
     // Kernel macros
     logic [1:0]        kernel_ce;

@@ -2,7 +2,9 @@
 // subtract and blend, and stream output. All stages move together on one
 // advance enable, which depends only on the output skid buffer's room, the
 // correction sample and the valid of the stage that takes the sample. Input
-// row y+1 passes beside output row y, column by column.
+// row y+1 passes beside output row y, column by column. The stages between
+// the port registers and the output run on a clock that stops while the path
+// holds nothing.
 module udc_pixel_path (
     input  logic        clk,
     input  logic        rst_n,
@@ -19,6 +21,8 @@ module udc_pixel_path (
     output logic        m_axis_tvalid,
     input  logic        m_axis_tready,
     input  logic        core_init,
+    input  logic        unit_wake,
+    output logic        stage_wake,
     input  logic        run,
     input  logic        stop_req,
     output logic        pixel_idle,
@@ -44,6 +48,45 @@ module udc_pixel_path (
     output logic        ev_frame_done,
     output logic        ev_frame_error
 );
+
+    // Stage clock
+    // The level is registered and rises a cycle ahead of any work: a beat at
+    // the port or waiting inside, a start-up clear or a table write on its
+    // way, or a stage still holding data. It stays up for eight cycles after
+    // the last of these, so that events and the correction side's answers
+    // settle before the clock stops.
+    localparam int StageHold = 8;
+
+    logic       stage_clk;
+    logic       stage_busy_q;
+    logic       stage_work;
+    logic [3:0] stage_hold_q;
+    logic       input_waiting;
+    logic       stages_idle;
+
+    assign stage_work = unit_wake | input_waiting | ~stages_idle;
+    assign stage_wake = stage_work | (stage_hold_q != 4'd0);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            stage_busy_q <= 1'b1;
+            stage_hold_q <= 4'(StageHold);
+        end else begin
+            stage_busy_q <= stage_wake;
+            if (stage_work) begin
+                stage_hold_q <= 4'(StageHold);
+            end else if (stage_hold_q != 4'd0) begin
+                stage_hold_q <= stage_hold_q - 4'd1;
+            end
+        end
+    end
+
+    udc_clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (stage_busy_q),
+        .test_enable (scan_mode),
+        .gated_clk   (stage_clk)
+    );
 
     // Global advance
     // Two gate levels from flops, since it fans out to every stage.
@@ -72,6 +115,7 @@ module udc_pixel_path (
 
     udc_axis_in u_axis_in (
         .clk             (clk),
+        .stage_clk       (stage_clk),
         .rst_n           (rst_n),
         .advance         (advance),
         .core_init       (core_init),
@@ -98,7 +142,8 @@ module udc_pixel_path (
         .slot_first_beat (slot_first_beat),
         .slot_last_beat  (slot_last_beat),
         .frame_error     (ev_frame_error),
-        .input_idle      (input_idle)
+        .input_idle      (input_idle),
+        .input_waiting   (input_waiting)
     );
 
     // Shading
@@ -118,7 +163,7 @@ module udc_pixel_path (
     logic         shading_busy;
 
     udc_shading u_shading (
-        .clk              (clk),
+        .clk              (stage_clk),
         .rst_n            (rst_n),
         .scan_en          (scan_en),
         .scan_mode        (scan_mode),
@@ -168,7 +213,7 @@ module udc_pixel_path (
     logic         delay_busy;
 
     udc_row_delay u_row_delay (
-        .clk           (clk),
+        .clk           (stage_clk),
         .rst_n         (rst_n),
         .scan_en       (scan_en),
         .scan_mode     (scan_mode),
@@ -197,7 +242,7 @@ module udc_pixel_path (
     logic         window_busy;
 
     udc_luma_window u_luma_window (
-        .clk               (clk),
+        .clk               (stage_clk),
         .rst_n             (rst_n),
         .scan_en           (scan_en),
         .scan_mode         (scan_mode),
@@ -230,7 +275,7 @@ module udc_pixel_path (
     logic detector_busy;
 
     udc_detector u_detector (
-        .clk               (clk),
+        .clk               (stage_clk),
         .rst_n             (rst_n),
         .advance           (advance),
         .core_init         (core_init),
@@ -262,7 +307,7 @@ module udc_pixel_path (
     logic        correct_busy;
 
     udc_correct u_correct (
-        .clk               (clk),
+        .clk               (stage_clk),
         .rst_n             (rst_n),
         .advance           (advance),
         .core_init         (core_init),
@@ -310,12 +355,14 @@ module udc_pixel_path (
 
     assign slot_busy = slot_column | slot_output;
 
+    assign stages_idle = input_idle & ~slot_busy & ~shading_busy & ~delay_busy & ~window_busy
+                       & ~detector_busy & ~correct_busy;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             pixel_idle <= 1'b1;
         end else begin
-            pixel_idle <= input_idle & ~slot_busy & ~shading_busy & ~delay_busy & ~window_busy
-                        & ~detector_busy & ~correct_busy & ~output_busy;
+            pixel_idle <= stages_idle & ~output_busy;
         end
     end
 

@@ -54,6 +54,9 @@ module correction_tb #(
         .scan_en        (1'b0),
         .scan_mode      (1'b0),
         .core_init      (core_init),
+        // Unit clocks held open: the top-level bench covers their gating
+        .unit_wake      (1'b1),
+        .pixel_wake     (1'b1),
         .init_done      (init_done),
         .cfg_width      (cfg_width),
         .cfg_height     (cfg_height),

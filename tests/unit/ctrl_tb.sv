@@ -193,6 +193,7 @@ module ctrl_tb;
         .cfg_phase_y      (cfg_phase_y),
         .cfg_blend_weight (cfg_blend_weight),
         .core_init        (core_init),
+        .unit_wake        (),
         .init_done        (init_done),
         .run              (run),
         .stop_req         (stop_req),

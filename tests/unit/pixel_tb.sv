@@ -78,6 +78,9 @@ module pixel_tb;
         .m_axis_tvalid    (m_axis_tvalid),
         .m_axis_tready    (m_axis_tready),
         .core_init        (core_init),
+        // Stage clock held open: the top-level bench covers its gating
+        .unit_wake        (1'b1),
+        .stage_wake       (),
         .run              (run),
         .stop_req         (stop_req),
         .pixel_idle       (pixel_idle),
