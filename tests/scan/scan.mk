@@ -1,40 +1,76 @@
 # Scan shift of the layout's netlist (stage settings in tests/power/power.mk)
-#   make scan-sim           the 16 chains of the stage's netlist
-#   make scan-sim-open      the same on a copy whose clock gates with a
-#                           tied-low test enable take scan_mode
-#   make scan-sim-broken    the same on a copy with two scan inputs swapped,
-#                           which must end in SCAN FAIL
+#   make scan-sim                 every chain of the stage's netlist, and the
+#                                 SRAM macros' enables held low through the shift
+#   make scan-sim-open            the same on a copy whose clock gates with a
+#                                 tied-low test enable take scan_mode
+#   make scan-sim-broken          a copy with two scan inputs swapped, which
+#                                 must end in SCAN FAIL
+#   make scan-sim-enable-broken   a copy with one macro enable on a shifting
+#                                 flop, and a probe list short of one macro,
+#                                 which must both end in SCAN FAIL
 # SCAN_NETLIST puts another netlist in place of the stage's.
 
-SCAN_DIR     := build/scan
-SCAN_WORK     = $(SCAN_DIR)/$(LAYOUT_STAGE)
-SCAN_REPORT  ?= build/flow/reports/asap7/dibber_udc/base/scan_chains.txt
-SCAN_NETLIST ?= $(POWER_NETLIST)
-SCAN_MODELS  := $(wildcard sim/*.v sim/*.sv) $(POWER_MODELS)
-SCAN_INPUTS   = $(SCAN_NETLIST) $(POWER_MODELS) $(SCAN_REPORT) tests/scan/scan_tb.sv tests/scan/scan_chains.py
+SCAN_DIR      := build/dft/scan
+SCAN_WORK      = $(SCAN_DIR)/$(LAYOUT_STAGE)
+SCAN_REPORT   ?= build/flow/reports/asap7/dibber_udc/base/scan_chains.txt
+SCAN_NETLIST  ?= $(SCAN_WORK)/dibber_udc.v
+SCAN_CELLS    := $(SCAN_DIR)/cells.v
+SCAN_MODELS   := $(wildcard sim/*.v sim/*.sv) $(SCAN_CELLS)
+SCAN_INPUTS    = $(SCAN_NETLIST) $(SCAN_CELLS) $(SCAN_REPORT) tests/scan/scan_tb.sv tests/scan/scan_chains.py
+SCAN_CHAINS    = python3 tests/scan/scan_chains.py
 
-.PHONY: scan-sim scan-sim-open scan-sim-broken
+.PHONY: scan-sim scan-sim-open scan-sim-broken scan-sim-enable-broken
 
-# Shift run of netlist $(1) with log $(2). Lengths come from the stitch
-# report and polarities from the netlist.
+# Netlist of a copy of the stage's DEF, so that the run sees one layout while
+# the flow goes on writing its own
+$(SCAN_WORK)/dibber_udc.v: $(LAYOUT_DEF) tests/power/write_netlist.tcl tests/power/layout.tcl
+	mkdir -p $(@D)
+	cp $(LAYOUT_DEF) $(@D)/layout.def
+	echo "$(LAYOUT_DEF), copied $$(date -u '+%F %H:%M') UTC" > $(@D)/layout.source
+	LAYOUT_DEF=$(@D)/layout.def NETLIST=$@ openroad -no_init -exit tests/power/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	    || { tail -n 20 $(@D)/netlist.log; rm -f $@; exit 1; }
+	rm $(@D)/layout.def
+
+$(SCAN_CELLS): tests/power/cell_models.py sim/ICGx1_ASAP7_75t_R.sv
+	mkdir -p $(@D)
+	python3 $< $(ASAP7_PLATFORM)/verilog/stdcell $@ sim/ICGx1_ASAP7_75t_R.sv
+
+# Shift run of netlist $(1) with log $(2), in script mode $(3). Lengths come
+# from the stitch report, polarities from the netlist, and the macros and
+# their enable pins from the netlist's cell names and the macros' LEF.
 scan_run = mkdir -p $(SCAN_WORK) && \
-	python3 tests/scan/scan_chains.py chains $(1) $(SCAN_REPORT) > $(2:.log=.chains.f) 2> $(2:.log=.trace) && \
-	{ $(call NETLIST_SIM,$(SCAN_WORK)/cache) $(SCAN_MODELS) $(1) tests/scan/scan_tb.sv --top scan_tb \
-	      -f $(2:.log=.chains.f) > $(2) 2>&1; \
-	  status=$$?; grep '^chain' $(2); tail -n 1 $(2); \
+	{ $(SCAN_CHAINS) $(3) $(1) $(SCAN_REPORT) $(2:.log=.enables.sv) --platform $(ASAP7_PLATFORM) \
+	      > $(2:.log=.chains.f) 2> $(2:.log=.trace) || { cat $(2:.log=.trace); exit 1; }; } && \
+	{ $(call NETLIST_SIM,$(SCAN_WORK)/cache) $(SCAN_MODELS) $(1) $(2:.log=.enables.sv) tests/scan/scan_tb.sv \
+	      --top scan_tb -f $(2:.log=.chains.f) > $(2) 2>&1; \
+	  status=$$?; grep '^chain\|^sram\|^ERROR' $(2) | head -n 24; tail -n 1 $(2); \
 	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(2))" = "SCAN PASS" ]; }
 
 scan-sim: $(SCAN_INPUTS)
-	$(call scan_run,$(SCAN_NETLIST),$(SCAN_WORK)/shift.log)
+	$(call scan_run,$(SCAN_NETLIST),$(SCAN_WORK)/shift.log,chains)
 
 scan-sim-open: $(SCAN_INPUTS)
 	mkdir -p $(SCAN_WORK)
-	python3 tests/scan/scan_chains.py open $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_WORK)/open.v
-	$(call scan_run,$(SCAN_WORK)/open.v,$(SCAN_WORK)/open.log)
+	$(SCAN_CHAINS) open $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_WORK)/open.v
+	$(call scan_run,$(SCAN_WORK)/open.v,$(SCAN_WORK)/open.log,chains)
 
 scan-sim-broken: $(SCAN_INPUTS)
 	mkdir -p $(SCAN_WORK)
-	python3 tests/scan/scan_chains.py break $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_WORK)/broken.v
-	$(call scan_run,$(SCAN_WORK)/broken.v,$(SCAN_WORK)/broken.log) || true
+	$(SCAN_CHAINS) break $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_WORK)/broken.v
+	$(call scan_run,$(SCAN_WORK)/broken.v,$(SCAN_WORK)/broken.log,chains) || true
 	[ "$$(tail -n 1 $(SCAN_WORK)/broken.log)" = "SCAN FAIL" ]
 	@echo "scan-sim-broken: the swapped scan inputs were caught"
+
+# Both runs must fail on the enables alone, with every chain right
+scan-sim-enable-broken: $(SCAN_INPUTS)
+	mkdir -p $(SCAN_WORK)
+	$(SCAN_CHAINS) tie $(SCAN_NETLIST) $(SCAN_REPORT) $(SCAN_WORK)/tied.v --platform $(ASAP7_PLATFORM)
+	$(call scan_run,$(SCAN_WORK)/tied.v,$(SCAN_WORK)/tied.log,chains) || true
+	$(call scan_run,$(SCAN_NETLIST),$(SCAN_WORK)/short.log,short) || true
+	for run in tied short; do \
+	    [ "$$(tail -n 1 $(SCAN_WORK)/$$run.log)" = "SCAN FAIL" ] || exit 1; \
+	    ! grep -q '^chain.*, [1-9][0-9]* wrong' $(SCAN_WORK)/$$run.log || exit 1; \
+	done
+	grep -q '^sram enables: .*, [1-9][0-9]* not low ([1-9][0-9]* at 1)$$' $(SCAN_WORK)/tied.log
+	grep '^sram enables' $(SCAN_WORK)/short.log | awk '{ exit !($$3 != $$7) }'
+	@echo "scan-sim-enable-broken: the tied enable and the missing macro were caught"

@@ -1,23 +1,21 @@
 #!/usr/bin/env python3
-"""Scan chains of a layout netlist, for the shift bench.
-
-  scan_chains.py chains NETLIST.v STITCH_REPORT > chains.f
-      one plusarg line a chain: its length from the stitch report and its
-      polarity, traced in the netlist from scan_out back to scan_in
-  scan_chains.py break NETLIST.v STITCH_REPORT BROKEN.v
-      a copy of the netlist with the scan inputs of two flops of chain 0
-      swapped
-  scan_chains.py open NETLIST.v STITCH_REPORT OPEN.v
-      a copy in which every clock gate whose test enable is tied low takes
-      scan_mode instead, to tell that fault apart from the chains' own
+"""Scan chains and SRAM enables of a layout netlist, for the shift bench.
 
 The scan flop has only QN, so every flop inverts, as does any inverter that
 the repair put on the chain.
 """
+import argparse
+import os
 import re
 import sys
 
 OUTPUTS = ('Y', 'QN', 'Q', 'L', 'H')
+
+# Chip, read and write enables of the platform's macros, by pin name in their
+# LEF (fakeram: ce_in and we_in, fakeregfile: ren_in and wen_in)
+ENABLE_PINS = ('ce_in', 'we_in', 'ren_in', 'wen_in')
+
+INSTANCE = re.compile(r'\s*(\w+)\s+(\\\S+\s|\w+)\s*\(')
 
 
 def identifier(token):
@@ -30,7 +28,7 @@ def read_netlist(path):
     drivers = {}
     pin_pattern = re.compile(r'\.(\w+)\((\\\S+\s|[^(){}\s]+)\s*\)')
     for index, statement in enumerate(statements):
-        match = re.match(r'\s*(\w+)\s+(\\\S+\s|\w+)\s*\(', statement)
+        match = INSTANCE.match(statement)
         if not match or '{' in statement:
             continue
         pins = {pin: identifier(net) for pin, net in pin_pattern.findall(statement[match.end():])}
@@ -65,33 +63,103 @@ def trace(drivers, chain):
     return flops[::-1], inversions
 
 
-mode, netlist, report = sys.argv[1:4]
-lengths = {}
-for line in open(report):
-    words = line.split()
-    if words and words[0] == 'chain':
-        lengths[int(words[1])] = int(words[3])
-if sorted(lengths) != list(range(16)):
-    sys.exit('%s: expected chains 0 to 15' % report)
+def read_lengths(report, statements):
+    lengths = {}
+    for line in open(report):
+        words = line.split()
+        if words and words[0] == 'chain':
+            lengths[int(words[1])] = int(words[3])
+    ports = [re.search(r'input\s*\[(\d+):(\d+)\]\s*scan_in\s*$', statement) for statement in statements]
+    width = [abs(int(port.group(1)) - int(port.group(2))) + 1 for port in ports if port]
+    if not width:
+        sys.exit('netlist has no scan_in bus')
+    if sorted(lengths) != list(range(width[0])):
+        sys.exit('%s: expected chains 0 to %d, one a scan input' % (report, width[0] - 1))
+    return lengths
 
-statements, drivers = read_netlist(netlist)
 
-if mode == 'chains':
-    for chain in range(16):
+def macros(statements, platform):
+    """Instances of the platform's block macros, with the enable pins of each."""
+    found = []
+    blocks = {}
+    for statement in statements:
+        match = INSTANCE.match(statement)
+        if not match:
+            continue
+        master = match.group(1)
+        if master not in blocks:
+            lef = os.path.join(platform, 'lef', master + '.lef')
+            text = open(lef).read() if os.path.exists(lef) else ''
+            is_block = re.search(r'^\s*CLASS\s+BLOCK\b', text, re.M) is not None
+            pins = set(re.findall(r'^\s*PIN\s+(\w+)', text, re.M))
+            blocks[master] = [pin for pin in ENABLE_PINS if pin in pins] if is_block else None
+        if blocks[master] is not None:
+            found.append((master, identifier(match.group(2)), blocks[master]))
+    return found
+
+
+def write_probes(path, netlist, found):
+    """Module that brings every enable pin of the macros to the bench."""
+    pins = [(index, name, pin) for index, (_, name, enables) in enumerate(found) for pin in enables]
+    lines = ['// SRAM macro enables of %s, written by tests/scan/scan_chains.py' % netlist,
+             'module scan_enables;',
+             '',
+             '  localparam int PINS = %d;' % len(pins),
+             '',
+             '  wire [PINS-1:0] level;',
+             '  int macro [PINS];',
+             '  string name [PINS];',
+             '']
+    for number, (index, name, pin) in enumerate(pins):
+        lines.append('  assign level[%d] = scan_tb.dut.\\%s .%s;' % (number, name, pin))
+    lines += ['', '  initial begin']
+    for number, (index, name, pin) in enumerate(pins):
+        lines.append('    macro[%d] = %d; name[%d] = "%s %s";' % (number, index, number, name, pin))
+    lines += ['  end', '', 'endmodule', '']
+    open(path, 'w').write('\n'.join(lines))
+
+
+parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+parser.add_argument('mode', choices=('chains', 'short', 'break', 'open', 'tie'),
+                    help='chains: bench arguments and enable probes; short: the same with the '
+                         'last macro left out of the probes; break: copy with two scan inputs '
+                         'of chain 0 swapped; open: copy whose clock gates with a tied-low test '
+                         'enable take scan_mode; tie: copy with one macro enable on a chain 0 '
+                         'flop output')
+parser.add_argument('netlist')
+parser.add_argument('report', help='stitch report, one line a chain')
+parser.add_argument('output', help='probe module (chains, short) or netlist copy')
+parser.add_argument('--platform', help='platform folder with the macros\' LEF')
+arguments = parser.parse_args()
+
+statements, drivers = read_netlist(arguments.netlist)
+lengths = read_lengths(arguments.report, statements)
+
+if arguments.mode in ('chains', 'short'):
+    found = macros(statements, arguments.platform)
+    for master, name, enables in found:
+        print('macro %s %s: %s' % (master, name, ' '.join(enables) or 'no enable pin known'),
+              file=sys.stderr)
+    probed = [macro for macro in found if macro[2]]
+    if arguments.mode == 'short':
+        probed = probed[:-1]
+    write_probes(arguments.output, arguments.netlist, probed)
+    print('-G CHAINS=%d +sram_macros=%d' % (len(lengths), len(found)))
+    for chain in range(len(lengths)):
         flops, inversions = trace(drivers, chain)
         print('+length%d=%d +invert%d=%d' % (chain, lengths[chain], chain, inversions % 2))
         print('chain %d: %d flops in the report, %d traced, %d inversions' % (
             chain, lengths[chain], len(flops), inversions), file=sys.stderr)
-elif mode == 'break':
+elif arguments.mode == 'break':
     flops, _ = trace(drivers, 0)
-    first, second = flops[100], flops[200]
+    first, second = flops[len(flops) // 8], flops[len(flops) // 4]
     si = re.compile(r'\.SI\((\\\S+\s|[^()\s]+)\s*\)')
     nets = [si.search(statements[index]).group(0) for index in (first, second)]
     statements[first] = si.sub(lambda _: nets[1], statements[first])
     statements[second] = si.sub(lambda _: nets[0], statements[second])
-    open(sys.argv[4], 'w').write(';'.join(statements))
-    print('chain 0: scan inputs of flops 100 and 200 swapped')
-elif mode == 'open':
+    open(arguments.output, 'w').write(';'.join(statements))
+    print('chain 0: scan inputs of flops %d and %d swapped' % (len(flops) // 8, len(flops) // 4))
+elif arguments.mode == 'open':
     tied = {net for net, (_, master, _) in drivers.items() if master.startswith('TIELO')}
     test_enable = re.compile(r'\.SE\((\S+?)\)')
     opened = 0
@@ -100,5 +168,18 @@ elif mode == 'open':
         if statement.lstrip().startswith('ICG') and match and match.group(1) in tied:
             statements[index] = test_enable.sub('.SE(scan_mode)', statement)
             opened += 1
-    open(sys.argv[4], 'w').write(';'.join(statements))
+    open(arguments.output, 'w').write(';'.join(statements))
     print('%d clock gates had their test enable tied low and now take scan_mode' % opened)
+elif arguments.mode == 'tie':
+    master, name, enables = [macro for macro in macros(statements, arguments.platform) if macro[2]][0]
+    flops, _ = trace(drivers, 0)
+    flop = flops[len(flops) // 2]
+    output = re.search(r'\.QN\((\\\S+\s|[^()\s]+)\s*\)', statements[flop]).group(1)
+    for index, statement in enumerate(statements):
+        match = INSTANCE.match(statement)
+        if match and identifier(match.group(2)) == name:
+            statements[index] = re.sub(r'\.%s\((\\\S+\s|[^()\s]+)\s*\)' % enables[0],
+                                       lambda _: '.%s(%s)' % (enables[0], output), statement)
+    open(arguments.output, 'w').write(';'.join(statements))
+    print('%s %s: %s now taken from QN of chain 0 flop %d (%s)'
+          % (master, name, enables[0], len(flops) // 2, identifier(output)))

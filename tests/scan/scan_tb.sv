@@ -1,7 +1,8 @@
-// Scan shift through the 16 chains of the layout's netlist
+// Scan shift through the chains of the layout's netlist, with the SRAM macros'
+// enables held low
 module scan_tb;
 
-  localparam int CHAINS = 16;
+  parameter int CHAINS = 16;
 
   // Both clocks at 5 ns and in phase, as in the shift mode
   logic clk = 1'b0;
@@ -57,6 +58,15 @@ module scan_tb;
   int failures = 0;
   int longest = 0;
 
+  // Enable pins of every macro, from the netlist
+  scan_enables enables ();
+
+  int sram_macros;
+  bit macro_checked [int];
+  int enable_checks = 0;
+  int enable_wrong = 0;
+  int enable_high = 0;
+
   initial begin
     int unsigned state;
     bit expected;
@@ -68,6 +78,8 @@ module scan_tb;
         $fatal(1, "chain %0d: no length or polarity given", chain);
       if (length[chain] > longest) longest = length[chain];
     end
+    if (!$value$plusargs("sram_macros=%d", sram_macros))
+      $fatal(1, "no macro count given");
 
     // Every chain gets its own stream, long enough to flush the longest twice
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -96,6 +108,19 @@ module scan_tb;
             $error("chain %0d cycle %0d: scan_out %b, expected %b", chain, cycle, scan_out[chain], expected);
         end
       end
+
+      // The macros take their enables at the next edge, so the settled
+      // level after this one is what they see
+      for (int pin = 0; pin < enables.PINS; pin++) begin
+        enable_checks++;
+        macro_checked[enables.macro[pin]] = 1'b1;
+        if (enables.level[pin] !== 1'b0) begin
+          enable_wrong++;
+          if (enables.level[pin] === 1'b1) enable_high++;
+          if (enable_wrong <= 3)
+            $error("sram %s is %b in shift cycle %0d", enables.name[pin], enables.level[pin], cycle);
+        end
+      end
     end
 
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -103,6 +128,11 @@ module scan_tb;
                invert[chain] ? "inverting" : "not inverting", checked[chain], wrong[chain]);
       if (wrong[chain] > 0 || checked[chain] == 0) failures++;
     end
+
+    $display("sram enables: %0d macros checked of %0d in the netlist, %0d pins, %0d checks, %0d not low (%0d at 1)",
+             macro_checked.num(), sram_macros, enables.PINS, enable_checks, enable_wrong, enable_high);
+    if (macro_checked.num() != sram_macros || sram_macros == 0 || enable_wrong > 0) failures++;
+
     if (failures == 0) $display("SCAN PASS");
     else $display("SCAN FAIL");
     $finish;
