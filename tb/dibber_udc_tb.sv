@@ -315,6 +315,8 @@ module dibber_udc_tb;
   int     fetch_phase = 0;
   bit     fetch_stalled = 0;
   int     end_hold_cycles = 0;
+  longint first_output = -1;
+  longint last_output = -1;
 
   logic        previous_valid = 1'b0;
   logic        previous_ready = 1'b0;
@@ -365,6 +367,8 @@ module dibber_udc_tb;
                            want.frame, want.row, want.column, latency_limit));
         end
         end_hold_cycles = 0;
+        if (first_output < 0) first_output = core_cycle;
+        last_output = core_cycle;
         output_beat = want.beat.last ? 0 : want.column + 1;
         if (want.beat.last) fetch_phase = (fetch_phase + 1) % 8;
         if (want.frame_end) output_frames++;
@@ -861,7 +865,8 @@ module dibber_udc_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // backpressure: random gaps on both streams, ready low around the fetches and the frame ends
+  // backpressure: random gaps on both streams, ready low around the fetches and the frame ends,
+  // and odd widths at full rate
 
   function automatic udc_image scattered_image(int width, int height, int count);
     udc_image image = quiet_image(width, height);
@@ -872,6 +877,39 @@ module dibber_udc_tb;
     end
     return image;
   endfunction
+
+  // Back-to-back frames at full rate into a sink that is always ready. Where
+  // the plan gives the engine time enough for every row, neither stream may
+  // pause from the first beat of the case to its last.
+  task automatic full_rate_frames(input int frames, input int highlights, input string what);
+    longint beats_before = accepted_beats;
+    longint outputs_before = output_beats;
+    int first = model.finished.size();
+    int busiest = 0;
+    int need;
+    int budget = 7 * cfg.width / 8;
+    longint gaps;
+    source_mode = SOURCE_FULL;
+    sink_mode = SINK_READY;
+    first_output = -1;
+    for (int n = 0; n < frames; n++) send_image(scattered_image(cfg.width, cfg.height, highlights));
+    for (int n = first; n < model.finished.size(); n++)
+      if (model.finished[n].busiest_row > busiest) busiest = model.finished[n].busiest_row;
+    need = row_cycles(busiest);
+
+    wait (accepted_beats > beats_before);
+    stall_cycles = 0;
+    watch_stalls = 1;
+    wait_drained();
+    watch_stalls = 0;
+
+    gaps = last_output - first_output + 1 - (output_beats - outputs_before);
+    $display("%s at full rate: %0d input stall and %0d output gap cycles, engine needs %0d of %0d cycles a row",
+             what, stall_cycles, gaps, need, budget);
+    if (need <= budget && (stall_cycles > 0 || gaps > 0))
+      fail($sformatf("%s: at full rate the input stalled %0d cycles and the output paused %0d cycles", what,
+                     stall_cycles, gaps));
+  endtask
 
   task automatic run_backpressure();
     power_on();
@@ -897,15 +935,19 @@ module dibber_udc_tb;
     stop_core();
     cfg = make_config(1022, 32, 20000, 500, 16, 128);
     start_core(cfg);
-    source_mode = SOURCE_FULL;
-    sink_mode = SINK_READY;
-    for (int n = 0; n < 2; n++) send_image(scattered_image(1022, 32, 40));
-    wait_drained();
+    full_rate_frames(2, 40, "W = 1,022");
     sink_mode = SINK_FETCH;
     sink_gap_percent = 0;
     send_image(scattered_image(1022, 32, 40));
     wait_drained();
     check_events("backpressure, W = 1,022");
+
+    // W/2 mod 8 = 1, so each row ends on a group of one sample
+    stop_core();
+    cfg = make_config(1010, 32, 20000, 504, 16, 128);
+    start_core(cfg);
+    full_rate_frames(2, 40, "W = 1,010");
+    check_events("backpressure, W = 1,010");
 
     // Back-to-back frames held around each frame's end
     stop_core();
