@@ -21,6 +21,7 @@ include tests/scan/scan.mk
 include tools/fourstate.mk
 include tests/fourstate/fourstate.mk
 include tests/metrics/metrics.mk
+include tests/resets/resets.mk
 include tools/route.mk
 
 # Placed layout checks, on the DEF that the placement report writes
@@ -53,4 +54,5 @@ signoff: final final-image
 	$(MAKE) scan-sim LAYOUT_STAGE=final || status=1; \
 	$(MAKE) metrics LAYOUT_STAGE=final || status=1; \
 	$(MAKE) fourstate || status=1; \
+	$(MAKE) reset-fanout || status=1; \
 	exit $$status
