@@ -1,0 +1,29 @@
+# Slack of the loaded constraints at every corner: worst setup and hold, and
+# the worst path from or to each port. Two sessions that load the same
+# constraints write the same file.
+
+proc write_slack_summary {path corners} {
+    set summary [open $path w]
+    foreach corner $corners {
+        foreach side {max min} {
+            puts $summary [format "%s %s worst %.3f" $corner $side [worst_slack -$side -corner $corner]]
+        }
+        foreach port [lsort [lmap port [all_inputs] {get_full_name $port}]] {
+            foreach side {max min} {
+                set path [find_timing_paths -from [get_ports $port] -path_delay $side -corner $corner -group_path_count 1]
+                if {[llength $path]} {
+                    puts $summary [format "%s %s from %s %.3f" $corner $side $port [get_property $path slack]]
+                }
+            }
+        }
+        foreach port [lsort [lmap port [all_outputs] {get_full_name $port}]] {
+            foreach side {max min} {
+                set path [find_timing_paths -to [get_ports $port] -path_delay $side -corner $corner -group_path_count 1]
+                if {[llength $path]} {
+                    puts $summary [format "%s %s to %s %.3f" $corner $side $port [get_property $path slack]]
+                }
+            }
+        }
+    }
+    close $summary
+}
