@@ -193,7 +193,7 @@ $(HO)/MANIFEST.rst: $(HANDOFF_FILES) flow/handoff/manifest.py
 
 # Rebuild from the same database, held against the committed manifest
 handoff-compare:
-	$(MAKE) --no-print-directory handoff-build HANDOFF_WORK=$(HANDOFF_WORK)/compare
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-build HANDOFF_WORK=$(HANDOFF_WORK)/compare
 	python3 tests/handoff/compare_manifest.py handoff/MANIFEST.rst $(HANDOFF_WORK)/compare/out
 
 # The readback on bad inputs: the flow's own constraints, which need the
