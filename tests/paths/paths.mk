@@ -1,15 +1,18 @@
 # Records of the routed layout
 #   make density-image   runs/layout_density.png: macros, cell density and clock gates
-# RECORDS_RESULTS points at another layout's results.
+#   make paths           runs/paths_final.rst: worst setup paths at SS and hold paths at FF
+#   make paths-broken    the table writer on a list with a bad line, which must fail
+# RECORDS_RESULTS points at another layout's results, RECORDS_RUN names it.
 
 RECORDS_DIR      := build/records
 RECORDS_RESULTS  ?= build/flow/results/asap7/dibber_udc/base
+RECORDS_RUN      ?= $(RECORDS_RESULTS)/6_final.def
 RECORDS_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 RECORDS_MACROS   := $(shell sed -n 's/^FLOW_MACROS *= *//p' flow/config.mk)
 RECORDS_LAYOUT    = $(RECORDS_DIR)/layout
 OPENROAD_RUN     := TMPDIR=/tmp QT_QPA_PLATFORM=offscreen timeout 1800 openroad -no_init -no_splash -threads 2
 
-.PHONY: density-image records-force
+.PHONY: density-image paths paths-broken records-force
 
 # Copy of the layout, so that every record reads one layout while the flow
 # goes on writing its own. A change of RECORDS_RESULTS copies anew, even
@@ -36,3 +39,41 @@ density-image: $(RECORDS_LAYOUT)/6_final.def flow/layout_density.tcl
 	    || { tail -n 20 $(RECORDS_DIR)/density_image.log; exit 1; }
 	cp $(RECORDS_DIR)/layout_density.png runs/layout_density.png
 	@echo "runs/layout_density.png from $$(cat $(RECORDS_LAYOUT)/source)"
+
+# Worst paths, one corner a run
+PATHS_SDC      ?= flow/constraints/func.sdc
+paths_spef_SS   = 6_final_slow.spef
+paths_spef_FF   = 6_final_fast.spef
+paths_delay_SS  = max
+paths_delay_FF  = min
+paths_count_SS  = 10
+paths_count_FF  = 5
+
+$(RECORDS_DIR)/paths/%.tsv: $(RECORDS_LAYOUT)/6_final.def tests/paths/worst_paths.tcl $(PATHS_SDC)
+	mkdir -p $(@D)
+	PATHS_CORNER=$* PATHS_DEF=$< PATHS_SPEF=$(RECORDS_LAYOUT)/$(paths_spef_$*) PATHS_SDC=$(PATHS_SDC) \
+	PATHS_DELAY=$(paths_delay_$*) PATHS_COUNT=$(paths_count_$*) PATHS_REPORT=$@.part \
+	ASAP7_PLATFORM=$(RECORDS_PLATFORM) PATHS_MACROS='$(RECORDS_MACROS)' \
+	    $(OPENROAD_RUN) -exit tests/paths/worst_paths.tcl > $(@D)/$*.log 2>&1 \
+	    || { tail -n 20 $(@D)/$*.log; rm -f $@.part; exit 1; }
+	mv $@.part $@
+
+PATHS_TABLE = python3 tests/paths/path_table.py --signoff runs/signoff.csv \
+	--setup-count $(paths_count_SS) --hold-count $(paths_count_FF)
+
+paths: $(RECORDS_DIR)/paths/SS.tsv $(RECORDS_DIR)/paths/FF.tsv tests/paths/path_table.py
+	$(PATHS_TABLE) --setup $(RECORDS_DIR)/paths/SS.tsv --hold $(RECORDS_DIR)/paths/FF.tsv \
+	    --run "$(RECORDS_RUN)" --out runs/paths_final.rst
+
+# A list cut short and a path line without its slack must both fail
+paths-broken: $(RECORDS_DIR)/paths/SS.tsv $(RECORDS_DIR)/paths/FF.tsv tests/paths/path_table.py
+	mkdir -p $(RECORDS_DIR)/broken
+	head -n -1 $(RECORDS_DIR)/paths/FF.tsv > $(RECORDS_DIR)/broken/FF.tsv
+	awk -F'\t' -v OFS='\t' 'NR == 3 { $$2 = "" } 1' $(RECORDS_DIR)/paths/SS.tsv > $(RECORDS_DIR)/broken/SS.tsv
+	! $(PATHS_TABLE) --setup $(RECORDS_DIR)/paths/SS.tsv --hold $(RECORDS_DIR)/broken/FF.tsv \
+	    --run broken --out $(RECORDS_DIR)/broken/paths.rst
+	! $(PATHS_TABLE) --setup $(RECORDS_DIR)/broken/SS.tsv --hold $(RECORDS_DIR)/paths/FF.tsv \
+	    --run broken --out $(RECORDS_DIR)/broken/paths.rst
+	! $(PATHS_TABLE) --setup $(RECORDS_DIR)/broken/missing.tsv --hold $(RECORDS_DIR)/paths/FF.tsv \
+	    --run broken --out $(RECORDS_DIR)/broken/paths.rst
+	@echo "paths-broken: the cut list, the bad line and the missing list all failed"

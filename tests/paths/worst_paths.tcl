@@ -1,0 +1,58 @@
+# Worst paths of the routed layout at one corner, as a tab-separated list
+
+set corner $::env(PATHS_CORNER)
+suppress_message STA 1212
+set platform $::env(ASAP7_PLATFORM)
+set nldm $platform/lib/NLDM
+
+# Libraries of the corner, three thresholds. The SRAMs have one view only.
+foreach flavour {RVT LVT SLVT} {
+    foreach family {AO INVBUF OA SIMPLE SEQ} {
+        read_liberty [lindex [lsort [glob $nldm/asap7sc7p5t_${family}_${flavour}_${corner}_nldm_2*.lib*]] 0]
+    }
+}
+foreach macro $::env(PATHS_MACROS) {
+    read_liberty $nldm/$macro.lib
+}
+
+# Layout
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro $::env(PATHS_MACROS) {
+    read_lef $platform/lef/$macro.lef
+}
+read_def $::env(PATHS_DEF)
+
+# Constraints
+# The port budgets in the SDC are taken from the registers' mean clock
+# arrival, so the parasitics go in first. They are read again afterwards
+# because the timer keeps the reduced nets it built for that arrival, which
+# the SDC's later loads would not reach.
+read_spef $::env(PATHS_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(PATHS_SDC)
+read_spef $::env(PATHS_SPEF)
+set_operating_conditions -analysis_type on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# Paths
+set delay $::env(PATHS_DELAY)
+set count $::env(PATHS_COUNT)
+set out [open $::env(PATHS_REPORT) w]
+puts $out [join [list corner $corner $delay [format %.4f [worst_slack -$delay]]] \t]
+set paths [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count $count -endpoint_path_count 1]
+foreach path [lrange $paths 0 [expr {$count - 1}]] {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    set start_clock [get_property $path startpoint_clock]
+    set end_clock [get_property $path endpoint_clock]
+    puts $out [join [list path [format %.4f [get_property $path slack]] \
+        [get_full_name $start] [get_full_name $end] \
+        [expr {$start_clock eq "" ? "-" : [get_name $start_clock]}] \
+        [expr {$end_clock eq "" ? "-" : [get_name $end_clock]}]] \t]
+}
+puts $out end
+close $out
