@@ -6,8 +6,9 @@ to the south, where both pixel streams enter and leave. The pixel datapath
 runs in a band along that edge, the macros stand in two rows above it, and
 the register port comes in from the west. This document derives the outline,
 pins, macro positions, channels and power grid that the layout scripts in
-``flow/`` build. The figures below are those of the first placement of the
-full netlist, whose run record is First placement of the full netlist.
+``flow/`` build. The outline is the one fixed at RTL freeze. The other
+figures below are those of the first placement of the full netlist, whose run
+record is First placement of the full netlist.
 
 .. image:: ../runs/layout_place.png
    :width: 100%
@@ -24,20 +25,33 @@ counting the standard cells and the macros. Its width is the square root of
 tracks), and its height is the width over 1.6, rounded to whole rows of
 0.27 um. A margin of 1.08 um (four rows, twenty sites) separates core and die.
 
+The numbers below are those of the frozen netlist, the high-effort synthesis
+of the RTL frozen at d80a850. Its cell count and area come from the synthesis
+summary, and the macro area from the macros' LEF footprints.
+
 ================================ ==========================
 Quantity                         Value
 ================================ ==========================
-Standard cells in the netlist    6,985 um2 (42,910 cells)
-Macros (18)                      12,382 um2
-Core area at 62%                 31,297 um2
-Core                             223.776 x 139.860 um
-Die                              225.936 x 142.020 um
+Standard cells in the netlist    6,807.6 um2 (41,946 cells)
+Macros (18)                      12,381.8 um2
+Core area at 62%                 30,951 um2
+Core                             222.480 x 139.050 um
+Die                              224.640 x 141.210 um
 ================================ ==========================
 
-Until RTL freeze the floorplan script computes the outline from whichever
-netlist it is given. At freeze the core size is written into
-``FLOW_CORE_SIZE`` in ``flow/config.mk``, and later netlists keep that
-outline.
+For example, the width is the square root of 1.6 x 30,951 um2, 222.53 um,
+which rounds to 515 steps of 0.432 um, 222.480 um. The height is 222.480 um
+over 1.6, exactly 515 rows. The rounded core holds 30,936 um2 and the die
+31,721 um2.
+
+The outline is now fixed. ``FLOW_CORE_SIZE`` in ``flow/config.mk`` holds
+the core size, so every later netlist is placed in the same outline whatever
+its size, and the die follows from it with the 1.08 um margin. The die area
+is also one of the specification's goals, at most 31,722 um2, which sign-off
+checks against its own measure of the layout (31,721.4 um2 in the whole
+sign-off run of the frozen layout). Before the freeze the outline followed
+whichever netlist the flow was given: the first placement, with 42,910 cells
+(6,985 um2), had a core of 223.776 x 139.860 um.
 
 Pins
 ----
