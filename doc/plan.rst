@@ -374,8 +374,8 @@ Floorplan
 The outline is a 1.6:1 rectangle with the long edge south, sized at RTL freeze
 from the frozen netlist at 62% starting utilization. The derivation of the
 outline, channels, pin pitch and power grid is in Dibber-UDC floorplan. The
-macros' footprints total about 12,400 um2, so with about 60,000 synthesized
-cells (about 9,000 um2) the core comes to about 35,000 um2, near 235 x 147 um.
+macros' footprints total 12,381.8 um2, so with the frozen netlist's 41,946
+cells (6,807.6 um2) the core comes to 222.480 x 139.050 um (30,936 um2).
 
 The south edge carries both pixel streams in the ISP spine's order, west to
 east: the framing bits, lane 0 R, G and B, then lane 1, with input and output
@@ -423,13 +423,23 @@ at the macros' pin edges.
 Size
 ----
 
-Estimated synthesized cells at eight lanes: kernel engine 25,000, correction
-banks 7,000, shading 7,000, luma window and detector 5,000, row delay,
-subtract and blend 8,000, registers and control 3,000, stream ports 1,500,
-about 56,000 in all. Scan, the clock trees, timing repair and hold buffers
-bring that to some 70,000 to 80,000 placed cells. The first synthesis counts
-the cells, and ``KERNEL_LANES`` is then set within 2 to 8 to come nearest
-80,000 placed cells.
+The planned size is the measured one at eight lanes: 41,946 synthesized
+cells and 56,860 placed standard cells. The synthesized count is that of the
+high-effort synthesis of the frozen RTL, 6,807.6 um2 of standard cells and
+11,941 flops. The placed count is that of the final layout of the frozen RTL,
+without taps and fill. Scan, the clock trees, timing repair and the hold
+buffers at the macro inputs add 36% to the synthesized count, and cells, taps
+and macros fill 69.0% of the core.
+
+The first estimate was 56,000 synthesized and 70,000 to 80,000 placed cells,
+of which 25,000 were the kernel engine. The lane sweep of the first synthesis
+(run record First synthesis of the full RTL, Kernel lanes) shows where it was
+high: each pair of lanes adds only about 2,700 cells (35,624 cells at two
+lanes, 43,851 at eight), so the eight lanes come to some 11,000 cells. The
+growth from synthesis to placement was within the estimate.
+
+``KERNEL_LANES`` stays at 8, the largest value, since every lane count gives
+fewer cells than the estimate. No logic is added or removed to reach a size.
 
 Power
 -----
