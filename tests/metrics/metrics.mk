@@ -1,13 +1,14 @@
 # Clock-gate share, SLVT share and utilization of the stage's layout, and from
 # the clock tree on the skew and insertion delay at the port registers of both
 # clocks at each corner (stage settings in tests/power/power.mk)
-#   make metrics          the stage's layout
+#   make metrics          the stage's layout at TT, SS and FF
+#   make metrics METRICS_CORNERS=SS   one corner alone
 #   make metrics-broken   a copy of the DEF with every cell SLVT and the clock
 #                         gates' outputs cut, which must fail both shares
 
 METRICS_DIR     := build/metrics
 METRICS_WORK     = $(METRICS_DIR)/$(LAYOUT_STAGE)
-METRICS_CORNERS := TT SS FF
+METRICS_CORNERS ?= TT SS FF
 METRICS_SDC     ?= flow/constraints/func.sdc
 METRICS_MAX_UTILIZATION ?= $(shell sed -n 's/^export FLOW_MAX_UTILIZATION *= *//p' flow/config.mk)
 export METRICS_SDC METRICS_MAX_UTILIZATION

@@ -33,54 +33,53 @@ proc clock_source {iterm} {
     return undriven
 }
 
-# The netlist figures need no corner and come from the TT run alone
-if {$corner eq "TT"} {
-    # Clock gates
-    set flops 0
-    set gated 0
-    foreach inst [$block getInsts] {
-        if {![regexp {^(DFF|SDF)} [master_of $inst]]} continue
-        incr flops
-        if {[clock_source [$inst findITerm CLK]] eq "gate"} {
-            incr gated
-        }
+# Clock gates
+# The netlist figures need no corner. Every corner's report repeats them, so
+# that a run of one corner is complete.
+set flops 0
+set gated 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(DFF|SDF)} [master_of $inst]]} continue
+    incr flops
+    if {[clock_source [$inst findITerm CLK]] eq "gate"} {
+        incr gated
     }
-    set share [expr {100.0 * $gated / max($flops, 1)}]
-    puts $out [format "%s gated_flops %.1f%% (%d of %d flops behind a clock gate, at least 90%%)" \
-        [expr {$share >= 90.0 ? "PASS" : "FAIL"}] $share $gated $flops]
-
-    # Threshold mix and utilization. Taps count as cells of the core, fill
-    # and decap do not.
-    set cells 0
-    set slvt 0
-    set cell_area 0.0
-    set slvt_area 0.0
-    set used_area 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        set name [$master getName]
-        set area [expr {[$master getWidth] * [$master getHeight] / double([$block getDbUnitsPerMicron])**2}]
-        if {[regexp {^(FILLER|DECAP)} $name]} continue
-        set used_area [expr {$used_area + $area}]
-        if {[$master isBlock] || [string match TAPCELL* $name]} continue
-        incr cells
-        set cell_area [expr {$cell_area + $area}]
-        if {[string match *_ASAP7_75t_SL $name]} {
-            incr slvt
-            set slvt_area [expr {$slvt_area + $area}]
-        }
-    }
-    set share [expr {100.0 * $slvt / max($cells, 1)}]
-    puts $out [format "%s slvt_cells %.1f%% (%d of %d standard cells, %.1f%% of their area, at most 35%%)" \
-        [expr {$share <= 35.0 ? "PASS" : "FAIL"}] $share $slvt $cells [expr {100.0 * $slvt_area / max($cell_area, 1e-9)}]]
-
-    set core [$block getCoreArea]
-    set core_area [expr {[$core dx] * [$core dy] / double([$block getDbUnitsPerMicron])**2}]
-    set utilization [expr {100.0 * $used_area / $core_area}]
-    set ceiling $::env(METRICS_MAX_UTILIZATION)
-    puts $out [format "%s utilization %.1f%% (cells, taps and macros over a core of %.0f um2, at most %s%%)" \
-        [expr {$utilization <= $ceiling ? "PASS" : "FAIL"}] $utilization $core_area $ceiling]
 }
+set share [expr {100.0 * $gated / max($flops, 1)}]
+puts $out [format "%s gated_flops %.1f%% (%d of %d flops behind a clock gate, at least 90%%)" \
+    [expr {$share >= 90.0 ? "PASS" : "FAIL"}] $share $gated $flops]
+
+# Threshold mix and utilization. Taps count as cells of the core, fill
+# and decap do not.
+set cells 0
+set slvt 0
+set cell_area 0.0
+set slvt_area 0.0
+set used_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    set area [expr {[$master getWidth] * [$master getHeight] / double([$block getDbUnitsPerMicron])**2}]
+    if {[regexp {^(FILLER|DECAP)} $name]} continue
+    set used_area [expr {$used_area + $area}]
+    if {[$master isBlock] || [string match TAPCELL* $name]} continue
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match *_ASAP7_75t_SL $name]} {
+        incr slvt
+        set slvt_area [expr {$slvt_area + $area}]
+    }
+}
+set share [expr {100.0 * $slvt / max($cells, 1)}]
+puts $out [format "%s slvt_cells %.1f%% (%d of %d standard cells, %.1f%% of their area, at most 35%%)" \
+    [expr {$share <= 35.0 ? "PASS" : "FAIL"}] $share $slvt $cells [expr {100.0 * $slvt_area / max($cell_area, 1e-9)}]]
+
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double([$block getDbUnitsPerMicron])**2}]
+set utilization [expr {100.0 * $used_area / $core_area}]
+set ceiling $::env(METRICS_MAX_UTILIZATION)
+puts $out [format "%s utilization %.1f%% (cells, taps and macros over a core of %.0f um2, at most %s%%)" \
+    [expr {$utilization <= $ceiling ? "PASS" : "FAIL"}] $utilization $core_area $ceiling]
 
 # Clock trees
 # The tree builder puts a root buffer behind each clock port, so a port that
