@@ -1,0 +1,40 @@
+Register and tree metrics of the final layout at SS
+===================================================
+
+``make metrics METRICS_CORNERS=SS LAYOUT_STAGE=final`` was run on the final
+layout of the frozen RTL, the one that passed the whole sign-off run (run
+record Frozen RTL to GDS, and the whole sign-off run): its ``6_final.def``
+with the extracted ``6_final.spef``. The flow's slow and fast SPEF files of
+this layout are identical to that one, so the corner differs from the TT run
+in its Liberty alone. The run took 111 s, side by side with the FF run.
+
+=================================== ================================= ======
+Figure                              Value                             Result
+=================================== ================================= ======
+Flops behind a clock gate           93.5% (11,168 of 11,941)          PASS
+SLVT cells                          16.2% (9,219 of 56,860), 13.7% of PASS
+                                    their area
+Utilization (core 30,936 um2)       69.0%                             PASS
+``clk_core`` port registers (202)   343.8 ps mean insertion, 333.2    PASS
+                                    to 354.8, skew 21.6 ps
+``clk_reg`` port registers (104)    362.7 ps mean insertion, 357.6    PASS
+                                    to 369.7, skew 12.1 ps
+Gap between the mean insertions     18.9 ps (at most 30 ps)           PASS
+=================================== ================================= ======
+
+The three shares come from the layout alone and match the TT run of the same
+layout. The gap between the two trees is widest at this corner: 18.9 ps
+against 6.8 ps at TT and 0.1 ps at FF, which leaves 11.1 ps to the plan's
+30 ps (Dibber-UDC design plan, Clock trees).
+
+The report's lines::
+
+    PASS gated_flops 93.5% (11168 of 11941 flops behind a clock gate, at least 90%)
+    PASS slvt_cells 16.2% (9219 of 56860 standard cells, 13.7% of their area, at most 35%)
+    PASS utilization 69.0% (cells, taps and macros over a core of 30936 um2, at most 75%)
+    PASS tree clk_core SS: 202 port registers, insertion 343.8 ps mean (333.2 to 354.8), skew 21.6 ps
+    PASS tree clk_reg SS: 104 port registers, insertion 362.7 ps mean (357.6 to 369.7), skew 12.1 ps
+    PASS balance SS: mean insertions 18.9 ps apart at the port registers (at most 30 ps)
+
+Not checked here: registers that reach a port only through a macro, and the
+shift mode.
