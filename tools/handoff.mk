@@ -152,7 +152,7 @@ $(HO)/$(HANDOFF_TOP)_%.lib: $(HW)/lib/%.list $(HO)/$(HANDOFF_TOP)_%.spef $(HW)/v
 	$(call handoff_run,lib_$*,HANDOFF_LIBS=$(HW)/lib HANDOFF_CORNER=$* HANDOFF_ODB=$(HO)/6_final.odb \
 	    HANDOFF_SPEF=$(HO)/$(HANDOFF_TOP)_$*.spef HANDOFF_SDC=$(HW)/views_$(HANDOFF_MODEL_MODE).sdc HANDOFF_LIB=$@ \
 	    $(HANDOFF_ROUTER) -threads $(HANDOFF_THREADS) -exit flow/handoff/timing_model.tcl)
-	$(call handoff_record,$@,HANDOFF_CORNER=$* HANDOFF_SDC=flow/constraints/$(HANDOFF_MODEL_MODE).sdc less set_driving_cell ROUTER -threads $(HANDOFF_THREADS) -exit flow/handoff/timing_model.tcl)
+	$(call handoff_record,$@,HANDOFF_CORNER=$* HANDOFF_SDC=$(HW)/views_$(HANDOFF_MODEL_MODE).sdc ROUTER -threads $(HANDOFF_THREADS) -exit flow/handoff/timing_model.tcl)
 
 # Abstract
 $(HO)/$(HANDOFF_TOP).lef: $(HW)/layout.stamp flow/handoff/abstract.tcl
