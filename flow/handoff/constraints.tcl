@@ -29,6 +29,9 @@ write_sdc $written
 set source [open $::env(HANDOFF_SDC)]
 gets $source title
 close $source
+if {![string match "#*" $title]} {
+    set title "# [[ord::get_db_block] getName] constraints"
+}
 set input [open $written]
 set output [open $::env(HANDOFF_SDC_OUT) w]
 puts $output "[string trimright $title], written from the routed layout"

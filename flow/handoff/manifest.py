@@ -13,6 +13,30 @@ VARYING = {
 }
 
 
+# What each file holds, by the end of its name
+CONTENTS = [
+    (r'\.odb$', 'routed database of the router'),
+    (r'\.def$', 'routed layout'),
+    (r'\.gds$', 'layout stream with the standard cells merged'),
+    (r'\.pg\.v$', 'physical netlist with supplies, fill, taps and decap, for LVS and checks at the top'),
+    (r'\.v$', 'logical netlist'),
+    (r'_([A-Za-z0-9]+)\.sdc$', 'standalone constraints of the {} mode'),
+    (r'_([A-Za-z0-9]+)\.spef$', 'parasitics at {}'),
+    (r'\.lef$', 'abstract: pins, supply pins and obstructions'),
+    (r'_([A-Za-z0-9]+)\.lib$', 'timing model at {}'),
+    (r'\.pins$', 'pin order: edge, layer and port'),
+    (r'^power_([A-Za-z0-9]+)\.rpt$', 'power of the {} run'),
+]
+
+
+def contents(name):
+    for pattern, text in CONTENTS:
+        match = re.search(pattern, name)
+        if match:
+            return text.format(*match.groups())
+    return 'file of the hand-off'
+
+
 def digest(path, drop=None):
     sha = hashlib.sha256()
     with open(path, 'rb') as data:
@@ -102,7 +126,7 @@ def main():
         sets the ``HANDOFF_*`` variables to the layout's copies, the corner's libraries and
         the output. ``ROUTER`` is the router that ``tools/handoff.mk`` names.""")
     for name, command in commands:
-        out += [f'``{name}``', f'    ``{command}``', '']
+        out += [f'``{name}``, {contents(name)}', f'    ``{command}``', '']
 
     out += ['Files that do not repeat', '------------------------', '']
     if varying:
