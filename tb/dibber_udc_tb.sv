@@ -300,6 +300,7 @@ module dibber_udc_tb;
   localparam int SINK_RANDOM = 1;
   localparam int SINK_FETCH = 2;
   localparam int SINK_FRAME_END = 3;
+  localparam int SINK_SLOW_END = 4;
 
   int     sink_mode = SINK_READY;
   int     sink_gap_percent = 0;
@@ -315,6 +316,8 @@ module dibber_udc_tb;
   int     fetch_phase = 0;
   bit     fetch_stalled = 0;
   int     end_hold_cycles = 0;
+  int     end_hold_length = 2;
+  int     end_hold_depth = -1;
   longint first_output = -1;
   longint last_output = -1;
 
@@ -397,10 +400,18 @@ module dibber_udc_tb;
       end
       SINK_FRAME_END: begin
         // Held two cycles on the second- or third-last beat of each frame,
-        // by turns, so that the frame's end queues up behind it
-        depth = 1 + int'(output_frames % 2);
-        low = model.expected.size() > depth && model.expected[depth].frame_end && end_hold_cycles < 2;
+        // by turns, so that the frame's end queues up behind it, unless a
+        // case sets its own beat and length
+        depth = end_hold_depth >= 0 ? end_hold_depth : 1 + int'(output_frames % 2);
+        low = model.expected.size() > depth && model.expected[depth].frame_end && end_hold_cycles < end_hold_length;
         if (low && seen_m_valid) end_hold_cycles++;
+        m_axis_tready <= !low;
+      end
+      SINK_SLOW_END: begin
+        // One beat in eight cycles over the last eight beats of each frame
+        low = 0;
+        for (int j = 0; j < 8 && j < model.expected.size(); j++)
+          if (model.expected[j].frame_end) low = core_cycle % 8 != 0;
         m_axis_tready <= !low;
       end
       default: m_axis_tready <= 1'b1;
@@ -1099,6 +1110,27 @@ module dibber_udc_tb;
     beats[32 * row_beats + 31 * row_beats + 2].last = 1;
     send_beats(beats);
     send_image(scattered_image(64, 32, 12));
+    wait_drained();
+
+    // Frames broken in their first row right after a good one, with no source
+    // gap, so the good frame's last row is still going out: an early TLAST, a
+    // missing TLAST and an early TUSER
+    source_mode = SOURCE_FULL;
+    for (int kind = 0; kind < 3; kind++) begin
+      beats.delete();
+      scattered_image(64, 32, 12).append_beats(beats);
+      scattered_image(64, 32, 12).append_beats(beats);
+      case (kind)
+        0: beats[32 * row_beats + 9].last = 1;
+        1: beats[33 * row_beats - 1].last = 0;
+        default: begin
+          beats = beats[0 : 32 * row_beats + 1];
+          scattered_image(64, 32, 12).append_beats(beats);
+        end
+      endcase
+      send_beats(beats);
+      send_image(scattered_image(64, 32, 12));
+    end
 
     wait_drained();
     $display("framing: %0d frames out, %0d framing errors so far", model.frames_done, model.frame_errors);
@@ -1386,7 +1418,7 @@ module dibber_udc_tb;
 
   // ------------------------------------------------------------------
   // tables: loads between frames, while stopped, during the start-up clear, late kernel writes,
-  // reconfiguration
+  // reconfiguration, restarts at a frame's end
 
   // Quadrant of the first record in the list that corrects the next frame
   function automatic int first_quadrant();
@@ -1458,6 +1490,7 @@ module dibber_udc_tb;
       wait_drained();
     end
     check_events("tables, late kernel writes");
+    run_late_commit_sweep();
 
     // ENABLE cleared and set again mid-frame: the new values apply at the frame's end
     beats.delete();
@@ -1478,6 +1511,93 @@ module dibber_udc_tb;
     send_image(scattered_image(96, 32, 16));
     wait_drained();
     check_events("tables, reconfigured mid-frame");
+
+    run_restart_sweep();
+  endtask
+
+  // A kernel commit in the last eight beats of a frame, when row 0 of the
+  // next frame is already built and its first group fetched behind the
+  // frame's own samples. The committed half row is the one that scatters the
+  // list's first record into row 0, so a group kept from before the commit
+  // shows in the next frame. The sink takes one beat in eight cycles over the
+  // last eight, and the commit goes out later in each round. The source holds
+  // the next frame until the commit is answered, as the plan asks for a clean
+  // change, because a commit after that frame's output row 0 has begun leaves
+  // it a mix of old and new kernels.
+  task automatic run_late_commit_sweep();
+    udc_image image;
+    int x;
+    int y;
+    int q;
+    int address;
+    sink_mode = SINK_SLOW_END;
+    image = scattered_image(64, 32, 12);
+    image.set_bright(7, 1, 40000);
+    send_image(image);
+    for (int round = 0; round < 4; round++) begin
+      x = record_x(model.list_in_use[0]);
+      y = record_y(model.list_in_use[0]);
+      q = first_quadrant();
+      address = KERNEL_BASE + 4 * (q * 256 + (8 - y / 2) * 16);
+      if (y > 15) fail($sformatf("the first record (%0d, %0d) does not reach row 0", x, y));
+      for (int t = 8; t < 15; t++) table_write(address + 4 * t, random_triple(0, 63));
+
+      wait (model.expected.size() <= 8);
+      repeat (12 * round) core_edge();
+      table_write(address + 4 * 15, random_triple(0, 63));
+      if (model.expected.size() == 0)
+        fail($sformatf("late commit round %0d was answered after the frame's last beat", round));
+      image = scattered_image(64, 32, 12);
+      image.set_bright(7, 1, 40000);
+      send_image(image);
+    end
+    wait_drained();
+    sink_mode = SINK_READY;
+    check_events("tables, kernel commits in the last eight beats");
+  endtask
+
+  // ENABLE cleared and set again in frames whose highlights make the next
+  // frame's row 0 slow to build, so that its first groups are fetched around
+  // the frame's end. The sink holds each frame's last beat a cycle longer
+  // than in the frame before, which moves the restart across every stage of
+  // those fetches. The restart must drop them, and every frame after a
+  // restart gets no correction.
+  function automatic udc_image top_image(int width, int height, int count);
+    udc_image image = quiet_image(width, height);
+    int placed = 0;
+    for (int y = 1; y < 16 && placed < count; y += 3)
+      for (int x = 1; x < width - 1 && placed < count; x += 3) begin
+        image.set_bright(x, y, 40000);
+        placed++;
+      end
+    return image;
+  endfunction
+
+  task automatic run_restart_sweep();
+    int holds = 48;
+    cfg = make_config(32, 32, 20000, 16, 16, 96);
+    stop_core();
+    start_core(cfg);
+    sink_mode = SINK_FRAME_END;
+    end_hold_depth = 0;
+    for (int hold = 0; hold < holds; hold++) begin
+      longint beats_before = accepted_beats;
+      longint frames_before = output_frames;
+      end_hold_length = hold;
+      send_image(top_image(32, 32, 24));
+      wait (accepted_beats > beats_before + 64);
+      write_reg(REG_CTRL, 0);
+      write_reg(REG_CTRL, 1);
+      model.start(cfg);
+      wait (output_frames > frames_before);
+    end
+    sink_mode = SINK_READY;
+    end_hold_depth = -1;
+    end_hold_length = 2;
+    send_image(top_image(32, 32, 24));
+    send_image(scattered_image(32, 32, 12));
+    wait_drained();
+    check_events("tables, restarts at the frame end");
   endtask
 
   // A kernel commit a register cycle later each time, until the core is
