@@ -1,7 +1,8 @@
 # Records of the routed layout
 #   make density-image   runs/layout_density.png: macros, cell density and clock gates
 #   make paths           runs/paths_final.rst: worst setup paths at SS and hold paths at FF
-#   make paths-broken    the table writer on a list with a bad line, which must fail
+#   make paths-broken    the table writer on a cut list, a bad line and a missing list,
+#                        each of which must fail
 # RECORDS_RESULTS points at another layout's results, RECORDS_RUN names it.
 
 RECORDS_DIR      := build/records
@@ -10,7 +11,7 @@ RECORDS_RUN      ?= $(RECORDS_RESULTS)/6_final.def
 RECORDS_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 RECORDS_MACROS   := $(shell sed -n 's/^FLOW_MACROS *= *//p' flow/config.mk)
 RECORDS_LAYOUT    = $(RECORDS_DIR)/layout
-OPENROAD_RUN     := TMPDIR=/tmp QT_QPA_PLATFORM=offscreen timeout 1800 openroad -no_init -no_splash -threads 2
+RECORDS_OPENROAD     := TMPDIR=/tmp QT_QPA_PLATFORM=offscreen timeout 1800 openroad -no_init -no_splash -threads 2
 
 .PHONY: density-image paths paths-broken records-force
 
@@ -34,7 +35,7 @@ density-image: $(RECORDS_LAYOUT)/6_final.def flow/layout_density.tcl
 	FLOW_DEF=$< FLOW_IMAGE=$(abspath $(RECORDS_DIR)/layout_density.png) FLOW_IMAGE_WIDTH=1600 \
 	FLOW_LEFS='$(RECORDS_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(RECORDS_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,$(RECORDS_MACROS),$(RECORDS_PLATFORM)/lef/$(macro).lef)' \
 	FLOW_TARGET='make density-image' \
-	    $(OPENROAD_RUN) -gui flow/layout_density.tcl > $(RECORDS_DIR)/density_image.log 2>&1
+	    $(RECORDS_OPENROAD) -gui flow/layout_density.tcl > $(RECORDS_DIR)/density_image.log 2>&1
 	grep -q '^Picture written' $(RECORDS_DIR)/density_image.log && test -s $(RECORDS_DIR)/layout_density.png \
 	    || { tail -n 20 $(RECORDS_DIR)/density_image.log; exit 1; }
 	cp $(RECORDS_DIR)/layout_density.png runs/layout_density.png
@@ -54,7 +55,7 @@ $(RECORDS_DIR)/paths/%.tsv: $(RECORDS_LAYOUT)/6_final.def tests/paths/worst_path
 	PATHS_CORNER=$* PATHS_DEF=$< PATHS_SPEF=$(RECORDS_LAYOUT)/$(paths_spef_$*) PATHS_SDC=$(PATHS_SDC) \
 	PATHS_DELAY=$(paths_delay_$*) PATHS_COUNT=$(paths_count_$*) PATHS_REPORT=$@.part \
 	ASAP7_PLATFORM=$(RECORDS_PLATFORM) PATHS_MACROS='$(RECORDS_MACROS)' \
-	    $(OPENROAD_RUN) -exit tests/paths/worst_paths.tcl > $(@D)/$*.log 2>&1 \
+	    $(RECORDS_OPENROAD) -exit tests/paths/worst_paths.tcl > $(@D)/$*.log 2>&1 \
 	    || { tail -n 20 $(@D)/$*.log; rm -f $@.part; exit 1; }
 	mv $@.part $@
 
