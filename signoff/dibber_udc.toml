@@ -57,3 +57,40 @@ reason = "raw resets from outside, each taken through a two-stage synchronizer o
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
 reason = "registers are word-aligned, so address bits 1:0 are ignored, and no register or table entry has bits 31:30"
+
+# Faults
+
+# Read-add-write forwarding in the correction banks
+[[fault]]
+name = "bank_forwarding"
+patch = "tests/faults/bank_forwarding.patch"
+fails = "bench:test=highlights"
+
+[[fault]]
+name = "bank_forwarding_oldest"
+patch = "tests/faults/bank_forwarding_oldest.patch"
+fails = "bench:test=highlights"
+
+# Correction row started too late for its first image row
+[[fault]]
+name = "late_row_build"
+patch = "tests/faults/late_row_build.patch"
+fails = "bench:test=workload"
+
+# Not caught yet: the workload's random rows seldom put all 256 highlights on
+# correction row 0, so its late start stays inside the stall budget
+[[fault]]
+name = "late_row0_build"
+patch = "tests/faults/late_row0_build.patch"
+fails = "bench:test=workload"
+
+# Clock-gate levels raised with their data instead of a cycle ahead
+[[fault]]
+name = "stage_wake_from_port_register"
+patch = "tests/faults/stage_wake_from_port_register.patch"
+fails = "bench:test=workload"
+
+[[fault]]
+name = "unit_wake_from_core_init"
+patch = "tests/faults/unit_wake_from_core_init.patch"
+fails = "bench:test=idle"
