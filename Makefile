@@ -22,6 +22,7 @@ include tools/fourstate.mk
 include tests/fourstate/fourstate.mk
 include tests/metrics/metrics.mk
 include tests/resets/resets.mk
+include tests/paths/paths.mk
 include tools/route.mk
 
 # Placed layout checks, on the DEF that the placement report writes
