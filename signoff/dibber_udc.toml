@@ -64,33 +64,33 @@ reason = "registers are word-aligned, so address bits 1:0 are ignored, and no re
 [[fault]]
 name = "bank_forwarding"
 patch = "tests/faults/bank_forwarding.patch"
-fails = "bench:test=highlights"
+fails = "bench:run/test=highlights"
 
 [[fault]]
 name = "bank_forwarding_oldest"
 patch = "tests/faults/bank_forwarding_oldest.patch"
-fails = "bench:test=highlights"
+fails = "bench:run/test=highlights"
 
 # Correction row started too late for its first image row
 [[fault]]
 name = "late_row_build"
 patch = "tests/faults/late_row_build.patch"
-fails = "bench:test=workload"
+fails = "bench:run/test=workload"
 
 # Not caught yet: the workload's random rows seldom put all 256 highlights on
 # correction row 0, so its late start stays inside the stall budget
 [[fault]]
 name = "late_row0_build"
 patch = "tests/faults/late_row0_build.patch"
-fails = "bench:test=workload"
+fails = "bench:run/test=workload"
 
 # Clock-gate levels raised with their data instead of a cycle ahead
 [[fault]]
 name = "stage_wake_from_port_register"
 patch = "tests/faults/stage_wake_from_port_register.patch"
-fails = "bench:test=workload"
+fails = "bench:run/test=workload"
 
 [[fault]]
 name = "unit_wake_from_core_init"
 patch = "tests/faults/unit_wake_from_core_init.patch"
-fails = "bench:test=idle"
+fails = "bench:run/test=idle"
