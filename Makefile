@@ -23,6 +23,8 @@ include tests/fourstate/fourstate.mk
 include tests/metrics/metrics.mk
 include tests/resets/resets.mk
 include tests/paths/paths.mk
+include tools/handoff.mk
+include tests/handoff/handoff.mk
 include tools/route.mk
 
 # Placed layout checks, on the DEF that the placement report writes
