@@ -77,8 +77,9 @@ name = "late_row_build"
 patch = "tests/faults/late_row_build.patch"
 fails = "bench:run/test=workload"
 
-# Not caught yet: the workload's random rows seldom put all 256 highlights on
-# correction row 0, so its late start stays inside the stall budget
+# Not caught yet, since the workload's frames leave row 0 time enough. With
+# every highlight of a workload frame on rows 14 and 16, all of them cover
+# correction row 0, and the input stalls with this patch and not without it.
 [[fault]]
 name = "late_row0_build"
 patch = "tests/faults/late_row0_build.patch"
