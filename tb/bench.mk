@@ -1,7 +1,7 @@
 # Testbench in Verilator, from the repository root (also included by the top Makefile):
 #   make bench                the ten runs, one line each, failing if any run fails
 #   make bench-narrow         one run, its log on the terminal
-#   make lanes                the workload at 3, 5 and 2 kernel lanes
+#   make lanes                the workload at 3, 5, 6, 7 and 2 kernel lanes
 
 BENCH_DIR       ?= build/tb
 BENCH_PERIOD_NS ?= 0.709
@@ -50,4 +50,4 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_PROGRAM)
 	@[ "$$(grep -v '^FIGURE \|^- ' $(BENCH_DIR)/run.$*.log | grep . | tail -1)" = "BENCH PASS" ]
 
 lanes:
-	tests/lanes/run_lanes.sh
+	BENCH_DIR=$(BENCH_DIR) BENCH_JOBS=$(BENCH_JOBS) tests/lanes/run_lanes.sh

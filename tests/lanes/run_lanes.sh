@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
-# Workload against the model with KERNEL_LANES at 3 and 5, and the 2-lane stall limit
+# Workload against the model with KERNEL_LANES at 3, 5, 6 and 7, and the 2-lane stall limit
 set -u -o pipefail
 cd "$(dirname "$0")/../.."
 export TMPDIR=/tmp
 
 jobs=${BENCH_JOBS:-4}
+top_folder=${BENCH_DIR:-build/tb}
 rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") || exit 1
 bench=$(cat tb/files.f)
 passed=0
@@ -25,8 +26,8 @@ run() {
     fi
 }
 
-for lanes in 3 5 2; do
-    folder=build/tb/lanes_$lanes
+for lanes in 3 5 6 7 2; do
+    folder=$top_folder/lanes_$lanes
     mkdir -p "$folder"
     sed -E "s/(parameter int KERNEL_LANES = )8\b/\1$lanes/" rtl/dibber_udc.sv > "$folder/dibber_udc.sv"
     if ! grep -q "parameter int KERNEL_LANES = $lanes\b" "$folder/dibber_udc.sv"; then
