@@ -196,8 +196,13 @@ only in part, the cell says so.
      - Minor
      - A highlight row takes ceil(16/L) cycles, and lane j of cycle c takes
        tap L·c + j, so the rotator offset includes L·c.
-     - Partly. ``make lanes``, the workload at 3 and 5 lanes against the
-       model. Not covered: 6 and 7 lanes are not built.
+     - ``make lanes``, the workload against the model at 3, 5, 6 and 7
+       lanes. A row of 256 highlights needs 1,568 and 1,056 engine cycles at
+       3 and 5 lanes, more than the 896 of a 1,024-pixel row, so those runs
+       must stall, and 800 at 6 and 7 lanes, so those must not. All four pass
+       on 90ae28d, and 6 and 7 lanes also on d80a850. A copy of the engine whose sample base steps by eight
+       rather than by the lane count, the same design at eight lanes, fails
+       at 6 and 7 lanes.
    * - 14
      - A reset of the register domain alone lost an AXI4-Lite response that
        was still due.
@@ -303,9 +308,24 @@ only in part, the cell says so.
        but not yet fetched. In both, the writes end long before output row
        0, so a row 1 started early would keep old kernels and fail. The
        first round now follows a fresh start with empty lists, so the rebuild
-       it causes cannot show. Not covered: a commit in the last eight beats
-       of a frame, when the first group of the next row 0 is already fetched
-       behind that frame's own samples.
+       it causes cannot show. The same run then commits, four times, the
+       kernel half row that scatters the list's first record into row 0, in
+       the last eight output beats of a frame and later each time, with the
+       sink taking one beat in eight cycles there. Row 0 of the next frame is
+       then built and its first groups are fetched behind the frame's own
+       samples, and the next frame waits at the source until the commit is
+       answered. That frame is checked against the model, and the run passes
+       on d80a850 and on 90ae28d.
+       Traced inside the design on d80a850, each commit dropped the fetched
+       groups and rebuilt row 0, with 7, 6, 4 and 2 beats of the frame left.
+       The case fails on sign-off mutant 3, which keeps a fetch that is at
+       its bank read when the rebuild comes. Not covered: a back-to-back
+       next frame. With it already at the input, its output row 0 takes its
+       first sample while about five beats of the frame before are still to
+       leave the port. A commit after that is not rebuilt, and rows 0 and 1
+       of the frame keep the old kernels. The plan does not say whether the
+       window for a rebuild ends when output row 0 takes its first sample or
+       when its first beat leaves the port.
    * - 22
      - W = 1,022 at full rate with no line gaps. A row of 511 beats needs 512
        accesses of each single-port line macro, so one access a row is lost.
@@ -314,9 +334,16 @@ only in part, the cell says so.
        registers beside the macros, so a row needs at most W/2 accesses.
      - ``+test=backpressure``, the W = 1,022 case. Two back-to-back 1,022 x
        32 frames go through at full rate with the sink always ready, and a
-       third with the fetch pattern, all checked against the model. That run
-       does not count stalls. The pixel path unit bench's ``odd_row_1022``
-       case fails on any input stall at full rate.
+       third with the fetch pattern, all checked against the model. The run
+       fails on any input stall or output gap between the first and last
+       beats of the two full-rate frames. The same run then sends two frames
+       at W = 1,010 in the same way, where W/2 mod 8 = 1 and every row ends
+       on a group of one correction sample. W = 1,022 passes on d80a850 and
+       on 90ae28d. W = 1,010 fails on d80a850, which pauses the samples one
+       cycle at every row end (62 input stall and 63 output gap cycles over
+       the two frames), and passes on 90ae28d, whose correction banks keep
+       such a group in a tail register. The pixel path unit bench's
+       ``odd_row_1022`` case fails on any input stall at full rate.
    * - 23
      - ``rst_reg_n`` alone in mid-frame, then a new width and ``ENABLE`` set
        while that frame runs. One rule changes the running frame, the other
@@ -348,13 +375,18 @@ only in part, the cell says so.
        start is dropped on its own, with no frame to pad. The broken frame's
        list is emptied, and a row 0 already built from it is rebuilt from the
        empty list.
-     - Partly. ``+test=framing``: an early TLAST at beat 10 of row 5, a
-       missing TLAST at the end of row 7, TUSER at beat 4 of row 3, a frame
-       broken in its last row right after a good one (with source gaps),
-       which makes the engine rebuild row 0, and stray beats without TUSER.
-       The padded frames, the frames after them and FRAME_ERROR are checked
-       against the model. Not covered: a frame broken in its first row right
-       after a good one, while the good frame's last row is still going out.
+     - ``+test=framing``: an early TLAST at beat 10 of row 5, a missing
+       TLAST at the end of row 7, TUSER at beat 4 of row 3, a frame broken
+       in its last row right after a good one (with source gaps), which makes
+       the engine rebuild row 0, and stray beats without TUSER. Three frames
+       are then broken in their first row right after a good one, with no
+       source gap, so that the good frame's last row is still going out: an
+       early TLAST at beat 9, a missing TLAST at the end of row 0 and TUSER
+       at beat 2. The padded frames, the frames after them and FRAME_ERROR
+       are checked against the model. The run passes on d80a850 and on
+       90ae28d. A copy of the input stage that ends the padding with the
+       previous frame's last output row passes the other framing cases and
+       fails on the first of the three.
 
 What was run
 ------------
