@@ -16,11 +16,23 @@ export SLEW_MARGIN        = 20
 endif
 
 # Clock tree
-# Skew is bounded so that the builder does not spend it on data paths.
+# Skew is bounded so that the builder does not spend it on data paths. The
+# tree is built of SLVT buffers: with the units' coarse gates most registers
+# sit two gates deep, and the RVT tree's mean insertion of 378 ps at SS cost
+# setup on every port and crossing path through the derates. The SLVT tree
+# comes to 296 ps.
 export FLOW_ROUTE_SDC   = $(FLOW_SDC)
-export CTS_ARGS         = -max_skew 20 -max_slew 55 -root_buf BUFx12f_ASAP7_75t_R
+FLOW_TREE_BUFFERS       = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+                          BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_ARGS         = -max_skew 20 -max_slew 55 -root_buf BUFx12f_ASAP7_75t_SL -buf_list {$(FLOW_TREE_BUFFERS)}
 export FLOW_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_R
 export FLOW_CLOCK_ROOT_BIAS    = 18
+# Routed ECO: port registers against the mean, then setup and hold on the
+# extracted parasitics
+export FLOW_PORT_SKEW          = 15
+export FLOW_PORT_STAGE_DELAY   = 25
+export FLOW_ECO_SETUP_MARGIN   = 3
+export FLOW_ECO_HOLD_MARGIN    = 5
 export FLOW_MACRO_CLOCK_PINS   = clk rclk wclk
 export FLOW_MACRO_CLOCK_GATE   = ICGx4_ASAP7_75t_R
 export FLOW_MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
