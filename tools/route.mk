@@ -3,6 +3,7 @@
 #
 #   make cts     clock trees, register root delay, setup and hold repair
 #   make route   global and detailed routing (5_route.odb)
+#   make eco     port registers' clock delay from the extracted tree, routed
 #   make final   fill, GDS, final reports, DEF and SPEF (6_final.*)
 #
 # A changed script or setting restarts the flow at the stage that reads it.
@@ -25,19 +26,31 @@ $(FLOW_STAMPS)/groute: $(wildcard flow/route_global*.tcl)
 $(FLOW_STAMPS)/droute: $(wildcard flow/route_detail*.tcl)
 	rm -f $(FLOW_RESULTS)/5_2_route.odb
 	mkdir -p $(@D) && touch $@
+$(FLOW_STAMPS)/eco: flow/route_eco.tcl
+	rm -f $(FLOW_RESULTS)/5_4_eco.odb
+	mkdir -p $(@D) && touch $@
 $(FLOW_STAMPS)/final: $(wildcard flow/final*.tcl)
 	rm -f $(FLOW_RESULTS)/6_1_fill.odb
 	mkdir -p $(@D) && touch $@
 
 ROUTE_PLACE = $(if $(filter 1,$(ROUTE_FROM_PLACE)),place)
 
-.PHONY: cts route final
+.PHONY: cts route eco final
 cts: $(ROUTE_PLACE) $(FLOW_STAMPS)/cts
 	$(ROUTE_MAKE) cts
 
 route: cts $(FLOW_STAMPS)/groute $(FLOW_STAMPS)/droute
 	$(ROUTE_MAKE) route
 
-final: route $(FLOW_STAMPS)/final
+# Routed ECO: the extracted tree decides the port registers' delay buffers, and
+# the result stands in for the routed database that the final stage reads.
+eco: route $(FLOW_STAMPS)/eco
+	if [ ! -f $(FLOW_RESULTS)/5_4_eco.odb ] || [ $(FLOW_RESULTS)/5_3_fillcell.odb -nt $(FLOW_RESULTS)/5_4_eco.odb ]; then \
+	    $(ROUTE_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	    cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb && \
+	    rm -f $(FLOW_RESULTS)/6_1_fill.odb; \
+	fi
+
+final: eco $(FLOW_STAMPS)/final
 	$(ROUTE_MAKE) finish
 	$(ROUTE_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/final_clocks.tcl RUN_LOG_NAME_STEM=6_clocks
