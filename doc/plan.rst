@@ -414,7 +414,8 @@ Clock trees
 
 The tree builder balances each clock alone, so the root of the register tree
 gets a delay sized from the core tree's insertion delay, to bring the two
-within 30 ps of each other. The SRAMs' clock pins sit behind their own clock
+within 30 ps of each other. The trees are built of SLVT buffers, which keep
+the mean insertion near 300 ps at SS with registers two gates deep. The SRAMs' clock pins sit behind their own clock
 gates on the core tree, beside their logic, rather than on a separate macro
 tree. Every macro input needs 50 ps of hold at every corner, about five delay
 buffers an input, so the hold delay cells are allowed and rows are left free
@@ -444,6 +445,50 @@ are gated with their accesses. Half rate stays within 50% of full load only if
 the engine's share of full load exceeds what idle costs, so the gating is
 designed for idle first.
 
+Synthesis gives each enable of 16 or more register bits its own gate, some 790
+in all, so a tree that reached every one of them would run at full rate while
+nothing moves. Each large unit therefore has a coarse gate at its clock root,
+and the fine gates hang below it:
+
+=============================== =================================== ===============================================
+Gate                            Clocks                              Opened by
+=============================== =================================== ===============================================
+``u_pixel_path.u_stage_gate``   input buffer and sequencer,         ``stage_busy_q``
+                                shading, row delay, luma window,
+                                detector, subtract and blend
+``u_correction.u_store_gate``   highlight store                     ``unit_busy_q``
+``u_correction.u_engine_gate``  kernel engine                       ``unit_busy_q``
+``u_correction.u_banks_gate``   correction banks                    ``unit_busy_q``
+=============================== =================================== ===============================================
+
+Each level is a register, so the gate's enable comes straight from a flop,
+and it rises a cycle ahead of the work it clocks. ``stage_busy_q`` rises on a
+beat offered at the port while the input is ready, a beat in the port
+register or the input buffer, a stage holding data, or ``unit_wake`` from
+``udc_core_ctrl``, which is raised in the cycle before ``core_init`` and
+before a table request. ``unit_busy_q`` rises with the pixel path's own level
+before its register, with a kernel write request, or with work still in hand
+in the banks (a job, a fetch in any stage, a sample queue that would move) or
+in the engine (a job, a kernel write, a request to the banks). Each level
+falls eight cycles after its last cause, which covers the bank pipelines and
+the one-cycle events between the units. Both are 1 during reset, so the
+synchronous resets reach every flop, and the gates' test enables are
+``scan_mode``.
+
+The flops below stay on the free clock. The input port registers and the
+input ready must take a beat in the cycle it is offered, and the output stage
+must follow ``m_axis_tready``, so both stay ungated apart from synthesis's own
+gates. ``udc_core_ctrl``, the register side, the reset synchronizers and the
+two busy levels are control that must run while the units sleep. The register
+side runs at half rate behind its own fine gates, and a coarse gate there
+would cost an extra cycle on every register access for little power.
+
+The stream ports' registers therefore sit two gate levels above the rest of
+the core's registers on the tree. The port budgets count from the core's mean
+clock arrival, so the routed ECO of the layout flow extracts the tree and
+gives any port register that lies 15 ps or more ahead of that mean a delay
+buffer in front of its clock pin, or in front of its gate.
+
 Unit boundaries
 ---------------
 
@@ -468,6 +513,8 @@ Signal                         From                    To                      M
 ``corr_take``                  ``udc_correct``         ``udc_corr_banks``      pulse: an output beat used the sample
 ``tile_wr_*``                  ``udc_core_ctrl``       ``udc_shading``         request, lane, address, 60-bit word; ack pulse
 ``kernel_wr_*``                ``udc_core_ctrl``       ``udc_kernel_engine``   request, half, address, 240-bit word; ack pulse
+``unit_wake``                  ``udc_core_ctrl``       pixel path, correction  level: a start-up clear or a table request follows next cycle
+``stage_wake``                 ``udc_pixel_path``      ``udc_correction``      level: the pixel stages' clock is open next cycle
 ``ev_frame_done``              ``udc_axis_out``        ``udc_core_ctrl``       pulse: last beat of an output frame transferred
 ``ev_frame_error``             ``udc_axis_in``         ``udc_core_ctrl``       pulse: framing error
 ``ev_hl_overflow``             ``udc_highlight_store`` ``udc_core_ctrl``       pulse: a highlight was dropped
