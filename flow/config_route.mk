@@ -31,7 +31,7 @@ export FLOW_CLOCK_ROOT_BIAS    = 18
 # extracted parasitics
 export FLOW_PORT_SKEW          = 15
 export FLOW_PORT_STAGE_DELAY   = 25
-export FLOW_ECO_SETUP_MARGIN   = 3
+export FLOW_ECO_SETUP_MARGIN   = 15
 export FLOW_ECO_HOLD_MARGIN    = 5
 export FLOW_MACRO_CLOCK_PINS   = clk rclk wclk
 export FLOW_MACRO_CLOCK_GATE   = ICGx4_ASAP7_75t_R
