@@ -1,7 +1,9 @@
 # Power of the bench's power runs at the typical corner (TT, 0.7 V, 25 C)
 #   make power                      placed layout, parasitics estimated
 #   make power LAYOUT_STAGE=final   final layout, extracted parasitics
-# The layout settings below also serve scan-sim and metrics.
+# Each run also writes the power of every cell, and units.txt sums them by
+# unit beside the summary. The layout settings below also serve scan-sim,
+# metrics and the clock tree account.
 
 # Layout of the stage
 LAYOUT_STAGE   ?= place
@@ -15,7 +17,7 @@ LAYOUT_MACROS  := fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeregfile_128
 ASAP7_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 export LAYOUT_STAGE LAYOUT_DEF LAYOUT_SPEF LAYOUT_MACROS ASAP7_PLATFORM
 
-POWER_DIR     := build/power
+POWER_DIR     ?= build/power
 POWER_WORK     = $(POWER_DIR)/$(LAYOUT_STAGE)
 POWER_RUNS    := workload idle halfrate
 POWER_NETLIST  = $(POWER_WORK)/dibber_udc.v
@@ -69,14 +71,17 @@ $(POWER_WORK)/%.saif: $(POWER_WORK)/sources.f tests/power/power_window.sv tests/
 	echo "window $$3 to $$4 ps, $$(( ($$4 - $$3) / 709 )) core cycles" > $(@D)/$*.window
 	python3 tests/power/saif_pins.py $(POWER_NETLIST) $(@D)/$*.nets.saif $@
 
-$(POWER_WORK)/%.rpt: $(POWER_WORK)/%.saif $(POWER_WORK)/layout.def tests/power/power.tcl tests/power/layout.tcl $(POWER_SDC)
+$(POWER_WORK)/%.rpt: $(POWER_WORK)/%.saif $(POWER_WORK)/layout.def tests/power/power.tcl tests/power/layout.tcl \
+                     tests/clocktree/clock_tree.tcl $(POWER_SDC)
 	$(POWER_LAYOUT) POWER_SOURCE="$$(cat $(@D)/layout.source)" POWER_WINDOW="$$(cat $(@D)/$*.window)" \
-	    POWER_RUN=$* POWER_SAIF=$< POWER_REPORT=$@ POWER_SDC=$(POWER_SDC) \
+	    POWER_RUN=$* POWER_SAIF=$< POWER_REPORT=$@ POWER_CELLS=$(@D)/$*.cells POWER_SDC=$(POWER_SDC) \
 	    openroad -no_init -exit tests/power/power.tcl > $(@D)/$*.power.log 2>&1 \
-	    || { tail -n 20 $(@D)/$*.power.log; rm -f $@; exit 1; }
+	    || { tail -n 20 $(@D)/$*.power.log; rm -f $@ $(@D)/$*.cells; exit 1; }
 
-# Reports of the stage, copied up, and the ratios
-power: $(POWER_REPORTS)
-	cp $^ $(POWER_DIR)/
+# Reports of the stage, copied up, the power by unit, and the ratios
+power: $(POWER_REPORTS) tests/power/power_units.py
+	cp $(POWER_REPORTS) $(POWER_DIR)/
+	python3 tests/power/power_units.py $(POWER_DIR)/units.txt \
+	    $(foreach run,$(POWER_RUNS),$(run)=$(POWER_WORK)/$(run).cells=$(POWER_WORK)/$(run).rpt)
 	python3 tests/power/power_summary.py $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).rpt) \
 	    | tee $(POWER_DIR)/summary.txt; exit $${PIPESTATUS[0]}
