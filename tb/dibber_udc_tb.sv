@@ -222,6 +222,35 @@ module dibber_udc_tb;
     end
   end
 
+  // Unit clock levels
+  // The plan's unit clocks open in the cycle after any cause of work and stay
+  // open for eight cycles after the last one, which covers the bank pipelines
+  // and the one-cycle events between the units. Each level is checked against
+  // the history of its causes while the core is out of reset.
+  bit [8:0] stage_causes = '0;
+  bit [8:0] unit_causes = '0;
+  int       level_faults = 0;
+
+  always @(posedge clk_core) begin
+    if (!dut.core_rst_n) begin
+      stage_causes <= '1;
+      unit_causes <= '1;
+    end else begin
+      if (dut.u_pixel_path.stage_busy_q !== (|stage_causes) && level_faults < 10) begin
+        level_faults++;
+        fail($sformatf("pixel stage clock level %b, causes in the last nine cycles %b",
+                       dut.u_pixel_path.stage_busy_q, stage_causes));
+      end
+      if (dut.u_correction.unit_busy_q !== (|unit_causes) && level_faults < 10) begin
+        level_faults++;
+        fail($sformatf("correction clock level %b, causes in the last nine cycles %b",
+                       dut.u_correction.unit_busy_q, unit_causes));
+      end
+      stage_causes <= {stage_causes[7:0], dut.u_pixel_path.stage_work === 1'b1};
+      unit_causes <= {unit_causes[7:0], dut.u_correction.unit_work === 1'b1};
+    end
+  end
+
   // Reset bookkeeping. Outputs are judged only once the own domain's reset
   // has acted. Through the two-stage synchronizer and a registered output, a
   // reset taken at three rising edges in a row has reached every output.
@@ -759,12 +788,14 @@ module dibber_udc_tb;
   // ------------------------------------------------------------------
   // workload: back-to-back 1,024 x 32 frames, 256 highlights each
 
-  function automatic udc_image workload_image(int count);
+  // With top set, every highlight sits on rows 14 and 16, so each covers
+  // correction row 0 of the next frame, whose build then has the least room
+  function automatic udc_image workload_image(int count, bit top = 0);
     udc_image image = quiet_image(1024, 32);
     int pairs = (count + 1) / 2;
     int step = 128 / pairs;
-    int row_a = random_range(14, 16);
-    int row_b = row_a + 2 + random_range(0, 1);
+    int row_a = top ? 14 : random_range(14, 16);
+    int row_b = top ? 16 : row_a + 2 + random_range(0, 1);
     for (int k = 0; k < count; k++) begin
       int i = (k / 2) * step;
       if (k % 2 == 0) image.set_bright(1 + 8 * i + random_range(0, 2), row_a, 40000);
@@ -792,7 +823,7 @@ module dibber_udc_tb;
     start_core(cfg);
 
     for (int n = 0; n < frames; n++) begin
-      send_image(workload_image(highlights));
+      send_image(workload_image(highlights, n % 2 == 1));
       if (model.finished[n].found != highlights)
         fail($sformatf("workload frame %0d has %0d highlights, not %0d", n, model.finished[n].found, highlights));
       if (model.finished[n].busiest_row > busiest) busiest = model.finished[n].busiest_row;
