@@ -217,12 +217,13 @@ only in part, the cell says so.
      - Shifting scan data drove the macros' chip and write enables.
      - Minor
      - ``scan_en`` holds them off.
-     - Not covered. ``make scan-sim`` shifts a known stream through the 16
-       chains of the layout's netlist with ``scan_en`` and ``scan_mode`` at
-       1, but it checks only ``scan_out``. Nothing looks at the macros' chip
-       and write enables while data shifts. On the placed netlist the shift
-       fails anyway, because the inferred clock gates' test enables are tied
-       low (Scan shift on the placed netlist).
+     - ``make scan-sim LAYOUT_STAGE=final``. The shift of the layout's
+       netlist reads every macro's chip and write enable (``ce_in`` and
+       ``we_in``, ``ren_in`` and ``wen_in`` on the register files) after
+       every shift edge and fails on any value but 0, and it fails unless
+       all 18 macros are checked. ``make scan-sim-enable-broken``, a netlist
+       with one enable tied to a shifting flop, fails it (run record Scan
+       shift of the final layouts).
    * - 16
      - A fetch released at the engine's last read saw sums still in flight.
      - Minor
@@ -288,9 +289,15 @@ only in part, the cell says so.
        checked against the model. A repeated BVALID shows as a response
        before the next write is complete. The control unit bench sweeps
        both resets in the same way, and ``make fourstate`` checks the
-       minimum resets from an unknown start. Not covered: the bench moves a
-       reset just after a clock edge, and RTL simulation can neither place it
-       5 ps before one nor see ``s_axis_tready`` between edges.
+       minimum resets from an unknown start. ``make reset-fanout`` traces
+       each raw reset port through the layout's and the synthesized netlist
+       and fails unless the only sequential pin it reaches is the data pin
+       of its synchronizer's first stage (run record Raw reset fan-out), so
+       only that flop can see an edge near its clock. Not covered, and left
+       open: whether that first stage settles in time is a matter of
+       metastability, which no simulation here shows. The bench moves a
+       reset just after a clock edge, and RTL simulation can neither place
+       it 5 ps before one nor see ``s_axis_tready`` between edges.
    * - 21
      - Kernels rewritten after frame-done while row 0 of the next frame is
        built and its first eight samples are already fetched. The fetched
@@ -323,9 +330,10 @@ only in part, the cell says so.
        next frame. With it already at the input, its output row 0 takes its
        first sample while about five beats of the frame before are still to
        leave the port. A commit after that is not rebuilt, and rows 0 and 1
-       of the frame keep the old kernels. The plan does not say whether the
-       window for a rebuild ends when output row 0 takes its first sample or
-       when its first beat leaves the port.
+       of the frame keep the old kernels. The plan now says that the window
+       for a rebuild ends when output row 0 takes its first correction
+       sample, and that a later write counts as a write during that frame,
+       so this is the specified behaviour. No case asserts it yet.
    * - 22
      - W = 1,022 at full rate with no line gaps. A row of 511 beats needs 512
        accesses of each single-port line macro, so one access a row is lost.

@@ -290,8 +290,11 @@ writes have been answered, since row 0 of a frame that follows back to back is
 already being shaded. A write during a frame takes effect from the next read of that word,
 so the frame uses a mix of old and new values. A kernel write that lands after
 row 0 of the next frame was started, and before the first beat of that frame's
-output row 0, makes the engine clear row 0, drop any samples already fetched
-from it and build it again with the new kernels. That can hold the next frame
+output row 0 takes its correction sample in the subtract stage (a few cycles
+before the beat leaves at the output), makes the engine clear row 0, drop any
+samples already fetched from it and build it again with the new kernels. A
+write that lands after that sample was taken counts as a write during that
+frame. That can hold the next frame
 for up to about 600 cycles.
 
 A framing error is an early TLAST (before the row's last beat), a missing
