@@ -23,14 +23,16 @@ def listed(check):
 
 problems = []
 
-# Router DRC: the report lists each marker with its type, and is empty when clean
-drc = reports / "5_route_drc.rpt"
-if not drc.exists():
-    sys.exit(f"FAIL: {drc} is missing")
-markers = len(re.findall(r"violation type", drc.read_text(), re.IGNORECASE))
-print(f"router DRC markers: {markers}")
-if markers and not listed("routing"):
-    problems.append(f"{markers} router DRC markers")
+# Router DRC of the routing and of the routed ECO: each report lists every
+# marker with its type, and is empty when clean
+for name in ("5_route_drc.rpt", "5_4_eco_drc.rpt"):
+    drc = reports / name
+    if not drc.exists():
+        sys.exit(f"FAIL: {drc} is missing")
+    markers = len(re.findall(r"violation type", drc.read_text(), re.IGNORECASE))
+    print(f"router DRC markers in {name}: {markers}")
+    if markers and not listed("routing"):
+        problems.append(f"{markers} router DRC markers in {name}")
 
 # Slack at both corners, from the final report with the SPEF of each corner
 timing = reports / "6_final_timing.txt"
