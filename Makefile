@@ -48,8 +48,9 @@ ci:
 route-check: final
 	python3 tests/ci/route_check.py
 
-# Whole sign-off: the layout from a clean checkout, the sign-off command, and
-# the project's own checks that the command does not make
+# Whole sign-off: the layout from a clean checkout, the sign-off command, the
+# project's own checks that the command does not make, the records of the
+# layout (worst paths, density picture) and the hand-off views
 signoff: final final-image
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
@@ -58,4 +59,7 @@ signoff: final final-image
 	$(MAKE) metrics LAYOUT_STAGE=final || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) reset-fanout || status=1; \
+	$(MAKE) paths || status=1; \
+	$(MAKE) density-image || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
