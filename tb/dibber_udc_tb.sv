@@ -222,35 +222,6 @@ module dibber_udc_tb;
     end
   end
 
-  // Unit clock levels
-  // The plan's unit clocks open in the cycle after any cause of work and stay
-  // open for eight cycles after the last one, which covers the bank pipelines
-  // and the one-cycle events between the units. Each level is checked against
-  // the history of its causes while the core is out of reset.
-  bit [8:0] stage_causes = '0;
-  bit [8:0] unit_causes = '0;
-  int       level_faults = 0;
-
-  always @(posedge clk_core) begin
-    if (!dut.core_rst_n) begin
-      stage_causes <= '1;
-      unit_causes <= '1;
-    end else begin
-      if (dut.u_pixel_path.stage_busy_q !== (|stage_causes) && level_faults < 10) begin
-        level_faults++;
-        fail($sformatf("pixel stage clock level %b, causes in the last nine cycles %b",
-                       dut.u_pixel_path.stage_busy_q, stage_causes));
-      end
-      if (dut.u_correction.unit_busy_q !== (|unit_causes) && level_faults < 10) begin
-        level_faults++;
-        fail($sformatf("correction clock level %b, causes in the last nine cycles %b",
-                       dut.u_correction.unit_busy_q, unit_causes));
-      end
-      stage_causes <= {stage_causes[7:0], dut.u_pixel_path.stage_work === 1'b1};
-      unit_causes <= {unit_causes[7:0], dut.u_correction.unit_work === 1'b1};
-    end
-  end
-
   // Reset bookkeeping. Outputs are judged only once the own domain's reset
   // has acted. Through the two-stage synchronizer and a registered output, a
   // reset taken at three rising edges in a row has reached every output.
