@@ -5,103 +5,47 @@ Dibber-UDC sits on the ISP spine. It takes linear RGB as an AXI4-Stream of
 two pixels a cycle, corrects the transmission loss and the diffraction glare
 of the under-display camera, and returns the stream in the same format one
 row later. The block is closed flat on ASAP7 at 709 ps (1.41 GHz) at SS,
-0.63 V and 100 C, with 18 SRAM macros, and is handed over as a hard block
-about 226 x 142 um. Its ports and registers are listed in the Dibber-UDC
+0.63 V and 100 C, with 18 SRAM macros, and is handed over as a hard block of
+224.640 x 141.210 um. Its ports and registers are listed in the Dibber-UDC
 interface. These notes cover what the chip has to provide around it.
 
-.. image:: ../runs/layout_place.png
-   :width: 100%
+The figures of the layout, its timing, IR drop and power all come from one
+run, recorded as run record Release run. Sign-off's figures are those of its
+whole sign-off run, the scan chains and the SRAM clock arrival come from the
+layout flow's reports of the same run, and the power figures from its
+``make power`` on the routed netlist.
 
-The picture is the block at its first placement, pixel streams on the south
-edge and the register port on the west edge.
+Outline and pins
+----------------
 
-Deliverables
-------------
+The outline was fixed at RTL freeze (Dibber-UDC floorplan, Outline) and does
+not follow the netlist any more.
 
-The layout flow runs from the synthesized netlist through placement, the
-clock trees and routing to a final stage that writes the GDS, DEF and
-extracted parasitics. The placed block is handed over as DEF. The first
-routed layout is recorded (First routed layout) but not signed off. Its
-record leaves hold in ``shift`` from ``rst_reg_n`` and sixteen pins over the
-slew limit open, and the scan chains do not shift yet (see Scan), so the
-routed items are not handed over yet. The power reports come from the final
-netlist.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Content
-     - Status
-   * - Placed layout
-     - DEF of the placed block, from ``make place``: outline, pins, macros,
-       power grid, stitched scan chains and placed cells
-     - available (first placement)
-   * - Routed layout
-     - DEF and SPEF of the routed block, for the chip's own flow
-     - first routed run recorded, not signed off
-   * - GDS
-     - the merged layout. The SRAM macros are the platform's abstracts with
-       no layout of their own, so they stay empty cells in it until their
-       layouts are merged.
-     - first routed run recorded, not signed off
-   * - Netlist
-     - the routed gate-level netlist, scan chains stitched
-     - not yet
-   * - Constraints
-     - one set for ``func`` and one for ``shift``
-     - written, used from synthesis to placement
-   * - Pin-order file
-     - edge, layer and order of every pin (``flow/pins/dibber_udc.pins``),
-       with the positions in the placed DEF
-     - available
-   * - Power reports
-     - ``workload``, ``idle`` and ``halfrate``
-     - no recorded run yet
-
-The power reports cover standard cells only, at TT and 25 C. ``workload`` is
-back-to-back 1,024 x 32 frames with 256 highlights each, the source always
-valid and the sink always ready. ``idle`` has the clocks running and no valid,
-and ``halfrate`` has valid every other cycle and no highlights. Idle must
-stay within 15% and half rate within 50% of the workload. The IR-drop
-analysis adds a fixed power for each macro instance: 2.5 mW for
-``fakeregfile_128x64``, 2.0 mW for ``fakeram_256x64`` and 3.0 mW each for
-``fakeram_256x128`` and ``fakeram7_64x256``, which is 44 mW for all 18.
-
-Outline
--------
-
-The block is a 1.6:1 rectangle with its long edge to the south. Its outline
-is computed from the synthesized netlist at 62% starting utilization, so it
-follows the netlist until RTL freeze, when the core size is fixed. The figures
-below are those of the first placement and the first routed layout.
-
-================================ ==========================
+================================ ====================================
 Quantity                         Value
-================================ ==========================
-Die                              225.936 x 142.020 um
-Core                             223.776 x 139.860 um
+================================ ====================================
+Die                              224.640 x 141.210 um (31,721 um2)
+Core                             222.480 x 139.050 um (30,936 um2)
 Margin between core and die      1.08 um on every side
-Standard cells (placed)          49,798 cells, 8,248 um2
-Standard cells (routed)          58,655 cells
-Macros (18)                      12,382 um2
-================================ ==========================
+Standard cells placed            57,157 cells, 8,873 um2
+Macros                           18, 12,382 um2
+Utilization of the core          69.3%
+================================ ====================================
 
-Pins and layers
----------------
-
-All pins are on the south and west edges, and the north and east edges have
-none. Every pin reaches 0.24 um into the die from its edge.
+All signal pins are on the south and west edges, and the north and east
+edges have none. Every pin reaches 0.24 um into the die from its edge. The
+committed pin order (``flow/pins/dibber_udc.pins``) gives the edge, layer and
+order of every pin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 42 8 10 30
+   :widths: 10 42 8 12 28
 
    * - Edge
      - Ports, in order
      - Pins
      - Layer
-     - Pitch
+     - Pitch and span
    * - South
      - west to east: ``s_axis_tuser``, ``m_axis_tuser``, ``s_axis_tlast``,
        ``m_axis_tlast``, ``s_axis_tvalid``, ``m_axis_tvalid``,
@@ -109,7 +53,8 @@ none. Every pin reaches 0.24 um into the die from its edge.
        ``m_axis_tdata[0]``, ``s_axis_tdata[1]`` and so on up to bit 95
      - 200
      - M5
-     - 0.96 um (20 M5 tracks), a row of 191 um centred on the core
+     - 0.96 um (20 M5 tracks), x = 16.812 to 207.852 um, centred on the
+       core
    * - West
      - north to south: the register port by channel (write address, write
        data, write response, read address, read data), ``irq``,
@@ -117,22 +62,53 @@ none. Every pin reaches 0.24 um into the die from its edge.
        ``scan_mode``, ``scan_en``, then the 16 ``scan_in`` and ``scan_out``
        pairs
      - 149
-     - M4 and M6, alternating
-     - 0.768 um, so 1.536 um on each layer
+     - M4 (75) and M6 (74), alternating
+     - 0.768 um, so 1.536 um on each layer, y = 13.8 to 127.5 um
 
 The south order is the ISP spine's, lane 0 R, G and B then lane 1, with each
-input bit beside its output bit for the spine's bypass mux. The west pitch is
-the core height over the pin count, rounded down to 0.192 um, and changes if
-the outline does.
+input bit beside its output bit for the spine's bypass mux. The block never
+reads ``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]`` or
+``s_axil_wdata[31:30]``, since the registers are word-aligned and none has
+bits 31:30.
 
-Signals are routed on M1 to M7, and nothing but power is above M7. The
-macros block M1 to M4. The power grid has M1 and M2 rails, M5 and M6 straps
-at a 5.4 um pitch and M7 straps at 20 um. The supply pins are the M8 and M9
-straps, 1.6 um wide at a 20 um pitch, which carry power alone, and the chip
-feeds the block over them. The specification's limit on static IR drop
-inside the block is 3% of the supply. The estimate at placement, at the
-typical corner with the macro powers above, is 13.3 mV on VDD and 13.2 mV on
-VSS (1.9%), without the clock tree.
+Signals are routed on M2 to M7. The abstract obstructs M1 to M7 over the
+whole die, with a window of minimum spacing around each signal pin, and M8
+and M9 carry nothing but the supply pins. The macros block M1 to M4 inside.
+
+Supplies and IR drop
+--------------------
+
+The power grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch and
+M7 straps at 20 um under the M8 and M9 straps, which form the supply pins.
+The chip's grid must meet them.
+
+======== ===================================== ===================================
+Net      M9 pins, vertical                     M8 pins, horizontal
+======== ===================================== ===================================
+VDD      11, left edges at x = 5.48 + 20k um   7, lower edges at y = 5.48 + 20k um
+VSS      12, left edges at x = 2.28 + 20k um   7, lower edges at y = 2.28 + 20k um
+======== ===================================== ===================================
+
+Every supply pin is 1.6 um wide. The M9 straps run from y = 1.07 to
+140.14 um and the M8 straps across the core.
+
+The specification's limit on static IR drop inside the block is 3% of the
+supply on each rail. Sign-off computes it at TT (0.70 V), statically,
+with ideal supplies at the M9 pins, from its own workload power of 118.2 mW,
+of which 85.4 mW is in the macros. The macros' power is their Liberty power
+plus the specification's fixed figure for each instance: 2.5 mW for each
+``fakeregfile_128x64``, 2.0 mW for each ``fakeram_256x64`` and 3.0 mW for
+each ``fakeram_256x128`` and ``fakeram7_64x256``, which is 44 mW for all 18.
+
+=========== ================== ============================================
+Rail        Worst static drop  Where
+=========== ================== ============================================
+VDD         16.1 mV (2.30%)    correction bank 1's macro (73.0, 48.0 um)
+VSS         14.6 mV (2.08%)    correction bank 1's macro (73.0, 47.7 um)
+=========== ================== ============================================
+
+These are sign-off's figures in run record Release run. The drop is taken
+from the M9 pins, so the chip's own drop up to them is not in it.
 
 Clocks
 ------
@@ -156,26 +132,58 @@ Clocks
      - 43 ps, 8 ps
      - register slave, ``irq``
 
+In ``shift`` both clocks run at 5 ns with 50 ps setup and 8 ps hold
+uncertainty.
+
+Both trees are built of SLVT buffers. Each large unit has a coarse clock gate
+at its clock root (the pixel stages, the highlight store, the kernel engine
+and the correction banks), with the fine gates that synthesis infers below
+it, and the SRAM clocks sit behind their own gates on the core tree
+(Dibber-UDC design plan, Power and Clock trees). The stream ports' registers
+stay on the free clock, two gate levels above the rest, so the routed ECO
+gives each port register that lies 15 ps or more ahead of the core's mean
+arrival a delay buffer on its clock. The root of the register tree has a delay sized from the
+core tree's insertion delay, which brings the two trees together.
+
+The insertion delays below are sign-off's mean clock arrival at the
+registers, with the earliest and latest register in parentheses, in run
+record Release run. They are the latencies that the chip's timing sees behind
+the block's clock pins.
+
+======== ====================== ====================== ======================
+Clock    SS (ps)                TT (ps)                FF (ps)
+======== ====================== ====================== ======================
+clk_core 298.4 (273.0 to 320.9) 228.9 (208.1 to 246.9) 192.3 (173.7 to 211.5)
+clk_reg  308.8 (297.7 to 335.1) 227.8 (217.8 to 245.0) 182.9 (173.9 to 196.1)
+======== ====================== ====================== ======================
+
+The layout flow's final clock report of the same run counts the 18 SRAM
+clock pins of the core tree too, and gives a latest arrival on ``clk_core``
+of 379.1 ps at SS, 282.9 ps at TT and 231.2 ps at FF.
+
+Sign-off puts the port registers of ``clk_core`` within 19.3 ps of the
+tree's mean at SS, and those of ``clk_reg`` within 7.2 ps, against its limits
+of 35.5 ps and 70.9 ps. The worst clock-pin slew is 31.9 ps at TT.
+
 Both clocks must come from one source. ``clk_reg`` is ``clk_core`` divided by
 two, and it rises together with every other rising edge of ``clk_core``. The
-block has no synchronizer between the two domains. Every crossing is timed as
-a single-cycle 709 ps path. Inside the block the root of the register tree
-gets a delay sized from the core tree's insertion delay, which brings the two
-trees within 30 ps of each other, so the chip must deliver the two clocks
-with matched arrival at the block's pins. The SRAM clocks sit behind their
-own clock gates on the core tree. In ``shift`` both clocks run at 5 ns with
-50 ps setup and 8 ps hold uncertainty.
+block has no synchronizer between the two domains, and every crossing is
+timed as a single-cycle 709 ps path with the two clocks aligned at the
+block's pins. The chip must therefore deliver both clocks to the pins with
+matched arrival, at every corner. Sign-off's timing of run record Release run
+leaves these margins on the crossings, which end at 15 registers of
+``clk_reg`` and 330 of ``clk_core``:
 
-The insertion delays of the first routed layout, as the mean arrival at the
-registers, are below. They are the clock latencies that the chip's timing
-sees at the block's pins.
+=============================== ================ ================
+Crossing                        Setup, at SS     Hold, at FF
+=============================== ================ ================
+``clk_core`` to ``clk_reg``     339.3 ps         50.2 ps
+``clk_reg`` to ``clk_core``     257.4 ps         22.6 ps
+=============================== ================ ================
 
-======== ======== ======== ========
-Clock    SS (ps)  TT (ps)  FF (ps)
-======== ======== ======== ========
-clk_core 342      246      191
-clk_reg  370      263      201
-======== ======== ======== ========
+The hold margins bound the skew between the pins. ``clk_core`` may arrive at
+most 22 ps after ``clk_reg``, and ``clk_reg`` at most 50 ps after
+``clk_core``, beyond the 8 ps of hold uncertainty already counted.
 
 Resets
 ------
@@ -183,7 +191,9 @@ Resets
 Each domain has its own active-low reset. Inside the block both edges of each
 reset pass through a two-stage synchronizer, so the reset may be asserted and
 released at any time. Its clock must run while it is low, because the
-synchronizer and every flop behind it act only at clock edges.
+synchronizer and every flop behind it act only at clock edges. The raw
+resets carry no input delay, and each is bounded to one period of its clock
+from the pin to the synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -214,85 +224,128 @@ active.
 Pixel streams
 -------------
 
-Both streams are AXI4-Stream on ``clk_core``, 96 bits a beat. A frame is W
+Both streams are AXI4-Stream on ``clk_core``, 96 bits a beat, with TUSER on
+a frame's first beat and TLAST on the last beat of each row. A frame is W
 pixels by H rows, both even, with W from 32 to 1,024 and H from 32 to 4,094.
-TUSER marks a frame's first beat and TLAST the last beat of each row. The
-output carries the same frame size with TUSER and TLAST in the same places,
-one row plus at most 24 cycles after the input when nothing stalls. On the
-workload the block accepts at least 1,990 pixels per 1,000 core cycles.
+The output carries the same frame size with TUSER and TLAST in the same
+places, one row plus at most 24 cycles after the input when nothing stalls.
+On the workload sign-off's bench measured 2,000 pixels per 1,000 core cycles
+and a latency of 527 cycles at W = 1,024 (run record Release run), against
+the specification's 1,990 and 536.
 
 The input is held (``s_axis_tready`` low) by output backpressure, by a
 correction row that is not ready yet, during the start-up clear and a kernel
-rebuild, and while the core is stopped or in reset. With 256 highlights in a
-frame and eight kernel lanes, stripes narrower than 622 pixels can stall the
-input.
-
-Output row y goes out while input row y+1 comes in, beat for beat. The last
-row of a frame is sent without waiting for the next frame to start. If the
-next frame's first beat is already waiting when that row starts, the two go
-in step, so a source that pauses inside the next frame's first row also
-pauses the last row of the frame before it. For frames back to back, the
-frame-done event of one frame therefore comes only once the first row of the
-next has been taken.
-
-After a framing error the broken frame is still sent to its configured size,
-padded with zero pixels, so the spine always sees whole frames. A core reset
-is the exception. It cuts both streams off in mid-frame, and the next output
-frame starts with TUSER as usual.
+rebuild, and while the core is stopped or in reset. Output row y goes out
+while input row y+1 comes in, so a source that pauses inside the next
+frame's first row also pauses the last row of the frame before it. After a
+framing error the broken frame is still sent to its configured size, padded
+with zero pixels, so the spine always sees whole frames. A core reset is the
+exception, since it cuts both streams off in mid-frame.
 
 Port budgets
 ------------
 
-The delays below are the part of the cycle used outside the block, by the
-spine or the register master. Every minimum delay is 0. Every port is driven
-by ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF in both modes.
+The specification gives each port the part of the cycle that the spine or
+the register master uses outside the block. Every minimum delay is 0, and
+every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF in both
+modes. The budgets count from the mean clock arrival at the block's
+registers, so the chip's side of each path ends, or starts, one insertion
+delay after the clock pin. The timing models and the written constraints of
+the hand-off hold them that way (the constraints through a reference register
+pin).
+
+The table gives what is left to the block after the outside part and the
+setup uncertainty, how much of that the block's worst path takes at SS, and
+the slacks. Setup is at SS and hold at FF, the worst corner for each, in
+``func``, from sign-off's timing in run record Release run.
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 9 11 10 10 10 10
 
    * - Ports
-     - Mode
      - Clock
-     - External delay
+     - Outside (ps)
+     - Left to the block (ps)
+     - Used (ps)
+     - Setup slack (ps)
+     - Hold slack (ps)
    * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``,
        ``s_axis_tvalid``
-     - func
-     - ``clk_core``
-     - 280 ps input
+     - core
+     - 280 in
+     - 408
+     - 364
+     - 44.2
+     - 27.6
+   * - ``s_axis_tready``
+     - core
+     - 390 out
+     - 298
+     - 207
+     - 91.1
+     - 86.1
    * - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast``,
        ``m_axis_tvalid``
-     - func
-     - ``clk_core``
-     - 320 ps output
-   * - ``s_axis_tready``
-     - func
-     - ``clk_core``
-     - 390 ps output
+     - core
+     - 320 out
+     - 368
+     - 258
+     - 110.4
+     - 67.3
    * - ``m_axis_tready``
-     - func
-     - ``clk_core``
-     - 390 ps input
-   * - ``s_axil_*``
-     - func
-     - ``clk_reg``
-     - 700 ps input and output
+     - core
+     - 390 in
+     - 298
+     - 281
+     - 16.7
+     - 23.3
+   * - ``s_axil_*`` inputs
+     - reg
+     - 700 in
+     - 675
+     - 442
+     - 233.0
+     - 19.5
+   * - ``s_axil_*`` outputs
+     - reg
+     - 700 out
+     - 675
+     - 304
+     - 370.6
+     - 77.2
    * - ``irq``
-     - func
-     - ``clk_reg``
-     - 700 ps output
-   * - every port
-     - shift
-     - both, at 5 ns
-     - 2 ns input and output
+     - reg
+     - 700 out
+     - 675
+     - 256
+     - 419.3
+     - 93.9
+   * - ``scan_in``
+     - core
+     - 355 in
+     - 333
+     - 326
+     - 7.0
+     - 24.8
+   * - ``scan_out``
+     - core
+     - 355 out
+     - 333
+     - 225
+     - 108.3
+     - 61.5
 
-The two TREADY budgets are measured from the spine's far end, which leaves
-the block 298 ps of the cycle after setup uncertainty. ``m_axis_tready``
-fans out inside the block to all 98 output registers along the south edge.
-In the first routed layout the worst setup paths run from it into
-clock-gate enables and meet the cycle by 1.0 ps at SS, so its budget has no
-room to give.
-The scan ports carry no data in ``func``, and a 355 ps budget applies to them
-there only where they are constrained at all.
+The two TREADY budgets are measured from the spine's far end.
+``m_axis_tready`` fans out inside the block to all 98 output registers along
+the south edge, and it has the least room of any port that carries data, so
+its budget has nothing to give. ``s_axis_tvalid`` also feeds the logic that
+opens the pixel stages' clock gate, and that path is the worst of the input
+stream. The scan ports carry no data in ``func``, where ``scan_en`` and
+``scan_mode`` are 0, and their 355 ps budget only keeps the wires short.
+The block's worst setup path at SS, 7.0 ps from ``scan_in[10]``, is one of
+them. In ``shift`` every port has 2 ns outside the block in both directions,
+which leaves at least 2,508 ps of setup slack at SS.
 
 Software sequence
 -----------------
@@ -317,8 +370,9 @@ Tables are rewritten after the frame-done interrupt. A frame that is already
 streaming while they are written uses a mix of old and new words. For a
 clean change the next frame must not start at the input until the last table
 write has been answered. A kernel write that lands after the engine has begun
-row 0 of the next frame, and before that frame's first output beat, makes the
-engine rebuild the row, which can hold the frame for about 600 cycles.
+row 0 of the next frame, and before that frame's first output beat takes its
+correction sample, makes the engine rebuild the row, which can hold the frame
+for about 600 cycles.
 
 Geometry, threshold, centre, phase and weight are taken only when the core
 starts. To change them, write the new values, then clear ENABLE and set it
@@ -335,22 +389,124 @@ Scan
 ----
 
 There are 16 chains on ``scan_in`` and ``scan_out``, each inside one clock
-domain: 15 on ``clk_core`` and one on ``clk_reg``. They are balanced and
-stitched by location after global placement. At the first placement they hold
-11,554 flops, 730 or 731 on each ``clk_core`` chain and 594 on the
-``clk_reg`` chain, and the final lengths and order come with the routed
-netlist. The scan flop has only an inverted output, so a chain can invert
-what it shifts, and each chain's polarity comes with the netlist. The flops
-of the two reset synchronizers are not in any chain.
+domain, stitched by location after global placement. The layout flow's scan
+chain report of run record Release run gives these lengths:
 
-For shift, both clocks run at 5 ns (200 MHz) with ``scan_en`` and
-``scan_mode`` at 1. ``scan_mode`` holds the reset synchronizers' outputs
-inactive and turns the clock gates' test enables on, and ``scan_en`` holds the
-macros' chip and write enables off, so shifting never writes an SRAM. In
-``func`` both must be tied to 0.
+=============== ============ ===================
+Chains          Clock        Flops in each chain
+=============== ============ ===================
+0 to 14         ``clk_core`` 761
+15              ``clk_reg``  594
+=============== ============ ===================
 
-The chains do not shift yet. In the placed netlist synthesis ties the test
-enable of every clock gate it inferred low, so in ``shift`` most flops are
-never clocked (Scan shift on the placed netlist). With those enables on
-``scan_mode`` all 16 chains shift correctly in simulation. Scan is usable
-once synthesis connects them.
+That is 12,009 scan flops, every flop of the block but the four of the two
+reset synchronizers. The scan flop has only an inverted output, so a chain
+can invert what it shifts, and each chain's polarity follows from the
+netlist (the shift bench in ``tests/scan`` reads it from there).
+
+For shift, both clocks run in phase at 5 ns (200 MHz) with ``scan_en`` and
+``scan_mode`` held at 1 and both resets high, as in the shift bench.
+``scan_mode`` holds the reset synchronizers' outputs inactive and turns the
+clock gates' test enables on, and ``scan_en`` holds the macros' chip and
+write enables off, so shifting never reads or writes an SRAM. The shift
+bench checks every enable pin of the 18 macros after each shift edge. In
+``func`` both controls must be tied to 0, as the constraints and the timing
+models assume.
+
+Power
+-----
+
+Power is reported for the standard cells only, at TT, 0.70 V and 25 C, by
+``make power LAYOUT_STAGE=final`` on the routed netlist with its extracted
+parasitics, with activity from the testbench's three power runs. The figures
+take in the flops, the logic and the clock tree (buffers and clock gates),
+with internal, switching and leakage power. The SRAM macros are left out of
+every figure and ratio, so the chip must add them from the memories' own
+models.
+
+========== ================================================ =========== ============ =======
+Run        Traffic                                          Cells (mW)  Of workload  Limit
+========== ================================================ =========== ============ =======
+workload   back-to-back 1,024 x 32 frames with 256          40.70       100%
+           highlights each, source always valid, sink
+           always ready
+idle       clocks running, no valid                         1.06        2.6%         15%
+halfrate   valid every other cycle, no highlights           19.42       47.7%        50%
+========== ================================================ =========== ============ =======
+
+These are the figures of run record Release run. The idle figure is low
+because the units' coarse gates stay closed while no valid arrives, apart
+from the start-up clear.
+
+Hand-off
+--------
+
+``make handoff`` builds the hand-off folder from the routed database alone,
+checks it, and copies its text views and the hand-off manifest
+(``handoff/MANIFEST.rst``) into ``handoff/``. The manifest lists every file
+with its size and SHA-256, the command that made it, and whether it is
+committed, and ``make handoff-compare`` builds the folder again and holds it
+against those digests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 52 16
+
+   * - Files
+     - Content
+     - Committed
+   * - ``dibber_udc.lef``
+     - abstract: pins, supply pins and obstructions
+     - yes
+   * - ``dibber_udc_SS.lib``, ``dibber_udc_TT.lib``, ``dibber_udc_FF.lib``
+     - timing models in ``func``
+     - yes
+   * - ``dibber_udc_func.sdc``, ``dibber_udc_shift.sdc``
+     - standalone constraints of both modes
+     - yes
+   * - ``power_workload.rpt``, ``power_idle.rpt``, ``power_halfrate.rpt``
+     - the three power reports
+     - yes
+   * - ``6_final.def``, ``6_final.gds``, ``6_final.odb``
+     - routed layout, its stream and the router's database
+     - no, rebuilt
+   * - ``dibber_udc.v``, ``dibber_udc.pg.v``
+     - logical netlist, and the physical netlist with supplies, fill, taps
+       and decap
+     - no, rebuilt
+   * - ``dibber_udc_SS.spef``, ``dibber_udc_TT.spef``, ``dibber_udc_FF.spef``
+     - parasitics of the three corners
+     - no, rebuilt
+   * - ``dibber_udc.pins``
+     - copy of the pin order
+     - no, rebuilt
+
+The committed views must come from the same layout as the rebuilt ones, and
+the manifest's digest of ``6_final.def`` names that layout. ``make handoff``
+checks the abstract's pins against the pin order and the netlist, and the SS
+timing model's port slacks against the flat routed layout, which the model
+may exceed by at most 2 ps and undercut by at most 20 ps. The timing models
+have no arcs on ``scan_en`` and ``scan_mode``, which are under case analysis
+in ``func``. The GDS holds the SRAM macros as empty cells, since the
+platform gives no layout for them, so their layout must be merged at the top.
+
+Open items
+----------
+
+* The SRAMs are the platform's stand-in macros. They have no layout and only
+  a typical timing view, which the constraints derate by 10% each way, so the
+  slacks of paths through them are estimates. The real memories' views must
+  replace them at the top, and the block's timing must be checked again.
+* The scan shift bench has run on two earlier final layouts with no wrong bit
+  (run record Scan shift of the final layout, with the SRAM enables), and
+  must run again on this layout's netlist. Neither the entry into shift nor
+  capture has been simulated, and no capture mode is constrained.
+* Sign-off's design-rule deck ran on 69 of the die's 345 windows, and ASAP7
+  has no LVS deck, so the connectivity check traced the metal to the cells'
+  pins without extracting devices. The chip's own DRC and LVS must cover the
+  block.
+* The IR drop is static only. No dynamic drop or current density has been
+  judged.
+* The routed netlist was compared with the RTL with ``scan_en`` and
+  ``scan_mode`` at 0 only, and ``scan_out`` was not compared. Of the 38,637
+  compare points, 910 rest on 20,000 random cycles rather than a proof.
