@@ -214,13 +214,13 @@ Scan
 After the floorplan every plain rising-edge flop is swapped for the scan
 flop of the same drive and threshold, with its enable on ``scan_en``. The
 flops of the two reset synchronizers stay out of the chains. After a first
-global placement the 11,554 scan flops are cut into 16 chains by location,
-each inside one clock domain: 15 chains of 730 or 731 flops on ``clk_core``
-and one of 594 on ``clk_reg``. A domain's flops are split into vertical
+global placement the 12,009 scan flops are cut into 16 chains by location,
+each inside one clock domain: 15 chains of 761 flops on ``clk_core`` and one
+of 594 on ``clk_reg`` (release run). A domain's flops are split into vertical
 slabs of equal count, and each slab is walked in 10 um rows of alternating
 direction. The scan flop has only QN, so each chain inverts. Each chain ends
 on a buffer that drives its ``scan_out`` port. The placer's repair builds
-``scan_en`` into a buffer tree of 708 leaf nets with at most 32 loads each.
+``scan_en`` into a buffer tree with at most 32 loads on each leaf net.
 
 Checking the floorplan
 ----------------------

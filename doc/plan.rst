@@ -427,13 +427,16 @@ at the macros' pin edges.
 Size
 ----
 
-The planned size is the measured one at eight lanes: 41,946 synthesized
-cells and 56,860 placed standard cells. The synthesized count is that of the
-high-effort synthesis of the frozen RTL, 6,807.6 um2 of standard cells and
-11,941 flops. The placed count is that of the final layout of the frozen RTL,
-without taps and fill. Scan, the clock trees, timing repair and the hold
-buffers at the macro inputs add 36% to the synthesized count, and cells, taps
-and macros fill 69.0% of the core.
+The planned size is the measured one at eight lanes: 43,068 synthesized
+cells and 57,157 placed standard cells, from the release run. The frozen RTL
+gave 41,946 and 56,860; the units' coarse clock gates and the correction
+banks' tail register add 72 flops and about 1,100 cells of synthesis. The
+synthesized count is that of the high-effort synthesis, 6,915.8 um2 of
+standard cells and 12,013 flops. The placed count is that of the final
+layout, without taps and fill. Scan, the clock trees, timing repair and the
+hold buffers at the macro inputs add 33% to the synthesized count, and
+cells, taps and macros fill 69.3% of the core. The outline stays the one
+fixed at freeze from the frozen netlist's 6,807.6 um2.
 
 The first estimate was 56,000 synthesized and 70,000 to 80,000 placed cells,
 of which 25,000 were the kernel engine. The lane sweep of the first synthesis
