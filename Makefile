@@ -25,6 +25,7 @@ include tests/resets/resets.mk
 include tests/paths/paths.mk
 include tools/handoff.mk
 include tests/handoff/handoff.mk
+include tests/mutant_equiv/mutant_equiv.mk
 include tools/route.mk
 
 # Placed layout checks, on the DEF that the placement report writes
