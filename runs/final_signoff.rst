@@ -101,10 +101,13 @@ Its main figures: setup slack +19.3 ps at SS and hold slack +8.3 ps at FF in
 placed cells at 69.0% utilization, no router or DRC violation, 100% of lines
 and 99.9% of branches covered, and 96.7% of the mutants caught (95% in
 control logic). Two mutants survived and are open. Number 92 changes the
-load enable of the detector's event registers; a formal comparison of the
-detector and highlight store with and without it (run outside the repository,
-not committed) found no difference at their outputs, so no test can catch
-it. Number 3 holds one bit of the correction banks' fetch-drop flag
+load enable of the detector's event registers. A comparison of the detector
+and highlight store made outside the repository was taken as showing no
+difference at their outputs; that was wrong, since the store's
+``abort_list`` can differ after a ``core_init`` in a stall. ``make
+mutant-equiv`` (run record Mutant 92 equivalence) later proved the mutant
+equal at the outputs of the pixel path and the correction side together,
+where that difference is masked. Number 3 holds one bit of the correction banks' fetch-drop flag
 (``drop_now[1]``, rtl/udc_corr_banks.sv line 475) at 0 and still needs a
 test.
 
