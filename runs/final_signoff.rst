@@ -105,7 +105,7 @@ load enable of the detector's event registers. A comparison of the detector
 and highlight store made outside the repository was taken as showing no
 difference at their outputs; that was wrong, since the store's
 ``abort_list`` can differ after a ``core_init`` in a stall. ``make
-mutant-equiv`` (run record Mutant 92 equivalence) later proved the mutant
+mutant-equiv`` (run record Formal equivalence proof of mutant 92) later proved the mutant
 equal at the outputs of the pixel path and the correction side together,
 where that difference is masked. Number 3 holds one bit of the correction banks' fetch-drop flag
 (``drop_now[1]``, rtl/udc_corr_banks.sv line 475) at 0 and still needs a
