@@ -26,6 +26,7 @@ include tests/paths/paths.mk
 include tools/handoff.mk
 include tests/handoff/handoff.mk
 include tests/mutant_equiv/mutant_equiv.mk
+include tests/clocktree/clocktree.mk
 include tools/route.mk
 
 # Placed layout checks, on the DEF that the placement report writes
