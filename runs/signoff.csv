@@ -2,16 +2,16 @@ name,figure,value
 dibber_udc,bench_latency_cycles,527
 dibber_udc,bench_pixels_per_kcycle,2000
 dibber_udc,bench_stall_cycles,0
-dibber_udc,cell_area_um2,8796.67
+dibber_udc,cell_area_um2,8873.21
 dibber_udc,core_area_um2,30935.8
 dibber_udc,die_area_um2,31721.4
 dibber_udc,excepted_endpoints,4
 dibber_udc,exceptions,7
-dibber_udc,hold_slack_ns,0.008277
+dibber_udc,hold_slack_ns,0.010276
 dibber_udc,max_delays_ns,2.127
 dibber_udc,period_ns,0.709
-dibber_udc,power_mw,116.375
-dibber_udc,setup_slack_ns,0.019271
-dibber_udc,synth_cells,41946
-dibber_udc,timed_endpoints,49599
-dibber_udc,wire_length_um,511355
+dibber_udc,power_mw,118.487
+dibber_udc,setup_slack_ns,0.007026
+dibber_udc,synth_cells,43068
+dibber_udc,timed_endpoints,49843
+dibber_udc,wire_length_um,528854
