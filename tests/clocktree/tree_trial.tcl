@@ -1,16 +1,28 @@
 # Tree stage result in the flow's own session: cells of the tree, insertion
 # and spread of the register clock pins, and worst slack in the functional
-# mode at the slow and the fast corner, as the tree step left them
+# mode at the slow and the fast corner
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] clock_tree.tcl]
 load_design 4_cts.odb 4_cts.sdc
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+set out [open $::env(TREE_TRIAL_REPORT) w]
+
+# Worst slack at each corner
+# First with the port budgets that the step timed against, then with budgets
+# taken afresh from the tree as it stands, as every later stage takes them.
+proc slacks {out label} {
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        puts $out [format "slack %s %s setup_ps %.1f hold_ps %.1f" $label $corner \
+            [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+    }
+}
+slacks $out step
 set ::clock_tree_built 1
 source $::env(FLOW_ROUTE_SDC)
-
-set out [open $::env(TREE_TRIAL_REPORT) w]
+slacks $out afresh
 
 # Cells of the tree by clock and part
 set records [clock_tree::walk]
@@ -38,12 +50,6 @@ foreach clock [all_clocks] {
     }
 }
 
-# Worst slack at each corner
-foreach scene [sta::scenes] {
-    set corner [$scene name]
-    puts $out [format "slack %s setup_ps %.1f hold_ps %.1f" $corner \
-        [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
-}
 close $out
 puts [exec cat $::env(TREE_TRIAL_REPORT)]
 
