@@ -11,8 +11,14 @@ LAYOUT_RESULTS ?= build/flow/results/asap7/dibber_udc/base
 layout_name_place = 3_place
 layout_name_cts   = 4_cts
 layout_name_final = 6_final
-LAYOUT_DEF     ?= $(LAYOUT_RESULTS)/$(layout_name_$(LAYOUT_STAGE)).def
-LAYOUT_SPEF    ?= $(if $(filter final,$(LAYOUT_STAGE)),$(LAYOUT_RESULTS)/6_final.spef)
+# The files follow the stage unless given on the command line. The exported
+# values of a calling make would otherwise hold a sub-make on its own stage.
+ifneq ($(origin LAYOUT_DEF),command line)
+LAYOUT_DEF      = $(LAYOUT_RESULTS)/$(layout_name_$(LAYOUT_STAGE)).def
+endif
+ifneq ($(origin LAYOUT_SPEF),command line)
+LAYOUT_SPEF     = $(if $(filter final,$(LAYOUT_STAGE)),$(LAYOUT_RESULTS)/6_final.spef)
+endif
 LAYOUT_MACROS  := fakeram_256x64 fakeram_256x128 fakeram7_64x256 fakeregfile_128x64
 ASAP7_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 export LAYOUT_STAGE LAYOUT_DEF LAYOUT_SPEF LAYOUT_MACROS ASAP7_PLATFORM
