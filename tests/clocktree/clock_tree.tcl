@@ -47,7 +47,7 @@ proc clock_tree::walk {} {
                     set kind $part
                 }
                 dict set records $name [dict create clock $clock_name level $level part $kind \
-                    gate $gate driver $driver input [get_full_name $pin] cell $cell]
+                    gate $gate driver $driver input [get_full_name $pin] pin $pin cell $cell]
                 if {$kind in {register macro}} {
                     continue
                 }

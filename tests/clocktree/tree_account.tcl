@@ -43,7 +43,7 @@ if {$power} {
         if {$part ni {above below}} {
             continue
         }
-        set activity [get_property [get_pins [dict get $record input]] activity]
+        set activity [get_property [dict get $record pin] activity]
         if {[lindex $activity 2] in {saif vcd}} {
             continue
         }
@@ -51,8 +51,9 @@ if {$power} {
             set period [get_property [get_clocks [dict get $record clock]] period]
             set density [expr {2.0 / $period}]
         } else {
-            set gate_output [lindex [get_pins -of_objects [get_cells [dict get $record gate]] -filter "direction == output"] 0]
-            set density [expr {[lindex [get_property $gate_output activity] 0] * 1e-12}]
+            set gate [dict get $records [dict get $record gate] cell]
+            set gate_output [lindex [get_pins -of_objects $gate -filter "direction == output"] 0]
+            set density [expr {[lindex [get_property $gate_output activity] 0] * [sta::time_ui_sta 1.0]}]
         }
         lappend settings [dict get $record cell] $density
     }
@@ -101,7 +102,7 @@ set rows {}
 dict for {name record} $records {
     set cell [dict get $record cell]
     set part [dict get $record part]
-    set pin [get_pins [dict get $record input]]
+    set pin [dict get $record pin]
     set clock [get_clocks [dict get $record clock]]
     set half [expr {[get_property $clock period] / 2.0}]
     lassign [[sta::sta_to_db_inst $cell] getLocation] x y
