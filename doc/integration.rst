@@ -94,8 +94,8 @@ Every supply pin is 1.6 um wide. The M9 straps run from y = 1.07 to
 
 The specification's limit on static IR drop inside the block is 3% of the
 supply on each rail. Sign-off computes it at TT (0.70 V), statically,
-with ideal supplies at the M9 pins, from its own workload power of 118.2 mW,
-of which 85.4 mW is in the macros. The macros' power is their Liberty power
+with ideal supplies at the M9 pins, from its own workload power of 118.5 mW,
+of which 85.7 mW is in the macros. The macros' power is their Liberty power
 plus the specification's fixed figure for each instance: 2.5 mW for each
 ``fakeregfile_128x64``, 2.0 mW for each ``fakeram_256x64`` and 3.0 mW for
 each ``fakeram_256x128`` and ``fakeram7_64x256``, which is 44 mW for all 18.
@@ -103,8 +103,8 @@ each ``fakeram_256x128`` and ``fakeram7_64x256``, which is 44 mW for all 18.
 =========== ================== ============================================
 Rail        Worst static drop  Where
 =========== ================== ============================================
-VDD         16.1 mV (2.30%)    correction bank 1's macro (73.0, 48.0 um)
-VSS         14.6 mV (2.08%)    correction bank 1's macro (73.0, 47.7 um)
+VDD         16.2 mV (2.31%)    correction bank 1's macro (73.0, 48.0 um)
+VSS         14.6 mV (2.09%)    correction bank 1's macro (73.0, 47.7 um)
 =========== ================== ============================================
 
 These are sign-off's figures in run record Release run. The drop is taken
@@ -427,11 +427,11 @@ models.
 ========== ================================================ =========== ============ =======
 Run        Traffic                                          Cells (mW)  Of workload  Limit
 ========== ================================================ =========== ============ =======
-workload   back-to-back 1,024 x 32 frames with 256          40.70       100%
+workload   back-to-back 1,024 x 32 frames with 256          43.30       100%
            highlights each, source always valid, sink
            always ready
-idle       clocks running, no valid                         1.06        2.6%         15%
-halfrate   valid every other cycle, no highlights           19.42       47.7%        50%
+idle       clocks running, no valid                         1.38        3.2%         15%
+halfrate   valid every other cycle, no highlights           20.71       47.8%        50%
 ========== ================================================ =========== ============ =======
 
 These are the figures of run record Release run. The idle figure is low
@@ -497,10 +497,10 @@ Open items
   a typical timing view, which the constraints derate by 10% each way, so the
   slacks of paths through them are estimates. The real memories' views must
   replace them at the top, and the block's timing must be checked again.
-* The scan shift bench has run on two earlier final layouts with no wrong bit
-  (run record Scan shift of the final layout, with the SRAM enables), and
-  must run again on this layout's netlist. Neither the entry into shift nor
-  capture has been simulated, and no capture mode is constrained.
+* The scan shift bench ran on this layout's netlist in the release run: all
+  16 chains shifted with no wrong bit, and the 18 macros' chip and write
+  enables stayed low through every shift cycle. Neither the entry into shift
+  nor capture has been simulated, and no capture mode is constrained.
 * Sign-off's design-rule deck ran on 69 of the die's 345 windows, and ASAP7
   has no LVS deck, so the connectivity check traced the metal to the cells'
   pins without extracting devices. The chip's own DRC and LVS must cover the

@@ -47,7 +47,7 @@ What waits for a later release:
 - A kernel write that lands after output row 0 of a back-to-back frame took
   its first correction sample counts as a write during that frame, as the
   plan now says, but no case asserts that behaviour.
-- The half-rate run is at 47.7% of the workload against 50%, with little
+- The half-rate run is at 47.8% of the workload against 50%, with little
   room: the units' clocks stay open through a frame that moves a beat every
   other cycle.
 - The SRAM macros of the kit have no layout, so the GDS holds them as empty
