@@ -24,6 +24,11 @@ Run                          Stage      Cells  WNS (ps)   TNS (ps) Hold   Overfl
                                         (s/o)                                              standard cells)
 `final_signoff`_ (967e369)   final      56,860 +16.7      0        +5.9   0         0      21,347 (8,797 in
                                         (flow)                                             standard cells)
+`gated_rvt`_ (90ae28d)       final      \-     -7.2 (s/o) -20.9    +9.0   0         0      \-
+`gated_slvt`_ (3803fe1)      final      57,157 +7.0 (s/o) 0        +10.3  0         0      21,255 (8,873 in
+                                                                                           standard cells)
+`release`_ (185ca75)         final      57,157 +7.0 (s/o) 0        +10.3  0         0      21,255 (8,873 in
+                                                                                           standard cells)
 ============================ ========== ====== ========== ======== ====== ========= ====== =================
 
 .. _synth_full_rtl: synth_full_rtl.rst
@@ -33,3 +38,6 @@ Run                          Stage      Cells  WNS (ps)   TNS (ps) Hold   Overfl
 .. _route_balanced: route_balanced.rst
 .. _route_signoff: route_signoff.rst
 .. _final_signoff: final_signoff.rst
+.. _gated_rvt: gated_rvt.rst
+.. _gated_slvt: gated_slvt.rst
+.. _release: release.rst
