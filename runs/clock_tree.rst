@@ -178,29 +178,43 @@ Fix and its effect
 ------------------
 
 The justified setting is ``-max_skew 55`` in ``CTS_ARGS``, with the rest of
-main's tree settings as they stand. Three of the trees were also priced with
-the workload's activity. The last column adds each trial's change from the
-frozen settings' trial, scaled by the 3% that the estimate reads high, to the
-extracted figures of the frozen layout, so it is an estimate:
+main's tree settings as they stand. That trial, and the main settings for
+reference, were taken on through global and detailed routing, main's routed
+ECO and the final stage (``make clock-tree-trial-route``), and ``make power
+LAYOUT_STAGE=final`` ran on both final layouts with new simulations of their
+netlists (bench at d8ee11f, the same windows, every run passing). Setup and
+hold are the final stage's own, from its extraction:
 
-====================== ============= ================= ====================
-Tree settings          Clock, idle   Clock, workload   Idle / workload
-                       (mW)          (mW)              (estimate)
-====================== ============= ================= ====================
-frozen (RVT, 20 ps)    6.79          24.18             16.6% (measured)
-main (SLVT, 20 ps)     6.87          26.12             16.1%
-main, ``-max_skew 55`` 5.86          24.38             14.3%
-====================== ============= ================= ====================
+================================== ============== ============== ==============
+Figure                             Frozen layout  Main settings  ``-max_skew 55``
+================================== ============== ============== ==============
+Cells above the gates              554            312            182
+Cells below the gates              1,154          1,232          997
+clk_core insertion at SS (ps)      349.6          238.0          223.4
+clk_core spread at SS (ps)         93.6           99.1           107.7
+Setup WNS at SS (ps)               +16.7          +18.9          +15.0
+Hold WNS at FF (ps)                +5.9           +10.4          +10.3
+Router DRC                         0              0              0
+Port register delay buffers (ECO)  \-             0              0
+Workload, standard cells (mW)      40.400         42.000         40.600
+Idle (mW)                          6.721          6.729          5.713
+Tree above the gates, idle (mW)    4.660          4.563          3.542
+Half rate (mW)                     19.350         19.800         18.690
+Idle / workload (at most 15%)      16.6% FAIL     16.0% FAIL     14.1% PASS
+Half rate / workload (at most 50%) 47.9% PASS     47.1% PASS     46.0% PASS
+================================== ============== ============== ==============
 
-On the estimate the bound takes 1.0 mW off the idle clock of main's tree, and
-0.93 mW off that of the frozen settings. On the extracted layout that would
-bring the idle run from 6.72 to about 5.8 mW, under the specification's 15%
-but short of the aim of 14%. Main's SLVT tree draws about the same as the
-frozen RVT tree when idle, but its cells below the gates take 1.9 mW more in
-the workload, which is what lowers its ratio. The change is the bound and its
-comment in the tree settings of ``flow/config_route.mk``.
+Against main's settings the bound takes 1.02 mW off the tree above the gates,
+a fifth of it, and the idle run falls by as much, from 6.73 to 5.71 mW: 14.1%
+of the workload, under the specification's 15% and a tenth of a point over
+the aim of 14%. The workload falls by 1.4 mW, since the tree below the gates
+is smaller too. Main's SLVT tree alone leaves the idle run where the frozen
+RVT tree had it (6.73 against 6.72 mW), and its ratio falls to 16.0% only
+because its cells below the gates draw 1.9 mW more in the workload. The
+change is the bound and its comment in the tree settings of
+``flow/config_route.mk``.
 
-The tree settings cannot go further alone. What the tree above the gates
+The tree settings cannot go much further alone. What the tree above the gates
 still costs is mostly the gates' own clock pins, and the ungated registers'
 pins stay as they are. The coarse per-unit gates of the RTL change in
 progress take both out of the full-rate part of the tree, and are the fix
@@ -209,11 +223,9 @@ that this account points to.
 Not checked here
 ----------------
 
-The trials stop after the tree step: none was routed, extracted or taken
-through the routed ECO or sign-off, and the spread of the port registers
-against their mean (the clocks check) was not measured. Power is at TT only,
-from placement estimates for the trials. The workload was priced for three
-trees and the half-rate run for none, and the 429 more hold buffers of the
-``-max_skew 55`` tree were not priced in the workload. The gated RTL now on
-main was not tried. Its bound that leaves room should be read from its own
-CTS-0911 line.
+Only the main settings and ``-max_skew 55`` were routed and priced on their
+extracted layouts. The other trials stop after the tree step, with power from
+placement estimates. Neither routed layout went through the sign-off command,
+and the spread of the port registers against their mean (its clocks check) was
+not measured. Power is at TT alone. The gated RTL now on main was not tried.
+Its bound that leaves room should be read from its own CTS-0911 line.
