@@ -156,9 +156,10 @@ and the spread that of 98% of them at TT (the 1st to the 99th percentile).
 * Sizing the register gates to ICGx5 before the tree, whose edge into 11.5 fF
   is 42 ps at SS, does not take the buffer away: the builder still builds a
   tree on every gated net, and adds cells above the gates.
-* A wider slew target or wider leaf clusters change the cells but not the
-  power. The clusters above the gates were far below both bounds, as the
-  account showed, so neither was binding.
+* A wider slew target or a wider cluster diameter changes the cells but not
+  the idle power (4.77 and 4.80 against 4.78 mW above the gates). The leaves
+  above the gates were far below the 64-pin bound, as the account showed, and
+  a wider diameter moves cells from above the gates to below them.
 * The skew bound is what binds. At 55 ps, the bound that the builder itself
   names for the main settings (CTS-0911, "a limit of about 55 ps leaves
   room"), it stops placing gates by their branches: 649 of 753 gates sit at
@@ -170,9 +171,9 @@ and the spread that of 98% of them at TT (the 1st to the 99th percentile).
 * With budgets taken afresh, the ``-max_skew 55`` tree misses setup by 1.6 ps
   at SS on ``m_axis_tready`` into ``u_pixel_path.u_axis_out``: the capturing
   register is clocked 21 ps ahead of the register that the port's budget now
-  counts from. The routed ECO stage on main, which gives port registers 15 ps
-  or more ahead of the mean a delay buffer, is built for exactly that, and was
-  not run here.
+  counts from. Main's routed ECO stage, which gives port registers 15 ps or
+  more ahead of the mean a delay buffer, found none on the routed layout, and
+  its final extraction gave +15.0 ps of setup at SS (below).
 
 Fix and its effect
 ------------------
