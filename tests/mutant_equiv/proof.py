@@ -12,6 +12,7 @@ work = os.environ["MUTANT_EQUIV_WORK"]
 unit_file = os.environ.get("MUTANT_EQUIV_UNIT", "tests/mutant_equiv/pixel_correction.sv")
 unit_top = os.path.splitext(os.path.basename(unit_file))[0]
 inside_file = os.environ.get("MUTANT_EQUIV_INSIDE", "")
+reset_cycles = int(os.environ.get("MUTANT_EQUIV_RESET_CYCLES") or 0)
 
 with open("design.json") as handle:
     design_info = json.load(handle)
@@ -352,16 +353,90 @@ for cell in list(module.cells_.values()):
 open_bits = ys.SigSpec()
 for name in sorted(open_points):
     open_bits.append(open_points[name])
+listed = sorted(open_points)
+if len(listed) > 12:
+    listed = listed[:12] + [f"and {len(listed) - 12} more signals"]
 print(f"MUTANT-EQUIV correspondence: {total} points, {total - open_bits.size()} proved by induction, "
-      f"{open_bits.size()} left for PDR: {', '.join(sorted(open_points)) or 'none'}", flush=True)
+      f"{open_bits.size()} left for PDR: {', '.join(listed) or 'none'}", flush=True)
+with open(f"{work}/open.txt", "w") as handle:
+    handle.write("".join(f"{name}\n" for name in sorted(open_points)))
 for wire in list(module.wires_.values()):
     wire.port_output = False
+differ = ys.SigSpec(module.addWire(new_id("differ"), 1))
+if open_bits.size():
+    module.addReduceOr(new_id("or"), open_bits, differ)
+else:
+    module.connect(differ, ys.SigSpec(ys.State.S0, 1))
+
+
+def bit_wire(kind):
+    return ys.SigSpec(module.addWire(new_id(kind), 1))
+
+
+def port_wire(name):
+    wire = module.wire(ys.IdString("\\" + name))
+    if wire is None or not wire.port_input:
+        fail(f"the unit has no input {name}")
+    return ys.SigSpec(wire)
+
+
+# Reset as the block sees it
+# Traces that do not start in reset, or hold it for fewer cycles than the
+# case gives, are dropped: from the first such cycle on, no difference counts.
+if reset_cycles:
+    clock = port_wire("clk")
+    reset_n = port_wire("rst_n")
+    in_reset = bit_wire("in_reset")
+    module.addNot(new_id("not"), reset_n, in_reset)
+
+    width = max(1, reset_cycles.bit_length())
+    low_run = ys.SigSpec(module.addWire(new_id("low_run"), width))
+    full = ys.SigSpec(ys.Const(reset_cycles, width))
+    at_full = bit_wire("at_full")
+    module.addEq(new_id("eq"), low_run, full, at_full)
+    counted = ys.SigSpec(module.addWire(new_id("counted"), width))
+    module.addAdd(new_id("add"), low_run, ys.SigSpec(ys.Const(1, width)), counted)
+    held = ys.SigSpec(module.addWire(new_id("held"), width))
+    module.addMux(new_id("mux"), counted, full, at_full, held)
+    low_next = ys.SigSpec(module.addWire(new_id("low_next"), width))
+    module.addMux(new_id("mux"), held, ys.SigSpec(ys.Const(0, width)), reset_n, low_next)
+    module.addDff(new_id("dff"), clock, low_next, low_run)
+
+    started = bit_wire("started")
+    module.addDff(new_id("dff"), clock, ys.SigSpec(ys.State.S1, 1), started)
+    start_ok = bit_wire("start_ok")
+    module.addOr(new_id("or"), started, in_reset, start_ok)
+
+    short = bit_wire("short")
+    module.addLt(new_id("lt"), low_run, full, short)
+    was_low = bit_wire("was_low")
+    module.addReduceOr(new_id("or"), low_run, was_low)
+    released = bit_wire("released")
+    module.addAnd(new_id("and"), was_low, reset_n, released)
+    too_short = bit_wire("too_short")
+    module.addAnd(new_id("and"), released, short, too_short)
+    short_ok = bit_wire("short_ok")
+    module.addNot(new_id("not"), too_short, short_ok)
+
+    allowed = bit_wire("allowed")
+    module.addAnd(new_id("and"), start_ok, short_ok, allowed)
+    dropped = bit_wire("dropped")
+    refused = bit_wire("refused")
+    module.addNot(new_id("not"), allowed, refused)
+    dropped_next = bit_wire("dropped_next")
+    module.addOr(new_id("or"), dropped, refused, dropped_next)
+    module.addDff(new_id("dff"), clock, dropped_next, dropped)
+    kept = bit_wire("kept")
+    module.addNot(new_id("not"), dropped_next, kept)
+    counted_differ = bit_wire("counted")
+    module.addAnd(new_id("and"), differ, kept, counted_differ)
+    differ = counted_differ
+    print(f"MUTANT-EQUIV reset: every trace starts in reset and holds it for {reset_cycles} cycles or more",
+          flush=True)
+
 trigger = module.addWire(ys.IdString("\\trigger"), 1)
 trigger.port_output = True
-if open_bits.size():
-    module.addReduceOr(new_id("or"), open_bits, ys.SigSpec(trigger))
-else:
-    module.connect(ys.SigSpec(trigger), ys.SigSpec(ys.State.S0, 1))
+module.connect(ys.SigSpec(trigger), differ)
 module.fixup_ports()
 
 run(design, "opt_clean")

@@ -36,9 +36,24 @@ if [ -n "$(git status --porcelain -- rtl)" ]; then
 fi
 echo "MUTANT-EQUIV $case_name: RTL of $commit, $(grep -c '^[-+][^-+]' "$patch_file") changed lines from $patch_file"
 
+# Unit and environment of the case, if it names them
+settings=$here/$case_name.settings
+setting() {
+    [ -f "$settings" ] && sed -n "s/^$1 *= *//p" "$settings" | tail -n 1
+}
+unit=$(setting unit)
+unit=${unit:-$here/pixel_correction.sv}
+[ -f "$unit" ] || fail "no unit $unit"
+reset_cycles=$(setting reset_cycles)
+case "$reset_cycles" in
+    ''|[1-9]|[1-9][0-9]) ;;
+    *) fail "reset_cycles in $settings is not a cycle count" ;;
+esac
+
 # Unit, correspondence and model
 inside=$here/$case_name.inside
-MUTANT_EQUIV_WORK=$work MUTANT_EQUIV_INSIDE=$inside \
+MUTANT_EQUIV_WORK=$work MUTANT_EQUIV_INSIDE=$inside MUTANT_EQUIV_UNIT=$unit \
+    MUTANT_EQUIV_RESET_CYCLES=$reset_cycles \
     timeout "$budget" yosys -q -l "$work/build.log" -y $here/proof.py > "$work/build.out" 2>&1
 status=$?
 grep -h '^MUTANT-EQUIV' "$work/build.out"
