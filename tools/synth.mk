@@ -26,3 +26,19 @@ synth-lanes:
 	    || { tail -n 30 $(SYNTH_DIR)/lanes$(LANES)/synth.log; exit 1; }
 	grep -h 'FLOW-040\|PROOF-001' $(SYNTH_DIR)/lanes$(LANES)/synth.log >> $(SYNTH_DIR)/lanes$(LANES)/reports/summary.txt
 	cat $(SYNTH_DIR)/lanes$(LANES)/reports/summary.txt
+
+# The patched copy of an ECO, with the same script and constraints
+ECO1_SYNTH_DIR     := build/eco1/synth
+ECO1_SYNTH_NETLIST := $(ECO1_SYNTH_DIR)/dibber_udc.v
+
+.PHONY: eco1-synth
+
+eco1-synth: $(ECO1_SYNTH_NETLIST)
+
+$(ECO1_SYNTH_NETLIST): tools/synth.tcl flow/constraints/func.sdc build/eco1/src/patched.stamp
+	rm -rf $(ECO1_SYNTH_DIR)/hints $(ECO1_SYNTH_DIR)/reports
+	mkdir -p $(ECO1_SYNTH_DIR)
+	SYNTH_RTL_DIR=build/eco1/src/rtl TMPDIR=/tmp gatesyn tools/synth.tcl $(ECO1_SYNTH_DIR) > $(ECO1_SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 30 $(ECO1_SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040\|PROOF-001' $(ECO1_SYNTH_DIR)/synth.log >> $(ECO1_SYNTH_DIR)/reports/summary.txt
+	cat $(ECO1_SYNTH_DIR)/reports/summary.txt

@@ -39,7 +39,12 @@ unset_dont_use {ICGx1_ASAP7_75t_R}
 set_thread_count 8
 
 # Design
-set rtl [lsort [glob rtl/*.sv]]
+# SYNTH_RTL_DIR names another copy of the RTL, such as a patched one.
+set rtl_dir rtl
+if {[info exists ::env(SYNTH_RTL_DIR)]} {
+    set rtl_dir $::env(SYNTH_RTL_DIR)
+}
+set rtl [lsort [glob $rtl_dir/*.sv]]
 if {$lanes ne ""} {
     read_rtl -top dibber_udc -parameter KERNEL_LANES=$lanes $rtl
 } else {
