@@ -1,0 +1,29 @@
+# Release 1.1: the highlight drop count, as an ECO on the released layout
+#
+#   make eco1-copy    the released RTL, model and bench copied to build/eco1/src
+#                     with the patches of eco/eco1 applied
+#   make eco1-bench   the testbench runs on the patched copy
+#
+# The released rtl/, model/ and tb/ stay as they are, so that make still
+# builds the release 1.0 layout from them.
+
+ECO1_DIR     := build/eco1
+ECO1_SRC     := $(ECO1_DIR)/src
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO1_BASE    := design.json $(wildcard rtl/*.sv model/*.sv tb/* sim/*)
+
+.PHONY: eco1-copy eco1-bench
+
+eco1-copy: $(ECO1_SRC)/patched.stamp
+
+$(ECO1_SRC)/patched.stamp: $(ECO1_PATCHES) $(ECO1_BASE)
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r design.json rtl model tb sim $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do \
+	    patch -d $(ECO1_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+eco1-bench: eco1-copy
+	$(MAKE) --no-print-directory -C $(ECO1_SRC) -f tb/bench.mk bench BENCH_DIR=$(abspath $(ECO1_DIR))/tb
