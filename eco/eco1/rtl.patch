@@ -232,25 +232,23 @@ diff -ruN a/rtl/udc_regs.sv b/rtl/udc_regs.sv
  
      function automatic logic [31:0] merge_bytes(
          input logic [31:0] old_value,
-@@ -111,6 +115,17 @@
+@@ -98,6 +102,7 @@
+     logic       core_ready_q;
+     logic       core_active_q;
+     logic [8:0] hl_count_q;
++    logic [15:0] hl_dropped_q;
+     logic       table_done_q;
+     logic [2:0] event_q;
+     logic [2:0] event_last;
+@@ -109,6 +114,7 @@
+         table_done_q <= table_done;
+         event_q <= event_toggle;
          event_last <= event_q;
++        hl_dropped_q <= core_hl_dropped;
      end
  
-+    // The drop count follows the core flops too. It is loaded only when it
-+    // differs, which gives the same value on every edge and lets its flops
-+    // sit behind a clock gate.
-+    logic [15:0] hl_dropped_q;
-+
-+    always_ff @(posedge clk) begin
-+        if (hl_dropped_q != core_hl_dropped) begin
-+            hl_dropped_q <= core_hl_dropped;
-+        end
-+    end
-+
      // A core reset returns the event toggles to 0 together with core_ready, so
-     // the change it makes is masked.
-     logic [2:0] event_seen;
-@@ -181,7 +196,7 @@
+@@ -181,7 +187,7 @@
  
      assign write_valid = aw_full & w_full & !bvalid_q & !commit_pending;
      assign write_index = aw_addr[5:2];
@@ -259,7 +257,7 @@ diff -ruN a/rtl/udc_regs.sv b/rtl/udc_regs.sv
      assign write_tile = aw_addr[13:12] == 2'b01;
      assign write_kernel = aw_addr[13:12] == 2'b10;
      assign table_refused = (w_strb != 4'hF) | !core_ready_q;
-@@ -284,6 +299,7 @@
+@@ -284,6 +290,7 @@
      logic [31:0] blend_value;
      logic [31:0] hl_count_value;
      logic [31:0] frame_count_value;
@@ -267,7 +265,7 @@ diff -ruN a/rtl/udc_regs.sv b/rtl/udc_regs.sv
  
      logic [2:0]  irq_status;
      logic [2:0]  irq_enable;
-@@ -300,6 +316,7 @@
+@@ -300,6 +307,7 @@
      assign blend_value = {24'd0, blend_weight};
      assign hl_count_value = {23'd0, hl_count_q};
      assign frame_count_value = {16'd0, frame_count};
@@ -275,7 +273,7 @@ diff -ruN a/rtl/udc_regs.sv b/rtl/udc_regs.sv
  
      // The write merges its strobed bytes into the addressed register's value
      logic [31:0] write_old;
-@@ -457,7 +474,7 @@
+@@ -457,7 +465,7 @@
  
      logic        read_register;
      logic [31:0] read_value;
@@ -284,7 +282,7 @@ diff -ruN a/rtl/udc_regs.sv b/rtl/udc_regs.sv
  
      always_comb begin
          case (ar_addr[5:2])
-@@ -473,6 +490,7 @@
+@@ -473,6 +481,7 @@
              INDEX_HL_COUNT:     read_value = hl_count_value;
              INDEX_FRAME_COUNT:  read_value = frame_count_value;
              INDEX_ID:           read_value = ID_VALUE;
