@@ -90,7 +90,10 @@ Offset Name          Access Reset        Fields
 0x020  BLEND         RW     0x0000_0000  7:0 WEIGHT (U0.8)
 0x024  HL_COUNT      RO     0x0000_0000  8:0, records in the last closed highlight list
 0x028  FRAME_COUNT   RO     0x0000_0000  15:0, output frames completed, wrapping
-0x02C  ID            RO     0x5544_C00n  3:0 KERNEL_LANES (n), 31:4 0x5544_C00
+0x02C  ID            RO     0x5544_C01n  3:0 KERNEL_LANES (n), 7:4 REVISION (1 from release 1.1,
+                                         0 in 1.0), 31:8 0x5544_C0
+0x030  HL_DROPPED    RO     0x0000_0000  15:0 DROPPED, highlights dropped from the last closed
+                                         list, saturating at 0xFFFF (from release 1.1)
 ====== ============= ====== ============ ======================================================
 
 ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. FRAME_DONE is
@@ -101,6 +104,39 @@ An event and a write of 1 to the same bit in the same cycle leave the bit set.
 The geometry is in range when WIDTH is 32 to 1,024 and HEIGHT is 32 to 4,094.
 While ENABLE is 1 with a geometry out of range the core stays stopped and
 CONFIG_ERROR reads 1.
+
+ID reads 0x5544_C00n in release 1.0 and 0x5544_C01n from release 1.1, so
+software tells the releases apart by REVISION. A 1.0 block answers a read of
+0x030 with SLVERR.
+
+Highlight counts
+----------------
+
+A highlight list holds 256 records. The highlights of a frame beyond the
+first 256 are dropped, and each drop raises HL_OVERFLOW. When a frame ends
+its list is closed, HL_COUNT takes the list's length and, from release 1.1,
+HL_DROPPED takes the number of highlights that the list dropped. DROPPED
+stops at 0xFFFF and stays there until the next list closes. For example, a
+frame with 300 highlights reads HL_COUNT 256 and HL_DROPPED 44, and a
+following frame with 12 reads 12 and 0.
+
+Both registers come from the core through one crossing and change in the
+same ``clk_reg`` cycle. A read returns either the old or the new value,
+never a mix of the two. Once a read of one of them shows a new list, every
+later read of the other shows that list too. Software that needs a matching
+pair reads HL_COUNT, HL_DROPPED and HL_COUNT again, and keeps the pair when
+the two HL_COUNT reads agree. The values follow the core and the resets:
+
+======================================== ===========================================
+Event                                    HL_COUNT and HL_DROPPED
+======================================== ===========================================
+Frame end                                length and drop count of the frame's list
+Frame broken by a framing error          0 and 0, because its list is emptied and closed
+Core start (ENABLE rising)               0 and 0, because both lists are emptied
+Core stop (ENABLE falling)               unchanged
+``rst_core_n``                           0 and 0
+``rst_reg_n`` alone                      unchanged, still read from the core
+======================================== ===========================================
 
 Tables
 ------
@@ -137,6 +173,9 @@ Table write while the core domain is in reset             SLVERR  nothing writte
 Read of a table window                                    SLVERR  data 0
 Access to any other address                               SLVERR  read data 0, write ignored
 ========================================================= ======= ===========================================
+
+From release 1.1, 0x030 is a read-only register, so a read of it answers OKAY
+and a write answers OKAY and is ignored.
 
 The slave handles one write and one read at a time. AW and W may arrive in
 either order, and the write is performed when both have. A read and a write

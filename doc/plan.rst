@@ -151,6 +151,16 @@ holds the first 256 highlights in raster order. Further highlights of the
 frame are dropped and raise the highlight overflow interrupt. ``HL_COUNT``
 gives the length of the last closed list.
 
+From release 1.1 the store also counts the highlights that the open list
+drops, and ``HL_DROPPED`` gives the count of the last closed list. The count
+starts at 0 with each frame and stops at 65,535, so a frame reaches it only
+with 65,791 highlights or more. Because the detector cannot report two
+highlights in one 2x2 group of pixels (see Luma window and detector), the
+smallest frame that does is 1,024 x 260 pixels, with at most 511 x 129 =
+65,919 highlights. The count is closed together with the length, in the same
+cycle, and both are emptied together by a start, a core reset or a framing
+error.
+
 The kernel engine reads the list of frame n to build the correction rows of
 frame n+1. It starts on row 0 of frame n+1 before frame n has ended (see
 Frame and row schedule), so it reads a list that the detector is still
@@ -297,6 +307,16 @@ write that lands after that sample was taken counts as a write during that
 frame. That can hold the next frame
 for up to about 600 cycles.
 
+Release 1.1 states the late case, with the RTL unchanged. Once the first beat
+of output row 0 has taken its sample, a kernel write no longer makes the
+engine rebuild row 0. The frame keeps the row 0 it was already using, and
+the new kernels take effect from the next read of the written word, in the
+frame's later rows and in row 0 of the frame after it. For example, kernel
+row 1 scatters a highlight at y = 15 of frame n into correction row 0 of
+frame n+1, and one at y = 30 into row 8. A write of kernel row 1 that lands
+during output row 0 of frame n+1 leaves row 0 on the old taps and gives row
+8 the new ones.
+
 A framing error is an early TLAST (before the row's last beat), a missing
 TLAST (on the row's last beat), TUSER on any beat but a frame's first, or a
 beat without TUSER where a frame must start. It sets the framing error
@@ -310,7 +330,9 @@ frame must start is dropped on its own, with no frame to pad and no list
 changed. The frame before the broken one drains with
 its correction. The broken frame's highlight list is emptied, so the frame
 after it gets no correction, and if row 0 of that frame was already built from
-the list it is cleared and built again from the empty list.
+the list it is cleared and built again from the empty list. The emptied list
+closes at the end of the padded frame, so ``HL_COUNT`` and, from release 1.1,
+``HL_DROPPED`` read 0 after it, whatever the frame dropped before the error.
 
 Clocks, resets and modes
 ------------------------
@@ -328,7 +350,10 @@ with every other rising edge of ``clk_core``. Paths between them are timed as
 single-cycle 709 ps paths, with no synchronizer. Every signal that crosses is a
 level held for at least one ``clk_reg`` cycle, and requests and events cross
 as toggles. The core-side registers of each crossing sit in ``udc_core_ctrl``,
-beside the register slave.
+beside the register slave. The highlight count and, from release 1.1, the
+drop count cross as one level: ``udc_core_ctrl`` loads both in the same core
+cycle, two cycles after the list closes, so the register side takes both in
+the same ``clk_reg`` cycle.
 
 Each domain has its own active-low reset. ``rst_reg_n`` is the register port's
 ARESETn, shared with the AXI4-Lite master. ``rst_core_n`` resets the core
@@ -346,6 +371,9 @@ at its start. A reset of the core domain alone drops the frame in progress at
 both streams at once, and table writes answer SLVERR until it ends. The tables
 keep their contents. Once the core reset ends the core starts again if
 ``ENABLE`` is 1.
+
+``HL_COUNT`` and ``HL_DROPPED`` are held in the core domain. A core reset sets
+both to 0, and a register reset alone leaves them reading the core's values.
 
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 5 ns and
 ``scan_en`` and ``scan_mode`` are 1. There are 16 chains, each inside one
@@ -535,6 +563,7 @@ Signal                         From                    To                      M
 ``ev_frame_error``             ``udc_axis_in``         ``udc_core_ctrl``       pulse: framing error
 ``ev_hl_overflow``             ``udc_highlight_store`` ``udc_core_ctrl``       pulse: a highlight was dropped
 ``hl_count``                   ``udc_highlight_store`` ``udc_core_ctrl``       length of the last closed list
+``hl_dropped``                 ``udc_highlight_store`` ``udc_core_ctrl``       drop count of the last closed list, from release 1.1
 ============================== ======================= ======================= =====================================================
 
 The correction banks count the samples taken to know which output row and
