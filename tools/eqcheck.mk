@@ -49,18 +49,13 @@ eqcheck-synth: $(SYNTH_NETLIST)
 # Last netlist of the layout flow, written from its DEF. Scan is held off and
 # the scan outputs, which the RTL ties low, are taken off both designs.
 EQCHECK_DEF ?= build/flow/results/asap7/dibber_udc/base/6_final.def
-ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
-eqcheck-final: $(SYNTH_NETLIST)
+eqcheck-final: $(SYNTH_NETLIST) tests/power/write_netlist.tcl tests/power/layout.tcl
 	test -n "$(FLOW_HOME)"
 	test -f $(EQCHECK_DEF)
 	$(call eqcheck_reference,$(EQCHECK_DIR)/final,--remove-port scan_out)
-	{ echo "read_lef $(ASAP7_LEF)/asap7_tech_1x_201209.lef"; \
-	  for lef in $(ASAP7_LEF)/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef \
-	      $(foreach macro,$(EQCHECK_MACROS),$(ASAP7_LEF)/$(macro).lef); do echo "read_lef $$lef"; done; \
-	  echo "read_def $(EQCHECK_DEF)"; \
-	  echo "write_verilog $(EQCHECK_DIR)/final/layout.v"; } > $(EQCHECK_DIR)/final/write_netlist.tcl
-	openroad -no_init -exit $(EQCHECK_DIR)/final/write_netlist.tcl > $(EQCHECK_DIR)/final/write_netlist.log 2>&1 \
-	    || { tail -n 20 $(EQCHECK_DIR)/final/write_netlist.log; exit 1; }
+	LAYOUT_DEF=$(EQCHECK_DEF) NETLIST=$(EQCHECK_DIR)/final/layout.v LAYOUT_MACROS='$(EQCHECK_MACROS)' \
+	    ASAP7_PLATFORM=$(FLOW_HOME)/platforms/asap7 $(NETLIST_WRITER) tests/power/write_netlist.tcl \
+	    > $(EQCHECK_DIR)/final/write_netlist.log 2>&1 || { tail -n 20 $(EQCHECK_DIR)/final/write_netlist.log; exit 1; }
 	python3 tools/eqcheck/drop_output.py scan_out $(EQCHECK_DIR)/final/layout.v $(EQCHECK_DIR)/final/in/dibber_udc.v
 	$(call eqcheck_run,$(EQCHECK_DIR)/final,tools/eqcheck/final.yaml)
