@@ -28,6 +28,8 @@ CLASS_RULES = [
 ]
 
 CHECKS = {"max": ("setup", "SS"), "min": ("hold", "FF")}
+SCAN_PORT = re.compile(r"scan_(in|out)\[\d+\]$|scan_(en|mode)$")
+SCAN_PINS = ("SI", "SE")
 SIGNOFF_FIGURES = {"max": "setup_slack_ns", "min": "hold_slack_ns"}
 
 
@@ -89,6 +91,23 @@ def read_report(path, delay, count):
     return corner, worst, paths
 
 
+def scan_path(path):
+    """Why a path carries no functional transfer, or None."""
+    for end in ("start", "end"):
+        if SCAN_PORT.match(path[end]):
+            return f"its {end} {path[end]} is a scan port"
+    if pin(path["end"]) in SCAN_PINS:
+        return f"it ends at the scan pin {path['end']}"
+    return None
+
+
+def check_functional(path, paths):
+    for number_, entry in enumerate(paths, start=2):
+        reason = scan_path(entry)
+        if reason:
+            raise ReportError(f"{path}:{number_}: not a functional path: {reason}")
+
+
 def number(text, path, line):
     try:
         return float(text)
@@ -132,6 +151,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--setup", required=True, help="list of the worst setup paths (max)")
     parser.add_argument("--hold", required=True, help="list of the worst hold paths (min)")
+    parser.add_argument("--functional-setup", required=True, help="list of the worst functional setup paths")
+    parser.add_argument("--functional-hold", required=True, help="list of the worst functional hold paths")
     parser.add_argument("--setup-count", type=int, default=10)
     parser.add_argument("--hold-count", type=int, default=5)
     parser.add_argument("--signoff", required=True, help="figures of the last recorded sign-off run")
@@ -142,15 +163,20 @@ def main():
     try:
         reports = {"max": read_report(args.setup, "max", args.setup_count),
                    "min": read_report(args.hold, "min", args.hold_count)}
+        functional = {"max": read_report(args.functional_setup, "max", args.setup_count),
+                      "min": read_report(args.functional_hold, "min", args.hold_count)}
+        check_functional(args.functional_setup, functional["max"][2])
+        check_functional(args.functional_hold, functional["min"][2])
         signoff = read_signoff(args.signoff)
     except (ReportError, OSError, KeyError, ValueError) as error:
         print(f"paths: {error}", file=sys.stderr)
         return 1
 
     for delay, (check, corner) in CHECKS.items():
-        if reports[delay][0] != corner:
-            print(f"paths: the {check} list is at {reports[delay][0]}, not {corner}", file=sys.stderr)
-            return 1
+        for lists in (reports, functional):
+            if lists[delay][0] != corner:
+                print(f"paths: a {check} list is at {lists[delay][0]}, not {corner}", file=sys.stderr)
+                return 1
 
     text = ["Worst paths of the final layout", "===============================", ""]
     text += paragraph(
@@ -163,6 +189,19 @@ def main():
         _, worst, paths = reports[delay]
         title = f"{check.capitalize()} at {corner}, {len(paths)} worst endpoints"
         text += [title, "-" * len(title), "",
+                 table(["#", "Class", "Slack (ps)", "Start", "End"], path_rows(paths)), ""]
+
+    text += ["Functional paths", "----------------", ""]
+    text += paragraph(
+        "The lists above take every path that the functional mode times. The scan ports have input and "
+        "output budgets in that mode, and a scan flop's SI pin keeps its setup and hold checks while "
+        "scan_en is held at 0, so paths that only scan shift uses stand among them. The lists below leave "
+        "out every endpoint at a scan flop's SI or SE pin or at a scan port, and every path from a scan "
+        "port, which leaves the paths that a functional transfer takes.")
+    for delay, (check, corner) in CHECKS.items():
+        _, worst, paths = functional[delay]
+        title = f"Functional {check} at {corner}, {len(paths)} worst endpoints"
+        text += [title, "~" * len(title), "",
                  table(["#", "Class", "Slack (ps)", "Start", "End"], path_rows(paths)), ""]
 
     text += ["Against sign-off", "----------------", ""]

@@ -1,9 +1,12 @@
 # Records of the routed layout
 #   make density-image   runs/layout_density.png: macros, cell density and clock gates
-#   make paths           runs/paths_final.rst: worst setup paths at SS and hold paths at FF
-#   make paths-broken    the table writer on a cut list, a bad line and a missing list,
-#                        each of which must fail
-# RECORDS_RESULTS points at another layout's results, RECORDS_RUN names it.
+#   make paths           runs/paths_final.rst: worst setup paths at SS and hold paths at FF,
+#                        of all paths and of the functional ones
+#   make paths-broken    the table writer on a cut list, a bad line, a missing list and a
+#                        scan path among the functional ones, each of which must fail
+# RECORDS_RESULTS points at another layout's results and RECORDS_RUN names it.
+# PATHS_OUT is the table's file, and PATHS_SIGNOFF the sign-off figures that
+# it is held against.
 
 RECORDS_DIR      := build/records
 RECORDS_RESULTS  ?= build/flow/results/asap7/dibber_udc/base
@@ -50,31 +53,43 @@ paths_delay_FF  = min
 paths_count_SS  = 10
 paths_count_FF  = 5
 
-$(RECORDS_DIR)/paths/%.tsv: $(RECORDS_LAYOUT)/6_final.def tests/paths/worst_paths.tcl $(PATHS_SDC)
-	mkdir -p $(@D)
+# Each run writes the corner's list of all paths and of the functional ones
+$(RECORDS_DIR)/paths/%.tsv $(RECORDS_DIR)/functional/%.tsv: $(RECORDS_LAYOUT)/6_final.def tests/paths/worst_paths.tcl $(PATHS_SDC)
+	mkdir -p $(RECORDS_DIR)/paths $(RECORDS_DIR)/functional
 	PATHS_CORNER=$* PATHS_DEF=$< PATHS_SPEF=$(RECORDS_LAYOUT)/$(paths_spef_$*) PATHS_SDC=$(PATHS_SDC) \
-	PATHS_DELAY=$(paths_delay_$*) PATHS_COUNT=$(paths_count_$*) PATHS_REPORT=$@.part \
+	PATHS_DELAY=$(paths_delay_$*) PATHS_COUNT=$(paths_count_$*) \
+	PATHS_REPORT=$(RECORDS_DIR)/paths/$*.tsv.part PATHS_FUNCTIONAL_REPORT=$(RECORDS_DIR)/functional/$*.tsv.part \
 	ASAP7_PLATFORM=$(RECORDS_PLATFORM) PATHS_MACROS='$(RECORDS_MACROS)' \
-	    $(RECORDS_OPENROAD) -exit tests/paths/worst_paths.tcl > $(@D)/$*.log 2>&1 \
-	    || { tail -n 20 $(@D)/$*.log; rm -f $@.part; exit 1; }
-	mv $@.part $@
+	    $(RECORDS_OPENROAD) -exit tests/paths/worst_paths.tcl > $(RECORDS_DIR)/paths/$*.log 2>&1 \
+	    || { tail -n 20 $(RECORDS_DIR)/paths/$*.log; rm -f $(RECORDS_DIR)/*/$*.tsv.part; exit 1; }
+	mv $(RECORDS_DIR)/paths/$*.tsv.part $(RECORDS_DIR)/paths/$*.tsv
+	mv $(RECORDS_DIR)/functional/$*.tsv.part $(RECORDS_DIR)/functional/$*.tsv
 
-PATHS_TABLE = python3 tests/paths/path_table.py --signoff runs/signoff.csv \
+PATHS_OUT     ?= runs/paths_final.rst
+PATHS_SIGNOFF ?= runs/signoff.csv
+PATHS_TABLE = python3 tests/paths/path_table.py --signoff $(PATHS_SIGNOFF) \
 	--setup-count $(paths_count_SS) --hold-count $(paths_count_FF)
+PATHS_LISTS = $(foreach list,paths functional,$(RECORDS_DIR)/$(list)/SS.tsv $(RECORDS_DIR)/$(list)/FF.tsv)
+# $(1) setup, $(2) hold, $(3) functional setup, $(4) functional hold
+paths_table = $(PATHS_TABLE) --setup $(1) --hold $(2) --functional-setup $(3) --functional-hold $(4)
 
-paths: $(RECORDS_DIR)/paths/SS.tsv $(RECORDS_DIR)/paths/FF.tsv tests/paths/path_table.py
-	$(PATHS_TABLE) --setup $(RECORDS_DIR)/paths/SS.tsv --hold $(RECORDS_DIR)/paths/FF.tsv \
-	    --run "$(RECORDS_RUN)" --out runs/paths_final.rst
+paths: $(PATHS_LISTS) tests/paths/path_table.py
+	$(call paths_table,$(RECORDS_DIR)/paths/SS.tsv,$(RECORDS_DIR)/paths/FF.tsv,$(RECORDS_DIR)/functional/SS.tsv,$(RECORDS_DIR)/functional/FF.tsv) \
+	    --run "$(RECORDS_RUN)" --out $(PATHS_OUT)
 
-# A list cut short and a path line without its slack must both fail
-paths-broken: $(RECORDS_DIR)/paths/SS.tsv $(RECORDS_DIR)/paths/FF.tsv tests/paths/path_table.py
+# A list cut short, a path line without its slack, a missing list and a
+# functional list that holds a scan path must all fail
+paths-broken: $(PATHS_LISTS) tests/paths/path_table.py
 	mkdir -p $(RECORDS_DIR)/broken
 	head -n -1 $(RECORDS_DIR)/paths/FF.tsv > $(RECORDS_DIR)/broken/FF.tsv
 	awk -F'\t' -v OFS='\t' 'NR == 3 { $$2 = "" } 1' $(RECORDS_DIR)/paths/SS.tsv > $(RECORDS_DIR)/broken/SS.tsv
-	! $(PATHS_TABLE) --setup $(RECORDS_DIR)/paths/SS.tsv --hold $(RECORDS_DIR)/broken/FF.tsv \
+	! $(call paths_table,$(RECORDS_DIR)/paths/SS.tsv,$(RECORDS_DIR)/broken/FF.tsv,$(RECORDS_DIR)/functional/SS.tsv,$(RECORDS_DIR)/functional/FF.tsv) \
 	    --run broken --out $(RECORDS_DIR)/broken/paths.rst
-	! $(PATHS_TABLE) --setup $(RECORDS_DIR)/broken/SS.tsv --hold $(RECORDS_DIR)/paths/FF.tsv \
+	! $(call paths_table,$(RECORDS_DIR)/broken/SS.tsv,$(RECORDS_DIR)/paths/FF.tsv,$(RECORDS_DIR)/functional/SS.tsv,$(RECORDS_DIR)/functional/FF.tsv) \
 	    --run broken --out $(RECORDS_DIR)/broken/paths.rst
-	! $(PATHS_TABLE) --setup $(RECORDS_DIR)/broken/missing.tsv --hold $(RECORDS_DIR)/paths/FF.tsv \
+	! $(call paths_table,$(RECORDS_DIR)/broken/missing.tsv,$(RECORDS_DIR)/paths/FF.tsv,$(RECORDS_DIR)/functional/SS.tsv,$(RECORDS_DIR)/functional/FF.tsv) \
 	    --run broken --out $(RECORDS_DIR)/broken/paths.rst
-	@echo "paths-broken: the cut list, the bad line and the missing list all failed"
+	grep -q '/SI	' $(RECORDS_DIR)/paths/FF.tsv
+	! $(call paths_table,$(RECORDS_DIR)/paths/SS.tsv,$(RECORDS_DIR)/paths/FF.tsv,$(RECORDS_DIR)/functional/SS.tsv,$(RECORDS_DIR)/paths/FF.tsv) \
+	    --run broken --out $(RECORDS_DIR)/broken/paths.rst
+	@echo "paths-broken: the cut list, the bad line, the missing list and the scan path all failed"
