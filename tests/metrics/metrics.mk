@@ -5,19 +5,30 @@
 #   make metrics METRICS_CORNERS=SS   one corner alone
 #   make metrics-broken   a copy of the DEF with every cell SLVT and the clock
 #                         gates' outputs cut, which must fail both shares
+# Another layout, such as an ECO's, goes through the power runs' copy of it:
+#   make metrics LAYOUT_STAGE=final LAYOUT_RESULTS=DIR POWER_DIR=OUT METRICS_DIR=OUT
 
-METRICS_DIR     := build/metrics
+METRICS_DIR     ?= build/metrics
 METRICS_WORK     = $(METRICS_DIR)/$(LAYOUT_STAGE)
 METRICS_CORNERS ?= TT SS FF
 METRICS_SDC     ?= flow/constraints/func.sdc
 METRICS_MAX_UTILIZATION ?= $(shell sed -n 's/^export FLOW_MAX_UTILIZATION *= *//p' flow/config.mk)
 export METRICS_SDC METRICS_MAX_UTILIZATION
 
-.PHONY: metrics metrics-broken
+.PHONY: metrics metrics-broken metrics-layout
 .SECONDARY: $(foreach corner,$(METRICS_CORNERS),$(METRICS_WORK)/$(corner).txt)
 
-# The layout is the copy that the power runs read (tests/power/power.mk)
-$(METRICS_WORK)/%.txt: $(POWER_WORK)/layout.def tests/metrics/metrics.tcl tests/power/layout.tcl $(METRICS_SDC)
+# The layout is the copy that the power runs read (tests/power/power.mk). Its
+# record is kept here too, so that reports of another layout are made afresh
+# even where the copy is older than they are.
+$(METRICS_WORK)/layout.source: $(POWER_WORK)/layout.source metrics-layout
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+metrics-layout:
+
+$(METRICS_WORK)/%.txt: $(POWER_WORK)/layout.def $(METRICS_WORK)/layout.source tests/metrics/metrics.tcl \
+                       tests/power/layout.tcl $(METRICS_SDC)
 	mkdir -p $(@D)
 	$(POWER_LAYOUT) METRICS_CORNER=$* METRICS_REPORT=$@ openroad -no_init -exit tests/metrics/metrics.tcl > $(@D)/$*.log 2>&1 \
 	    || { tail -n 20 $(@D)/$*.log; rm -f $@; exit 1; }

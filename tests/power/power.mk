@@ -4,6 +4,10 @@
 # Each run also writes the power of every cell, and units.txt sums them by
 # unit beside the summary. The layout settings below also serve scan-sim,
 # metrics and the clock tree account.
+#
+# Another layout and bench, such as an ECO's with its patched sources:
+#   make power LAYOUT_STAGE=final LAYOUT_RESULTS=DIR POWER_DIR=OUT POWER_SRC=SRC
+# where SRC holds sim/, tb/files.f and the files that it lists.
 
 # Layout of the stage
 LAYOUT_STAGE   ?= place
@@ -25,13 +29,17 @@ export LAYOUT_STAGE LAYOUT_DEF LAYOUT_SPEF LAYOUT_MACROS ASAP7_PLATFORM
 
 POWER_DIR     ?= build/power
 POWER_WORK     = $(POWER_DIR)/$(LAYOUT_STAGE)
+POWER_SRC     ?= .
+power_src      = $(patsubst ./%,%,$(POWER_SRC)/)
+POWER_BENCH   := $(addprefix $(power_src),$(shell cat $(power_src)tb/files.f))
+POWER_SIM_MODELS := $(sort $(wildcard $(power_src)sim/*.v $(power_src)sim/*.sv))
 POWER_RUNS    := workload idle halfrate
 POWER_NETLIST  = $(POWER_WORK)/dibber_udc.v
 POWER_MODELS  := $(POWER_DIR)/cells.v
 POWER_SDC     ?= flow/constraints/func.sdc
 POWER_REPORTS  = $(foreach run,$(POWER_RUNS),$(POWER_WORK)/$(run).rpt)
 
-.PHONY: power power-netlist
+.PHONY: power power-netlist power-copy
 .SECONDARY: $(POWER_REPORTS) $(foreach run,$(POWER_RUNS),$(POWER_WORK)/$(run).saif)
 
 power-netlist: $(POWER_NETLIST)
@@ -40,32 +48,51 @@ power-netlist: $(POWER_NETLIST)
 # sees one layout while the flow goes on writing its own.
 POWER_LAYOUT = LAYOUT_DEF=$(POWER_WORK)/layout.def LAYOUT_SPEF=$(if $(LAYOUT_SPEF),$(POWER_WORK)/layout.spef)
 
-$(POWER_WORK)/layout.def: $(LAYOUT_DEF) $(LAYOUT_SPEF)
-	mkdir -p $(@D)
-	cp $(LAYOUT_DEF) $@
-	$(if $(LAYOUT_SPEF),cp $(LAYOUT_SPEF) $(@D)/layout.spef,rm -f $(@D)/layout.spef)
-	echo "$(LAYOUT_DEF)$(if $(LAYOUT_SPEF), and $(LAYOUT_SPEF)), copied $$(date -u '+%F %H:%M') UTC" \
-	    > $(@D)/layout.source
+# The copy is compared with its source on every call, not by date, because a
+# run pointed at another layout would otherwise keep an older copy of the
+# first. A changed SPEF alone touches the DEF's copy, which stands for both.
+# layout.source names the files and the DEF's digest but no time, so that a
+# rebuild of the same layout gives the same report headers.
+$(POWER_WORK)/layout.def: power-copy
+	@mkdir -p $(@D)
+	@cmp -s $(LAYOUT_DEF) $@ || { echo "cp $(LAYOUT_DEF) $@"; cp $(LAYOUT_DEF) $@; }
+	@$(if $(LAYOUT_SPEF),cmp -s $(LAYOUT_SPEF) $(@D)/layout.spef \
+	    || { echo "cp $(LAYOUT_SPEF) $(@D)/layout.spef"; cp $(LAYOUT_SPEF) $(@D)/layout.spef; touch $@; }, \
+	    [ ! -f $(@D)/layout.spef ] || { rm $(@D)/layout.spef; touch $@; })
+	@echo "$(LAYOUT_DEF)$(if $(LAYOUT_SPEF), and $(LAYOUT_SPEF)), DEF sha256 $$(sha256sum < $@ | cut -c1-64)" \
+	    > $(@D)/layout.source.new
+	@cmp -s $(@D)/layout.source.new $(@D)/layout.source && rm $(@D)/layout.source.new \
+	    || mv $(@D)/layout.source.new $(@D)/layout.source
+
+$(POWER_WORK)/layout.source: $(POWER_WORK)/layout.def ;
+
+power-copy:
 
 # Netlist of the stage's DEF
 $(POWER_NETLIST): $(POWER_WORK)/layout.def tests/power/write_netlist.tcl tests/power/layout.tcl
-	$(POWER_LAYOUT) NETLIST=$@ openroad -no_init -exit tests/power/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	$(POWER_LAYOUT) NETLIST=$@ $(NETLIST_WRITER) tests/power/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
 	    || { tail -n 20 $(@D)/netlist.log; exit 1; }
 
 $(POWER_MODELS): tests/power/cell_models.py sim/ICGx1_ASAP7_75t_R.sv
 	mkdir -p $(@D)
 	python3 $< $(ASAP7_PLATFORM)/verilog/stdcell $@ sim/ICGx1_ASAP7_75t_R.sv
 
-# Macro and clock-gate models, cells, netlist, then the bench and its window
-$(POWER_WORK)/sources.f: $(POWER_NETLIST) $(POWER_MODELS) tb/files.f $(shell cat tb/files.f) $(wildcard sim/*)
-	{ ls sim/*.v sim/*.sv; echo $(POWER_MODELS); echo $(POWER_NETLIST); cat tb/files.f; \
-	  echo tests/power/power_window.sv; } > $@
+# Macro and clock-gate models, cells, netlist, then the bench and its window.
+# The list is rewritten only when it changes, and the runs depend on the files
+# themselves, so that another bench in the same folder is never taken for the
+# one already run.
+POWER_SOURCES = $(POWER_SIM_MODELS) $(POWER_MODELS) $(POWER_NETLIST) $(POWER_BENCH) tests/power/power_window.sv
+
+$(POWER_WORK)/sources.f: power-copy $(power_src)tb/files.f
+	@mkdir -p $(@D)
+	@printf '%s\n' $(POWER_SOURCES) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # Activity
 # The whole run goes first on the netlist. It must pass, and it prints the
 # window of steady traffic. A second run then records that window alone and
 # stops at its end.
-$(POWER_WORK)/%.saif: $(POWER_WORK)/sources.f tests/power/power_window.sv tests/power/saif_pins.py
+$(POWER_WORK)/%.saif: $(POWER_WORK)/sources.f $(POWER_SOURCES) tests/power/saif_pins.py
 	$(call NETLIST_SIM,$(@D)/cache) -f $< --top dibber_udc_tb --top power_window +test=$* +period_ns=0.709 \
 	    > $(@D)/$*.bench.log 2>&1; \
 	    [ "$$(grep -v '^FIGURE \|^POWER ' $(@D)/$*.bench.log | grep . | tail -1)" = "BENCH PASS" ] \
@@ -77,7 +104,7 @@ $(POWER_WORK)/%.saif: $(POWER_WORK)/sources.f tests/power/power_window.sv tests/
 	echo "window $$3 to $$4 ps, $$(( ($$4 - $$3) / 709 )) core cycles" > $(@D)/$*.window
 	python3 tests/power/saif_pins.py $(POWER_NETLIST) $(@D)/$*.nets.saif $@
 
-$(POWER_WORK)/%.rpt: $(POWER_WORK)/%.saif $(POWER_WORK)/layout.def tests/power/power.tcl tests/power/layout.tcl \
+$(POWER_WORK)/%.rpt: $(POWER_WORK)/%.saif $(POWER_WORK)/layout.def $(POWER_WORK)/layout.source tests/power/power.tcl tests/power/layout.tcl \
                      tests/clocktree/clock_tree.tcl $(POWER_SDC)
 	$(POWER_LAYOUT) POWER_SOURCE="$$(cat $(@D)/layout.source)" POWER_WINDOW="$$(cat $(@D)/$*.window)" \
 	    POWER_RUN=$* POWER_SAIF=$< POWER_REPORT=$@ POWER_CELLS=$(@D)/$*.cells POWER_SDC=$(POWER_SDC) \

@@ -2,15 +2,19 @@
 #   make reset-fanout          both netlists
 #   make reset-fanout-broken   a copy of the layout's netlist in which the first
 #                              raw reset also drives another flop, which must fail
+# Another design's netlists, such as an ECO's:
+#   make reset-fanout RESET_NETLISTS="FINAL.v SYNTH.v" RESET_DESIGN=design.json RESET_DIR=OUT
 
-RESET_DIR      := build/dft/resets
+RESET_DIR      ?= build/dft/resets
+RESET_DESIGN   ?= design.json
 RESET_NETLISTS ?= build/flow/results/asap7/dibber_udc/base/6_final.v build/synth/dibber_udc.v
 RESET_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 RESET_LIBERTY   = $(wildcard $(foreach flavour,RVT LVT SLVT,$(RESET_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(flavour)_TT_nldm_*)) \
                   $(wildcard $(RESET_PLATFORM)/lib/NLDM/fake*.lib)
-RESET_TOP      := $(shell python3 -c "import json; print(json.load(open('design.json'))['top'])")
-RESET_PORTS    := $(shell python3 -c "import json; design = json.load(open('design.json')); \
-                      print(' '.join(reset['port'] for reset in [design['reset']] + design.get('more_resets', [])))")
+RESET_TOP      := $(shell python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['top'])" $(RESET_DESIGN))
+RESET_PORTS    := $(shell python3 -c "import json, sys; design = json.load(open(sys.argv[1])); \
+                      print(' '.join(reset['port'] for reset in [design['reset']] + design.get('more_resets', [])))" \
+                      $(RESET_DESIGN))
 RESET_FANOUT    = python3 tests/resets/reset_fanout.py
 
 .PHONY: reset-fanout reset-fanout-broken
@@ -24,6 +28,7 @@ reset_run = mkdir -p $(RESET_DIR) && \
 	  status=$$?; cat $(2); [ $$status -eq 0 ] && [ "$$(tail -n 1 $(2))" = "RESET FANOUT PASS" ]; }
 
 reset-fanout: tests/resets/reset_fanout.py
+	test -n "$(RESET_TOP)" && test -n "$(RESET_PORTS)"
 	status=0; \
 	for netlist in $(RESET_NETLISTS); do \
 	    $(call reset_run,$$netlist,$(RESET_DIR)/$$(basename $$netlist .v).log) || status=1; \

@@ -8,9 +8,12 @@
 #   make scan-sim-enable-broken   a copy with one macro enable on a shifting
 #                                 flop, and a probe list short of one macro,
 #                                 which must both end in SCAN FAIL
-# SCAN_NETLIST puts another netlist in place of the stage's.
+# SCAN_NETLIST puts another netlist in place of the stage's. Another layout,
+# such as an ECO's, takes its results folder, stitch report and a folder of
+# its own:
+#   make scan-sim LAYOUT_STAGE=final LAYOUT_RESULTS=DIR SCAN_REPORT=FILE SCAN_DIR=OUT
 
-SCAN_DIR      := build/dft/scan
+SCAN_DIR      ?= build/dft/scan
 SCAN_WORK      = $(SCAN_DIR)/$(LAYOUT_STAGE)
 SCAN_REPORT   ?= build/flow/reports/asap7/dibber_udc/base/scan_chains.txt
 SCAN_NETLIST  ?= $(SCAN_WORK)/dibber_udc.v
@@ -19,15 +22,23 @@ SCAN_MODELS   := $(wildcard sim/*.v sim/*.sv) $(SCAN_CELLS)
 SCAN_INPUTS    = $(SCAN_NETLIST) $(SCAN_CELLS) $(SCAN_REPORT) tests/scan/scan_tb.sv tests/scan/scan_chains.py
 SCAN_CHAINS    = python3 tests/scan/scan_chains.py
 
-.PHONY: scan-sim scan-sim-open scan-sim-broken scan-sim-enable-broken
+.PHONY: scan-sim scan-sim-open scan-sim-broken scan-sim-enable-broken scan-layout
+
+# The netlist is written again whenever the stage's DEF or its path changes,
+# by their record in layout.source, not by date: a run pointed at another
+# layout would otherwise keep the netlist of the first.
+$(SCAN_WORK)/layout.source: scan-layout
+	@mkdir -p $(@D)
+	@echo "$(LAYOUT_DEF), DEF sha256 $$(sha256sum < $(LAYOUT_DEF) | cut -c1-64)" > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+scan-layout:
 
 # Netlist of a copy of the stage's DEF, so that the run sees one layout while
 # the flow goes on writing its own
-$(SCAN_WORK)/dibber_udc.v: $(LAYOUT_DEF) tests/power/write_netlist.tcl tests/power/layout.tcl
-	mkdir -p $(@D)
+$(SCAN_WORK)/dibber_udc.v: $(SCAN_WORK)/layout.source tests/power/write_netlist.tcl tests/power/layout.tcl
 	cp $(LAYOUT_DEF) $(@D)/layout.def
-	echo "$(LAYOUT_DEF), copied $$(date -u '+%F %H:%M') UTC" > $(@D)/layout.source
-	LAYOUT_DEF=$(@D)/layout.def NETLIST=$@ openroad -no_init -exit tests/power/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	LAYOUT_DEF=$(@D)/layout.def NETLIST=$@ $(NETLIST_WRITER) tests/power/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
 	    || { tail -n 20 $(@D)/netlist.log; rm -f $@; exit 1; }
 	rm $(@D)/layout.def
 
