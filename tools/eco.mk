@@ -1,0 +1,61 @@
+# Release 1.1 ECO layout: the released routed database with the patched RTL's
+# changes, made by flow/eco/eco_layout.tcl in laypnr, then the flow's final
+# stage (reports, DEF, SPEF, GDS) on the result
+#
+#   make eco1        build/eco1/flow/results/asap7/dibber_udc/base/6_final.*
+#
+# The start is the release 1.0 routed database that make final rebuilds. Its
+# DEF must repeat the released one, or nothing is built.
+
+ECO1_START_SHA256 := 7f0a4c72236decb96d1285d5e6ad17c0dcd199180b2023e9c2450c67a0d1f257
+ECO1_FLOW_WORK    := build/eco1/flow
+ECO1_RESULTS       = $(FLOW_ROOT)/$(ECO1_FLOW_WORK)/results/asap7/dibber_udc/base
+ECO1_REPORTS       = $(FLOW_ROOT)/$(ECO1_FLOW_WORK)/reports/asap7/dibber_udc/base
+ECO1_EDITS         = $(FLOW_ROOT)/$(ECO1_FLOW_WORK)/edits.txt
+ECO1_MAKE          = $(ROUTE_MAKE) WORK_HOME=$(FLOW_ROOT)/$(ECO1_FLOW_WORK) ECO_EDITS=$(ECO1_EDITS) $(ECO1_SETTINGS)
+
+.PHONY: eco1 eco1-start eco1-edits
+
+# Start: the rebuilt 1.0 database, checked against the release
+eco1-start: $(ECO1_RESULTS)/6_start.odb
+
+# The release layout is built once, when it is missing
+$(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v:
+	$(MAKE) --no-print-directory final
+
+$(ECO1_RESULTS)/6_start.odb: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v
+	@echo "$(ECO1_START_SHA256)  $(FLOW_RESULTS)/6_final.def" | sha256sum --check --quiet \
+	    || { echo "eco1: the rebuilt 1.0 routed DEF is not the released one"; exit 1; }
+	@echo "eco1: the rebuilt 1.0 routed DEF repeats the released one (sha256 $(ECO1_START_SHA256))"
+	rm -rf $(FLOW_ROOT)/$(ECO1_FLOW_WORK)
+	mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_start.sdc
+
+# Edits from the two syntheses and the routed netlist. The instances of the
+# modules that the RTL patch touches (the top, udc_regs, udc_core_ctrl,
+# udc_correction and udc_highlight_store) have their registers compared by
+# the solver too.
+ECO1_MODULE_PATHS := "" u_regs u_core_ctrl u_correction u_correction.u_highlight_store
+
+eco1-edits: $(ECO1_EDITS)
+
+$(ECO1_EDITS): $(ECO1_RESULTS)/6_start.odb $(SYNTH_NETLIST) $(ECO1_SYNTH_NETLIST) flow/eco/eco_edits.py flow/eco/netlist.py flow/eco/cells.py
+	python3 flow/eco/eco_edits.py $(SYNTH_NETLIST) $(ECO1_SYNTH_NETLIST) $(FLOW_RESULTS)/6_final.v \
+	    $(FLOW_HOME)/platforms/asap7/lib/NLDM $@ $(ECO1_REPORTS)/eco1_edits.txt $(ECO1_MODULE_PATHS) \
+	    > $(ECO1_REPORTS)/eco1_edits.log 2>&1 \
+	    || { tail -n 20 $(ECO1_REPORTS)/eco1_edits.log; rm -f $@; exit 1; }
+	grep -v '^  ' $(ECO1_REPORTS)/eco1_edits.txt
+
+# Layout edit, then the final stage
+eco1: $(ECO1_RESULTS)/6_final.def
+
+$(ECO1_RESULTS)/5_route.odb: $(ECO1_EDITS) flow/eco/eco_layout.tcl
+	$(ECO1_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco/eco_layout.tcl RUN_LOG_NAME_STEM=5_eco1
+	cp $(ECO1_RESULTS)/6_start.sdc $(ECO1_RESULTS)/5_route.sdc
+
+$(ECO1_RESULTS)/6_final.def: $(ECO1_RESULTS)/5_route.odb $(wildcard flow/final*.tcl)
+	rm -f $(ECO1_RESULTS)/6_1_fill.odb $(ECO1_RESULTS)/6_final.*
+	$(ECO1_MAKE) do-finish
+	$(ECO1_MAKE) do-gds
+	$(ECO1_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/final_clocks.tcl RUN_LOG_NAME_STEM=6_clocks
