@@ -29,6 +29,7 @@ include tests/mutant_equiv/mutant_equiv.mk
 include tests/clocktree/clocktree.mk
 include tools/route.mk
 include eco/eco1.mk
+include tools/eco.mk
 
 # Placed layout checks, on the DEF that the placement report writes
 PLACED_DEF ?= build/flow/results/asap7/$(TOP)/base/3_place.def

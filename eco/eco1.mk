@@ -27,3 +27,9 @@ $(ECO1_SRC)/patched.stamp: $(ECO1_PATCHES) $(ECO1_BASE)
 
 eco1-bench: eco1-copy
 	$(MAKE) --no-print-directory -C $(ECO1_SRC) -f tb/bench.mk bench BENCH_DIR=$(abspath $(ECO1_DIR))/tb
+
+# Settings of the ECO layout stage: the buffer that parts new loads from a
+# start net, the clock gate of new gated registers, and the repair margins
+# over the flow's estimates
+ECO1_SETTINGS := ECO_ISOLATION_BUFFER=BUFx4_ASAP7_75t_R ECO_CLOCK_GATE=ICGx4_ASAP7_75t_R ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=10
+
