@@ -8,13 +8,15 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', '..', 'flow', 'handoff'))
+import stamps  # noqa: E402
 
-def digest(path, drop=None):
+
+def digest(path):
     sha = hashlib.sha256()
     with open(path, 'rb') as data:
-        for line in data:
-            if drop is None or not line.startswith(drop.encode()):
-                sha.update(line)
+        for block in iter(lambda: data.read(1 << 20), b''):
+            sha.update(block)
     return sha.hexdigest()
 
 
@@ -29,10 +31,13 @@ def read_manifest(path):
         if len(fields) == 4 and re.fullmatch(r'[0-9a-f]{64}', fields[2]):
             files[fields[0]] = (int(fields[1]), fields[2])
     varying = {}
-    for name, prefix, normal in re.findall(
-            r'^``(\S+)``\n    Differs between builds.*?begin with\s+``(.+?)``.*?SHA-256 is\s+``([0-9a-f]{64})``',
-            text, re.M | re.S):
-        varying[name] = (prefix, normal)
+    section = re.search(r'^Files that do not repeat\n-+\n(.*?)^Notes\n', text, re.M | re.S)
+    if section:
+        for name, body in re.findall(r'^``(\S+)``\n((?:    .*\n)+)', section.group(1), re.M):
+            normal = re.search(r'SHA-256 is\s+``([0-9a-f]{64})``', body)
+            if not normal:
+                sys.exit(f'FAIL {path} names {name} as not repeating but gives no digest')
+            varying[name] = normal.group(1)
     return files, varying
 
 
@@ -54,7 +59,7 @@ def main():
         if not os.path.exists(path) or digest(path) != files[name][1]:
             sys.exit(f'FAIL {name} differs from the manifest\'s: this is no rebuild from the same database')
 
-    # Each file byte for byte, or without the lines that the manifest names
+    # Each file byte for byte, or without the time stamp that the manifest names
     for name in sorted(set(files) - set(found)):
         faults.append(f'{name} is in the manifest but was not rebuilt')
     for name in sorted(set(found) - set(files)):
@@ -63,15 +68,15 @@ def main():
         path = os.path.join(folder, name)
         if digest(path) == files[name][1]:
             same += 1
-        elif name in varying and digest(path, varying[name][0]) == varying[name][1]:
+        elif name in varying and stamps.stamp_free_digest(name, path) == varying[name]:
             repeated += 1
-            print(f'note {name} differs only in its lines that begin with {varying[name][0]}, as the manifest says')
+            print(f'note {name} differs only in its time stamp, as the manifest says')
         else:
             faults.append(f'{name} differs from the manifest ({os.path.getsize(path)} bytes, {files[name][0]} listed)')
 
     for fault in faults:
         print(f'FAIL {fault}')
-    print(f'{folder}: {same} files equal to the manifest, {repeated} equal but for the lines it names')
+    print(f'{folder}: {same} files equal to the manifest, {repeated} equal but for the time stamp it names')
     print(f'{same + repeated} passed, {len(faults)} failed')
     return 1 if faults else 0
 

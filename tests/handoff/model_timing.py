@@ -4,6 +4,7 @@
   model_timing.py sdc WRITTEN.sdc FLAT.sdc MODEL.sdc
   model_timing.py wrapper NETLIST.v TOP WRAPPER.v
   model_timing.py compare FLAT.tsv MODEL.tsv OPTIMISM_PS PESSIMISM_PS
+  model_timing.py differ FIRST.tsv SECOND.tsv TOLERANCE_PS
 """
 import re
 import sys
@@ -117,6 +118,32 @@ def compare(flat_path, model_path, optimism, pessimism):
     return 1 if failed or not compared else 0
 
 
+def differ(first_path, second_path, tolerance):
+    # Two timers on the same flat layout, which must agree both ways
+    first, second = read_table(first_path), read_table(second_path)
+    if not first or not second:
+        sys.exit(f'FAIL {first_path if not first else second_path} holds no port timing')
+    compared = failed = 0
+    for key in sorted(set(first) | set(second)):
+        direction, port, side = key
+        one, other = first.get(key, 'missing'), second.get(key, 'missing')
+        what = f'{"setup" if side == "max" else "hold"} slack {"from" if direction == "in" else "to"} {port}'
+        compared += 1
+        try:
+            gap = float(other) - float(one)
+        except ValueError:
+            if one != other:
+                print(f'FAIL {what}: {one} against {other}')
+                failed += 1
+            continue
+        if abs(gap) > tolerance:
+            print(f'FAIL {what}: {float(one):.2f} ps against {float(other):.2f} ps ({gap:+.2f})')
+            failed += 1
+    print(f'{second_path}: {compared} port slacks against {first_path}, at most {tolerance} ps apart')
+    print(f'{compared - failed} passed, {failed} failed')
+    return 1 if failed or not compared else 0
+
+
 def main():
     if len(sys.argv) == 5 and sys.argv[1] == 'sdc':
         write_sdc(*sys.argv[2:])
@@ -124,6 +151,8 @@ def main():
         write_wrapper(*sys.argv[2:])
     elif len(sys.argv) == 6 and sys.argv[1] == 'compare':
         sys.exit(compare(sys.argv[2], sys.argv[3], float(sys.argv[4]), float(sys.argv[5])))
+    elif len(sys.argv) == 5 and sys.argv[1] == 'differ':
+        sys.exit(differ(sys.argv[2], sys.argv[3], float(sys.argv[4])))
     else:
         sys.exit(__doc__)
 
