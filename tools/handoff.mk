@@ -1,28 +1,37 @@
 # Hand-off of the routed block, from the router's database and nothing else
 #
-#   make handoff          build/handoff/out, its checks, and the text views
-#                         and manifest in handoff/
-#   make handoff-build    build/handoff/out alone
-#   make handoff-compare  a second build from the same database, in
-#                         build/handoff/compare, against handoff/MANIFEST.rst
+#   make handoff                release 1.1 from the ECO layout: build/handoff/out,
+#                               its checks, and the text views and manifest in handoff/
+#   make handoff-build          build/handoff/out alone
+#   make handoff-compare        a second build from the same database, in
+#                               build/handoff/compare, against handoff/MANIFEST.rst
+#   make handoff-1.0            release 1.0 again from its layout, in build/handoff-1.0,
+#                               with its checks, against handoff/1.0/MANIFEST.rst
+#   make handoff-1.0-manifest   the same build, whose manifest then replaces
+#                               handoff/1.0/MANIFEST.rst
+#   make handoff-router-trial   laypnr's extraction and flat timing against
+#                               openroad's on the built folder
 #
 # laypnr writes the netlists, constraints, abstract and timing models from
 # its own database (6_final.odb). openroad extracts the parasitics from the
-# DEF, as sign-off does, since laypnr's extraction gives 8% more capacitance
-# than sign-off's on the same layout.
+# DEF, as sign-off does, and times the flat layout in the model check: on the
+# release layout laypnr's extraction gave 8% more capacitance than sign-off's,
+# and its timer up to 20 ps less port slack than sign-off's timer
+# (tools/logs/handoff_router_trial.txt).
 
 HANDOFF_TOP      ?= $(or $(TOP),dibber_udc)
-HANDOFF_RESULTS  ?= build/flow/results/asap7/$(HANDOFF_TOP)/base
+HANDOFF_RELEASE  ?= 1.1
+HANDOFF_RESULTS  ?= build/eco1/flow/results/asap7/$(HANDOFF_TOP)/base
 HANDOFF_WORK     ?= build/handoff
-HANDOFF_POWER    ?= build/power
+HANDOFF_POWER    ?= build/eco1/power
 HANDOFF_THREADS  ?= 4
 HANDOFF_ROUTER   ?= $(shell command -v laypnr)
 HANDOFF_OPENROAD ?= $(shell command -v openroad)
 HANDOFF_STA      ?= $(shell command -v sta)
 
-HANDOFF_CORNERS    := SS TT FF
-HANDOFF_MODES      := func shift
-HANDOFF_MODEL_MODE := func
+HANDOFF_CORNERS     := SS TT FF
+HANDOFF_MODES       := func shift
+HANDOFF_MODEL_MODES ?= func shift
 HANDOFF_POWER_RUNS := workload idle halfrate
 HANDOFF_PINS       := flow/pins/$(HANDOFF_TOP).pins
 
@@ -35,7 +44,9 @@ HANDOFF_OUT := $(HANDOFF_WORK)/out
 HANDOFF_RUN := $(HANDOFF_WORK)/work
 
 HANDOFF_SPEFS    = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(HANDOFF_TOP)_$(corner).spef)
-HANDOFF_LIBS     = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(HANDOFF_TOP)_$(corner).lib)
+# The func models keep the names of release 1.0, and the others carry their mode
+handoff_model_name = $(HANDOFF_TOP)$(if $(filter func,$(1)),,_$(1))_$(2)
+HANDOFF_LIBS     = $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(call handoff_model_name,$(mode),$(corner)).lib))
 HANDOFF_SDCS     = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/$(HANDOFF_TOP)_$(mode).sdc)
 HANDOFF_NETLISTS = $(HANDOFF_OUT)/$(HANDOFF_TOP).v $(HANDOFF_OUT)/$(HANDOFF_TOP).pg.v
 HANDOFF_LAYOUT   = $(HANDOFF_OUT)/6_final.odb $(HANDOFF_OUT)/6_final.def $(HANDOFF_OUT)/6_final.gds
@@ -56,11 +67,17 @@ handoff_run     = mkdir -p $(HANDOFF_RUN)/logs && { $(2); } > $(HANDOFF_RUN)/log
 
 export TMPDIR = /tmp
 
-.PHONY: handoff handoff-build handoff-compare handoff-readback-bad handoff-bad-model handoff-force
+HANDOFF_MANIFEST_TARGET ?= make handoff
+HANDOFF_COMPARE_TARGET  ?= make handoff-compare
+HANDOFF_KEPT            ?= $(HANDOFF_1_0_MANIFEST)
+
+.PHONY: handoff handoff-build handoff-compare handoff-1.0 handoff-1.0-manifest handoff-router-trial \
+        handoff-readback-bad handoff-bad-model handoff-force
 
 handoff-build: $(HANDOFF_OUT)/MANIFEST.rst
 
 handoff: handoff-build handoff-check
+	test -f $(HANDOFF_1_0_MANIFEST) || { echo "$(HANDOFF_1_0_MANIFEST) is missing: run make handoff-1.0-manifest"; exit 1; }
 	mkdir -p handoff
 	rm -f $(addprefix handoff/,$(HANDOFF_COMMITTED))
 	cd $(HANDOFF_OUT) && cp $(HANDOFF_COMMITTED) MANIFEST.rst $(abspath handoff)/
@@ -147,12 +164,21 @@ $(HANDOFF_RUN)/views_%.sdc: flow/constraints/%.sdc
 	! grep -n 'set_driving_cell' $@.tmp
 	mv $@.tmp $@
 
-$(HANDOFF_OUT)/$(HANDOFF_TOP)_%.lib: $(HANDOFF_RUN)/lib/%.list $(HANDOFF_OUT)/$(HANDOFF_TOP)_%.spef $(HANDOFF_RUN)/views_$(HANDOFF_MODEL_MODE).sdc $(HANDOFF_RUN)/layout.stamp \
+# $(1) mode, $(2) corner
+handoff_model = $(call handoff_run,lib_$(1)_$(2),HANDOFF_LIBS=$(HANDOFF_RUN)/lib HANDOFF_CORNER=$(2) HANDOFF_MODE=$(1) \
+	    HANDOFF_ODB=$(HANDOFF_OUT)/6_final.odb HANDOFF_SPEF=$(HANDOFF_OUT)/$(HANDOFF_TOP)_$(2).spef \
+	    HANDOFF_SDC=$(HANDOFF_RUN)/views_$(1).sdc HANDOFF_LIBRARY=$(call handoff_model_name,$(1),$(2)) HANDOFF_LIB=$@ \
+	    $(HANDOFF_ROUTER) -threads $(HANDOFF_THREADS) -exit flow/handoff/timing_model.tcl); \
+	$(call handoff_record,$@,HANDOFF_CORNER=$(2) HANDOFF_MODE=$(1) HANDOFF_SDC=$(HANDOFF_RUN)/views_$(1).sdc \
+	    ROUTER -threads $(HANDOFF_THREADS) -exit flow/handoff/timing_model.tcl)
+
+$(HANDOFF_OUT)/$(HANDOFF_TOP)_%.lib: $(HANDOFF_RUN)/lib/%.list $(HANDOFF_OUT)/$(HANDOFF_TOP)_%.spef $(HANDOFF_RUN)/views_func.sdc $(HANDOFF_RUN)/layout.stamp \
         flow/handoff/timing_model.tcl flow/handoff/libraries.tcl
-	$(call handoff_run,lib_$*,HANDOFF_LIBS=$(HANDOFF_RUN)/lib HANDOFF_CORNER=$* HANDOFF_ODB=$(HANDOFF_OUT)/6_final.odb \
-	    HANDOFF_SPEF=$(HANDOFF_OUT)/$(HANDOFF_TOP)_$*.spef HANDOFF_SDC=$(HANDOFF_RUN)/views_$(HANDOFF_MODEL_MODE).sdc HANDOFF_LIB=$@ \
-	    $(HANDOFF_ROUTER) -threads $(HANDOFF_THREADS) -exit flow/handoff/timing_model.tcl)
-	$(call handoff_record,$@,HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_RUN)/views_$(HANDOFF_MODEL_MODE).sdc ROUTER -threads $(HANDOFF_THREADS) -exit flow/handoff/timing_model.tcl)
+	$(call handoff_model,func,$*)
+
+$(HANDOFF_OUT)/$(HANDOFF_TOP)_shift_%.lib: $(HANDOFF_RUN)/lib/%.list $(HANDOFF_OUT)/$(HANDOFF_TOP)_%.spef $(HANDOFF_RUN)/views_shift.sdc $(HANDOFF_RUN)/layout.stamp \
+        flow/handoff/timing_model.tcl flow/handoff/libraries.tcl
+	$(call handoff_model,shift,$*)
 
 # Abstract
 $(HANDOFF_OUT)/$(HANDOFF_TOP).lef: $(HANDOFF_RUN)/layout.stamp flow/handoff/abstract.tcl
@@ -171,7 +197,7 @@ $(HANDOFF_OUT)/$(HANDOFF_TOP).pins: $(HANDOFF_PINS)
 # anew. A report that is missing, or of another stage, stops the hand-off.
 $(HANDOFF_REPORTS) &: $(HANDOFF_RUN)/layout.stamp handoff-force
 	for run in $(HANDOFF_POWER_RUNS); do \
-	    report=$(HANDOFF_POWER)/$$run.rpt; \
+	    report=$(HANDOFF_POWER)/final/$$run.rpt; \
 	    [ -f $$report ] || { echo "$$report is missing: run make power LAYOUT_STAGE=final first"; exit 1; }; \
 	    head -n 1 $$report | grep -q 'stage final$$' || { echo "$$report is not of the final layout"; exit 1; }; \
 	    grep -q '^activity .*, window ' $$report || { echo "$$report states no activity window"; exit 1; }; \
@@ -186,15 +212,40 @@ $(HANDOFF_REPORTS) &: $(HANDOFF_RUN)/layout.stamp handoff-force
 handoff-force:
 
 # Manifest
-$(HANDOFF_OUT)/MANIFEST.rst: $(HANDOFF_FILES) flow/handoff/manifest.py
+$(HANDOFF_OUT)/MANIFEST.rst: $(HANDOFF_FILES) flow/handoff/manifest.py flow/handoff/stamps.py
 	python3 flow/handoff/manifest.py --folder $(HANDOFF_OUT) --commands $(HANDOFF_RUN)/commands --results $(HANDOFF_RESULTS) \
-	    --power $(HANDOFF_POWER) --committed '$(HANDOFF_COMMITTED)' --model-mode $(HANDOFF_MODEL_MODE) > $(HANDOFF_RUN)/MANIFEST.rst.tmp
+	    --power $(HANDOFF_POWER) --committed '$(HANDOFF_COMMITTED)' --model-modes '$(HANDOFF_MODEL_MODES)' \
+	    --release $(HANDOFF_RELEASE) --target '$(HANDOFF_MANIFEST_TARGET)' --compare '$(HANDOFF_COMPARE_TARGET)' \
+	    --kept '$(HANDOFF_KEPT)' > $(HANDOFF_RUN)/MANIFEST.rst.tmp
 	mv $(HANDOFF_RUN)/MANIFEST.rst.tmp $@
 
 # Rebuild from the same database, held against the committed manifest
 handoff-compare:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-build HANDOFF_WORK=$(HANDOFF_WORK)/compare
 	python3 tests/handoff/compare_manifest.py handoff/MANIFEST.rst $(HANDOFF_WORK)/compare/out
+
+# Release 1.0
+# Its views are built again from the release layout and its own power
+# reports, with the func models alone as it was handed off, and held against
+# its kept manifest.
+HANDOFF_1_0_RESULTS  ?= build/flow/results/asap7/$(HANDOFF_TOP)/base
+HANDOFF_1_0_POWER    ?= build/power
+HANDOFF_1_0_WORK     ?= build/handoff-1.0
+HANDOFF_1_0_MANIFEST := handoff/1.0/MANIFEST.rst
+handoff_1_0 = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) HANDOFF_RELEASE=1.0 HANDOFF_MODEL_MODES=func \
+	HANDOFF_RESULTS=$(HANDOFF_1_0_RESULTS) HANDOFF_POWER=$(HANDOFF_1_0_POWER) HANDOFF_WORK=$(HANDOFF_1_0_WORK) \
+	HANDOFF_MANIFEST_TARGET='make handoff-1.0-manifest' HANDOFF_COMPARE_TARGET='make handoff-1.0' HANDOFF_KEPT= \
+	handoff-build handoff-check
+
+handoff-1.0:
+	test -f $(HANDOFF_1_0_MANIFEST) || { echo "$(HANDOFF_1_0_MANIFEST) is missing"; exit 1; }
+	$(handoff_1_0)
+	python3 tests/handoff/compare_manifest.py $(HANDOFF_1_0_MANIFEST) $(HANDOFF_1_0_WORK)/out
+
+handoff-1.0-manifest:
+	$(handoff_1_0)
+	mkdir -p $(dir $(HANDOFF_1_0_MANIFEST))
+	cp $(HANDOFF_1_0_WORK)/out/MANIFEST.rst $(HANDOFF_1_0_MANIFEST)
 
 # The readback on bad inputs: the flow's own constraints, which need the
 # flow's variable and sign-off's helper, and the written ones less their
@@ -212,9 +263,37 @@ handoff-readback-bad: $(HANDOFF_OUT)/$(HANDOFF_TOP)_func.sdc
 
 # Bad input of the model check: a model of the placed layout with its clock
 # trees, whose wires are estimated, kept in tests/handoff/bad
-handoff-bad-model: $(HANDOFF_RUN)/lib/SS.list $(HANDOFF_RUN)/views_$(HANDOFF_MODEL_MODE).sdc $(HANDOFF_RUN)/flow_settings.txt
-	HANDOFF_LIBS=$(HANDOFF_RUN)/lib HANDOFF_CORNER=SS HANDOFF_ODB=$(HANDOFF_RESULTS)/4_cts.odb \
-	    HANDOFF_RC_SETTINGS=$(call handoff_setting,SET_RC_TCL) HANDOFF_SDC=$(HANDOFF_RUN)/views_$(HANDOFF_MODEL_MODE).sdc \
+handoff-bad-model: $(HANDOFF_RUN)/lib/SS.list $(HANDOFF_RUN)/views_func.sdc $(HANDOFF_RUN)/flow_settings.txt
+	HANDOFF_LIBS=$(HANDOFF_RUN)/lib HANDOFF_CORNER=SS HANDOFF_ODB=$(HANDOFF_1_0_RESULTS)/4_cts.odb \
+	    HANDOFF_RC_SETTINGS=$(call handoff_setting,SET_RC_TCL) HANDOFF_SDC=$(HANDOFF_RUN)/views_func.sdc \
 	    HANDOFF_LIB=$(HANDOFF_RUN)/$(HANDOFF_TOP)_SS_cts.lib \
 	    $(HANDOFF_ROUTER) -threads $(HANDOFF_THREADS) -exit tests/handoff/bad/cts_model.tcl > $(HANDOFF_RUN)/logs/bad_model.log 2>&1
 	gzip -n -c $(HANDOFF_RUN)/$(HANDOFF_TOP)_SS_cts.lib > tests/handoff/bad/$(HANDOFF_TOP)_SS_cts.lib.gz
+
+# Router trial
+# laypnr extracts the SS corner and times the flat layout with the model
+# check's func constraints, and both are held against openroad's, which equal
+# sign-off's. It passes once laypnr can take those two steps over.
+HANDOFF_TRIAL                 := $(HANDOFF_WORK)/router_trial
+HANDOFF_TRIAL_PERCENT         := 1
+HANDOFF_TRIAL_SLACK_PS        := 0.5
+
+handoff-router-trial: $(HANDOFF_OUT)/$(HANDOFF_TOP)_SS.spef $(HANDOFF_WORK)/check/func/layout_SS.tsv $(HANDOFF_RUN)/lib/SS.list
+	mkdir -p $(HANDOFF_TRIAL)
+	HANDOFF_LEFS="$(call handoff_setting,TECH_LEF) $(call handoff_setting,SC_LEF) $(call handoff_setting,ADDITIONAL_LEFS)" \
+	    HANDOFF_DEF=$(HANDOFF_OUT)/6_final.def HANDOFF_CORNER=SS HANDOFF_SPEF=$(HANDOFF_TRIAL)/$(HANDOFF_TOP)_SS.spef \
+	    HANDOFF_RC_RULES=$(call handoff_setting,RCX_RULES) HANDOFF_RC_MODEL=0 HANDOFF_RC_SETTINGS=$(call handoff_setting,SET_RC_TCL) \
+	    $(HANDOFF_ROUTER) -threads $(HANDOFF_THREADS) -exit flow/handoff/extract.tcl > $(HANDOFF_TRIAL)/spef_SS.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_TRIAL)/spef_SS.log; exit 1; }
+	HANDOFF_SIDE=flat HANDOFF_LEFS="$(call handoff_setting,TECH_LEF) $(call handoff_setting,SC_LEF) $(call handoff_setting,ADDITIONAL_LEFS)" \
+	    HANDOFF_LIBS=$(HANDOFF_RUN)/lib HANDOFF_CORNER=SS HANDOFF_DEF=$(HANDOFF_OUT)/6_final.def \
+	    HANDOFF_SPEF=$(HANDOFF_OUT)/$(HANDOFF_TOP)_SS.spef HANDOFF_COMPARE_SDC=$(HANDOFF_WORK)/check/func/compare_flat.sdc \
+	    HANDOFF_PORT_TIMING=$(HANDOFF_TRIAL)/layout_SS.tsv \
+	    $(HANDOFF_ROUTER) -threads $(HANDOFF_THREADS) -exit tests/handoff/port_timing.tcl > $(HANDOFF_TRIAL)/layout_SS.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_TRIAL)/layout_SS.log; exit 1; }
+	status=0; \
+	python3 tests/handoff/spef_totals.py $(HANDOFF_OUT)/$(HANDOFF_TOP)_SS.spef $(HANDOFF_TRIAL)/$(HANDOFF_TOP)_SS.spef \
+	    $(HANDOFF_TRIAL_PERCENT) || status=1; \
+	python3 tests/handoff/model_timing.py differ $(HANDOFF_WORK)/check/func/layout_SS.tsv $(HANDOFF_TRIAL)/layout_SS.tsv \
+	    $(HANDOFF_TRIAL_SLACK_PS) || status=1; \
+	exit $$status
