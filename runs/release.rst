@@ -161,6 +161,58 @@ not share, and the same derates ask for hold padding on those inputs at FF
 (run record SLVT clock trees and the routed ECO). Hold stands 2 ps above the
 frozen +8.3 ps.
 
+The worst setup path, ``scan_in[10]`` into the SI pin of
+``u_axis_out.skid_data[58]``, carries no functional transfer, yet func times
+it. The mode holds ``scan_en`` at 0 by case analysis, which keeps every scan
+flop on its D input, but the SI pin's setup and hold arcs are timing checks of
+the flop itself and stay in the graph, and the port reaches that pin through
+wire and buffers alone. The scan ports also carry a budget in func, which the
+specification gives as 355 ps outside the block for every ``scan_*`` port,
+noting that they carry no data in that mode. Sign-off takes each port's budget
+from the specification, not from our SDC, so it times this arc like any other
+port path. The budget keeps the scan wires short, and in shift the same arc
+has 2 ns outside the block and leaves 2,508 ps of setup slack at SS.
+
+The table now also lists the worst paths that a functional transfer takes. It
+leaves out every endpoint at a scan flop's SI or SE pin or at a scan port, and
+every path from a scan port. We reran ``make paths`` on the release layout
+rebuilt in ``build/flow`` (the same ``6_final.def``) for it, and read
+sign-off's figures for the same paths from its SS setup report and its
+per-endpoint list at FF of the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Check
+     - Table (ps)
+     - Sign-off (ps)
+   * - ``scan_in[10]`` to ``skid_data[58]/SI``
+     - setup, SS
+     - +12.5
+     - +7.0
+   * - ``m_axis_tready`` to ``u_axis_out.ev_frame_done/D``
+     - setup, SS
+     - +14.9
+     - +16.7
+   * - ``gen_lane[0]`` ``high_q[38]`` to ``high_q[39]/SI``
+     - hold, FF
+     - +10.3
+     - +10.3
+   * - ``u_correct.s8_difference[3][3]`` to ``s9_difference[3][3]/D``
+     - hold, FF
+     - +13.2
+     - +13.0
+
+The worst functional setup path is therefore ``m_axis_tready`` into the
+output stage's frame-done register, at +16.7 ps in sign-off's timing, which
+is the 16.7 ps that the integration notes give for that port. The next are
+the other output registers on ``m_axis_tready`` and the shading's gain
+multiply (+17.9 ps in the table). The worst functional hold path is a
+pipeline step of the correction stage at +13.0 ps. The table times the
+flow's SPEF and sign-off its own extraction, which is why the two columns
+part by up to 5.5 ps on the scan path and 1.8 ps on the functional one.
+
 Not run here: the lane builds of ``make lanes`` (19 minutes at two threads,
 last run on 90ae28d) and the unit benches.
 
