@@ -410,8 +410,8 @@ For shift, both clocks run in phase at 5 ns (200 MHz) with ``scan_en`` and
 clock gates' test enables on, and ``scan_en`` holds the macros' chip and
 write enables off, so shifting never reads or writes an SRAM. The shift
 bench checks every enable pin of the 18 macros after each shift edge. In
-``func`` both controls must be tied to 0, as the constraints and the timing
-models assume.
+``func`` both controls must be tied to 0, as the func constraints and timing
+models assume, and the shift constraints and models hold both at 1.
 
 Power
 -----
@@ -441,12 +441,15 @@ from the start-up clear.
 Hand-off
 --------
 
-``make handoff`` builds the hand-off folder from the routed database alone,
-checks it, and copies its text views and the hand-off manifest
-(``handoff/MANIFEST.rst``) into ``handoff/``. The manifest lists every file
-with its size and SHA-256, the command that made it, and whether it is
-committed, and ``make handoff-compare`` builds the folder again and holds it
-against those digests.
+``make handoff`` builds the hand-off folder of release 1.1 from the routed
+database of the ECO alone, checks it, and copies its text views and the
+hand-off manifest (``handoff/MANIFEST.rst``) into ``handoff/``. The manifest
+lists every file with its size and SHA-256, the command that made it, and
+whether it is committed, and ``make handoff-compare`` builds the folder again
+and holds it against those digests. The manifest of release 1.0 is kept in
+``handoff/1.0/MANIFEST.rst``. ``make handoff-1.0`` builds the 1.0 views again
+from the release layout and its power reports, checks them, and holds them
+against that manifest.
 
 .. list-table::
    :header-rows: 1
@@ -460,6 +463,10 @@ against those digests.
      - yes
    * - ``dibber_udc_SS.lib``, ``dibber_udc_TT.lib``, ``dibber_udc_FF.lib``
      - timing models in ``func``
+     - yes
+   * - ``dibber_udc_shift_SS.lib``, ``dibber_udc_shift_TT.lib``,
+       ``dibber_udc_shift_FF.lib``
+     - timing models in ``shift`` (from release 1.1)
      - yes
    * - ``dibber_udc_func.sdc``, ``dibber_udc_shift.sdc``
      - standalone constraints of both modes
@@ -483,12 +490,31 @@ against those digests.
 
 The committed views must come from the same layout as the rebuilt ones, and
 the manifest's digest of ``6_final.def`` names that layout. ``make handoff``
-checks the abstract's pins against the pin order and the netlist, and the SS
-timing model's port slacks against the flat routed layout, which the model
-may exceed by at most 2 ps and undercut by at most 20 ps. The timing models
-have no arcs on ``scan_en`` and ``scan_mode``, which are under case analysis
-in ``func``. The GDS holds the SRAM macros as empty cells, since the
-platform gives no layout for them, so their layout must be merged at the top.
+checks the abstract's pins against the pin order and the netlist, and in each
+mode the SS timing model's port slacks against the flat routed layout timed
+in the same mode, which the model may exceed by at most 2 ps and undercut by
+at most 20 ps. The timing models have no arcs on ``scan_en`` and
+``scan_mode``, which are under case analysis in both modes. The GDS holds the
+SRAM macros as empty cells, since the platform gives no layout for them, so
+their layout must be merged at the top.
+
+Some files differ every time they are written, although nothing that they
+describe has changed. The SPEF files and the GDS carry the time of writing,
+and the power reports of release 1.0 the time at which ``make power`` copied
+the layout. The manifest names each such file, with a digest that leaves the
+stamp out, and a rebuild is compared by that digest.
+
+The chip times scan shift with the shift models and
+``dibber_udc_shift.sdc``, as a mode of its own at each corner. In shift both
+clocks run in phase at 5 ns, ``scan_en`` and ``scan_mode`` are held at 1, and
+every port has 2 ns outside the block in both directions. The shift models
+hold the paths from ``scan_in`` into the chain heads and from the chain tails
+to ``scan_out``, with the clock gates open, the macros' enables off and the
+reset synchronizers held, as shift has them. The func models hold the block
+with both controls at 0, so they cannot stand in for the shift models. On the
+release 1.0 layout the SS shift model stood within the bounds above at all
+678 port slacks that the check compares, from 19.5 ps under the flat layout
+to 0.7 ps over it.
 
 Open items
 ----------
