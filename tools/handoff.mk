@@ -17,7 +17,7 @@
 # DEF, as sign-off does, and times the flat layout in the model check: on the
 # release layout laypnr's extraction gave 8% more capacitance than sign-off's,
 # and its timer up to 20 ps less port slack than sign-off's timer
-# (tools/logs/handoff_router_trial.txt).
+# (tools/logs/laypnr_handoff.txt).
 
 HANDOFF_TOP      ?= $(or $(TOP),dibber_udc)
 HANDOFF_RELEASE  ?= 1.1
