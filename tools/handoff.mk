@@ -227,7 +227,8 @@ handoff-compare:
 # Release 1.0
 # Its views are built again from the release layout and its own power
 # reports, with the func models alone as it was handed off, and held against
-# its kept manifest.
+# its kept manifest. The folder is emptied first, so that no view of an
+# earlier build is taken for a rebuilt one.
 HANDOFF_1_0_RESULTS  ?= build/flow/results/asap7/$(HANDOFF_TOP)/base
 HANDOFF_1_0_POWER    ?= build/power
 HANDOFF_1_0_WORK     ?= build/handoff-1.0
@@ -239,10 +240,12 @@ handoff_1_0 = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) HAND
 
 handoff-1.0:
 	test -f $(HANDOFF_1_0_MANIFEST) || { echo "$(HANDOFF_1_0_MANIFEST) is missing"; exit 1; }
+	rm -rf $(HANDOFF_1_0_WORK)/out $(HANDOFF_1_0_WORK)/work $(HANDOFF_1_0_WORK)/check
 	$(handoff_1_0)
 	python3 tests/handoff/compare_manifest.py $(HANDOFF_1_0_MANIFEST) $(HANDOFF_1_0_WORK)/out
 
 handoff-1.0-manifest:
+	rm -rf $(HANDOFF_1_0_WORK)/out $(HANDOFF_1_0_WORK)/work $(HANDOFF_1_0_WORK)/check
 	$(handoff_1_0)
 	mkdir -p $(dir $(HANDOFF_1_0_MANIFEST))
 	cp $(HANDOFF_1_0_WORK)/out/MANIFEST.rst $(HANDOFF_1_0_MANIFEST)
