@@ -15,7 +15,23 @@ gds = "build/eco1/flow/results/asap7/dibber_udc/base/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/dibber_udc/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "a functional ECO on the signed-off routed layout: ports, pins, outline and every start cell's place stay as released"
+reason = "a functional ECO on the signed-off routed layout: ports, pins, outline and every start cell's place stay as released; the cells under except are the gates of the old cones of the changed registers (the highlight count and its crossing, the read data and the read and write responses), which drive nothing once those registers take the new cones (build/eco1/flow/reports/asap7/dibber_udc/base/eco1_edits.txt lists them)"
+except = [
+    "_048980_", "_049478_", "_049481_", "_049482_", "_049493_", "_049498_", "_049503_", "_049504_",
+    "_049506_", "_049507_", "_049508_", "_049509_", "_049513_", "_049527_", "_049529_", "_049533_",
+    "_049534_", "_049535_", "_049539_", "_049540_", "_049541_", "_049542_", "_049543_", "_049544_",
+    "_049546_", "_049547_", "_049548_", "_049549_", "_049550_", "_049551_", "_049552_", "_049553_",
+    "_049554_", "_049555_", "_049556_", "_049557_", "_049558_", "_049559_", "_049560_", "_049562_",
+    "_049563_", "_049564_", "_049566_", "_049567_", "_049568_", "_049570_", "_049686_", "_049687_",
+    "_049690_", "_049691_", "_049698_", "_049701_", "_049702_", "_049703_", "_049704_", "_049708_",
+    "_049709_", "_049712_", "_049713_", "_049752_", "_049753_", "_049779_", "_049780_", "_049781_",
+    "_049784_", "_049785_", "_049788_", "_049789_", "_050293_", "_050295_", "_050296_", "_050297_",
+    "_050298_", "_050299_", "_050301_", "_050302_", "_050303_", "_050305_", "_050307_", "_050309_",
+    "_050419_", "_050420_", "_050430_", "_050438_", "_050448_", "_050449_", "_050456_", "_050457_",
+    "_050466_", "_050467_", "_050474_", "_050475_", "_050484_", "_050485_", "_050489_", "_050490_",
+    "_053846_", "_053850_", "_053851_", "_053853_", "_053854_", "_053855_", "rebuffer266",
+    "rebuffer267", "rebuffer268", "rebuffer269", "rebuffer3461", "rebuffer363", "rebuffer6886"
+]
 
 # Modes
 

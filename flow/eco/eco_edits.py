@@ -2,15 +2,18 @@
 """Edits that turn a routed netlist of the old RTL into one of the new RTL.
 
 The old and the new synthesized netlists are simulated side by side from the
-same random register, port and macro values. A register of the new netlist
-whose next state or clock differs, or that the old one lacks, is changed.
-Its cone is built from the new netlist, reusing every net of the routed
-netlist whose cone has the same structure, and the gates of the routed
-netlist that then drive nothing are removed.
+same random register, port and macro values. A register pin (data or clock)
+of the new netlist whose function differs, or a register that the old one
+lacks, is changed. In the modules that the change touches, each register
+whose cone differs in structure is also compared by an SMT solver, since
+random values seldom hit a wide decode such as a new register's address.
 
-In the modules that the change touches, each register whose cone differs in
-structure is also compared by an SMT solver, since random values seldom hit
-a wide decode such as a new register's address.
+A changed pin takes its cone from the new netlist. Each net of that cone is
+first looked for in the routed netlist, among the nets with the same
+simulated values, and one that the solver proves equal is used; the rest
+become new cells. Net names are not trusted, since the layout's repairs
+reuse them. The gates of the routed netlist that then drive nothing are
+removed.
 
 Usage: eco_edits.py OLD_SYNTH NEW_SYNTH ROUTED LIBERTY_DIR EDITS REPORT [MODULE_PATH...]
 ("" for the top)
@@ -24,7 +27,7 @@ from collections import Counter
 sys.path.insert(0, __import__("os").path.dirname(__file__))
 from cells import compile_function, read_functions
 from netlist import Netlist, is_buffer, is_clock_gate, is_register
-from smt import differing_registers
+from smt import differing_pins, solve, HELD_PORTS
 
 # Leaf values come in blocks of different densities of ones, so that wide
 # decodes (a register address, a counter at its limit) are hit too.
@@ -37,6 +40,8 @@ SCAN_FLOP = "SDFHx1_ASAP7_75t_R"
 
 
 def leaf_value(key):
+    if key in HELD_PORTS:
+        return 0
     generator = random.Random(key)
     value = 0
     for terms, kind in DENSITIES:
@@ -101,9 +106,25 @@ class Simulation:
         return None
 
 
-def register_value(simulation, inst):
-    master, pins = simulation.netlist.insts[inst]
-    return tuple(simulation.value(pins[pin]) for pin in ("D", "CLK"))
+def cone_nets(netlist, roots):
+    """Nets of the combinational cones behind the given nets, the roots too."""
+    nets = []
+    seen = set()
+    stack = list(roots)
+    while stack:
+        net = stack.pop()
+        if net in seen or re.match(r"\d+'", net):
+            continue
+        seen.add(net)
+        nets.append(net)
+        driver = netlist.drivers.get(net)
+        if driver is None or driver[0] is None:
+            continue
+        master, pins = netlist.insts[driver[0]]
+        if is_register(master) or master.startswith("fake"):
+            continue
+        stack.extend(n for p, n in pins.items() if not netlist.is_output_pin(master, p))
+    return nets
 
 
 def main():
@@ -113,9 +134,11 @@ def main():
     old = Netlist(old_path)
     new = Netlist(new_path)
     routed = Netlist(routed_path)
+    for netlist in (old, new, routed):
+        netlist.functions = functions
     sys.setrecursionlimit(200000)
 
-    # Changed registers
+    # Changed register pins
     old_simulation = Simulation(old, functions)
     new_simulation = Simulation(new, functions)
     new_registers = sorted(i for i, (m, p) in new.insts.items() if is_register(m))
@@ -124,10 +147,9 @@ def main():
     if missing:
         sys.exit("eco_edits: registers of the old netlist that the new one lacks: %s" % missing[:10])
     added = [r for r in new_registers if r not in old_registers]
-    simulated = {r for r in new_registers if r in old_registers
-                 and register_value(old_simulation, r) != register_value(new_simulation, r)}
+    simulated = {(r, pin) for r in new_registers if r in old_registers for pin in ("D", "CLK")
+                 if old_simulation.value(old.insts[r][1][pin]) != new_simulation.value(new.insts[r][1][pin])}
 
-    # Registers of the touched modules whose cones differ in structure
     _, old_signature = old.signatures()
     _, new_signature = new.signatures()
 
@@ -137,22 +159,50 @@ def main():
 
     candidates = sorted(r for r in new_registers if r in old_registers and module_path(r) in module_paths
                         and old.register_signature(r, old_signature) != new.register_signature(r, new_signature))
-    proved, undecided = differing_registers(old, new, functions, candidates)
-    changed = sorted(simulated | proved | undecided)
-    for register in added + changed:
-        if register not in routed.insts and register not in added:
+    proved, undecided = differing_pins(old, new, candidates)
+    changed_pins = sorted(simulated | proved | undecided)
+    changed = sorted({register for register, pin in changed_pins})
+    for register in changed:
+        if register not in routed.insts:
             sys.exit("eco_edits: register %s is not in the routed netlist" % register)
 
-    # Nets of the routed netlist that carry an old net's cone
-    reusable = {}
-    for net, (inst, pin) in old.drivers.items():
-        if net in routed.drivers and routed.drivers[net][0] is not None:
-            reusable.setdefault(old_signature(net), net)
+    # Nets of the routed netlist equal to nets of the new cones
+    roots = [new.insts[r][1][pin] for r in added for pin in ("D", "CLK")]
+    roots += [new.insts[r][1][pin] for r, pin in changed_pins]
+    needed = cone_nets(new, roots)
+    routed_simulation = Simulation(routed, functions)
+    by_value = {}
+    gate_outputs = {}
+    for net, (inst, pin) in routed.drivers.items():
+        if inst is None:
+            continue
+        master = routed.insts[inst][0]
+        if master.startswith(("TIE", "fake")) or is_register(master):
+            continue
+        value = routed_simulation.value(net)
+        if value in (0, MASK):
+            continue
+        if is_clock_gate(master):
+            gate_outputs.setdefault(value, []).append(net)
+        else:
+            by_value.setdefault(value, []).append(net)
+    pairs = []
+    for net in needed:
+        driver = new.drivers.get(net)
+        if driver is None or driver[0] is None or is_register(new.insts[driver[0]][0]):
+            continue
+        table = gate_outputs if is_clock_gate(new.insts[driver[0]][0]) else by_value
+        for candidate in table.get(new_simulation.value(net), [])[:4]:
+            pairs.append((net, candidate))
+    answers = solve([(new, net, routed, candidate) for net, candidate in pairs])
+    equal = {}
+    for (net, candidate), answer in zip(pairs, answers):
+        if answer == "unsat":
+            equal.setdefault(net, candidate)
 
     edits = []
     resolved = {}
     new_cells = []
-    clock_requests = []
 
     def routed_port_net(port):
         loads = routed.loads.get(port, [])
@@ -161,6 +211,11 @@ def main():
             if is_buffer(master):
                 return pins["Y"]
         return port
+
+    def new_net(net):
+        resolved[net] = PREFIX + "net" + net.strip("_\\").replace("$", "_")
+        edits.append(("net", resolved[net]))
+        return resolved[net]
 
     def add_cell(inst):
         master, pins = new.insts[inst]
@@ -174,8 +229,7 @@ def main():
         for pin, net in sorted(pins.items()):
             if new.is_output_pin(new.insts[inst][0], pin):
                 if net not in resolved:
-                    resolved[net] = PREFIX + "net" + net.strip("_\\").replace("$", "_")
-                    edits.append(("net", resolved[net]))
+                    new_net(net)
                 edits.append(("connect", name, pin, resolved[net]))
         for pin, net in sorted(pins.items()):
             if new.is_output_pin(new.insts[inst][0], pin):
@@ -187,16 +241,14 @@ def main():
         return name
 
     def clock(inst, pin, net):
-        """Clock pins hang on the routed tree below the net's root, or on a
-        new gate's own output."""
+        """Clock pins hang on the routed tree below the net's root (a clock
+        port or a start clock gate), or on a new gate's own output."""
         driver = new.drivers[net]
         if driver[0] is None:
-            clock_requests.append((inst, pin, driver[1]))
             edits.append(("clock", inst, pin, driver[1]))
             return
-        root = reusable.get(new_signature(net))
-        if root is not None and is_clock_gate(routed.insts[routed.drivers[root][0]][0]):
-            edits.append(("clock", inst, pin, root))
+        if net in equal:
+            edits.append(("clock", inst, pin, equal[net]))
             return
         edits.append(("connect", inst, pin, resolve(net)))
 
@@ -205,9 +257,8 @@ def main():
             return resolved[net]
         if re.match(r"\d+'", net):
             sys.exit("eco_edits: constant %s in a new cone" % net)
-        signature = new_signature(net)
-        if signature in reusable:
-            resolved[net] = reusable[signature]
+        if net in equal:
+            resolved[net] = equal[net]
             return resolved[net]
         inst, pin = new.drivers[net]
         if inst is None:
@@ -217,34 +268,31 @@ def main():
         if (is_register(master) or master.startswith("fake")) and inst in routed.insts:
             resolved[net] = routed.insts[inst][1][pin]
             return resolved[net]
-        resolved[net] = PREFIX + "net" + net.strip("_\\").replace("$", "_")
-        edits.append(("net", resolved[net]))
+        new_net(net)
         add_cell(inst)
         return resolved[net]
 
-    # New registers, then the changed ones' data and clock
+    # New registers, then the changed pins of the others
     for register in added:
         resolve(new.insts[register][1]["QN"])
     rewired = []
-    for register in changed:
-        pins = new.insts[register][1]
-        old_pins = old.insts[register][1]
-        old_values = register_value(old_simulation, register)
-        new_values = register_value(new_simulation, register)
-        if old_values[0] != new_values[0]:
-            target = resolve(pins["D"])
-            if target != routed.insts[register][1]["D"]:
-                edits.append(("connect", register, "D", target))
-                rewired.append((register, "D", routed.insts[register][1]["D"]))
-        if old_values[1] != new_values[1]:
-            clock(register, "CLK", pins["CLK"])
-            rewired.append((register, "CLK", routed.insts[register][1]["CLK"]))
+    for register, pin in changed_pins:
+        net = new.insts[register][1][pin]
+        before = routed.insts[register][1][pin]
+        if pin == "CLK":
+            clock(register, pin, net)
+        else:
+            target = resolve(net)
+            if target == before:
+                continue
+            edits.append(("connect", register, pin, target))
+        rewired.append((register, pin, before))
 
     # Gates of the routed netlist that drive nothing once rewired
     loads = {net: set(items) for net, items in routed.loads.items()}
     for register, pin, net in rewired:
         loads.get(net, set()).discard((register, pin))
-    used = {edit[-1] for edit in edits if edit[0] == "connect"}
+    used = {edit[-1] for edit in edits if edit[0] in ("connect", "clock")}
     removed = []
     pending = [net for register, pin, net in rewired]
     while pending:
@@ -274,17 +322,23 @@ def main():
         for edit in edits:
             handle.write(" ".join(edit) + "\n")
 
+    with open(edits_path + ".map", "w") as handle:
+        for net, target in sorted(resolved.items()):
+            handle.write("%s %s\n" % (net, target))
+
     with open(report_path, "w") as handle:
         handle.write("registers added %d\n" % len(added))
-        handle.write("registers changed %d (random values %d, solver %d of %d compared, undecided %d)\n"
-                     % (len(changed), len(simulated), len(proved), len(candidates), len(undecided)))
-        for register in changed:
-            handle.write("  changed %s\n" % register)
+        handle.write("registers changed %d, pins %d (random values %d, solver %d of %d registers compared, undecided %d)\n"
+                     % (len(changed), len(changed_pins), len(simulated), len(proved), len(candidates), len(undecided)))
+        for register, pin in changed_pins:
+            handle.write("  changed %s %s\n" % (register, pin))
+        handle.write("nets of the new cones %d, found in the routed netlist %d (solver %d of %d pairs)\n"
+                     % (len(needed), sum(1 for n in resolved if not resolved[n].startswith(PREFIX)),
+                        len(equal), len(pairs)))
         handle.write("cells added %d (of them registers %d)\n" % (len(new_cells), len(added)))
         handle.write("cells removed %d\n" % len(removed))
         for inst in removed:
             handle.write("  removed %s %s\n" % (inst, routed.insts[inst][0]))
-        handle.write("nets reused %d\n" % sum(1 for n, r in resolved.items() if not r.startswith(PREFIX)))
         handle.write("clock pins on the tree %d\n" % sum(1 for e in edits if e[0] == "clock"))
     print(open(report_path).read())
 

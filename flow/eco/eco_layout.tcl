@@ -193,8 +193,8 @@ if {[llength $unplaced] > 0} {
 }
 
 # Clock pins
-# A clock pin of a new cell joins the leaf net of the tree below its root
-# whose driver lies nearest.
+# A clock pin of a new cell goes below the leaf level of the tree under its
+# root, beside the leaf driver that lies nearest.
 proc clock_leaves {net} {
     set leaves {}
     set queue [list [list $net 0]]
@@ -240,6 +240,11 @@ proc clock_leaves {net} {
     return $deepest_leaves
 }
 
+# Each group of new clock pins that picks one leaf gets a buffer of its own,
+# a copy of that leaf's driver on the same parent net. The new pins then see
+# the insertion delay of the leaves around them, and the start tree keeps its
+# loads but for one buffer input.
+set groups [dict create]
 foreach request $clock_requests {
     lassign $request inst_name pin root_name
     set inst [find_inst $block $inst_name]
@@ -254,26 +259,100 @@ foreach request $clock_requests {
             }
         }
         if {$driver eq "NULL"} {
-            set box [[lindex [$leaf getBTerms] 0] getBBox]
-            set point [list [$box xMin] [$box yMin]]
-        } else {
-            set point [pin_centre $driver $dbu]
+            continue
         }
+        set point [pin_centre $driver $dbu]
         set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
         if {$best eq "NULL" || $distance < $best_distance} {
-            set best $leaf
+            set best $driver
             set best_distance $distance
         }
     }
-    set iterm [$inst findITerm $pin]
-    if {[$iterm getNet] ne "NULL"} {
-        dict set touched [[$iterm getNet] getName] 1
-        $iterm disconnect
+    if {$best eq "NULL"} {
+        utl::error FLW 949 "No buffered leaf of the clock tree below $root_name for $inst_name/$pin."
     }
-    $iterm connect $best
-    dict set touched [$best getName] 1
-    puts [format "  clock %s/%s on %s, driver %.1f um away" $inst_name $pin [$best getName] \
-        [expr {$best_distance / double($dbu)}]]
+    dict lappend groups [[$best getInst] getName] [list $inst $pin]
+}
+
+set clock_buffers 0
+dict for {leaf_driver_name pins} $groups {
+    set leaf_driver [$block findInst $leaf_driver_name]
+    set parent "NULL"
+    foreach iterm [$leaf_driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set parent [$iterm getNet]
+        }
+    }
+    set buffer_name eco1_clock_buffer_$clock_buffers
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $buffer_name]
+    set net [odb::dbNet_create $block ${buffer_name}_net]
+    $net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $parent
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $net
+        }
+    }
+    set x 0.0
+    set y 0.0
+    foreach entry $pins {
+        lassign $entry inst pin
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] ne "NULL"} {
+            dict set touched [[$iterm getNet] getName] 1
+            $iterm disconnect
+        }
+        $iterm connect $net
+        lassign [$inst getLocation] ix iy
+        set x [expr {$x + $ix}]
+        set y [expr {$y + $iy}]
+    }
+    $buffer setLocation [expr {int($x / [llength $pins])}] [expr {int($y / [llength $pins])}]
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+    dict set touched [$parent getName] 1
+    dict set touched [$net getName] 1
+    puts [format "  clock buffer %s (%s) on %s for %d pins, like %s" $buffer_name [[$leaf_driver getMaster] getName] \
+        [$parent getName] [llength $pins] $leaf_driver_name]
+    incr clock_buffers
+}
+puts "Clock buffers for new clock pins: $clock_buffers"
+
+# The next scan input after a net, through buffers and the inverters of
+# repaired nets; END where the chain reaches its scan output
+proc next_scan_input {net} {
+    set queue [list $net]
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue current]
+        if {[dict exists $seen [$current getName]]} {
+            continue
+        }
+        dict set seen [$current getName] 1
+        foreach bterm [$current getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                return END
+            }
+        }
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI" || [string match scan_out_buffer_* [$load getName]]} {
+                return $iterm
+            }
+            if {[regexp {^(BUF|HB|INV)} [[$load getMaster] getName]]} {
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return "NULL"
 }
 
 # Scan
@@ -328,6 +407,7 @@ proc distance {a b} {
     return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
+set enable_buffers {}
 dict for {root flops} $new_flops {
     if {$root eq "" || ![dict exists $start_flops $root]} {
         utl::error FLW 946 "New flops have no clock domain with a scan chain: [[lindex $flops 0] getName]."
@@ -347,35 +427,18 @@ dict for {root flops} $new_flops {
     foreach flop [dict get $start_flops $root] {
         lassign [$flop getLocation] fx fy
         set d [expr {abs($fx - $x) + abs($fy - $y)}]
-        if {$anchor eq "NULL" || $d < $anchor_distance} {
+        if {$anchor ne "NULL" && $d >= $anchor_distance} {
+            continue
+        }
+        set following [next_scan_input [[$flop findITerm QN] getNet]]
+        if {$following ni {NULL END} && [[$following getMTerm] getName] eq "SI"} {
             set anchor $flop
             set anchor_distance $d
         }
     }
-    # The next scan input may sit behind hold buffers or the inverters of a
-    # repaired net on the chain
     set scan_enable [[$anchor findITerm SE] getNet]
-    set next "NULL"
-    set queue [list [[$anchor findITerm QN] getNet]]
-    while {$next eq "NULL" && [llength $queue] > 0} {
-        set queue [lassign $queue net]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set load [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq "SI" || [string match scan_out_buffer_* [$load getName]]} {
-                set next $iterm
-            } elseif {[regexp {^(BUF|HB|INV)} [[$load getMaster] getName]]} {
-                foreach output [$load getITerms] {
-                    if {[$output isOutputSignal]} {
-                        lappend queue [$output getNet]
-                    }
-                }
-            }
-        }
-    }
-    if {$next eq "NULL"} {
+    set next [next_scan_input [[$anchor findITerm QN] getNet]]
+    if {$next in {NULL END} || [[$next getMTerm] getName] ne "SI"} {
         utl::error FLW 947 "The chain after [$anchor getName] has no next scan input."
     }
     set chain_net [$next getNet]
@@ -399,11 +462,24 @@ dict for {root flops} $new_flops {
         set left [lreplace $left $best_index $best_index]
     }
 
+    # The new flops take the scan enable through a buffer of their own, so
+    # the anchor's enable net gains one load
+    set enable_buffer [odb::dbInst_create $block [$db findMaster $::env(ECO_ISOLATION_BUFFER)] \
+        eco1_scan_enable_buffer_[llength $enable_buffers]]
+    set enable_net [odb::dbNet_create $block [$enable_buffer getName]_net]
+    [$enable_buffer findITerm A] connect $scan_enable
+    [$enable_buffer findITerm Y] connect $enable_net
+    $enable_buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $enable_buffer setPlacementStatus PLACED
+    lappend added $enable_buffer
+    lappend enable_buffers $enable_buffer
+    dict set touched [$enable_net getName] 1
+
     dict set touched [$chain_net getName] 1
     $next disconnect
     set previous $chain_net
     foreach flop $order {
-        [$flop findITerm SE] connect $scan_enable
+        [$flop findITerm SE] connect $enable_net
         [$flop findITerm SI] connect $previous
         set output [$flop findITerm QN]
         if {[$output getNet] eq "NULL"} {
@@ -605,5 +681,26 @@ foreach name [lsort [dict keys $touched]] {
     puts $record $name
 }
 close $record
+
+# Stitch report of the chains as they now run, in the form that the scan
+# stitch writes
+set report [open $reports/scan_chains.txt w]
+for {set chain 0} {$chain < 16} {incr chain} {
+    set iterm [next_scan_input [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    set members {}
+    while {$iterm ni {NULL END} && [[$iterm getMTerm] getName] eq "SI"} {
+        set flop [$iterm getInst]
+        lappend members $flop
+        if {[llength $members] > 20000} {
+            utl::error FLW 950 "Scan chain $chain does not end."
+        }
+        set iterm [next_scan_input [[$flop findITerm QN] getNet]]
+    }
+    if {$iterm ne "END" || [llength $members] == 0} {
+        utl::error FLW 951 "Scan chain $chain does not reach its scan output."
+    }
+    puts $report "chain $chain [clock_root [[lindex $members 0] findITerm CLK]] [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]"
+}
+close $report
 
 write_db $results/5_route.odb

@@ -124,31 +124,45 @@ class Cones:
         return None
 
 
-def differing_registers(old, new, functions, registers, timeout_ms=20000):
-    """The registers among the given ones whose data or clock pin differs in
-    function; one that the solver does not decide counts as differing."""
+HELD_PORTS = ("port:scan_en", "port:scan_mode")
+
+
+def solve(pairs, timeout_ms=20000):
+    """For each (netlist, net, netlist, net) pair, whether the two nets are
+    equal in function over shared leaves, with the scan enables held at 0:
+    "unsat" is equal, "sat" differs, anything else is undecided."""
     leaves = {}
-    old_cones = Cones(old, functions, "o", leaves)
-    new_cones = Cones(new, functions, "n", leaves)
-    queries = []
-    for register in registers:
-        for pin in ("D", "CLK"):
-            queries.append((register, pin, old_cones.term(old.insts[register][1][pin]),
-                            new_cones.term(new.insts[register][1][pin])))
+    cones = {}
+    terms = []
+    for first, first_net, second, second_net in pairs:
+        for netlist in (first, second):
+            if id(netlist) not in cones:
+                cones[id(netlist)] = Cones(netlist, netlist.functions, "c%d_" % len(cones), leaves)
+        terms.append((cones[id(first)].term(first_net), cones[id(second)].term(second_net)))
     script = ["(set-option :timeout %d)" % timeout_ms]
     script += ["(declare-const %s Bool)" % name for name in leaves.values()]
-    script += old_cones.lines + new_cones.lines
-    for register, pin, old_term, new_term in queries:
-        script.append("(push)(assert (not (= %s %s)))(check-sat)(pop)" % (old_term, new_term))
+    script += ["(assert (not %s))" % leaves[key] for key in HELD_PORTS if key in leaves]
+    for cone in cones.values():
+        script += cone.lines
+    for first_term, second_term in terms:
+        script.append("(push)(assert (not (= %s %s)))(check-sat)(pop)" % (first_term, second_term))
     result = subprocess.run(["z3", "-in", "-smt2"], input="\n".join(script), capture_output=True, text=True)
     answers = result.stdout.split()
-    if len(answers) != len(queries):
-        raise RuntimeError("the solver answered %d of %d queries: %s" % (len(answers), len(queries), result.stderr[-500:]))
-    differing = set()
-    undecided = set()
-    for (register, pin, _, _), answer in zip(queries, answers):
-        if answer == "sat":
-            differing.add(register)
-        elif answer != "unsat":
-            undecided.add(register)
+    if len(answers) != len(pairs):
+        raise RuntimeError("the solver answered %d of %d queries: %s" % (len(answers), len(pairs), result.stderr[-500:]))
+    return answers
+
+
+def differing_pins(old, new, registers):
+    """The (register, pin) of the given registers whose data or clock pin
+    differs in function, and those that the solver does not decide."""
+    pairs = []
+    keys = []
+    for register in registers:
+        for pin in ("D", "CLK"):
+            pairs.append((old, old.insts[register][1][pin], new, new.insts[register][1][pin]))
+            keys.append((register, pin))
+    answers = solve(pairs)
+    differing = {key for key, answer in zip(keys, answers) if answer == "sat"}
+    undecided = {key for key, answer in zip(keys, answers) if answer not in ("sat", "unsat")}
     return differing, undecided
