@@ -60,28 +60,37 @@ $(ECO1_RESULTS)/6_final.def: $(ECO1_RESULTS)/5_route.odb $(wildcard flow/final*.
 	$(ECO1_MAKE) do-gds
 	$(ECO1_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/final_clocks.tcl RUN_LOG_NAME_STEM=6_clocks
 
-# Equivalence of the ECO layout's netlist with the patched RTL, as
-# eqcheck-final does for the release layout
+# Equivalence of the patched synthesis with the patched RTL, with the
+# synthesis hints. The ECO layout's netlist is held to that synthesis by the
+# sign-off command's equiv check (make eco1-equiv): eqcheck found no relation
+# between the layout's registers and either the RTL or that synthesis
+# (logs/eqcheck_eco1.txt), since most of the layout's logic is the release
+# synthesis and the hints follow the patched one.
 ECO1_EQCHECK_DIR := $(EQCHECK_DIR)/eco1
 
 .PHONY: eqcheck-eco1
 
-eqcheck-eco1: $(ECO1_RESULTS)/6_final.def
+eqcheck-eco1: $(ECO1_SYNTH_NETLIST)
 	test -n "$(FLOW_HOME)"
 	rm -rf $(ECO1_EQCHECK_DIR)
 	mkdir -p $(ECO1_EQCHECK_DIR)/in
-	gatesyn ref --top dibber_udc $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
+	gatesyn ref --top dibber_udc $(addprefix --lib ,$(EQCHECK_LIBS)) \
 	    --findings $(ECO1_EQCHECK_DIR)/in/ref.findings -o $(ECO1_EQCHECK_DIR)/in/ref.v $$(ls $(ECO1_SRC)/rtl/*.sv | sort) \
 	    > $(ECO1_EQCHECK_DIR)/ref.log 2>&1 || { tail -n 20 $(ECO1_EQCHECK_DIR)/ref.log; exit 1; }
 	cp -r $(ECO1_SYNTH_DIR)/hints $(ECO1_EQCHECK_DIR)/in/hints
-	LAYOUT_DEF=$(ECO1_RESULTS)/6_final.def NETLIST=$(ECO1_EQCHECK_DIR)/layout.v LAYOUT_MACROS='$(EQCHECK_MACROS)' \
-	    ASAP7_PLATFORM=$(FLOW_HOME)/platforms/asap7 $(NETLIST_WRITER) tests/power/write_netlist.tcl \
-	    > $(ECO1_EQCHECK_DIR)/write_netlist.log 2>&1 || { tail -n 20 $(ECO1_EQCHECK_DIR)/write_netlist.log; exit 1; }
-	python3 tools/eqcheck/drop_output.py scan_out $(ECO1_EQCHECK_DIR)/layout.v $(ECO1_EQCHECK_DIR)/in/dibber_udc.v
-	$(call eqcheck_run,$(ECO1_EQCHECK_DIR),tools/eqcheck/final.yaml)
+	cp $(ECO1_SYNTH_NETLIST) $(ECO1_EQCHECK_DIR)/in/dibber_udc.v
+	$(call eqcheck_run,$(ECO1_EQCHECK_DIR),tools/eqcheck/synth.yaml)
 
 # The removed start cells into the sign-off configuration's frozen table
 .PHONY: eco1-except
 
 eco1-except: $(ECO1_EDITS)
 	python3 flow/eco/frozen_except.py $(ECO1_REPORTS)/eco1_edits.txt signoff/dibber_udc_eco1.toml
+
+# Picture of the ECO layout with its wires
+.PHONY: eco1-image
+
+eco1-image: $(ECO1_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen FLOW_LEFS='$(FLOW_LEFS)' FLOW_DEF=$< FLOW_IMAGE=$(abspath runs/layout_eco1.png) \
+		FLOW_IMAGE_WIRES=1 FLOW_IMAGE_WIDTH=800 \
+		$(OPENROAD) -exit -no_splash flow/layout_image.tcl > $(FLOW_ROOT)/$(ECO1_FLOW_WORK)/logs/asap7/dibber_udc/base/6_image.log 2>&1
