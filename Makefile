@@ -6,9 +6,10 @@ export TMPDIR := /tmp
 TOP := dibber_udc
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: all ci early signoff signoff-ci signoff-mutants check-floorplan route-check
+.PHONY: all ci early signoff signoff-ci signoff-eco1-ci eco1-equiv signoff-mutants check-floorplan route-check
 
-all: bench synth place place-report place-image check-floorplan early final final-image eqcheck
+all: bench synth place place-report place-image check-floorplan early final final-image eqcheck \
+	eco1-bench eco1 eco1-image eco1-equiv
 
 include tools/synth.mk
 include tools/eqcheck.mk
@@ -45,6 +46,15 @@ signoff-ci:
 signoff-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
 
+# The ECO layout's netlist against the patched RTL: the synthesis by
+# eqcheck, then the layout against the synthesis by the sign-off command
+eco1-equiv: eqcheck-eco1 eco1
+	signoff run signoff/$(TOP)_eco1.toml --only equiv --out build/signoff/eco1-equiv
+
+# The ECO's design and bench, on the patched copy
+signoff-eco1-ci: eco1-copy
+	signoff run signoff/$(TOP)_eco1.toml --only design,bench --out build/signoff/eco1-ci
+
 ci:
 	bash .ci/run
 
@@ -65,5 +75,30 @@ signoff: final final-image
 	$(MAKE) reset-fanout || status=1; \
 	$(MAKE) paths || status=1; \
 	$(MAKE) density-image || status=1; \
+	$(MAKE) handoff-1.0 || status=1; \
+	exit $$status
+
+# Whole sign-off of the release 1.1 ECO layout: the release layout rebuilt
+# and checked, the ECO on it, the sign-off command with the ECO's
+# configuration, the project's own checks on the ECO layout and the patched
+# sources, its records and the 1.1 hand-off views
+ECO1_LAYOUT := build/eco1/flow/results/asap7/dibber_udc/base
+ECO1_OWN    := LAYOUT_STAGE=final LAYOUT_RESULTS=$(ECO1_LAYOUT) POWER_DIR=build/eco1/power
+
+.PHONY: signoff-eco1
+
+signoff-eco1: eco1 eco1-image
+	status=0; \
+	signoff run signoff/$(TOP)_eco1.toml --out build/signoff/eco1 || status=1; \
+	$(MAKE) power $(ECO1_OWN) POWER_SRC=build/eco1/src || status=1; \
+	$(MAKE) scan-sim $(ECO1_OWN) SCAN_REPORT=build/eco1/flow/reports/asap7/dibber_udc/base/scan_chains.txt \
+	    SCAN_DIR=build/eco1/dft/scan || status=1; \
+	$(MAKE) metrics $(ECO1_OWN) METRICS_DIR=build/eco1/metrics || status=1; \
+	$(MAKE) fourstate FOURSTATE_SRC=build/eco1/src FOURSTATE_DIR=build/eco1/fourstate || status=1; \
+	$(MAKE) reset-fanout RESET_NETLISTS="$(ECO1_LAYOUT)/6_final.v build/eco1/synth/$(TOP).v" \
+	    RESET_DESIGN=build/eco1/src/design.json RESET_DIR=build/eco1/dft/resets || status=1; \
+	$(MAKE) eqcheck-eco1 || status=1; \
+	$(MAKE) paths RECORDS_RESULTS=$(ECO1_LAYOUT) PATHS_OUT=runs/paths_eco1.rst || status=1; \
+	$(MAKE) density-image RECORDS_RESULTS=$(ECO1_LAYOUT) DENSITY_OUT=runs/layout_density_eco1.png || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status

@@ -33,6 +33,28 @@ except = [
     "rebuffer267", "rebuffer268", "rebuffer269", "rebuffer3461", "rebuffer363", "rebuffer6886"
 ]
 
+# Targets of the ECO, derived in the run record of the first ECO: no start
+# cell moves, the removed cells are the old cones found by the edit, the
+# added cells are the patched synthesis's new cells with the buffers of the
+# stage and a tenth for repair, and the rerouted nets the touched nets with
+# the neighbours that the router moves
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 109
+
+[[goal]]
+figure = "cells_added"
+max = 600
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1500
+
 # Modes
 
 [[mode]]

@@ -236,6 +236,10 @@ def main():
                 continue
             if pin == "CLK":
                 clock(name, pin, net)
+            elif pin == "SE" and is_clock_gate(master):
+                # Synthesis ties a gate's test enable low, and the layout
+                # joins it to the scan mode as at every other gate
+                edits.append(("test_enable", name, pin))
             else:
                 edits.append(("connect", name, pin, resolve(net)))
         return name

@@ -61,6 +61,7 @@ set touched [dict create]
 set added {}
 set removed {}
 set clock_requests {}
+set test_enables {}
 set edits [open $::env(ECO_EDITS) r]
 while {[gets $edits line] >= 0} {
     if {[string match #* $line] || $line eq ""} {
@@ -97,6 +98,9 @@ while {[gets $edits line] >= 0} {
         }
         clock {
             lappend clock_requests [lrange $words 1 3]
+        }
+        test_enable {
+            lappend test_enables [lrange $words 1 2]
         }
         remove {
             set inst [find_inst $block [lindex $words 1]]
@@ -142,6 +146,12 @@ puts "Nets without pins removed: $emptied"
 # Each new cell starts at the mean of the placed pins on its nets, leaving
 # out wide nets such as the scan and test enables; cells that see only new
 # cells take the places found for those in later passes.
+proc distance_between {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
 proc pin_centre {iterm dbu} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
@@ -190,6 +200,36 @@ for {set pass 0} {$pass < 20 && [llength $unplaced] > 0} {incr pass} {
 }
 if {[llength $unplaced] > 0} {
     utl::error FLW 945 "[llength $unplaced] new cells have no placed neighbour, such as [[lindex $unplaced 0] getName]."
+}
+
+# Test enables
+# A new clock gate's test enable joins the net of the nearest start gate's,
+# which the layout flow tied to the scan mode.
+set start_gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [dict exists $start [$inst getName]]} {
+        set net [[$inst findITerm SE] getNet]
+        if {$net ne "NULL"} {
+            lappend start_gates $inst
+        }
+    }
+}
+foreach request $test_enables {
+    lassign $request inst_name pin
+    set inst [find_inst $block $inst_name]
+    set nearest "NULL"
+    set nearest_distance 0
+    foreach gate $start_gates {
+        set d [distance_between $gate $inst]
+        if {$nearest eq "NULL" || $d < $nearest_distance} {
+            set nearest $gate
+            set nearest_distance $d
+        }
+    }
+    set net [[$nearest findITerm SE] getNet]
+    [$inst findITerm $pin] connect $net
+    dict set touched [$net getName] 1
+    puts "  test enable $inst_name/$pin on [$net getName], as [$nearest getName]"
 }
 
 # Clock pins
@@ -401,11 +441,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-proc distance {a b} {
-    lassign [$a getLocation] ax ay
-    lassign [$b getLocation] bx by
-    return [expr {abs($ax - $bx) + abs($ay - $by)}]
-}
 
 set enable_buffers {}
 dict for {root flops} $new_flops {
@@ -449,9 +484,9 @@ dict for {root flops} $new_flops {
     set current $anchor
     while {[llength $left] > 0} {
         set best_index 0
-        set best_distance [distance $current [lindex $left 0]]
+        set best_distance [distance_between $current [lindex $left 0]]
         for {set index 1} {$index < [llength $left]} {incr index} {
-            set d [distance $current [lindex $left $index]]
+            set d [distance_between $current [lindex $left $index]]
             if {$d < $best_distance} {
                 set best_index $index
                 set best_distance $d
@@ -571,7 +606,7 @@ set_dont_touch $held_cells
 set_dont_touch $held_nets
 puts "Held: [llength $held_cells] cells, [llength $held_nets] nets"
 repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 report_worst_slack -max
 report_worst_slack -min

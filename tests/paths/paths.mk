@@ -5,8 +5,8 @@
 #   make paths-broken    the table writer on a cut list, a bad line, a missing list and a
 #                        scan path among the functional ones, each of which must fail
 # RECORDS_RESULTS points at another layout's results and RECORDS_RUN names it.
-# PATHS_OUT is the table's file, and PATHS_SIGNOFF the sign-off figures that
-# it is held against.
+# PATHS_OUT is the table's file, DENSITY_OUT the picture's, and PATHS_SIGNOFF
+# the sign-off figures that the table is held against.
 
 RECORDS_DIR      := build/records
 RECORDS_RESULTS  ?= build/flow/results/asap7/dibber_udc/base
@@ -41,8 +41,8 @@ density-image: $(RECORDS_LAYOUT)/6_final.def flow/layout_density.tcl
 	    $(RECORDS_OPENROAD) -gui flow/layout_density.tcl > $(RECORDS_DIR)/density_image.log 2>&1
 	grep -q '^Picture written' $(RECORDS_DIR)/density_image.log && test -s $(RECORDS_DIR)/layout_density.png \
 	    || { tail -n 20 $(RECORDS_DIR)/density_image.log; exit 1; }
-	cp $(RECORDS_DIR)/layout_density.png runs/layout_density.png
-	@echo "runs/layout_density.png from $$(cat $(RECORDS_LAYOUT)/source)"
+	cp $(RECORDS_DIR)/layout_density.png $(DENSITY_OUT)
+	@echo "$(DENSITY_OUT) from $$(cat $(RECORDS_LAYOUT)/source)"
 
 # Worst paths, one corner a run
 PATHS_SDC      ?= flow/constraints/func.sdc
@@ -66,6 +66,7 @@ $(RECORDS_DIR)/paths/%.tsv $(RECORDS_DIR)/functional/%.tsv: $(RECORDS_LAYOUT)/6_
 	mv $(RECORDS_DIR)/functional/$*.tsv.part $(RECORDS_DIR)/functional/$*.tsv
 
 PATHS_OUT     ?= runs/paths_final.rst
+DENSITY_OUT   ?= runs/layout_density.png
 PATHS_SIGNOFF ?= runs/signoff.csv
 PATHS_TABLE = python3 tests/paths/path_table.py --signoff $(PATHS_SIGNOFF) \
 	--setup-count $(paths_count_SS) --hold-count $(paths_count_FF)
