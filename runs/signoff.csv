@@ -15,3 +15,19 @@ dibber_udc,setup_slack_ns,0.007026
 dibber_udc,synth_cells,43068
 dibber_udc,timed_endpoints,49843
 dibber_udc,wire_length_um,528854
+dibber_udc_eco1,bench_latency_cycles,527
+dibber_udc_eco1,bench_pixels_per_kcycle,2000
+dibber_udc_eco1,bench_stall_cycles,0
+dibber_udc_eco1,cell_area_um2,8917.3
+dibber_udc_eco1,core_area_um2,30935.8
+dibber_udc_eco1,die_area_um2,31721.4
+dibber_udc_eco1,excepted_endpoints,4
+dibber_udc_eco1,exceptions,7
+dibber_udc_eco1,hold_slack_ns,0.010276
+dibber_udc_eco1,max_delays_ns,2.127
+dibber_udc_eco1,period_ns,0.709
+dibber_udc_eco1,power_mw,118.515
+dibber_udc_eco1,setup_slack_ns,0.005789
+dibber_udc_eco1,synth_cells,44004
+dibber_udc_eco1,timed_endpoints,50109
+dibber_udc_eco1,wire_length_um,535541
