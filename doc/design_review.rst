@@ -333,7 +333,13 @@ only in part, the cell says so.
        of the frame keep the old kernels. The plan now says that the window
        for a rebuild ends when output row 0 takes its first correction
        sample, and that a later write counts as a write during that frame,
-       so this is the specified behaviour. No case asserts it yet.
+       so this is the specified behaviour. No case of the release 1.0
+       bench asserts it. From release 1.1 the patched bench does
+       (``+test=tables``): a kernel half row is committed 14 beats into
+       output row 0 of a back-to-back frame, after its first sample, and
+       row 0 keeps the old taps while row 8 and the next frame's row 0 take
+       the new ones, all checked against the model. The commit is made at
+       that one moment only.
    * - 22
      - W = 1,022 at full rate with no line gaps. A row of 511 beats needs 512
        accesses of each single-port line macro, so one access a row is lost.

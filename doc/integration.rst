@@ -9,6 +9,43 @@ row later. The block is closed flat on ASAP7 at 709 ps (1.41 GHz) at SS,
 224.640 x 141.210 um. Its ports and registers are listed in the Dibber-UDC
 interface. These notes cover what the chip has to provide around it.
 
+Release 1.1
+-----------
+
+Release 1.1 adds one read-only register, HL_DROPPED at 0x030, and the
+revision field of ID, as a functional ECO on the routed release 1.0 layout
+(run record First ECO). Nothing changes for the chip around the block: the
+ports, the pins and their order, the outline, the supply pins and the port
+budgets are those of release 1.0, and the sign-off configuration of 1.1
+holds ports, pins, pin order, outline and every start cell's place to the
+1.0 layout. What changes is listed here, with figures from the run record
+Release 1.1 run. The rest of these notes gives the figures of release 1.0,
+which stand for 1.1 where this section does not say otherwise.
+
+=============================== ================= ======================
+Figure                          Release 1.0       Release 1.1
+=============================== ================= ======================
+Standard cells placed           57,157            57,447
+Setup, func, SS (sign-off)      +7.0 ps           +5.8 ps
+Hold, FF (sign-off)             +10.3 ps          +10.3 ps
+Port-register skew at SS        19.3 ps           19.0 ps
+Clock-pin slew at TT            31.9 ps           35.9 ps
+Scan chains                     15 x 761, 594     14 x 761, 809 (chain 4),
+                                                  610 (chain 15)
+Power, workload, idle, half     43.3, 1.38,       43.3, 1.39,
+rate (mW)                       20.7              20.7
+=============================== ================= ======================
+
+The crossings from ``clk_core`` now end at 31 registers of ``clk_reg``, the
+16 more being the register side of the drop count, timed like the highlight
+count's. The hand-off views of 1.1 are rebuilt from the ECO layout, and
+``handoff/MANIFEST.rst`` lists them beside the kept manifest of 1.0
+(``handoff/1.0/MANIFEST.rst``). Software tells the releases apart by ID
+bits 7:4, which read 1 from release 1.1 on.
+
+Where the figures come from
+---------------------------
+
 The figures of the layout, its timing, IR drop and power all come from one
 run, recorded as run record Release run. Sign-off's figures are those of its
 whole sign-off run, the scan chains and the SRAM clock arrival come from the
@@ -172,7 +209,7 @@ timed as a single-cycle 709 ps path with the two clocks aligned at the
 block's pins. The chip must therefore deliver both clocks to the pins with
 matched arrival, at every corner. Sign-off's timing of run record Release run
 leaves these margins on the crossings, which end at 15 registers of
-``clk_reg`` and 330 of ``clk_core``:
+``clk_reg`` (31 from release 1.1) and 330 of ``clk_core``:
 
 =============================== ================ ================
 Crossing                        Setup, at SS     Hold, at FF
@@ -400,7 +437,8 @@ Chains          Clock        Flops in each chain
 =============== ============ ===================
 
 That is 12,009 scan flops, every flop of the block but the four of the two
-reset synchronizers. The scan flop has only an inverted output, so a chain
+reset synchronizers. Release 1.1 adds 64, in chain 4 (809 flops) and chain
+15 (610 flops). The scan flop has only an inverted output, so a chain
 can invert what it shifts, and each chain's polarity follows from the
 netlist (the shift bench in ``tests/scan`` reads it from there).
 

@@ -1,6 +1,68 @@
 Dibber-UDC release notes
 ========================
 
+Release 1.1
+-----------
+
+Release 1.1 tells software how many highlights a frame lost. Software that
+adapts THRESHOLD from frame to frame learned from HL_OVERFLOW only that a
+list overflowed; HL_DROPPED now gives the count. The change was made as a
+functional ECO on the signed-off routed layout of release 1.0, which
+``make`` still rebuilds byte for byte from the released RTL and scripts. Its
+figures come from the run record Release 1.1 run.
+
+For software:
+
+- HL_DROPPED (0x030, read-only, reset 0): bits 15:0 count the highlights
+  dropped from the last closed highlight list because it was full,
+  saturating at 0xFFFF. It changes together with HL_COUNT, through the same
+  crossing, and follows the same reset rules. A read of 0x030 now answers
+  OKAY, where 1.0 answered SLVERR.
+- ID bits 7:4 are the revision, 1 from release 1.1 on, so ID reads
+  0x5544_C01n (n the lane count) where 1.0 read 0x5544_C00n.
+- Nothing else changes at the ports or in the registers.
+
+For the integrator, the ports, pins and their order, the outline, the supply
+pins and the port budgets are those of release 1.0. The hand-off views are
+rebuilt from the ECO layout and are listed in ``handoff/MANIFEST.rst``, with
+the manifest of 1.0 kept in ``handoff/1.0/``. They gain a timing model of
+the scan shift mode at SS, TT and FF.
+
+What it contains beside release 1.0:
+
+- The RTL, model and bench changes as patches in ``eco/eco1/``, applied by
+  ``make eco1-copy`` to a copy under ``build/eco1``. The bench has directed
+  cases for the count (300 highlights with 44 dropped, a frame with none,
+  saturation in a 1,024 x 260 frame, a read in the cycle that the count
+  changes, each reset alone) and for a kernel write after output row 0 of a
+  back-to-back frame took its first correction sample, which release 1.0
+  left unasserted.
+- The ECO (``make eco1``): the edit computed from the two syntheses with
+  solver proofs, the layout stage that adds 399 cells and removes 109
+  without moving any start cell, and its own sign-off configuration
+  (``signoff/dibber_udc_eco1.toml``) with the frozen table and the ECO's
+  targets. ``make signoff-eco1`` runs the whole sign-off and the project's
+  own checks on the ECO layout.
+- Findings of the release 1.0 review: the netlist of a layout's DEF now
+  comes from laypnr, and the steps that stay with the open tools are named
+  with the lines where laypnr's figures differed (``tools/README.rst``). The
+  power reports no longer carry the time of their copy, and the manifest
+  names each file that does not repeat (the GDS's time stamps, the SPEF
+  date line) with a digest that leaves the stamp out. The worst-path table
+  gives the worst functional paths beside the scan input arc.
+
+What waits for a later release:
+
+- Sign-off mutants 17 and 92 still survive the bench, as in 1.0 (92 is
+  proved equal at the outputs).
+- A raw reset edge within picoseconds of a clock edge, and the GDS's empty
+  SRAM cells, as in 1.0.
+- The late kernel write is asserted at one moment, 14 beats into output
+  row 0, and not swept closer to the first sample.
+- eqcheck leaves the ECO layout's netlist undecided; the sign-off command's
+  equiv and rtl checks hold it to the patched synthesis and RTL.
+- The half-rate run is at 47.9% of the workload against 50%.
+
 Release 1.0
 -----------
 

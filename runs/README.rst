@@ -29,6 +29,8 @@ Run                          Stage      Cells  WNS (ps)   TNS (ps) Hold   Overfl
                                                                                            standard cells)
 `release`_ (185ca75)         final      57,157 +7.0 (s/o) 0        +10.3  0         0      21,255 (8,873 in
                                                                                            standard cells)
+`eco1`_ (d958bbb)            ECO, final 57,447 +5.8 (s/o) 0        +10.3  0         0      21,299 (8,917 in
+                                                                                           standard cells)
 ============================ ========== ====== ========== ======== ====== ========= ====== =================
 
 .. _synth_full_rtl: synth_full_rtl.rst
@@ -41,3 +43,4 @@ Run                          Stage      Cells  WNS (ps)   TNS (ps) Hold   Overfl
 .. _gated_rvt: gated_rvt.rst
 .. _gated_slvt: gated_slvt.rst
 .. _release: release.rst
+.. _eco1: eco1.rst
