@@ -142,6 +142,13 @@ Repair without swaps or clones              setup -12 ps at SS (flow) on the dro
                                             new cells, which gave +12.6 ps
 =========================================== ===========================================================
 
+Each check of the stage was seen to fail on a bad input. The start check
+refuses the ECO's own ``6_final.def`` in place of the release one, the
+solver turned down 72 of the 241 pairs of nets that simulation had matched,
+``make scan-sim`` failed on the layout with tied-low test
+enables, and ``flow/eco/frozen_except.py`` stops on a configuration without
+an except list.
+
 What was not done
 -----------------
 
