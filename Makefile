@@ -98,7 +98,7 @@ signoff-eco1: eco1 eco1-image
 	$(MAKE) reset-fanout RESET_NETLISTS="$(ECO1_LAYOUT)/6_final.v build/eco1/synth/$(TOP).v" \
 	    RESET_DESIGN=build/eco1/src/design.json RESET_DIR=build/eco1/dft/resets || status=1; \
 	$(MAKE) eqcheck-eco1 || status=1; \
-	$(MAKE) paths RECORDS_RESULTS=$(ECO1_LAYOUT) PATHS_OUT=runs/paths_eco1.rst || status=1; \
+	$(MAKE) paths RECORDS_RESULTS=$(ECO1_LAYOUT) PATHS_OUT=runs/paths_eco1.rst PATHS_DESIGN=$(TOP)_eco1 || status=1; \
 	$(MAKE) density-image RECORDS_RESULTS=$(ECO1_LAYOUT) DENSITY_OUT=runs/layout_density_eco1.png || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status

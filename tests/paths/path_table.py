@@ -115,14 +115,15 @@ def number(text, path, line):
         raise ReportError(f"{path}:{line}: {text!r} is not a number")
 
 
-def read_signoff(path):
+def read_signoff(path, design):
     figures = {}
     with open(path, newline="") as handle:
         for row in csv.DictReader(handle):
-            figures[row["figure"]] = float(row["value"])
+            if row["name"] == design:
+                figures[row["figure"]] = float(row["value"])
     missing = [name for name in SIGNOFF_FIGURES.values() if name not in figures]
     if missing:
-        raise ReportError(f"{path}: no {', '.join(missing)}")
+        raise ReportError(f"{path}: no {', '.join(missing)} for {design}")
     return figures
 
 
@@ -156,6 +157,7 @@ def main():
     parser.add_argument("--setup-count", type=int, default=10)
     parser.add_argument("--hold-count", type=int, default=5)
     parser.add_argument("--signoff", required=True, help="figures of the last recorded sign-off run")
+    parser.add_argument("--design", default="dibber_udc", help="the configuration's name in those figures")
     parser.add_argument("--run", required=True, help="the layout and run, in words")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -167,7 +169,7 @@ def main():
                       "min": read_report(args.functional_hold, "min", args.hold_count)}
         check_functional(args.functional_setup, functional["max"][2])
         check_functional(args.functional_hold, functional["min"][2])
-        signoff = read_signoff(args.signoff)
+        signoff = read_signoff(args.signoff, args.design)
     except (ReportError, OSError, KeyError, ValueError) as error:
         print(f"paths: {error}", file=sys.stderr)
         return 1

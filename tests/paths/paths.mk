@@ -6,7 +6,8 @@
 #                        scan path among the functional ones, each of which must fail
 # RECORDS_RESULTS points at another layout's results and RECORDS_RUN names it.
 # PATHS_OUT is the table's file, DENSITY_OUT the picture's, and PATHS_SIGNOFF
-# the sign-off figures that the table is held against.
+# and PATHS_DESIGN the recorded sign-off figures that the table is held
+# against.
 
 RECORDS_DIR      := build/records
 RECORDS_RESULTS  ?= build/flow/results/asap7/dibber_udc/base
@@ -68,7 +69,8 @@ $(RECORDS_DIR)/paths/%.tsv $(RECORDS_DIR)/functional/%.tsv: $(RECORDS_LAYOUT)/6_
 PATHS_OUT     ?= runs/paths_final.rst
 DENSITY_OUT   ?= runs/layout_density.png
 PATHS_SIGNOFF ?= runs/signoff.csv
-PATHS_TABLE = python3 tests/paths/path_table.py --signoff $(PATHS_SIGNOFF) \
+PATHS_DESIGN  ?= dibber_udc
+PATHS_TABLE = python3 tests/paths/path_table.py --signoff $(PATHS_SIGNOFF) --design $(PATHS_DESIGN) \
 	--setup-count $(paths_count_SS) --hold-count $(paths_count_FF)
 PATHS_LISTS = $(foreach list,paths functional,$(RECORDS_DIR)/$(list)/SS.tsv $(RECORDS_DIR)/$(list)/FF.tsv)
 # $(1) setup, $(2) hold, $(3) functional setup, $(4) functional hold
