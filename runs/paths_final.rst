@@ -1,7 +1,7 @@
 Worst paths of the final layout
 ===============================
 
-Written by ``make paths`` on 2026-12-23 14:18 UTC from
+Written by ``make paths`` on 2026-12-23 19:17 UTC from
 build/flow/results/asap7/dibber_udc/base/6_final.def. The timer read the
 routed DEF, the flow's extracted SPEF of each corner, the functional mode's
 constraints with propagated clocks and on-chip variation, and the ASAP7
