@@ -31,6 +31,8 @@ Run                          Stage      Cells  WNS (ps)   TNS (ps) Hold   Overfl
                                                                                            standard cells)
 `eco1`_ (d958bbb)            ECO, final 57,447 +5.8 (s/o) 0        +10.3  0         0      21,299 (8,917 in
                                                                                            standard cells)
+`release_1_1`_ (2984449)     ECO, final 57,447 +5.8 (s/o) 0        +10.3  0         0      21,299 (8,917 in
+                                                                                           standard cells)
 ============================ ========== ====== ========== ======== ====== ========= ====== =================
 
 .. _synth_full_rtl: synth_full_rtl.rst
@@ -44,3 +46,4 @@ Run                          Stage      Cells  WNS (ps)   TNS (ps) Hold   Overfl
 .. _gated_slvt: gated_slvt.rst
 .. _release: release.rst
 .. _eco1: eco1.rst
+.. _release_1_1: release_1_1.rst
