@@ -139,5 +139,8 @@ What was not run
 
 The ECO layout's netlist is held to the patched synthesis by the sign-off
 command's equiv check, which passed in both whole runs; eqcheck proved only
-the patched synthesis against the patched RTL. CI was not run on this
-commit before the stop.
+the patched synthesis against the patched RTL.
+
+``.ci/run`` ran on a clean clone of 66c341b, with ``env -i`` and an empty
+``HOME``: 17 passed, 0 failed, in 21 minutes, the ECO's bench (80 s),
+layout (127 s) and equivalence (84 s) among them.
