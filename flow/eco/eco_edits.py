@@ -22,7 +22,6 @@ Usage: eco_edits.py OLD_SYNTH NEW_SYNTH ROUTED LIBERTY_DIR EDITS REPORT [MODULE_
 import random
 import re
 import sys
-from collections import Counter
 
 sys.path.insert(0, __import__("os").path.dirname(__file__))
 from cells import compile_function, read_functions

@@ -152,7 +152,7 @@ proc distance_between {a b} {
     return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
-proc pin_centre {iterm dbu} {
+proc pin_centre {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
@@ -177,7 +177,7 @@ for {set pass 0} {$pass < 20 && [llength $unplaced] > 0} {incr pass} {
                 if {$other_inst eq $inst || ![$other_inst isPlaced]} {
                     continue
                 }
-                lassign [pin_centre $other $dbu] px py
+                lassign [pin_centre $other] px py
                 set x [expr {$x + $px}]
                 set y [expr {$y + $py}]
                 incr count
@@ -301,7 +301,7 @@ foreach request $clock_requests {
         if {$driver eq "NULL"} {
             continue
         }
-        set point [pin_centre $driver $dbu]
+        set point [pin_centre $driver]
         set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
         if {$best eq "NULL" || $distance < $best_distance} {
             set best $driver
@@ -398,23 +398,19 @@ proc next_scan_input {net} {
 # Scan
 # New flops become scan flops on the scan enable net of the nearest flop of
 # their clock domain, and go into that flop's chain right after it.
+# Clock domain of a pin, as the scan stitch finds it. The proc is a copy of
+# the stitch's own, since the released layout scripts stay as they are.
 proc clock_root {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
-            }
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
         }
         set driver "NULL"
         foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} {
-                set driver $other
-            }
+            if {[$other isOutputSignal]} { set driver $other }
         }
-        if {$driver eq "NULL"} {
-            return ""
-        }
+        if {$driver eq "NULL"} { return "" }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
         if {[string match ICG* $master]} {
@@ -569,8 +565,7 @@ dict for {name -} $touched {
         }
     }
     if {$driver eq "NULL" || [dict exists $new_names [[$driver getInst] getName]] || $old_loads == 0
-        || [llength $new_loads] == 0 || [string match ICG* [[[$driver getInst] getMaster] getName]]
-        || [regexp {^(SE|SI|CLK)$} [[lindex [$net getITerms] 0] getMTerm]]} {
+        || [llength $new_loads] == 0 || [string match ICG* [[[$driver getInst] getMaster] getName]]} {
         continue
     }
     if {[string match clknet* $name] || $net eq [$block findNet scan_en]} {
@@ -614,24 +609,17 @@ unset_dont_touch $held_cells
 unset_dont_touch $held_nets
 
 # Start cells keep their kind and place
-# The repair sizes the driver of a net that it buffers even where the driver
-# is held, so such a start cell gets its own master and place back.
-set reverted 0
+# They are locked and held through the repair, so any change is a fault.
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $start $name]} {
         continue
     }
-    lassign [dict get $start $name] master_name location orient
+    lassign [dict get $start $name] master_name location
     if {$master_name ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
-        puts "  start cell $name: [[$inst getMaster] getName] at [$inst getLocation] back to $master_name at $location"
-        $inst swapMaster [$db findMaster $master_name]
-        $inst setOrient $orient
-        $inst setLocation {*}$location
-        incr reverted
+        utl::error FLW 948 "The repair changed start cell $name to [[$inst getMaster] getName] at [$inst getLocation]."
     }
 }
-puts "Start cells given their own master and place back: $reverted"
 
 # New cells of the repair
 set added {}
