@@ -144,3 +144,8 @@ the patched synthesis against the patched RTL.
 ``.ci/run`` ran on a clean clone of 66c341b, with ``env -i`` and an empty
 ``HOME``: 17 passed, 0 failed, in 21 minutes, the ECO's bench (80 s),
 layout (127 s) and equivalence (84 s) among them.
+
+After the run, d3474b3 turned the ECO stage's restore of a changed start
+cell into a stop, since none had changed, and took out dead code. ``make
+final`` and ``make eco1`` on it gave the same two DEFs again (7f0a4c72... and
+2272f741...).
