@@ -19,6 +19,8 @@ Usage: eco_edits.py OLD_SYNTH NEW_SYNTH ROUTED LIBERTY_DIR EDITS REPORT [MODULE_
 ("" for the top)
 """
 
+import fnmatch
+import os
 import random
 import re
 import sys
@@ -34,7 +36,13 @@ BLOCK = 2048
 DENSITIES = ((1, "and"), (2, "and"), (3, "and"), (5, "and"), (2, "or"), (3, "or"), (5, "or"), (1, "and"))
 WIDTH = BLOCK * len(DENSITIES)
 MASK = (1 << WIDTH) - 1
-PREFIX = "eco1_"
+PREFIX = os.environ.get("ECO_PREFIX", "eco1_")
+
+# Register pins rebuilt from the new netlist whatever their function, and
+# new cells (such as metal-programmable ties) that are always added as they
+# are, with nothing in their fan-out matched to a routed net
+FORCED_PINS = os.environ.get("ECO_FORCE_PINS", "").split()
+FRESH_CELLS = os.environ.get("ECO_FRESH_CELLS", "").split()
 SCAN_FLOP = "SDFHx1_ASAP7_75t_R"
 
 
@@ -126,6 +134,33 @@ def cone_nets(netlist, roots):
     return nets
 
 
+def fresh_fanout(netlist, nets):
+    """Nets among the given ones that a fresh cell drives, directly or
+    through combinational gates."""
+    if not FRESH_CELLS:
+        return set()
+    fresh = set()
+    for net in nets:
+        stack = [net]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen or re.match(r"\d+'", current):
+                continue
+            seen.add(current)
+            driver = netlist.drivers.get(current)
+            if driver is None or driver[0] is None:
+                continue
+            master, pins = netlist.insts[driver[0]]
+            if any(fnmatch.fnmatchcase(driver[0].lstrip("\\"), pattern) for pattern in FRESH_CELLS):
+                fresh.add(net)
+                break
+            if is_register(master) or master.startswith("fake"):
+                continue
+            stack.extend(n for p, n in pins.items() if not netlist.is_output_pin(master, p))
+    return fresh
+
+
 def main():
     old_path, new_path, routed_path, liberty_dir, edits_path, report_path = sys.argv[1:7]
     module_paths = set(sys.argv[7:])
@@ -159,7 +194,11 @@ def main():
     candidates = sorted(r for r in new_registers if r in old_registers and module_path(r) in module_paths
                         and old.register_signature(r, old_signature) != new.register_signature(r, new_signature))
     proved, undecided = differing_pins(old, new, candidates)
-    changed_pins = sorted(simulated | proved | undecided)
+    forced = {(r, pin) for r in new_registers if r in old_registers for pin in ("D", "CLK")
+              if any(fnmatch.fnmatchcase("%s/%s" % (r.lstrip("\\"), pin), pattern) for pattern in FORCED_PINS)}
+    if FORCED_PINS and not forced:
+        sys.exit("eco_edits: no register pin matches %s" % FORCED_PINS)
+    changed_pins = sorted(simulated | proved | undecided | forced)
     changed = sorted({register for register, pin in changed_pins})
     for register in changed:
         if register not in routed.insts:
@@ -169,6 +208,7 @@ def main():
     roots = [new.insts[r][1][pin] for r in added for pin in ("D", "CLK")]
     roots += [new.insts[r][1][pin] for r, pin in changed_pins]
     needed = cone_nets(new, roots)
+    fresh = fresh_fanout(new, needed)
     routed_simulation = Simulation(routed, functions)
     by_value = {}
     gate_outputs = {}
@@ -189,6 +229,8 @@ def main():
     for net in needed:
         driver = new.drivers.get(net)
         if driver is None or driver[0] is None or is_register(new.insts[driver[0]][0]):
+            continue
+        if net in fresh:
             continue
         table = gate_outputs if is_clock_gate(new.insts[driver[0]][0]) else by_value
         for candidate in table.get(new_simulation.value(net), [])[:4]:
@@ -333,6 +375,9 @@ def main():
         handle.write("registers added %d\n" % len(added))
         handle.write("registers changed %d, pins %d (random values %d, solver %d of %d registers compared, undecided %d)\n"
                      % (len(changed), len(changed_pins), len(simulated), len(proved), len(candidates), len(undecided)))
+        if FORCED_PINS:
+            handle.write("register pins rebuilt whatever their function %d, nets fed by fresh cells %d\n"
+                         % (len(forced), len(fresh)))
         for register, pin in changed_pins:
             handle.write("  changed %s %s\n" % (register, pin))
         handle.write("nets of the new cones %d, found in the routed netlist %d (solver %d of %d pairs)\n"

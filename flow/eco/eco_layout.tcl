@@ -16,6 +16,18 @@ set dbu [$block getDbUnitsPerMicron]
 set reports $::env(REPORTS_DIR)
 set results $::env(RESULTS_DIR)
 
+# Names of this ECO's cells, nets and reports, and the nets that its repair
+# may change besides the touched ones
+proc eco_setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+set prefix [eco_setting ECO_PREFIX eco1_]
+set free_nets [eco_setting ECO_FREE_NETS eco1_*]
+set held_patterns [eco_setting ECO_HELD_CELLS ""]
+
 # Start state
 set start [dict create]
 foreach inst [$block getInsts] {
@@ -27,7 +39,7 @@ puts "ECO start: [dict size $start] instances"
 # Fillers are taken out and put back where no new cell stands
 set fillers {}
 foreach inst [$block getInsts] {
-    if {[string match FILLER_* [$inst getName]]} {
+    if {[string match [eco_setting ECO_FILLERS FILLER_*] [$inst getName]]} {
         lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     }
 }
@@ -323,7 +335,7 @@ dict for {leaf_driver_name pins} $groups {
             set parent [$iterm getNet]
         }
     }
-    set buffer_name eco1_clock_buffer_$clock_buffers
+    set buffer_name ${prefix}clock_buffer_$clock_buffers
     set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $buffer_name]
     set net [odb::dbNet_create $block ${buffer_name}_net]
     $net setSigType CLOCK
@@ -496,7 +508,7 @@ dict for {root flops} $new_flops {
     # The new flops take the scan enable through a buffer of their own, so
     # the anchor's enable net gains one load
     set enable_buffer [odb::dbInst_create $block [$db findMaster $::env(ECO_ISOLATION_BUFFER)] \
-        eco1_scan_enable_buffer_[llength $enable_buffers]]
+        ${prefix}scan_enable_buffer_[llength $enable_buffers]]
     set enable_net [odb::dbNet_create $block [$enable_buffer getName]_net]
     [$enable_buffer findITerm A] connect $scan_enable
     [$enable_buffer findITerm Y] connect $enable_net
@@ -522,6 +534,11 @@ dict for {root flops} $new_flops {
     $next connect $previous
     dict set touched [$scan_enable getName] 1
     puts "Scan: [llength $order] new flops of $root after [$anchor getName], before [[$next getInst] getName]"
+}
+
+# Spares
+if {[eco_setting ECO_SPARES_TCL ""] ne ""} {
+    source $::env(ECO_SPARES_TCL)
 }
 
 # Legal places
@@ -558,6 +575,8 @@ dict for {name -} $touched {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver $iterm
+        } elseif {[string match spare_* [[$iterm getInst] getName]]} {
+            continue
         } elseif {[dict exists $new_names [[$iterm getInst] getName]] && ![string match {*\[*} [[$iterm getInst] getName]]} {
             lappend new_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         } else {
@@ -571,7 +590,7 @@ dict for {name -} $touched {
     if {[string match clknet* $name] || $net eq [$block findNet scan_en]} {
         continue
     }
-    set buffer_name eco1_isolation_$isolated
+    set buffer_name ${prefix}isolation_$isolated
     insert_buffer -buffer_cell $::env(ECO_ISOLATION_BUFFER) -load_pins [get_pins $new_loads] \
         -buffer_name $buffer_name -net_name ${buffer_name}_net
     incr isolated
@@ -586,14 +605,31 @@ foreach inst [$block getInsts] {
 }
 set held_cells {}
 foreach cell [get_cells *] {
-    if {[dict exists $start [[sta::sta_to_db_inst $cell] getName]]} {
+    set name [[sta::sta_to_db_inst $cell] getName]
+    if {[dict exists $start $name]} {
         lappend held_cells $cell
+    } else {
+        foreach pattern $held_patterns {
+            if {[string match $pattern $name]} {
+                lappend held_cells $cell
+                break
+            }
+        }
     }
 }
 set held_nets {}
 foreach net [get_nets *] {
     set name [[sta::sta_to_db_net $net] getName]
-    if {![dict exists $touched $name] && ![string match eco1_* $name]} {
+    if {[dict exists $touched $name]} {
+        continue
+    }
+    set free 0
+    foreach pattern $free_nets {
+        if {[string match $pattern $name]} {
+            set free 1
+        }
+    }
+    if {!$free} {
         lappend held_nets $net
     }
 }
@@ -669,7 +705,7 @@ foreach filler $fillers {
         incr restored
     }
 }
-filler_placement -prefix ECO1_FILLER_ $::env(FILL_CELLS)
+filler_placement -prefix [string toupper $prefix]FILLER_ $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 puts "Fillers put back: $restored of [llength $fillers]"
@@ -689,17 +725,17 @@ dict for {name -} $touched {
 }
 puts "Nets routed again: $cut of [dict size $touched] touched"
 global_route -end_incremental
-detailed_route -output_drc $reports/eco1_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/${prefix}drc.rpt -droute_end_iter 64 -verbose 1
 
 # Record of the new cells, nets and chains
-set record [open $reports/eco1_cells.txt w]
+set record [open $reports/${prefix}cells.txt w]
 foreach inst $added {
     lassign [$inst getLocation] x y
     puts $record [format "%s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
         [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 close $record
-set record [open $reports/eco1_nets.txt w]
+set record [open $reports/${prefix}nets.txt w]
 foreach name [lsort [dict keys $touched]] {
     puts $record $name
 }
