@@ -28,6 +28,7 @@ include tools/handoff.mk
 include tests/handoff/handoff.mk
 include tests/mutant_equiv/mutant_equiv.mk
 include tests/clocktree/clocktree.mk
+include tests/spares/spares.mk
 include tools/route.mk
 include eco/eco1.mk
 include tools/eco.mk
