@@ -29,6 +29,7 @@ include tests/handoff/handoff.mk
 include tests/mutant_equiv/mutant_equiv.mk
 include tests/clocktree/clocktree.mk
 include tests/spares/spares.mk
+include tests/revision/revision.mk
 include tools/route.mk
 include eco/eco1.mk
 include tools/eco.mk
