@@ -33,6 +33,7 @@ include tests/revision/revision.mk
 include tools/route.mk
 include eco/eco1.mk
 include tools/eco.mk
+include eco/eco2.mk
 
 # Placed layout checks, on the DEF that the placement report writes
 PLACED_DEF ?= build/flow/results/asap7/$(TOP)/base/3_place.def
