@@ -42,3 +42,26 @@ $(ECO1_SYNTH_NETLIST): tools/synth.tcl flow/constraints/func.sdc build/eco1/src/
 	    || { tail -n 30 $(ECO1_SYNTH_DIR)/synth.log; exit 1; }
 	grep -h 'FLOW-040\|PROOF-001' $(ECO1_SYNTH_DIR)/synth.log >> $(ECO1_SYNTH_DIR)/reports/summary.txt
 	cat $(ECO1_SYNTH_DIR)/reports/summary.txt
+
+# Release 1.2's patched copy. Its revision ties keep their nets, each read
+# only by its own bit of the read data register, which the synthesis is
+# checked for.
+ECO2_SYNTH_DIR       := build/eco2/synth
+ECO2_SYNTH_NETLIST   := $(ECO2_SYNTH_DIR)/dibber_udc.v
+ECO2_SYNTH_KEEP_NETS := u_regs.u_revision_bit_*.value
+
+.PHONY: eco2-synth
+
+eco2-synth: $(ECO2_SYNTH_NETLIST)
+
+$(ECO2_SYNTH_NETLIST): tools/synth.tcl flow/constraints/func.sdc build/eco2/src/patched.stamp eco/eco2/revision_ties.py
+	rm -rf $(ECO2_SYNTH_DIR)/hints $(ECO2_SYNTH_DIR)/reports
+	mkdir -p $(ECO2_SYNTH_DIR)
+	SYNTH_RTL_DIR=build/eco2/src/rtl SYNTH_KEEP_NETS='$(ECO2_SYNTH_KEEP_NETS)' TMPDIR=/tmp \
+	    gatesyn tools/synth.tcl $(ECO2_SYNTH_DIR) > $(ECO2_SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 30 $(ECO2_SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040\|PROOF-001' $(ECO2_SYNTH_DIR)/synth.log >> $(ECO2_SYNTH_DIR)/reports/summary.txt
+	cat $(ECO2_SYNTH_DIR)/reports/summary.txt
+	python3 eco/eco2/revision_ties.py $@ $(FLOW_HOME)/platforms/asap7/lib/NLDM > $(ECO2_SYNTH_DIR)/reports/revision_ties.txt \
+	    || { cat $(ECO2_SYNTH_DIR)/reports/revision_ties.txt; rm -f $@; exit 1; }
+	cat $(ECO2_SYNTH_DIR)/reports/revision_ties.txt

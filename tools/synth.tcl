@@ -58,6 +58,17 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Kept nets
+# SYNTH_KEEP_NETS names nets, such as the outputs of the revision tie cells,
+# that keep their names, drive only the loads that the RTL gives them and get
+# no buffers. Nothing else holds an instantiated tie cell to its own readers,
+# and a metal-only change that moves one revision bit needs that net whole.
+if {[info exists ::env(SYNTH_KEEP_NETS)] && $::env(SYNTH_KEEP_NETS) ne ""} {
+    set kept_nets [get_nets $::env(SYNTH_KEEP_NETS)]
+    if {[llength $kept_nets] == 0} { error "SYNTH_KEEP_NETS matches no net: $::env(SYNTH_KEEP_NETS)" }
+    set_dont_touch $kept_nets
+}
+
 # Clock gating
 # A gate serves at least 16 register bits. With a gate for every enable, the
 # 2,000 gates needed a clock tree above them that ran at the full rate and
