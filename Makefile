@@ -34,6 +34,7 @@ include tools/route.mk
 include eco/eco1.mk
 include tools/eco.mk
 include eco/eco2.mk
+include tools/eqcheck_eco2.mk
 
 # Placed layout checks, on the DEF that the placement report writes
 PLACED_DEF ?= build/flow/results/asap7/$(TOP)/base/3_place.def
