@@ -90,8 +90,8 @@ Offset Name          Access Reset        Fields
 0x020  BLEND         RW     0x0000_0000  7:0 WEIGHT (U0.8)
 0x024  HL_COUNT      RO     0x0000_0000  8:0, records in the last closed highlight list
 0x028  FRAME_COUNT   RO     0x0000_0000  15:0, output frames completed, wrapping
-0x02C  ID            RO     0x5544_C01n  3:0 KERNEL_LANES (n), 7:4 REVISION (1 from release 1.1,
-                                         0 in 1.0), 31:8 0x5544_C0
+0x02C  ID            RO     0x5544_C02n  3:0 KERNEL_LANES (n), 7:4 REVISION (2 from release 1.2,
+                                         1 in 1.1, 0 in 1.0), 31:8 0x5544_C0
 0x030  HL_DROPPED    RO     0x0000_0000  15:0 DROPPED, highlights dropped from the last closed
                                          list, saturating at 0xFFFF (from release 1.1)
 ====== ============= ====== ============ ======================================================
@@ -105,9 +105,16 @@ The geometry is in range when WIDTH is 32 to 1,024 and HEIGHT is 32 to 4,094.
 While ENABLE is 1 with a geometry out of range the core stays stopped and
 CONFIG_ERROR reads 1.
 
-ID reads 0x5544_C00n in release 1.0 and 0x5544_C01n from release 1.1, so
-software tells the releases apart by REVISION. A 1.0 block answers a read of
-0x030 with SLVERR.
+ID reads 0x5544_C00n in release 1.0, 0x5544_C01n in release 1.1 and
+0x5544_C02n from release 1.2, so software tells the releases apart by
+REVISION. A 1.0 block answers a read of 0x030 with SLVERR.
+
+From release 1.2 each of the four REVISION bits is set by a tie cell of its
+own, with a tie cell of the other value beside it in the layout. Release 1.2
+is a new base-layer revision and reads 2. A later revision that changes only
+metal layers moves each bit that has to change onto its other tie, so the
+first such revision reads 3, the next 4, and so on, all on the base layers
+of release 1.2.
 
 Highlight counts
 ----------------

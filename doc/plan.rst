@@ -39,7 +39,9 @@ The stream units from input to output form ``udc_pixel_path``, and the
 highlight store, kernel engine and banks form ``udc_correction``. SRAMs, clock
 gates and reset synchronizers sit behind the wrappers
 ``udc_sram_256x64``, ``udc_sram_256x128``, ``udc_sram_64x256``,
-``udc_sram_128x64_2p``, ``udc_clock_gate`` and ``udc_reset_sync``.
+``udc_sram_128x64_2p``, ``udc_clock_gate`` and ``udc_reset_sync``. From
+release 1.2 the four tie cells that set the ID register's REVISION field sit
+behind ``udc_tie_cell`` in the register slave.
 
 Image geometry
 --------------
