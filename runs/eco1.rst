@@ -66,6 +66,17 @@ pins changed lose their wires.
     Nets routed again: 85 of 669 touched
     [INFO DRT-0199]   Number of violations = 0.
 
+The ``Nets routed again`` line counts the touched nets that still had a wire
+when the stage cut them. Of the 669, 400 are new nets without a wire, and 269
+are release nets, 184 of which had lost theirs already to the isolation
+buffers and the repair (the GRT-1347 warnings in the stage's log), so the
+router wired every touched net. The sign-off's ``nets_rerouted`` of 862
+counts the nets whose wiring on some layer differs between the 1.0 and the
+1.1 DEF, which a net-by-net comparison of the two splits into 265 of those
+269 release nets (four came out as before), 399 new nets (the repair took
+out ``eco1_scan_enable_buffer_1`` and its net), the 109 nets that went with
+the removed cells and 89 untouched neighbours that the detailed router moved.
+
 =============================== ================= ======================
 Figure                          Release 1.0       ECO layout
 =============================== ================= ======================
