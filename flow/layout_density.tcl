@@ -22,6 +22,7 @@ set die_height [expr {[$die dy] / $micron}]
 # Instances
 set macros {}
 set gates {}
+set spares {}
 set cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -29,7 +30,9 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
         incr cells
-        if {[string match ICG* [$master getName]]} {
+        if {[string match spare_* [$inst getName]]} {
+            lappend spares $inst
+        } elseif {[string match ICG* [$master getName]]} {
             lappend gates $inst
         }
     }
@@ -65,6 +68,11 @@ foreach inst $gates {
     gui::highlight_inst [$inst getName] 3
 }
 
+# Spare cells in cyan, group 2
+foreach inst $spares {
+    gui::highlight_inst [$inst getName] 2
+}
+
 # Caption and legend below the die, and room for the heat map's scale to
 # the right of it
 set entries [list \
@@ -73,6 +81,9 @@ set entries [list \
     white "Colour scale: standard-cell area over each $bin x $bin um bin of the core, in percent (taps, fill and decap left out)" \
     magenta "\u25a0 Clock gate ([llength $gates] ICG cells), drawn at its placed size" \
     white "Hatched outline: macro, named by its instance"]
+if {[llength $spares] > 0} {
+    lappend entries cyan "\u25a0 Spare cell ([llength $spares] cells in clusters), drawn at its placed size"
+}
 foreach region [$block getRegions] {
     lappend entries white "Grey area: placement region [$region getName]"
 }
