@@ -965,7 +965,14 @@ def main():
                                 for _, cx, cy in [centres[name]]
                                 for distance in [abs(cx - x) + abs(cy - y)])
             if not candidates:
-                misses.append('bit %d: no unconnected tie of value %d in the layout' % (bit, other))
+                designated = [name for name in netlist.insts if name.endswith(ALTERNATE_NAME % bit)]
+                if not designated:
+                    why = 'no %s in the netlist' % (ALTERNATE_NAME % bit)
+                elif designated[0] in spares:
+                    why = '%s holds %d' % (designated[0], spares[designated[0]])
+                else:
+                    why = '%s is not an unconnected tie' % designated[0]
+                misses.append('bit %d: no unconnected tie of value %d in the layout (%s)' % (bit, other, why))
             else:
                 _, _, distance, name = candidates[0]
                 row[4], row[5] = name, '%.2f' % distance
