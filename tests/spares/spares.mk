@@ -22,11 +22,18 @@ spare-distance:
 	$(SPARE_CHECK) $(SPARE_DEF) --report $(SPARE_DIR)/spare_distance.txt
 
 # Each bad layout must fail on the distance rule for the registers that its
-# maker lists, not on an unread line or an untraced clock.
-spare-distance-bad: spare-distance
+# maker lists, not on an unread line or an untraced clock. The bad layouts are
+# checked even where the good one fails, so that one run shows both.
+spare-distance-bad:
+	test -s $(SPARE_DEF) || { echo "No layout at $(SPARE_DEF)"; exit 1; }
 	mkdir -p $(SPARE_DIR)/bad
 	python3 tests/spares/bad_layouts.py make $(SPARE_DEF) $(SPARE_DIR)/bad --lef-dir $(SPARE_LEFS)
 	status=0; \
+	if $(SPARE_CHECK) $(SPARE_DEF) --report $(SPARE_DIR)/spare_distance.txt > $(SPARE_DIR)/spare_distance.log; then \
+	    echo "$(SPARE_DEF) passes the spare distance check"; \
+	else \
+	    echo "$(SPARE_DEF) fails the spare distance check:"; grep -E '^(ERROR|FAIL)' $(SPARE_DIR)/spare_distance.log; status=1; \
+	fi; \
 	for bad in $(SPARE_BAD); do \
 	    if $(SPARE_CHECK) $(SPARE_DIR)/bad/$$bad.def --report $(SPARE_DIR)/bad/$$bad.txt > $(SPARE_DIR)/bad/$$bad.log; then \
 	        echo "$$bad.def passed the spare distance check"; status=1; \
