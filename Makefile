@@ -32,6 +32,7 @@ include tests/spares/spares.mk
 include tests/revision/revision.mk
 include tools/route.mk
 include eco/eco1.mk
+include eco/eco2_plan.mk
 include tools/eco.mk
 include eco/eco2.mk
 include tools/eqcheck_eco2.mk

@@ -1,0 +1,23 @@
+# Release 1.2: spare cluster sites on the release 1.1 layout
+#
+#   make spare-plan   build/eco2/plan/spare_sites.txt, one line a cluster, and
+#                     build/eco2/plan/spare_plan.txt, its derivation and cost
+
+SPARE_PLAN_DIR    := build/eco2/plan
+SPARE_PLAN_DEF    := build/eco1/flow/results/asap7/$(TOP)/base/6_final.def
+SPARE_PLAN_POWER  := handoff/power_idle.rpt
+SPARE_PLAN_OUTPUT := $(SPARE_PLAN_DIR)/spare_sites.txt $(SPARE_PLAN_DIR)/spare_plan.txt
+
+# Utilization of the release 1.1 layout as its run record states it; the
+# plan fails if its own measure of the DEF gives another figure.
+SPARE_PLAN_UTILIZATION := 69.4
+
+.PHONY: spare-plan
+
+spare-plan: $(SPARE_PLAN_OUTPUT)
+
+$(SPARE_PLAN_OUTPUT) &: flow/eco/spare_plan.py $(SPARE_PLAN_DEF) $(SPARE_PLAN_POWER)
+	mkdir -p $(SPARE_PLAN_DIR)
+	python3 flow/eco/spare_plan.py $(SPARE_PLAN_DEF) $(FLOW_HOME)/platforms/asap7/lef $(SPARE_PLAN_OUTPUT) \
+	    --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --power-report $(SPARE_PLAN_POWER) \
+	    --utilization $(SPARE_PLAN_UTILIZATION)
