@@ -41,7 +41,6 @@ LOGIC = [
 ]
 FLOP_MASTER = "SDFHx1_ASAP7_75t_R"
 GATE_MASTER = "ICGx1_ASAP7_75t_R"
-CLOCK_MASTER = "BUFx4_ASAP7_75t_SL"
 TIE_MASTERS = ("TIELOx1_ASAP7_75t_R", "TIEHIx1_ASAP7_75t_R")
 SPARSE_FLOPS = 2
 DENSE_FLOPS = 4
@@ -54,8 +53,10 @@ def fail(message):
     sys.exit(f"spare_plan: {message}")
 
 
-def cluster_cells(flops):
-    cells = [(FLOP_MASTER, flops), (GATE_MASTER, 1), (CLOCK_MASTER, 1)]
+# Each cluster has one flop more than its spares, which holds the gate's
+# enable low from the first edge.
+def cluster_cells(flops, clock_cell):
+    cells = [(FLOP_MASTER, flops + 1), (GATE_MASTER, 1), (clock_cell, 1)]
     cells += [(master, count) for _, master, count in LOGIC]
     cells += [(master, 1) for master in TIE_MASTERS]
     return cells
@@ -619,6 +620,7 @@ def main():
     parser.add_argument("sites_out")
     parser.add_argument("report_out")
     parser.add_argument("--liberty-dir")
+    parser.add_argument("--clock-cell", default="BUFx4_ASAP7_75t_SL")
     parser.add_argument("--power-report")
     parser.add_argument("--utilization", type=float)
     arguments = parser.parse_args()
@@ -647,8 +649,8 @@ def main():
         fail(f"{len(untraced)} registers trace to no known clock port, first {untraced[0]}")
 
     sites = Sites(design, macros)
-    mix_dense = cluster_cells(DENSE_FLOPS)
-    mix_sparse = cluster_cells(SPARSE_FLOPS)
+    mix_dense = cluster_cells(DENSE_FLOPS, arguments.clock_cell)
+    mix_sparse = cluster_cells(SPARSE_FLOPS, arguments.clock_cell)
     masters = sorted({master for master, _ in mix_dense})
     for master in masters:
         if master not in macros:
@@ -889,14 +891,12 @@ def write_report(arguments, design, macros, sites, registers, clusters, worst, p
     else:
         say(f"  leakage added {total_leakage:.3f} uW at TT; no power report was given, so no design figure")
 
-    sinks = {clock: 0 for clock in CLOCKS}
-    for cluster in clusters:
-        sinks[cluster["clock"]] += cluster["flops"] + 1
     for clock in CLOCKS:
-        functional = len(registers[clock])
-        say(f"  clock sinks added on {clock}: {sinks[clock]} ({sum(c['flops'] for c in clusters if c['clock'] == clock)} "
-            f"flops and {sum(1 for c in clusters if c['clock'] == clock)} gates) to {functional} registers")
-
+        own = [c for c in clusters if c["clock"] == clock]
+        flops = sum(c["flops"] + 1 for c in own)
+        say(f"  clock pins added on {clock}: {len(own)} spare gates on the tree and {flops} flops behind "
+            f"them, {sum(c['flops'] for c in own)} spares and {len(own)} hold flops, beside "
+            f"{len(registers[clock])} registers")
     # Chains, each cluster after the nearest mid-chain flop of its clock
     growth = {index: 0 for index in chains}
     detour = 0.0
@@ -908,7 +908,7 @@ def write_report(arguments, design, macros, sites, registers, clusters, worst, p
     for cluster in clusters:
         anchor = min(candidates[cluster["clock"]],
                      key=lambda c: (distance(c, cluster["centre"]), c[2]))
-        growth[anchor[3]] += cluster["flops"]
+        growth[anchor[3]] += cluster["flops"] + 1
         detour += 2 * distance(anchor, cluster["centre"])
     say("  scan chains, flops before and after:")
     for index in sorted(chains):
@@ -919,21 +919,15 @@ def write_report(arguments, design, macros, sites, registers, clusters, worst, p
     say(f"  longest chain {longest_before} -> {longest_after} flops, so the shift grows by "
         f"{longest_after - longest_before} cycles")
 
-    tie_pins = 0
-    for master, count in plan["mix_sparse"]:
-        if master in (CLOCK_MASTER,) + TIE_MASTERS:
-            continue
-        pins = [pin for pin, direction in macros[master]["pins"].items() if direction == "INPUT"]
-        if master == FLOP_MASTER:
-            pins = ["D"]
-        elif master == GATE_MASTER:
-            pins = ["ENA"]
-        tie_pins += len(pins) * count
-    say("  routing, per cluster: one tie net, the gate's clock net to the buffer and the buffer's net "
-        "to the flops, a tap on a clock net, the test enable and scan enable taps, and one scan link "
-        "a flop plus the link it breaks")
-    say(f"    nets added {sum(3 + c['flops'] for c in clusters)}, tie net loads {tie_pins} a sparse cluster "
-        f"(+{DENSE_FLOPS - SPARSE_FLOPS} a dense one), scan detour about {detour:.0f} um of wire in all")
+    low_pins = 0
+    for _, master, count in LOGIC:
+        low_pins += count * sum(1 for direction in macros[master]["pins"].values() if direction == "INPUT")
+    say("  routing, per cluster: the low and high tie nets, the gate's output to the clock cell and the "
+        "clock cell's net to the flops, the hold flop's enable to the gate, one scan link a spare flop, "
+        "and taps on a clock net, the scan mode net, a scan enable net and the chain link it breaks")
+    say(f"    nets added {sum(5 + c['flops'] for c in clusters)}; the low tie drives {low_pins} logic inputs and "
+        f"the spares' D pins ({low_pins + SPARSE_FLOPS} or {low_pins + DENSE_FLOPS} loads), the high tie "
+        f"the hold flop's D; scan detour about {detour:.0f} um of wire in all")
     say("")
     say("Sites file")
     say(f"  {arguments.sites_out}, {len(clusters)} clusters")
