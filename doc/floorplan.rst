@@ -222,6 +222,241 @@ direction. The scan flop has only QN, so each chain inverts. Each chain ends
 on a buffer that drives its ``scan_out`` port. The placer's repair builds
 ``scan_en`` into a buffer tree with at most 32 loads on each leaf net.
 
+Spare cells (from release 1.2)
+------------------------------
+
+From release 1.2 the layout carries spare clusters, so that a later change
+can be made on the metal layers alone while the base layers stay frozen.
+They were added to the signed-off 1.1 layout as an ECO. No start cell moved,
+the spares took sites that filler cells held, and the tap cells stayed. The
+fixes that the spares must serve are an inverted or masked enable, a missing
+term in a decode, a 2:1 select, a changed reset value and one or two added
+register bits.
+
+Each cluster holds the cells below. Their instance names start with
+``spare_cNNN_``, the cluster's own name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 12 8 46
+
+   * - Cell
+     - Master
+     - Per cluster
+     - Vt
+     - Why this flavour
+   * - Spare flops
+     - SDFHx1
+     - 2 (4 in dense)
+     - RVT
+     - The functional flops' kind (9,775 of the 10,898 SDFHx1 in the 1.1
+       layout are RVT)
+   * - Hold flop
+     - SDFHx1
+     - 1
+     - RVT
+     - As the spare flops
+   * - Clock gate
+     - ICGx1
+     - 1
+     - RVT
+     - As most functional gates (635 of 763 ICGx1)
+   * - Clock cell
+     - HB1xp67
+     - 1
+     - RVT
+     - See below
+   * - Logic
+     - INVx1 x2, NAND2xp5 x2, NOR2xp33 x2, AND2x2, OR2x2, AOI22xp5, AO22x1,
+       OAI21xp5, NAND3xp33, XOR2xp5
+     - 13
+     - RVT
+     - Idle leakage stays low, and a fix goes on a path that met timing
+       without it
+   * - Hold delay
+     - HB1xp67
+     - 2
+     - RVT
+     - As the repair's hold cells (5,885 of 6,347 HB1xp67)
+   * - Ties
+     - TIELOx1, TIEHIx1
+     - 1 each
+     - RVT
+     - Lowest leakage of the three
+
+Every master is taken from the ASAP7 libraries of the platform, and the plan
+fails if one is missing from its LEF or TT Liberty. The clock cell sits
+between the spare gate and the flops, where functional flops see their leaf
+buffer. The ECO stage is given HB1xp67 in RVT for it, in place of the BUFx4
+in SLVT first proposed. An idle BUFx4 SLVT leaks 23.8 nW (``make
+spare-plan`` with that cell, at b1f5a87), more than all the other cells of a
+cluster together, while the cell passes no edge in function. The ECO stage
+reports each spare flop's clock latency against its nearest functional
+flops.
+
+A fix is built from one cluster as follows. Each input that it uses is
+moved off the low tie and each output that it uses is connected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 66 12
+
+   * - Fix
+     - Cells
+     - Levels
+   * - Inverted enable
+     - INVx1 in the enable
+     - 1
+   * - Masked enable
+     - AND2x2 of the enable and the mask's complement, or NOR2xp33 of their
+       complements, with INVx1 where the mask has the wrong polarity
+     - 1 or 2
+   * - Missing decode term
+     - AND2x2 or NAND3xp33 on the decode output for a missing literal, OR2x2
+       for a missing product, AOI22xp5 or OAI21xp5 with INVx1 where the term
+       joins a pair
+     - 1 or 2
+   * - 2:1 select
+     - AO22x1 with INVx1 on the select, so the data pins see one level
+     - 2
+   * - Changed reset value
+     - The resets are synchronous, so the reset value is a term of the D
+       logic: AND2x2 with the active low reset for 1 to 0, OR2x2 with the
+       active high reset for 0 to 1 (NAND2xp5 with INVx1 on the next value
+       where only the active low one is at hand)
+     - 1 or 2
+   * - One or two added bits
+     - Spare flops with D from the new logic and INVx1 on QN (SDFHx1 has only
+       QN), the gate's enable moved from the hold flop to the bits' enable or
+       the high tie, AO22x1 to hold a second bit on an enable of its own, and
+       HB1xp67 on D where hold needs it
+     - 1 to 3
+
+XOR2xp5 serves a changed comparison or a polarity under a control bit. A
+dense cluster can add four bits on one enable.
+
+Spacing
+~~~~~~~
+
+Every placed register must be within 25 um, counted as ``|dx| + |dy|`` between
+cell centres, of a spare flop of its own clock. A spare of the other clock is
+no cover. The plan measures from a register to a cluster's centre, so the
+bound is cut by a margin for the cluster's own spread and for legalization.
+A dense cluster takes 229 sites, 12.37 um of row, or 16.08 um with 30% left
+for packing. A diamond of radius R holds 2R\ :sup:`2`/0.27 um of row, of
+which 45.3% is free in the 1.1 layout, so R is 2.19 um, rounded up to
+2.5 um. With 1 um for legalization the margin is 3.5 um. A checkerboard
+lattice of pitch p, the points (i p, j p) with i + j even, puts every point
+within ``|dx| + |dy|`` of p of a lattice point, so p is 25 - 3.5 = 21.5 um.
+
+Clusters of ``clk_reg`` lie inside the register slave's fence, which is
+exclusive, and those of ``clk_core`` outside it. Each clock's lattice keeps
+the points whose diamond holds registers of that clock. Each point moves to
+the nearest free site within 4 um whose surroundings pack a whole dense
+cluster within 2.5 um, or else towards its nearest registers. Free sites are
+those of filler cells, away from macros and blockages. Registers still more
+than 21.5 um from a centre get clusters greedily, and clusters that cover no
+register alone are dropped. Of nine lattice offsets, the one with the fewest
+clusters is kept. A cluster is dense when it is the nearest of more
+registers than the median cluster, so the spares are densest where the
+registers are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 10 10 14 26
+
+   * - Clock
+     - Clusters
+     - From the lattice
+     - Added
+     - Dense
+     - Spare flops
+     - Worst register to centre
+   * - ``clk_core``
+     - 44
+     - 30
+     - 14
+     - 24
+     - 136
+     - 21.49 um
+   * - ``clk_reg``
+     - 5
+     - 5
+     - 0
+     - 0
+     - 10
+     - 21.5 um or less, but for the five below
+
+Five ``clk_reg`` registers lie outside the fence and cannot be reached from
+inside it. They are the two flops of the register reset synchronizer, near
+the west edge at y = 30 um (57 and 61 um from the nearest free site of the
+fence), and ``u_regs.hl_dropped_q[9]``, ``[10]`` and ``[15]``, placed east of
+the fence by the 1.1 ECO (20.5 to 31.7 um from it). The rule is unmet for
+them. The spare distance check fails on the first 1.2 layout, built from the
+plan at b1f5a87, for the synchronizer flops and ``hl_dropped_q[10]``. Either
+the rule allows spares of ``clk_reg`` outside the fence for these registers,
+or they are left out with the reason stated.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+The spare gate takes its clock from the net that feeds the nearest
+functional gate of its clock, so it sits at the same level of the tree, and
+its test enable from that gate's scan mode net. Its enable would be tied
+low, but a tied enable is a constant to the timer, which then passes no
+clock through the gate in any mode and leaves the chain after the spares
+untimed. Instead the cluster's hold flop loads a one from the high tie and
+drives the enable from QN, so the gate closes at the first edge. In shift,
+``scan_mode`` holds the gate open and the hold and spare flops shift with
+their chain. In function they stand still. The spare flops' D pins are on
+the low tie and their SE on a scan enable net of the chain.
+
+The hold flop and the spare flops are linked after the nearest functional
+scan flop of the cluster's clock that has a scan input after it, so no spare
+starts or ends a chain and none becomes a port register. A metal-only fix
+that uses a spare flop keeps the gate's clock on the tree and moves only its
+enable.
+
+Cost
+~~~~
+
+The figures below are the plan's, from the 1.1 DEF, made by ``make
+spare-plan`` at d81c144. Those of the 1.2 layout will follow from its own
+runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Quantity
+     - Plan
+   * - Cells added
+     - 1,126 (49 clusters)
+   * - Cell area added
+     - 145.4 um2
+   * - Utilization (cells, taps and macros over the core)
+     - 69.39% before, 69.86% after
+   * - Standard cells and taps over the core less the macros
+     - 48.97% before, 49.75% after
+   * - Leakage added at TT
+     - 0.127 uW, 0.07% of the 186.6 uW of standard-cell leakage in the 1.1
+       idle power run
+   * - Clock pins added
+     - 49 spare gates on the trees, 195 flops behind them (180 on
+       ``clk_core``, 15 on ``clk_reg``)
+   * - Longest chain
+     - 809 to 834 flops, 25 more shift cycles
+   * - Nets added
+     - 391, per cluster two tie nets, two clock nets, the enable and one scan
+       link a spare flop
+   * - Tie loads
+     - 34 or 36 on the low tie, 1 on the high tie
+   * - Scan links
+     - about 183 um of extra wire in all
+
+The leakage is taken at the idle state, every tied input low, with the
+gate's clock and the flops' scan inputs left free.
+
 Checking the floorplan
 ----------------------
 
