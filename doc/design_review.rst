@@ -6,7 +6,8 @@ work began. Each concrete case was worked by hand through the requirements
 and the plan alone, and a fault was kept only where the case showed it. That
 gave twelve serious and seven minor findings (rows 1 to 19). A later reading
 of the plan against the requirements added five cases (rows 20 to 24). No
-case was simulated in either reading.
+case was simulated in either reading. Rows 25 and 26 come with release 1.2,
+its spare cells and its metal-programmable revision.
 
 The fix column gives the rule as the Dibber-UDC design plan, the Dibber-UDC
 interface and Dibber-UDC floorplan now state it, and says so where they do not
@@ -401,6 +402,96 @@ only in part, the cell says so.
        90ae28d. A copy of the input stage that ends the padding with the
        previous frame's last output row passes the other framing cases and
        fails on the first of the three.
+   * - 25
+     - A metal-only fix after release 1.2, with the base layers frozen, needs
+       a flop or a gate near the logic it changes. Without spares, or with
+       spares of the other clock only, it can't be made on metal.
+     - Serious
+     - From release 1.2, every placed register is within 25 um (``|dx| +
+       |dy|``) of a spare flop of its own clock. ``clk_reg`` spares lie in
+       the register slave's fence and ``clk_core`` spares outside it. Each
+       cluster serves an inverted or masked enable, a missing decode term, a
+       2:1 select, a changed reset value and one or two added register bits
+       (Dibber-UDC floorplan, Spare cells).
+     - Partly. ``make spare-distance`` measures every register of the 1.2
+       layout to the nearest spare flop of its clock and fails beyond
+       25 um, and ``make spare-distance-bad`` must see it fail on two layouts
+       made from that one, with a cluster taken out and with a spare moved
+       to the other clock. ``make scan-sim`` shifts all 16 chains of the 1.2
+       layout with the spares inside them. Sign-off's frozen and goals
+       checks hold the 1.2 layout to the block's limits. ``make power`` and
+       ``make metrics`` give the idle and half-rate ratios and the share of
+       gated flops with and without the spares. Not covered, and open: five
+       ``clk_reg`` registers outside the fence (the reset synchronizer's two
+       flops and ``u_regs.hl_dropped_q[9]``, ``[10]`` and ``[15]``), which no
+       spare inside it can reach. The check fails on the first 1.2 layout for
+       three of them.
+   * - 26
+     - A metal-only revision after release 1.2 must change REVISION, but
+       the 1.1 read logic folds the field into the address decode, so no
+       metal change can step it.
+     - Serious
+     - From release 1.2 REVISION (ID bits 7:4) reads 2, and each bit is set
+       by a tie cell of its own, kept through synthesis, with a tie of the
+       other value beside it (``spare_revision_<bit>_alt``). The read logic
+       takes each bit from its tie, including bits 6 and 7, which keep their
+       value and which the 1.1 edit would have left folded (Dibber-UDC
+       interface, Registers).
+     - ``make revision-trace`` traces each of bits 4 to 7 of the 1.2
+       layout's netlist and DEF from the read data register to its tie cell
+       and its alternate tie, and ``make revision-trace-bad`` must see it
+       fail on all four bits of the 1.1 layout, which holds REVISION as a
+       constant.
+
+Release 1.2 risks
+-----------------
+
+The spare clusters and revision ties raise these risks for a reviewer. Each
+is listed with what covers it. The spares' arrangement is that of
+Dibber-UDC floorplan, Spare cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Risk
+     - Covered by
+   * - A spare flop's clock latency differs from its neighbours', so a fix
+       that uses it fails setup or hold against them.
+     - The spare gate sits on the tap of the nearest functional gate, with
+       a clock cell in the leaf's place. The ECO stage reports each spare
+       flop's latency against its nearest functional flops. A fix is timed
+       by sign-off as any change is.
+   * - Spare flops at a chain's end become port registers and change the
+       shift timing at ``scan_out``.
+     - The ECO stage links each cluster after a flop that has a scan input
+       after it, so no spare ends a chain. ``make scan-sim`` shifts all 16
+       chains of the 1.2 layout.
+   * - A tie cell drives too many pins or too long a net.
+     - One low and one high tie a cluster, with 34 or 36 loads on the low
+       tie within the cluster's 2.5 um spread (``make spare-plan``).
+       Sign-off's electrical check covers the tie nets with every other net.
+   * - Spares of ``clk_reg`` break the register slave's fence, or ``clk_core``
+       spares land in it.
+     - The plan puts ``clk_reg`` clusters on free sites inside the fence and
+       ``clk_core`` clusters outside it, with room for the whole cluster on
+       its side. The ECO stage adds the ``clk_reg`` spares to the fence's
+       group. No check of the 1.2 layout yet holds each spare cell to its
+       side of the fence.
+   * - Idle spares add leakage and clock power.
+     - The plan adds 0.127 uW of leakage at TT, 0.07% of the block's
+       standard-cell leakage. The spare gates stay closed in function.
+       ``make power`` holds the idle and half-rate ratios on the 1.2 layout.
+   * - A metal-only fix that uses spare flops finds their gate off the
+       clock tree, so the clock must be brought in on base layers.
+     - The spare gate's clock pin stays on its tap of the tree, and a fix
+       moves only the gate's enable, from the hold flop to the fix's enable.
+   * - The spares' pins and their tie nets block routing for later fixes or
+       for the 1.2 layout itself.
+     - The clusters take filler sites only, at a pitch of 21.5 um, and add
+       391 nets in all (``make spare-plan``). The router's violation report
+       of the ECO stage covers the 1.2 layout. The routing room left for a
+       later fix is not checked.
 
 What was run
 ------------
