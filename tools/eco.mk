@@ -94,3 +94,83 @@ eco1-image: $(ECO1_RESULTS)/6_final.def
 	QT_QPA_PLATFORM=offscreen FLOW_LEFS='$(FLOW_LEFS)' FLOW_DEF=$< FLOW_IMAGE=$(abspath runs/layout_eco1.png) \
 		FLOW_IMAGE_WIRES=1 FLOW_IMAGE_WIDTH=800 \
 		$(OPENROAD) -exit -no_splash flow/layout_image.tcl > $(FLOW_ROOT)/$(ECO1_FLOW_WORK)/logs/asap7/dibber_udc/base/6_image.log 2>&1
+
+# Release 1.2 ECO layout: spare clusters and the metal-programmable revision
+# on the release 1.1 routed database, by the same stage script with the
+# second ECO's names, then the flow's final stage
+#
+#   make eco2        build/eco2/flow/results/asap7/dibber_udc/base/6_final.*
+#
+# The start is the 1.1 layout that make eco1 rebuilds. Its DEF must repeat
+# the released one, or nothing is built.
+
+ECO2_START_SHA256 := 2272f7410f7a89a437bbd1bc5112c8355fc6edfcbf5d53cec1a3c2e52435b6ce
+ECO2_FLOW_WORK    := build/eco2/flow
+ECO2_RESULTS       = $(FLOW_ROOT)/$(ECO2_FLOW_WORK)/results/asap7/dibber_udc/base
+ECO2_REPORTS       = $(FLOW_ROOT)/$(ECO2_FLOW_WORK)/reports/asap7/dibber_udc/base
+ECO2_EDITS         = $(FLOW_ROOT)/$(ECO2_FLOW_WORK)/edits.txt
+ECO2_SYNTH_NETLIST ?= build/eco2/synth/dibber_udc.v
+ECO2_SPARE_SITES  ?= build/eco2/plan/spare_sites.txt
+
+# The four REVISION bits of the read data register are rebuilt from their
+# tie cells whatever their function, since bits 6 and 7 keep their value and
+# would otherwise keep the constant folded into the 1.1 read logic.
+ECO2_FORCE_PINS   := u_regs.rdata_q[[][4-7][]]*/D
+ECO2_FRESH_CELLS  := u_regs.u_revision*
+ECO2_REVISION_TIES := u_revision.*bit.([4-7])
+
+# Settings of the stage: the first ECO's, its own names, the spares and
+# the held set (every start cell, and the spares' own cells)
+ECO2_SETTINGS := $(ECO1_SETTINGS) ECO_PREFIX=eco2_ ECO_FREE_NETS='eco2_* spare_*' ECO_FILLERS='*FILLER_*' \
+	ECO_HELD_CELLS='spare_*' ECO_SPARES_TCL=$(FLOW_ROOT)/flow/eco/spares.tcl \
+	ECO_SPARE_SITES=$(FLOW_ROOT)/$(ECO2_SPARE_SITES) ECO_SPARE_CLOCK_BUFFER=BUFx4_ASAP7_75t_R \
+	ECO_REVISION_TIES='$(ECO2_REVISION_TIES)'
+ECO2_MAKE          = $(ROUTE_MAKE) WORK_HOME=$(FLOW_ROOT)/$(ECO2_FLOW_WORK) ECO_EDITS=$(ECO2_EDITS) $(ECO2_SETTINGS)
+
+.PHONY: eco2 eco2-start eco2-edits eco2-except eco2-image
+
+eco2-start: $(ECO2_RESULTS)/6_start.odb
+
+$(ECO2_RESULTS)/6_start.odb: $(ECO1_RESULTS)/6_final.def
+	@echo "$(ECO2_START_SHA256)  $(ECO1_RESULTS)/6_final.def" | sha256sum --check --quiet \
+	    || { echo "eco2: the rebuilt 1.1 routed DEF is not the released one"; exit 1; }
+	@echo "eco2: the rebuilt 1.1 routed DEF repeats the released one (sha256 $(ECO2_START_SHA256))"
+	rm -rf $(FLOW_ROOT)/$(ECO2_FLOW_WORK)
+	mkdir -p $(ECO2_RESULTS) $(ECO2_REPORTS)
+	cp $(ECO1_RESULTS)/6_final.odb $(ECO2_RESULTS)/6_start.odb
+	cp $(ECO1_RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_start.sdc
+
+# Edits from the 1.1 and 1.2 syntheses and the 1.1 routed netlist
+eco2-edits: $(ECO2_EDITS)
+
+$(ECO2_EDITS): $(ECO2_RESULTS)/6_start.odb $(ECO1_SYNTH_NETLIST) $(ECO2_SYNTH_NETLIST) flow/eco/eco_edits.py flow/eco/netlist.py flow/eco/cells.py
+	ECO_PREFIX=eco2_ ECO_FORCE_PINS='$(ECO2_FORCE_PINS)' ECO_FRESH_CELLS='$(ECO2_FRESH_CELLS)' \
+	    python3 flow/eco/eco_edits.py $(ECO1_SYNTH_NETLIST) $(ECO2_SYNTH_NETLIST) $(ECO1_RESULTS)/6_final.v \
+	    $(FLOW_HOME)/platforms/asap7/lib/NLDM $@ $(ECO2_REPORTS)/eco2_edits.txt u_regs \
+	    > $(ECO2_REPORTS)/eco2_edits.log 2>&1 \
+	    || { tail -n 20 $(ECO2_REPORTS)/eco2_edits.log; rm -f $@; exit 1; }
+	grep -v '^  ' $(ECO2_REPORTS)/eco2_edits.txt
+
+# Layout edit with the spares, then the final stage
+eco2: $(ECO2_RESULTS)/6_final.def
+
+$(ECO2_RESULTS)/5_route.odb: $(ECO2_EDITS) $(ECO2_SPARE_SITES) flow/eco/eco_layout.tcl flow/eco/spares.tcl
+	$(ECO2_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco/eco_layout.tcl RUN_LOG_NAME_STEM=5_eco2
+	cp $(ECO2_RESULTS)/6_start.sdc $(ECO2_RESULTS)/5_route.sdc
+
+$(ECO2_RESULTS)/6_final.def: $(ECO2_RESULTS)/5_route.odb $(wildcard flow/final*.tcl) flow/eco/spare_latency.tcl
+	rm -f $(ECO2_RESULTS)/6_1_fill.odb $(ECO2_RESULTS)/6_final.*
+	$(ECO2_MAKE) do-finish
+	$(ECO2_MAKE) do-gds
+	$(ECO2_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/final_clocks.tcl RUN_LOG_NAME_STEM=6_clocks
+	$(ECO2_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco/spare_latency.tcl RUN_LOG_NAME_STEM=6_spare_latency
+
+# The removed start cells into the sign-off configuration's frozen table
+eco2-except: $(ECO2_EDITS)
+	python3 flow/eco/frozen_except.py $(ECO2_REPORTS)/eco2_edits.txt signoff/dibber_udc_eco2.toml
+
+# Picture of the 1.2 layout with its wires
+eco2-image: $(ECO2_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen FLOW_LEFS='$(FLOW_LEFS)' FLOW_DEF=$< FLOW_IMAGE=$(abspath runs/layout_eco2.png) \
+		FLOW_IMAGE_WIRES=1 FLOW_IMAGE_WIDTH=800 \
+		$(OPENROAD) -exit -no_splash flow/layout_image.tcl > $(FLOW_ROOT)/$(ECO2_FLOW_WORK)/logs/asap7/dibber_udc/base/6_image.log 2>&1
