@@ -1,6 +1,6 @@
 # Hand-off of the routed block, from the router's database and nothing else
 #
-#   make handoff                release 1.1 from the ECO layout: build/handoff/out,
+#   make handoff                release 1.2 from the second ECO's layout: build/handoff/out,
 #                               its checks, and the text views and manifest in handoff/
 #   make handoff-build          build/handoff/out alone
 #   make handoff-compare        a second build from the same database, in
@@ -9,6 +9,8 @@
 #                               with its checks, against handoff/1.0/MANIFEST.rst
 #   make handoff-1.0-manifest   the same build, whose manifest then replaces
 #                               handoff/1.0/MANIFEST.rst
+#   make handoff-1.1            release 1.1 again from the first ECO's layout, in
+#                               build/handoff-1.1, against handoff/1.1/MANIFEST.rst
 #   make handoff-router-trial   laypnr's extraction and flat timing against
 #                               openroad's on the built folder
 #
@@ -20,10 +22,10 @@
 # (tools/logs/laypnr_handoff.txt).
 
 HANDOFF_TOP      ?= $(or $(TOP),dibber_udc)
-HANDOFF_RELEASE  ?= 1.1
-HANDOFF_RESULTS  ?= build/eco1/flow/results/asap7/$(HANDOFF_TOP)/base
+HANDOFF_RELEASE  ?= 1.2
+HANDOFF_RESULTS  ?= build/eco2/flow/results/asap7/$(HANDOFF_TOP)/base
 HANDOFF_WORK     ?= build/handoff
-HANDOFF_POWER    ?= build/eco1/power
+HANDOFF_POWER    ?= build/eco2/power
 HANDOFF_THREADS  ?= 4
 HANDOFF_ROUTER   ?= $(shell command -v laypnr)
 HANDOFF_OPENROAD ?= $(shell command -v openroad)
@@ -69,15 +71,16 @@ export TMPDIR = /tmp
 
 HANDOFF_MANIFEST_TARGET ?= make handoff
 HANDOFF_COMPARE_TARGET  ?= make handoff-compare
-HANDOFF_KEPT            ?= $(HANDOFF_1_0_MANIFEST)
+HANDOFF_KEPT            ?= $(HANDOFF_1_0_MANIFEST) $(HANDOFF_1_1_MANIFEST)
 
-.PHONY: handoff handoff-build handoff-compare handoff-1.0 handoff-1.0-manifest handoff-router-trial \
+.PHONY: handoff handoff-build handoff-compare handoff-1.0 handoff-1.0-manifest handoff-1.1 handoff-router-trial \
         handoff-readback-bad handoff-bad-model handoff-force
 
 handoff-build: $(HANDOFF_OUT)/MANIFEST.rst
 
 handoff: handoff-build handoff-check
 	test -f $(HANDOFF_1_0_MANIFEST) || { echo "$(HANDOFF_1_0_MANIFEST) is missing: run make handoff-1.0-manifest"; exit 1; }
+	test -f $(HANDOFF_1_1_MANIFEST) || { echo "$(HANDOFF_1_1_MANIFEST) is missing"; exit 1; }
 	mkdir -p handoff
 	rm -f $(addprefix handoff/,$(HANDOFF_COMMITTED))
 	cd $(HANDOFF_OUT) && cp $(HANDOFF_COMMITTED) MANIFEST.rst $(abspath handoff)/
@@ -249,6 +252,24 @@ handoff-1.0-manifest:
 	$(handoff_1_0)
 	mkdir -p $(dir $(HANDOFF_1_0_MANIFEST))
 	cp $(HANDOFF_1_0_WORK)/out/MANIFEST.rst $(HANDOFF_1_0_MANIFEST)
+
+# Release 1.1
+# Its views are built again from the first ECO's layout and its own power
+# reports, with the func and shift models as it was handed off, and held
+# against its kept manifest, which is the one that release 1.1 committed.
+HANDOFF_1_1_RESULTS  ?= build/eco1/flow/results/asap7/$(HANDOFF_TOP)/base
+HANDOFF_1_1_POWER    ?= build/eco1/power
+HANDOFF_1_1_WORK     ?= build/handoff-1.1
+HANDOFF_1_1_MANIFEST := handoff/1.1/MANIFEST.rst
+
+handoff-1.1:
+	test -f $(HANDOFF_1_1_MANIFEST) || { echo "$(HANDOFF_1_1_MANIFEST) is missing"; exit 1; }
+	rm -rf $(HANDOFF_1_1_WORK)/out $(HANDOFF_1_1_WORK)/work $(HANDOFF_1_1_WORK)/check
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) HANDOFF_RELEASE=1.1 \
+	    HANDOFF_RESULTS=$(HANDOFF_1_1_RESULTS) HANDOFF_POWER=$(HANDOFF_1_1_POWER) HANDOFF_WORK=$(HANDOFF_1_1_WORK) \
+	    HANDOFF_MANIFEST_TARGET='make handoff' HANDOFF_COMPARE_TARGET='make handoff-compare' \
+	    HANDOFF_KEPT=$(HANDOFF_1_0_MANIFEST) handoff-build handoff-check
+	python3 tests/handoff/compare_manifest.py $(HANDOFF_1_1_MANIFEST) $(HANDOFF_1_1_WORK)/out
 
 # The readback on bad inputs: the flow's own constraints, which need the
 # flow's variable and sign-off's helper, and the written ones less their
