@@ -513,9 +513,10 @@ def place_at_edge(sites, uncovered, reach, pack_radius, fenced, widths):
     return None
 
 
-def plan_clusters(sites, clock, registers, widths, core, pitch, reach, pack_radius, offset):
+def plan_clusters(sites, clock, registers, widths, core, pitch, reach, pack_radius, offset, fenced=None):
     sites.reset()
-    fenced = clock == FENCED_CLOCK
+    if fenced is None:
+        fenced = clock == FENCED_CLOCK
     clusters = []
     failed_moves = []
     buckets = {}
@@ -697,6 +698,21 @@ def main():
         clusters += planned
         failed_moves += [(clock, point) for point in failed]
 
+    # Fenced-clock registers that lie outside the fence and that no cluster
+    # inside it reaches (the reset synchronizer and some of the first ECO's
+    # flops) get clusters of that clock outside the fence, among the other
+    # clock's clusters.
+    own = [c["centre"] for c in clusters if c["clock"] == FENCED_CLOCK]
+    beyond = [r for r in registers[FENCED_CLOCK] if not in_fence(design, r)
+              and (not own or min(distance(r, c) for c in own) > reach)]
+    if beyond:
+        planned, failed, _ = plan_clusters(sites, FENCED_CLOCK, beyond, widths, core, pitch, reach,
+                                           pack_radius, offsets[FENCED_CLOCK], fenced=False)
+        for cluster in planned:
+            cluster["origin"] = "outside the fence"
+        clusters += planned
+        failed_moves += [(FENCED_CLOCK, point) for point in failed]
+
     # Served registers, dense clusters above the median
     for cluster in clusters:
         cluster["served"] = 0
@@ -819,8 +835,9 @@ def write_report(arguments, design, macros, sites, registers, clusters, worst, p
         own = [c for c in clusters if c["clock"] == clock]
         dense = sum(1 for c in own if c["flops"] == DENSE_FLOPS)
         lattice = sum(1 for c in own if c["origin"] == "lattice")
-        say(f"  {clock:9s} {len(own):3d} clusters ({lattice} from the lattice, {len(own) - lattice} added "
-            f"for uncovered registers), {dense} dense")
+        outside = sum(1 for c in own if c["origin"] == "outside the fence")
+        say(f"  {clock:9s} {len(own):3d} clusters ({lattice} from the lattice, {len(own) - lattice - outside} added "
+            f"for uncovered registers, {outside} outside the fence), {dense} dense")
     say(f"  median registers served {plan['median']}, clusters serving more get {DENSE_FLOPS} flops")
     for clock, point in plan["failed_moves"]:
         say(f"  lattice point {point[0]:.3f} {point[1]:.3f} ({clock}) found no free spot and was dropped")

@@ -181,12 +181,23 @@ while {[gets $sites line] >= 0} {
     dict set touched [$high_net getName] 1
     dict set touched [$enable getName] 1
 
+    # A cluster inside the register slave's fence joins its group, so that
+    # legalizing keeps it there; clk_reg clusters outside serve the reset
+    # synchronizer and the first ECO's flops beyond the fence.
     if {$clock eq "clk_reg"} {
         if {$fence eq "NULL"} {
             utl::error FLW 962 "Spare cluster $cluster is on clk_reg, but the register slave has no fence."
         }
-        foreach inst $cells {
-            $fence addInst $inst
+        set inside 0
+        foreach box [[$fence getRegion] getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                set inside 1
+            }
+        }
+        if {$inside} {
+            foreach inst $cells {
+                $fence addInst $inst
+            }
         }
     }
     lappend added {*}$cells
@@ -218,3 +229,30 @@ foreach inst $added {
 }
 close $spare_record
 puts "Spares: $clusters clusters, $alternates alternate revision ties"
+
+# Clock buffers one level up
+# Each listed buffer moves from its parent net to the net above it, so that
+# the clock gate behind it no longer clocks its flops a level late.
+set lifted 0
+foreach name [eco_setting ECO_LIFT_CLOCK_BUFFERS ""] {
+    set buffer [find_inst $block $name]
+    set input [$buffer findITerm A]
+    set parent [$input getNet]
+    set driver "NULL"
+    foreach iterm [$parent getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        utl::error FLW 963 "Clock buffer $name has no buffer above it on [$parent getName]."
+    }
+    set above [[$driver findITerm A] getNet]
+    $input disconnect
+    $input connect $above
+    dict set touched [$parent getName] 1
+    dict set touched [$above getName] 1
+    puts "Clock buffer $name from [$parent getName] to [$above getName]"
+    incr lifted
+}
+puts "Clock buffers moved up: $lifted"
