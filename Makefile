@@ -6,10 +6,11 @@ export TMPDIR := /tmp
 TOP := dibber_udc
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: all ci early signoff signoff-ci signoff-eco1-ci eco1-equiv signoff-mutants check-floorplan route-check
+.PHONY: all ci early signoff signoff-ci signoff-eco1-ci signoff-eco2-ci eco1-equiv eco2-equiv signoff-mutants \
+	check-floorplan route-check
 
 all: bench synth place place-report place-image check-floorplan early final final-image eqcheck \
-	eco1-bench eco1 eco1-image eco1-equiv
+	eco1-bench eco1 eco1-image eco1-equiv eco2-bench eco2 eco2-image eco2-equiv
 
 include tools/synth.mk
 include tools/eqcheck.mk
@@ -60,6 +61,13 @@ eco1-equiv: eqcheck-eco1 eco1
 signoff-eco1-ci: eco1-copy
 	signoff run signoff/$(TOP)_eco1.toml --only design,bench --out build/signoff/eco1-ci
 
+# The same for the second ECO
+eco2-equiv: eqcheck-eco2 eco2
+	signoff run signoff/$(TOP)_eco2.toml --only equiv --out build/signoff/eco2-equiv
+
+signoff-eco2-ci: eco2-copy
+	signoff run signoff/$(TOP)_eco2.toml --only design,bench --out build/signoff/eco2-ci
+
 ci:
 	bash .ci/run
 
@@ -105,5 +113,32 @@ signoff-eco1: eco1 eco1-image
 	$(MAKE) eqcheck-eco1 || status=1; \
 	$(MAKE) paths RECORDS_RESULTS=$(ECO1_LAYOUT) PATHS_OUT=runs/paths_eco1.rst PATHS_DESIGN=$(TOP)_eco1 || status=1; \
 	$(MAKE) density-image RECORDS_RESULTS=$(ECO1_LAYOUT) DENSITY_OUT=runs/layout_density_eco1.png || status=1; \
+	$(MAKE) handoff-1.1 || status=1; \
+	exit $$status
+
+# Whole sign-off of the release 1.2 layout: the 1.1 layout rebuilt on the
+# way, the spares and the revision on it, the sign-off command with its own
+# configuration, the project's own checks on the 1.2 layout and its patched
+# sources, its records and the 1.2 hand-off views beside the kept manifests
+ECO2_LAYOUT := build/eco2/flow/results/asap7/dibber_udc/base
+ECO2_OWN    := LAYOUT_STAGE=final LAYOUT_RESULTS=$(ECO2_LAYOUT) POWER_DIR=build/eco2/power
+
+.PHONY: signoff-eco2
+
+signoff-eco2: eco2 eco2-image
+	status=0; \
+	signoff run signoff/$(TOP)_eco2.toml --out build/signoff/eco2 || status=1; \
+	$(MAKE) power $(ECO2_OWN) POWER_SRC=build/eco2/src $(ECO2_POWER) || status=1; \
+	$(MAKE) scan-sim $(ECO2_OWN) SCAN_REPORT=build/eco2/flow/reports/asap7/dibber_udc/base/scan_chains.txt \
+	    SCAN_DIR=build/eco2/dft/scan || status=1; \
+	$(MAKE) metrics $(ECO2_OWN) METRICS_DIR=build/eco2/metrics || status=1; \
+	$(MAKE) fourstate FOURSTATE_SRC=build/eco2/src FOURSTATE_DIR=build/eco2/fourstate || status=1; \
+	$(MAKE) reset-fanout RESET_NETLISTS="$(ECO2_LAYOUT)/6_final.v build/eco2/synth/$(TOP).v" \
+	    RESET_DESIGN=build/eco2/src/design.json RESET_DIR=build/eco2/dft/resets || status=1; \
+	$(MAKE) eqcheck-eco2 || status=1; \
+	$(MAKE) spare-distance spare-distance-bad || status=1; \
+	$(MAKE) revision-trace revision-trace-bad || status=1; \
+	$(MAKE) paths RECORDS_RESULTS=$(ECO2_LAYOUT) PATHS_OUT=runs/paths_eco2.rst PATHS_DESIGN=$(TOP)_eco2 || status=1; \
+	$(MAKE) density-image RECORDS_RESULTS=$(ECO2_LAYOUT) DENSITY_OUT=runs/layout_density_eco2.png || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
