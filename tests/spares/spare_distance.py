@@ -386,6 +386,12 @@ def analyse(layout, masters, limit_um):
                 result['unclassified'][master] = result['unclassified'].get(master, 0) + 1
             continue
         spare = name.startswith(SPARE_PREFIX)
+        if spare and name.endswith('_hold'):
+            # The flop that closes its cluster's clock gate is taken, so it
+            # serves no fix
+            kind = 'spare gate hold flop'
+            result['not_registers'][kind] = result['not_registers'].get(kind, 0) + 1
+            continue
         masters_seen = result['spare_masters' if spare else 'register_masters']
         masters_seen[master] = masters_seen.get(master, 0) + 1
         if place is None:
