@@ -26,19 +26,20 @@ THROUGH_A = re.compile(r"^(BUF|INV|CKINV|HB)")
 THROUGH_CLK = re.compile(r"^ICG")
 FILLER_NAME = re.compile(r"^(FILLER|ECO1_FILLER)_")
 
-LOGIC = [
-    ("inv", "INVx1_ASAP7_75t_R", 2),
-    ("nand", "NAND2xp5_ASAP7_75t_R", 2),
-    ("nor", "NOR2xp33_ASAP7_75t_R", 2),
-    ("and", "AND2x2_ASAP7_75t_R", 1),
-    ("or", "OR2x2_ASAP7_75t_R", 1),
-    ("aoi", "AOI22xp5_ASAP7_75t_R", 1),
-    ("ao", "AO22x1_ASAP7_75t_R", 1),
-    ("oai", "OAI21xp5_ASAP7_75t_R", 1),
-    ("nand3", "NAND3xp33_ASAP7_75t_R", 1),
-    ("xor", "XOR2xp5_ASAP7_75t_R", 1),
-    ("delay", "HB1xp67_ASAP7_75t_R", 2),
-]
+# The logic mix is the ECO stage's own, read from its spares script so that
+# the plan costs what the stage builds
+def read_logic_mix():
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "spares.tcl")
+    block = re.search(r"set spare_logic \{(.*?)\n\}", open(path).read(), re.S)
+    if not block:
+        sys.exit("spare_plan: %s has no spare_logic list" % path)
+    words = block.group(1).split()
+    if not words or len(words) % 3:
+        sys.exit("spare_plan: the spare_logic list of %s is not kind, master, count" % path)
+    return [(words[i], words[i + 1], int(words[i + 2])) for i in range(0, len(words), 3)]
+
+
+LOGIC = read_logic_mix()
 FLOP_MASTER = "SDFHx1_ASAP7_75t_R"
 GATE_MASTER = "ICGx1_ASAP7_75t_R"
 TIE_MASTERS = ("TIELOx1_ASAP7_75t_R", "TIEHIx1_ASAP7_75t_R")

@@ -68,6 +68,67 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Clock gates whose output tree holds further gates (the stage gates at the
+# top of each unit's tree)
+proc stage_gate {gate} {
+    set queue [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match ICG* $master]} {
+                return 1
+            }
+            if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+                lappend queue [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+    }
+    return 0
+}
+
+# Tap for a spare gate beside a flop: the clock input of the flop's own
+# gate, or, for a flop with no gate below its unit's stage gate, the net two
+# cells above its clock pin
+proc tap_above {flop} {
+    global stage_gates
+    set net [[$flop findITerm CLK] getNet]
+    set path {}
+    for {set level 0} {$level < 16} {incr level} {
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            if {![dict exists $stage_gates [$driver getName]]} {
+                return [[[$driver findITerm CLK] getNet] getName]
+            }
+            break
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set net [[$driver findITerm A] getNet]
+            lappend path [$net getName]
+        } else {
+            break
+        }
+    }
+    if {[llength $path] >= 2} {
+        return [lindex $path 1]
+    }
+    return ""
+}
+
 proc nearest_inst {insts x y} {
     set best "NULL"
     set best_distance 0
@@ -81,6 +142,16 @@ proc nearest_inst {insts x y} {
     }
     return $best
 }
+
+set stage_gates [dict create]
+dict for {clock gates} $gates_by_clock {
+    foreach gate $gates {
+        if {[stage_gate $gate]} {
+            dict set stage_gates [$gate getName] 1
+        }
+    }
+}
+puts "Spares: [dict size $stage_gates] stage gates left out as taps"
 
 set fence [$block findGroup register_slave]
 set spare_record [open $reports/${prefix}spares.txt w]
@@ -120,10 +191,36 @@ while {[gets $sites line] >= 0} {
         }
     }
 
-    # Clock gate on the tap of the nearest start gate of the clock, so that
-    # the spare flops see the gate and leaf levels of their neighbours
+    # Clock gate on the tap of the nearest start flops of the clock (most
+    # often the clock input of their own gate), so that the spare gate and
+    # clock buffer stand in for the gate and leaf that their neighbours see.
+    # The nearest start gate served worse: a stage gate high in the tree, or
+    # a gate on a short branch, clocked some clusters 40 to 110 ps early,
+    # and a plain two levels up put some behind a gate and 45 ps late.
+    set near {}
+    foreach flop [dict get $flops_by_clock $clock] {
+        lassign [$flop getLocation] fx fy
+        lappend near [list [expr {abs($fx - $x) + abs($fy - $y)}] $flop]
+    }
+    set votes [dict create]
+    foreach entry [lrange [lsort -integer -index 0 $near] 0 7] {
+        set net_name [tap_above [lindex $entry 1]]
+        if {$net_name ne ""} {
+            dict incr votes $net_name
+        }
+    }
+    set tap "NULL"
+    set most 0
+    dict for {net_name count} $votes {
+        if {$count > $most} {
+            set tap [$block findNet $net_name]
+            set most $count
+        }
+    }
+    if {$tap eq "NULL"} {
+        utl::error FLW 964 "Spare cluster $cluster finds no clock tap among its neighbours on $clock."
+    }
     set neighbour [nearest_inst [dict get $gates_by_clock $clock] $x $y]
-    set tap [[$neighbour findITerm CLK] getNet]
     set gate [spare_cell $block $spare_gate_master ${cluster}_gate $x $y]
     [$gate findITerm CLK] connect $tap
     set test_enable [[$neighbour findITerm SE] getNet]
@@ -201,7 +298,7 @@ while {[gets $sites line] >= 0} {
         }
     }
     lappend added {*}$cells
-    puts $spare_record [format "%s %s %.3f %.3f flops %d cells %d tap %s (as %s) anchor %s before %s" \
+    puts $spare_record [format "%s %s %.3f %.3f flops %d cells %d tap %s test enable as %s anchor %s before %s" \
         $cluster $clock $x_um $y_um $flop_count [llength $cells] [$tap getName] [$neighbour getName] \
         [$anchor getName] [[$next getInst] getName]]
     incr clusters
