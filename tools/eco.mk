@@ -119,12 +119,18 @@ ECO2_FORCE_PINS   := u_regs.rdata_q[[][4-7][]]*/D
 ECO2_FRESH_CELLS  := u_regs.u_revision*
 ECO2_REVISION_TIES := u_revision.*bit.([4-7])
 
+# The first ECO hung its new clock gates on copies of leaf buffers, a level
+# below their neighbours, which set the 1.1 clock skew (76.1 ps). The copies
+# on clk_core move one level up, which sign-off timed at no loss of hold
+# (run record Second ECO).
+ECO2_LIFT_CLOCK_BUFFERS := eco1_clock_buffer_0 eco1_clock_buffer_1 eco1_clock_buffer_2 eco1_clock_buffer_3
+
 # Settings of the stage: the first ECO's, its own names, the spares and
 # the held set (every start cell, and the spares' own cells)
 ECO2_SETTINGS := $(ECO1_SETTINGS) ECO_PREFIX=eco2_ ECO_FREE_NETS='eco2_* spare_*' ECO_FILLERS='*FILLER_*' \
 	ECO_HELD_CELLS='spare_*' ECO_SPARES_TCL=$(FLOW_ROOT)/flow/eco/spares.tcl \
 	ECO_SPARE_SITES=$(FLOW_ROOT)/$(ECO2_SPARE_SITES) ECO_SPARE_CLOCK_BUFFER=BUFx4_ASAP7_75t_R \
-	ECO_REVISION_TIES='$(ECO2_REVISION_TIES)'
+	ECO_REVISION_TIES='$(ECO2_REVISION_TIES)' ECO_LIFT_CLOCK_BUFFERS='$(ECO2_LIFT_CLOCK_BUFFERS)'
 ECO2_MAKE          = $(ROUTE_MAKE) WORK_HOME=$(FLOW_ROOT)/$(ECO2_FLOW_WORK) ECO_EDITS=$(ECO2_EDITS) $(ECO2_SETTINGS)
 
 .PHONY: eco2 eco2-start eco2-edits eco2-except eco2-image
