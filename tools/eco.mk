@@ -121,8 +121,8 @@ ECO2_REVISION_TIES := u_revision.*bit.([4-7])
 
 # The first ECO hung its new clock gates on copies of leaf buffers, a level
 # below their neighbours, which set the 1.1 clock skew (76.1 ps). The copies
-# on clk_core move one level up, which sign-off timed at no loss of hold
-# (run record Second ECO).
+# on clk_core move one level up: in a trial sign-off the skew fell by 4 ps
+# for 0.5 ps of hold (run record Second ECO).
 ECO2_LIFT_CLOCK_BUFFERS := eco1_clock_buffer_0 eco1_clock_buffer_1 eco1_clock_buffer_2 eco1_clock_buffer_3
 
 # Settings of the stage: the first ECO's, its own names, the spares and
