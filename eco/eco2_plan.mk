@@ -20,7 +20,10 @@ SPARE_PLAN_CLOCK_CELL = $(patsubst ECO_SPARE_CLOCK_BUFFER=%,%,$(filter ECO_SPARE
 
 spare-plan: $(SPARE_PLAN_OUTPUT)
 
-$(SPARE_PLAN_OUTPUT) &: flow/eco/spare_plan.py $(SPARE_PLAN_DEF) $(SPARE_PLAN_POWER)
+# The idle power report only sets the leakage that the cost is compared
+# with, and the hand-off writes it anew, so it orders the plan without
+# making it again.
+$(SPARE_PLAN_OUTPUT) &: flow/eco/spare_plan.py flow/eco/spares.tcl $(SPARE_PLAN_DEF) | $(SPARE_PLAN_POWER)
 	test -n "$(SPARE_PLAN_CLOCK_CELL)" || { echo "spare-plan: the ECO stage's settings name no spare clock cell"; exit 1; }
 	mkdir -p $(SPARE_PLAN_DIR)
 	python3 flow/eco/spare_plan.py $(SPARE_PLAN_DEF) $(FLOW_HOME)/platforms/asap7/lef $(SPARE_PLAN_OUTPUT) \
