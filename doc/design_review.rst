@@ -409,11 +409,12 @@ only in part, the cell says so.
      - Serious
      - From release 1.2, every placed register is within 25 um (``|dx| +
        |dy|``) of a spare flop of its own clock. ``clk_reg`` spares lie in
-       the register slave's fence and ``clk_core`` spares outside it. Each
+       the register slave's fence, but for four clusters beside the
+       ``clk_reg`` flops outside it, and ``clk_core`` spares outside it. Each
        cluster serves an inverted or masked enable, a missing decode term, a
        2:1 select, a changed reset value and one or two added register bits
        (Dibber-UDC floorplan, Spare cells).
-     - Partly. ``make spare-distance`` measures every register of the 1.2
+     - ``make spare-distance`` measures every register of the 1.2
        layout to the nearest spare flop of its clock and fails beyond
        25 um, and ``make spare-distance-bad`` must see it fail on two layouts
        made from that one, with a cluster taken out and with a spare moved
@@ -421,11 +422,11 @@ only in part, the cell says so.
        layout with the spares inside them. Sign-off's frozen and goals
        checks hold the 1.2 layout to the block's limits. ``make power`` and
        ``make metrics`` give the idle and half-rate ratios and the share of
-       gated flops with and without the spares. Not covered, and open: five
-       ``clk_reg`` registers outside the fence (the reset synchronizer's two
-       flops and ``u_regs.hl_dropped_q[9]``, ``[10]`` and ``[15]``), which no
-       spare inside it can reach. The check fails on the first 1.2 layout for
-       three of them.
+       gated flops with and without the spares. A first 1.2 layout, with
+       ``clk_reg`` spares in the fence only, failed the distance check on
+       the reset synchronizer's two flops and ``u_regs.hl_dropped_q[10]``,
+       which lie outside the fence. Clusters of ``clk_reg`` outside it
+       closed that (run record Second ECO).
    * - 26
      - A metal-only revision after release 1.2 must change REVISION, but
        the 1.1 read logic folds the field into the address decode, so no
@@ -458,10 +459,11 @@ Dibber-UDC floorplan, Spare cells.
      - Covered by
    * - A spare flop's clock latency differs from its neighbours', so a fix
        that uses it fails setup or hold against them.
-     - The spare gate sits on the tap of the nearest functional gate, with
-       a clock cell in the leaf's place. The ECO stage reports each spare
-       flop's latency against its nearest functional flops. A fix is timed
-       by sign-off as any change is.
+     - The spare gate hangs on the clock input of the gate of its nearest
+       functional flops, with a clock buffer in the leaf's place. The ECO
+       stage reports each spare flop's latency against its eight nearest
+       functional flops (run record Second ECO). A fix is timed by sign-off
+       as any change is.
    * - Spare flops at a chain's end become port registers and change the
        shift timing at ``scan_out``.
      - The ECO stage links each cluster after a flop that has a scan input
@@ -473,13 +475,14 @@ Dibber-UDC floorplan, Spare cells.
        Sign-off's electrical check covers the tie nets with every other net.
    * - Spares of ``clk_reg`` break the register slave's fence, or ``clk_core``
        spares land in it.
-     - The plan puts ``clk_reg`` clusters on free sites inside the fence and
+     - The plan puts ``clk_reg`` clusters on free sites inside the fence,
+       but for those that serve ``clk_reg`` flops outside it, and
        ``clk_core`` clusters outside it, with room for the whole cluster on
-       its side. The ECO stage adds the ``clk_reg`` spares to the fence's
-       group. No check of the 1.2 layout yet holds each spare cell to its
-       side of the fence.
+       its side. The ECO stage adds the fenced ``clk_reg`` spares to the
+       fence's group. No check of the 1.2 layout holds each spare cell to
+       its side of the fence.
    * - Idle spares add leakage and clock power.
-     - The plan adds 0.127 uW of leakage at TT, 0.07% of the block's
+     - The plan adds 0.172 uW of leakage at TT, 0.09% of the block's
        standard-cell leakage. The spare gates stay closed in function.
        ``make power`` holds the idle and half-rate ratios on the 1.2 layout.
    * - A metal-only fix that uses spare flops finds their gate off the
@@ -489,7 +492,7 @@ Dibber-UDC floorplan, Spare cells.
    * - The spares' pins and their tie nets block routing for later fixes or
        for the 1.2 layout itself.
      - The clusters take filler sites only, at a pitch of 21.5 um, and add
-       391 nets in all (``make spare-plan``). The router's violation report
+       423 nets in all (``make spare-plan``). The router's violation report
        of the ECO stage covers the 1.2 layout. The routing room left for a
        later fix is not checked.
 

@@ -234,11 +234,12 @@ term in a decode, a 2:1 select, a changed reset value and one or two added
 register bits.
 
 Each cluster holds the cells below. Their instance names start with
-``spare_cNNN_``, the cluster's own name.
+``spare_cNNN_``, the cluster's own name. The ECO stage's spares script
+(``flow/eco/spares.tcl``) lists the logic, and the plan reads its list.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 12 8 46
+   :widths: 14 22 12 8 44
 
    * - Cell
      - Master
@@ -261,18 +262,19 @@ Each cluster holds the cells below. Their instance names start with
      - 1
      - RVT
      - As most functional gates (635 of 763 ICGx1)
-   * - Clock cell
-     - HB1xp67
+   * - Clock buffer
+     - BUFx4
      - 1
      - RVT
      - See below
    * - Logic
-     - INVx1 x2, NAND2xp5 x2, NOR2xp33 x2, AND2x2, OR2x2, AOI22xp5, AO22x1,
-       OAI21xp5, NAND3xp33, XOR2xp5
+     - INVx1 x2, NAND2x1 x2, NOR2x1 x2, AND2x2, OR2x2, AOI22x1, AO22x1,
+       OAI21x1, NAND3x1, XOR2x1
      - 13
      - RVT
      - Idle leakage stays low, and a fix goes on a path that met timing
-       without it
+       without it. The x1 drives are those that the repair may use (the
+       flow bars the xp sizes of these functions).
    * - Hold delay
      - HB1xp67
      - 2
@@ -284,15 +286,13 @@ Each cluster holds the cells below. Their instance names start with
      - RVT
      - Lowest leakage of the three
 
-Every master is taken from the ASAP7 libraries of the platform, and the plan
-fails if one is missing from its LEF or TT Liberty. The clock cell sits
-between the spare gate and the flops, where functional flops see their leaf
-buffer. The ECO stage is given HB1xp67 in RVT for it, in place of the BUFx4
-in SLVT first proposed. An idle BUFx4 SLVT leaks 23.8 nW (``make
-spare-plan`` with that cell, at b1f5a87), more than all the other cells of a
-cluster together, while the cell passes no edge in function. The ECO stage
-reports each spare flop's clock latency against its nearest functional
-flops.
+The clock buffer sits between the spare gate and the flops, where
+functional flops see their leaf buffer. BUFx4 in SLVT was tried first and
+clocked the spare flops about 19 ps before their neighbours, and leaks
+23.8 nW idle, more than the rest of a cluster. HB1xp67 matched the latency
+within 10 ps but left 54.6 ps of clock slew at the spare flops against the
+limit of 60 ps. BUFx4 in RVT lies between the two, 7 ps later than the SLVT
+cell.
 
 A fix is built from one cluster as follows. Each input that it uses is
 moved off the low tie and each output that it uses is connected.
@@ -308,12 +308,12 @@ moved off the low tie and each output that it uses is connected.
      - INVx1 in the enable
      - 1
    * - Masked enable
-     - AND2x2 of the enable and the mask's complement, or NOR2xp33 of their
+     - AND2x2 of the enable and the mask's complement, or NOR2x1 of their
        complements, with INVx1 where the mask has the wrong polarity
      - 1 or 2
    * - Missing decode term
-     - AND2x2 or NAND3xp33 on the decode output for a missing literal, OR2x2
-       for a missing product, AOI22xp5 or OAI21xp5 with INVx1 where the term
+     - AND2x2 or NAND3x1 on the decode output for a missing literal, OR2x2
+       for a missing product, AOI22x1 or OAI21x1 with INVx1 where the term
        joins a pair
      - 1 or 2
    * - 2:1 select
@@ -322,7 +322,7 @@ moved off the low tie and each output that it uses is connected.
    * - Changed reset value
      - The resets are synchronous, so the reset value is a term of the D
        logic: AND2x2 with the active low reset for 1 to 0, OR2x2 with the
-       active high reset for 0 to 1 (NAND2xp5 with INVx1 on the next value
+       active high reset for 0 to 1 (NAND2x1 with INVx1 on the next value
        where only the active low one is at hand)
      - 1 or 2
    * - One or two added bits
@@ -332,7 +332,7 @@ moved off the low tie and each output that it uses is connected.
        HB1xp67 on D where hold needs it
      - 1 to 3
 
-XOR2xp5 serves a changed comparison or a polarity under a control bit. A
+XOR2x1 serves a changed comparison or a polarity under a control bit. A
 dense cluster can add four bits on one enable.
 
 Spacing
@@ -340,89 +340,98 @@ Spacing
 
 Every placed register must be within 25 um, counted as ``|dx| + |dy|`` between
 cell centres, of a spare flop of its own clock. A spare of the other clock is
-no cover. The plan measures from a register to a cluster's centre, so the
-bound is cut by a margin for the cluster's own spread and for legalization.
-A dense cluster takes 229 sites, 12.37 um of row, or 16.08 um with 30% left
-for packing. A diamond of radius R holds 2R\ :sup:`2`/0.27 um of row, of
-which 45.3% is free in the 1.1 layout, so R is 2.19 um, rounded up to
-2.5 um. With 1 um for legalization the margin is 3.5 um. A checkerboard
-lattice of pitch p, the points (i p, j p) with i + j even, puts every point
-within ``|dx| + |dy|`` of p of a lattice point, so p is 25 - 3.5 = 21.5 um.
+no cover, and the hold flop is no spare. The plan measures from a register
+to a cluster's centre, so the bound is cut by a margin for the cluster's own
+spread and for legalization. A dense cluster takes 256 sites, 13.82 um of
+row, or 17.97 um with 30% left for packing. A diamond of radius R holds
+2R\ :sup:`2`/0.27 um of row, of which 45.3% is free in the 1.1 layout, so R
+is 2.32 um, rounded up to 2.5 um. With 1 um for legalization the margin is
+3.5 um. A checkerboard lattice of pitch p, the points (i p, j p) with i + j
+even, puts every point within ``|dx| + |dy|`` of p of a lattice point, so p is
+25 - 3.5 = 21.5 um.
 
-Clusters of ``clk_reg`` lie inside the register slave's fence, which is
-exclusive, and those of ``clk_core`` outside it. Each clock's lattice keeps
-the points whose diamond holds registers of that clock. Each point moves to
-the nearest free site within 4 um whose surroundings pack a whole dense
-cluster within 2.5 um, or else towards its nearest registers. Free sites are
-those of filler cells, away from macros and blockages. Registers still more
-than 21.5 um from a centre get clusters greedily, and clusters that cover no
-register alone are dropped. Of nine lattice offsets, the one with the fewest
-clusters is kept. A cluster is dense when it is the nearest of more
-registers than the median cluster, so the spares are densest where the
-registers are.
+Clusters of ``clk_reg`` lie inside the register slave's fence, and those of
+``clk_core`` outside it. Each clock's lattice keeps the points whose diamond
+holds registers of that clock. Each point moves to the nearest free site
+within 4 um whose surroundings pack a whole dense cluster within 2.5 um, or
+else towards its nearest registers. Free sites are those of filler cells,
+away from macros and blockages. Registers still more than 21.5 um from a
+centre get clusters greedily, and clusters that cover no register alone are
+dropped. Of nine lattice offsets, the one with the fewest clusters is kept.
+
+Eighteen ``clk_reg`` registers lie outside the fence: the two flops of the
+register reset synchronizer near the west edge at y = 30 um, and flops of
+the drop count that the 1.1 ECO placed east of the fence. A fenced cluster
+cannot reach some of them (up to 61 um), so those get ``clk_reg`` clusters
+outside the fence, which the ECO stage keeps out of the fence's group.
+
+A cluster is dense when it is the nearest of more registers than the median
+cluster (222), so the spares are densest where the registers are.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 12 14 10 10 14 26
+   :widths: 14 10 12 10 12 10 12 20
 
    * - Clock
      - Clusters
      - From the lattice
      - Added
+     - Outside the fence
      - Dense
      - Spare flops
      - Worst register to centre
    * - ``clk_core``
      - 44
-     - 30
-     - 14
-     - 24
-     - 136
-     - 21.49 um
+     - 32
+     - 12
+     - 0
+     - 26
+     - 140
+     - 21.41 um
    * - ``clk_reg``
-     - 5
-     - 5
+     - 9
+     - 3
+     - 2
+     - 4
      - 0
-     - 0
-     - 10
-     - 21.5 um or less, but for the five below
-
-Five ``clk_reg`` registers lie outside the fence and cannot be reached from
-inside it. They are the two flops of the register reset synchronizer, near
-the west edge at y = 30 um (57 and 61 um from the nearest free site of the
-fence), and ``u_regs.hl_dropped_q[9]``, ``[10]`` and ``[15]``, placed east of
-the fence by the 1.1 ECO (20.5 to 31.7 um from it). The rule is unmet for
-them. The spare distance check fails on the first 1.2 layout, built from the
-plan at b1f5a87, for the synchronizer flops and ``hl_dropped_q[10]``. Either
-the rule allows spares of ``clk_reg`` outside the fence for these registers,
-or they are left out with the reason stated.
+     - 18
+     - 21.41 um
 
 Clock and scan
 ~~~~~~~~~~~~~~
 
-The spare gate takes its clock from the net that feeds the nearest
-functional gate of its clock, so it sits at the same level of the tree, and
-its test enable from that gate's scan mode net. Its enable would be tied
-low, but a tied enable is a constant to the timer, which then passes no
-clock through the gate in any mode and leaves the chain after the spares
-untimed. Instead the cluster's hold flop loads a one from the high tie and
-drives the enable from QN, so the gate closes at the first edge. In shift,
-``scan_mode`` holds the gate open and the hold and spare flops shift with
-their chain. In function they stand still. The spare flops' D pins are on
-the low tie and their SE on a scan enable net of the chain.
+Each spare gate hangs on the clock input of the gate that clocks most of
+the eight functional flops nearest its cluster. Where those flops have no
+gate of their own below their unit's stage gate, it hangs on the net two
+cells above their clock pins. The spare gate and its clock buffer then
+stand in for the gate and leaf buffer that the neighbours see, and the
+spare flops get about their latency. The nearest functional gate served
+worse in a trial: it could be a stage gate high in the tree, or a gate on a
+short branch, which clocked some clusters 40 to 110 ps early. A gate hung
+below a leaf buffer, as the 1.1 gates were, would clock its flops a level
+late, and a metal-only change could not rebalance it.
+
+The gate's test enable is the scan mode net of the nearest functional gate.
+Its enable would be tied low, but a tied enable is a constant to the timer,
+which then passes no clock through the gate in any mode and leaves the
+chain after the spares untimed, as a trial sign-off showed. Instead the
+cluster's hold flop loads a one from the high tie and drives the enable
+from QN, so the gate closes at the first edge. In shift, ``scan_mode`` holds
+the gate open and the hold and spare flops shift with their chain. In
+function they stand still. The spare flops' D pins are on the low tie and
+their SE on the scan enable net of the chain.
 
 The hold flop and the spare flops are linked after the nearest functional
 scan flop of the cluster's clock that has a scan input after it, so no spare
 starts or ends a chain and none becomes a port register. A metal-only fix
 that uses a spare flop keeps the gate's clock on the tree and moves only its
-enable.
+enable, or moves the flop's clock pin to a functional gate's leaf net.
 
 Cost
 ~~~~
 
 The figures below are the plan's, from the 1.1 DEF, made by ``make
-spare-plan`` at d81c144. Those of the 1.2 layout will follow from its own
-runs.
+spare-plan``. Those of the 1.2 layout are in the run record Second ECO.
 
 .. list-table::
    :header-rows: 1
@@ -431,28 +440,28 @@ runs.
    * - Quantity
      - Plan
    * - Cells added
-     - 1,126 (49 clusters)
+     - 1,218 (53 clusters)
    * - Cell area added
-     - 145.4 um2
+     - 178.1 um2
    * - Utilization (cells, taps and macros over the core)
-     - 69.39% before, 69.86% after
+     - 69.39% before, 69.97% after
    * - Standard cells and taps over the core less the macros
-     - 48.97% before, 49.75% after
+     - 48.97% before, 49.93% after
    * - Leakage added at TT
-     - 0.127 uW, 0.07% of the 186.6 uW of standard-cell leakage in the 1.1
+     - 0.172 uW, 0.09% of the 186.6 uW of standard-cell leakage in the 1.1
        idle power run
    * - Clock pins added
-     - 49 spare gates on the trees, 195 flops behind them (180 on
-       ``clk_core``, 15 on ``clk_reg``)
+     - 53 spare gates on the trees, 211 flops behind them (184 on
+       ``clk_core``, 27 on ``clk_reg``)
    * - Longest chain
-     - 809 to 834 flops, 25 more shift cycles
+     - 809 to 829 flops, 20 more shift cycles
    * - Nets added
-     - 391, per cluster two tie nets, two clock nets, the enable and one scan
-       link a spare flop
+     - 423, per cluster two tie nets, two clock nets, the enable and one scan
+       link a flop
    * - Tie loads
      - 34 or 36 on the low tie, 1 on the high tie
    * - Scan links
-     - about 183 um of extra wire in all
+     - about 437 um of extra wire in all
 
 The leakage is taken at the idle state, every tied input low, with the
 gate's clock and the flops' scan inputs left free.
