@@ -12,3 +12,21 @@ NETLIST_ACTIVITY = --activity $(1) --activity-scope dibber_udc_tb.dut --activity
 # Verilog netlist of a DEF, for the power runs, the scan shift and the
 # equivalence of the final layout: the script follows the command
 NETLIST_WRITER = laypnr -threads 1 -no_init -exit
+
+# Timer of the power reports. Release 1.0 and 1.1 keep openroad, since their
+# hand-off power reports are compared with kept manifests. Release 1.2 takes
+# laypnr, which gives the pins on the SRAM macros' output nets the activity
+# that the SAIF file names, where openroad gives them none
+# (logs/laypnr_power_tables.txt).
+POWER_TOOL ?= openroad
+power_timer_openroad = openroad -no_init -exit
+power_timer_laypnr   = laypnr -threads 1 -no_init -exit
+POWER_TIMER = $(or $(power_timer_$(POWER_TOOL)),$(error POWER_TOOL=$(POWER_TOOL) names no timer: openroad or laypnr))
+
+# Release 1.2's power runs (make signoff-eco2)
+ECO2_POWER = POWER_TOOL=laypnr
+
+# Timer of make metrics, whose clock latencies in laypnr differ from
+# openroad's by 0.1 ps at most (logs/laypnr_metrics.txt)
+METRICS_TOOL ?= laypnr
+METRICS_TIMER = $(or $(power_timer_$(METRICS_TOOL)),$(error METRICS_TOOL=$(METRICS_TOOL) names no timer: openroad or laypnr))
