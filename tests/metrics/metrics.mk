@@ -1,10 +1,14 @@
-# Clock-gate share, SLVT share and utilization of the stage's layout, and from
+# Clock-gate share, SLVT share, cell count and utilization of the stage's
+# layout, with spare cells (instance names spare_*) counted apart, and from
 # the clock tree on the skew and insertion delay at the port registers of both
 # clocks at each corner (stage settings in tests/power/power.mk)
 #   make metrics          the stage's layout at TT, SS and FF
 #   make metrics METRICS_CORNERS=SS   one corner alone
 #   make metrics-broken   a copy of the DEF with every cell SLVT and the clock
-#                         gates' outputs cut, which must fail both shares
+#                         gates' outputs cut, which must fail both shares, and
+#                         one whose pixel path and correction cells are named
+#                         as spares, which must fail the gated share without
+#                         spares while the share with them stays above 90%
 # Another layout, such as an ECO's, goes through the power runs' copy of it:
 #   make metrics LAYOUT_STAGE=final LAYOUT_RESULTS=DIR POWER_DIR=OUT METRICS_DIR=OUT
 
@@ -27,23 +31,37 @@ $(METRICS_WORK)/layout.source: $(POWER_WORK)/layout.source metrics-layout
 
 metrics-layout:
 
-$(METRICS_WORK)/%.txt: $(POWER_WORK)/layout.def $(METRICS_WORK)/layout.source tests/metrics/metrics.tcl \
+# Timer of the reports (METRICS_TOOL in tools/power.mk), kept beside them so
+# that a change of timer makes them again
+$(METRICS_WORK)/timer: metrics-layout
+	@mkdir -p $(@D)
+	@echo "$(METRICS_TOOL)" | cmp -s - $@ || echo "$(METRICS_TOOL)" > $@
+
+$(METRICS_WORK)/%.txt: $(POWER_WORK)/layout.def $(METRICS_WORK)/layout.source $(METRICS_WORK)/timer tests/metrics/metrics.tcl \
                        tests/power/layout.tcl $(METRICS_SDC)
 	mkdir -p $(@D)
-	$(POWER_LAYOUT) METRICS_CORNER=$* METRICS_REPORT=$@ openroad -no_init -exit tests/metrics/metrics.tcl > $(@D)/$*.log 2>&1 \
+	$(POWER_LAYOUT) METRICS_CORNER=$* METRICS_REPORT=$@ $(METRICS_TIMER) tests/metrics/metrics.tcl > $(@D)/$*.log 2>&1 \
 	    || { tail -n 20 $(@D)/$*.log; rm -f $@; exit 1; }
 
 # Every figure must be there and none may fail
 metrics: $(foreach corner,$(METRICS_CORNERS),$(METRICS_WORK)/$(corner).txt)
 	cat $^ | tee $(METRICS_DIR)/summary.txt
-	for figure in gated_flops slvt_cells utilization; do grep -q " $$figure " $(METRICS_DIR)/summary.txt || exit 1; done
+	for figure in gated_flops gated_flops_with_spares slvt_cells cell_count utilization; do grep -q " $$figure " $(METRICS_DIR)/summary.txt || exit 1; done
 	! grep -q '^FAIL' $(METRICS_DIR)/summary.txt
 
 metrics-broken: $(POWER_WORK)/layout.def tests/metrics/metrics.tcl tests/power/layout.tcl
 	mkdir -p $(METRICS_DIR)/broken
 	sed -E -e 's/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /g' -e 's/ \( [^ ]+ GCLK \)//g' $< > $(METRICS_DIR)/broken/layout.def
 	LAYOUT_DEF=$(METRICS_DIR)/broken/layout.def METRICS_CORNER=TT METRICS_REPORT=$(METRICS_DIR)/broken/TT.txt \
-	    openroad -no_init -exit tests/metrics/metrics.tcl > $(METRICS_DIR)/broken/TT.log 2>&1
+	    $(METRICS_TIMER) tests/metrics/metrics.tcl > $(METRICS_DIR)/broken/TT.log 2>&1
 	cat $(METRICS_DIR)/broken/TT.txt
 	grep -q '^FAIL gated_flops' $(METRICS_DIR)/broken/TT.txt && grep -q '^FAIL slvt_cells' $(METRICS_DIR)/broken/TT.txt
 	@echo "metrics-broken: both shares failed on the copy"
+	sed -e 's/ u_correction\./ spare_u_correction./g' -e 's/ u_pixel_path\./ spare_u_pixel_path./g' $< \
+	    > $(METRICS_DIR)/broken/spares.def
+	LAYOUT_DEF=$(METRICS_DIR)/broken/spares.def LAYOUT_SPEF= METRICS_CORNER=TT METRICS_REPORT=$(METRICS_DIR)/broken/spares.txt \
+	    $(METRICS_TIMER) tests/metrics/metrics.tcl > $(METRICS_DIR)/broken/spares.log 2>&1
+	cat $(METRICS_DIR)/broken/spares.txt
+	grep -q '^FAIL gated_flops ' $(METRICS_DIR)/broken/spares.txt
+	awk '$$2 == "gated_flops_with_spares" && $$3 + 0 >= 90 { found = 1 } END { exit !found }' $(METRICS_DIR)/broken/spares.txt
+	@echo "metrics-broken: the gated share without spares failed, the one with them passed"

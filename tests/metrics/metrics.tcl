@@ -33,21 +33,37 @@ proc clock_source {iterm} {
     return undriven
 }
 
+proc is_spare {inst} {
+    return [string match spare_* [$inst getName]]
+}
+
 # Clock gates
 # The netlist figures need no corner. Every corner's report repeats them, so
-# that a run of one corner is complete.
+# that a run of one corner is complete. Spare cells are counted apart, and
+# the bars hold the figures without them: the spare flops sit behind clock
+# gates of their own that are never enabled.
 set flops 0
 set gated 0
+set spare_flops 0
+set spare_gated 0
 foreach inst [$block getInsts] {
     if {![regexp {^(DFF|SDF)} [master_of $inst]]} continue
-    incr flops
-    if {[clock_source [$inst findITerm CLK]] eq "gate"} {
-        incr gated
+    set behind_gate [expr {[clock_source [$inst findITerm CLK]] eq "gate"}]
+    if {[is_spare $inst]} {
+        incr spare_flops
+        incr spare_gated $behind_gate
+    } else {
+        incr flops
+        incr gated $behind_gate
     }
 }
 set share [expr {100.0 * $gated / max($flops, 1)}]
 puts $out [format "%s gated_flops %.1f%% (%d of %d flops behind a clock gate, at least 90%%)" \
     [expr {$share >= 90.0 ? "PASS" : "FAIL"}] $share $gated $flops]
+set all_gated [expr {$gated + $spare_gated}]
+set all_flops [expr {$flops + $spare_flops}]
+puts $out [format "INFO gated_flops_with_spares %.1f%% (%d of %d flops with the %d spare flops, %d of them behind a gate; the 90%% bar is on gated_flops, without spares)" \
+    [expr {100.0 * $all_gated / max($all_flops, 1)}] $all_gated $all_flops $spare_flops $spare_gated]
 
 # Threshold mix and utilization. Taps count as cells of the core, fill
 # and decap do not.
@@ -56,6 +72,7 @@ set slvt 0
 set cell_area 0.0
 set slvt_area 0.0
 set used_area 0.0
+set spare_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -63,6 +80,10 @@ foreach inst [$block getInsts] {
     if {[regexp {^(FILLER|DECAP)} $name]} continue
     set used_area [expr {$used_area + $area}]
     if {[$master isBlock] || [string match TAPCELL* $name]} continue
+    if {[is_spare $inst]} {
+        incr spare_cells
+        continue
+    }
     incr cells
     set cell_area [expr {$cell_area + $area}]
     if {[string match *_ASAP7_75t_SL $name]} {
@@ -73,6 +94,8 @@ foreach inst [$block getInsts] {
 set share [expr {100.0 * $slvt / max($cells, 1)}]
 puts $out [format "%s slvt_cells %.1f%% (%d of %d standard cells, %.1f%% of their area, at most 35%%)" \
     [expr {$share <= 35.0 ? "PASS" : "FAIL"}] $share $slvt $cells [expr {100.0 * $slvt_area / max($cell_area, 1e-9)}]]
+puts $out [format "INFO cell_count %d standard cells with the %d spare cells, %d without (the figure of slvt_cells and its bar)" \
+    [expr {$cells + $spare_cells}] $spare_cells $cells]
 
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / double([$block getDbUnitsPerMicron])**2}]

@@ -7,7 +7,8 @@
 #
 # Another layout and bench, such as an ECO's with its patched sources:
 #   make power LAYOUT_STAGE=final LAYOUT_RESULTS=DIR POWER_DIR=OUT POWER_SRC=SRC
-# where SRC holds sim/, tb/files.f and the files that it lists.
+# where SRC holds sim/, tb/files.f and the files that it lists. POWER_TOOL
+# picks the timer of the reports (tools/power.mk).
 
 # Layout of the stage
 LAYOUT_STAGE   ?= place
@@ -104,11 +105,17 @@ $(POWER_WORK)/%.saif: $(POWER_WORK)/sources.f $(POWER_SOURCES) tests/power/saif_
 	echo "window $$3 to $$4 ps, $$(( ($$4 - $$3) / 709 )) core cycles" > $(@D)/$*.window
 	python3 tests/power/saif_pins.py $(POWER_NETLIST) $(@D)/$*.nets.saif $@
 
-$(POWER_WORK)/%.rpt: $(POWER_WORK)/%.saif $(POWER_WORK)/layout.def $(POWER_WORK)/layout.source tests/power/power.tcl tests/power/layout.tcl \
-                     tests/clocktree/clock_tree.tcl $(POWER_SDC)
+# Timer of the reports (POWER_TOOL in tools/power.mk). Its name is kept
+# beside them, so that a change of timer makes them again.
+$(POWER_WORK)/timer: power-copy
+	@mkdir -p $(@D)
+	@echo "$(POWER_TOOL)" | cmp -s - $@ || echo "$(POWER_TOOL)" > $@
+
+$(POWER_WORK)/%.rpt: $(POWER_WORK)/%.saif $(POWER_WORK)/layout.def $(POWER_WORK)/layout.source $(POWER_WORK)/timer \
+                     tests/power/power.tcl tests/power/layout.tcl tests/clocktree/clock_tree.tcl $(POWER_SDC)
 	$(POWER_LAYOUT) POWER_SOURCE="$$(cat $(@D)/layout.source)" POWER_WINDOW="$$(cat $(@D)/$*.window)" \
 	    POWER_RUN=$* POWER_SAIF=$< POWER_REPORT=$@ POWER_CELLS=$(@D)/$*.cells POWER_SDC=$(POWER_SDC) \
-	    openroad -no_init -exit tests/power/power.tcl > $(@D)/$*.power.log 2>&1 \
+	    $(POWER_TIMER) tests/power/power.tcl > $(@D)/$*.power.log 2>&1 \
 	    || { tail -n 20 $(@D)/$*.power.log; rm -f $@ $(@D)/$*.cells; exit 1; }
 
 # Reports of the stage, copied up, the power by unit, and the ratios
