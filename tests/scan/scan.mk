@@ -8,6 +8,9 @@
 #   make scan-sim-enable-broken   a copy with one macro enable on a shifting
 #                                 flop, and a probe list short of one macro,
 #                                 which must both end in SCAN FAIL
+#   make scan-enable              every scan flop's SE on scan_en in the
+#                                 stage's netlist, and a copy with one SE on
+#                                 a scan input, which must fail
 # SCAN_NETLIST puts another netlist in place of the stage's. Another layout,
 # such as an ECO's, takes its results folder, stitch report and a folder of
 # its own:
@@ -22,7 +25,7 @@ SCAN_MODELS   := $(wildcard sim/*.v sim/*.sv) $(SCAN_CELLS)
 SCAN_INPUTS    = $(SCAN_NETLIST) $(SCAN_CELLS) $(SCAN_REPORT) tests/scan/scan_tb.sv tests/scan/scan_chains.py
 SCAN_CHAINS    = python3 tests/scan/scan_chains.py
 
-.PHONY: scan-sim scan-sim-open scan-sim-broken scan-sim-enable-broken scan-layout
+.PHONY: scan-sim scan-sim-open scan-sim-broken scan-sim-enable-broken scan-layout scan-enable
 
 # The netlist is written again whenever the stage's DEF or its path changes,
 # by their record in layout.source, not by date: a run pointed at another
@@ -85,3 +88,13 @@ scan-sim-enable-broken: $(SCAN_INPUTS)
 	grep -q '^sram enables: .*, [1-9][0-9]* not low ([1-9][0-9]* at 1)$$' $(SCAN_WORK)/tied.log
 	grep '^sram enables' $(SCAN_WORK)/short.log | awk '{ exit !($$3 != $$7) }'
 	@echo "scan-sim-enable-broken: the tied enable and the missing macro were caught"
+
+# Scan enables: the functional equivalence holds the scan inputs, so no scan
+# flop may select SI in function. The bad copy moves one SE onto a scan input.
+scan-enable: $(SCAN_NETLIST)
+	python3 tests/scan/enable_roots.py $<
+	mkdir -p $(SCAN_WORK)/enable_bad
+	python3 -c "import re,sys; t=open(sys.argv[1]).read(); m=re.search(r'SDFH\w+ [^;]*?\.SE\(([^)]*)\)', t, re.S); \
+	    open(sys.argv[2], 'w').write(t[:m.start(1)] + 'scan_in[0]' + t[m.end(1):])" $< $(SCAN_WORK)/enable_bad/dibber_udc.v
+	! python3 tests/scan/enable_roots.py $(SCAN_WORK)/enable_bad/dibber_udc.v
+	@echo "scan-enable: the copy with one SE on scan_in[0] failed as it must"
