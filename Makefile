@@ -65,6 +65,14 @@ signoff-eco1-ci: eco1-copy
 eco2-equiv: eqcheck-eco2 eco2
 	signoff run signoff/$(TOP)_eco2.toml --only equiv --out build/signoff/eco2-equiv
 
+# The scan enables of the 1.2 layout, on which its equivalence's hold of
+# the scan inputs rests
+.PHONY: eco2-scan-enable
+
+eco2-scan-enable: eco2
+	$(MAKE) scan-enable LAYOUT_STAGE=final LAYOUT_RESULTS=build/eco2/flow/results/asap7/dibber_udc/base \
+	    POWER_DIR=build/eco2/power SCAN_DIR=build/eco2/dft/scan
+
 signoff-eco2-ci: eco2-copy
 	signoff run signoff/$(TOP)_eco2.toml --only design,bench --out build/signoff/eco2-ci
 
@@ -129,7 +137,7 @@ signoff-eco2: eco2 eco2-image
 	status=0; \
 	signoff run signoff/$(TOP)_eco2.toml --out build/signoff/eco2 || status=1; \
 	$(MAKE) power $(ECO2_OWN) POWER_SRC=build/eco2/src $(ECO2_POWER) || status=1; \
-	$(MAKE) scan-sim $(ECO2_OWN) SCAN_REPORT=build/eco2/flow/reports/asap7/dibber_udc/base/scan_chains.txt \
+	$(MAKE) scan-sim scan-enable $(ECO2_OWN) SCAN_REPORT=build/eco2/flow/reports/asap7/dibber_udc/base/scan_chains.txt \
 	    SCAN_DIR=build/eco2/dft/scan || status=1; \
 	$(MAKE) metrics $(ECO2_OWN) METRICS_DIR=build/eco2/metrics || status=1; \
 	$(MAKE) fourstate FOURSTATE_SRC=build/eco2/src FOURSTATE_DIR=build/eco2/fourstate || status=1; \
