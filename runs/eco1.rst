@@ -49,7 +49,11 @@ buffer fed from that buffer's parent net. New clock gates are the ICGx4 of
 the flow's macro clocks, since they drive their registers with no tree, and
 their test enables join the scan-mode net of the nearest start gate. The 48
 new ``clk_core`` flops go into chain 4 and the 16 new ``clk_reg`` flops into
-chain 15, each group behind its own scan enable buffer. Every start cell is
+chain 15, each group behind its own scan enable buffer as placed. The
+repair later took the ``clk_reg`` group's buffer out again
+(``eco1_scan_enable_buffer_1`` is not in the layout), so those 16 flops sit
+on the chain's own scan enable net, which the 1.1 layout times and shifts
+with them (sign-off and ``make scan-sim``). Every start cell is
 locked and held while the new cells are legalized and the touched paths are
 repaired, and a start net that feeds new loads first gets a buffer in front
 of them. Fillers go back wherever no new cell stands, and only the nets whose

@@ -1,7 +1,133 @@
-Release 1.2 ECO
-===============
+Second ECO: spares and a metal-programmable revision on the 1.1 layout
+======================================================================
 
-The record of the second ECO's layout and sign-off follows here.
+Release 1.2 adds spare clusters and a metal-programmable REVISION to the
+routed release 1.1 database, so that the next fix can be made on the metal
+layers alone. ``make eco2`` rebuilds the 1.1 layout (which rebuilds 1.0 on
+the way), checks that its ``6_final.def`` repeats the released one (sha256
+2272f741...), and edits a copy of its database with the first ECO's stage
+script under the second ECO's names (``tools/eco.mk``). The spare plan is in
+Dibber-UDC floorplan, Spare cells, and the revision in Dibber-UDC interface,
+Registers. Unless stated otherwise, the figures below are from the layout
+with ``6_final.def`` sha256 4708a5b4..., built at 1bc1b83, and its whole
+sign-off run (``signoff run signoff/dibber_udc_eco2.toml --out
+build/signoff/eco2-cand``). The release run (run record Release 1.2 run)
+rebuilt the same layout.
+
+The change
+----------
+
+The revision is a logic change in the register slave. The patched RTL
+(``eco/eco2/rtl.patch``, after the first ECO's) takes ID bits 7:4 from four
+``udc_tie_cell`` instances that hold REVISION 2, and the synthesis keeps
+their nets whole (``SYNTH_KEEP_NETS``), so each tie drives only its own
+bit's read logic. ``flow/eco/eco_edits.py`` compares the 1.1 and 1.2
+syntheses. Random values found bit 5 changed and the solver bit 4. Bits 6
+and 7 keep their value, so the edit would have kept their 1.1 cones, in
+which the address decode holds the constant. The stage therefore rebuilds
+all four D pins of ``u_regs.rdata_q[7:4]`` whatever their function
+(``ECO_FORCE_PINS``), and builds every gate that a tie feeds afresh
+(``ECO_FRESH_CELLS``), since the solver would otherwise match the new cone
+to the old one and keep it. From the edit report::
+
+    registers changed 4, pins 4 (random values 1, solver 2 of 517 registers compared, undecided 0)
+    register pins rebuilt whatever their function 4, nets fed by fresh cells 12
+    nets of the new cones 111, found in the routed netlist 42 (solver 35 of 58 pairs)
+    cells added 25 (of them registers 0)
+    cells removed 19
+
+The 19 removed cells are the old cones (17 of them cells of the first ECO)
+and are the frozen table's ``except`` list. Beside each of the four revision
+ties the stage places a tie of the other value, ``spare_revision_<bit>_alt``,
+with its output open.
+
+The spares follow the plan's 53 sites (``make spare-plan``): 44 clusters on
+``clk_core`` and 9 on ``clk_reg``, four of them outside the register
+slave's fence. The stage places each cluster's cells at its site, ties
+their inputs, hangs its clock gate, links its flops into a chain of its
+clock, and legalizes them with every start cell locked
+(``flow/eco/spares.tcl``). Repair then runs on the new cells and the
+touched nets alone, and only the touched nets are routed again.
+
+Cells added
+-----------
+
+================================ ====== ============================================
+Kind                             Cells  Note
+================================ ====== ============================================
+Spare logic                      689    13 a cluster, inputs on the low tie
+Spare flops                      158    2, or 4 in the 26 dense clusters
+Hold flops                       53     one a cluster, closing its gate
+Spare clock gates                53     ICGx1 RVT
+Spare clock buffers              53     BUFx4 RVT
+Spare hold delay cells           106    HB1xp67, inputs tied
+Spare ties                       106    TIELOx1 and TIEHIx1
+Revision logic                   21     the new cones of bits 7:4
+Revision ties                    4      one a bit
+Alternate revision ties          4      ``spare_revision_<bit>_alt``
+Isolation buffers                3      of 40 placed, the rest taken out by repair
+Hold buffers of the repair       21     HB1xp67 to HB4xp67
+================================ ====== ============================================
+
+That is 1,271 cells by the stage's own list, and sign-off's frozen check
+counts 1,267 added. The plan's 1,218 spare cells are all there. The layout
+holds 58,699 placed cells (69.98% of the core, against 69.4% in 1.1), of
+which 1,218 are spares, so 57,481 without them.
+
+Plan against layout
+-------------------
+
+=============================================== ================= =================================
+Figure                                          Plan              Layout
+=============================================== ================= =================================
+Clusters, ``clk_core`` and ``clk_reg``          44 and 9          44 and 9
+Spare flops (hold flops apart)                  158               158
+Worst register to a spare flop, ``clk_core``    21.41 um (centre) 21.87 um (``make spare-distance``)
+Worst register to a spare flop, ``clk_reg``     21.41 um (centre) 21.36 um
+Utilization                                     69.97%            69.98% (sign-off)
+Longest chain                                   829 flops         829 flops (chain 4)
+Nets added                                      423               709 touched, of which 196 had wires
+=============================================== ================= =================================
+
+Clock latency of the spare flops
+--------------------------------
+
+``flow/eco/spare_latency.tcl`` times each spare flop's clock pin at TT from
+the final SPEF and compares it with the mean of its eight nearest
+functional flops of the same clock (``6_spare_latency.txt`` in the stage's
+reports)::
+
+    clock clk_core spare flops 184 delta_ps min -24.2 max 12.4 mean 0.5
+    clock clk_reg spare flops 27 delta_ps min -19.5 max 4.5 mean -3.8
+
+(hold flops included). The spare gate hangs on the clock input of the gate
+that clocks most of those eight flops, so the spare gate and its BUFx4
+stand in for their gate and leaf buffer.
+
+
+Targets of the ECO
+------------------
+
+=================== ====== ========== ================================================================
+Figure              Goal   Layout     Derivation
+=================== ====== ========== ================================================================
+``cells_moved``     0      0          no start cell moves
+``cells_removed``   19     19         the old cones that the edit finds
+``cells_added``     1,420  1,267      1,218 spare cells of the plan, 25 of the edit, 4 alternate ties
+                                      and one isolation buffer for each of the 42 start nets that
+                                      the new cones read (1,289), with a tenth for repair
+``nets_rerouted``   1,100  987        the touched nets, estimated from the plan at 755 (423 spare
+                                      nets, four taps a cluster, about 120 of the revision), the 19
+                                      removed cells' nets, and 41% for neighbours that the router
+                                      moves, the share measured on a trial layout (991 rerouted,
+                                      687 touched)
+=================== ====== ========== ================================================================
+
+The stage's log says ``Nets routed again: 196 of 709 touched``: of the nets
+whose pins changed, 196 still had wires to cut, and the rest are new nets
+or lost their wires to the repair. Sign-off's ``nets_rerouted`` counts every
+net whose wiring differs from the 1.1 DEF, the untouched neighbours that
+the detailed router moved among them.
 
 Clock skew of the 1.1 layout
 ----------------------------
@@ -151,3 +277,69 @@ clock path, each cell with its loads. It stops with an error on a missing
 parasitics file, as it was seen to. The extraction repeated itself but for
 the date line. The what-if and slack sessions were scratch scripts and are
 not kept.
+
+What release 1.2 does to the skew
+---------------------------------
+
+The stage moves ``eco1_clock_buffer_0`` to ``_3`` one level up
+(``ECO2_LIFT_CLOCK_BUFFERS``), the first option above, which kept every
+hold figure positive in the estimate. It does not swap the gates to SLVT.
+On a trial layout the whole change was worth 4 ps of sign-off skew (76.7 to
+72.7 ps) for 0.5 ps of hold. On the 1.2 layout sign-off reads 68.1 ps. The
+latest ``clk_core`` sink is now ``u_core_ctrl.status_hl_dropped[13]`` at
+327.5 ps at SS, behind a lifted buffer, and the earliest is a spare flop,
+``spare_c039_flop1`` at 259.5 ps, 13 ps before the earliest functional sink
+(``u_row_delay.last_abort``, 272.6 ps). Without the spares the spread would
+be 54.9 ps. The figures come from ``tests/clocktree/sink_latency.tcl`` on
+sign-off's SS extraction of the candidate layout.
+
+Trials that failed
+------------------
+
+* The spare gate's enable tied low, as first planned. On a three-cluster
+  trial, sign-off's ``constrained`` check failed in both modes: the timer
+  takes the tied enable as a constant, passes no clock through the gate,
+  and left the scan input after each cluster unconstrained
+  (``endpoints/func: 3 endpoints are unconstrained``). The hold flop that
+  closes the gate at its first edge passed the same check (19 of 19).
+* The clock buffer. BUFx4 SLVT clocked the spare flops 16 to 22 ps before
+  their neighbours on the trial. HB1xp67 came within 10 ps, but sign-off
+  then read 54.6 ps of clock slew at ``spare_c040_flop1/CLK`` against the
+  limit of 60 ps. BUFx4 RVT is 7 ps slower than the SLVT cell and left the
+  slew at 35.9 ps, as in 1.1.
+* The tap. The nearest start gate put one cluster on a stage gate's input
+  high in the tree (113 ps early), and a gate on a short branch clocked
+  another 41 ps early. Taking the net two cells above the nearest flops put
+  some clusters behind a gate and 45 to 52 ps late, and the stage's
+  estimate then read -75 ps of setup. The clock input of the nearest
+  flops' own gate gives the figures above.
+* ``clk_reg`` spares inside the fence only. ``make spare-distance`` failed on
+  that layout for the two reset synchronizer flops (71.5 um) and
+  ``u_regs.hl_dropped_q[10]`` (33.2 um), which lie outside the fence. The
+  plan now gives them clusters of their own clock outside it.
+* The first 1.2 layout had no alternate revision ties, since the stage's
+  pattern for the tie names held literal braces. ``make revision-trace``
+  failed on it for all four bits.
+* The structure check needs no ``[[allow]]`` for the spares: listing their
+  constant outputs failed as a name that matches no finding, since the
+  spare gates' outputs are open and no net carries their constants.
+* Sign-off's equivalence left 53 registers undecided, the last spare flop
+  of each cluster, which reaches the design only through the next
+  functional flop's scan input. The functional comparison now holds the
+  scan inputs (``"SDFH*/SI" = 0`` under ``[[inserted]]``), which is sound
+  since ``make scan-enable`` finds every scan flop's SE on ``scan_en``. With
+  that, equiv passed (6 of 6).
+
+Checks seen to fail
+-------------------
+
+============================== ============================================================ =============================================
+Check                          Bad input                                                    Result
+============================== ============================================================ =============================================
+``make spare-distance``        1.1 layout                                                   no spare flop on either clock
+``make spare-distance-bad``    1.2 layout with ``spare_c026`` removed                       193 ``clk_core`` registers over 25 um
+``make spare-distance-bad``    spare flops near ``u_reg_reset_sync.stage1_n`` on clk_core   ``clk_reg`` register at 25.245 um
+``make revision-trace-bad``    1.1 layout                                                   all four bits held as constants
+``make scan-enable``           one scan flop's SE moved to ``scan_in[0]``                   1 of 12,284 scan flops fails
+``make spare-plan``            a missing cell master, or a utilization of 70.0%             stops
+============================== ============================================================ =============================================
