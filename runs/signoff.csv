@@ -31,3 +31,19 @@ dibber_udc_eco1,setup_slack_ns,0.005789
 dibber_udc_eco1,synth_cells,44004
 dibber_udc_eco1,timed_endpoints,50109
 dibber_udc_eco1,wire_length_um,535541
+dibber_udc_eco2,bench_latency_cycles,527
+dibber_udc_eco2,bench_pixels_per_kcycle,2000
+dibber_udc_eco2,bench_stall_cycles,0
+dibber_udc_eco2,cell_area_um2,9097.63
+dibber_udc_eco2,core_area_um2,30935.8
+dibber_udc_eco2,die_area_um2,31721.4
+dibber_udc_eco2,excepted_endpoints,4
+dibber_udc_eco2,exceptions,7
+dibber_udc_eco2,hold_slack_ns,0.006573
+dibber_udc_eco2,max_delays_ns,2.127
+dibber_udc_eco2,period_ns,0.709
+dibber_udc_eco2,power_mw,118.685
+dibber_udc_eco2,setup_slack_ns,0.003856
+dibber_udc_eco2,synth_cells,43401
+dibber_udc_eco2,timed_endpoints,50637
+dibber_udc_eco2,wire_length_um,538968
