@@ -9,6 +9,37 @@ row later. The block is closed flat on ASAP7 at 709 ps (1.41 GHz) at SS,
 224.640 x 141.210 um. Its ports and registers are listed in the Dibber-UDC
 interface. These notes cover what the chip has to provide around it.
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare clusters and a metal-programmable REVISION as an ECO
+on the routed release 1.1 layout (run record Second ECO). Nothing changes
+for the chip around the block: the ports, the pins and their order, the
+outline, the supply pins and the port budgets are those of release 1.1, and
+the sign-off configuration of 1.2 holds ports, pins, pin order, outline and
+every start cell's place to the 1.1 layout. Figures are from the run record
+Release 1.2 run.
+
+=============================== ================= ====================== ======================
+Figure                          Release 1.0       Release 1.1            Release 1.2
+=============================== ================= ====================== ======================
+Standard cells placed           57,157            57,447                 58,699 (1,222 spares)
+Setup, func, SS (sign-off)      +7.0 ps           +5.8 ps                +3.9 ps
+Hold, FF (sign-off)             +10.3 ps          +10.3 ps               +6.6 ps
+Port-register skew at SS        19.3 ps           19.0 ps                25.4 ps
+Clock-pin slew at TT            31.9 ps           35.9 ps                35.9 ps
+Longest scan chain              761               809                    829
+Power, workload, idle, half     43.5, 1.38,       43.5, 1.39,            43.7, 1.43,
+rate (mW, laypnr)               20.8              20.8                   20.96
+=============================== ================= ====================== ======================
+
+The power figures of 1.0 and 1.1 in this table are those of laypnr on the
+released activity (Dibber-UDC release notes, Release 1.2). Software tells
+the releases apart by ID bits 7:4, which read 2 from release 1.2 on. A
+metal-only revision will change nothing here but those bits and the logic
+that a fix takes from the spares. The hand-off views of 1.2 are listed in
+``handoff/MANIFEST.rst`` beside the kept manifests of 1.0 and 1.1.
+
 Release 1.1
 -----------
 

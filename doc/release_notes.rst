@@ -1,6 +1,75 @@
 Dibber-UDC release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 prepares the block for fixes made on the metal layers alone. It
+adds spare clusters to the signed-off 1.1 layout and makes the revision
+field of ID metal-programmable, as an ECO on the 1.1 routed database, which
+``make`` still rebuilds byte for byte, as it does release 1.0. Its figures
+come from the run record Release 1.2 run.
+
+For software:
+
+- ID bits 7:4 (REVISION) read 2, a new base-layer revision, so ID reads
+  0x5544_C02n (n the lane count). A later metal-only revision reads 3 and
+  on, since each bit comes from a tie cell with a tie of the other value
+  beside it.
+- Nothing else changes at the ports or in the registers.
+
+For the integrator, the ports, pins and their order, the outline, the supply
+pins and the port budgets are those of release 1.1. The hand-off views are
+rebuilt from the 1.2 layout and listed in ``handoff/MANIFEST.rst``, with the
+manifests of 1.0 and 1.1 kept in ``handoff/1.0/`` and ``handoff/1.1/``.
+
+What it contains beside release 1.1:
+
+- 53 spare clusters (1,218 cells, 158 spare scan flops) spread so that every
+  register lies within 25 um of a spare flop of its own clock, each with a
+  clock gate on its neighbours' tap, a clock buffer, 13 logic gates, two
+  hold delay cells and two ties, and four alternate revision ties. The spare
+  flops shift in their clock's chains and stand still in function.
+- The RTL, model and bench changes of the revision as patches in
+  ``eco/eco2/``, applied after those of ``eco/eco1/``.
+- The ECO (``make eco2``) and its sign-off configuration
+  (``signoff/dibber_udc_eco2.toml``), with the project's new checks:
+  ``make spare-distance``, ``make revision-trace`` and ``make scan-enable``,
+  each seen to fail on bad inputs.
+- The first ECO's four ``clk_core`` clock buffers moved one level up, which
+  took 4 ps off the clock skew.
+- Findings of the release 1.1 review: ``make metrics`` runs in laypnr, and
+  so do the power runs of release 1.2 (``tools/README.rst``).
+
+Correction to the power figures of releases 1.0 and 1.1. Their power
+reports came from openroad, which gives the 2,261 cell pins on SRAM output
+nets no activity, where the activity file holds it. laypnr reads it, and a
+hand computation from the Liberty tables agrees with laypnr within 0.1% on a
+scan flop fed by an SRAM (``tools/logs/laypnr_power_tables.txt``). On the
+same activity laypnr gives:
+
+======= ============= ============= ============= =====================
+Release Workload (mW) Idle (mW)     Half rate     Ratios
+======= ============= ============= ============= =====================
+1.0     43.3 to 43.5  1.376, same   20.71 to      idle 3.2%, half rate
+                                    20.76         47.7%
+1.1     43.3 to 43.5  1.394, same   20.74 to      idle 3.2%, half rate
+                                    20.79         47.8%
+======= ============= ============= ============= =====================
+
+The 1.0 and 1.1 hand-off reports stay as their kept manifests hold them.
+Every ratio still meets its target.
+
+What waits for a later release:
+
+- The functional equivalence of the 1.2 layout holds the scan inputs, and
+  eqcheck leaves the ECO layouts' netlists undecided, as in 1.1.
+- The clock skew is 68.1 ps, the earliest sink a spare flop.
+- No check holds each spare cell to its side of the register slave's fence,
+  and the routing room left for a metal-only fix is not measured.
+- Mutants 17 and 92, a raw reset edge near a clock edge, the GDS's empty
+  SRAM cells and the late kernel write, as in 1.1.
+
 Release 1.1
 -----------
 

@@ -33,6 +33,10 @@ Run                          Stage      Cells  WNS (ps)   TNS (ps) Hold   Overfl
                                                                                            standard cells)
 `release_1_1`_ (2984449)     ECO, final 57,447 +5.8 (s/o) 0        +10.3  0         0      21,299 (8,917 in
                                                                                            standard cells)
+`eco2`_ (1bc1b83)            ECO, final 58,699 +3.9 (s/o) 0        +6.6   0         0      21,479 (9,098 in
+                                                                                           standard cells)
+`release_1_2`_ (6b0ecff)     ECO, final 58,699 +3.9 (s/o) 0        +6.6   0         0      21,479 (9,098 in
+                                                                                           standard cells)
 ============================ ========== ====== ========== ======== ====== ========= ====== =================
 
 .. _synth_full_rtl: synth_full_rtl.rst
@@ -47,3 +51,5 @@ Run                          Stage      Cells  WNS (ps)   TNS (ps) Hold   Overfl
 .. _release: release.rst
 .. _eco1: eco1.rst
 .. _release_1_1: release_1_1.rst
+.. _eco2: eco2.rst
+.. _release_1_2: release_1_2.rst
