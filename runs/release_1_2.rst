@@ -103,3 +103,13 @@ sha256 1c43283d... and 37b9b11d...), their power runs keep openroad, and
 project's checkout on the rebuilt 1.1 layout with its openroad power runs:
 17 files equal to the kept manifest and 4 equal but for the time stamp that
 it names. ``make handoff-1.0`` and ``make lanes`` were not run again.
+
+CI
+--
+
+``.ci/run`` ran on a clean clone of 6b0ecff with only ``PATH`` in the
+environment and an empty ``HOME``, beside the end of the release run: 22
+passed, 0 failed, in 1,057 s. The new steps are the 1.2 bench on its
+patched copy (54 s), the 1.2 layout through routing from the rebuilt 1.1
+layout (112 s), its equivalence with the scan enables (59 s), and the spare
+distance and revision trace with their bad inputs (15 s and 13 s).
