@@ -54,7 +54,7 @@ ECO2_SYNTH_KEEP_NETS := u_regs.u_revision_bit_*.value
 
 eco2-synth: $(ECO2_SYNTH_NETLIST)
 
-$(ECO2_SYNTH_NETLIST): tools/synth.tcl flow/constraints/func.sdc build/eco2/src/patched.stamp eco/eco2/revision_ties.py
+$(ECO2_SYNTH_NETLIST): tools/synth.tcl flow/constraints/func.sdc build/eco2/src/patched.stamp tests/revision/revision_trace.py
 	rm -rf $(ECO2_SYNTH_DIR)/hints $(ECO2_SYNTH_DIR)/reports
 	mkdir -p $(ECO2_SYNTH_DIR)
 	SYNTH_RTL_DIR=build/eco2/src/rtl SYNTH_KEEP_NETS='$(ECO2_SYNTH_KEEP_NETS)' TMPDIR=/tmp \
@@ -62,6 +62,6 @@ $(ECO2_SYNTH_NETLIST): tools/synth.tcl flow/constraints/func.sdc build/eco2/src/
 	    || { tail -n 30 $(ECO2_SYNTH_DIR)/synth.log; exit 1; }
 	grep -h 'FLOW-040\|PROOF-001' $(ECO2_SYNTH_DIR)/synth.log >> $(ECO2_SYNTH_DIR)/reports/summary.txt
 	cat $(ECO2_SYNTH_DIR)/reports/summary.txt
-	python3 eco/eco2/revision_ties.py $@ $(FLOW_HOME)/platforms/asap7/lib/NLDM > $(ECO2_SYNTH_DIR)/reports/revision_ties.txt \
-	    || { cat $(ECO2_SYNTH_DIR)/reports/revision_ties.txt; rm -f $@; exit 1; }
-	cat $(ECO2_SYNTH_DIR)/reports/revision_ties.txt
+	python3 tests/revision/revision_trace.py --platform $(FLOW_HOME)/platforms/asap7 $@ > $(ECO2_SYNTH_DIR)/reports/revision_trace.txt \
+	    || { cat $(ECO2_SYNTH_DIR)/reports/revision_trace.txt; rm -f $@; exit 1; }
+	tail -n 8 $(ECO2_SYNTH_DIR)/reports/revision_trace.txt
