@@ -541,6 +541,33 @@ if {[eco_setting ECO_SPARES_TCL ""] ne ""} {
     source $::env(ECO_SPARES_TCL)
 }
 
+# Clock buffers one level up
+# Each listed buffer moves from its parent net to the net above it, so that
+# the clock gate behind it no longer clocks its flops a level late.
+set lifted 0
+foreach name [eco_setting ECO_LIFT_CLOCK_BUFFERS ""] {
+    set buffer [find_inst $block $name]
+    set input [$buffer findITerm A]
+    set parent [$input getNet]
+    set driver "NULL"
+    foreach iterm [$parent getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        utl::error FLW 963 "Clock buffer $name has no buffer above it on [$parent getName]."
+    }
+    set above [[$driver findITerm A] getNet]
+    $input disconnect
+    $input connect $above
+    dict set touched [$parent getName] 1
+    dict set touched [$above getName] 1
+    puts "Clock buffer $name from [$parent getName] to [$above getName]"
+    incr lifted
+}
+puts "Clock buffers moved up: $lifted"
+
 # Legal places
 # Every start cell is locked until the repair is done, so only the new cells
 # move.

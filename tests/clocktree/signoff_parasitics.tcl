@@ -3,15 +3,7 @@
 # of the platform's RC settings. The rules hold none, and without them the
 # clock latencies come out a few ps off the sign-off figures.
 
-set platform $::env(ASAP7_PLATFORM)
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-foreach macro $::env(LAYOUT_MACROS) {
-    read_lef $platform/lef/$macro.lef
-}
-read_def $::env(LAYOUT_DEF)
+source [file join [file dirname [info script]] .. power layout.tcl]
 
 # Via resistances in ohms; V9 as V8
 foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
