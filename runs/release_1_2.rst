@@ -6,7 +6,12 @@ build folder and an empty ``HOME``, at the pinned eight threads, by ``make
 signoff-eco2``. Once its sign-off command had given its verdict, ``signoff
 run signoff/dibber_udc_eco2.toml --release`` ran in the same clone, beside
 the project's own checks that were still running. The later commits add the
-generated views, pictures and tables of this run, and documents and records.
+generated views, pictures and tables of this run, documents and records,
+and a clean-up of scripts (the 1.2 synthesis checked by the revision trace
+alone, one layout reader for the sign-off extraction, the clock buffers'
+move in the ECO stage itself), after which ``make eco1`` and ``make eco2``
+repeat 2272f741... and 4708a5b4... and the 1.2 synthesis repeats
+4f66c197....
 
 =============================== ========== ==========================================
 Step                            End        Result
