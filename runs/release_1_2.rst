@@ -118,3 +118,7 @@ passed, 0 failed, in 1,057 s. The new steps are the 1.2 bench on its
 patched copy (54 s), the 1.2 layout through routing from the rebuilt 1.1
 layout (112 s), its equivalence with the scan enables (59 s), and the spare
 distance and revision trace with their bad inputs (15 s and 13 s).
+
+CI ran again on the final commit of the release (3678667), after the script
+clean-up, from a clean clone in the same way: 22 passed, 0 failed, in
+1,029 s.
