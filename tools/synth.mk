@@ -65,3 +65,26 @@ $(ECO2_SYNTH_NETLIST): tools/synth.tcl flow/constraints/func.sdc build/eco2/src/
 	python3 tests/revision/revision_trace.py --platform $(FLOW_HOME)/platforms/asap7 $@ > $(ECO2_SYNTH_DIR)/reports/revision_trace.txt \
 	    || { cat $(ECO2_SYNTH_DIR)/reports/revision_trace.txt; rm -f $@; exit 1; }
 	tail -n 8 $(ECO2_SYNTH_DIR)/reports/revision_trace.txt
+
+# Release 1.3's patched copy, with the revision ties kept as in 1.2. Its
+# synthesis is the reference for the metal-only edit, which is mapped onto
+# spare cells by hand and proved equal to it, so it is never placed.
+ECO3_SYNTH_DIR       := build/eco3/synth
+ECO3_SYNTH_NETLIST   := $(ECO3_SYNTH_DIR)/dibber_udc.v
+
+.PHONY: eco3-synth
+
+eco3-synth: $(ECO3_SYNTH_NETLIST)
+
+$(ECO3_SYNTH_NETLIST): tools/synth.tcl flow/constraints/func.sdc build/eco3/src/patched.stamp tests/revision/revision_trace.py
+	rm -rf $(ECO3_SYNTH_DIR)/hints $(ECO3_SYNTH_DIR)/reports
+	mkdir -p $(ECO3_SYNTH_DIR)
+	SYNTH_RTL_DIR=build/eco3/src/rtl SYNTH_KEEP_NETS='$(ECO2_SYNTH_KEEP_NETS)' TMPDIR=/tmp \
+	    gatesyn tools/synth.tcl $(ECO3_SYNTH_DIR) > $(ECO3_SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 30 $(ECO3_SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040\|PROOF-001' $(ECO3_SYNTH_DIR)/synth.log >> $(ECO3_SYNTH_DIR)/reports/summary.txt
+	cat $(ECO3_SYNTH_DIR)/reports/summary.txt
+	python3 tests/revision/revision_trace.py --platform $(FLOW_HOME)/platforms/asap7 --revision 3 $@ \
+	    > $(ECO3_SYNTH_DIR)/reports/revision_trace.txt \
+	    || { cat $(ECO3_SYNTH_DIR)/reports/revision_trace.txt; rm -f $@; exit 1; }
+	tail -n 8 $(ECO3_SYNTH_DIR)/reports/revision_trace.txt
