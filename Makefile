@@ -36,6 +36,7 @@ include eco/eco1.mk
 include eco/eco2_plan.mk
 include tools/eco.mk
 include eco/eco2.mk
+include eco/eco3.mk
 include tools/eqcheck_eco2.mk
 
 # Placed layout checks, on the DEF that the placement report writes

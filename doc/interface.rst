@@ -81,8 +81,10 @@ Offset Name          Access Reset        Fields
 0x004  STATUS        RO     see fields   0: ACTIVE (core started and not stopped),
                                          1: CORE_RESET (core domain in reset),
                                          2: CONFIG_ERROR (ENABLE set with geometry out of range)
-0x008  IRQ_STATUS    W1C    0x0000_0000  0: FRAME_DONE, 1: FRAME_ERROR, 2: HL_OVERFLOW
-0x00C  IRQ_ENABLE    RW     0x0000_0000  2:0, one bit for each IRQ_STATUS bit
+0x008  IRQ_STATUS    W1C    0x0000_0000  0: FRAME_DONE, 1: FRAME_ERROR, 2: HL_OVERFLOW,
+                                         3: ROW_REBUILD (from release 1.3)
+0x00C  IRQ_ENABLE    RW     0x0000_0000  3:0, one bit for each IRQ_STATUS bit (bit 3 from
+                                         release 1.3)
 0x010  FRAME_SIZE    RW     0x0300_0400  10:0 WIDTH, 27:16 HEIGHT (bit 0 of each reads 0)
 0x014  THRESHOLD     RW     0x0000_0000  15:0, luma threshold of the detector
 0x018  FIELD_CENTRE  RW     0x0000_0000  9:0 CENTRE_X, 27:16 CENTRE_Y
@@ -90,8 +92,8 @@ Offset Name          Access Reset        Fields
 0x020  BLEND         RW     0x0000_0000  7:0 WEIGHT (U0.8)
 0x024  HL_COUNT      RO     0x0000_0000  8:0, records in the last closed highlight list
 0x028  FRAME_COUNT   RO     0x0000_0000  15:0, output frames completed, wrapping
-0x02C  ID            RO     0x5544_C02n  3:0 KERNEL_LANES (n), 7:4 REVISION (2 from release 1.2,
-                                         1 in 1.1, 0 in 1.0), 31:8 0x5544_C0
+0x02C  ID            RO     0x5544_C03n  3:0 KERNEL_LANES (n), 7:4 REVISION (3 from release 1.3,
+                                         2 in 1.2, 1 in 1.1, 0 in 1.0), 31:8 0x5544_C0
 0x030  HL_DROPPED    RO     0x0000_0000  15:0 DROPPED, highlights dropped from the last closed
                                          list, saturating at 0xFFFF (from release 1.1)
 ====== ============= ====== ============ ======================================================
@@ -105,16 +107,66 @@ The geometry is in range when WIDTH is 32 to 1,024 and HEIGHT is 32 to 4,094.
 While ENABLE is 1 with a geometry out of range the core stays stopped and
 CONFIG_ERROR reads 1.
 
-ID reads 0x5544_C00n in release 1.0, 0x5544_C01n in release 1.1 and
-0x5544_C02n from release 1.2, so software tells the releases apart by
-REVISION. A 1.0 block answers a read of 0x030 with SLVERR.
+ID reads 0x5544_C00n in release 1.0, 0x5544_C01n in release 1.1,
+0x5544_C02n in release 1.2 and 0x5544_C03n from release 1.3, so software
+tells the releases apart by REVISION. A 1.0 block answers a read of 0x030 with SLVERR.
 
 From release 1.2 each of the four REVISION bits is set by a tie cell of its
 own, with a tie cell of the other value beside it in the layout. Release 1.2
 is a new base-layer revision and reads 2. A later revision that changes only
 metal layers moves each bit that has to change onto its other tie, so the
 first such revision reads 3, the next 4, and so on, all on the base layers
-of release 1.2.
+of release 1.2. Release 1.3 is that first one: bit 4 is on its other tie.
+
+Row rebuild interrupt
+---------------------
+
+From release 1.3, ROW_REBUILD (IRQ_STATUS bit 3) tells software that the
+correction engine rebuilt row 0 of a frame in progress, so that the input may
+have been held for up to about 600 cycles. The engine rebuilds row 0 when a
+kernel write, or the abort of the highlight list that the row is built from,
+lands after it has begun the row and before the frame's first output beat has
+taken its correction sample (Dibber-UDC design plan, Correction banks). Only
+a rebuild while the core is running counts: started, past its start-up
+clear, and not stopping. A rebuild while the core is stopped, clearing or
+draining (ENABLE cleared, the frame in progress finishing) holds no frame and
+leaves the bit alone. Software that clears ENABLE, loads kernels and sets
+ENABLE again therefore never sees it.
+
+The event goes from the core to the register slave as the other three do.
+With the clock edges of a rebuild named as below, the bit is set at R2, and
+``irq`` rises at R2 when IRQ_ENABLE bit 3 is 1.
+
+==== ==================================================================================
+Edge Meaning
+==== ==================================================================================
+E0   the rising edge of ``clk_core`` that ends the cycle in which the banks rebuild
+     row 0 (the cycle in which the late kernel word or the list abort reaches them)
+R1   the first rising edge of ``clk_reg`` after E0 (a ``clk_reg`` edge at E0 is not it)
+R2   the next rising edge of ``clk_reg``, at which IRQ_STATUS bit 3 is set
+==== ==================================================================================
+
+A read whose data is taken at R2 still returns the bit as 0, and any later
+read returns 1 until it is cleared. Each reset passes a two-stage
+synchronizer: the domain's registers take their reset values from the third
+rising edge of their clock at which the reset input is low (EC for the core,
+ER for the register slave) up to the second edge at which it is high again.
+
+================================================ ======================================
+Around a rebuild                                 IRQ_STATUS bit 3 afterwards
+================================================ ======================================
+Core reset with EC at or before E0               0, the rebuild does not count
+Core reset with EC after E0 and before R1        0, the event is lost with the core
+Core reset with EC at R1 or later                1, the core reset leaves the bit set
+Register reset in force at R2, alone or with a   0, the event is lost
+core reset
+Register reset with ER after R2                  0, the reset clears the bit
+Write of 1 to bit 3 taking effect before R2      1
+Write of 1 to bit 3 taking effect at R2          1, event and clear in the same cycle
+Write of 1 to bit 3 taking effect after R2       0
+================================================ ======================================
+
+Two rebuilds are always at least one engine job apart, so each is reported.
 
 Highlight counts
 ----------------
