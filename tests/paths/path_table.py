@@ -3,6 +3,8 @@
 
 import argparse
 import csv
+import hashlib
+import json
 import re
 import sys
 import textwrap
@@ -31,6 +33,10 @@ CHECKS = {"max": ("setup", "SS"), "min": ("hold", "FF")}
 SCAN_PORT = re.compile(r"scan_(in|out)\[\d+\]$|scan_(en|mode)$")
 SCAN_PINS = ("SI", "SE")
 SIGNOFF_FIGURES = {"max": "setup_slack_ns", "min": "hold_slack_ns"}
+RUN_FIGURE = re.compile(r"(setup|hold)_slack_(.+)_([A-Z]{2})_ns$")
+# A slack item of a sign-off run, such as "0.003856 ns (at least 0), A to B"
+# with "; N of M endpoints miss ..." after a failed one
+RUN_ITEM = re.compile(r"(-?\d+(?:\.\d+)?(?:e-?\d+)?) ns \(at least [^)]*\), (\S+) to (\S+?)(?:;.*)?")
 
 
 def instance(name):
@@ -127,6 +133,77 @@ def read_signoff(path, design):
     return figures
 
 
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def read_signoff_run(path, layout, mode):
+    """Figures and worst paths of a sign-off run on this layout, by check, mode and corner."""
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+    except OSError as error:
+        raise ReportError(f"{path}: cannot read: {error.strerror} "
+                          "(an empty PATHS_SIGNOFF_RUN leaves the sign-off run out)")
+    except ValueError as error:
+        raise ReportError(f"{path}: not a sign-off report: {error}")
+    if not isinstance(report, dict) or not all(isinstance(report.get(key), dict) for key in ("inputs", "figures")):
+        raise ReportError(f"{path}: not a sign-off report: no inputs or figures")
+
+    # The run must have timed this very DEF, not the same name on another day.
+    if sha256(layout) not in report["inputs"].values():
+        raise ReportError(f"{path}: the sign-off run read another layout than {layout}")
+
+    figures = {}
+    for name, value in report["figures"].items():
+        match = RUN_FIGURE.match(name)
+        if match:
+            figures[match.groups()] = float(value) * 1000.0
+    overall = {check: report["figures"].get(name) for check, name in
+               (("setup", SIGNOFF_FIGURES["max"]), ("hold", SIGNOFF_FIGURES["min"]))}
+
+    items = {item.get("name"): item.get("text", "")
+             for item in report.get("checks", {}).get("slack", {}).get("items", [])}
+    worst = {}
+    for delay, (check, corner) in CHECKS.items():
+        if (check, mode, corner) not in figures:
+            raise ReportError(f"{path}: no {check}_slack_{mode}_{corner}_ns (was the slack check run?)")
+        paths = []
+        for name in (f"{check}/{mode}/{corner}", f"output_{check}/{mode}/{corner}"):
+            if name not in items:
+                continue
+            match = RUN_ITEM.fullmatch(items[name])
+            if not match:
+                raise ReportError(f"{path}: cannot parse the slack item {name}: {items[name]!r}")
+            # The item prints fewer digits than the figure
+            decimals = len(match.group(1).partition(".")[2].partition("e")[0])
+            paths.append((float(match.group(1)) * 1000.0, match.group(2), match.group(3), 500.0 * 10 ** -decimals))
+        if not paths:
+            raise ReportError(f"{path}: no slack item {check}/{mode}/{corner}")
+        slack, start, end, printed = min(paths)
+        if abs(slack - figures[(check, mode, corner)]) > printed:
+            raise ReportError(f"{path}: the worst {check} item at {mode} {corner} ({slack:+.3f} ps) "
+                              f"is not the figure ({figures[(check, mode, corner)]:+.3f} ps)")
+        worst[delay] = {"slack": figures[(check, mode, corner)], "start": start, "end": end}
+    return {"name": report.get("name", "?"), "figures": figures, "overall": overall, "worst": worst}
+
+
+def met_at(run, check, value):
+    """Modes and corners of a run at which a check's figure is the given worst."""
+    places = [f"{mode} {corner}" for (name, mode, corner), slack in sorted(run["figures"].items())
+              if name == check and abs(slack - value) <= 0.001]
+    return ", ".join(places) or "none"
+
+
+def signed(value):
+    """A figure in ps with its sign, without a negative zero."""
+    return f"{round(value, 1) + 0.0:+.1f}"
+
+
 def paragraph(text):
     return textwrap.wrap(text, width=78) + [""]
 
@@ -158,6 +235,12 @@ def main():
     parser.add_argument("--hold-count", type=int, default=5)
     parser.add_argument("--signoff", required=True, help="figures of the last recorded sign-off run")
     parser.add_argument("--design", default="dibber_udc", help="the configuration's name in those figures")
+    parser.add_argument("--signoff-run", default="",
+                        help="report of a sign-off run on the same layout, or empty to leave it out")
+    parser.add_argument("--layout", help="the DEF that the lists timed, which the sign-off run must have read")
+    parser.add_argument("--mode", default="func", help="the sign-off mode of the lists' constraints")
+    parser.add_argument("--tolerance", type=float, default=1.0,
+                        help="largest difference in ps from the sign-off run's figures")
     parser.add_argument("--run", required=True, help="the layout and run, in words")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -170,6 +253,11 @@ def main():
         check_functional(args.functional_setup, functional["max"][2])
         check_functional(args.functional_hold, functional["min"][2])
         signoff = read_signoff(args.signoff, args.design)
+        run = None
+        if args.signoff_run:
+            if not args.layout:
+                raise ReportError("a sign-off run needs --layout, the DEF that the lists timed")
+            run = read_signoff_run(args.signoff_run, args.layout, args.mode)
     except (ReportError, OSError, KeyError, ValueError) as error:
         print(f"paths: {error}", file=sys.stderr)
         return 1
@@ -183,13 +271,14 @@ def main():
     text = ["Worst paths of the final layout", "===============================", ""]
     text += paragraph(
         f"Written by ``make paths`` on {datetime.now(timezone.utc):%Y-%m-%d %H:%M} UTC from {args.run}. "
-        "The timer read the routed DEF, the flow's extracted SPEF of each corner, the functional mode's "
-        "constraints with propagated clocks and on-chip variation, and the ASAP7 Liberty of the corner with "
-        "the SRAMs' single view. Setup is timed at SS and hold at FF, each in a run of its own, with one "
-        "path for each endpoint.")
+        "The timer read the routed DEF, parasitics extracted from it as sign-off extracts them (the kit's "
+        "rules with the platform's via resistances, one set for every corner), the constraints of the "
+        f"{args.mode} mode with propagated clocks and on-chip variation, and the ASAP7 Liberty of the corner "
+        "with the SRAMs' single view. Setup is timed at SS and hold at FF, each in a run of its own, with "
+        "one path for each endpoint.")
     for delay, (check, corner) in CHECKS.items():
         _, worst, paths = reports[delay]
-        title = f"{check.capitalize()} at {corner}, {len(paths)} worst endpoints"
+        title = f"{check.capitalize()} at {corner}, {args.mode} mode, {len(paths)} worst endpoints"
         text += [title, "-" * len(title), "",
                  table(["#", "Class", "Slack (ps)", "Start", "End"], path_rows(paths)), ""]
 
@@ -202,23 +291,64 @@ def main():
         "port, which leaves the paths that a functional transfer takes.")
     for delay, (check, corner) in CHECKS.items():
         _, worst, paths = functional[delay]
-        title = f"Functional {check} at {corner}, {len(paths)} worst endpoints"
+        title = f"Functional {check} at {corner}, {args.mode} mode, {len(paths)} worst endpoints"
         text += [title, "~" * len(title), "",
                  table(["#", "Class", "Slack (ps)", "Start", "End"], path_rows(paths)), ""]
 
     text += ["Against sign-off", "----------------", ""]
+    missed = []
+    if run:
+        text += paragraph(
+            f"The sign-off run ({args.signoff_run}, configuration {run['name']}) read the same DEF. Its "
+            "figures below are those of the table's own mode and corner, and each of the table's figures must "
+            f"come within {args.tolerance:g} ps of them.")
+        rows = []
+        for delay, (check, corner) in CHECKS.items():
+            _, worst, paths = reports[delay]
+            theirs = run["worst"][delay]
+            difference = worst - theirs["slack"]
+            within = abs(difference) <= args.tolerance + 1e-9
+            same = (paths[0]["start"], paths[0]["end"]) == (theirs["start"], theirs["end"])
+            rows.append([f"Worst {check} slack", args.mode, corner, signed(worst), signed(theirs["slack"]),
+                         signed(difference), "yes" if within else "no", "yes" if same else "no"])
+            if not within:
+                missed.append(f"the worst {check} slack at {args.mode} {corner} ({worst:+.1f} ps) misses "
+                              f"sign-off's ({theirs['slack']:+.1f} ps) by {abs(difference):.1f} ps")
+        text += [table(["Figure (ps)", "Mode", "Corner", "This table", "Sign-off", "Difference",
+                        f"Within {args.tolerance:g} ps", "Same path"], rows), ""]
+        for delay, (check, corner) in CHECKS.items():
+            theirs = run["worst"][delay]
+            if (reports[delay][2][0]["start"], reports[delay][2][0]["end"]) != (theirs["start"], theirs["end"]):
+                text += paragraph(f"Sign-off's worst {check} path at {args.mode} {corner} runs from "
+                                  f"``{theirs['start']}`` to ``{theirs['end']}``.")
+        if missed:
+            text += paragraph("Not met: " + "; ".join(missed) + ".")
+    else:
+        text += paragraph(
+            "No sign-off run was given (PATHS_SIGNOFF_RUN was empty), so the table is not held against "
+            "sign-off's figures for its own mode and corner. Only the recorded figures below are shown.")
+
     rows = []
     for delay, (check, corner) in CHECKS.items():
         worst = reports[delay][1]
         recorded = signoff[SIGNOFF_FIGURES[delay]] * 1000.0
-        rows.append([f"Worst {check} slack, {corner}", f"{worst:+.1f}", f"{recorded:+.1f}",
-                     f"{worst - recorded:+.1f}"])
-    text += [table(["Figure (ps)", "This table", "Sign-off", "Difference"], rows), ""]
+        where = met_at(run, check, recorded) if run else "not known"
+        rows.append([f"Worst {check} slack (``{SIGNOFF_FIGURES[delay]}``)", signed(recorded), where,
+                     f"{signed(worst)}, {args.mode} {corner}", signed(worst - recorded)])
+    text += [table(["Recorded figure (ps)", "Recorded", "Met at", "This table", "Difference"], rows), ""]
     text += paragraph(
-        "The sign-off column holds the figures of the last recorded sign-off run "
-        f"({' and '.join(SIGNOFF_FIGURES.values())}). Sign-off extracts its own parasitics from the layout "
-        "and takes hold as the worst over both modes and all corners, so the two can part by a few ps. "
-        "A negative difference means that this table is the more pessimistic.")
+        f"The recorded figures are the last recorded sign-off run's for {args.design}. Each is the worst over "
+        "both modes (func, shift) and all three corners, where the table times one mode and one corner for "
+        "each check, so a table figure above the recorded one can be true of its own mode and corner. "
+        + ("The met-at column gives the modes and corners at which the sign-off run above reaches the recorded "
+           "figure. " if run else "")
+        + "A negative difference means that this table is the more pessimistic.")
+    if run:
+        for delay, (check, corner) in CHECKS.items():
+            ours, recorded = run["overall"][check], signoff[SIGNOFF_FIGURES[delay]]
+            if ours is None or abs(float(ours) - recorded) > 5e-7:
+                text += paragraph(f"The sign-off run's {SIGNOFF_FIGURES[delay]} is not the recorded one, "
+                                  "so the record is of another run than the one read above.")
     text += ["Classes", "-------", ""]
     text += paragraph("Each path takes the first class whose rule it meets, by its start and end names:")
     for label, description, _ in CLASS_RULES:
@@ -228,6 +358,10 @@ def main():
     with open(args.out, "w") as handle:
         handle.write("\n".join(text))
     print("\n".join(text))
+    if missed:
+        for line in missed:
+            print(f"paths: {line}, more than {args.tolerance:g} ps", file=sys.stderr)
+        return 1
     return 0
 
 
