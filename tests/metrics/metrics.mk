@@ -9,17 +9,22 @@
 #                         one whose pixel path and correction cells are named
 #                         as spares, which must fail the gated share without
 #                         spares while the share with them stays above 90%
+#   make metrics-spares-bad   used spares lists that must fail the run, on a
+#                         layout with spare clusters
 # Another layout, such as an ECO's, goes through the power runs' copy of it:
 #   make metrics LAYOUT_STAGE=final LAYOUT_RESULTS=DIR POWER_DIR=OUT METRICS_DIR=OUT
+# From release 1.3 the spare cells that the ECO uses count as functional
+# cells: METRICS_SPARES_USED=LIST names the stage's used spares list.
 
 METRICS_DIR     ?= build/metrics
 METRICS_WORK     = $(METRICS_DIR)/$(LAYOUT_STAGE)
 METRICS_CORNERS ?= TT SS FF
 METRICS_SDC     ?= flow/constraints/func.sdc
 METRICS_MAX_UTILIZATION ?= $(shell sed -n 's/^export FLOW_MAX_UTILIZATION *= *//p' flow/config.mk)
-export METRICS_SDC METRICS_MAX_UTILIZATION
+METRICS_SPARES_USED ?=
+export METRICS_SDC METRICS_MAX_UTILIZATION METRICS_SPARES_USED
 
-.PHONY: metrics metrics-broken metrics-layout
+.PHONY: metrics metrics-broken metrics-layout metrics-spares-bad
 .SECONDARY: $(foreach corner,$(METRICS_CORNERS),$(METRICS_WORK)/$(corner).txt)
 
 # The layout is the copy that the power runs read (tests/power/power.mk). Its
@@ -37,8 +42,18 @@ $(METRICS_WORK)/timer: metrics-layout
 	@mkdir -p $(@D)
 	@echo "$(METRICS_TOOL)" | cmp -s - $@ || echo "$(METRICS_TOOL)" > $@
 
-$(METRICS_WORK)/%.txt: $(POWER_WORK)/layout.def $(METRICS_WORK)/layout.source $(METRICS_WORK)/timer tests/metrics/metrics.tcl \
-                       tests/power/layout.tcl $(METRICS_SDC)
+# Used spares list and its digest, kept beside the reports so that another
+# list or none makes them again
+$(METRICS_WORK)/spares_used: metrics-layout
+	@mkdir -p $(@D)
+	@test -z "$(METRICS_SPARES_USED)" || test -s "$(METRICS_SPARES_USED)" \
+	    || { echo "No used spares list at $(METRICS_SPARES_USED)"; exit 1; }
+	@echo "$(or $(METRICS_SPARES_USED),none)$(if $(METRICS_SPARES_USED), $$(sha256sum < $(METRICS_SPARES_USED) | cut -c1-64))" \
+	    > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(METRICS_WORK)/%.txt: $(POWER_WORK)/layout.def $(METRICS_WORK)/layout.source $(METRICS_WORK)/timer \
+                       $(METRICS_WORK)/spares_used tests/metrics/metrics.tcl tests/power/layout.tcl $(METRICS_SDC)
 	mkdir -p $(@D)
 	$(POWER_LAYOUT) METRICS_CORNER=$* METRICS_REPORT=$@ $(METRICS_TIMER) tests/metrics/metrics.tcl > $(@D)/$*.log 2>&1 \
 	    || { tail -n 20 $(@D)/$*.log; rm -f $@; exit 1; }
@@ -46,7 +61,9 @@ $(METRICS_WORK)/%.txt: $(POWER_WORK)/layout.def $(METRICS_WORK)/layout.source $(
 # Every figure must be there and none may fail
 metrics: $(foreach corner,$(METRICS_CORNERS),$(METRICS_WORK)/$(corner).txt)
 	cat $^ | tee $(METRICS_DIR)/summary.txt
-	for figure in gated_flops gated_flops_with_spares slvt_cells cell_count utilization; do grep -q " $$figure " $(METRICS_DIR)/summary.txt || exit 1; done
+	for figure in gated_flops gated_flops_with_spares slvt_cells cell_count utilization $(if $(METRICS_SPARES_USED),spares_used); do \
+	    grep -q " $$figure " $(METRICS_DIR)/summary.txt || { echo "No $$figure in $(METRICS_DIR)/summary.txt"; exit 1; }; \
+	done
 	! grep -q '^FAIL' $(METRICS_DIR)/summary.txt
 
 metrics-broken: $(POWER_WORK)/layout.def tests/metrics/metrics.tcl tests/power/layout.tcl
@@ -65,3 +82,23 @@ metrics-broken: $(POWER_WORK)/layout.def tests/metrics/metrics.tcl tests/power/l
 	grep -q '^FAIL gated_flops ' $(METRICS_DIR)/broken/spares.txt
 	awk '$$2 == "gated_flops_with_spares" && $$3 + 0 >= 90 { found = 1 } END { exit !found }' $(METRICS_DIR)/broken/spares.txt
 	@echo "metrics-broken: the gated share without spares failed, the one with them passed"
+
+# Each list in tests/metrics/spares_used_bad must fail the run with a report
+# line that names the list and the reason that its first line gives
+metrics-spares-bad: $(POWER_WORK)/layout.def tests/metrics/metrics.tcl tests/power/layout.tcl
+	mkdir -p $(METRICS_DIR)/spares_bad
+	status=0; \
+	for list in tests/metrics/spares_used_bad/*.txt; do \
+	    name=$$(basename $$list .txt); \
+	    reason=$$(sed -n 's/^# Fails on: //p' $$list); \
+	    if LAYOUT_DEF=$< LAYOUT_SPEF= METRICS_CORNER=TT METRICS_SPARES_USED=$$list \
+	        METRICS_REPORT=$(METRICS_DIR)/spares_bad/$$name.txt $(METRICS_TIMER) tests/metrics/metrics.tcl \
+	        > $(METRICS_DIR)/spares_bad/$$name.log 2>&1; then \
+	        echo "$$name: the run passed"; status=1; \
+	    elif grep -F "FAIL spares_used $$list:" $(METRICS_DIR)/spares_bad/$$name.txt | grep -qF "$$reason"; then \
+	        echo "$$name: failed as it must, $$(grep -F "$$reason" $(METRICS_DIR)/spares_bad/$$name.txt | head -n 1)"; \
+	    else \
+	        echo "$$name: failed without \"$$reason\""; tail -n 5 $(METRICS_DIR)/spares_bad/$$name.log; status=1; \
+	    fi; \
+	done; \
+	exit $$status

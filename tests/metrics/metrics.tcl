@@ -23,7 +23,7 @@ proc clock_source {iterm} {
         }
         set master [master_of [$driver getInst]]
         if {[string match ICG* $master]} {
-            return gate
+            return [list gate [[$driver getInst] getName]]
         }
         if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
             return $master
@@ -33,22 +33,92 @@ proc clock_source {iterm} {
     return undriven
 }
 
+# Used spares list (METRICS_SPARES_USED), one cell a line:
+# INSTANCE MASTER CLUSTER ROLE WHAT. Its cells count as functional cells.
+set used [dict create]
+set used_file [expr {[info exists ::env(METRICS_SPARES_USED)] ? $::env(METRICS_SPARES_USED) : ""}]
+set used_errors {}
+if {$used_file ne ""} {
+    if {[catch {open $used_file} handle]} {
+        lappend used_errors "$used_file: $handle"
+        set handle ""
+    }
+    set number 0
+    while {$handle ne "" && [gets $handle line] >= 0} {
+        incr number
+        set where $used_file:$number
+        set words [regexp -all -inline {\S+} $line]
+        if {[llength $words] == 0 || [string match #* [lindex $words 0]]} continue
+        if {[llength $words] != 5} {
+            lappend used_errors "$where: [llength $words] fields where INSTANCE MASTER CLUSTER ROLE WHAT are five"
+            continue
+        }
+        lassign $words name master cluster role what
+        if {$role ni {register gate logic delay tie}} {
+            lappend used_errors "$where: role $role of $name is none of register, gate, logic, delay, tie"
+            continue
+        }
+        if {[dict exists $used $name]} {
+            lappend used_errors "$where: $name listed again"
+            continue
+        }
+        set inst [$block findInst $name]
+        if {![string match spare_* $name]} {
+            lappend used_errors "$where: $name is not a spare cell"
+        } elseif {$inst eq "NULL"} {
+            lappend used_errors "$where: $name is not in the layout"
+        } elseif {[master_of $inst] ne $master} {
+            lappend used_errors "$where: $name is listed as $master and is [master_of $inst] in the layout"
+        } elseif {[regexp {^(spare_c[0-9]{3})_} $name -> own] && $cluster ne $own} {
+            lappend used_errors "$where: $name is listed in cluster $cluster"
+        } else {
+            set kind [expr {[regexp {^(DFF|SDF)} $master] ? "register" : [string match ICG* $master] ? "gate"
+                            : [string match TIE* $master] ? "tie" : "logic"}]
+            if {$kind ne [expr {$role eq "delay" ? "logic" : $role}]} {
+                lappend used_errors "$where: $name ($master) cannot take the role $role"
+            }
+        }
+        dict set used $name [list $role $what $number]
+    }
+    if {$handle ne ""} {
+        close $handle
+    }
+}
+
+proc role_of {name} {
+    return [expr {[dict exists $::used $name] ? [lindex [dict get $::used $name] 0] : ""}]
+}
+
 proc is_spare {inst} {
-    return [string match spare_* [$inst getName]]
+    return [expr {[string match spare_* [$inst getName]] && [role_of [$inst getName]] eq ""}]
 }
 
 # Clock gates
 # The netlist figures need no corner. Every corner's report repeats them, so
 # that a run of one corner is complete. Spare cells are counted apart, and
 # the bars hold the figures without them: the spare flops sit behind clock
-# gates of their own that are never enabled.
+# gates of their own that are never enabled. A used spare flop counts as a
+# functional flop, and a gate whose enable the list puts on the high tie
+# gates nothing.
 set flops 0
 set gated 0
 set spare_flops 0
 set spare_gated 0
+set tied_flops 0
 foreach inst [$block getInsts] {
     if {![regexp {^(DFF|SDF)} [master_of $inst]]} continue
-    set behind_gate [expr {[clock_source [$inst findITerm CLK]] eq "gate"}]
+    set source [clock_source [$inst findITerm CLK]]
+    set behind_gate [expr {[lindex $source 0] eq "gate"}]
+    set gate [lindex $source 1]
+    if {$behind_gate && [role_of $gate] eq "gate" && [lindex [dict get $used $gate] 1] eq "tie"} {
+        set behind_gate 0
+        if {![is_spare $inst]} {
+            incr tied_flops
+        }
+    }
+    if {[role_of [$inst getName]] eq "register" && [string match spare_* $gate] && [role_of $gate] ne "gate"} {
+        lappend used_errors "$used_file:[lindex [dict get $used [$inst getName]] 2]: [$inst getName] is used as a register behind $gate, whose enable the list leaves on its hold flop"
+    }
     if {[is_spare $inst]} {
         incr spare_flops
         incr spare_gated $behind_gate
@@ -56,6 +126,16 @@ foreach inst [$block getInsts] {
         incr flops
         incr gated $behind_gate
     }
+}
+
+# Faults of the used spares list fail the run
+if {[llength $used_errors] > 0} {
+    foreach error $used_errors {
+        puts $out "FAIL spares_used $error"
+        puts "FAIL spares_used $error"
+    }
+    close $out
+    exit 1
 }
 set share [expr {100.0 * $gated / max($flops, 1)}]
 puts $out [format "%s gated_flops %.1f%% (%d of %d flops behind a clock gate, at least 90%%)" \
@@ -96,6 +176,25 @@ puts $out [format "%s slvt_cells %.1f%% (%d of %d standard cells, %.1f%% of thei
     [expr {$share <= 35.0 ? "PASS" : "FAIL"}] $share $slvt $cells [expr {100.0 * $slvt_area / max($cell_area, 1e-9)}]]
 puts $out [format "INFO cell_count %d standard cells with the %d spare cells, %d without (the figure of slvt_cells and its bar)" \
     [expr {$cells + $spare_cells}] $spare_cells $cells]
+
+# Spare cells that the list moved to functional, by role
+if {$used_file ne ""} {
+    set roles [dict create register 0 gate 0 logic 0 delay 0 tie 0]
+    set tied_gates 0
+    set freed 0
+    dict for {name entry} $used {
+        lassign $entry role what
+        dict incr roles $role
+        if {$role eq "gate"} {
+            incr tied_gates [expr {$what eq "tie"}]
+            set hold [regsub {gate$} $name hold]
+            incr freed [expr {[$block findInst $hold] ne "NULL" && [role_of $hold] eq ""}]
+        }
+    }
+    puts $out [format "INFO spares_used %d spare cells of %s counted as functional: %d flops, %d clock gates, %d logic, %d delay and %d tie cells (gates on the high tie %d, functional flops behind them counted as ungated %d, hold flops freed as spares %d)" \
+        [dict size $used] $used_file [dict get $roles register] [dict get $roles gate] [dict get $roles logic] \
+        [dict get $roles delay] [dict get $roles tie] $tied_gates $tied_flops $freed]
+}
 
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / double([$block getDbUnitsPerMicron])**2}]
