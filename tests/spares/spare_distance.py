@@ -2,6 +2,7 @@
 """Distance from each register to the nearest spare flop of its own clock.
 
   spare_distance.py DEF [--lef-dir DIR] [--limit UM] [--report FILE]
+                    [--used LIST [--lost-cover-is-result]]
 """
 import argparse
 import glob
@@ -13,6 +14,7 @@ import time
 LIMIT_UM = 25.0
 SPARE_PREFIX = 'spare_'
 CLUSTER = re.compile(r'spare_c\d{3}_')
+ROLES = ('register', 'gate', 'logic', 'delay', 'tie')
 
 FLOP = re.compile(r'(DFF|SDF|ASYNC_DFF)\w*_ASAP7_75t_\w+$')
 CLOCK_GATE = re.compile(r'ICG\w*_ASAP7_75t_\w+$')
@@ -308,6 +310,64 @@ def read_def(path):
     return layout
 
 
+# Used spares list: INSTANCE MASTER CLUSTER ROLE WHAT a line
+class UsedSpare:
+    def __init__(self, line, master, cluster, role, what):
+        self.line = line
+        self.master = master
+        self.cluster = cluster
+        self.role = role
+        self.what = what
+
+
+def read_used(path):
+    used = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith('#'):
+                continue
+            if len(words) != 5:
+                raise LayoutError(f'{path}:{number}: {len(words)} fields where INSTANCE MASTER CLUSTER ROLE WHAT '
+                                  f'are five: {line.strip()[:120]}')
+            name, master, cluster, role, what = words
+            if role not in ROLES:
+                raise LayoutError(f'{path}:{number}: role "{role}" of {name} is none of {", ".join(ROLES)}')
+            if name in used:
+                raise LayoutError(f'{path}:{number}: {name} listed again (first on line {used[name].line})')
+            used[name] = UsedSpare(number, master, cluster, role, what)
+    return used
+
+
+def check_used(layout, path, used):
+    for name, entry in used.items():
+        where = f'{path}:{entry.line}'
+        if not name.startswith(SPARE_PREFIX):
+            raise LayoutError(f'{where}: {name} is not a spare cell')
+        if name not in layout.components:
+            raise LayoutError(f'{where}: {name} is not in the layout')
+        master = layout.components[name][0]
+        if entry.master != master:
+            raise LayoutError(f'{where}: {name} is listed as {entry.master} and is {master} in the layout')
+        cluster = CLUSTER.match(name)
+        if cluster and entry.cluster != cluster.group(0)[:-1]:
+            raise LayoutError(f'{where}: {name} is listed in cluster {entry.cluster}')
+        kind = ('flop' if FLOP.match(master) else 'clock gate' if CLOCK_GATE.match(master)
+                else 'tie' if master.startswith('TIE') else 'logic')
+        wanted = {'register': 'flop', 'gate': 'clock gate', 'tie': 'tie'}.get(entry.role, 'logic')
+        if kind != wanted:
+            raise LayoutError(f'{where}: {name} ({master}) is a {kind} cell and cannot take the role {entry.role}')
+
+
+# A hold flop is free once its cluster's gate takes another enable, and
+# serves as a spare flop unless it is itself used
+def freed_hold(name, used):
+    if not name.endswith('_hold'):
+        return False
+    gate = used.get(name[:-len('hold')] + 'gate')
+    return gate is not None and gate.role == 'gate'
+
+
 # Clock tracing
 def trace_clock(layout, masters, net, cache):
     chain = []
@@ -359,7 +419,18 @@ def centre(layout, masters, name):
 
 
 # Check
-def analyse(layout, masters, limit_um):
+def nearest(register, cover, skip=None):
+    best = None
+    for spare in cover:
+        if spare[0] == skip:
+            continue
+        distance = abs(register[1] - spare[1]) + abs(register[2] - spare[2])
+        if best is None or distance < best[0]:
+            best = (distance, spare[0])
+    return best
+
+
+def analyse(layout, masters, limit_um, used=None):
     missing = sorted({master for master, _ in layout.components.values() if master not in masters})
     if missing:
         raise LayoutError(f'{len(missing)} masters not in the LEFs: {", ".join(missing[:10])}')
@@ -372,8 +443,10 @@ def analyse(layout, masters, limit_um):
         if pin not in masters[layout.components[owner][0]]['pins']:
             raise LayoutError(f'net {net} connects {owner} pin {pin}, which {layout.components[owner][0]} does not have')
 
+    used = used or {}
     result = {'registers': {}, 'spares': {}, 'untraced': [], 'unplaced': [], 'unclassified': {},
-              'register_masters': {}, 'spare_masters': {}, 'not_registers': {}}
+              'register_masters': {}, 'spare_masters': {}, 'not_registers': {},
+              'used_flops': set(), 'freed_holds': set()}
     cache = {}
     for name, (master, place) in layout.components.items():
         macro = masters[master]
@@ -386,7 +459,12 @@ def analyse(layout, masters, limit_um):
                 result['unclassified'][master] = result['unclassified'].get(master, 0) + 1
             continue
         spare = name.startswith(SPARE_PREFIX)
-        if spare and name.endswith('_hold'):
+        if name in used:
+            spare = False
+            result['used_flops'].add(name)
+        elif spare and freed_hold(name, used):
+            result['freed_holds'].add(name)
+        elif spare and name.endswith('_hold'):
             # The flop that closes its cluster's clock gate is taken, so it
             # serves no fix
             kind = 'spare gate hold flop'
@@ -414,24 +492,40 @@ def analyse(layout, masters, limit_um):
     for clock in sorted(set(result['registers']) | set(result['spares'])):
         registers = result['registers'].get(clock, [])
         spares = result['spares'].get(clock, [])
-        nearest = []
-        for name, x, y, _ in registers:
-            best = None
-            for spare in spares:
-                distance = abs(x - spare[1]) + abs(y - spare[2])
-                if best is None or distance < best[0]:
-                    best = (distance, spare[0])
-            nearest.append((best, name))
-        over = sorted(((best[0], name, best[1]) for best, name in nearest if best and best[0] > limit), reverse=True)
-        worst = max(((best[0], name, best[1]) for best, name in nearest if best), default=None)
+        nearest_found = [(nearest(register, spares), register[0]) for register in registers]
+        over = sorted(((best[0], name, best[1]) for best, name in nearest_found if best and best[0] > limit),
+                      reverse=True)
+        worst = max(((best[0], name, best[1]) for best, name in nearest_found if best), default=None)
         clusters = {found.group(0) for found in (CLUSTER.match(name) for name, *_ in spares) if found}
         result['clocks'][clock] = {'registers': registers, 'spares': spares, 'worst': worst, 'over': over,
                                    'clusters': clusters}
     return result
 
 
+# Cover lost to the used spares: a register over the limit that had a spare
+# flop of its clock within it before the list was read, other than itself.
+# The rest of those over the limit had no cover before either.
+def split_over(before, after, layout, limit_um):
+    limit = limit_um * layout.units
+    for clock, data in after['clocks'].items():
+        places = {register[0]: register for register in data['registers']}
+        cover_before = before['spares'].get(clock, [])
+        data['lost'] = []
+        data['uncovered'] = []
+        for distance, name, spare in data['over']:
+            was = nearest(places[name], cover_before, skip=name)
+            if was and was[0] <= limit:
+                data['lost'].append((was[0], distance, name, was[1], spare))
+            else:
+                data['uncovered'].append((distance, name, spare))
+
+
 def um(layout, value):
     return value / layout.units
+
+
+def plural(count, noun):
+    return f'{count} {noun}' + ('' if count == 1 else 's')
 
 
 def locate(layout, masters, name):
@@ -439,7 +533,8 @@ def locate(layout, masters, name):
     return f'({um(layout, x):.3f}, {um(layout, y):.3f}) um'
 
 
-def write_report(layout, masters, lef_paths, result, limit_um, seconds):
+def write_report(layout, masters, lef_paths, result, limit_um, seconds, used_path=None, used=None,
+                 lost_is_result=False):
     screen = []
     full = []
 
@@ -447,16 +542,31 @@ def write_report(layout, masters, lef_paths, result, limit_um, seconds):
         screen.append(line)
         full.append(line)
 
+    def rows(lines):
+        full.extend(lines)
+        screen.extend(lines[:SCREEN_ROWS])
+        if len(lines) > SCREEN_ROWS:
+            screen.append(f'  and {len(lines) - SCREEN_ROWS} more in the report')
+
     both(f'Spare flop distance of {layout.design}')
     both(f'  layout          {layout.path}')
     both(f'  cell views      {len(lef_paths)} LEF files in {os.path.dirname(lef_paths[0])}')
     both(f'  limit           {limit_um:g} um from each register to a spare flop of its clock, |dx| + |dy| between cell centres')
+    if used_path is not None:
+        roles = ', '.join(f'{sum(entry.role == role for entry in used.values())} {role}' for role in ROLES)
+        both(f'  used spares     {used_path}, {len(used)} cells ({roles})')
+        both('  cover           unused spare flops, and hold flops whose gate the list frees and that it does not use')
+        both('  lost cover      ' + ('listed as a result, while a register never covered still fails' if lost_is_result
+                                  else 'a failure, as is a register never covered'))
     both(f'  run time        {seconds:.1f} s')
     both()
-    both('Registers by master (flip-flops whose name does not start with spare_)')
+    if used_path is None:
+        both('Registers by master (flip-flops whose name does not start with spare_)')
+    else:
+        both('Registers by master (flip-flops whose name does not start with spare_, and the used spare flops)')
     for master, count in sorted(result['register_masters'].items()):
         both(f'  {master:28} {count:7}')
-    both('Spare flops by master')
+    both('Spare flops by master' if used_path is None else 'Cover by master')
     for master, count in sorted(result['spare_masters'].items()):
         both(f'  {master:28} {count:7}')
     if not result['spare_masters']:
@@ -466,11 +576,19 @@ def write_report(layout, masters, lef_paths, result, limit_um, seconds):
     both()
 
     failures = []
+    lost_total = {}
     for clock, data in result['clocks'].items():
         registers, spares, worst, over = data['registers'], data['spares'], data['worst'], data['over']
         both(f'Clock {clock}')
-        both(f'  registers                 {len(registers)}')
-        both(f'  spare flops               {len(spares)} in {len(data["clusters"])} clusters')
+        if used_path is None:
+            both(f'  registers                 {len(registers)}')
+            both(f'  spare flops               {len(spares)} in {len(data["clusters"])} clusters')
+        else:
+            own = sum(name in result['used_flops'] for name, *_ in registers)
+            freed = sum(name in result['freed_holds'] for name, *_ in spares)
+            both(f'  registers                 {len(registers)} ({plural(own, "used spare flop")})')
+            both(f'  cover left                {len(spares)} in {len(data["clusters"])} clusters '
+                 f'({plural(len(spares) - freed, "spare flop")}, {plural(freed, "freed hold flop")})')
         if worst:
             distance, register, spare = worst
             both(f'  worst register            {register} at {locate(layout, masters, register)}')
@@ -484,17 +602,23 @@ def write_report(layout, masters, lef_paths, result, limit_um, seconds):
             both(f'  registers over {limit_um:g} um       all {len(registers)}, with no spare flop to reach')
         if registers and not spares:
             failures.append(f'{clock} has {len(registers)} registers and no spare flop')
+        if used_path is not None:
+            over = data['uncovered']
+            both(f'    lost cover              {len(data["lost"])} (within {limit_um:g} um of a spare flop without the list)')
+            both(f'    never covered           {len(over)}')
         if over:
             failures.append(f'{clock} has {len(over)} registers over {limit_um:g} um from a spare flop of its clock, '
                             f'the worst {over[0][1]} at {um(layout, over[0][0]):.3f} um from {over[0][2]}')
             both(f'  {"distance_um":>11}  register  nearest_spare_flop')
-            for row, (distance, register, spare) in enumerate(over):
-                line = f'  {um(layout, distance):11.3f}  {register}  {spare}'
-                full.append(line)
-                if row < SCREEN_ROWS:
-                    screen.append(line)
-            if len(over) > SCREEN_ROWS:
-                screen.append(f'  and {len(over) - SCREEN_ROWS} more in the report')
+            rows([f'  {um(layout, distance):11.3f}  {register}  {spare}' for distance, register, spare in over])
+        if used_path is not None and data['lost']:
+            lost_total[clock] = len(data['lost'])
+            if not lost_is_result:
+                failures.append(f'{clock} has {len(data["lost"])} registers that lost their cover to the used spares')
+            both('  Lost cover, nearest cover without the list and now')
+            both(f'  {"before_um":>9}  {"now_um":>9}  register  cover_before  cover_now')
+            rows([f'  {um(layout, before):9.3f}  {um(layout, now):9.3f}  {register}  {cover_before}  {cover_now}'
+                  for before, now, register, cover_before, cover_now in data['lost']])
         both()
 
     errors = []
@@ -514,6 +638,10 @@ def write_report(layout, masters, lef_paths, result, limit_um, seconds):
         screen.append(f'ERROR: and {len(errors) - SCREEN_ROWS} more in the report')
     for line in failures:
         both(f'FAIL: {line}')
+    if used_path is not None:
+        counts = ', '.join(f'{clock} {count}' for clock, count in lost_total.items())
+        both(f'RESULT: {sum(lost_total.values())} registers lost their {limit_um:g} um cover to the used spares'
+             + (f' ({counts})' if counts else ''))
     failed = bool(errors or failures)
     both('spare-distance: ' + ('FAIL' if failed else 'PASS'))
     return screen, full, failed
@@ -525,7 +653,13 @@ def main():
     parser.add_argument('--lef-dir', default=None, help='cell LEFs (default $FLOW_HOME/platforms/asap7/lef)')
     parser.add_argument('--limit', type=float, default=LIMIT_UM, help='um, |dx| + |dy| (default %(default)s)')
     parser.add_argument('--report', help='full report, with every register over the limit')
+    parser.add_argument('--used', metavar='LIST', help='used spares list: its spare flops become registers, '
+                        'and the hold flops that it frees give cover')
+    parser.add_argument('--lost-cover-is-result', action='store_true',
+                        help='with --used, pass while listing the registers that lost their cover to the used spares')
     args = parser.parse_args()
+    if args.lost_cover_is_result and args.used is None:
+        parser.error('--lost-cover-is-result needs --used')
 
     started = time.monotonic()
     lef_dir = args.lef_dir
@@ -537,7 +671,13 @@ def main():
     try:
         lef_paths, masters = read_lefs(lef_dir)
         layout = read_def(args.def_file)
-        result = analyse(layout, masters, args.limit)
+        used = None
+        if args.used is not None:
+            used = read_used(args.used)
+            check_used(layout, args.used, used)
+        result = analyse(layout, masters, args.limit, used)
+        if used is not None:
+            split_over(analyse(layout, masters, args.limit), result, layout, args.limit)
     except (LayoutError, OSError) as error:
         lines = [f'ERROR: {error}', 'spare-distance: FAIL']
         print('\n'.join(lines))
@@ -545,7 +685,8 @@ def main():
             with open(args.report, 'w') as handle:
                 handle.write(f'Spare flop distance of {args.def_file}\n' + '\n'.join(lines) + '\n')
         return 1
-    screen, report, failed = write_report(layout, masters, lef_paths, result, args.limit, time.monotonic() - started)
+    screen, report, failed = write_report(layout, masters, lef_paths, result, args.limit, time.monotonic() - started,
+                                          args.used, used, args.lost_cover_is_result)
     print('\n'.join(screen))
     if args.report:
         with open(args.report, 'w') as handle:
