@@ -180,3 +180,75 @@ eco2-image: $(ECO2_RESULTS)/6_final.def
 	QT_QPA_PLATFORM=offscreen FLOW_LEFS='$(FLOW_LEFS)' FLOW_DEF=$< FLOW_IMAGE=$(abspath runs/layout_eco2.png) \
 		FLOW_IMAGE_WIRES=1 FLOW_IMAGE_WIDTH=800 \
 		$(OPENROAD) -exit -no_splash flow/layout_image.tcl > $(FLOW_ROOT)/$(ECO2_FLOW_WORK)/logs/asap7/dibber_udc/base/6_image.log 2>&1
+
+# Release 1.3: the row rebuild interrupt and REVISION 3 on the 1.2 layout, by
+# metal only. The pin edits come from the hand map of eco/eco3/mapping.txt
+# onto the 1.2 spare cells; flow/eco/eco_metal.tcl makes them in laypnr and
+# writes the netlist, which must be proved equal to the 1.3 synthesis before
+# the same edits are made again and the touched nets alone are routed.
+#
+#   make eco3        build/eco3/flow/results/asap7/dibber_udc/base/6_final.*
+#   make eco3-proof  the edited netlist against the 1.3 synthesis
+
+ECO3_START_SHA256 := 4708a5b457b5a1aea2e7646e97b0699542bfc6528b77827507c8240254acb00c
+ECO3_FLOW_WORK    := build/eco3/flow
+ECO3_RESULTS       = $(FLOW_ROOT)/$(ECO3_FLOW_WORK)/results/asap7/dibber_udc/base
+ECO3_REPORTS       = $(FLOW_ROOT)/$(ECO3_FLOW_WORK)/reports/asap7/dibber_udc/base
+ECO3_EDITS         = $(FLOW_ROOT)/$(ECO3_FLOW_WORK)/edits.txt
+ECO3_MAPPING      ?= eco/eco3/mapping.txt
+ECO3_MAKE          = $(ROUTE_MAKE) WORK_HOME=$(FLOW_ROOT)/$(ECO3_FLOW_WORK) ECO_EDITS=$(ECO3_EDITS)
+ECO3_LIBERTY       = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+.PHONY: eco3 eco3-start eco3-edits eco3-proof eco3-image
+
+eco3-start: $(ECO3_RESULTS)/6_start.odb
+
+$(ECO3_RESULTS)/6_start.odb: $(ECO2_RESULTS)/6_final.def
+	@echo "$(ECO3_START_SHA256)  $(ECO2_RESULTS)/6_final.def" | sha256sum --check --quiet \
+	    || { echo "eco3: the rebuilt 1.2 routed DEF is not the released one"; exit 1; }
+	@echo "eco3: the rebuilt 1.2 routed DEF repeats the released one (sha256 $(ECO3_START_SHA256))"
+	rm -rf $(FLOW_ROOT)/$(ECO3_FLOW_WORK)
+	mkdir -p $(ECO3_RESULTS) $(ECO3_REPORTS)
+	cp $(ECO2_RESULTS)/6_final.odb $(ECO3_RESULTS)/6_start.odb
+	cp $(ECO2_RESULTS)/6_final.sdc $(ECO3_RESULTS)/6_start.sdc
+
+# Pin edits, used spares and the map's report, from the 1.2 routed netlist
+eco3-edits: $(ECO3_EDITS)
+
+$(ECO3_EDITS): $(ECO3_RESULTS)/6_start.odb $(ECO3_MAPPING) flow/eco/metal_edits.py flow/eco/netlist.py
+	python3 flow/eco/metal_edits.py $(ECO3_MAPPING) $(ECO2_RESULTS)/6_final.v $@ \
+	    $(ECO3_REPORTS)/eco3_spares_used.txt $(ECO3_REPORTS)/eco3_mapping.txt > $(ECO3_REPORTS)/eco3_edits.log 2>&1 \
+	    || { cat $(ECO3_REPORTS)/eco3_edits.log; rm -f $@; exit 1; }
+	tail -n 2 $(ECO3_REPORTS)/eco3_mapping.txt
+
+# Edited netlist, then its proof against the 1.3 synthesis
+$(ECO3_RESULTS)/5_1_edit.v: $(ECO3_EDITS) flow/eco/eco_metal.tcl
+	$(ECO3_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco/eco_metal.tcl RUN_LOG_NAME_STEM=5_1_eco3_edit ECO_METAL_STEP=edit
+
+eco3-proof: $(ECO3_REPORTS)/eco3_proof.txt
+
+$(ECO3_REPORTS)/eco3_proof.txt: $(ECO3_RESULTS)/5_1_edit.v $(ECO3_SYNTH_NETLIST) flow/eco/metal_proof.py flow/eco/smt.py flow/eco/cells.py
+	python3 flow/eco/metal_proof.py $(ECO3_SYNTH_NETLIST) $< $(ECO3_MAPPING) $(ECO3_LIBERTY) $@.new > $@.log 2>&1 \
+	    || { grep -v '^  equal' $@.new 2>/dev/null || tail -n 5 $@.log; exit 1; }
+	mv $@.new $@
+	tail -n 1 $@
+
+# Routing of the touched nets, then the final stage
+eco3: $(ECO3_RESULTS)/6_final.def
+
+$(ECO3_RESULTS)/5_route.odb: $(ECO3_REPORTS)/eco3_proof.txt
+	$(ECO3_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco/eco_metal.tcl RUN_LOG_NAME_STEM=5_2_eco3_route ECO_METAL_STEP=route
+	cp $(ECO3_RESULTS)/6_start.sdc $(ECO3_RESULTS)/5_route.sdc
+
+$(ECO3_RESULTS)/6_final.def: $(ECO3_RESULTS)/5_route.odb $(wildcard flow/final*.tcl) flow/eco/spare_latency.tcl
+	rm -f $(ECO3_RESULTS)/6_1_fill.odb $(ECO3_RESULTS)/6_final.*
+	$(ECO3_MAKE) do-finish
+	$(ECO3_MAKE) do-gds
+	$(ECO3_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/final_clocks.tcl RUN_LOG_NAME_STEM=6_clocks
+	$(ECO3_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco/spare_latency.tcl RUN_LOG_NAME_STEM=6_spare_latency
+
+# Picture of the 1.3 layout with its wires
+eco3-image: $(ECO3_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen FLOW_LEFS='$(FLOW_LEFS)' FLOW_DEF=$< FLOW_IMAGE=$(abspath runs/layout_eco3.png) \
+		FLOW_IMAGE_WIRES=1 FLOW_IMAGE_WIDTH=800 \
+		$(OPENROAD) -exit -no_splash flow/layout_image.tcl > $(FLOW_ROOT)/$(ECO3_FLOW_WORK)/logs/asap7/dibber_udc/base/6_image.log 2>&1
