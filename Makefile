@@ -31,6 +31,7 @@ include tests/mutant_equiv/mutant_equiv.mk
 include tests/clocktree/clocktree.mk
 include tests/spares/spares.mk
 include tests/revision/revision.mk
+include tests/metal/metal.mk
 include tools/route.mk
 include eco/eco1.mk
 include eco/eco2_plan.mk

@@ -156,36 +156,43 @@ def main():
             port, inverted, enables = clock_of(netlist, cones, pins["CLK"])
             state = "(not %s)" % cones._leaf("leaf:%s/QN" % register)
             enable = "(and %s)" % " ".join(enables) if enables else "true"
-            terms.append((port, inverted, "(ite %s %s %s)" % (enable, cones.term(pins["D"]), state)))
-        (synth_port, synth_inverted, synth_next), (layout_port, layout_inverted, layout_next) = terms
+            terms.append((port, inverted, "(ite %s %s %s)" % (enable, cones.term(pins["D"]), state), enable))
+        (synth_port, synth_inverted, synth_next, _), (layout_port, layout_inverted, layout_next, _) = terms
         if synth_port != layout_port or synth_inverted != layout_inverted or synth_port is None:
             failures.append("%s: clock %s%s in the synthesis, %s%s in the layout" % (
                 register, "inverted " if synth_inverted else "", synth_port,
                 "inverted " if layout_inverted else "", layout_port))
             continue
-        queries.append((register, synth_next, layout_next))
+        queries.append((register, synth_next, layout_next, terms[0][3], terms[1][3]))
 
     script = ["(set-option :timeout 60000)"]
     script += ["(declare-const %s Bool)" % name for name in leaves.values()]
     script += ["(assert (not %s))" % leaves[key] for key in HELD_PORTS if key in leaves]
     script += synth_cones.lines + layout_cones.lines
-    for register, synth_next, layout_next in queries:
+    # Next state, then, for the reason of a difference, the gate enables alone
+    for register, synth_next, layout_next, synth_enable, layout_enable in queries:
         script.append("(push)(assert (not (= %s %s)))(check-sat)(pop)" % (synth_next, layout_next))
+        script.append("(push)(assert (not (= %s %s)))(check-sat)(pop)" % (synth_enable, layout_enable))
     result = subprocess.run(["z3", "-in", "-smt2"], input="\n".join(script), capture_output=True, text=True)
-    answers = result.stdout.split()
-    if len(answers) != len(queries):
-        sys.exit("metal_proof: the solver answered %d of %d queries: %s" % (len(answers), len(queries), result.stderr[-300:]))
+    replies = result.stdout.split()
+    if len(replies) != 2 * len(queries):
+        sys.exit("metal_proof: the solver answered %d of %d queries: %s" % (len(replies), 2 * len(queries), result.stderr[-300:]))
+    answers = replies[0::2]
+    enables = replies[1::2]
 
     proved = 0
     with open(report_path, "w") as handle:
         handle.write("Edited nets %d; registers reached %d (spare flops of the map %d)\n" % (
             len(touched), len(reached), len(names)))
-        for (register, _, _), answer in zip(queries, answers):
+        for (register, *_), answer, enable in zip(queries, answers, enables):
             verdict = {"unsat": "equal", "sat": "DIFFERS"}.get(answer, "UNDECIDED")
             proved += answer == "unsat"
-            handle.write("  %-9s %s%s\n" % (verdict, register,
-                                          " (spare %s)" % next(c for c, n in names.items() if n == register)
-                                          if register in names.values() else ""))
+            notes = []
+            if register in names.values():
+                notes.append("spare %s" % next(c for c, n in names.items() if n == register))
+            if answer != "unsat" and enable == "sat":
+                notes.append("clock gate enable differs")
+            handle.write("  %-9s %s%s\n" % (verdict, register, " (%s)" % ", ".join(notes) if notes else ""))
         for failure in failures:
             handle.write("  CLOCK     %s\n" % failure)
         passed = proved == len(reached)
