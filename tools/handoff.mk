@@ -1,6 +1,6 @@
 # Hand-off of the routed block, from the router's database and nothing else
 #
-#   make handoff                release 1.2 from the second ECO's layout: build/handoff/out,
+#   make handoff                release 1.3 from the third ECO's layout: build/handoff/out,
 #                               its checks, and the text views and manifest in handoff/
 #   make handoff-build          build/handoff/out alone
 #   make handoff-compare        a second build from the same database, in
@@ -11,6 +11,8 @@
 #                               handoff/1.0/MANIFEST.rst
 #   make handoff-1.1            release 1.1 again from the first ECO's layout, in
 #                               build/handoff-1.1, against handoff/1.1/MANIFEST.rst
+#   make handoff-1.2            release 1.2 again from the second ECO's layout, in
+#                               build/handoff-1.2, against handoff/1.2/MANIFEST.rst
 #   make handoff-router-trial   laypnr's extraction and flat timing against
 #                               openroad's on the built folder
 #
@@ -22,10 +24,10 @@
 # (tools/logs/laypnr_handoff.txt).
 
 HANDOFF_TOP      ?= $(or $(TOP),dibber_udc)
-HANDOFF_RELEASE  ?= 1.2
-HANDOFF_RESULTS  ?= build/eco2/flow/results/asap7/$(HANDOFF_TOP)/base
+HANDOFF_RELEASE  ?= 1.3
+HANDOFF_RESULTS  ?= build/eco3/flow/results/asap7/$(HANDOFF_TOP)/base
 HANDOFF_WORK     ?= build/handoff
-HANDOFF_POWER    ?= build/eco2/power
+HANDOFF_POWER    ?= build/eco3/power
 HANDOFF_THREADS  ?= 4
 HANDOFF_ROUTER   ?= $(shell command -v laypnr)
 HANDOFF_OPENROAD ?= $(shell command -v openroad)
@@ -71,9 +73,9 @@ export TMPDIR = /tmp
 
 HANDOFF_MANIFEST_TARGET ?= make handoff
 HANDOFF_COMPARE_TARGET  ?= make handoff-compare
-HANDOFF_KEPT            ?= $(HANDOFF_1_0_MANIFEST) $(HANDOFF_1_1_MANIFEST)
+HANDOFF_KEPT            ?= $(HANDOFF_1_0_MANIFEST) $(HANDOFF_1_1_MANIFEST) $(HANDOFF_1_2_MANIFEST)
 
-.PHONY: handoff handoff-build handoff-compare handoff-1.0 handoff-1.0-manifest handoff-1.1 handoff-router-trial \
+.PHONY: handoff handoff-build handoff-compare handoff-1.0 handoff-1.0-manifest handoff-1.1 handoff-1.2 handoff-router-trial \
         handoff-readback-bad handoff-bad-model handoff-force
 
 handoff-build: $(HANDOFF_OUT)/MANIFEST.rst
@@ -81,6 +83,7 @@ handoff-build: $(HANDOFF_OUT)/MANIFEST.rst
 handoff: handoff-build handoff-check
 	test -f $(HANDOFF_1_0_MANIFEST) || { echo "$(HANDOFF_1_0_MANIFEST) is missing: run make handoff-1.0-manifest"; exit 1; }
 	test -f $(HANDOFF_1_1_MANIFEST) || { echo "$(HANDOFF_1_1_MANIFEST) is missing"; exit 1; }
+	test -f $(HANDOFF_1_2_MANIFEST) || { echo "$(HANDOFF_1_2_MANIFEST) is missing"; exit 1; }
 	mkdir -p handoff
 	rm -f $(addprefix handoff/,$(HANDOFF_COMMITTED))
 	cd $(HANDOFF_OUT) && cp $(HANDOFF_COMMITTED) MANIFEST.rst $(abspath handoff)/
@@ -270,6 +273,23 @@ handoff-1.1:
 	    HANDOFF_MANIFEST_TARGET='make handoff' HANDOFF_COMPARE_TARGET='make handoff-compare' \
 	    HANDOFF_KEPT=$(HANDOFF_1_0_MANIFEST) handoff-build handoff-check
 	python3 tests/handoff/compare_manifest.py $(HANDOFF_1_1_MANIFEST) $(HANDOFF_1_1_WORK)/out
+
+# Release 1.2
+# The same from the second ECO's layout, with its power reports by laypnr,
+# against the manifest that release 1.2 committed.
+HANDOFF_1_2_RESULTS  ?= build/eco2/flow/results/asap7/$(HANDOFF_TOP)/base
+HANDOFF_1_2_POWER    ?= build/eco2/power
+HANDOFF_1_2_WORK     ?= build/handoff-1.2
+HANDOFF_1_2_MANIFEST := handoff/1.2/MANIFEST.rst
+
+handoff-1.2:
+	test -f $(HANDOFF_1_2_MANIFEST) || { echo "$(HANDOFF_1_2_MANIFEST) is missing"; exit 1; }
+	rm -rf $(HANDOFF_1_2_WORK)/out $(HANDOFF_1_2_WORK)/work $(HANDOFF_1_2_WORK)/check
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) HANDOFF_RELEASE=1.2 \
+	    HANDOFF_RESULTS=$(HANDOFF_1_2_RESULTS) HANDOFF_POWER=$(HANDOFF_1_2_POWER) HANDOFF_WORK=$(HANDOFF_1_2_WORK) \
+	    HANDOFF_MANIFEST_TARGET='make handoff' HANDOFF_COMPARE_TARGET='make handoff-compare' \
+	    HANDOFF_KEPT='$(HANDOFF_1_0_MANIFEST) $(HANDOFF_1_1_MANIFEST)' handoff-build handoff-check
+	python3 tests/handoff/compare_manifest.py $(HANDOFF_1_2_MANIFEST) $(HANDOFF_1_2_WORK)/out
 
 # The readback on bad inputs: the flow's own constraints, which need the
 # flow's variable and sign-off's helper, and the written ones less their

@@ -23,8 +23,9 @@ power_timer_openroad = openroad -no_init -exit
 power_timer_laypnr   = laypnr -threads 1 -no_init -exit
 POWER_TIMER = $(or $(power_timer_$(POWER_TOOL)),$(error POWER_TOOL=$(POWER_TOOL) names no timer: openroad or laypnr))
 
-# Release 1.2's power runs (make signoff-eco2)
+# Power runs of releases 1.2 and 1.3 (make signoff-eco2, make signoff-eco3)
 ECO2_POWER = POWER_TOOL=laypnr
+ECO3_POWER = POWER_TOOL=laypnr
 
 # Timer of make metrics, whose clock latencies in laypnr differ from
 # openroad's by 0.1 ps at most (logs/laypnr_metrics.txt)
