@@ -6,11 +6,12 @@ export TMPDIR := /tmp
 TOP := dibber_udc
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: all ci early signoff signoff-ci signoff-eco1-ci signoff-eco2-ci eco1-equiv eco2-equiv signoff-mutants \
+.PHONY: all ci early signoff signoff-ci signoff-eco1-ci signoff-eco2-ci signoff-eco3-ci eco1-equiv eco2-equiv eco3-equiv \
+	signoff-mutants \
 	check-floorplan route-check
 
 all: bench synth place place-report place-image check-floorplan early final final-image eqcheck \
-	eco1-bench eco1 eco1-image eco1-equiv eco2-bench eco2 eco2-image eco2-equiv
+	eco1-bench eco1 eco1-image eco1-equiv eco2-bench eco2 eco2-image eco2-equiv eco3-bench eco3 eco3-image eco3-equiv
 
 include tools/synth.mk
 include tools/eqcheck.mk
@@ -39,6 +40,7 @@ include tools/eco.mk
 include eco/eco2.mk
 include eco/eco3.mk
 include tools/eqcheck_eco2.mk
+include tools/eqcheck_eco3.mk
 
 # Placed layout checks, on the DEF that the placement report writes
 PLACED_DEF ?= build/flow/results/asap7/$(TOP)/base/3_place.def
@@ -77,6 +79,20 @@ eco2-scan-enable: eco2
 
 signoff-eco2-ci: eco2-copy
 	signoff run signoff/$(TOP)_eco2.toml --only design,bench --out build/signoff/eco2-ci
+
+# The same for the third ECO, whose layout edit is proved before routing
+# (make eco3-proof, a step of make eco3)
+eco3-equiv: eqcheck-eco3 eco3
+	signoff run signoff/$(TOP)_eco3.toml --only equiv --out build/signoff/eco3-equiv
+
+.PHONY: eco3-scan-enable
+
+eco3-scan-enable: eco3
+	$(MAKE) scan-enable LAYOUT_STAGE=final LAYOUT_RESULTS=build/eco3/flow/results/asap7/dibber_udc/base \
+	    POWER_DIR=build/eco3/power SCAN_DIR=build/eco3/dft/scan
+
+signoff-eco3-ci: eco3-copy
+	signoff run signoff/$(TOP)_eco3.toml --only design,bench --out build/signoff/eco3-ci
 
 ci:
 	bash .ci/run
@@ -150,5 +166,38 @@ signoff-eco2: eco2 eco2-image
 	$(MAKE) revision-trace revision-trace-bad || status=1; \
 	$(MAKE) paths RECORDS_RESULTS=$(ECO2_LAYOUT) PATHS_OUT=runs/paths_eco2.rst PATHS_DESIGN=$(TOP)_eco2 || status=1; \
 	$(MAKE) density-image RECORDS_RESULTS=$(ECO2_LAYOUT) DENSITY_OUT=runs/layout_density_eco2.png || status=1; \
+	$(MAKE) handoff-1.2 || status=1; \
+	exit $$status
+
+# Whole sign-off of the release 1.3 layout: the 1.0, 1.1 and 1.2 layouts
+# rebuilt on the way, the metal-only edit proved and routed, the sign-off
+# command with its own configuration, the project's own checks on the 1.3
+# layout with its used spares counted as functional cells, its records and
+# the 1.3 hand-off views beside the kept manifests
+ECO3_LAYOUT := build/eco3/flow/results/asap7/dibber_udc/base
+ECO3_USED   := build/eco3/flow/reports/asap7/dibber_udc/base/eco3_spares_used.txt
+ECO3_OWN    := LAYOUT_STAGE=final LAYOUT_RESULTS=$(ECO3_LAYOUT) POWER_DIR=build/eco3/power
+
+.PHONY: signoff-eco3
+
+signoff-eco3: eco3 eco3-image
+	status=0; \
+	signoff run signoff/$(TOP)_eco3.toml --out build/signoff/eco3 || status=1; \
+	$(MAKE) power $(ECO3_OWN) POWER_SRC=build/eco3/src $(ECO3_POWER) || status=1; \
+	$(MAKE) scan-sim scan-enable $(ECO3_OWN) SCAN_REPORT=build/eco3/flow/reports/asap7/dibber_udc/base/scan_chains.txt \
+	    SCAN_DIR=build/eco3/dft/scan || status=1; \
+	$(MAKE) metrics $(ECO3_OWN) METRICS_DIR=build/eco3/metrics METRICS_SPARES_USED=$(ECO3_USED) || status=1; \
+	$(MAKE) metrics-spares-bad $(ECO3_OWN) METRICS_DIR=build/eco3/metrics || status=1; \
+	$(MAKE) fourstate FOURSTATE_SRC=build/eco3/src FOURSTATE_DIR=build/eco3/fourstate || status=1; \
+	$(MAKE) reset-fanout RESET_NETLISTS="$(ECO3_LAYOUT)/6_final.v build/eco3/synth/$(TOP).v" \
+	    RESET_DESIGN=build/eco3/src/design.json RESET_DIR=build/eco3/dft/resets || status=1; \
+	$(MAKE) eqcheck-eco3 eco3-proof-bad || status=1; \
+	$(MAKE) spare-cover spare-cover-bad SPARE_DEF=$(ECO3_LAYOUT)/6_final.def SPARE_USED=$(ECO3_USED) \
+	    SPARE_DIR=build/eco3/spares || status=1; \
+	$(MAKE) revision-trace REVISION_NETLIST=$(ECO3_LAYOUT)/6_final.v REVISION_EXPECT=3 REVISION_DIR=build/eco3/revision \
+	    || status=1; \
+	$(MAKE) revision-trace-bad || status=1; \
+	$(MAKE) paths RECORDS_RESULTS=$(ECO3_LAYOUT) PATHS_OUT=runs/paths_eco3.rst PATHS_DESIGN=$(TOP)_eco3 || status=1; \
+	$(MAKE) density-image RECORDS_RESULTS=$(ECO3_LAYOUT) DENSITY_OUT=runs/layout_density_eco3.png || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status

@@ -3,7 +3,8 @@
 #   make revision-trace-synth  the release 1.2 synthesis, without placement
 #   make revision-trace-bad    the release 1.1 layout, whose read logic holds
 #                              REVISION as a constant, which must fail
-# Another layout: make revision-trace REVISION_NETLIST=FINAL.v REVISION_DEF=FINAL.def
+# Another layout: make revision-trace REVISION_NETLIST=FINAL.v REVISION_DEF=FINAL.def,
+# with REVISION_EXPECT its revision (3 for release 1.3)
 
 REVISION_DIR      ?= build/eco2/revision
 REVISION_NETLIST  ?= build/eco2/flow/results/asap7/dibber_udc/base/6_final.v
@@ -11,22 +12,23 @@ REVISION_DEF      ?= $(REVISION_NETLIST:.v=.def)
 REVISION_SYNTH    ?= build/eco2/synth/dibber_udc.v
 REVISION_BAD      ?= build/eco1/flow/results/asap7/dibber_udc/base/6_final
 REVISION_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+REVISION_EXPECT   ?= 2
 REVISION_TRACE     = python3 tests/revision/revision_trace.py --platform $(REVISION_PLATFORM)
 
 .PHONY: revision-trace revision-trace-synth revision-trace-bad
 
-# Run on netlist and DEF $(1) with log $(2). The inputs are read where their
+# Run on netlist and DEF $(1) with log $(2) and options $(3). The inputs are read where their
 # own runs leave them and are never prerequisites, so that no check starts a
 # synthesis or layout run.
 revision_run = mkdir -p $(REVISION_DIR) && \
 	for input in $(1); do \
 	    [ -f $$input ] || { echo "REVISION TRACE FAIL: no file $$input" | tee $(2); exit 1; }; \
 	done && \
-	{ $(REVISION_TRACE) $(1) > $(2) 2>&1; status=$$?; cat $(2); \
+	{ $(REVISION_TRACE) $(3) $(1) > $(2) 2>&1; status=$$?; cat $(2); \
 	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(2))" = "REVISION TRACE PASS" ]; }
 
 revision-trace: tests/revision/revision_trace.py
-	$(call revision_run,$(REVISION_NETLIST) $(REVISION_DEF),$(REVISION_DIR)/revision_trace.log)
+	$(call revision_run,$(REVISION_NETLIST) $(REVISION_DEF),$(REVISION_DIR)/revision_trace.log,--revision $(REVISION_EXPECT))
 
 revision-trace-synth: tests/revision/revision_trace.py
 	$(call revision_run,$(REVISION_SYNTH),$(REVISION_DIR)/revision_trace_synth.log)
