@@ -442,6 +442,16 @@ row 0 of the next frame, and before that frame's first output beat takes its
 correction sample, makes the engine rebuild the row, which can hold the frame
 for about 600 cycles.
 
+From release 1.3 such a rebuild sets ROW_REBUILD (IRQ_STATUS bit 3), and so
+does one after the abort of the highlight list that row 0 is built from.
+Software that reloads kernels between frames reads the bit after its last
+kernel write has been answered: a 1 says that the write came too late and
+that the input was held, so the next reload should start earlier, or the
+source should wait for the answer before it starts the frame. Write 1 to
+clear it. IRQ_ENABLE bit 3 puts it on ``irq``, which few drivers will want,
+since the hold is a loss of time and not of data. A reload with ENABLE
+cleared (clear ENABLE, write the kernels, set ENABLE) never sets it.
+
 Geometry, threshold, centre, phase and weight are taken only when the core
 starts. To change them, write the new values, then clear ENABLE and set it
 again. The frame in progress completes on the old values, the core then
