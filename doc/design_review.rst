@@ -7,7 +7,9 @@ and the plan alone, and a fault was kept only where the case showed it. That
 gave twelve serious and seven minor findings (rows 1 to 19). A later reading
 of the plan against the requirements added five cases (rows 20 to 24). No
 case was simulated in either reading. Rows 25 and 26 come with release 1.2,
-its spare cells and its metal-programmable revision.
+its spare cells and its metal-programmable revision. Rows 27 to 31 review the
+release 1.3 change, the row rebuild interrupt, and its map onto those spares,
+before its layout was made.
 
 The fix column gives the rule as the Dibber-UDC design plan, the Dibber-UDC
 interface and Dibber-UDC floorplan now state it, and says so where they do not
@@ -443,6 +445,85 @@ only in part, the cell says so.
        and its alternate tie, and ``make revision-trace-bad`` must see it
        fail on all four bits of the 1.1 layout, which holds REVISION as a
        constant.
+   * - 27
+     - Software clears ENABLE, loads kernels and sets ENABLE again, as the
+       integration notes tell it to. The kernel writes meet a row 0 that the
+       engine had begun, so the banks rebuild it, and an interrupt taken on
+       the rebuild alone tells software of a hold that no frame saw. A list
+       abort while the core drains does the same.
+     - Serious
+     - ROW_REBUILD is set only by a rebuild in the running state: started,
+       past the start-up clear and not stopping (``run`` without
+       ``stop_req``). A rebuild while stopped, clearing or draining leaves it
+       alone (Dibber-UDC interface, Row rebuild interrupt).
+     - ``+test=rebuild``: a stop, a kernel load and a restart leave bit 3
+       at 0, while a late kernel write and a list abort in a running frame
+       set it. ``make eco3-proof`` proves the running-state term of the 1.3
+       layout's toggle equal to the RTL's.
+   * - 28
+     - A new register is written in the RTL on another clock gate than the
+       spare flop that builds it. The spare gates of clusters among the
+       correction banks' flops hang on the banks' gated clock, so a toggle
+       written in the core controller on the ungated clock, but built from
+       such a spare, takes a core reset one edge later while the unit is
+       idle, and sign-off's equivalence fails on the layout.
+     - Serious
+     - Each spare is chosen first, and the register is written in the module
+       whose clock its spare sees: the rebuild toggle in the correction banks,
+       built in cluster c028, whose gate hangs on the banks' gated clock, and
+       the four ``clk_reg`` bits in the register slave, from clusters c047
+       and c048 on the ungated ``clk_reg`` tree. The map names each used
+       spare's gate, and the stage reports the gates above it (run record
+       Third ECO).
+     - ``make eco3-proof`` compares each register's clock port, edge and
+       gate enables and its next state, 976 registers of the edited netlist
+       against the 1.3 synthesis, before routing. ``make eco3-proof-bad``
+       sees the toggle built in c027, on the ungated core clock, fail with
+       its gate enable named. Sign-off's equivalence covers the routed
+       layout.
+   * - 29
+     - Runs of the 1.2 bench compare IRQ_STATUS and IRQ_ENABLE exactly. On a
+       1.3 block the framing run's broken frame rebuilds row 0 and sets bit
+       3, and the registers run finds bit 3 of IRQ_ENABLE writable, so a
+       correct block fails them, and a compare narrowed to bits 2:0 would
+       miss a wrong bit 3.
+     - Minor
+     - IRQ_ENABLE is 3:0 and ROW_REBUILD is bit 3 of IRQ_STATUS from release
+       1.3 (Dibber-UDC interface, Registers).
+     - The 1.2 runs on the 1.3 copy expect bit 3 where the specification
+       predicts it and compare bits 2:0 only where it cannot, each edit
+       listed in the run record Third ECO.
+   * - 30
+     - A reset of the core, of the register slave or of both lands in a
+       cycle of the event's way from the banks to IRQ_STATUS, and the bit
+       is set where it should be lost, lost where it should be set, or set
+       by the toggle's return to 0.
+     - Serious
+     - The interface gives the outcome for each edge of the way: a core reset
+       that reaches the core before the first ``clk_reg`` edge after the
+       rebuild loses the event, a later one leaves the bit set, and a
+       register reset in force at the setting edge or after it leaves the bit
+       at 0. The toggle returns to 0 with the other three, masked by
+       ``core_ready`` (Dibber-UDC interface, Row rebuild interrupt).
+     - ``+test=rebuild``: each reset, alone and together, at its minimum
+       length, started in every ``clk_core`` cycle from before the rebuild to
+       past the setting edge, and the clear of bit 3 swept over the same
+       cycles, each outcome from the interface's table.
+   * - 31
+     - A map line that needs a cell the clusters lack, or a spare that is
+       already taken, would add a cell to the base layers, and the change
+       would no longer be metal only.
+     - Serious
+     - The map is written onto the 13 fixed masters of a cluster, each spare
+       used once; the stage adds, removes, resizes and moves no cell and
+       keeps the fill, and it stops on a map line that would need one (run
+       record Third ECO).
+     - ``make eco3-proof-bad`` sees a second XOR in one cluster and a spare
+       used twice stop the edit. The stage compares every cell's master,
+       place and orientation with the start after the edits and after
+       routing. Sign-off's frozen check keeps the placement, base layers and
+       clock tree of the 1.2 DEF, and its goals hold cells added, removed,
+       moved and resized at 0.
 
 Release 1.2 risks
 -----------------

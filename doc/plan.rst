@@ -355,7 +355,10 @@ as toggles. The core-side registers of each crossing sit in ``udc_core_ctrl``,
 beside the register slave. The highlight count and, from release 1.1, the
 drop count cross as one level: ``udc_core_ctrl`` loads both in the same core
 cycle, two cycles after the list closes, so the register side takes both in
-the same ``clk_reg`` cycle.
+the same ``clk_reg`` cycle. From release 1.3 the row rebuild event crosses as
+a fourth toggle, whose core-side register sits in ``udc_corr_banks`` on the
+banks' gated clock, since the spare flop that builds it in the metal-only
+change is clocked there.
 
 Each domain has its own active-low reset. ``rst_reg_n`` is the register port's
 ARESETn, shared with the AXI4-Lite master. ``rst_core_n`` resets the core
@@ -566,6 +569,8 @@ Signal                         From                    To                      M
 ``ev_hl_overflow``             ``udc_highlight_store`` ``udc_core_ctrl``       pulse: a highlight was dropped
 ``hl_count``                   ``udc_highlight_store`` ``udc_core_ctrl``       length of the last closed list
 ``hl_dropped``                 ``udc_highlight_store`` ``udc_core_ctrl``       drop count of the last closed list, from release 1.1
+``frame_running``              top level               ``udc_corr_banks``      level: ``run`` without ``stop_req``, from release 1.3
+``rebuild_toggle``             ``udc_corr_banks``      ``udc_regs``            toggle: row 0 rebuilt while running, from release 1.3
 ============================== ======================= ======================= =====================================================
 
 The correction banks count the samples taken to know which output row and

@@ -147,6 +147,8 @@ def main():
             if not outputs <= set(assignments):
                 raise MapError("line %d: %s has no net for output %s" % (number, cell, sorted(outputs)))
         for pin, net in assignments.items():
+            if pin in ("CLK", "SI", "SE"):
+                raise MapError("line %d: %s/%s is a clock or scan pin, which a metal-only change keeps" % (number, cell, pin))
             if pin not in pins and not routed.is_output_pin(master, pin) and kind == "rewire":
                 raise MapError("line %d: %s has no pin %s" % (number, cell, pin))
             if (cell, pin) in touched_pins:
