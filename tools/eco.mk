@@ -211,6 +211,8 @@ $(ECO3_RESULTS)/6_start.odb: $(ECO2_RESULTS)/6_final.def
 	mkdir -p $(ECO3_RESULTS) $(ECO3_REPORTS)
 	cp $(ECO2_RESULTS)/6_final.odb $(ECO3_RESULTS)/6_start.odb
 	cp $(ECO2_RESULTS)/6_final.sdc $(ECO3_RESULTS)/6_start.sdc
+	# The chains are those of 1.2, since the map moves no scan or clock pin
+	cp $(ECO2_REPORTS)/scan_chains.txt $(ECO3_REPORTS)/scan_chains.txt
 
 # Pin edits, used spares and the map's report, from the 1.2 routed netlist
 eco3-edits: $(ECO3_EDITS)
