@@ -4,8 +4,10 @@
 # database: spare cells take their nets, and a few start pins move. No cell
 # is added, removed, resized or moved, and the fill stays, so the base layers
 # are those of the start. ECO_METAL_STEP=edit writes the edited netlist for
-# the proof; ECO_METAL_STEP=route makes the same edits again, checks that the
-# netlist is the one proved, and routes the touched nets alone.
+# the proof; ECO_METAL_STEP=held makes the same edits again, checks that the
+# netlist is the one proved, cuts the touched nets' wires and writes the
+# design for route_held.tcl, which routes those nets with every other wire
+# held as it is.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_start.odb 6_start.sdc
@@ -25,10 +27,6 @@ proc cell_record {block} {
 }
 set start [cell_record $block]
 puts "ECO start: [dict size $start] instances"
-
-if {$step eq "route"} {
-    global_route -start_incremental
-}
 
 # Pin edits
 proc find_net {block name} {
@@ -91,13 +89,14 @@ dict for {name record} $start {
     }
 }
 
+set record [open $reports/eco3_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+    puts $record $name
+}
+close $record
+
 if {$step eq "edit"} {
     write_verilog $results/5_1_edit.v
-    set record [open $reports/eco3_nets.txt w]
-    foreach name [lsort [dict keys $touched]] {
-        puts $record $name
-    }
-    close $record
     puts "Edited netlist written for the proof"
     exit
 }
@@ -125,19 +124,7 @@ dict for {name -} $touched {
         incr cut
     }
 }
-puts "Nets routed again: $cut of [dict size $touched] touched"
-global_route -end_incremental
-detailed_route -output_drc $reports/eco3_drc.rpt -droute_end_iter 64 -verbose 1
+puts "Wires cut: $cut of [dict size $touched] touched nets"
 
-# Still the start's cells after routing
-set now [cell_record $block]
-dict for {name record} $start {
-    if {![dict exists $now $name] || [dict get $now $name] ne $record} {
-        utl::error FLW 979 "Routing changed cell $name."
-    }
-}
-if {[dict size $now] != [dict size $start]} {
-    utl::error FLW 980 "Routing changed the cell count."
-}
-
-write_db $results/5_route.odb
+write_def $results/5_2_edit.def
+write_db $results/5_2_edit.odb
