@@ -185,7 +185,8 @@ eco2-image: $(ECO2_RESULTS)/6_final.def
 # metal only. The pin edits come from the hand map of eco/eco3/mapping.txt
 # onto the 1.2 spare cells; flow/eco/eco_metal.tcl makes them in laypnr and
 # writes the netlist, which must be proved equal to the 1.3 synthesis before
-# the same edits are made again and the touched nets alone are routed.
+# the same edits are made again and the touched nets alone are routed, with
+# every other wire held (flow/eco/route_held*).
 #
 #   make eco3        build/eco3/flow/results/asap7/dibber_udc/base/6_final.*
 #   make eco3-proof  the edited netlist against the 1.3 synthesis
@@ -238,8 +239,14 @@ $(ECO3_REPORTS)/eco3_proof.txt: $(ECO3_RESULTS)/5_1_edit.v $(ECO3_SYNTH_NETLIST)
 # Routing of the touched nets, then the final stage
 eco3: $(ECO3_RESULTS)/6_final.def
 
-$(ECO3_RESULTS)/5_route.odb: $(ECO3_REPORTS)/eco3_proof.txt
-	$(ECO3_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco/eco_metal.tcl RUN_LOG_NAME_STEM=5_2_eco3_route ECO_METAL_STEP=route
+# The touched nets are routed in a session of their own, with every other
+# wire held, and their wiring is spliced into the edited design.
+$(ECO3_RESULTS)/5_route.odb: $(ECO3_REPORTS)/eco3_proof.txt flow/eco/eco_metal.tcl $(wildcard flow/eco/route_held*)
+	$(ECO3_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco/eco_metal.tcl RUN_LOG_NAME_STEM=5_2_eco3_edit ECO_METAL_STEP=held
+	$(ECO3_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco/route_held.tcl RUN_LOG_NAME_STEM=5_3_eco3_route
+	python3 flow/eco/route_held.py $(ECO3_RESULTS)/5_2_edit.def $(ECO3_RESULTS)/5_3_held.def \
+	    $(ECO3_REPORTS)/eco3_nets.txt $(ECO3_RESULTS)/5_route.def
+	$(ECO3_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco/route_held_load.tcl RUN_LOG_NAME_STEM=5_4_eco3_load
 	cp $(ECO3_RESULTS)/6_start.sdc $(ECO3_RESULTS)/5_route.sdc
 
 $(ECO3_RESULTS)/6_final.def: $(ECO3_RESULTS)/5_route.odb $(wildcard flow/final*.tcl) flow/eco/spare_latency.tcl
