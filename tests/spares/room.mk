@@ -18,7 +18,7 @@ ROOM_FIX_LAYERS ?= M2,M3,M4,M5
 ROOM_LAYERS      = M2 M3 M4 M5 M6 M7
 ROOM_ADJUSTMENT  = $(shell sed -n 's/^export FLOW_LAYER_ADJUSTMENT *= *//p' flow/config_route.mk)
 ROOM_LEFS        = $(FLOW_LEFS)
-ROOM_ROUTER      = $(LAYPNR) -no_init -threads 4 -exit
+ROOM_ROUTER      = $(HANDOFF_ROUTER) -no_init -threads 4 -exit
 ROOM_BAD_CLUSTER := spare_c017
 
 .PHONY: spare-room spare-room-bad
@@ -26,6 +26,7 @@ ROOM_BAD_CLUSTER := spare_c017
 spare-room:
 	test -s $(ROOM_LAYOUT) || { echo "No layout at $(ROOM_LAYOUT)"; exit 1; }
 	test -n "$(ROOM_ADJUSTMENT)" || { echo "No FLOW_LAYER_ADJUSTMENT in flow/config_route.mk"; exit 1; }
+	test -x "$(firstword $(ROOM_ROUTER))" || { echo "No router at '$(firstword $(ROOM_ROUTER))'"; exit 1; }
 	mkdir -p $(ROOM_OUT)
 	rm -f $(addprefix $(ROOM_OUT)/,grid.txt grid_wired.txt grid_blocked.txt spares.txt wires.txt room.txt)
 	ROOM_LAYOUT=$(abspath $(ROOM_LAYOUT)) ROOM_DIR=$(abspath $(ROOM_OUT)) ROOM_LEFS='$(ROOM_LEFS)' \
