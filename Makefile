@@ -31,6 +31,8 @@ include tests/handoff/handoff.mk
 include tests/mutant_equiv/mutant_equiv.mk
 include tests/clocktree/clocktree.mk
 include tests/spares/spares.mk
+include tests/spares/room.mk
+include tests/masks/masks.mk
 include tests/revision/revision.mk
 include tests/metal/metal.mk
 include tools/route.mk
@@ -197,6 +199,11 @@ signoff-eco3: eco3 eco3-image
 	$(MAKE) revision-trace REVISION_NETLIST=$(ECO3_LAYOUT)/6_final.v REVISION_EXPECT=3 REVISION_DIR=build/eco3/revision \
 	    || status=1; \
 	$(MAKE) revision-trace-bad || status=1; \
+	$(MAKE) eco3-new-paths || status=1; \
+	$(MAKE) spare-room spare-room-bad || status=1; \
+	$(MAKE) spare-room ROOM_LAYOUT=$(ECO3_LAYOUT)/6_final.def ROOM_OUT=build/eco3/spares/room \
+	    ROOM_BEFORE=build/eco2/spares/room/room.txt || status=1; \
+	$(MAKE) mask-diff mask-diff-base || status=1; \
 	$(MAKE) paths RECORDS_RESULTS=$(ECO3_LAYOUT) PATHS_OUT=runs/paths_eco3.rst PATHS_DESIGN=$(TOP)_eco3 || status=1; \
 	$(MAKE) density-image RECORDS_RESULTS=$(ECO3_LAYOUT) DENSITY_OUT=runs/layout_density_eco3.png || status=1; \
 	$(MAKE) handoff || status=1; \
