@@ -50,7 +50,8 @@
       "+test=registers",
       "+test=tables",
       "+test=highlights",
-      "+test=resets"
+      "+test=resets",
+      "+test=rebuild"
     ]
   },
   "spec": "doc/plan.rst",
