@@ -41,6 +41,7 @@ include eco/eco2_plan.mk
 include tools/eco.mk
 include eco/eco2.mk
 include eco/eco3.mk
+include eco/eco3_bench.mk
 include tools/eqcheck_eco2.mk
 include tools/eqcheck_eco3.mk
 
@@ -194,6 +195,7 @@ signoff-eco3: eco3 eco3-image
 	$(MAKE) reset-fanout RESET_NETLISTS="$(ECO3_LAYOUT)/6_final.v build/eco3/synth/$(TOP).v" \
 	    RESET_DESIGN=build/eco3/src/design.json RESET_DIR=build/eco3/dft/resets || status=1; \
 	$(MAKE) eqcheck-eco3 eco3-proof-bad || status=1; \
+	$(MAKE) eco3-bench-on-eco2 || status=1; \
 	$(MAKE) spare-cover spare-cover-bad SPARE_DEF=$(ECO3_LAYOUT)/6_final.def SPARE_USED=$(ECO3_USED) \
 	    SPARE_DIR=build/eco3/spares || status=1; \
 	$(MAKE) revision-trace REVISION_NETLIST=$(ECO3_LAYOUT)/6_final.v REVISION_EXPECT=3 REVISION_DIR=build/eco3/revision \

@@ -447,7 +447,9 @@ does one after the abort of the highlight list that row 0 is built from.
 Software that reloads kernels between frames reads the bit after its last
 kernel write has been answered: a 1 says that the write came too late and
 that the input was held, so the next reload should start earlier, or the
-source should wait for the answer before it starts the frame. Write 1 to
+source should wait for the answer before it starts the frame. With ENABLE
+set, a reload after the frame-done interrupt always meets a row 0 that the
+engine has begun, so it always sets the bit. Write 1 to
 clear it. IRQ_ENABLE bit 3 puts it on ``irq``, which few drivers will want,
 since the hold is a loss of time and not of data. A reload with ENABLE
 cleared (clear ENABLE, write the kernels, set ENABLE) never sets it.
