@@ -63,7 +63,7 @@ diff -ruN a/rtl/udc_corr_banks.sv b/rtl/udc_corr_banks.sv
  );
  
      // Geometry
-@@ -255,6 +258,18 @@
+@@ -255,6 +258,21 @@
          end
      end
  
@@ -78,6 +78,9 @@ diff -ruN a/rtl/udc_corr_banks.sv b/rtl/udc_corr_banks.sv
 +            rebuild_toggle <= ~rebuild_toggle;
 +        end
 +    end
++
++    rebuild_spaced: assert property (@(posedge clk) disable iff (!rst_n) rebuild |=> !rebuild)
++        else $error("correction banks: row 0 rebuilt in two successive cycles");
 +
      // Engine jobs
      logic job_enable;
