@@ -335,6 +335,32 @@ moved off the low tie and each output that it uses is connected.
 XOR2x1 serves a changed comparison or a polarity under a control bit. A
 dense cluster can add four bits on one enable.
 
+Spares used from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 builds the row rebuild interrupt from 34 spare cells of six
+clusters, on metal alone: the rebuild toggle in c028, among the correction
+banks' flops, the crossing and the two register bits in c047 and c048 in the
+register slave, and logic from c014, c027 and c046 (run record Third ECO).
+The three spare gates used have their enable on the high tie, so the three
+hold flops behind them are spare flops again.
+
+=================== ========= ==== ====================================================
+Kind                In 1.2    Used Left
+=================== ========= ==== ====================================================
+Spare flops         158       5    153, and 3 freed hold flops
+Clock gates         53        3    50
+Logic               689       25   664 (INV 103, NAND2 101, NOR2 104, AND2 48, OR2 52,
+                                   AOI22 51, AO22 49, OAI21 53, NAND3 52, XOR2 51)
+Hold delay cells    106       0    106
+Alternate ties      4         1    3 (REVISION bits 5, 6 and 7)
+=================== ========= ==== ====================================================
+
+Every register of the 1.3 layout, the five new ones among them, still lies
+within 25 um of an unused spare flop or freed hold flop of its clock
+(``make spare-cover``): 140 are left on ``clk_core`` and 16 on ``clk_reg``,
+and no register lost its cover.
+
 Spacing
 ~~~~~~~
 
