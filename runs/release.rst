@@ -150,7 +150,10 @@ head of the output stage, and ``m_axis_tready`` into the output registers),
 then the shading's gain multiply and one kernel lane; its worst hold paths
 at FF are scan hops inside the kernel lanes. The table times the flow's SPEF;
 sign-off's own extraction gives the same worst hold (+10.3 ps) and 5.5 ps
-less on the worst setup path (+7.0 ps, ``scan_in[10]`` again).
+less on the worst setup path (+7.0 ps, ``scan_in[10]`` again). From release
+1.3, ``make paths`` times on sign-off's own extraction and holds its worst
+setup and hold within 1 ps of a sign-off run's for the same mode and corner;
+the tables of 1.0 to 1.2 stay as they were generated.
 
 Setup stands 12 ps below the frozen layout's +19.3 ps. The frozen layout's
 worst paths were the shading and kernel multiplies inside one gated branch.
