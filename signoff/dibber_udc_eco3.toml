@@ -18,8 +18,9 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "cl
 reason = "a metal-only change on the signed-off 1.2 routed layout: the spare cells of 1.2 take their nets by wiring alone, so every cell, filler and clock tree sink stays as released"
 
 # Targets of the change, derived in the run record Third ECO: no cell is
-# added, removed, resized or moved; the rerouted nets are the nets whose pins
-# the map moves, with room for the neighbours that the router moves
+# added, removed, resized or moved, and the rerouted nets are the 65 nets
+# whose pins the map moves (26 new, 21 start nets and 18 nets of the spare
+# clusters), since every other wire is held while they are routed
 
 [[goal]]
 figure = "cells_added"
@@ -39,7 +40,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 140
+max = 65
 
 # Modes
 
@@ -75,7 +76,7 @@ model = ["sim/fakeregfile_128x64.v"]
 hold = { scan_en = 0, scan_mode = 0, "SDFH*/SI" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the 16 chains are stitched by location after global placement, the first ECO's new flops and the spare flops joining a chain of their clock; the test enables of the clock gates that synthesis infers, and of the spare clock gates, are joined to scan_mode there too. The scan inputs are held as well: the last spare flop of each cluster reaches the design only through the next functional flop's SI, which the equivalence otherwise left undecided (53 registers), and in function no scan flop selects SI, since make scan-enable finds every SE pin on scan_en through buffers and inverter pairs"
+reason = "scan flops are swapped in after the floorplan and the 16 chains are stitched by location after global placement, the first ECO's new flops and the spare flops joining a chain of their clock; the test enables of the clock gates that synthesis infers, and of the spare clock gates, are joined to scan_mode there too. The scan inputs are held as well: the last unused spare flop of each cluster reaches the design only through the next flop's SI, which the equivalence otherwise leaves undecided, and in function no scan flop selects SI, since make scan-enable finds every SE pin on scan_en through buffers and inverter pairs"
 
 # Resets
 
