@@ -47,3 +47,19 @@ dibber_udc_eco2,setup_slack_ns,0.003856
 dibber_udc_eco2,synth_cells,43401
 dibber_udc_eco2,timed_endpoints,50637
 dibber_udc_eco2,wire_length_um,538968
+dibber_udc_eco3,bench_latency_cycles,527
+dibber_udc_eco3,bench_pixels_per_kcycle,2000
+dibber_udc_eco3,bench_stall_cycles,0
+dibber_udc_eco3,cell_area_um2,9097.63
+dibber_udc_eco3,core_area_um2,30935.8
+dibber_udc_eco3,die_area_um2,31721.4
+dibber_udc_eco3,excepted_endpoints,4
+dibber_udc_eco3,exceptions,7
+dibber_udc_eco3,hold_slack_ns,0.006556
+dibber_udc_eco3,max_delays_ns,2.127
+dibber_udc_eco3,period_ns,0.709
+dibber_udc_eco3,power_mw,118.712
+dibber_udc_eco3,setup_slack_ns,0.003877
+dibber_udc_eco3,synth_cells,43219
+dibber_udc_eco3,timed_endpoints,50641
+dibber_udc_eco3,wire_length_um,539502
