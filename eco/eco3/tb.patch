@@ -28,7 +28,7 @@ diff -ruN a/tb/dibber_udc_tb.sv b/tb/dibber_udc_tb.sv
  
    // Clocks, resets and ports
  
-@@ -430,6 +431,34 @@
+@@ -430,6 +431,17 @@
        fail($sformatf("irq is %0b with IRQ_STATUS %0h and IRQ_ENABLE %0h", seen_irq, status, enable));
    endfunction
  
@@ -43,27 +43,10 @@ diff -ruN a/tb/dibber_udc_tb.sv b/tb/dibber_udc_tb.sv
 +    irq_before = irq;
 +  end
 +
-+  // Row 0 rebuilds of the correction banks. The rebuild cycle is internal,
-+  // so the bench reads the banks' rebuild term here only to place E0 as a
-+  // time reference, and takes no expected value from it. Each rebuild flips
-+  // the event toggle, which the register side sees only if two rebuilds
-+  // never come in successive cycles, so that is asserted in every run.
-+  logic   banks_rebuild = 1'b0;
-+  logic   banks_rebuild_before = 1'b0;
-+  longint rebuild_edges [$];
-+
-+  always @(negedge clk_core) begin
-+    banks_rebuild = dut.u_correction.u_corr_banks.rebuild === 1'b1;
-+    if (core_armed && banks_rebuild && banks_rebuild_before)
-+      fail("the correction banks rebuild row 0 in two successive clk_core cycles");
-+    if (banks_rebuild) rebuild_edges.push_back(core_cycle + 1);
-+    banks_rebuild_before = banks_rebuild;
-+  end
-+
    // AXI4-Lite master. A register reset ends the access with no response.
  
    longint last_write_cycle = 0;
-@@ -844,7 +873,7 @@
+@@ -844,7 +856,7 @@
      longint ready_cycle = -1;
      power_on();
      cfg = make_config(1024, 32, 20000, 512, 16, 64);
@@ -72,7 +55,7 @@ diff -ruN a/tb/dibber_udc_tb.sv b/tb/dibber_udc_tb.sv
      start_core(cfg);
      for (int i = 0; i < 400 && ready_cycle < 0; i++) begin
        core_edge();
-@@ -1146,9 +1175,15 @@
+@@ -1146,9 +1158,15 @@
      wait_drained();
      $display("framing: %0d frames out, %0d framing errors so far", model.frames_done, model.frame_errors);
      check_events("framing");
@@ -90,7 +73,7 @@ diff -ruN a/tb/dibber_udc_tb.sv b/tb/dibber_udc_tb.sv
  
          // Beats without TUSER where a frame must start, last because the rest of
      // the run follows from it. They are dropped with no frame to pad, and
-@@ -1184,7 +1219,7 @@
+@@ -1184,7 +1202,7 @@
        '{REG_CTRL,         0,            'h0000_0001, "CTRL"},
        '{REG_STATUS,       0,            0,           "STATUS"},
        '{REG_IRQ_STATUS,   0,            0,           "IRQ_STATUS"},
@@ -99,7 +82,7 @@ diff -ruN a/tb/dibber_udc_tb.sv b/tb/dibber_udc_tb.sv
        '{REG_FRAME_SIZE,   'h0300_0400,  'h0ffe_07fe, "FRAME_SIZE"},
        '{REG_THRESHOLD,    0,            'h0000_ffff, "THRESHOLD"},
        '{REG_FIELD_CENTRE, 0,            'h0fff_03ff, "FIELD_CENTRE"},
-@@ -2073,6 +2108,409 @@
+@@ -2073,6 +2091,414 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -119,14 +102,6 @@ diff -ruN a/tb/dibber_udc_tb.sv b/tb/dibber_udc_tb.sv
 +    return number % 2 == 1 ? number : number + 1;
 +  endfunction
 +
-+  function automatic longint edge_r1(longint e0);
-+    return first_reg_edge_from(e0 + 1);
-+  endfunction
-+
-+  function automatic longint edge_r2(longint e0);
-+    return edge_r1(e0) + 2;
-+  endfunction
-+
 +  task automatic wait_until_edge(input longint number, input string what);
 +    if (core_cycle > number) fail($sformatf("%s: clk_core edge %0d had passed when it was due", what, number));
 +    while (core_cycle < number) core_edge();
@@ -138,27 +113,27 @@ diff -ruN a/tb/dibber_udc_tb.sv b/tb/dibber_udc_tb.sv
 +  endtask
 +
 +  // Taps 0 to 7 of one kernel row, the last write committing them
++  longint commit_edge = -1;
++
 +  task automatic write_half_row(input int q, input int u, input int high);
-+    for (int t = 0; t < 8; t++) table_write(KERNEL_BASE + 4 * (q * 256 + u * 16 + t), random_triple(0, high));
-+  endtask
-+
-+  // Until R2 of the first rebuild seen since rebuild_edges was emptied
-+  task automatic wait_past_r2(input string what, output longint e0);
-+    longint deadline = core_cycle + 4000;
-+    e0 = -1;
-+    while (rebuild_edges.size() == 0 && core_cycle < deadline) core_edge();
-+    if (rebuild_edges.size() == 0) begin
-+      fail($sformatf("%s: no rebuild of row 0 seen to place E0", what));
-+      return;
++    for (int t = 0; t < 8; t++) begin
++      if (t == 7) commit_edge = core_cycle;
++      table_write(KERNEL_BASE + 4 * (q * 256 + u * 16 + t), random_triple(0, high));
 +    end
-+    e0 = rebuild_edges[0];
-+    while (core_cycle <= edge_r2(e0)) core_edge();
 +  endtask
 +
-+  task automatic expect_irq_rise(input longint e0, input string what);
-+    if (e0 >= 0 && irq_rise_edge != edge_r2(e0))
-+      fail($sformatf("%s: irq rose at clk_core edge %0d, expected R2 at %0d (E0 at %0d)", what, irq_rise_edge,
-+                     edge_r2(e0), e0));
++  // A commit is answered once its word is in the macro, and the banks
++  // rebuild as the word reaches them, so R2 is at most two clk_reg edges on
++  task automatic wait_past_r2();
++    repeat (2) reg_edge();
++  endtask
++
++  task automatic expect_irq_rise(input longint commit, input longint deadline, input string what);
++    if (irq_rise_edge < 0)
++      fail($sformatf("%s: irq did not rise from clk_core edge %0d to %0d, expected it at R2", what, commit, deadline));
++    else if (irq_rise_edge <= commit || irq_rise_edge > deadline || irq_rise_edge % 2 != 1)
++      fail($sformatf("%s: irq rose at clk_core edge %0d, expected R2 at a clk_reg edge from %0d to %0d", what,
++                     irq_rise_edge, commit + 1, deadline));
 +  endtask
 +
 +  task automatic expect_irq_enable(input int status, input int enable, input string what);
@@ -177,7 +152,7 @@ diff -ruN a/tb/dibber_udc_tb.sv b/tb/dibber_udc_tb.sv
 +
 +  task automatic run_rebuild();
 +    int id;
-+    longint e0;
++    longint answered;
 +    longint start_beats;
 +    udc_beat_t beats [$];
 +
@@ -198,9 +173,8 @@ diff -ruN a/tb/dibber_udc_tb.sv b/tb/dibber_udc_tb.sv
 +
 +    // Late kernel write: the frame has ended and the next has not come, so
 +    // row 0 of the next frame is begun and has not given its first sample
-+    rebuild_edges.delete();
 +    write_half_row(0, 0, 31);
-+    wait_past_r2("late kernel write", e0);
++    wait_past_r2();
 +    expect_irq_status(IRQ_FRAME_DONE | IRQ_ROW_REBUILD, "late kernel write, IRQ_ENABLE 0");
 +    write_reg(REG_IRQ_STATUS, IRQ_FRAME_DONE);
 +    expect_irq_status(IRQ_ROW_REBUILD, "late kernel write, FRAME_DONE cleared");
@@ -220,13 +194,14 @@ diff -ruN a/tb/dibber_udc_tb.sv b/tb/dibber_udc_tb.sv
 +
 +    // The same with IRQ_ENABLE bit 3 set beforehand: irq rises at R2
 +    write_reg(REG_IRQ_STATUS, 'hf);
-+    rebuild_edges.delete();
 +    irq_rise_edge = -1;
 +    write_half_row(1, 3, 31);
-+    wait_past_r2("late kernel write, bit 3 enabled", e0);
-+    expect_irq_rise(e0, "late kernel write");
++    answered = core_cycle;
++    wait_past_r2();
++    expect_irq_rise(commit_edge, core_cycle, "late kernel write");
 +    expect_irq_status(IRQ_ROW_REBUILD, "late kernel write, bit 3 enabled");
-+    $display("rebuild: late kernel write, E0 at clk_core edge %0d, irq rose at %0d", e0, irq_rise_edge);
++    $display("rebuild: late kernel write, commit issued at clk_core edge %0d and answered at %0d, irq rose at %0d",
++             commit_edge, answered, irq_rise_edge);
 +
 +    // A list aborted in row 5, before row 0 of the next frame is begun
 +    write_reg(REG_IRQ_ENABLE, 0);
@@ -239,7 +214,6 @@ diff -ruN a/tb/dibber_udc_tb.sv b/tb/dibber_udc_tb.sv
 +
 +    // A list aborted in the last row, after row 0 of the next frame was begun
 +    write_reg(REG_IRQ_STATUS, 'hf);
-+    rebuild_edges.delete();
 +    break_row(scattered_image(32, 32, 6), 31, beats);
 +    send_beats(beats);
 +    wait_drained();
@@ -294,11 +268,17 @@ diff -ruN a/tb/dibber_udc_tb.sv b/tb/dibber_udc_tb.sv
 +
 +  // One frame after a fresh start, broken by an early TLAST in its last row,
 +  // so that its list is aborted after row 0 of the next frame was begun and
-+  // the banks rebuild that row in the running state. A reset or a W1C of
-+  // bit 3 goes in at E0 + offset, with E0 from the calibration round of the
-+  // same phase (the parity of the clk_core edge at which the frame is queued).
++  // the banks rebuild that row in the running state. E0 lies inside the
++  // core, but the specification's table gives every outcome from R2 and
++  // from R1, one clk_reg cycle before it. A plain round finds R2 from the
++  // rise of irq, and the other rounds put a reset or a W1C of bit 3 at R2 +
++  // offset, with R2 as far from the queueing of the frame as in the plain
++  // round of the same phase (the parity of the clk_core edge at which the
++  // frame is queued). The way from the queued beats to E0 is all on
++  // clk_core, so the two phases put E0 on a clk_reg edge and off one.
 +  udc_beat_t late_break_beats [$];
-+  longint    rebuild_delay [2] = '{-1, -1};
++  longint    r2_delay [2] = '{-1, -1};
++  longint    r2_given [2] = '{-1, -1};
 +  longint    write_latency = -1;
 +  int        sweep_rounds = 0;
 +
@@ -306,7 +286,6 @@ diff -ruN a/tb/dibber_udc_tb.sv b/tb/dibber_udc_tb.sv
 +    string  names [5] = '{"plain", "core reset", "register reset", "both resets", "W1C"};
 +    string  what = $sformatf("%s round, phase %0d, offset %0d", names[kind], phase, offset);
 +    longint queued;
-+    longint e0;
 +    longint r2;
 +    longint at;
 +    longint reg_low;
@@ -323,20 +302,18 @@ diff -ruN a/tb/dibber_udc_tb.sv b/tb/dibber_udc_tb.sv
 +    wait_ready(600, what);
 +    repeat (32) core_edge();
 +    if (core_cycle % 2 != phase) core_edge();
-+    rebuild_edges.delete();
 +    irq_rise_edge = -1;
 +    irq_fall_edge = -1;
 +    queued = core_cycle;
 +    send_beats(late_break_beats);
-+    e0 = queued + rebuild_delay[phase];
-+    r2 = edge_r2(e0);
-+    at = e0 + offset;
++    r2 = r2_delay[phase] >= 0 ? queued + r2_delay[phase] : -1;
++    at = r2 + offset;
 +
 +    // Expected outcome by the specification's table
 +    case (kind)
 +      ROUND_CORE: begin
-+        // EC is the third edge at which the reset is low
-+        want = at + 2 >= edge_r1(e0);
++        // EC is the third edge at which the reset is low, R1 is R2 - 2
++        want = at + 2 >= r2 - 2;
 +        rise_want = want ? r2 : -1;
 +      end
 +      ROUND_REG, ROUND_BOTH: begin
@@ -358,7 +335,10 @@ diff -ruN a/tb/dibber_udc_tb.sv b/tb/dibber_udc_tb.sv
 +        rise_want = r2;
 +        fall_want = want ? -1 : at;
 +      end
-+      default: want = 1;
++      default: begin
++        want = 1;
++        rise_want = r2;
++      end
 +    endcase
 +
 +    case (kind)
@@ -412,39 +392,41 @@ diff -ruN a/tb/dibber_udc_tb.sv b/tb/dibber_udc_tb.sv
 +    write_reg(REG_IRQ_ENABLE, IRQ_ROW_REBUILD);
 +    read_reg(REG_IRQ_STATUS, status);
 +
-+    if (kind == ROUND_PLAIN) begin
-+      if (rebuild_edges.size() == 0) begin
-+        fail($sformatf("%s: no rebuild of row 0 seen to place E0", what));
-+        return;
++    // Calibration: irq rises at R2, a clk_reg edge
++    if (kind == ROUND_PLAIN && r2 < 0) begin
++      if (irq_rise_edge >= 0 && irq_rise_edge % 2 == 1) begin
++        r2_delay[phase] = irq_rise_edge - queued;
++        if (r2_given[phase] >= 0 && r2_delay[phase] != r2_given[phase])
++          fail($sformatf("%s: R2 %0d clk_core edges after the frame was queued, +rebuild_r2_phase%0d gives %0d", what,
++                         r2_delay[phase], phase, r2_given[phase]));
++      end else begin
++        if (irq_rise_edge < 0) fail($sformatf("%s: irq did not rise, so R2 is not found", what));
++        else fail($sformatf("%s: irq rose at clk_core edge %0d, not at a clk_reg edge, so R2 is not found", what,
++                            irq_rise_edge));
++        r2_delay[phase] = r2_given[phase];
 +      end
-+      e0 = rebuild_edges[0];
-+      r2 = edge_r2(e0);
++      r2 = r2_delay[phase] >= 0 ? queued + r2_delay[phase] : -1;
 +      rise_want = r2;
-+      rebuild_delay[phase] = e0 - queued;
-+      $display("rebuild: frame queued at clk_core edge %0d, E0 %0d edges later at %0d, R2 at E0 + %0d", queued,
-+               rebuild_delay[phase], e0, r2 - e0);
++    end
++    if (kind == ROUND_PLAIN) begin
++      $display("rebuild: %s: frame queued at clk_core edge %0d, R2 %0d edges later at %0d", what, queued, r2 - queued,
++               r2);
 +      if (status != (IRQ_FRAME_DONE | IRQ_FRAME_ERROR | IRQ_ROW_REBUILD))
 +        fail($sformatf("%s: IRQ_STATUS %0h, expected %0h", what, status,
 +                       IRQ_FRAME_DONE | IRQ_FRAME_ERROR | IRQ_ROW_REBUILD));
-+    end else if (rebuild_edges.size() > 0 && rebuild_edges[0] != e0) begin
-+      fail($sformatf("%s: E0 at clk_core edge %0d, %0d after the frame was queued, not %0d as calibrated", what,
-+                     rebuild_edges[0], rebuild_edges[0] - queued, rebuild_delay[phase]));
-+    end else if (rebuild_edges.size() == 0 && kind == ROUND_CLEAR) begin
-+      fail($sformatf("%s: no rebuild of row 0 seen", what));
 +    end
 +
 +    // Bits 2:0 are not compared, since the resets cut the frame's own
 +    // events at cycles that the specification does not give
 +    if (status[3] != want)
-+      fail($sformatf("%s: IRQ_STATUS bit 3 is %0b, expected %0b (E0 %0d, R2 %0d, at %0d)", what, status[3], want, e0,
-+                     r2, at));
++      fail($sformatf("%s: IRQ_STATUS bit 3 is %0b, expected %0b (R2 %0d, at %0d)", what, status[3], want, r2, at));
 +    if (seen_irq !== status[3]) fail($sformatf("%s: irq is %0b with IRQ_STATUS bit 3 %0b", what, seen_irq, status[3]));
 +    if (irq_rise_edge != rise_want || irq_fall_edge != fall_want)
-+      fail($sformatf("%s: irq rose at %0d and fell at %0d, expected %0d and %0d (E0 %0d, R2 %0d)", what, irq_rise_edge,
-+                     irq_fall_edge, rise_want, fall_want, e0, r2));
++      fail($sformatf("%s: irq rose at %0d and fell at %0d, expected %0d and %0d (R2 %0d)", what, irq_rise_edge,
++                     irq_fall_edge, rise_want, fall_want, r2));
 +    if (kind != ROUND_PLAIN) begin
-+      if (at < e0) $display("rebuild: %s: at E0 - %0d, R2 at E0 + %0d, bit 3 %0b", what, e0 - at, r2 - e0, status[3]);
-+      else $display("rebuild: %s: at E0 + %0d, R2 at E0 + %0d, bit 3 %0b", what, at - e0, r2 - e0, status[3]);
++      if (offset < 0) $display("rebuild: %s: at R2 - %0d, bit 3 %0b", what, -offset, status[3]);
++      else $display("rebuild: %s: at R2 + %0d, bit 3 %0b", what, offset, status[3]);
 +      sweep_rounds++;
 +    end
 +  endtask
@@ -452,15 +434,25 @@ diff -ruN a/tb/dibber_udc_tb.sv b/tb/dibber_udc_tb.sv
 +  task automatic run_rebuild_sweeps();
 +    int kinds [3] = '{ROUND_CORE, ROUND_REG, ROUND_BOTH};
 +    int resp;
++    int given;
 +    longint issue;
-+    longint e0;
 +    udc_image image = scattered_image(32, 32, 6);
++
++    // R2 as clk_core edges after the queueing, for a block whose irq does
++    // not show it, so that the sweeps still run and every check is seen
++    if ($value$plusargs("rebuild_r2_phase0=%d", given)) r2_given[0] = given;
++    if ($value$plusargs("rebuild_r2_phase1=%d", given)) r2_given[1] = given;
 +
 +    write_reg(REG_IRQ_STATUS, 'hf);
 +    stop_core();
 +    break_row(image, 31, late_break_beats);
 +
-+    for (int phase = 0; phase < 2; phase++) rebuild_round(ROUND_PLAIN, phase, 0);
++    // R2 found in each phase, then found again where the first round put it
++    for (int repeat_round = 0; repeat_round < 2; repeat_round++)
++      for (int phase = 0; phase < 2; phase++) rebuild_round(ROUND_PLAIN, phase, 0);
++    if (r2_delay[0] >= 0 && r2_delay[1] >= 0 && r2_delay[0] - r2_delay[1] != 1 && r2_delay[1] - r2_delay[0] != 1)
++      fail($sformatf("R2 %0d and %0d clk_core edges after the frame was queued in the two phases, not one apart",
++                     r2_delay[0], r2_delay[1]));
 +
 +    // Write latency, from the first clk_reg edge that samples a W1C to the
 +    // edge at which it takes effect, from the fall of irq
@@ -482,20 +474,16 @@ diff -ruN a/tb/dibber_udc_tb.sv b/tb/dibber_udc_tb.sv
 +      fail($sformatf("W1C latency: irq fell at clk_core edge %0d for a write sampled from %0d", irq_fall_edge, issue));
 +    stop_core();
 +
-+    if (rebuild_delay[0] < 0 || rebuild_delay[1] < 0 || write_latency < 0) return;
++    if (r2_delay[0] < 0 || r2_delay[1] < 0 || write_latency < 0) return;
 +
-+    // Resets started at every clk_core edge from four before E0 to three past R2
++    // Resets started at every clk_core edge from eight before R2 to three after
 +    foreach (kinds[k])
-+      for (int phase = 0; phase < 2; phase++) begin
-+        e0 = rebuild_delay[phase] + phase;
-+        for (int offset = -4; offset <= edge_r2(e0) - e0 + 3; offset++) rebuild_round(kinds[k], phase, offset);
-+      end
++      for (int phase = 0; phase < 2; phase++)
++        for (int offset = -8; offset <= 3; offset++) rebuild_round(kinds[k], phase, offset);
 +
 +    // W1C taking effect at every clk_reg edge from eight clk_core edges before R2 to four after
-+    for (int phase = 0; phase < 2; phase++) begin
-+      e0 = rebuild_delay[phase] + phase;
-+      for (int offset = -8; offset <= 4; offset += 2) rebuild_round(ROUND_CLEAR, phase, edge_r2(e0) - e0 + offset);
-+    end
++    for (int phase = 0; phase < 2; phase++)
++      for (int offset = -8; offset <= 4; offset += 2) rebuild_round(ROUND_CLEAR, phase, offset);
 +    $display("rebuild: %0d sweep rounds", sweep_rounds);
 +
 +    // A clean frame after the sweeps
@@ -509,7 +497,7 @@ diff -ruN a/tb/dibber_udc_tb.sv b/tb/dibber_udc_tb.sv
  
    initial begin
      int seed;
-@@ -2093,6 +2531,7 @@
+@@ -2093,6 +2519,7 @@
        "tables":       begin watchdog_limit = 300_000;   run_tables();       end
        "highlights":   begin watchdog_limit = 600_000;   run_highlights();   end
        "resets":       begin watchdog_limit = 400_000;   run_resets();       end
