@@ -9,6 +9,39 @@ row later. The block is closed flat on ASAP7 at 709 ps (1.41 GHz) at SS,
 224.640 x 141.210 um. Its ports and registers are listed in the Dibber-UDC
 interface. These notes cover what the chip has to provide around it.
 
+Release 1.3
+-----------
+
+Release 1.3 adds ROW_REBUILD (IRQ_STATUS and IRQ_ENABLE bit 3) and reads
+REVISION 3, as a change on the metal layers alone on the routed release 1.2
+layout (run record Third ECO). Nothing changes for the chip around the
+block: the ports, the pins and their order, the outline, the supply pins,
+the port budgets and every cell are those of release 1.2, and the sign-off
+configuration of 1.3 holds ports, pins, pin order, outline, placement, base
+layers and clock tree to the 1.2 layout. The masks of M1 to M7 and V1 to V6
+change. Figures are from the run record Release 1.3 run.
+
+=============================== ====================== ======================
+Figure                          Release 1.2            Release 1.3
+=============================== ====================== ======================
+Standard cells placed           58,699 (1,222 spares)  58,699 (1,188 spares
+                                                       left, 34 used)
+Setup, func, SS (sign-off)      +3.9 ps                +3.9 ps
+Hold, FF (sign-off)             +6.6 ps                +6.6 ps
+Port-register skew at SS        25.4 ps                25.4 ps
+Clock-pin slew at TT            35.9 ps                35.9 ps
+Longest scan chain              829                    829
+Power, workload, idle, half     43.7, 1.43,            43.7, 1.45,
+rate (mW, laypnr)               20.96                  21.0
+=============================== ====================== ======================
+
+``irq`` keeps its timing: the new bit reaches it through the same register.
+The hand-off views of 1.3 are listed in ``handoff/MANIFEST.rst`` beside the
+kept manifests of 1.0, 1.1 and 1.2. The func timing model asks for 23 ps
+more hold on ``s_axil_rready`` than flat timing of the layout gives, 3 ps
+beyond the project's bound for the model's pessimism (run record Release
+1.3 run), so the chip may pad that input a little more than it needs.
+
 Release 1.2
 -----------
 

@@ -1,6 +1,76 @@
 Dibber-UDC release notes
 ========================
 
+Release 1.3
+-----------
+
+Release 1.3 is the first revision made on the metal layers alone. It tells
+software when the correction engine had to rebuild row 0 of a frame, and it
+is built from the spare cells of release 1.2 by wiring alone, on the 1.2
+routed database, which ``make`` still rebuilds byte for byte, as it does
+releases 1.0 and 1.1. Its figures come from the run record Release 1.3 run.
+
+For software:
+
+- IRQ_STATUS bit 3, ROW_REBUILD (W1C), is set when the engine rebuilds row
+  0 of a frame in progress because a kernel write or a list abort came after
+  the row was begun, so that the input may have been held for up to about
+  600 cycles. A rebuild while the core is stopped, clearing or draining
+  leaves it alone. IRQ_ENABLE bit 3 puts it on ``irq``. Its timing and its
+  outcome around resets and clears are in Dibber-UDC interface, Row rebuild
+  interrupt, and what software does with it in the integration notes.
+- ID bits 7:4 (REVISION) read 3, so ID reads 0x5544_C03n.
+- Nothing else changes at the ports or in the registers.
+
+For the integrator, nothing changes but the masks of the wiring. The ports,
+pins and their order, the outline, the supply pins, the port budgets and
+every cell, filler included, are those of release 1.2. Against the 1.2 GDS
+the masks of M1 to M7 and of V1 to V6 change, and no other: no well, fin,
+gate, active, local interconnect, threshold or V0 mask (``make mask-diff``;
+M1 changes only by the enclosures of new V1 vias). The hand-off views are
+rebuilt from the 1.3 layout and listed in ``handoff/MANIFEST.rst``, with the
+manifests of 1.0, 1.1 and 1.2 kept in ``handoff/1.0/``, ``handoff/1.1/`` and
+``handoff/1.2/``.
+
+What it contains beside release 1.2:
+
+- The change as patches in ``eco/eco3/``, applied after those of
+  ``eco/eco1/`` and ``eco/eco2/``: the rebuild toggle in the correction
+  banks, on the banks' gated clock as its spare flop is, and bit 3 in the
+  register slave, with the bench's new run ``+test=rebuild`` and the edits
+  of three 1.2 runs that compare bit 3.
+- The hand map onto 34 spare cells of six clusters (``eco/eco3/mapping.txt``),
+  the metal-only stage (``make eco3``), whose edited netlist is proved equal
+  to the 1.3 synthesis before the touched nets are routed with every other
+  wire held, and its sign-off configuration (``signoff/dibber_udc_eco3.toml``).
+- New checks of the project: ``make eco3-proof`` and ``make
+  eco3-proof-bad``, ``make eco3-new-paths``, ``make spare-cover`` (the cover
+  left by unused spare flops and freed hold flops), ``make spare-room``
+  (the routing room around each cluster), ``make mask-diff`` and ``make
+  eco3-bench-on-eco2``, each seen to fail on bad inputs.
+- The worst-path table times on sign-off's own extraction and holds its
+  worst setup and hold within 1 ps of sign-off's.
+
+Sign-off of 1.3 reads SIGNOFF OPEN, not PASS, with one row in
+``signoff/pending``: its frozen check counts the alternate tie of REVISION
+bit 4 as an added cell, since the 1.2 netlist writes that cell with no pin
+connected, while the same check finds every instance of 1.2 in its place,
+base layers and clock tree unchanged. The stage's own record of the cells
+stands in.
+
+What waits for a later release:
+
+- The bench finds the setting edge of ROW_REBUILD from ``irq`` itself, so
+  it would not see the whole crossing come a cycle late; the RTL asserts
+  only that two rebuilds never come in successive cycles.
+- The hand-off timing model is 23.1 ps pessimistic on the hold of
+  ``s_axil_rready``, against the project's bound of 20 ps, so ``make
+  handoff`` fails its model check on that one port figure.
+- As in 1.2: the equivalence holds the scan inputs, eqcheck leaves the ECO
+  layouts' netlists undecided, no check holds each spare cell to its side of
+  the fence, mutants 17 and 92, a raw reset edge near a clock edge, the
+  GDS's empty SRAM cells and the late kernel write asserted at one moment.
+
 Release 1.2
 -----------
 

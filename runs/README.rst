@@ -37,6 +37,10 @@ Run                          Stage      Cells  WNS (ps)   TNS (ps) Hold   Overfl
                                                                                            standard cells)
 `release_1_2`_ (6b0ecff)     ECO, final 58,699 +3.9 (s/o) 0        +6.6   0         0      21,479 (9,098 in
                                                                                            standard cells)
+`eco3`_ (87226c4)            ECO, final 58,699 +3.9 (s/o) 0        +6.6   0         0      21,479 (9,098 in
+                                                                                           standard cells)
+`release_1_3`_ (c767a7c)     ECO, final 58,699 +3.9 (s/o) 0        +6.6   0         0      21,479 (9,098 in
+                                                                                           standard cells)
 ============================ ========== ====== ========== ======== ====== ========= ====== =================
 
 .. _synth_full_rtl: synth_full_rtl.rst
@@ -53,3 +57,5 @@ Run                          Stage      Cells  WNS (ps)   TNS (ps) Hold   Overfl
 .. _release_1_1: release_1_1.rst
 .. _eco2: eco2.rst
 .. _release_1_2: release_1_2.rst
+.. _eco3: eco3.rst
+.. _release_1_3: release_1_3.rst
