@@ -26,15 +26,15 @@ found when it was run on the two syntheses as a probe. The spares were
 chosen before the RTL was written, and each register sits in the module
 whose clock its spare sees:
 
-================================== ================== ======= ==================================== =====================
-Register                           Spare              Cluster Clock (gate above the spare gate)    Spare gate's enable
-================================== ================== ======= ==================================== =====================
-``u_corr_banks.rebuild_toggle``    ``spare_c028_flop0`` c028  ``clk_core`` (``u_banks_gate``)      high tie
-``u_regs.event_q[3]``              ``spare_c047_flop0`` c047  ``clk_reg`` (none)                   high tie
-``u_regs.event_last[3]``           ``spare_c047_flop1`` c047  ``clk_reg`` (none)                   high tie
-``u_regs.irq_status[3]``           ``spare_c048_flop0`` c048  ``clk_reg`` (none)                   high tie
-``u_regs.irq_enable[3]``           ``spare_c048_flop1`` c048  ``clk_reg`` (none)                   high tie
-================================== ================== ======= ==================================== =====================
+=============================== ==================== ======= ================================= ===================
+Register                        Spare                Cluster Clock (gate above the spare gate) Spare gate's enable
+=============================== ==================== ======= ================================= ===================
+``u_corr_banks.rebuild_toggle`` ``spare_c028_flop0`` c028    ``clk_core`` (``u_banks_gate``)   high tie
+``u_regs.event_q[3]``           ``spare_c047_flop0`` c047    ``clk_reg`` (none)                high tie
+``u_regs.event_last[3]``        ``spare_c047_flop1`` c047    ``clk_reg`` (none)                high tie
+``u_regs.irq_status[3]``        ``spare_c048_flop0`` c048    ``clk_reg`` (none)                high tie
+``u_regs.irq_enable[3]``        ``spare_c048_flop1`` c048    ``clk_reg`` (none)                high tie
+=============================== ==================== ======= ================================= ===================
 
 Cluster c028 sits among the banks' schedule flops (``row0_started_q`` is
 3 um away), and its gate hangs on the banks' gated clock. The ``clk_reg``
