@@ -235,7 +235,7 @@ all          the model reads REVISION 3                              ID checks i
                                                                      runs
 all          a passive recorder of ``irq`` edges                     R2 for the rebuild run
 framing      IRQ_STATUS expected 0xB (was 0x3), after the W1C of     the frame broken at beat 2 of its last row
-             FRAME_ERROR 0x9 (was 0x1), then a W1C of ROW_REBUILD     aborts its list after row 0 of the next frame
+             FRAME_ERROR 0x9 (was 0x1), then a W1C of bit 3          aborts its list after row 0 of the next frame
              expects 0x1; the stray-beats compare stays 0x3          was begun, so that row is rebuilt while
                                                                      running; stray beats change no list
 registers    IRQ_ENABLE writable mask 0xF (was 0x7)                  bit 3 of IRQ_ENABLE is new
