@@ -99,8 +99,15 @@ the timing model with flat timing of the layout, and allows the model to be
 
 The model errs on the safe side, by 3.1 ps beyond the bound. The new read
 logic of bit 3 gives ``s_axil_rready`` a path into ``rdata_q[3]`` through
-three gates. The hand-off views of this run are committed with the miss
-listed, and ``make signoff-eco3`` exits 2 on it.
+three gates. The same port was already near the bound in 1.2: ``make
+handoff-1.2``, run in the checkout after the release run, rebuilt the 1.2
+views from the 1.2 layout (17 files equal to the kept manifest, 4 equal but
+for the named time stamp) and read there::
+
+    note hold slack from s_axil_rready: layout -232.01 ps, model -251.76 ps (-19.75), pessimistic
+
+The hand-off views of this run are committed with the miss listed, and
+``make signoff-eco3`` exits 2 on it.
 
 CI (``.ci/run`` on a clean clone of c767a7c, empty ``HOME``, run beside the
 release run at lower priority): 28 passed, 0 failed, 2,299 s.
