@@ -110,4 +110,6 @@ The hand-off views of this run are committed with the miss listed, and
 ``make signoff-eco3`` exits 2 on it.
 
 CI (``.ci/run`` on a clean clone of c767a7c, empty ``HOME``, run beside the
-release run at lower priority): 28 passed, 0 failed, 2,299 s.
+release run at lower priority): 28 passed, 0 failed, 2,299 s. Alone, on a
+clean clone of 80970a7 (the records and documents of this run added): 28
+passed, 0 failed, 1,627 s.
