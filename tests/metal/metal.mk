@@ -53,7 +53,7 @@ $(NEW_PATHS_DIR)/signoff.spef: $(NEW_PATHS_LAYOUT)/6_final.def tests/clocktree/s
 	    || { tail -n 20 $(@D)/signoff_spef.log; rm -f $@.part; exit 1; }
 	mv $@.part $@
 
-eco3-new-paths: $(NEW_PATHS_DIR)/signoff.spef tests/paths/new_paths.tcl $(NEW_PATHS_MAP)
+eco3-new-paths: $(NEW_PATHS_DIR)/signoff.spef tests/paths/new_paths.tcl tests/paths/layout.tcl $(NEW_PATHS_MAP)
 	for corner in SS FF; do \
 	    PATHS_CORNER=$$corner PATHS_DEF=$(NEW_PATHS_DIR)/6_final.def PATHS_SPEF=$< PATHS_SDC=flow/constraints/func.sdc \
 	    PATHS_MACROS='$(RECORDS_MACROS)' ASAP7_PLATFORM=$(RECORDS_PLATFORM) \

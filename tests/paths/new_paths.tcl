@@ -1,27 +1,7 @@
 # Setup and hold of the paths that a metal-only change builds, at one corner,
 # on sign-off's own extraction, as a tab-separated list
 
-set corner $::env(PATHS_CORNER)
-suppress_message STA 1212
-set platform $::env(ASAP7_PLATFORM)
-set nldm $platform/lib/NLDM
-
-foreach flavour {RVT LVT SLVT} {
-    foreach family {AO INVBUF OA SIMPLE SEQ} {
-        read_liberty [lindex [lsort [glob $nldm/asap7sc7p5t_${family}_${flavour}_${corner}_nldm_2*.lib*]] 0]
-    }
-}
-foreach macro $::env(PATHS_MACROS) {
-    read_liberty $nldm/$macro.lib
-}
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-foreach macro $::env(PATHS_MACROS) {
-    read_lef $platform/lef/$macro.lef
-}
-read_def $::env(PATHS_DEF)
+source [file dirname [info script]]/layout.tcl
 
 # Spare gates with their enable on the high tie
 # The timer passes no clock edge through a gate whose enable is a constant,

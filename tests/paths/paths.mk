@@ -68,7 +68,7 @@ paths_count_FF  = 5
 
 # Each run writes the corner's list of all paths and of the functional ones
 $(RECORDS_DIR)/paths/%.tsv $(RECORDS_DIR)/functional/%.tsv: $(RECORDS_LAYOUT)/6_final.def $(RECORDS_LAYOUT)/signoff.spef \
-                                                         tests/paths/worst_paths.tcl $(PATHS_SDC)
+                                                         tests/paths/worst_paths.tcl tests/paths/layout.tcl $(PATHS_SDC)
 	mkdir -p $(RECORDS_DIR)/paths $(RECORDS_DIR)/functional
 	PATHS_CORNER=$* PATHS_DEF=$< PATHS_SPEF=$(RECORDS_LAYOUT)/signoff.spef PATHS_SDC=$(PATHS_SDC) \
 	PATHS_DELAY=$(paths_delay_$*) PATHS_COUNT=$(paths_count_$*) \
