@@ -82,7 +82,7 @@ in six clusters: 5 flops, 3 clock gates, 25 logic cells and one tie; it
 moves 99 pins, adds 26 nets and moves five pins of start cells (the data
 pins of ``irq_q`` and ``rdata_q[3]``, two inputs of the old interrupt gate
 and the revision input of bit 4's read logic). No HB1xp67 was needed: the
-least hold of the new paths is +27.8 ps at FF (below).
+least hold of the new paths is +28.3 ps at FF (below).
 
 Proof before routing
 --------------------
@@ -133,18 +133,22 @@ into the moved data pins on sign-off's own extraction
 clock edge through a gate whose enable is a constant, so for this report
 alone the three spare gates' enables are cut from their tie; sign-off times
 those flops as they stand. The budget is the clock period less uncertainty
-and setup, or the hold requirement, as the slack shows.
+and setup, or the hold requirement, as the slack shows. The figures are
+those of the 1.3 layout (``6_final.def`` d2490d61..., the same in the
+release run). On the first layout of the change, routed before the held
+route replaced the incremental one, the same paths read within 25 ps of
+these (setup +205.2 ps and hold +27.8 ps at their least).
 
 ================================ ===================== ============ ===================== ===========
 Endpoint                         Setup, SS             From         Hold, FF              From
 ================================ ===================== ============ ===================== ===========
-``rebuild_toggle`` (c028)        +205.2 ps             pixel path   +60.1 ps              itself
-``event_q[3]`` (c047)            +461.2 ps             toggle       +27.8 ps              toggle
-``event_last[3]`` (c047)         +1,207.7 ps           ``event_q``  +42.8 ps              ``event_q``
-``irq_status[3]`` (c048)         +676.7 ps             ``aw_full``  +85.7 ps              itself
-``irq_enable[3]`` (c048)         +638.2 ps             ``aw_full``  +100.0 ps             itself
-``irq_q``                        +368.8 ps             ``aw_full``  +84.1 ps              itself
-``rdata_q[3]``                   +260.1 ps             ``rready``   +42.6 ps              ``rready``
+``rebuild_toggle`` (c028)        +203.4 ps             pixel path   +61.0 ps              itself
+``event_q[3]`` (c047)            +459.9 ps             toggle       +28.3 ps              toggle
+``event_last[3]`` (c047)         +1,206.1 ps           ``event_q``  +43.5 ps              ``event_q``
+``irq_status[3]`` (c048)         +671.6 ps             ``aw_full``  +87.3 ps              itself
+``irq_enable[3]`` (c048)         +632.9 ps             ``aw_full``  +105.9 ps             itself
+``irq_q``                        +343.5 ps             ``aw_full``  +84.7 ps              itself
+``rdata_q[3]``                   +258.4 ps             ``rready``   +43.3 ps              ``rready``
 ================================ ===================== ============ ===================== ===========
 
 The toggle's setup path runs from the pixel path through the banks'
