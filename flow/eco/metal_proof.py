@@ -14,18 +14,14 @@ the way, for all values of the registers, macros and ports, the scan enables
 held at 0. The solver must prove each one; an undecided one fails.
 """
 
-import re
 import subprocess
 import sys
 
 sys.path.insert(0, __import__("os").path.dirname(__file__))
 from cells import read_functions
-from metal_edits import read_map
+from metal_edits import clock_path, read_map
 from netlist import Netlist, is_clock_gate, is_register
 from smt import Cones, HELD_PORTS
-
-CLOCK_CELL = re.compile(r"(BUF|INV|CKINV|HB)")
-
 
 def apply_edits(netlist, path):
     """The layout stage's pin edits, made on the parsed netlist."""
@@ -90,25 +86,14 @@ def reached_registers(netlist, nets):
 
 def clock_of(netlist, cones, net):
     """Clock port, inversion and gate enables on the way from a clock pin."""
+    path, root = clock_path(netlist, net)
+    inverted = sum(1 for cell, master in path if master.startswith(("INV", "CKINV"))) % 2 == 1
     enables = []
-    inverted = False
-    for _ in range(64):
-        driver = netlist.drivers.get(net)
-        if driver is None:
-            return None, inverted, enables
-        cell, pin = driver
-        if cell is None:
-            return pin, inverted, enables
-        master, pins = netlist.insts[cell]
+    for cell, master in path:
         if is_clock_gate(master):
+            pins = netlist.insts[cell][1]
             enables.append("(or %s %s)" % (cones.term(pins["ENA"]), cones.term(pins["SE"])))
-            net = pins["CLK"]
-        elif CLOCK_CELL.match(master):
-            inverted ^= master.startswith(("INV", "CKINV"))
-            net = pins["A"]
-        else:
-            return "cell " + cell, inverted, enables
-    return None, inverted, enables
+    return (None if root in ("undriven", "too deep") else root), inverted, enables
 
 
 def main():
