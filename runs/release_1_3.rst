@@ -112,4 +112,7 @@ The hand-off views of this run are committed with the miss listed, and
 CI (``.ci/run`` on a clean clone of c767a7c, empty ``HOME``, run beside the
 release run at lower priority): 28 passed, 0 failed, 2,299 s. Alone, on a
 clean clone of 80970a7 (the records and documents of this run added): 28
-passed, 0 failed, 1,627 s.
+passed, 0 failed, 1,627 s. After the script clean-up that followed (one
+layout loader for both path reports, one clock-path walker for the edit and
+its proof; ``make eco3`` repeats d2490d61...), CI on a clean clone of
+72d8501: 28 passed, 0 failed, 1,553 s.
