@@ -8,7 +8,8 @@
 #   make place-ir       static drop of the grid at the typical corner
 #   make floorplan-check
 #
-# FLOW_NETLIST, FLOW_SDC and FLOW_WORK point a run elsewhere, such as a stub.
+# FLOW_NETLIST, FLOW_SDC and FLOW_WORK point a run elsewhere, such as a stub,
+# and FLOW_CONFIG names the settings of a derived layout, such as a speed grade.
 
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_NETLIST ?= build/synth/dibber_udc.v
@@ -16,6 +17,11 @@ FLOW_SDC     ?= flow/constraints/func.sdc
 FLOW_WORK    ?= build/flow
 FLOW_VARIANT ?= base
 FLOW_THREADS ?= 8
+FLOW_CONFIG  ?= flow/config.mk
+# The reports' SDC of each mode, by its name
+FLOW_CONSTRAINTS_DIR ?= flow/constraints
+# Scripts of a derived configuration that the macro stage reads
+FLOW_GRADE_SCRIPTS ?=
 LAYPNR       ?= $(shell command -v laypnr)
 OPENROAD     ?= $(shell command -v openroad)
 
@@ -30,7 +36,7 @@ FLOW_STAMPS   = $(FLOW_ROOT)/$(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	DESIGN_CONFIG=$(FLOW_ROOT)/$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_ROOT)/$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	FLOW_NETLIST=$(FLOW_ROOT)/$(FLOW_NETLIST) FLOW_SDC=$(FLOW_ROOT)/$(FLOW_SDC) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
@@ -50,10 +56,10 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC)
 
 # Stages
 # A changed script restarts the flow at the stage that runs it.
-$(FLOW_STAMPS)/floorplan: flow/config.mk flow/outline.tcl flow/pins.tcl flow/pins/dibber_udc.pins flow/scan_swap.tcl
+$(FLOW_STAMPS)/floorplan: flow/config.mk $(FLOW_CONFIG) flow/outline.tcl flow/pins.tcl flow/pins/dibber_udc.pins flow/scan_swap.tcl
 	rm -f $(FLOW_RESULTS)/2_1_floorplan.odb
 	mkdir -p $(@D) && touch $@
-$(FLOW_STAMPS)/macros: flow/macros.tcl flow/blockages.tcl
+$(FLOW_STAMPS)/macros: flow/macros.tcl flow/blockages.tcl $(FLOW_GRADE_SCRIPTS)
 	rm -f $(FLOW_RESULTS)/2_2_floorplan_macro.odb
 	mkdir -p $(@D) && touch $@
 $(FLOW_STAMPS)/grid: flow/pdn.tcl
@@ -75,14 +81,14 @@ place: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_STAGE_STAMPS)
 
 place-report: place
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_func \
-		FLOW_MODE=func FLOW_CONSTRAINTS=$(FLOW_ROOT)/flow/constraints
+		FLOW_MODE=func FLOW_CONSTRAINTS=$(FLOW_ROOT)/$(FLOW_CONSTRAINTS_DIR)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_shift \
-		FLOW_MODE=shift FLOW_CONSTRAINTS=$(FLOW_ROOT)/flow/constraints
+		FLOW_MODE=shift FLOW_CONSTRAINTS=$(FLOW_ROOT)/$(FLOW_CONSTRAINTS_DIR)
 	cat $(FLOW_REPORTS)/place_timing_func.txt $(FLOW_REPORTS)/place_timing_shift.txt $(FLOW_REPORTS)/place_tready.txt | grep -v '^ '
 
 place-ir: place
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/ir_estimate.tcl RUN_LOG_NAME_STEM=3_ir \
-		FLOW_CONSTRAINTS=$(FLOW_ROOT)/flow/constraints | grep -A12 'IR report'
+		FLOW_CONSTRAINTS=$(FLOW_ROOT)/$(FLOW_CONSTRAINTS_DIR) | grep -A12 'IR report'
 
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
 FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \

@@ -76,7 +76,12 @@ if {[info exists ::env(SYNTH_KEEP_NETS)] && $::env(SYNTH_KEEP_NETS) ne ""} {
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
 
 # Constraints
-read_sdc -read_dir /opt/signoff flow/constraints/func.sdc
+# SYNTH_SDC names another functional SDC, such as a speed grade's.
+set sdc flow/constraints/func.sdc
+if {[info exists ::env(SYNTH_SDC)]} {
+    set sdc $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc
 
 # High effort also builds at medium effort and keeps the better netlist; on
 # this design it took 3.5% off the cells and a third off the SLVT count for
