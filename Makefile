@@ -42,6 +42,8 @@ include tools/eco.mk
 include eco/eco2.mk
 include eco/eco3.mk
 include eco/eco3_bench.mk
+include eco/grade1500.mk
+include tests/grade/grade.mk
 include tools/eqcheck_eco2.mk
 include tools/eqcheck_eco3.mk
 
@@ -210,3 +212,20 @@ signoff-eco3: eco3 eco3-image
 	$(MAKE) density-image RECORDS_RESULTS=$(ECO3_LAYOUT) DENSITY_OUT=runs/layout_density_eco3.png || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
+
+# Release 2.0: the 1.5 GHz grade, laid out afresh from its own synthesis in
+# build/grade1500/flow, with its own settings and constraints
+GRADE1500_NETLIST ?= build/grade1500/synth/dibber_udc.v
+GRADE1500_FLOW    := FLOW_WORK=build/grade1500/flow FLOW_NETLIST=$(GRADE1500_NETLIST) \
+	FLOW_SDC=flow/constraints/func_1500.sdc FLOW_CONSTRAINTS_DIR=flow/constraints/grade1500 \
+	FLOW_CONFIG=flow/grade1500/config.mk FLOW_GRADE_SCRIPTS=flow/grade1500/blockages.tcl \
+	FLOW_IMAGE=runs/layout_place_1500.png
+GRADE1500_LAYOUT  := build/grade1500/flow/results/asap7/dibber_udc/base
+
+.PHONY: grade1500-place grade1500-route grade1500
+
+grade1500-place:
+	$(MAKE) place-report place-image $(GRADE1500_FLOW)
+
+grade1500-route:
+	$(MAKE) route $(GRADE1500_FLOW)

@@ -94,6 +94,39 @@ proc port_net {block name} {
     return $net
 }
 
+# Chain ends at the ports
+# With FLOW_SCAN_PORT_ENDS set, each chain starts at the flop of its domain
+# nearest its scan input pin and ends at the one nearest its scan output pin,
+# which keeps the ports' functional-mode paths short. The rest of the chain
+# is its slab as below.
+proc pin_centre {block name} {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc take_nearest {flops_name point} {
+    upvar $flops_name flops
+    lassign $point px py
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach flop $flops {
+        lassign $flop inst x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    set flop [lindex $flops $best]
+    set flops [lreplace $flops $best $best]
+    return [lindex $flop 0]
+}
+
+set port_ends [expr {[info exists ::env(FLOW_SCAN_PORT_ENDS)] && $::env(FLOW_SCAN_PORT_ENDS)}]
+
 # Stitch
 # A domain's flops are cut into vertical slabs of equal count, one a chain,
 # and each slab is walked in rows of alternating direction.
@@ -101,8 +134,18 @@ set row_height $::env(FLOW_SCAN_ROW_HEIGHT)
 set chain 0
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 foreach root [lsort [dict keys $domains]] {
-    set flops [lsort -real -index 1 [dict get $domains $root]]
+    set flops [dict get $domains $root]
     set chains [dict get $allotted $root]
+    set heads [dict create]
+    set tails [dict create]
+    if {$port_ends} {
+        for {set slab 0} {$slab < $chains} {incr slab} {
+            set index [expr {$chain + $slab}]
+            dict set heads $slab [take_nearest flops [pin_centre $block "scan_in\[$index\]"]]
+            dict set tails $slab [take_nearest flops [pin_centre $block "scan_out\[$index\]"]]
+        }
+    }
+    set flops [lsort -real -index 1 $flops]
     set count [llength $flops]
     for {set slab 0} {$slab < $chains} {incr slab} {
         set first [expr {$slab * $count / $chains}]
@@ -116,6 +159,10 @@ foreach root [lsort [dict keys $domains]] {
         }
         set members [lsort -real -index 2 $members]
         set members [lsort -integer -index 1 $members]
+        if {$port_ends} {
+            set members [concat [list [list [dict get $heads $slab] 0 0]] $members \
+                [list [list [dict get $tails $slab] 0 0]]]
+        }
 
         set previous [port_net $block "scan_in\[$chain\]"]
         foreach member $members {
