@@ -88,3 +88,25 @@ $(ECO3_SYNTH_NETLIST): tools/synth.tcl flow/constraints/func.sdc build/eco3/src/
 	    > $(ECO3_SYNTH_DIR)/reports/revision_trace.txt \
 	    || { cat $(ECO3_SYNTH_DIR)/reports/revision_trace.txt; rm -f $@; exit 1; }
 	tail -n 8 $(ECO3_SYNTH_DIR)/reports/revision_trace.txt
+
+# The 1.5 GHz grade's copy against its own functional SDC, with the revision
+# ties kept as in 1.2; it reads REVISION 0 under its grade field
+GRADE1500_SYNTH_DIR     := build/grade1500/synth
+GRADE1500_SYNTH_NETLIST := $(GRADE1500_SYNTH_DIR)/dibber_udc.v
+
+.PHONY: grade1500-synth
+
+grade1500-synth: $(GRADE1500_SYNTH_NETLIST)
+
+$(GRADE1500_SYNTH_NETLIST): tools/synth.tcl flow/constraints/func_1500.sdc build/grade1500/src/patched.stamp tests/revision/revision_trace.py
+	rm -rf $(GRADE1500_SYNTH_DIR)/hints $(GRADE1500_SYNTH_DIR)/reports
+	mkdir -p $(GRADE1500_SYNTH_DIR)
+	SYNTH_RTL_DIR=build/grade1500/src/rtl SYNTH_SDC=flow/constraints/func_1500.sdc SYNTH_KEEP_NETS='$(ECO2_SYNTH_KEEP_NETS)' \
+	    TMPDIR=/tmp gatesyn tools/synth.tcl $(GRADE1500_SYNTH_DIR) > $(GRADE1500_SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 30 $(GRADE1500_SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040\|PROOF-001' $(GRADE1500_SYNTH_DIR)/synth.log >> $(GRADE1500_SYNTH_DIR)/reports/summary.txt
+	cat $(GRADE1500_SYNTH_DIR)/reports/summary.txt
+	python3 tests/revision/revision_trace.py --platform $(FLOW_HOME)/platforms/asap7 --revision 0 $@ \
+	    > $(GRADE1500_SYNTH_DIR)/reports/revision_trace.txt \
+	    || { cat $(GRADE1500_SYNTH_DIR)/reports/revision_trace.txt; rm -f $@; exit 1; }
+	tail -n 8 $(GRADE1500_SYNTH_DIR)/reports/revision_trace.txt
