@@ -9,7 +9,9 @@ of the plan against the requirements added five cases (rows 20 to 24). No
 case was simulated in either reading. Rows 25 and 26 come with release 1.2,
 its spare cells and its metal-programmable revision. Rows 27 to 31 review the
 release 1.3 change, the row rebuild interrupt, and its map onto those spares,
-before its layout was made.
+before its layout was made. Rows 32 to 36 are the findings on the plan of the
+1.5 GHz grade (release 2.0), and rows 37 to 41 the cases that its new
+pipeline stages raise, both written before the grade's layout work.
 
 The fix column gives the rule as the Dibber-UDC design plan, the Dibber-UDC
 interface and Dibber-UDC floorplan now state it, and says so where they do not
@@ -524,6 +526,101 @@ only in part, the cell says so.
        routing. Sign-off's frozen check keeps the placement, base layers and
        clock tree of the 1.2 DEF, and its goals hold cells added, removed,
        moved and resized at 0.
+   * - 32
+     - The 1.5 GHz grade loses 43 ps of period and the 390 ps budget of
+       ``m_axis_tready`` stays, so the hold selects of ``m_axis_tlast``,
+       ``m_axis_tuser`` and ``port_frame_end`` go from +17.2 ps to about
+       -26 ps. The trunk from the pin at x = 23 um to port registers spread
+       from 44 to 203 um takes about 284 ps, and taking the ready out of the
+       D logic buys at most 3.6 ps.
+     - Serious
+     - The port registers, the skid buffer and their clock gates are fenced
+       beside the pin (Dibber-UDC floorplan, 1.5 GHz grade), and
+       ``m_axis_tdata`` spends its own 666 - 320 - 21 = 325 ps on the wire to
+       its pins.
+     - Placed and signed-off timing of every path from ``m_axis_tready`` at
+       SS (run record 1.5 GHz grade, class table).
+   * - 33
+     - Every slack falls by 43 ps, so a rule that stages only paths within
+       25 ps of the period leaves a +30 ps path at -13 ps. Gate enables
+       taken one cycle ahead and the banks' read-add-write loop cannot be cut
+       by a stage, and the enables already use SLVT gates.
+     - Serious
+     - Every endpoint class below about +50 ps at 709 ps gets a fix. Gate
+       enables come from levels registered two cycles ahead, and the loop is
+       restructured instead of staged.
+     - ``make grade1500-whatif`` times the 1.3 layout at 666 ps by class;
+       the run record compares each class at placement and at sign-off.
+   * - 34
+     - A stage on the kernel products makes a bank's write land four cycles
+       after its read, with three compares. Highlights A (100, 40),
+       B (164, 40) and C (100, 42) at 8 lanes: C's first step reads samples
+       42 to 49 on the edge where A's write lands, misses the compare and
+       overwrites A's sums. A row counted ready two cycles after the engine's
+       done reads stale samples behind a second uncounted stage.
+     - Serious
+     - The operation is delayed in the engine by the same stages, so the
+       bank keeps three cycles and three compares, and the new stages count
+       in the engine's empty state.
+     - ``+test=sameword`` (same-word operations 1 to 5 cycles apart) and
+       ``+test=rowready`` (a row's last write just before its fetch), on the
+       1.3 and grade copies, each seen to fail on a dropped compare and on a
+       row marked ready a cycle early.
+   * - 35
+     - The grade's 666 ps stood only as a goal of its configuration, so a
+       layout closed at 690 ps passed every locked limit.
+     - Serious
+     - The grade's locked limits hold ``clk_core`` at 0.666 ns and
+       ``clk_reg`` at 1.332 ns.
+     - Sign-off ``sdc`` and ``slack`` on the grade's layout.
+   * - 36
+     - Port paths lost about 37 ps from the first placement to sign-off in
+       1.0 (ready +53.9 ps placed, +16.7 ps signed off), so a rule of about
+       5% of the period at placement passes a port path at -30 ps that routes
+       at about -67 ps.
+     - Serious
+     - Placed timing is judged per class against the loss that the class
+       showed from placement to sign-off in 1.0.
+     - The run record's table of each class at placement and at sign-off.
+   * - 37
+     - A new stage in the pixel path or the engine holds a beat or an
+       operation while ``m_axis_tready`` is low for one cycle or for many.
+     - Moderate
+     - New stages move on the pipeline's own advance, as the stages beside
+       them do, and the skid buffer still decides the stall.
+     - ``+test=backpressure`` on the grade's copy (random ready and long
+       stalls), against the model.
+   * - 38
+     - A frame's first or last beat sits in a new stage when the frame ends
+       or the next begins, so TUSER or TLAST leaves with the wrong beat.
+     - Moderate
+     - Framing bits travel in the same stages as the pixels.
+     - ``+test=workload`` (back-to-back frames) and ``+test=framing`` on the
+       grade's copy.
+   * - 39
+     - A core reset arrives while a new stage holds a beat or an operation,
+       and the beat leaves after the reset or the operation writes a bank.
+     - Moderate
+     - Every new stage's valid takes the core's synchronous reset, and its
+       clock gate is held open in reset as the unit's others are.
+     - ``+test=resets`` on the grade's copy, with resets in mid-traffic.
+   * - 40
+     - The new flops run ungated or leave an idle multiplier's inputs
+       moving, which costs the idle and half-rate targets.
+     - Moderate
+     - New flops sit behind their unit's clock gates and the lanes' operand
+       registers stay gated.
+     - ``make metrics`` (gated share) and ``make power`` (idle and half-rate
+       ratios) on the grade's layout.
+   * - 41
+     - A kernel load between frames lands while the delayed operations of
+       the last row are still in the new stages, so the next frame's row 0
+       mixes old and new kernels.
+     - Moderate
+     - The row counts as ready only once its last write has landed, and a
+       kernel write after row 0 was begun rebuilds it, as in 1.3.
+     - ``+test=tables`` and ``+test=rebuild`` on the grade's copy.
+
 
 Release 1.2 risks
 -----------------

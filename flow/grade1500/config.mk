@@ -1,7 +1,7 @@
 # Dibber-UDC 1.5 GHz grade: the block's layout settings, and those of the grade
 
-include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
 GRADE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(GRADE_DIR)/../config.mk
 
 # Output stage
 # m_axis_tready reaches the hold select of the 98 port registers, whose
