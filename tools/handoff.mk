@@ -21,7 +21,9 @@
 # DEF, as sign-off does, and times the flat layout in the model check: on the
 # release layout laypnr's extraction gave 8% more capacitance than sign-off's,
 # and its timer up to 20 ps less port slack than sign-off's timer
-# (tools/logs/laypnr_handoff.txt).
+# (tools/logs/laypnr_handoff.txt). That timer gap is laypnr's timing of gate
+# inputs that share a net, which HANDOFF_JOINT_INPUTS=0 turns off in the
+# timing models' sessions, for views after release 1.3.
 
 HANDOFF_TOP      ?= $(or $(TOP),dibber_udc)
 HANDOFF_RELEASE  ?= 1.3
@@ -170,20 +172,41 @@ $(HANDOFF_RUN)/views_%.sdc: flow/constraints/%.sdc
 	! grep -n 'set_driving_cell' $@.tmp
 	mv $@.tmp $@
 
+# Inputs of one gate on one net
+# laypnr times them as switching together unless set_joint_inputs 0 is
+# given, and then a gate whose inputs share a net has a faster early edge
+# than sign-off's timer gives it, which takes them one by one. On the 1.3
+# layout that put the model's hold from s_axil_rready 23.1 ps under flat
+# timing. 0 has the model time as sign-off does. Left empty, the router's
+# default stands, as it did for the released views, whose manifests must
+# repeat.
+HANDOFF_JOINT_INPUTS ?=
+ifneq ($(filter-out 0 1,$(HANDOFF_JOINT_INPUTS)),)
+$(error HANDOFF_JOINT_INPUTS is 0, 1 or empty, not "$(HANDOFF_JOINT_INPUTS)")
+endif
+HANDOFF_ROUTER_SETTINGS := $(HANDOFF_RUN)/router_settings.tcl
+
+# Rewritten only when the setting changes, so that the models follow it
+$(HANDOFF_ROUTER_SETTINGS): handoff-force
+	mkdir -p $(@D)
+	$(if $(HANDOFF_JOINT_INPUTS),echo 'set_joint_inputs $(HANDOFF_JOINT_INPUTS)',:) > $@.tmp
+	cmp -s $@.tmp $@ && rm $@.tmp || mv $@.tmp $@
+
 # $(1) mode, $(2) corner
 handoff_model = $(call handoff_run,lib_$(1)_$(2),HANDOFF_LIBS=$(HANDOFF_RUN)/lib HANDOFF_CORNER=$(2) HANDOFF_MODE=$(1) \
 	    HANDOFF_ODB=$(HANDOFF_OUT)/6_final.odb HANDOFF_SPEF=$(HANDOFF_OUT)/$(HANDOFF_TOP)_$(2).spef \
 	    HANDOFF_SDC=$(HANDOFF_RUN)/views_$(1).sdc HANDOFF_LIBRARY=$(call handoff_model_name,$(1),$(2)) HANDOFF_LIB=$@ \
+	    $(if $(HANDOFF_JOINT_INPUTS),HANDOFF_ROUTER_SETTINGS=$(HANDOFF_ROUTER_SETTINGS)) \
 	    $(HANDOFF_ROUTER) -threads $(HANDOFF_THREADS) -exit flow/handoff/timing_model.tcl); \
 	$(call handoff_record,$@,HANDOFF_CORNER=$(2) HANDOFF_MODE=$(1) HANDOFF_SDC=$(HANDOFF_RUN)/views_$(1).sdc \
-	    ROUTER -threads $(HANDOFF_THREADS) -exit flow/handoff/timing_model.tcl)
+	    $(if $(HANDOFF_JOINT_INPUTS),HANDOFF_JOINT_INPUTS=$(HANDOFF_JOINT_INPUTS) )ROUTER -threads $(HANDOFF_THREADS) -exit flow/handoff/timing_model.tcl)
 
 $(HANDOFF_OUT)/$(HANDOFF_TOP)_%.lib: $(HANDOFF_RUN)/lib/%.list $(HANDOFF_OUT)/$(HANDOFF_TOP)_%.spef $(HANDOFF_RUN)/views_func.sdc $(HANDOFF_RUN)/layout.stamp \
-        flow/handoff/timing_model.tcl flow/handoff/libraries.tcl
+        $(HANDOFF_ROUTER_SETTINGS) flow/handoff/timing_model.tcl flow/handoff/libraries.tcl
 	$(call handoff_model,func,$*)
 
 $(HANDOFF_OUT)/$(HANDOFF_TOP)_shift_%.lib: $(HANDOFF_RUN)/lib/%.list $(HANDOFF_OUT)/$(HANDOFF_TOP)_%.spef $(HANDOFF_RUN)/views_shift.sdc $(HANDOFF_RUN)/layout.stamp \
-        flow/handoff/timing_model.tcl flow/handoff/libraries.tcl
+        $(HANDOFF_ROUTER_SETTINGS) flow/handoff/timing_model.tcl flow/handoff/libraries.tcl
 	$(call handoff_model,shift,$*)
 
 # Abstract
@@ -239,7 +262,7 @@ HANDOFF_1_0_RESULTS  ?= build/flow/results/asap7/$(HANDOFF_TOP)/base
 HANDOFF_1_0_POWER    ?= build/power
 HANDOFF_1_0_WORK     ?= build/handoff-1.0
 HANDOFF_1_0_MANIFEST := handoff/1.0/MANIFEST.rst
-handoff_1_0 = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) HANDOFF_RELEASE=1.0 HANDOFF_MODEL_MODES=func \
+handoff_1_0 = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) HANDOFF_RELEASE=1.0 HANDOFF_MODEL_MODES=func HANDOFF_JOINT_INPUTS= \
 	HANDOFF_RESULTS=$(HANDOFF_1_0_RESULTS) HANDOFF_POWER=$(HANDOFF_1_0_POWER) HANDOFF_WORK=$(HANDOFF_1_0_WORK) \
 	HANDOFF_MANIFEST_TARGET='make handoff-1.0-manifest' HANDOFF_COMPARE_TARGET='make handoff-1.0' HANDOFF_KEPT= \
 	handoff-build handoff-check
@@ -268,7 +291,7 @@ HANDOFF_1_1_MANIFEST := handoff/1.1/MANIFEST.rst
 handoff-1.1:
 	test -f $(HANDOFF_1_1_MANIFEST) || { echo "$(HANDOFF_1_1_MANIFEST) is missing"; exit 1; }
 	rm -rf $(HANDOFF_1_1_WORK)/out $(HANDOFF_1_1_WORK)/work $(HANDOFF_1_1_WORK)/check
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) HANDOFF_RELEASE=1.1 \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) HANDOFF_RELEASE=1.1 HANDOFF_JOINT_INPUTS= \
 	    HANDOFF_RESULTS=$(HANDOFF_1_1_RESULTS) HANDOFF_POWER=$(HANDOFF_1_1_POWER) HANDOFF_WORK=$(HANDOFF_1_1_WORK) \
 	    HANDOFF_MANIFEST_TARGET='make handoff' HANDOFF_COMPARE_TARGET='make handoff-compare' \
 	    HANDOFF_KEPT=$(HANDOFF_1_0_MANIFEST) handoff-build handoff-check
@@ -285,7 +308,7 @@ HANDOFF_1_2_MANIFEST := handoff/1.2/MANIFEST.rst
 handoff-1.2:
 	test -f $(HANDOFF_1_2_MANIFEST) || { echo "$(HANDOFF_1_2_MANIFEST) is missing"; exit 1; }
 	rm -rf $(HANDOFF_1_2_WORK)/out $(HANDOFF_1_2_WORK)/work $(HANDOFF_1_2_WORK)/check
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) HANDOFF_RELEASE=1.2 \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) HANDOFF_RELEASE=1.2 HANDOFF_JOINT_INPUTS= \
 	    HANDOFF_RESULTS=$(HANDOFF_1_2_RESULTS) HANDOFF_POWER=$(HANDOFF_1_2_POWER) HANDOFF_WORK=$(HANDOFF_1_2_WORK) \
 	    HANDOFF_MANIFEST_TARGET='make handoff' HANDOFF_COMPARE_TARGET='make handoff-compare' \
 	    HANDOFF_KEPT='$(HANDOFF_1_0_MANIFEST) $(HANDOFF_1_1_MANIFEST)' handoff-build handoff-check
