@@ -11,6 +11,12 @@ read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 source $::env(HANDOFF_SDC)
 
+# Router settings of the model's timer
+# Given only where make names a setting, so that the released views repeat.
+if {[info exists ::env(HANDOFF_ROUTER_SETTINGS)]} {
+    source $::env(HANDOFF_ROUTER_SETTINGS)
+}
+
 set design [[ord::get_db_block] getName]
 set written $::env(HANDOFF_LIB).written
 write_timing_model -library_name $::env(HANDOFF_LIBRARY) -cell_name $design $written
