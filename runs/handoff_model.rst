@@ -6,30 +6,34 @@ The 1.3 hand-off model check failed on one of 674 port figures: hold from
 -220.12 ps in flat timing of the layout, 23.13 ps on the safe side where 20 ps
 is allowed. We traced it on the 1.3 layout (``6_final.def`` d2490d61...) in
 ``build/h_handoff``, on the hand-off's own SS parasitics, which equal
-sign-off's own extraction of that layout line for line but for the date. The runs were made on 2026-12-24 from commit
-2d4c1ff with the two changes described below, which are committed unchanged.
+sign-off's own extraction of that layout line for line but for the date. The
+runs were made on 2026-12-24 from commit 2d4c1ff with the two changes
+described below, which are committed unchanged.
 
 Cause
 -----
 
-The model is exact to the timer that writes it. laypnr timing the flat layout
-(same DEF, SPEF, Liberty and the check's constraints) gives -243.25 ps for the
-same port, to the hundredth, and openroad gives -220.12 ps. So neither of the
-known faults of model writing is at work here. The views' constraints carry no
-``set_driving_cell`` (make strips them and checks it), the flat session runs
-without a driver too, and each corner's model is written in a session of its
-own. The FF model also matches FF flat timing (see the last table).
+The model is exact to the timer that writes it. The router timing the flat
+layout (same DEF, SPEF, Liberty and the check's constraints) gives -243.25 ps
+for the same port, to the hundredth, and openroad gives -220.12 ps. So neither
+of the known faults of model writing is at work here. The views' constraints
+carry no ``set_driving_cell`` (make strips them and checks it), the flat
+session runs without a driver too, and each corner's model is written in a
+session of its own. The FF models stay within the check's bounds of FF flat
+timing, and the fixed one within 0.5 ps (see the last table), so the fast
+view carries fast delays.
 
-The gap lies in one gate. The AO221 ``_049485_`` takes the buffered port on
-both A2 and B2, and laypnr by default times inputs that carry one signal as
-switching together, which makes the early edge faster. openroad, like
+The gap lies mostly in one gate. The AO221 ``_049485_`` takes the buffered port on
+both A2 and B2, and the router by default times inputs that carry one signal
+as switching together, which makes the early edge faster. openroad, like
 sign-off, takes them one by one. The OAI22 that follows gains 5.6 ps the same
 way, at nearly the same input slew, since its A1 and B1 get that signal
 through a buffer and an inverter.
+
 Worst rise path from ``s_axil_rready`` to ``u_regs.rdata_q[19]`` (ps):
 
 =============================== ========== ========== =======
-Stage                           openroad   laypnr     Gap
+Stage                           openroad   router     Gap
 =============================== ========== ========== =======
 ``input485`` BUFx3, A to Y      19.779     19.785     +0.006
 ``_049485_`` AO221x2, B2 to Y   40.906     26.788     -14.118
@@ -45,11 +49,11 @@ Hold slack                      -220.116   -243.250   -23.134
 The AO221's output slew drops from 47.2 to 32.3 ps with it, which speeds the
 buffer, and the sharper edge at D (28.6 against 33.4 ps) asks 1.7 ps more
 hold. In release 1.2 the same gate gave 11.2 ps of the 19.75 ps gap. The 1.3
-edit hung the new read logic of bit 3 on its output (fanout 5 to 6, 3.9 to
-7.9 fF), which raised that to 14.1 ps. With ``set_joint_inputs 0`` laypnr's
-flat port timing equals openroad's within 0.5 ps on all 694 figures, both on
-the 1.3 layout and on the 1.2 hand-off folder, where the default gives 17
-figures apart.
+edit hung the new read logic of bit 3 on its output (fanout 5 to 6, 3.9 to 7.9
+fF), which raised that to 14.1 ps. With its joint timing turned off the
+router's flat port timing equals openroad's within 0.5 ps on all 694 figures,
+both on the 1.3 layout and on the 1.2 hand-off folder, where the default gives
+17 figures apart.
 
 The released shift-mode model has the same miss (-23.13 ps on the same port).
 The release run never timed it, since make stopped at the func check.
@@ -113,8 +117,8 @@ Runs, with ``FLOW_HOME`` and ``PDK_ROOT`` set as the project asks:
 - The FF row: ``tests/handoff/port_timing.tcl`` in openroad on the FF SPEF
   and in sta on each FF model, and ``model_timing.py compare`` at the
   check's bounds.
-- ``tests/handoff/port_timing.tcl`` in laypnr after ``set_joint_inputs 0``
-  and ``1``, held against openroad's table with ``model_timing.py differ``
+- ``tests/handoff/port_timing.tcl`` in the router with joint timing off and
+  on, held against openroad's table with ``model_timing.py differ``
   at 0.5 ps, on 1.3 and 1.2.
 - After the change: ``make handoff-compare`` (1.3), ``make handoff-1.1`` and
   ``make handoff-1.2``, each in a folder under ``build/h_handoff``: 17 files
