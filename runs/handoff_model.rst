@@ -23,9 +23,9 @@ session of its own. The FF models stay within the check's bounds of FF flat
 timing, and the fixed one within 0.5 ps (see the last table), so the fast
 view carries fast delays.
 
-The gap lies mostly in one gate. The AO221 ``_049485_`` takes the buffered port on
-both A2 and B2, and the router by default times inputs that carry one signal
-as switching together, which makes the early edge faster. openroad, like
+The gap lies mostly in one gate. The AO221 ``_049485_`` takes the buffered
+port on both A2 and B2, and the router by default times inputs that carry one
+signal as switching together, which makes the early edge faster. openroad, like
 sign-off, takes them one by one. The OAI22 that follows gains 5.6 ps the same
 way, at nearly the same input slew, since its A1 and B1 get that signal
 through a buffer and an inverter.
@@ -67,7 +67,7 @@ Set, make writes the setting into ``work/router_settings.tcl``, which
 ``flow/handoff/timing_model.tcl`` sources before it writes the model, and the
 manifest's command line for each model carries ``HANDOFF_JOINT_INPUTS=0``. The
 1.0, 1.1 and 1.2 rebuilds set it empty on their sub-make, so a value given to
-make does not reach them. The 2.0 grade's target passes
+make does not reach them. The 2.0 grade's target is to pass
 ``HANDOFF_JOINT_INPUTS=0``.
 
 The s_axil_rready groups of the SS func model, at the first row of each table
@@ -131,8 +131,9 @@ Runs, with ``FLOW_HOME`` and ``PDK_ROOT`` set as the project asks:
 What is unchecked
 -----------------
 
-``make handoff-1.0`` stops in this checkout, with or without the change,
-because the 1.0 power reports it copies are not in ``build/power``. We built
+``make handoff-1.0`` stops in this checkout at its power step, which the
+change does not touch, because the 1.0 power reports it copies are not in
+``build/power``. We built
 its other 15 files with the 1.0 variables and held them against
 ``handoff/1.0/MANIFEST.rst``: all 15 equal (11 byte for byte, 4 but for the
 time stamp). The power reports were not compared.
