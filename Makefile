@@ -229,3 +229,6 @@ grade1500-place:
 
 grade1500-route:
 	$(MAKE) route $(GRADE1500_FLOW)
+
+grade1500-cts:
+	$(MAKE) cts ROUTE_FROM_PLACE=0 $(GRADE1500_FLOW)

@@ -93,7 +93,8 @@ Offset Name          Access Reset        Fields
 0x024  HL_COUNT      RO     0x0000_0000  8:0, records in the last closed highlight list
 0x028  FRAME_COUNT   RO     0x0000_0000  15:0, output frames completed, wrapping
 0x02C  ID            RO     0x5544_C03n  3:0 KERNEL_LANES (n), 7:4 REVISION (3 from release 1.3,
-                                         2 in 1.2, 1 in 1.1, 0 in 1.0), 31:8 0x5544_C0
+                                         2 in 1.2, 1 in 1.1, 0 in 1.0), 11:8 GRADE (0 for the
+                                         1.41 GHz line, 1 for the 1.5 GHz grade), 31:12 0x5544_C
 0x030  HL_DROPPED    RO     0x0000_0000  15:0 DROPPED, highlights dropped from the last closed
                                          list, saturating at 0xFFFF (from release 1.1)
 ====== ============= ====== ============ ======================================================
@@ -117,6 +118,13 @@ is a new base-layer revision and reads 2. A later revision that changes only
 metal layers moves each bit that has to change onto its other tie, so the
 first such revision reads 3, the next 4, and so on, all on the base layers
 of release 1.2. Release 1.3 is that first one: bit 4 is on its other tie.
+
+The 1.5 GHz grade (release 2.0) is a layout of its own with the function of
+release 1.3. GRADE reads 1 there and 0 in every 1.x release, so software tells
+the grade apart by GRADE and the metal revisions of each line by REVISION. The
+grade starts at REVISION 0 (ID 0x5544_C10n), its four REVISION bits again on
+tie cells of their own with a tie of the other value beside each, and a later
+metal-only revision of the grade counts up from there as the 1.x line does.
 
 Row rebuild interrupt
 ---------------------

@@ -79,6 +79,11 @@ def main():
     parser.add_argument("--other", help="list of the same layout at another period")
     parser.add_argument("--other-label", default="other")
     parser.add_argument("--worst", type=int, default=0, help="also list this many worst endpoints per class")
+    parser.add_argument("--column", action="append", default=[], metavar="LABEL=LIST",
+                        help="worst slack per class of another list, as a column")
+    parser.add_argument("--loss", nargs=2, metavar=("BEFORE", "AFTER"),
+                        help="two column labels: their difference per class is the loss taken "
+                             "from this list's worst to give the expected figure")
     args = parser.parse_args()
 
     header, paths = read_list(args.endpoints)
@@ -92,6 +97,18 @@ def main():
         for path in other_paths:
             name = classify(path)
             other[name] = min(other.get(name, path[0]), path[0])
+
+    columns = []
+    for column in args.column:
+        label, _, path = column.partition("=")
+        worst = {}
+        for found in read_list(path)[1]:
+            name = classify(found)
+            worst[name] = min(worst.get(name, found[0]), found[0])
+        columns.append((label, worst))
+    labels = [label for label, _ in columns]
+    if args.loss and not all(label in labels for label in args.loss):
+        sys.exit(f"--loss names a column that is not given: {args.loss}")
 
     rows = [("Class", "Below 0", f"Below +{args.bound:g}", "Worst (ps)",
              f"Worst at {args.other_label}" if args.other else "", "Cells (buffers)")]
@@ -107,6 +124,21 @@ def main():
                      f"{worst[5]} ({worst[6]})"))
     if not args.other:
         rows = [row[:4] + row[5:] for row in rows]
+    for index, row in enumerate(rows):
+        name = row[0]
+        extra = []
+        for label, worst in columns:
+            extra.append(label if index == 0 else (f"{worst[name]:+.1f}" if name in worst else "-"))
+        if args.loss:
+            before, after = (dict(columns)[label] for label in args.loss)
+            if index == 0:
+                extra += ["Loss", "Expected"]
+            elif name in before and name in after and row[3][0] in "+-":
+                loss = before[name] - after[name]
+                extra += [f"{loss:+.1f}", f"{float(row[3]) - loss:+.1f}"]
+            else:
+                extra += ["-", "-"]
+        rows[index] = row + tuple(extra)
     widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
     rule = " ".join("=" * width for width in widths)
     print(rule)

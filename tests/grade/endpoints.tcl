@@ -4,11 +4,19 @@
 
 source [file join [file dirname [info script]] .. paths layout.tcl]
 
-# Parasitics before and after the SDC, as for the worst-path table
-read_spef $::env(PATHS_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(PATHS_SDC)
-read_spef $::env(PATHS_SPEF)
+# Parasitics before and after the SDC, as for the worst-path table. A placed
+# layout has no SPEF: its wires are estimated and its clocks ideal, as the
+# flow's placement report has them.
+if {$::env(PATHS_SPEF) ne ""} {
+    read_spef $::env(PATHS_SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(PATHS_SDC)
+    read_spef $::env(PATHS_SPEF)
+} else {
+    read_sdc $::env(PATHS_SDC)
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+}
 set_operating_conditions -analysis_type on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1

@@ -51,3 +51,43 @@ grade1500-whatif-bad: $(WHATIF_DIR)/func_1500_SS_max.tsv tests/grade/endpoint_cl
 	! python3 tests/grade/endpoint_classes.py $(WHATIF_DIR)/bad/field.tsv > /dev/null 2> $(WHATIF_DIR)/bad/field.err
 	grep -q 'out of form' $(WHATIF_DIR)/bad/field.err
 	@echo "grade1500-whatif-bad: the cut list and the bad line both failed"
+
+# Placement to sign-off
+# The 1.0 layout's loss per class from its placement (estimated wires, ideal
+# clocks) to sign-off's extraction, at 709 ps, is taken from the grade's
+# placed figure of each class to judge it before routing.
+WHATIF_BASE     := build/flow/results/asap7/dibber_udc/base
+WHATIF_PLACED   ?= build/grade1500/flow/results/asap7/dibber_udc/base/3_place.def
+WHATIF_WIDE     := 200
+
+$(WHATIF_DIR)/base_final.spef: $(WHATIF_BASE)/6_final.def tests/clocktree/signoff_parasitics.tcl
+	mkdir -p $(@D)
+	LAYOUT_DEF=$< LAYOUT_SPEF=$@.part LAYOUT_MACROS='$(WHATIF_MACROS)' ASAP7_PLATFORM=$(WHATIF_PLATFORM) \
+	    $(WHATIF_OPENROAD) -exit tests/clocktree/signoff_parasitics.tcl > $(WHATIF_DIR)/base_spef.log 2>&1 \
+	    || { tail -n 20 $(WHATIF_DIR)/base_spef.log; rm -f $@.part; exit 1; }
+	mv $@.part $@
+
+# $(1) list, $(2) DEF, $(3) SPEF or empty, $(4) SDC
+define whatif_list
+	mkdir -p $(dir $(1))
+	PATHS_DEF=$(2) PATHS_SPEF='$(3)' PATHS_SDC=$(4) PATHS_CORNER=SS PATHS_DELAY=max PATHS_SLACK_MAX=$(WHATIF_WIDE) \
+	PATHS_REPORT=$(1) ASAP7_PLATFORM=$(WHATIF_PLATFORM) PATHS_MACROS='$(WHATIF_MACROS)' \
+	    $(WHATIF_OPENROAD) -exit tests/grade/endpoints.tcl > $(1:.tsv=.log) 2>&1 \
+	    || { tail -n 20 $(1:.tsv=.log); exit 1; }
+endef
+
+$(WHATIF_DIR)/base_placed.tsv: $(WHATIF_BASE)/3_place.def tests/grade/endpoints.tcl
+	$(call whatif_list,$@,$<,,flow/constraints/func.sdc)
+
+$(WHATIF_DIR)/base_final.tsv: $(WHATIF_BASE)/6_final.def $(WHATIF_DIR)/base_final.spef tests/grade/endpoints.tcl
+	$(call whatif_list,$@,$<,$(WHATIF_DIR)/base_final.spef,flow/constraints/func.sdc)
+
+$(WHATIF_DIR)/grade_placed.tsv: $(WHATIF_PLACED) tests/grade/endpoints.tcl flow/constraints/func_1500.sdc
+	$(call whatif_list,$@,$<,,flow/constraints/func_1500.sdc)
+
+.PHONY: grade1500-placed-classes
+
+grade1500-placed-classes: $(WHATIF_DIR)/grade_placed.tsv $(WHATIF_DIR)/base_placed.tsv $(WHATIF_DIR)/base_final.tsv
+	python3 tests/grade/endpoint_classes.py $< --bound $(WHATIF_BOUND) \
+	    --column '1.0 placed=$(WHATIF_DIR)/base_placed.tsv' --column '1.0 signed off=$(WHATIF_DIR)/base_final.tsv' \
+	    --loss '1.0 placed' '1.0 signed off' | tee $(WHATIF_DIR)/placed_classes.txt
