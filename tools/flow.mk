@@ -20,7 +20,8 @@ FLOW_THREADS ?= 8
 FLOW_CONFIG  ?= flow/config.mk
 # The reports' SDC of each mode, by its name
 FLOW_CONSTRAINTS_DIR ?= flow/constraints
-# Scripts of a derived configuration that the macro stage reads
+# Scripts of a derived configuration that the floorplan and macro stages read
+FLOW_GRADE_FLOORPLAN ?=
 FLOW_GRADE_SCRIPTS ?=
 LAYPNR       ?= $(shell command -v laypnr)
 OPENROAD     ?= $(shell command -v openroad)
@@ -56,7 +57,7 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SDC)
 
 # Stages
 # A changed script restarts the flow at the stage that runs it.
-$(FLOW_STAMPS)/floorplan: flow/config.mk $(FLOW_CONFIG) flow/outline.tcl flow/pins.tcl flow/pins/dibber_udc.pins flow/scan_swap.tcl
+$(FLOW_STAMPS)/floorplan: flow/config.mk $(FLOW_CONFIG) flow/outline.tcl flow/pins.tcl flow/pins/dibber_udc.pins flow/scan_swap.tcl $(FLOW_GRADE_FLOORPLAN)
 	rm -f $(FLOW_RESULTS)/2_1_floorplan.odb
 	mkdir -p $(@D) && touch $@
 $(FLOW_STAMPS)/macros: flow/macros.tcl flow/blockages.tcl $(FLOW_GRADE_SCRIPTS)

@@ -98,7 +98,7 @@ GRADE1500_SYNTH_NETLIST := $(GRADE1500_SYNTH_DIR)/dibber_udc.v
 
 grade1500-synth: $(GRADE1500_SYNTH_NETLIST)
 
-$(GRADE1500_SYNTH_NETLIST): tools/synth.tcl flow/constraints/func_1500.sdc build/grade1500/src/patched.stamp tests/revision/revision_trace.py
+$(GRADE1500_SYNTH_NETLIST): tools/synth.tcl flow/constraints/func_1500.sdc build/grade1500/src/rtl.sha256 tests/revision/revision_trace.py
 	rm -rf $(GRADE1500_SYNTH_DIR)/hints $(GRADE1500_SYNTH_DIR)/reports
 	mkdir -p $(GRADE1500_SYNTH_DIR)
 	SYNTH_RTL_DIR=build/grade1500/src/rtl SYNTH_SDC=flow/constraints/func_1500.sdc SYNTH_KEEP_NETS='$(ECO2_SYNTH_KEEP_NETS)' \
