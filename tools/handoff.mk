@@ -13,6 +13,8 @@
 #                               build/handoff-1.1, against handoff/1.1/MANIFEST.rst
 #   make handoff-1.2            release 1.2 again from the second ECO's layout, in
 #                               build/handoff-1.2, against handoff/1.2/MANIFEST.rst
+#   make handoff-1500           release 2.0, the 1.5 GHz grade, from its own layout, in
+#                               build/handoff-2.0, with its text views and manifest in handoff/2.0
 #   make handoff-router-trial   laypnr's extraction and flat timing against
 #                               openroad's on the built folder
 #
@@ -30,6 +32,8 @@ HANDOFF_RELEASE  ?= 1.3
 HANDOFF_RESULTS  ?= build/eco3/flow/results/asap7/$(HANDOFF_TOP)/base
 HANDOFF_WORK     ?= build/handoff
 HANDOFF_POWER    ?= build/eco3/power
+# The modes' SDC files, by mode name
+HANDOFF_CONSTRAINTS ?= flow/constraints
 HANDOFF_THREADS  ?= 4
 HANDOFF_ROUTER   ?= $(shell command -v laypnr)
 HANDOFF_OPENROAD ?= $(shell command -v openroad)
@@ -153,7 +157,7 @@ $(HANDOFF_NETLISTS) &: $(HANDOFF_RUN)/layout.stamp flow/handoff/netlist.tcl
 
 # Constraints of each mode, with every corner loaded, then read back into a
 # plain session that must time the layout exactly as the flow's own did
-$(HANDOFF_OUT)/$(HANDOFF_TOP)_%.sdc: flow/constraints/%.sdc $(HANDOFF_RUN)/layout.stamp $(HANDOFF_SPEFS) $(HANDOFF_LIB_LISTS) \
+$(HANDOFF_OUT)/$(HANDOFF_TOP)_%.sdc: $(HANDOFF_CONSTRAINTS)/%.sdc $(HANDOFF_RUN)/layout.stamp $(HANDOFF_SPEFS) $(HANDOFF_LIB_LISTS) \
         flow/handoff/constraints.tcl flow/handoff/slack_summary.tcl flow/handoff/libraries.tcl tests/handoff/sdc_readback.tcl
 	$(call handoff_run,sdc_$*,HANDOFF_LIBS=$(HANDOFF_RUN)/lib HANDOFF_ODB=$(HANDOFF_OUT)/6_final.odb HANDOFF_SPEFS="$(HANDOFF_SPEF_PAIRS)" \
 	    HANDOFF_SDC=$< HANDOFF_SDC_OUT=$@ HANDOFF_SLACK=$(HANDOFF_RUN)/$*.slack \
@@ -166,7 +170,7 @@ $(HANDOFF_OUT)/$(HANDOFF_TOP)_%.sdc: flow/constraints/%.sdc $(HANDOFF_RUN)/layou
 
 # Timing model of each corner, in a session of its own, from the mode's SDC
 # without its driving cells
-$(HANDOFF_RUN)/views_%.sdc: flow/constraints/%.sdc
+$(HANDOFF_RUN)/views_%.sdc: $(HANDOFF_CONSTRAINTS)/%.sdc
 	mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@.tmp
 	! grep -n 'set_driving_cell' $@.tmp
@@ -314,16 +318,39 @@ handoff-1.2:
 	    HANDOFF_KEPT='$(HANDOFF_1_0_MANIFEST) $(HANDOFF_1_1_MANIFEST)' handoff-build handoff-check
 	python3 tests/handoff/compare_manifest.py $(HANDOFF_1_2_MANIFEST) $(HANDOFF_1_2_WORK)/out
 
+# Release 2.0
+# The 1.5 GHz grade's views in a folder of their own, from its layout, power
+# reports and constraints, with joint timing of inputs on one net turned off,
+# and their manifest in handoff/2.0. The 1.3 views in handoff/ stay.
+HANDOFF_2_0_WORK     ?= build/handoff-2.0
+HANDOFF_2_0_MANIFEST := handoff/2.0/MANIFEST.rst
+HANDOFF_2_0_VIEWS    := handoff/2.0
+
+.PHONY: handoff-1500
+
+handoff-1500:
+	rm -rf $(HANDOFF_2_0_WORK)/out $(HANDOFF_2_0_WORK)/work $(HANDOFF_2_0_WORK)/check
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) HANDOFF_RELEASE=2.0 HANDOFF_JOINT_INPUTS=0 \
+	    HANDOFF_RESULTS=$(GRADE1500_FINAL) HANDOFF_POWER=build/grade1500/power HANDOFF_WORK=$(HANDOFF_2_0_WORK) \
+	    HANDOFF_CONSTRAINTS=flow/constraints/grade1500 \
+	    HANDOFF_MANIFEST_TARGET='make handoff-1500' HANDOFF_COMPARE_TARGET='make handoff-1500' \
+	    HANDOFF_KEPT='$(HANDOFF_1_0_MANIFEST) $(HANDOFF_1_1_MANIFEST) $(HANDOFF_1_2_MANIFEST)' \
+	    handoff-build handoff-check
+	mkdir -p $(HANDOFF_2_0_VIEWS)
+	rm -f $(addprefix $(HANDOFF_2_0_VIEWS)/,$(HANDOFF_COMMITTED))
+	cd $(HANDOFF_2_0_WORK)/out && cp $(HANDOFF_COMMITTED) MANIFEST.rst $(abspath $(HANDOFF_2_0_VIEWS))/
+	@echo "handoff-1500: the grade's views in $(HANDOFF_2_0_WORK)/out, text views in $(HANDOFF_2_0_VIEWS)"
+
 # The readback on bad inputs: the flow's own constraints, which need the
 # flow's variable and sign-off's helper, and the written ones less their
 # clock uncertainty, which time every path differently
 handoff-readback-bad: $(HANDOFF_OUT)/$(HANDOFF_TOP)_func.sdc
 	mkdir -p $(HANDOFF_RUN)/bad
 	sed '/^set_clock_uncertainty/d' $< > $(HANDOFF_RUN)/bad/$(HANDOFF_TOP)_func_no_uncertainty.sdc
-	for sdc in flow/constraints/func.sdc $(HANDOFF_RUN)/bad/$(HANDOFF_TOP)_func_no_uncertainty.sdc; do \
+	for sdc in $(HANDOFF_CONSTRAINTS)/func.sdc $(HANDOFF_RUN)/bad/$(HANDOFF_TOP)_func_no_uncertainty.sdc; do \
 	    echo "== $$sdc read back"; \
 	    ! HANDOFF_LIBS=$(HANDOFF_RUN)/lib HANDOFF_ODB=$(HANDOFF_OUT)/6_final.odb HANDOFF_SPEFS="$(HANDOFF_SPEF_PAIRS)" \
-	        HANDOFF_SDC=flow/constraints/func.sdc HANDOFF_SDC_OUT=$$sdc HANDOFF_SLACK=$(HANDOFF_RUN)/func.slack \
+	        HANDOFF_SDC=$(HANDOFF_CONSTRAINTS)/func.sdc HANDOFF_SDC_OUT=$$sdc HANDOFF_SLACK=$(HANDOFF_RUN)/func.slack \
 	        $(HANDOFF_ROUTER) -threads $(HANDOFF_THREADS) -exit tests/handoff/sdc_readback.tcl > $(HANDOFF_RUN)/bad/readback.log 2>&1 || exit 1; \
 	    grep -h -m 3 '^FAIL\|^differs' $(HANDOFF_RUN)/bad/readback.log; \
 	done
