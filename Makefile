@@ -43,6 +43,7 @@ include eco/eco2.mk
 include eco/eco3.mk
 include eco/eco3_bench.mk
 include eco/grade1500.mk
+include eco/grade1500_layout.mk
 include tests/grade/grade.mk
 include tools/eqcheck_eco2.mk
 include tools/eqcheck_eco3.mk
@@ -213,16 +214,58 @@ signoff-eco3: eco3 eco3-image
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
+# Whole sign-off of release 2.0, the 1.5 GHz grade: the 1.x layouts rebuilt
+# on the way and held to their released DEF digests, the grade's layout, the
+# sign-off command with its configuration, the project's own checks on the
+# grade's layout and patched sources, the bench cases on the 1.3 and grade
+# copies with their mutants, its records and the grade's hand-off views
+RELEASED_DEFS := 7f0a4c72236decb96d1285d5e6ad17c0dcd199180b2023e9c2450c67a0d1f257 $(FLOW_RESULTS)/6_final.def \
+	2272f7410f7a89a437bbd1bc5112c8355fc6edfcbf5d53cec1a3c2e52435b6ce $(ECO1_RESULTS)/6_final.def \
+	4708a5b457b5a1aea2e7646e97b0699542bfc6528b77827507c8240254acb00c $(ECO2_RESULTS)/6_final.def \
+	d2490d6167a40cc99c722720982f7d6bfad35c9caa33ba402bd5215fe7af7a04 $(ECO3_RESULTS)/6_final.def
+GRADE1500_OWN := LAYOUT_STAGE=final LAYOUT_RESULTS=$(GRADE1500_FINAL) POWER_DIR=build/grade1500/power
+
+.PHONY: released-layouts signoff-1500 signoff-1500-ci
+
+released-layouts: eco3
+	printf '%s  %s\n' $(RELEASED_DEFS) | sha256sum --check
+
+signoff-1500: released-layouts grade1500 grade1500-image
+	status=0; \
+	signoff run signoff/$(TOP)_1500.toml --out build/signoff/grade1500 || status=1; \
+	$(MAKE) power $(GRADE1500_OWN) POWER_SRC=build/grade1500/src POWER_TOOL=laypnr POWER_PERIOD_PS=666 \
+	    POWER_SDC=flow/constraints/func_1500.sdc || status=1; \
+	$(MAKE) scan-sim scan-enable $(GRADE1500_OWN) SCAN_REPORT=build/grade1500/flow/reports/asap7/dibber_udc/base/scan_chains.txt \
+	    SCAN_DIR=build/grade1500/dft/scan || status=1; \
+	$(MAKE) metrics $(GRADE1500_OWN) METRICS_DIR=build/grade1500/metrics || status=1; \
+	$(MAKE) fourstate FOURSTATE_SRC=build/grade1500/src FOURSTATE_DIR=build/grade1500/fourstate || status=1; \
+	$(MAKE) reset-fanout RESET_NETLISTS="$(GRADE1500_FINAL)/6_final.v build/grade1500/synth/$(TOP).v" \
+	    RESET_DESIGN=build/grade1500/src/design.json RESET_DIR=build/grade1500/dft/resets || status=1; \
+	$(MAKE) spare-distance spare-distance-bad SPARE_DEF=$(GRADE1500_FINAL)/6_final.def SPARE_DIR=build/grade1500/spares \
+	    || status=1; \
+	$(MAKE) revision-trace REVISION_NETLIST=$(GRADE1500_FINAL)/6_final.v REVISION_EXPECT=0 \
+	    REVISION_DIR=build/grade1500/revision || status=1; \
+	$(MAKE) grade1500-bench eco3-cases grade1500-cases eco3-cases-mutants grade1500-cases-mutants || status=1; \
+	$(MAKE) paths RECORDS_RESULTS=$(GRADE1500_FINAL) PATHS_OUT=runs/paths_1500.rst PATHS_DESIGN=$(TOP)_1500 || status=1; \
+	$(MAKE) density-image RECORDS_RESULTS=$(GRADE1500_FINAL) DENSITY_OUT=runs/layout_density_1500.png || status=1; \
+	$(MAKE) handoff-1500 || status=1; \
+	exit $$status
+
+# The grade's bench and design checks alone, for CI
+signoff-1500-ci: grade1500-copy
+	signoff run signoff/$(TOP)_1500.toml --only design,bench --out build/signoff/grade1500-ci
+
 # Release 2.0: the 1.5 GHz grade, laid out afresh from its own synthesis in
 # build/grade1500/flow, with its own settings and constraints
 GRADE1500_NETLIST ?= build/grade1500/synth/dibber_udc.v
 GRADE1500_FLOW    := FLOW_WORK=build/grade1500/flow FLOW_NETLIST=$(GRADE1500_NETLIST) \
 	FLOW_SDC=flow/constraints/func_1500.sdc FLOW_CONSTRAINTS_DIR=flow/constraints/grade1500 \
-	FLOW_CONFIG=flow/grade1500/config.mk FLOW_GRADE_SCRIPTS=flow/grade1500/blockages.tcl \
+	FLOW_CONFIG=flow/grade1500/config.mk FLOW_GRADE_FLOORPLAN=flow/grade1500/pins.tcl \
+	FLOW_GRADE_SCRIPTS=flow/grade1500/blockages.tcl \
 	FLOW_IMAGE=runs/layout_place_1500.png
 GRADE1500_LAYOUT  := build/grade1500/flow/results/asap7/dibber_udc/base
 
-.PHONY: grade1500-place grade1500-route grade1500
+.PHONY: grade1500-place grade1500-route grade1500-cts
 
 grade1500-place:
 	$(MAKE) place-report place-image $(GRADE1500_FLOW)

@@ -11,7 +11,7 @@
 
 GRADE1500_DIR     := build/grade1500
 GRADE1500_SRC     := $(GRADE1500_DIR)/src
-GRADE1500_CASES   := $(wildcard eco/grade1500/cases.patch)
+GRADE1500_CASES   := $(sort $(wildcard eco/grade1500/cases*.patch))
 GRADE1500_PATCHES := $(ECO3_PATCHES) $(GRADE1500_CASES) \
 	$(sort $(wildcard eco/grade1500/rtl*.patch)) $(wildcard eco/grade1500/model.patch eco/grade1500/tb.patch)
 GRADE1500_SUMS    := $(GRADE1500_SRC)/sources.sha256
@@ -37,14 +37,21 @@ $(GRADE1500_SUMS) $(ECO3_CASES_SUMS): grade1500-sources
 	    else mv $(ECO3_CASES_SUMS).new $(ECO3_CASES_SUMS); fi
 
 # $(1) folder, $(2) patches
+# The RTL's own digest changes only with its content, so that a bench edit
+# does not synthesize the grade again.
 define grade1500_copy
-	find $(1) -mindepth 1 -maxdepth 1 ! -name sources.sha256 -exec rm -rf {} +
+	find $(1) -mindepth 1 -maxdepth 1 ! -name sources.sha256 ! -name rtl.sha256 -exec rm -rf {} +
 	cp -r design.json rtl model tb sim $(1)/
 	for patch in $(2); do \
 	    patch -d $(1) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
 	done
+	cd $(1) && sha256sum rtl/* > rtl.sha256.new
+	if cmp -s $(1)/rtl.sha256.new $(1)/rtl.sha256; then rm $(1)/rtl.sha256.new; \
+	    else mv $(1)/rtl.sha256.new $(1)/rtl.sha256; fi
 	touch $(1)/patched.stamp
 endef
+
+$(GRADE1500_SRC)/rtl.sha256: $(GRADE1500_SRC)/patched.stamp
 
 $(GRADE1500_SRC)/patched.stamp: $(GRADE1500_SUMS)
 	$(call grade1500_copy,$(GRADE1500_SRC),$(GRADE1500_PATCHES))

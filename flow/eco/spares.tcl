@@ -307,9 +307,18 @@ close $sites
 
 # Revision ties
 # Each tie that sets a revision bit gets a tie of the other value beside it,
-# its output open, so that a metal-only change can step the revision.
+# so that a metal-only change can step the revision. Its output is open, or
+# with ECO_REVISION_ALT_NETS on a net of its own with no load: a later
+# revision then swaps the two ties' nets, and no cell goes from no connected
+# pin to one, which the frozen check counts as an added cell. Where the
+# revision ties are start cells (ECO_REVISION_START_TIES), every cell is
+# looked at, not only the ones that this stage adds.
 set alternates 0
-foreach inst $added {
+set tie_candidates $added
+if {[eco_setting ECO_REVISION_START_TIES 0]} {
+    set tie_candidates [$block getInsts]
+}
+foreach inst $tie_candidates {
     set master [[$inst getMaster] getName]
     if {![regexp {^TIE(HI|LO)(x1_ASAP7_75t_[A-Z]+)$} $master - value flavour]} {
         continue
@@ -321,6 +330,11 @@ foreach inst $added {
     lassign [$inst getLocation] x y
     set alternate [spare_cell $block TIE${other}$flavour spare_revision_${bit}_alt $x $y]
     lappend added $alternate
+    if {[eco_setting ECO_REVISION_ALT_NETS 0]} {
+        set alternate_net [spare_net $block spare_revision_${bit}_alt]
+        [$alternate findITerm [expr {$other eq "HI" ? "H" : "L"}]] connect $alternate_net
+        dict set touched [$alternate_net getName] 1
+    }
     puts $spare_record "spare_revision_${bit}_alt TIE${other} beside [$inst getName] (TIE$value)"
     incr alternates
 }

@@ -18,5 +18,9 @@ export POST_MACRO_PLACE_TCL  = $(GRADE_DIR)/blockages.tcl
 # and scan_out keep 355 ps of the 666 ps cycle in the functional mode
 export FLOW_SCAN_PORT_ENDS = 1
 
+# REVISION ties kept through the floorplan's tie repair
+export FOOTPRINT_TCL      = $(GRADE_DIR)/pins.tcl
+export FLOW_REVISION_TIES = u_regs.u_revision_bit_*.g_cell.u_tie
+
 # Drop estimate at placement, with the SRAM powers scaled to the grade's clock
 export FLOW_MACRO_POWER = fakeregfile_128x64 2.67 fakeram_256x64 2.13 fakeram_256x128 3.2 fakeram7_64x256 3.2

@@ -38,6 +38,9 @@ POWER_RUNS    := workload idle halfrate
 POWER_NETLIST  = $(POWER_WORK)/dibber_udc.v
 POWER_MODELS  := $(POWER_DIR)/cells.v
 POWER_SDC     ?= flow/constraints/func.sdc
+# The bench's core clock, which the SDC's must equal
+POWER_PERIOD_PS ?= 709
+POWER_PERIOD_NS  = $(shell echo "scale=3; $(POWER_PERIOD_PS) / 1000" | bc | sed 's/^\./0./')
 POWER_REPORTS  = $(foreach run,$(POWER_RUNS),$(POWER_WORK)/$(run).rpt)
 
 .PHONY: power power-netlist power-copy
@@ -94,15 +97,15 @@ $(POWER_WORK)/sources.f: power-copy $(power_src)tb/files.f
 # window of steady traffic. A second run then records that window alone and
 # stops at its end.
 $(POWER_WORK)/%.saif: $(POWER_WORK)/sources.f $(POWER_SOURCES) tests/power/saif_pins.py
-	$(call NETLIST_SIM,$(@D)/cache) -f $< --top dibber_udc_tb --top power_window +test=$* +period_ns=0.709 \
+	$(call NETLIST_SIM,$(@D)/cache) -f $< --top dibber_udc_tb --top power_window +test=$* +period_ns=$(POWER_PERIOD_NS) \
 	    > $(@D)/$*.bench.log 2>&1; \
 	    [ "$$(grep -v '^FIGURE \|^POWER ' $(@D)/$*.bench.log | grep . | tail -1)" = "BENCH PASS" ] \
 	    || { tail -n 20 $(@D)/$*.bench.log; echo "$*: the bench fails on the netlist"; exit 1; }
 	set -- $$(grep '^POWER WINDOW' $(@D)/$*.bench.log); \
-	$(call NETLIST_SIM,$(@D)/cache) -f $< --top dibber_udc_tb --top power_window +test=$* +period_ns=0.709 +power_window_stop \
+	$(call NETLIST_SIM,$(@D)/cache) -f $< --top dibber_udc_tb --top power_window +test=$* +period_ns=$(POWER_PERIOD_NS) +power_window_stop \
 	    $(call NETLIST_ACTIVITY,$(@D)/$*.nets.saif,$$3) > $(@D)/$*.window.log 2>&1 \
 	    || { tail -n 20 $(@D)/$*.window.log; echo "$*: the window run fails"; exit 1; }; \
-	echo "window $$3 to $$4 ps, $$(( ($$4 - $$3) / 709 )) core cycles" > $(@D)/$*.window
+	echo "window $$3 to $$4 ps, $$(( ($$4 - $$3) / $(POWER_PERIOD_PS) )) core cycles" > $(@D)/$*.window
 	python3 tests/power/saif_pins.py $(POWER_NETLIST) $(@D)/$*.nets.saif $@
 
 # Timer of the reports (POWER_TOOL in tools/power.mk). Its name is kept
