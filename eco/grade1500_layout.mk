@@ -1,7 +1,7 @@
 # Release 2.0 layout: the grade's own placement, clock tree and route in
 # build/grade1500/flow, then spare clusters and the revision ties' alternates
-# by the ECO stage of release 1.2 in build/grade1500/layout, then the final
-# stage there
+# by the ECO stage of release 1.2 in build/grade1500/layout, hold padding
+# off the paths short of setup, then the final stage there
 #
 #   make grade1500-base    the routed layout without spares (build/grade1500/flow)
 #   make grade1500         the grade's layout (build/grade1500/layout/.../6_final.*)
@@ -49,10 +49,16 @@ $(GRADE1500_RESULTS)/6_start.odb: $(GRADE1500_BASE)/6_final.odb
 	cp $(GRADE1500_BASE)/6_final.sdc $(GRADE1500_RESULTS)/6_start.sdc
 	echo "# the grade's spares stage makes no functional edit" > $(GRADE1500_EDITS)
 
-$(GRADE1500_RESULTS)/5_route.odb: $(GRADE1500_RESULTS)/6_start.odb $(GRADE1500_SPARE_SITES) flow/eco/eco_layout.tcl \
+$(GRADE1500_RESULTS)/5_3_spares.odb: $(GRADE1500_RESULTS)/6_start.odb $(GRADE1500_SPARE_SITES) flow/eco/eco_layout.tcl \
 	    flow/eco/spares.tcl
 	$(GRADE1500_STAGE_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco/eco_layout.tcl RUN_LOG_NAME_STEM=5_spares
+	mv $(GRADE1500_RESULTS)/5_route.odb $@
 	cp $(GRADE1500_RESULTS)/6_start.sdc $(GRADE1500_RESULTS)/5_route.sdc
+
+# Hold padding off the paths that the spares' taps and the final tree left
+# short of setup
+$(GRADE1500_RESULTS)/5_route.odb: $(GRADE1500_RESULTS)/5_3_spares.odb flow/eco/hold_trim.tcl
+	$(GRADE1500_STAGE_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco/hold_trim.tcl RUN_LOG_NAME_STEM=5_5_trim
 
 # The routed layout first, in a make of its own, so that its files' dates
 # are read after it ran
