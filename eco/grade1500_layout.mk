@@ -23,9 +23,14 @@ GRADE1500_STAGE_SETTINGS := $(ECO1_SETTINGS) ECO_PREFIX=grade_ ECO_FREE_NETS='gr
 	ECO_HELD_CELLS='spare_*' ECO_SPARES_TCL=$(FLOW_ROOT)/flow/eco/spares.tcl \
 	ECO_SPARE_SITES=$(FLOW_ROOT)/$(GRADE1500_SPARE_SITES) ECO_SPARE_CLOCK_BUFFER=BUFx4_ASAP7_75t_R \
 	ECO_REVISION_TIES='$(ECO2_REVISION_TIES)' ECO_REVISION_START_TIES=1 ECO_REVISION_ALT_NETS=1
+
+# Routed ECO after the spares: nets over their slew or load limit get
+# buffers with 10% in hand, then hold padding comes off paths within 12 ps
+# of setup while the fast corner keeps 10 ps of hold
+GRADE1500_TRIM_SETTINGS := FLOW_TRIM_SLEW_MARGIN=10 FLOW_TRIM_SETUP_MARGIN=12 FLOW_TRIM_HOLD_MARGIN=10 FLOW_TRIM_LIMIT=200
 GRADE1500_STAGE_MAKE = $(ROUTE_MAKE) $(GRADE1500_FLOW) WORK_HOME=$(FLOW_ROOT)/$(GRADE1500_STAGE_WORK) \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/grade1500/config.mk FLOW_SDC=$(FLOW_ROOT)/flow/constraints/func_1500.sdc \
-	ECO_EDITS=$(GRADE1500_EDITS) $(GRADE1500_STAGE_SETTINGS)
+	ECO_EDITS=$(GRADE1500_EDITS) $(GRADE1500_STAGE_SETTINGS) $(GRADE1500_TRIM_SETTINGS)
 
 .PHONY: grade1500-base grade1500 grade1500-spare-plan grade1500-image
 

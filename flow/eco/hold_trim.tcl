@@ -1,11 +1,14 @@
-# Routed ECO: hold padding taken off paths that miss setup
+# Routed ECO: slew of the spares' nets, and hold padding taken off paths
+# that miss setup
 #
-# Hold repair pads a path for the clock tree as it stood at the time. Where
+# A spare cluster hangs its flops' scan enables on the net of a start flop
+# of its clock, which may lie far from it, so nets over their slew or load
+# limit get buffers first. Hold repair pads a path for the clock tree as it stood at the time. Where
 # the final tree leaves such a path short of setup at the slow corner and
 # long of hold at the fast one (a port path whose register sits behind more
 # gates than the register that the port budgets count from, say), padding
 # cells come off it for as long as the fast corner keeps its hold margin.
-# Only the nets of the removed cells are routed again.
+# Only the nets of new, changed and removed cells are routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_spares.odb 5_route.sdc
@@ -60,8 +63,21 @@ proc padding_to_remove {path hold_margin} {
     return [list $best $best_delay]
 }
 
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
 remove_fillers
 global_route -start_incremental
+
+# Slew and load
+# The scan and test enables are held by case analysis in the functional
+# mode, which would leave their nets out of the repair, so the case is lifted
+# for it.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $::env(FLOW_TRIM_SLEW_MARGIN) -cap_margin $::env(FLOW_TRIM_SLEW_MARGIN)
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
 set removed {}
 set rerouted [dict create]
 while {[llength $removed] < $::env(FLOW_TRIM_LIMIT)} {
@@ -92,7 +108,35 @@ puts "Padding cells removed: [llength $removed]"
 report_worst_slack -max
 report_worst_slack -min
 
-# Wires of the nets that the removed cells joined
+# Placement of new and changed cells, every other cell held
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+puts "ECO cells new or changed: [llength $changed]"
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set rerouted [$net getName] 1
+        }
+    }
+}
+
+# Wires of the nets on new and changed cells and of those that the removed
+# cells joined
 set cut 0
 dict for {name -} $rerouted {
     set net [$block findNet $name]

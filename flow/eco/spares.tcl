@@ -331,7 +331,7 @@ foreach inst $tie_candidates {
     set alternate [spare_cell $block TIE${other}$flavour spare_revision_${bit}_alt $x $y]
     lappend added $alternate
     if {[eco_setting ECO_REVISION_ALT_NETS 0]} {
-        set alternate_net [spare_net $block spare_revision_${bit}_alt]
+        set alternate_net [spare_net $block spare_revision_${bit}_alt_out]
         [$alternate findITerm [expr {$other eq "HI" ? "H" : "L"}]] connect $alternate_net
         dict set touched [$alternate_net getName] 1
     }

@@ -24,9 +24,3 @@ export FLOW_REVISION_TIES = u_regs.u_revision_bit_*.g_cell.u_tie
 
 # Drop estimate at placement, with the SRAM powers scaled to the grade's clock
 export FLOW_MACRO_POWER = fakeregfile_128x64 2.67 fakeram_256x64 2.13 fakeram_256x128 3.2 fakeram7_64x256 3.2
-
-# Hold padding that the final tree left on paths short of setup comes off
-# while the fast corner keeps 10 ps of hold
-export FLOW_TRIM_SETUP_MARGIN = 12
-export FLOW_TRIM_HOLD_MARGIN  = 10
-export FLOW_TRIM_LIMIT        = 200
