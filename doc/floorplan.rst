@@ -492,6 +492,64 @@ spare-plan``. Those of the 1.2 layout are in the run record Second ECO.
 The leakage is taken at the idle state, every tied input low, with the
 gate's clock and the flops' scan inputs left free.
 
+1.5 GHz grade (release 2.0)
+---------------------------
+
+The grade is laid out afresh from its own synthesis in the outline, pins,
+pin order, supply pins and grid of release 1.0, with the same 18 macros in
+the same places. The data flow that set them has not changed: the grade's
+RTL adds stages inside the units, not paths between them. Its layout
+settings are ``flow/grade1500/config.mk``, which reads the block's own and
+changes what follows.
+
+Output stage. ``m_axis_tready`` reaches the hold selects of the 98 port
+registers of the skid buffer, whose budget leaves 666 - 390 - 21 = 255 ps for
+the whole path. In release 1.3 those registers followed their pins from 44 to
+203 um, and the trunk from the pin at x = 23 um took about 284 ps. In the
+grade the 201 cells and 13 clock gates of the output stage are fenced in a
+box of 36 x 14 um on the south edge from x = 5.5 um, beside the pin, and
+``m_axis_tdata`` spends its own 666 - 320 - 21 = 325 ps on the wires from
+the box to its pins (``flow/grade1500/blockages.tcl``).
+
+Scan. ``scan_in`` and ``scan_out`` keep 355 ps of the 666 ps cycle in the
+functional mode, so each chain begins at the flop nearest its ``scan_in``
+pin and ends at the flop nearest its ``scan_out`` pin. Between them the
+chain walks its slab as in 1.x. The grade has 13,380 scan flops in 15 chains
+of 851 or 852 on ``clk_core`` and one of 614 on ``clk_reg``, and 872 at most
+once the spares join.
+
+REVISION ties. The floorplan's tie repair gives each load a tie of its own
+and would drop the four REVISION ties, so they are held as cells of their own
+before it runs (``flow/grade1500/pins.tcl``).
+
+Spares. The grade carries spare clusters of the same make as 1.2's, planned
+on its own routed layout (``make grade1500-spare-plan``): 53 clusters, 47 on
+``clk_core`` and 6 on ``clk_reg``, with 211 flops behind their gates, 178 um2
+of cells and utilization from 71.3% to 71.9%. Each REVISION tie gets a tie of
+the other value beside it. In 1.2 that alternate's output was left open, and
+the metal revision of 1.3 joined it to bit 4, which sign-off's frozen check
+counts as an added cell, since a cell with no connected pin became one with
+a connected pin (the 1.3 'tool:' row). In the grade each alternate drives a
+net of its own (``spare_revision_N_alt_out``) with no load. A later metal
+revision of the grade swaps the nets of the two ties of a bit, so both cells
+keep one connected pin each, and no cell is added, removed, moved or resized.
+The revision trace still finds the alternate, since its net drives nothing.
+
+Register tree. The root delay of ``clk_reg`` aims 25 ps under the core
+tree's mean arrival, not 18 ps as in 1.x. A stage is some 30 ps at SS, and
+the grade's core tree reaches its port registers about 8 ps ahead of its
+mean, so the 1.x bias took a fourth stage and put the register slave's port
+registers 33.5 ps after the core's. With three stages they are 2.9 ps apart
+at SS (``make metrics``).
+
+Last repair. After the spares, a routed ECO (``flow/eco/hold_trim.tcl``)
+buffers nets that the spares took over their slew limit, and takes hold
+padding off paths within 12 ps of setup where the fast corner keeps 10 ps of
+hold without it. The clocks of the chain heads come about 40 ps before the
+core's mean arrival, from which the port budgets count, at SS and about
+40 ps after it at FF, so hold repair pads their paths, and it padded them for
+a tree that the spares' taps then moved (run record 1.5 GHz grade).
+
 Checking the floorplan
 ----------------------
 

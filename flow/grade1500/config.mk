@@ -24,3 +24,10 @@ export FLOW_REVISION_TIES = u_regs.u_revision_bit_*.g_cell.u_tie
 
 # Drop estimate at placement, with the SRAM powers scaled to the grade's clock
 export FLOW_MACRO_POWER = fakeregfile_128x64 2.67 fakeram_256x64 2.13 fakeram_256x128 3.2 fakeram7_64x256 3.2
+
+# Register tree root delay
+# A delay stage is some 30 ps at SS, and the grade's core tree reaches its
+# port registers about 8 ps ahead of its mean. With the block's bias of 18 ps
+# the loop took a fourth stage for a gap of 15.7 ps and put the register
+# slave's port registers 33.5 ps after the core's; 25 ps stops it at three.
+export FLOW_CLOCK_ROOT_BIAS = 25
