@@ -224,6 +224,7 @@ RELEASED_DEFS := 7f0a4c72236decb96d1285d5e6ad17c0dcd199180b2023e9c2450c67a0d1f25
 	4708a5b457b5a1aea2e7646e97b0699542bfc6528b77827507c8240254acb00c $(ECO2_RESULTS)/6_final.def \
 	d2490d6167a40cc99c722720982f7d6bfad35c9caa33ba402bd5215fe7af7a04 $(ECO3_RESULTS)/6_final.def
 GRADE1500_OWN := LAYOUT_STAGE=final LAYOUT_RESULTS=$(GRADE1500_FINAL) POWER_DIR=build/grade1500/power
+GRADE1500_RECORDS := RECORDS_RESULTS=$(GRADE1500_FINAL) RECORDS_DIR=build/grade1500/records
 
 .PHONY: released-layouts signoff-1500 signoff-1500-ci
 
@@ -232,10 +233,10 @@ released-layouts: eco3
 
 signoff-1500: released-layouts grade1500 grade1500-image
 	status=0; \
-	signoff run signoff/$(TOP)_1500.toml --out build/signoff/grade1500 || status=1; \
+	signoff run signoff/$(TOP)_1500.toml --out build/signoff/1500 || status=1; \
 	$(MAKE) power $(GRADE1500_OWN) POWER_SRC=build/grade1500/src POWER_TOOL=laypnr POWER_PERIOD_PS=666 \
 	    POWER_SDC=flow/constraints/func_1500.sdc || status=1; \
-	$(MAKE) scan-sim scan-enable $(GRADE1500_OWN) SCAN_REPORT=build/grade1500/flow/reports/asap7/dibber_udc/base/scan_chains.txt \
+	$(MAKE) scan-sim scan-enable $(GRADE1500_OWN) SCAN_REPORT=build/grade1500/layout/reports/asap7/dibber_udc/base/scan_chains.txt \
 	    SCAN_DIR=build/grade1500/dft/scan || status=1; \
 	$(MAKE) metrics $(GRADE1500_OWN) METRICS_DIR=build/grade1500/metrics || status=1; \
 	$(MAKE) fourstate FOURSTATE_SRC=build/grade1500/src FOURSTATE_DIR=build/grade1500/fourstate || status=1; \
@@ -246,8 +247,9 @@ signoff-1500: released-layouts grade1500 grade1500-image
 	$(MAKE) revision-trace REVISION_NETLIST=$(GRADE1500_FINAL)/6_final.v REVISION_EXPECT=0 \
 	    REVISION_DIR=build/grade1500/revision || status=1; \
 	$(MAKE) grade1500-bench eco3-cases grade1500-cases eco3-cases-mutants grade1500-cases-mutants || status=1; \
-	$(MAKE) paths RECORDS_RESULTS=$(GRADE1500_FINAL) PATHS_OUT=runs/paths_1500.rst PATHS_DESIGN=$(TOP)_1500 || status=1; \
-	$(MAKE) density-image RECORDS_RESULTS=$(GRADE1500_FINAL) DENSITY_OUT=runs/layout_density_1500.png || status=1; \
+	$(MAKE) paths $(GRADE1500_RECORDS) PATHS_OUT=runs/paths_1500.rst PATHS_DESIGN=$(TOP)_1500 \
+	    PATHS_SDC=flow/constraints/func_1500.sdc || status=1; \
+	$(MAKE) density-image $(GRADE1500_RECORDS) DENSITY_OUT=runs/layout_density_1500.png || status=1; \
 	$(MAKE) handoff-1500 || status=1; \
 	exit $$status
 
