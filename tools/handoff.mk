@@ -34,6 +34,8 @@ HANDOFF_WORK     ?= build/handoff
 HANDOFF_POWER    ?= build/eco3/power
 # The modes' SDC files, by mode name
 HANDOFF_CONSTRAINTS ?= flow/constraints
+# More options of the manifest writer, for views committed elsewhere
+HANDOFF_MANIFEST_EXTRA ?=
 HANDOFF_THREADS  ?= 4
 HANDOFF_ROUTER   ?= $(shell command -v laypnr)
 HANDOFF_OPENROAD ?= $(shell command -v openroad)
@@ -249,7 +251,7 @@ $(HANDOFF_OUT)/MANIFEST.rst: $(HANDOFF_FILES) flow/handoff/manifest.py flow/hand
 	python3 flow/handoff/manifest.py --folder $(HANDOFF_OUT) --commands $(HANDOFF_RUN)/commands --results $(HANDOFF_RESULTS) \
 	    --power $(HANDOFF_POWER) --committed '$(HANDOFF_COMMITTED)' --model-modes '$(HANDOFF_MODEL_MODES)' \
 	    --release $(HANDOFF_RELEASE) --target '$(HANDOFF_MANIFEST_TARGET)' --compare '$(HANDOFF_COMPARE_TARGET)' \
-	    --kept '$(HANDOFF_KEPT)' > $(HANDOFF_RUN)/MANIFEST.rst.tmp
+	    --kept '$(HANDOFF_KEPT)' $(HANDOFF_MANIFEST_EXTRA) > $(HANDOFF_RUN)/MANIFEST.rst.tmp
 	mv $(HANDOFF_RUN)/MANIFEST.rst.tmp $@
 
 # Rebuild from the same database, held against the committed manifest
@@ -333,6 +335,7 @@ handoff-1500:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) HANDOFF_RELEASE=2.0 HANDOFF_JOINT_INPUTS=0 \
 	    HANDOFF_RESULTS=$(GRADE1500_FINAL) HANDOFF_POWER=build/grade1500/power HANDOFF_WORK=$(HANDOFF_2_0_WORK) \
 	    HANDOFF_CONSTRAINTS=flow/constraints/grade1500 \
+	    HANDOFF_MANIFEST_EXTRA="--views $(HANDOFF_2_0_VIEWS)/ --kept-names 1.3=handoff/MANIFEST.rst" \
 	    HANDOFF_MANIFEST_TARGET='make handoff-1500' HANDOFF_COMPARE_TARGET='make handoff-1500' \
 	    HANDOFF_KEPT='$(HANDOFF_1_0_MANIFEST) $(HANDOFF_1_1_MANIFEST) $(HANDOFF_1_2_MANIFEST)' \
 	    handoff-build handoff-check
