@@ -47,6 +47,7 @@ include eco/grade1500_layout.mk
 include tests/grade/grade.mk
 include tools/eqcheck_eco2.mk
 include tools/eqcheck_eco3.mk
+include tools/eqcheck_grade1500.mk
 
 # Placed layout checks, on the DEF that the placement report writes
 PLACED_DEF ?= build/flow/results/asap7/$(TOP)/base/3_place.def

@@ -65,3 +65,12 @@ grade1500-bench: grade1500-copy
 
 eco3-cases-bench: eco3-cases-copy
 	$(MAKE) --no-print-directory -C $(ECO3_CASES_SRC) -f tb/bench.mk bench BENCH_DIR=$(abspath $(ECO3_CASES_DIR))/tb
+
+# A deliberate bug planted in the grade's copy, for sign-off's faults: the
+# copy is made, then the bug's patch applied to it (MUTANT=tests/faults/...)
+.PHONY: grade1500-plant
+
+grade1500-plant: grade1500-copy
+	test -n "$(MUTANT)"
+	head -n 1 $(MUTANT) | grep -q '^deliberate test bug'
+	patch -d $(GRADE1500_SRC) -p1 --forward --no-backup-if-mismatch < $(MUTANT)

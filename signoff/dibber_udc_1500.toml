@@ -53,6 +53,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the 16 chains are stitched by location after global placement, each beginning and ending at the flop nearest its ports, and the spare flops join a chain of their clock; the test enables of the clock gates that synthesis infers, and of the spare clock gates, are joined to scan_mode there too. The scan inputs are held as well: the last unused spare flop of each cluster reaches the design only through the next flop's SI, which the equivalence otherwise leaves undecided, and in function no scan flop selects SI, since make scan-enable finds every SE pin on scan_en through buffers and inverter pairs"
 
+# Registers that synthesis moved
+# The grade keeps the 3x3 window's luma sum as a carry-save pair from stage
+# 7 to the detail of stage 8, and synthesis splits that pair otherwise than
+# the RTL does. make eqcheck-grade1500 proves the synthesis equal to the RTL
+# with registers free (exit 0), and the register-by-register comparison
+# finds 78 registers of the pair and the detail different (run record 1.5
+# GHz grade).
+
+[[retimed]]
+registers = ["u_pixel_path.u_correct.s7_window_carry*", "u_pixel_path.u_correct.s7_window_sum*", "u_pixel_path.u_correct.s8_detail*"]
+reason = "synthesis splits the window sum's carry-save pair (stage 7) and the detail computed from it (stage 8) otherwise than the RTL; make eqcheck-grade1500 proves the synthesized netlist equal to the RTL with registers free"
+
 # Resets
 
 [[crossing]]
