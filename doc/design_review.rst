@@ -620,6 +620,22 @@ only in part, the cell says so.
      - The row counts as ready only once its last write has landed, and a
        kernel write after row 0 was begun rebuilds it, as in 1.3.
      - ``+test=tables`` and ``+test=rebuild`` on the grade's copy.
+   * - 42
+     - The 1.3 bench finds R2 from the rise of ``irq`` itself, so a rebuild
+       event that crosses a whole ``clk_reg`` cycle late, at the register
+       side or through a toggle flipped a cycle after E0, passes it, and no
+       read whose data is taken at R2 is checked.
+     - Moderate
+     - R2 of a rebuild after a kernel write is the edge at which
+       ``s_axil_bvalid`` rises to answer the write that committed the word,
+       in 1.3 and in the grade, and a list abort has no such port edge
+       (Dibber-UDC interface, Row rebuild interrupt).
+     - ``+test=rebuildtime`` on the 1.3 and grade copies: a frame sent in
+       each phase of ``clk_reg``, then 30 late commits each, with ``irq``
+       compared against the commit's BVALID and IRQ_STATUS read back to
+       back across R2. Each copy is seen to fail on a register-side crossing
+       a cycle late and on a toggle flipped a cycle late. R2 of a list abort
+       is still found from ``irq``.
 
 
 Release 1.2 risks

@@ -154,11 +154,24 @@ R1   the first rising edge of ``clk_reg`` after E0 (a ``clk_reg`` edge at E0 is 
 R2   the next rising edge of ``clk_reg``, at which IRQ_STATUS bit 3 is set
 ==== ==================================================================================
 
-A read whose data is taken at R2 still returns the bit as 0, and any later
-read returns 1 until it is cleared. Each reset passes a two-stage
-synchronizer: the domain's registers take their reset values from the third
-rising edge of their clock at which the reset input is low (EC for the core,
-ER for the register slave) up to the second edge at which it is high again.
+When a kernel write causes the rebuild, R2 shows at the ports. It is the
+``clk_reg`` edge at which ``s_axil_bvalid`` rises to answer the write that
+committed the late word (the write of tap 7 or 15 of its half row). The
+commit's response and the event leave the core at E0 and cross to the register
+slave in the same way, so this holds whether the word reached the kernel macro
+at once or waited for a free cycle of it, and it holds in release 1.3 and in
+the 1.5 GHz grade alike. E0 itself does not show, since that wait also decides
+whether it falls on a ``clk_reg`` edge or between two. A rebuild after a list
+abort has no such edge, because the abort reaches the banks through the pixel
+path's stages, which move with the output stream.
+
+Read data is registered, so a read's data is taken at the edge at which
+``s_axil_rvalid`` rises. A read whose data is taken at R2 still returns the
+bit as 0, and any later read returns 1 until it is cleared. Each reset passes
+a two-stage synchronizer: the domain's registers take their reset values from
+the third rising edge of their clock at which the reset input is low (EC for
+the core, ER for the register slave) up to the second edge at which it is high
+again.
 
 ================================================ ======================================
 Around a rebuild                                 IRQ_STATUS bit 3 afterwards
