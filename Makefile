@@ -45,6 +45,8 @@ include eco/eco3_bench.mk
 include eco/grade1500.mk
 include eco/grade1500_layout.mk
 include tests/grade/grade.mk
+include tests/bench_cases/cases.mk
+include tests/bench_cases/rebuild.mk
 include tools/eqcheck_eco2.mk
 include tools/eqcheck_eco3.mk
 include tools/eqcheck_grade1500.mk
@@ -248,6 +250,8 @@ signoff-1500: released-layouts grade1500 grade1500-image
 	$(MAKE) revision-trace REVISION_NETLIST=$(GRADE1500_FINAL)/6_final.v REVISION_EXPECT=0 \
 	    REVISION_DIR=build/grade1500/revision || status=1; \
 	$(MAKE) grade1500-bench eco3-cases grade1500-cases eco3-cases-mutants grade1500-cases-mutants || status=1; \
+	$(MAKE) eco3-rebuildtime grade1500-rebuildtime eco3-rebuildtime-mutants grade1500-rebuildtime-mutants || status=1; \
+	$(MAKE) eqcheck-grade1500 || status=1; \
 	$(MAKE) paths $(GRADE1500_RECORDS) PATHS_OUT=runs/paths_1500.rst PATHS_DESIGN=$(TOP)_1500 \
 	    PATHS_SDC=flow/constraints/func_1500.sdc || status=1; \
 	$(MAKE) density-image $(GRADE1500_RECORDS) DENSITY_OUT=runs/layout_density_1500.png || status=1; \

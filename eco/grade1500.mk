@@ -26,15 +26,18 @@ ECO3_CASES_SUMS    := $(ECO3_CASES_SRC)/sources.sha256
 grade1500-copy: $(GRADE1500_SRC)/patched.stamp
 eco3-cases-copy: $(ECO3_CASES_SRC)/patched.stamp
 
-# Digests of the patches and sources, rewritten only when one differs
-$(GRADE1500_SUMS) $(ECO3_CASES_SUMS): grade1500-sources
-	@mkdir -p $(GRADE1500_SRC) $(ECO3_CASES_SRC)
-	@sha256sum $(GRADE1500_PATCHES) $(ECO1_BASE) > $(GRADE1500_SUMS).new
-	@if cmp -s $(GRADE1500_SUMS).new $(GRADE1500_SUMS); then rm $(GRADE1500_SUMS).new; \
-	    else mv $(GRADE1500_SUMS).new $(GRADE1500_SUMS); fi
-	@sha256sum $(ECO3_CASES_PATCHES) $(ECO1_BASE) > $(ECO3_CASES_SUMS).new
-	@if cmp -s $(ECO3_CASES_SUMS).new $(ECO3_CASES_SUMS); then rm $(ECO3_CASES_SUMS).new; \
-	    else mv $(ECO3_CASES_SUMS).new $(ECO3_CASES_SUMS); fi
+# Digests of the patches and sources, rewritten only when one differs. Each
+# copy has a rule of its own, so that makes running side by side do not
+# write one file at once.
+$(GRADE1500_SUMS): grade1500-sources
+	@mkdir -p $(GRADE1500_SRC)
+	@sha256sum $(GRADE1500_PATCHES) $(ECO1_BASE) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO3_CASES_SUMS): grade1500-sources
+	@mkdir -p $(ECO3_CASES_SRC)
+	@sha256sum $(ECO3_CASES_PATCHES) $(ECO1_BASE) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # $(1) folder, $(2) patches
 # The RTL's own digest changes only with its content, so that a bench edit

@@ -78,3 +78,49 @@ what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
 reason = "registers are word-aligned, so address bits 1:0 are ignored, and no register or table entry has bits 31:30"
 
+# Faults
+# Deliberate bugs planted in the grade's patched copy by make grade1500-plant:
+# the bank path's restructured forwarding with one compare dropped, a row
+# taken as ready in the cycle of the engine's done, the engine's new request
+# stage left out of its empty state, the row rebuild's crossing a cycle late
+# on either side, and the unit's clock woken by the start-up clear alone
+
+[[fault]]
+name = "compare_dropped_oldest"
+build = "make grade1500-plant MUTANT=tests/faults/grade1500_compare_dropped_oldest.patch"
+fails = "bench:run/test=sameword,rowready"
+
+[[fault]]
+name = "compare_dropped_middle"
+build = "make grade1500-plant MUTANT=tests/faults/grade1500_compare_dropped_middle.patch"
+fails = "bench:run/test=sameword,rowready"
+
+[[fault]]
+name = "compare_dropped_youngest"
+build = "make grade1500-plant MUTANT=tests/faults/grade1500_compare_dropped_youngest.patch"
+fails = "bench:run/test=sameword,rowready"
+
+[[fault]]
+name = "row_ready_early"
+build = "make grade1500-plant MUTANT=tests/faults/grade1500_row_ready_early.patch"
+fails = "bench:run/test=sameword,rowready"
+
+[[fault]]
+name = "request_stage_uncounted"
+build = "make grade1500-plant MUTANT=tests/faults/grade1500_request_stage_uncounted.patch"
+fails = "bench:run/test=sameword,rowready"
+
+[[fault]]
+name = "rebuild_event_reg_late"
+build = "make grade1500-plant MUTANT=tests/faults/rebuild_event_reg_late.patch"
+fails = "bench:run/test=rebuild,rebuildtime"
+
+[[fault]]
+name = "rebuild_toggle_core_late"
+build = "make grade1500-plant MUTANT=tests/faults/rebuild_toggle_core_late.patch"
+fails = "bench:run/test=rebuild,rebuildtime"
+
+[[fault]]
+name = "unit_wake_from_core_init"
+build = "make grade1500-plant MUTANT=tests/faults/unit_wake_from_core_init.patch"
+fails = "bench:run/test=idle"
