@@ -262,3 +262,36 @@ either order, and the write is performed when both have. A read and a write
 of the same register performed in the same cycle give the read the value
 from before the write. A committing table write waits at most a few core
 cycles for a free cycle of its macro, and never stalls the pixel path.
+
+1.5 GHz grade
+-------------
+
+The grade of release 2.0 has the ports, registers, tables and responses of
+release 1.3 and runs ``clk_core`` at 666 ps and ``clk_reg`` at 1,332 ps, with
+the same port budgets in ps. Its new pipeline stages change the cycle
+figures below and nothing else. Each figure lies within the bound that this
+interface gives, so software and the chip around the block need no change
+but the clock. The figures are those of the bench's runs on both patched
+copies at W = 1,024.
+
+========================================== ================== ==================
+Figure                                     Release 1.3        1.5 GHz grade
+========================================== ================== ==================
+Output after input, nothing stalling       one row + 15       one row + 17
+                                           cycles (W/2 + 15)  cycles (W/2 + 17)
+Correction row built from highlights       engine job         one cycle longer,
+                                                              two when a fetch
+                                                              holds the engine
+Row of zeros swept by the start-up clear   131 cycles         132 cycles
+R2 after the commit's write response       at the rise of     the same
+                                           ``s_axil_bvalid``
+Throughput at full rate                    2,000 px per       the same
+                                           1,000 cycles
+========================================== ================== ==================
+
+The engine's longer jobs hold the input for a few cycles more where a row is
+late, as in the narrow stripe of 64 pixels, where the bench counts 17,947
+stall cycles against 17,858. A rebuild that starts in the second half of a
+``clk_reg`` cycle may set ROW_REBUILD one ``clk_reg`` edge later than in 1.3
+when it is counted from the frame's queueing, but never later than the rule
+of the table in Row rebuild interrupt gives.
