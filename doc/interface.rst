@@ -291,7 +291,7 @@ Throughput at full rate                    2,000 px per       the same
 
 The engine's longer jobs hold the input for a few cycles more where a row is
 late, as in the narrow stripe of 64 pixels, where the bench counts 17,947
-stall cycles against 17,858. A rebuild that starts in the second half of a
-``clk_reg`` cycle may set ROW_REBUILD one ``clk_reg`` edge later than in 1.3
-when it is counted from the frame's queueing, but never later than the rule
-of the table in Row rebuild interrupt gives.
+stall cycles against 17,858. Counted from the queueing of a frame, a rebuild
+may set ROW_REBUILD one ``clk_reg`` edge later than in 1.3, since E0 itself
+comes a core cycle later; R2 keeps its place against E0 and against the
+commit's write response.
