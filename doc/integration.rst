@@ -9,6 +9,42 @@ row later. The block is closed flat on ASAP7 at 709 ps (1.41 GHz) at SS,
 224.640 x 141.210 um. Its ports and registers are listed in the Dibber-UDC
 interface. These notes cover what the chip has to provide around it.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.5 GHz grade of the release 1.3 function: ``clk_core``
+at 666 ps and ``clk_reg`` at 1,332 ps, one source and synchronous as before,
+with the same uncertainties and 5% OCV. It is laid out afresh in the die,
+core, pins, pin order and supply pins of 1.x, and its sign-off holds the
+ports, pin shapes, pin order and outline to the 1.0 layout, so it drops into
+the 1.x block's place. The port budgets stay in ps: ``m_axis_tready`` still
+arrives 390 ps into the cycle, and the scan ports keep 355 ps in the
+functional mode. Figures are from the run record Release 2.0 run.
+
+=============================== ====================== ======================
+Figure                          Release 1.3            1.5 GHz grade
+=============================== ====================== ======================
+Period of ``clk_core``          709 ps                 666 ps
+Standard cells placed           58,699 (1,222 spares)  60,493 (1,222 spares)
+Setup, func, SS (sign-off)      +3.9 ps                +14.8 ps
+Hold, FF (sign-off)             +6.6 ps                +6.5 ps
+Port-register skew at SS        25.4 ps                18.5 ps
+Clock-pin slew at TT            35.9 ps                43.6 ps
+Longest scan chain              829                    872
+Power, workload, idle, half     43.7, 1.45,            51.0, 1.54,
+rate (mW, standard cells)       21.0                   23.9
+SRAM power at full load         58.7 mW                63.0 mW
+Static IR drop                  2.31%                  2.52%
+=============================== ====================== ======================
+
+The grade's hand-off views, with timing models at 666 ps for the func and
+shift modes at SS, TT and FF, are in ``handoff/2.0`` with their manifest;
+the 1.3 views in ``handoff/`` stay as they were. The grade's models are
+written with joint timing of inputs on one net turned off, so they agree
+with flat timing of the layout within 1 ps, and the chip need not pad
+``s_axil_rready`` beyond what the layout asks. Software reads GRADE (ID bits
+11:8) as 1 and sees the output one row and 17 cycles after the input.
+
 Release 1.3
 -----------
 

@@ -41,6 +41,8 @@ Run                          Stage      Cells  WNS (ps)   TNS (ps) Hold   Overfl
                                                                                            standard cells)
 `release_1_3`_ (c767a7c)     ECO, final 58,699 +3.9 (s/o) 0        +6.6   0         0      21,479 (9,098 in
                                                                                            standard cells)
+`grade_1500`_ (628dfc4)      final,     60,493 +14.8      0        +6.5   0         0      22,074 (9,692 in
+                             666 ps            (s/o)                                       standard cells)
 ============================ ========== ====== ========== ======== ====== ========= ====== =================
 
 .. _synth_full_rtl: synth_full_rtl.rst
@@ -59,3 +61,4 @@ Run                          Stage      Cells  WNS (ps)   TNS (ps) Hold   Overfl
 .. _release_1_2: release_1_2.rst
 .. _eco3: eco3.rst
 .. _release_1_3: release_1_3.rst
+.. _grade_1500: grade_1500.rst
