@@ -15,6 +15,22 @@ dibber_udc,setup_slack_ns,0.007026
 dibber_udc,synth_cells,43068
 dibber_udc,timed_endpoints,49843
 dibber_udc,wire_length_um,528854
+dibber_udc_1500,bench_latency_cycles,529
+dibber_udc_1500,bench_pixels_per_kcycle,2000
+dibber_udc_1500,bench_stall_cycles,0
+dibber_udc_1500,cell_area_um2,9691.76
+dibber_udc_1500,core_area_um2,30935.8
+dibber_udc_1500,die_area_um2,31721.4
+dibber_udc_1500,excepted_endpoints,4
+dibber_udc_1500,exceptions,7
+dibber_udc_1500,hold_slack_ns,0.006532
+dibber_udc_1500,max_delays_ns,1.998
+dibber_udc_1500,period_ns,0.666
+dibber_udc_1500,power_mw,129.113
+dibber_udc_1500,setup_slack_ns,0.014821
+dibber_udc_1500,synth_cells,44365
+dibber_udc_1500,timed_endpoints,56027
+dibber_udc_1500,wire_length_um,561020
 dibber_udc_eco1,bench_latency_cycles,527
 dibber_udc_eco1,bench_pixels_per_kcycle,2000
 dibber_udc_eco1,bench_stall_cycles,0
