@@ -11,7 +11,9 @@ its spare cells and its metal-programmable revision. Rows 27 to 31 review the
 release 1.3 change, the row rebuild interrupt, and its map onto those spares,
 before its layout was made. Rows 32 to 36 are the findings on the plan of the
 1.5 GHz grade (release 2.0), and rows 37 to 41 the cases that its new
-pipeline stages raise, both written before the grade's layout work.
+pipeline stages raise, both written before the grade's layout work. Row 42
+is the finding of the 1.3 review on the bench's timing of the row rebuild
+interrupt.
 
 The fix column gives the rule as the Dibber-UDC design plan, the Dibber-UDC
 interface and Dibber-UDC floorplan now state it, and says so where they do not
