@@ -1,6 +1,72 @@
 Dibber-UDC release notes
 ========================
 
+Release 2.0
+-----------
+
+Release 2.0 is a speed grade of the release 1.3 function: ``clk_core`` at
+666 ps (1.50 GHz) and ``clk_reg`` at 1,332 ps, laid out afresh from its own
+RTL and synthesis in the die, core, pins, pin order and supply pins of 1.x,
+with the same 18 SRAMs and eight kernel lanes. It drops into the slot of the
+1.x block. The 1.41 GHz line stays as released, and ``make``, ``make eco1``,
+``make eco2`` and ``make eco3`` still rebuild its layouts byte for byte. Its
+figures come from the run record Release 2.0 run.
+
+For software:
+
+- ID bits 11:8 (GRADE) read 1 and REVISION reads 0, so ID reads
+  0x5544_C10n. The 1.x IDs do not change (GRADE 0).
+- Registers, tables, responses and ROW_REBUILD are those of 1.3. Output
+  comes one row and 17 cycles after the input (15 in 1.3), and correction
+  jobs take a cycle longer (Dibber-UDC interface, 1.5 GHz grade).
+
+For the integrator: the same abstract, pins and port budgets in ps, with the
+grade's timing views at 666 ps in ``handoff/2.0`` and its power reports
+there; 51.0 mW of standard cells at full load, against 43.7 mW for 1.3. The
+timing models are written with joint timing of inputs on one net turned
+off, so they agree with flat timing of the layout within 1 ps on every
+port figure.
+
+What it contains beside release 1.3:
+
+- The grade's RTL, model and bench as patches in ``eco/grade1500/``, applied
+  after those of ``eco/eco1/`` to ``eco/eco3/`` (``make grade1500-copy``):
+  registered partial products in the kernel lanes with the bank request
+  delayed beside them, a restructured bank loop, the shading product in
+  three parts, carry-save luma and window sums, a registered sample before
+  the subtraction and a clamp stage, and enables taken from registers. Each
+  change and the slack that it bought are in the run record 1.5 GHz grade.
+- Its layout (``make grade1500``): the output stage fenced at the
+  ``m_axis_tready`` pin, chains ending at the flops nearest their scan
+  ports, the REVISION ties held through the floorplan, spare clusters and
+  alternate ties on nets of their own, and a last routed ECO that buffers
+  nets over their slew limit and takes hold padding off paths short of
+  setup (Dibber-UDC floorplan, 1.5 GHz grade).
+- New bench runs on the 1.3 and the grade copies: bank operations on one
+  word 1 to 5 cycles apart, rows whose last write lands just before their
+  fetch, and the row rebuild's R2 tied to the commit's write response, each
+  seen to fail on its deliberate bugs (``make eco3-cases-mutants``,
+  ``grade1500-cases-mutants`` and the ``-rebuildtime-mutants`` targets).
+- Its sign-off configuration (``signoff/dibber_udc_1500.toml``), with the
+  1.0 layout's ports, pins, pin order and outline frozen, and ``make
+  signoff-1500`` and ``make handoff-1500``.
+
+Sign-off of 2.0 reads SIGNOFF PASS under ``signoff/dibber_udc_1500.toml`` (run
+record Release 2.0 run). The finding of the 1.3 review on the bench's R2 is
+closed by ``+test=rebuildtime``, and the hand-off model's gap to flat timing
+is gone from the grade's views.
+
+What waits for a later release:
+
+- Sign-off mutant 109 of the grade (the correction unit's clock wake held
+  on) changes no port and survives the bench, beside 17 and 92 as in 1.x.
+- The 1.3 hand-off views keep their 23.1 ps miss, and the 1.3 frozen
+  check's 'tool:' row stands, as released.
+- As in 1.3: the equivalence holds the scan inputs, no check holds each
+  spare cell to its side of the register slave's fence, a raw reset edge
+  near a clock edge, the GDS's empty SRAM cells and the late kernel write
+  asserted at one moment.
+
 Release 1.3
 -----------
 
