@@ -43,6 +43,8 @@ Run                          Stage      Cells  WNS (ps)   TNS (ps) Hold   Overfl
                                                                                            standard cells)
 `grade_1500`_ (628dfc4)      final,     60,493 +14.8      0        +6.5   0         0      22,074 (9,692 in
                              666 ps            (s/o)                                       standard cells)
+`release_2_0`_ (daf9312)     final,     60,493 +14.8      0        +6.5   0         0      22,074 (9,692 in
+                             666 ps            (s/o)                                       standard cells)
 ============================ ========== ====== ========== ======== ====== ========= ====== =================
 
 .. _synth_full_rtl: synth_full_rtl.rst
@@ -62,3 +64,4 @@ Run                          Stage      Cells  WNS (ps)   TNS (ps) Hold   Overfl
 .. _eco3: eco3.rst
 .. _release_1_3: release_1_3.rst
 .. _grade_1500: grade_1500.rst
+.. _release_2_0: release_2_0.rst
