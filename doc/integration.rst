@@ -509,7 +509,9 @@ clean change the next frame must not start at the input until the last table
 write has been answered. A kernel write that lands after the engine has begun
 row 0 of the next frame, and before that frame's first output beat takes its
 correction sample, makes the engine rebuild the row, which can hold the frame
-for about 600 cycles.
+for up to ``64 + N * ceil(16/L) + 32`` cycles for a row 0 covered by N
+highlights: 608 cycles at eight lanes and 256 highlights, and on the two-lane
+derivative 960 at 108 highlights and 2,144 at 256.
 
 From release 1.3 such a rebuild sets ROW_REBUILD (IRQ_STATUS bit 3), and so
 does one after the abort of the highlight list that row 0 is built from.

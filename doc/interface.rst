@@ -94,7 +94,8 @@ Offset Name          Access Reset        Fields
 0x028  FRAME_COUNT   RO     0x0000_0000  15:0, output frames completed, wrapping
 0x02C  ID            RO     0x5544_C03n  3:0 KERNEL_LANES (n), 7:4 REVISION (3 from release 1.3,
                                          2 in 1.2, 1 in 1.1, 0 in 1.0), 11:8 GRADE (0 for the
-                                         1.41 GHz line, 1 for the 1.5 GHz grade), 31:12 0x5544_C
+                                         1.41 GHz line, 1 for the 1.5 GHz grade, 2 for the
+                                         two-lane derivative), 31:12 0x5544_C
 0x030  HL_DROPPED    RO     0x0000_0000  15:0 DROPPED, highlights dropped from the last closed
                                          list, saturating at 0xFFFF (from release 1.1)
 ====== ============= ====== ============ ======================================================
@@ -126,12 +127,36 @@ grade starts at REVISION 0 (ID 0x5544_C10n), its four REVISION bits again on
 tie cells of their own with a tie of the other value beside each, and a later
 metal-only revision of the grade counts up from there as the 1.x line does.
 
+The two-lane derivative (release 3.0) has the function of release 1.3 with
+two kernel lanes. GRADE reads 2 there, so its ID reads 0x5544_C202 at REVISION
+0, and its GRADE and REVISION bits are again set by tie cells of their own.
+Software finds a block's features by GRADE and REVISION as below, and a driver
+written for release 1.3 reads the drop count and enables the row rebuild bit
+wherever the table gives them.
+
+===== ======== ======= ==================== ========== =============
+GRADE REVISION Release Clock (core, reg)    Kernel     HL_DROPPED,
+                                            lanes      ROW_REBUILD
+===== ======== ======= ==================== ========== =============
+0     0        1.0     709 ps, 1,418 ps     8          neither
+0     1        1.1     709 ps, 1,418 ps     8          HL_DROPPED
+0     2        1.2     709 ps, 1,418 ps     8          HL_DROPPED
+0     3        1.3     709 ps, 1,418 ps     8          both
+1     0        2.0     666 ps, 1,332 ps     8          both
+2     0        3.0     709 ps, 1,418 ps     2          both
+===== ======== ======= ==================== ========== =============
+
+A later metal-only revision of a line keeps the features of the revision
+before it unless its release notes say otherwise.
+
 Row rebuild interrupt
 ---------------------
 
 From release 1.3, ROW_REBUILD (IRQ_STATUS bit 3) tells software that the
 correction engine rebuilt row 0 of a frame in progress, so that the input may
-have been held for up to about 600 cycles. The engine rebuilds row 0 when a
+have been held for up to ``64 + N * ceil(16/L) + 32`` cycles for a row 0 covered
+by N highlights (608 at eight lanes and 256 highlights, 960 on the two-lane
+derivative at 108 and 2,144 at 256). The engine rebuilds row 0 when a
 kernel write, or the abort of the highlight list that the row is built from,
 lands after it has begun the row and before the frame's first output beat has
 taken its correction sample (Dibber-UDC design plan, Correction banks). Only
@@ -295,3 +320,36 @@ stall cycles against 17,858. Counted from the queueing of a frame, a rebuild
 may set ROW_REBUILD one ``clk_reg`` edge later than in 1.3, since E0 itself
 comes a core cycle later; R2 keeps its place against E0 and against the
 commit's write response.
+
+Two-lane derivative
+-------------------
+
+The derivative of release 3.0 has the ports, registers, tables, responses and
+clocks of release 1.3, with two kernel lanes and GRADE 2 in its ID. Software
+writes the kernel taps at the same addresses and in the same order. Inside,
+a half row of eight taps is four macro words, and a commit writes the four in
+consecutive free cycles of their macro before the write is answered, so the
+committing write answers a few cycles later than in 1.3 and ROW_REBUILD keeps
+its place against the write response. A commit still never stalls the pixel
+path.
+
+A core reset during a commit leaves the half row with some words new and the
+rest old, and the committing write answers SLVERR. The staging registers keep
+their taps, so writing the committing tap (7 or 15) again once the core is out
+of reset writes the whole half row.
+
+The figures below are those of the bench's runs on the derivative's copy at
+W = 1,024.
+
+========================================== ================== ==================
+Figure                                     Release 1.3        Derivative
+========================================== ================== ==================
+Output after input, nothing stalling       W/2 + 15 cycles    W/2 + 15 cycles
+Highlights a row with no input stall       432                108
+Row 0 rebuild hold, 108 highlights         312 cycles         960 cycles
+Row 0 rebuild hold, 256 highlights         608 cycles         2,144 cycles
+R2 after the commit's write response       at the rise of     the same
+                                           ``s_axil_bvalid``
+Throughput, 108 highlights a frame         2,000 px per       at least 1,990 px
+                                           1,000 cycles       per 1,000 cycles
+========================================== ================== ==================

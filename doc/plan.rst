@@ -306,8 +306,10 @@ output row 0 takes its correction sample in the subtract stage (a few cycles
 before the beat leaves at the output), makes the engine clear row 0, drop any
 samples already fetched from it and build it again with the new kernels. A
 write that lands after that sample was taken counts as a write during that
-frame. That can hold the next frame
-for up to about 600 cycles.
+frame. For a row 0 covered by N highlights the rebuild holds the next frame
+for at most ``64 + N * ceil(16/L) + 32`` cycles: the clear of the row, the
+highlights' steps and the row overhead. That is 608 cycles at eight lanes
+and 256 highlights.
 
 Release 1.1 states the late case, with the RTL unchanged. Once the first beat
 of output row 0 has taken its sample, a kernel write no longer makes the
@@ -576,3 +578,91 @@ Signal                         From                    To                      M
 The correction banks count the samples taken to know which output row and
 frame is being used, since every output row takes exactly W/2 samples, so the
 pixel path passes no row numbers across.
+
+Two-lane derivative
+-------------------
+
+Release 3.0 is a cost-down derivative for cameras that need fewer highlights
+a row. It has the function of release 1.3 at 709 ps with ``KERNEL_LANES`` at
+2, the kernels in two 256x64 macros instead of two 64x256, and an outline of
+its own. Ports, port budgets, clocks, modes, the register map, the table
+addresses and the order in which software writes taps are those of 1.3. Every
+rule above holds at L = 2 unless this section says otherwise. The ID tells the
+derivative apart (Dibber-UDC interface, Registers).
+
+Kernel table
+~~~~~~~~~~~~
+
+Two lanes need two taps of three colors a cycle, so a word of the derivative's
+kernel table holds two taps. Kernel row u of quadrant q has the row index
+``i = q * 16 + u``. The first macro holds taps 0 to 7 and the second taps 8 to
+15, as in 1.3, now as four words each: word ``4 * i + k`` of macro h holds tap
+``8h + 2k`` in bits 29:0 and tap ``8h + 2k + 1`` in bits 59:30, each with R in
+the low ten bits, then G, then B, and bits 63:60 are 0.
+
+Step c of a highlight (c = 0 to 7) gives tap 2c to lane 0 and tap 2c + 1 to
+lane 1. Steps 0 to 3 read the first macro and steps 4 to 7 the second, one
+word a step, so with highlights back to back each macro is read in bursts of
+four cycles and is free during the other macro's burst.
+
+Fetches
+~~~~~~~
+
+At two lanes the engine reads a kernel word in every cycle that it works. A
+bank fetch holds the lanes and their bank requests for exactly one cycle, as
+at eight lanes, and never waits for the engine. A buffer of two kernel words
+sits between the macros and the lanes, and reads run ahead of the lanes into
+it, so a read goes on through a fetch and the lanes never wait for a word
+while highlights follow each other. A row covered by N highlights therefore
+takes at most ``N * 8 + 32`` engine cycles, besides the fetches. At W = 1,024
+that fits 108 highlights a row in the 896 cycles that the fetches leave
+(``108 * 8 + 32 = 896``). A row covered by more highlights holds the input, as
+the frame and row schedule above says, and no product is dropped or
+corrupted.
+
+Kernel commits
+~~~~~~~~~~~~~~
+
+A commit stays one event. The write of tap 7 or 15 commits eight taps as four
+words of one macro. They are written in four consecutive cycles in which the
+engine does not read that macro, and a read of that macro waits while they
+are written. A highlight therefore reads a half row either wholly before or
+wholly after a commit. A commit waits at most one burst of the other macro and
+the fetches inside it. One written pulse follows the last word, and the write
+response and any rebuild of row 0 follow that pulse exactly as in 1.3, so the
+rebuild interrupt keeps its relation to the write response.
+
+A core reset during a commit ends it. The words written before the reset
+hold the new taps and the rest of the half row keeps the old ones. The
+waiting write is answered with SLVERR, as every table write is once the core
+domain is in reset, and the staging registers keep the taps, so software
+repeats the committing write after the reset to write the whole half row.
+
+Cycle figures
+~~~~~~~~~~~~~
+
+============================================ ===================== =====================
+Figure                                       Release 1.3 (L = 8)   Derivative (L = 2)
+============================================ ===================== =====================
+Output after input, nothing stalling         W/2 + 15 cycles       W/2 + 15 cycles
+Engine cycles for a row of N highlights      ``N * 2 + 32``        ``N * 8 + 32``
+Highlights a row with no stall, W = 1,024    432                   108
+Row 0 rebuild hold, N highlights             ``64 + N * 2 + 32``   ``64 + N * 8 + 32``
+Row 0 rebuild hold at N = 108 and N = 256    312 and 608 cycles    960 and 2,144 cycles
+============================================ ===================== =====================
+
+Workload and power
+~~~~~~~~~~~~~~~~~~
+
+The derivative's workload, which sets its full-load power and its throughput
+figure, is the 1.x workload with 108 highlights a frame on the same rows. The
+block must accept at least 1,990 pixels per 1,000 core cycles there. The 1.x
+frames of 256 highlights run too, to check the stall and the correction
+against the model, and their throughput is a data-sheet figure.
+
+With fewer highlights the correction unit's full-load power falls by about
+7 mW, while half rate, which has no highlights, stays where it was. Half rate
+would then take about 55% of full load, so the pixel path must draw less on
+empty beats. Its stage clocks are opened per beat from the registered valid
+instead of being held open for eight cycles after the last cause, and its
+multipliers and line-memory interfaces stay still on empty beats.
