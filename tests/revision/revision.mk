@@ -3,6 +3,7 @@
 #   make revision-trace-synth  the release 1.2 synthesis, without placement
 #   make revision-trace-bad    the release 1.1 layout, whose read logic holds
 #                              REVISION as a constant, which must fail
+#   make revision-trace-grade-bad  the same for GRADE on the 1.5 GHz grade's layout
 # Another layout: make revision-trace REVISION_NETLIST=FINAL.v REVISION_DEF=FINAL.def,
 # with REVISION_EXPECT its revision (3 for release 1.3)
 
@@ -13,6 +14,8 @@ REVISION_SYNTH    ?= build/eco2/synth/dibber_udc.v
 REVISION_BAD      ?= build/eco1/flow/results/asap7/dibber_udc/base/6_final
 REVISION_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 REVISION_EXPECT   ?= 2
+# GRADE to trace as well, where the layout sets it with ties (the two-lane derivative)
+REVISION_GRADE    ?=
 REVISION_TRACE     = python3 tests/revision/revision_trace.py --platform $(REVISION_PLATFORM)
 
 .PHONY: revision-trace revision-trace-synth revision-trace-bad
@@ -28,7 +31,8 @@ revision_run = mkdir -p $(REVISION_DIR) && \
 	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(2))" = "REVISION TRACE PASS" ]; }
 
 revision-trace: tests/revision/revision_trace.py
-	$(call revision_run,$(REVISION_NETLIST) $(REVISION_DEF),$(REVISION_DIR)/revision_trace.log,--revision $(REVISION_EXPECT))
+	$(call revision_run,$(REVISION_NETLIST) $(REVISION_DEF),$(REVISION_DIR)/revision_trace.log,--revision $(REVISION_EXPECT) \
+	    $(if $(REVISION_GRADE),--grade $(REVISION_GRADE)))
 
 revision-trace-synth: tests/revision/revision_trace.py
 	$(call revision_run,$(REVISION_SYNTH),$(REVISION_DIR)/revision_trace_synth.log)
@@ -40,3 +44,15 @@ revision-trace-bad: tests/revision/revision_trace.py
 	[ "$$(tail -n 1 $(REVISION_DIR)/revision_trace_bad.log)" = "REVISION TRACE FAIL" ]
 	[ "$$(grep -c '^MISS bit [4-7]: no tie cell sets it' $(REVISION_DIR)/revision_trace_bad.log)" -eq 4 ]
 	@echo "revision-trace-bad: the 1.1 layout's constant REVISION was caught on all four bits"
+
+# The 1.5 GHz grade sets GRADE as a constant of the read logic, so a trace of
+# GRADE on its layout must find no tie for any of the four bits
+REVISION_GRADE_BAD ?= build/grade1500/layout/results/asap7/dibber_udc/base/6_final
+
+.PHONY: revision-trace-grade-bad
+
+revision-trace-grade-bad: tests/revision/revision_trace.py
+	$(call revision_run,$(REVISION_GRADE_BAD).v $(REVISION_GRADE_BAD).def,$(REVISION_DIR)/revision_trace_grade_bad.log,\
+	    --revision 0 --grade 1) || true
+	[ "$$(tail -n 1 $(REVISION_DIR)/revision_trace_grade_bad.log)" = "REVISION TRACE FAIL" ]
+	grep -q '^MISS bit 8: no tie cell sets it' $(REVISION_DIR)/revision_trace_grade_bad.log

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Trace of the ID register's REVISION field (bits 7:4) to the tie cells
-that set it, in a gate-level netlist and, with a DEF, to the ties of the
-other value placed beside them for a metal-only change."""
+"""Trace of the ID register's REVISION field (bits 7:4), and with --grade its
+GRADE field (bits 11:8), to the tie cells that set it, in a gate-level netlist
+and, with a DEF, to the ties of the other value placed beside them for a
+metal-only change."""
 import argparse
 import glob
 import gzip
@@ -11,6 +12,7 @@ import sys
 
 REVISION = 2
 REVISION_BITS = range(7, 3, -1)
+GRADE_BITS = range(11, 7, -1)
 READ_PORT = 's_axil_rdata'
 
 # Read of ID (byte address 0x2C) with the reset released in functional mode.
@@ -865,6 +867,7 @@ def main():
     parser.add_argument('def_file', nargs='?', metavar='DEF')
     parser.add_argument('--platform', help='ASAP7 platform of the flow (default $FLOW_HOME/platforms/asap7)')
     parser.add_argument('--revision', type=int, default=REVISION)
+    parser.add_argument('--grade', type=int, help='also trace GRADE (bits 11:8), expected to read this value')
     try:
         arguments = parser.parse_args()
     except SystemExit as error:
@@ -881,14 +884,19 @@ def main():
                                        'hierarchical, %d modules' % len(netlist.modules)
                                        if netlist.hierarchical else 'flat'))
     print('expected REVISION %d: bits 7:4 = %s' % (arguments.revision, format(arguments.revision, '04b')))
+    fields = [(bit, 'REVISION', arguments.revision, bit - 4) for bit in REVISION_BITS]
+    if arguments.grade is not None:
+        print('expected GRADE %d: bits 11:8 = %s' % (arguments.grade, format(arguments.grade, '04b')))
+        fields = [(bit, 'GRADE', arguments.grade, bit - 8) for bit in GRADE_BITS] + fields
     print()
 
     misses = []
     results = []
-    for bit in REVISION_BITS:
-        expected = (arguments.revision >> (bit - 4)) & 1
+    for bit, field, value, shift in fields:
+        expected = (value >> shift) & 1
         result = trace_bit(netlist, evaluator, bit)
         result['expected'] = expected
+        result['field'] = '%s %d' % (field, value)
         results.append(result)
         print('bit %d: register %s, D cone of %s and %s' % (bit, result['register'], plural(result['cells'], 'cell'),
                                                             plural(len(result['ties']), 'tie')))
@@ -913,7 +921,7 @@ def main():
             misses.append('bit %d: ties %s change it only for some leaf values'
                           % (bit, ', '.join(result['partial'])))
         if reads is not None and reads != expected:
-            misses.append('bit %d reads %d, REVISION %d wants %d' % (bit, reads, arguments.revision, expected))
+            misses.append('bit %d reads %d, %s wants %d' % (bit, reads, result['field'], expected))
 
     # One tie a bit, driving that bit's register alone
     owners = {}
@@ -930,8 +938,8 @@ def main():
                                                                     + (' and %d more' % (len(others) - 4)
                                                                        if len(others) > 4 else '')))
             if result['tie_values'][name] != result['expected']:
-                misses.append('bit %d: tie %s holds %d, REVISION %d wants %d'
-                              % (result['bit'], name, result['tie_values'][name], arguments.revision,
+                misses.append('bit %d: tie %s holds %d, %s wants %d'
+                              % (result['bit'], name, result['tie_values'][name], result['field'],
                                  result['expected']))
     for name, bits in owners.items():
         if len(bits) > 1:
