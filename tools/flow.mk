@@ -34,7 +34,10 @@ FLOW_STAMPS   = $(FLOW_ROOT)/$(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 # The platform's list is set on the command line, since the platform
 # overwrites the design's. DFFHQx4 and DFFLQx4 have no scan twins, and the
 # scan flops stay free for sizing and threshold swaps after the swap.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+# FLOW_EXTRA_DONT_USE adds cells that a derived layout bars, such as the
+# clock inverters that the two-lane derivative's repair took for data.
+FLOW_EXTRA_DONT_USE ?=
+FLOW_DONT_USE = $(strip *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* $(FLOW_EXTRA_DONT_USE))
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_ROOT)/$(FLOW_CONFIG) \

@@ -14,7 +14,7 @@
 # pattern; the stages from the clock tree on may use them.
 ROUTE_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
 	N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
-ROUTE_MAKE = $(FLOW_MAKE) FLOW_ROUTE_STAGES=1 DONT_USE_CELLS='$(ROUTE_DONT_USE)'
+ROUTE_MAKE = $(FLOW_MAKE) FLOW_ROUTE_STAGES=1 DONT_USE_CELLS='$(strip $(ROUTE_DONT_USE) $(FLOW_EXTRA_DONT_USE))'
 ROUTE_FROM_PLACE ?= 1
 
 $(FLOW_STAMPS)/cts: tools/route.mk flow/config_route.mk flow/strips_off.tcl flow/cts_pre.tcl flow/post_cts.tcl

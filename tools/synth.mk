@@ -110,3 +110,26 @@ $(GRADE1500_SYNTH_NETLIST): tools/synth.tcl flow/constraints/func_1500.sdc build
 	    > $(GRADE1500_SYNTH_DIR)/reports/revision_trace.txt \
 	    || { cat $(GRADE1500_SYNTH_DIR)/reports/revision_trace.txt; rm -f $@; exit 1; }
 	tail -n 8 $(GRADE1500_SYNTH_DIR)/reports/revision_trace.txt
+
+# The two-lane derivative's copy against the block's functional SDC. Its GRADE
+# ties keep their nets as the REVISION ties do, and it reads REVISION 0.
+LANES2_SYNTH_DIR     := build/lanes2/synth
+LANES2_SYNTH_NETLIST := $(LANES2_SYNTH_DIR)/dibber_udc.v
+LANES2_SYNTH_KEEP_NETS := $(ECO2_SYNTH_KEEP_NETS) u_regs.u_grade_bit_*.value
+
+.PHONY: lanes2-synth
+
+lanes2-synth: $(LANES2_SYNTH_NETLIST)
+
+$(LANES2_SYNTH_NETLIST): tools/synth.tcl flow/constraints/func.sdc build/lanes2/src/rtl.sha256 tests/revision/revision_trace.py
+	rm -rf $(LANES2_SYNTH_DIR)/hints $(LANES2_SYNTH_DIR)/reports
+	mkdir -p $(LANES2_SYNTH_DIR)
+	SYNTH_RTL_DIR=build/lanes2/src/rtl SYNTH_KEEP_NETS='$(LANES2_SYNTH_KEEP_NETS)' TMPDIR=/tmp \
+	    gatesyn tools/synth.tcl $(LANES2_SYNTH_DIR) > $(LANES2_SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 30 $(LANES2_SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040\|PROOF-001' $(LANES2_SYNTH_DIR)/synth.log >> $(LANES2_SYNTH_DIR)/reports/summary.txt
+	cat $(LANES2_SYNTH_DIR)/reports/summary.txt
+	python3 tests/revision/revision_trace.py --platform $(FLOW_HOME)/platforms/asap7 --revision 0 --grade 2 $@ \
+	    > $(LANES2_SYNTH_DIR)/reports/revision_trace.txt \
+	    || { cat $(LANES2_SYNTH_DIR)/reports/revision_trace.txt; rm -f $@; exit 1; }
+	tail -n 8 $(LANES2_SYNTH_DIR)/reports/revision_trace.txt
