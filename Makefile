@@ -44,6 +44,8 @@ include eco/eco3.mk
 include eco/eco3_bench.mk
 include eco/grade1500.mk
 include eco/grade1500_layout.mk
+include eco/lanes2.mk
+include eco/lanes2_layout.mk
 include tests/grade/grade.mk
 include tests/bench_cases/cases.mk
 include tests/bench_cases/rebuild.mk

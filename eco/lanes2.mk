@@ -1,0 +1,35 @@
+# Release 3.0: the two-lane derivative of the 1.3 function
+#
+#   make lanes2-copy     the released sources with the patches of eco/eco1 to
+#                        eco/eco3, the bank and rebuild cases of release 2.0,
+#                        then the derivative's own, in build/lanes2/src
+#   make lanes2-bench    the testbench on the derivative's copy
+#   make lanes2-plant    a deliberate bug planted in that copy (MUTANT=...)
+
+LANES2_DIR     := build/lanes2
+LANES2_SRC     := $(LANES2_DIR)/src
+LANES2_PATCHES := $(ECO3_PATCHES) $(GRADE1500_CASES) $(sort $(wildcard eco/lanes2/cases*.patch)) \
+	$(sort $(wildcard eco/lanes2/rtl*.patch)) $(wildcard eco/lanes2/model.patch eco/lanes2/tb.patch)
+LANES2_SUMS    := $(LANES2_SRC)/sources.sha256
+
+.PHONY: lanes2-copy lanes2-bench lanes2-sources lanes2-plant
+
+lanes2-copy: $(LANES2_SRC)/patched.stamp
+
+$(LANES2_SUMS): lanes2-sources
+	@mkdir -p $(LANES2_SRC)
+	@sha256sum $(LANES2_PATCHES) $(ECO1_BASE) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LANES2_SRC)/rtl.sha256: $(LANES2_SRC)/patched.stamp
+
+$(LANES2_SRC)/patched.stamp: $(LANES2_SUMS)
+	$(call grade1500_copy,$(LANES2_SRC),$(LANES2_PATCHES))
+
+lanes2-bench: lanes2-copy
+	$(MAKE) --no-print-directory -C $(LANES2_SRC) -f tb/bench.mk bench BENCH_DIR=$(abspath $(LANES2_DIR))/tb
+
+lanes2-plant: lanes2-copy
+	test -n "$(MUTANT)"
+	head -n 1 $(MUTANT) | grep -q '^deliberate test bug'
+	patch -d $(LANES2_SRC) -p1 --forward --no-backup-if-mismatch < $(MUTANT)
