@@ -392,16 +392,16 @@ enables off. In ``func`` both are 0.
 Memories
 --------
 
-======================= ======================== ===== ================================================ ===================================
-Memory                  Macro (w x h um)         Count Organisation                                     Access
-======================= ======================== ===== ================================================ ===================================
-Gain tile               fakeram_256x64 (16.7x42) 2     a lane each, two gain triples a word              one read every two beats
-Highlight lists         fakeram_256x64           2     one 64-bit record per highlight                   one write a beat at most, reads
-Luma lines              fakeram_256x64           2     a lane each, rows y-1 and y-2 of two beats        a read and a write every two beats
-Kernels                 fakeram7_64x256 (33x47)  2     taps 0 to 7 and 8 to 15, half a kernel row a word one read every other cycle each
-One-row RGB delay       fakeram_256x128 (16.7x84) 2    a lane each, two U16.4 pixels a word              a read and a write every two beats
-Correction rows         fakeregfile_128x64 (8.4x34) 8  bank = sample mod 8, two rows                     one read and one write a cycle
-======================= ======================== ===== ================================================ ===================================
+================= =========================== ===== ================================================= ==================================
+Memory            Macro (w x h um)            Count Organisation                                      Access
+================= =========================== ===== ================================================= ==================================
+Gain tile         fakeram_256x64 (16.7x42)    2     a lane each, two gain triples a word              one read every two beats
+Highlight lists   fakeram_256x64              2     one 64-bit record per highlight                   one write a beat at most, reads
+Luma lines        fakeram_256x64              2     a lane each, rows y-1 and y-2 of two beats        a read and a write every two beats
+Kernels           fakeram7_64x256 (33x47)     2     taps 0 to 7 and 8 to 15, half a kernel row a word one read every other cycle each
+One-row RGB delay fakeram_256x128 (16.7x84)   2     a lane each, two U16.4 pixels a word              a read and a write every two beats
+Correction rows   fakeregfile_128x64 (8.4x34) 8     bank = sample mod 8, two rows                     one read and one write a cycle
+================= =========================== ===== ================================================= ==================================
 
 Every macro input needs 50 ps of hold at every corner. The clock-to-output of
 the SRAMs is 218 ps, so read data goes straight into a register.
@@ -546,34 +546,39 @@ Unit boundaries
 The units meet at the signals below. All are in the core domain unless
 stated, and a pulse lasts one cycle.
 
-============================== ======================= ======================= =====================================================
-Signal                         From                    To                      Meaning
-============================== ======================= ======================= =====================================================
-``core_rst_n``                 ``udc_reset_sync``      core units              synchronized core reset, active low
-``cfg_*``                      ``udc_core_ctrl``       pixel path, engine      geometry, threshold, centre, phase, weight, held
-``core_init``                  ``udc_core_ctrl``       all core units          pulse: clear rows and lists, reset frame state
-``init_done``                  ``udc_corr_banks``      ``udc_core_ctrl``       pulse: the clear has finished
-``run``                        ``udc_core_ctrl``       ``udc_axis_in``         level: frames may be accepted
-``stop_req``                   ``udc_core_ctrl``       ``udc_axis_in``         level: accept no new frame
-``pixel_idle``                 pixel path              ``udc_core_ctrl``       level: no frame in progress and the last row drained
-``in_frame_start``             ``udc_pixel_path``      ``udc_correction``      pulse: a frame's first beat reached the detector stage
-``in_frame_end``               ``udc_pixel_path``      ``udc_correction``      pulse: the frame's last beat passed the detector stage
-``in_frame_abort``             ``udc_pixel_path``      ``udc_correction``      pulse: framing error, aligned to the detector stage
-``hl_wr_valid``, ``hl_record`` ``udc_detector``        ``udc_highlight_store`` one record a beat at most
-``corr_valid``, ``corr_sample`` ``udc_corr_banks``     ``udc_correct``         the sample for the next output beat, 60 bits
-``corr_take``                  ``udc_correct``         ``udc_corr_banks``      pulse: an output beat used the sample
-``tile_wr_*``                  ``udc_core_ctrl``       ``udc_shading``         request, lane, address, 60-bit word; ack pulse
-``kernel_wr_*``                ``udc_core_ctrl``       ``udc_kernel_engine``   request, half, address, 240-bit word; ack pulse
-``unit_wake``                  ``udc_core_ctrl``       pixel path, correction  level: a start-up clear or a table request follows next cycle
-``stage_wake``                 ``udc_pixel_path``      ``udc_correction``      level: the pixel stages' clock is open next cycle
-``ev_frame_done``              ``udc_axis_out``        ``udc_core_ctrl``       pulse: last beat of an output frame transferred
-``ev_frame_error``             ``udc_axis_in``         ``udc_core_ctrl``       pulse: framing error
-``ev_hl_overflow``             ``udc_highlight_store`` ``udc_core_ctrl``       pulse: a highlight was dropped
-``hl_count``                   ``udc_highlight_store`` ``udc_core_ctrl``       length of the last closed list
-``hl_dropped``                 ``udc_highlight_store`` ``udc_core_ctrl``       drop count of the last closed list, from release 1.1
-``frame_running``              top level               ``udc_corr_banks``      level: ``run`` without ``stop_req``, from release 1.3
-``rebuild_toggle``             ``udc_corr_banks``      ``udc_regs``            toggle: row 0 rebuilt while running, from release 1.3
-============================== ======================= ======================= =====================================================
+=============================== ======================= ======================= ==============================================================
+Signal                          From                    To                      Meaning
+=============================== ======================= ======================= ==============================================================
+``core_rst_n``                  ``udc_reset_sync``      core units              synchronized core reset, active low
+``cfg_*``                       ``udc_core_ctrl``       pixel path, engine      geometry, threshold, centre, phase, weight, held
+``core_init``                   ``udc_core_ctrl``       all core units          pulse: clear rows and lists, reset frame state
+``init_done``                   ``udc_corr_banks``      ``udc_core_ctrl``       pulse: the clear has finished
+``run``                         ``udc_core_ctrl``       ``udc_axis_in``         level: frames may be accepted
+``stop_req``                    ``udc_core_ctrl``       ``udc_axis_in``         level: accept no new frame
+``pixel_idle``                  pixel path              ``udc_core_ctrl``       level: no frame in progress and the last row drained
+``in_frame_start``              ``udc_pixel_path``      ``udc_correction``      pulse: a frame's first beat reached the detector stage
+``in_frame_end``                ``udc_pixel_path``      ``udc_correction``      pulse: the frame's last beat passed the detector stage
+``in_frame_abort``              ``udc_pixel_path``      ``udc_correction``      pulse: framing error, aligned to the detector stage
+``hl_wr_valid``, ``hl_record``  ``udc_detector``        ``udc_highlight_store`` one record a beat at most
+``corr_valid``, ``corr_sample`` ``udc_corr_banks``      ``udc_correct``         the sample for the next output beat, 60 bits
+``corr_take``                   ``udc_correct``         ``udc_corr_banks``      pulse: an output beat used the sample
+``tile_wr_*``                   ``udc_core_ctrl``       ``udc_shading``         request, lane, address, 60-bit word; ack pulse
+``kernel_wr_*``                 ``udc_core_ctrl``       ``udc_kernel_engine``   request, half, address, 240-bit word; ack pulse
+``unit_wake``                   ``udc_core_ctrl``       pixel path, correction  level: a start-up clear or a table request follows next cycle
+``stage_wake``                  ``udc_pixel_path``      ``udc_correction``      level: the pixel stages' clock is open next cycle
+``ev_frame_done``               ``udc_axis_out``        ``udc_core_ctrl``       pulse: last beat of an output frame transferred
+``ev_frame_error``              ``udc_axis_in``         ``udc_core_ctrl``       pulse: framing error
+``ev_hl_overflow``              ``udc_highlight_store`` ``udc_core_ctrl``       pulse: a highlight was dropped
+``hl_count``                    ``udc_highlight_store`` ``udc_core_ctrl``       length of the last closed list
+``hl_dropped``                  ``udc_highlight_store`` ``udc_core_ctrl``       drop count of the last closed list, from release 1.1
+``frame_running``               top level               ``udc_corr_banks``      level: ``run`` without ``stop_req``, from release 1.3
+``rebuild_toggle``              ``udc_corr_banks``      ``udc_regs``            toggle: row 0 rebuilt while running, from release 1.3
+``take_due``                    ``udc_pixel_path``      ``udc_correction``      level: a sample may be taken next cycle, from release 3.0
+``event_due``                   ``udc_pixel_path``      ``udc_correction``      level: a record or frame event may follow, from release 3.0
+=============================== ======================= ======================= ==============================================================
+
+On the two-lane derivative the correction side reads ``take_due`` and
+``event_due`` in place of ``stage_wake``.
 
 The correction banks count the samples taken to know which output row and
 frame is being used, since every output row takes exactly W/2 samples, so the
@@ -599,6 +604,13 @@ kernel table holds two taps. Kernel row u of quadrant q has the row index
 15, as in 1.3, now as four words each: word ``4 * i + k`` of macro h holds tap
 ``8h + 2k`` in bits 29:0 and tap ``8h + 2k + 1`` in bits 59:30, each with R in
 the low ten bits, then G, then B, and bits 63:60 are 0.
+
+=========== ======================== ===== ====================================== =================================
+Memory      Macro (w x h um)         Count Organisation                           Access
+=========== ======================== ===== ====================================== =================================
+Kernels     fakeram_256x64 (16.7x42) 2     taps 0 to 7 and 8 to 15, two taps a    one read a cycle while the engine
+                                           word, four words a half row            works, in bursts of four a macro
+=========== ======================== ===== ====================================== =================================
 
 Step c of a highlight (c = 0 to 7) gives tap 2c to lane 0 and tap 2c + 1 to
 lane 1. Steps 0 to 3 read the first macro and steps 4 to 7 the second, one
@@ -627,8 +639,10 @@ A commit stays one event. The write of tap 7 or 15 commits eight taps as four
 words of one macro. They are written in four consecutive cycles in which the
 engine does not read that macro, and a read of that macro waits while they
 are written. A highlight therefore reads a half row either wholly before or
-wholly after a commit. A commit waits at most one burst of the other macro and
-the fetches inside it. One written pulse follows the last word, and the write
+wholly after a commit. A commit starts with the other macro's next burst of
+reads, or at once when none is due, so its first word is written at most 11
+core cycles after the request reaches the engine (seven reads and the fetches
+among them) and its last word three cycles later. One written pulse follows the last word, and the write
 response and any rebuild of row 0 follow that pulse exactly as in 1.3, so the
 rebuild interrupt keeps its relation to the write response.
 
@@ -661,8 +675,35 @@ frames of 256 highlights run too, to check the stall and the correction
 against the model, and their throughput is a data-sheet figure.
 
 With fewer highlights the correction unit's full-load power falls by about
-7 mW, while half rate, which has no highlights, stays where it was. Half rate
-would then take about 55% of full load, so the pixel path must draw less on
-empty beats. Its stage clocks are opened per beat from the registered valid
-instead of being held open for eight cycles after the last cause, and its
-multipliers and line-memory interfaces stay still on empty beats.
+5 mW, while half rate, which has no highlights, stays where it was, so the
+gating of 1.x would give about 56% at half rate. Two changes take out the
+cost that half rate pays on its empty cycles.
+
+In the pixel path, each stage group's payload registers sit behind a gate of
+their own below the stage gate, opened by the registered valid of the stage
+before it, so that the stage clock's tree reaches the synthesis gates of an
+empty stage no more. Valids, sequencers, counters and the macro wrappers stay
+on the stage clock.
+
+On the correction side the store, the engine and the banks each get a level
+of their own in place of the shared ``unit_busy_q``, set a cycle ahead of the
+unit's work and dropped as soon as it has none:
+
+=============================== ================================================================
+Gate                            Opened by (registered a cycle ahead)
+=============================== ================================================================
+``u_correction.u_store_gate``   ``unit_wake``, the detector's last stage holding a beat
+                                (``event_due``), a record or a list abort arriving, the
+                                engine's record walk
+``u_correction.u_engine_gate``  ``unit_wake``, ``core_init``, a job waiting or starting, an
+                                abort, and the engine's own work in hand, kernel writes included
+``u_correction.u_banks_gate``   ``unit_wake``, ``core_init``, the banks' own work in hand and
+                                four cycles of pipeline after each operation, a word in the
+                                engine's buffer, a job's end, and the window stage's valid
+                                (``take_due``), with which every sample take comes
+=============================== ================================================================
+
+The banks' enable is the OR of its level and ``take_due``, a register of the
+pixel path, so it is still one gate from flops. At half rate the engine's
+clock then runs only for its short job a row, and the store's and the banks'
+for the beats and the fetches.
