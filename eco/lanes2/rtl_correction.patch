@@ -278,7 +278,7 @@ index 19f7135..4d9a807 100644
          .bank_valid       (bank_valid),
          .bank_sweep       (bank_sweep),
 diff --git a/rtl/udc_kernel_engine.sv b/rtl/udc_kernel_engine.sv
-index c252149..5000a79 100644
+index c252149..9b066c0 100644
 --- a/rtl/udc_kernel_engine.sv
 +++ b/rtl/udc_kernel_engine.sv
 @@ -1,13 +1,11 @@
@@ -830,27 +830,27 @@ index c252149..5000a79 100644
 +                  | (|bank_valid);
 +
 +    // Checks
-+    fetch_spaced: assert property (@(posedge clk) disable iff (!rst_n) fetch_now |=> !fetch_now)
++    fetch_spaced: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fetch_now |=> !fetch_now)
 +        else $error("kernel engine: fetches in two successive cycles");
 +
-+    buffer_bound: assert property (@(posedge clk) disable iff (!rst_n) buffer_count_q <= 2'd2)
++    buffer_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) buffer_count_q <= 2'd2)
 +        else $error("kernel engine: more than two words in the buffer");
 +
 +    // Four successive words a commit, one ack with the last
-+    commit_clash: assert property (@(posedge clk) disable iff (!rst_n) (macro_read_q & macro_write_q) == 2'b00)
++    commit_clash: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (macro_read_q & macro_write_q) == 2'b00)
 +        else $error("kernel engine: a kernel macro read in a cycle of its commit");
 +
-+    commit_words: assert property (@(posedge clk) disable iff (!rst_n)
++    commit_words: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
 +                                   (macro_write_q != 2'b00) & ~kernel_wr_ack |=> macro_write_q == $past(macro_write_q))
 +        else $error("kernel engine: a commit's words are not written in successive cycles");
 +
-+    commit_one_ack: assert property (@(posedge clk) disable iff (!rst_n)
++    commit_one_ack: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
 +                                     kernel_wr_ack |-> kernel_wr_req & (macro_write_q != 2'b00)
 +                                                       & ($past(macro_write_q, 3) == macro_write_q)
 +                                                       & ($past(macro_write_q, 4) == 2'b00))
 +        else $error("kernel engine: a commit acknowledged other than with its fourth word");
 +
-+    commit_ack_ends: assert property (@(posedge clk) disable iff (!rst_n)
++    commit_ack_ends: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
 +                                      kernel_wr_ack |=> ~kernel_wr_ack & (macro_write_q == 2'b00))
 +        else $error("kernel engine: a commit goes on after its ack");
  

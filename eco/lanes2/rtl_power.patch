@@ -109,7 +109,7 @@ index bbfc324..01a1954 100644
      assign fetch_now = now_q;
  
 diff --git a/rtl/udc_correction.sv b/rtl/udc_correction.sv
-index 4d9a807..1894317 100644
+index 4d9a807..f62bbcc 100644
 --- a/rtl/udc_correction.sv
 +++ b/rtl/udc_correction.sv
 @@ -1,6 +1,8 @@
@@ -296,23 +296,23 @@ index 4d9a807..1894317 100644
  
 +    // Checks
 +    // Every event, request and piece of work in hand meets an open clock
-+    store_open_check: assert property (@(posedge clk) disable iff (!rst_n)
++    store_open_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
 +                                       core_init | in_frame_start | in_frame_end | in_frame_abort | hl_wr_valid
 +                                       | list_read_request |-> store_open_q)
 +        else $error("correction: the highlight store's clock is stopped in a cycle with work for it");
 +
-+    engine_open_check: assert property (@(posedge clk) disable iff (!rst_n)
++    engine_open_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
 +                                        core_init | job_start | job_abort | engine_active |-> engine_open_q)
 +        else $error("correction: the kernel engine's clock is stopped in a cycle with work for it");
 +
-+    banks_open_check: assert property (@(posedge clk) disable iff (!rst_n)
++    banks_open_check: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
 +                                       core_init | corr_take | job_done | abort_event
 +                                       | (kernel_wr_ack & rebuild_armed) | banks_active |-> banks_enable)
 +        else $error("correction: the banks' clock is stopped in a cycle with work for them");
 +
  endmodule
 diff --git a/rtl/udc_kernel_engine.sv b/rtl/udc_kernel_engine.sv
-index 5000a79..69db446 100644
+index 9b066c0..82db33e 100644
 --- a/rtl/udc_kernel_engine.sv
 +++ b/rtl/udc_kernel_engine.sv
 @@ -38,6 +38,8 @@ module udc_kernel_engine #(
@@ -339,14 +339,14 @@ index 5000a79..69db446 100644
 +    assign list_due = walk_q;
  
      // Checks
--    fetch_spaced: assert property (@(posedge clk) disable iff (!rst_n) fetch_now |=> !fetch_now)
+-    fetch_spaced: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fetch_now |=> !fetch_now)
 +    // Taken only while work is in hand, which keeps the clock for the next
 +    // cycle. The clock may stop right after a fetch and open again on a
 +    // later one.
-+    fetch_spaced: assert property (@(posedge clk) disable iff (!rst_n) fetch_now & active |=> !fetch_now)
++    fetch_spaced: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fetch_now & active |=> !fetch_now)
          else $error("kernel engine: fetches in two successive cycles");
  
-     buffer_bound: assert property (@(posedge clk) disable iff (!rst_n) buffer_count_q <= 2'd2)
+     buffer_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) buffer_count_q <= 2'd2)
 diff --git a/rtl/udc_pixel_path.sv b/rtl/udc_pixel_path.sv
 index 6bc8367..6fe58ec 100644
 --- a/rtl/udc_pixel_path.sv
