@@ -47,11 +47,14 @@ include eco/grade1500_layout.mk
 include eco/lanes2.mk
 include eco/lanes2_layout.mk
 include tests/grade/grade.mk
+include tests/outline/outline.mk
 include tests/bench_cases/cases.mk
 include tests/bench_cases/rebuild.mk
+include tests/bench_cases/lanes2.mk
 include tools/eqcheck_eco2.mk
 include tools/eqcheck_eco3.mk
 include tools/eqcheck_grade1500.mk
+include tools/eqcheck_lanes2.mk
 
 # Placed layout checks, on the DEF that the placement report writes
 PLACED_DEF ?= build/flow/results/asap7/$(TOP)/base/3_place.def
@@ -284,3 +287,35 @@ grade1500-route:
 
 grade1500-cts:
 	$(MAKE) cts ROUTE_FROM_PLACE=0 $(GRADE1500_FLOW)
+
+# Release 3.0: the two-lane derivative's whole sign-off and the project's own
+# checks on its layout
+LANES2_OWN := LAYOUT_STAGE=final LAYOUT_RESULTS=$(LANES2_FINAL) POWER_DIR=build/lanes2/power
+LANES2_RECORDS := RECORDS_RESULTS=$(LANES2_FINAL) RECORDS_DIR=build/lanes2/records
+
+.PHONY: signoff-2lane signoff-2lane-ci
+
+signoff-2lane: 2lane lanes2-image
+	status=0; \
+	signoff run signoff/$(TOP)_2lane.toml --out build/signoff/2lane || status=1; \
+	$(MAKE) lanes2-power || status=1; \
+	$(MAKE) scan-sim scan-enable $(LANES2_OWN) SCAN_REPORT=build/lanes2/layout/reports/asap7/dibber_udc/base/scan_chains.txt \
+	    SCAN_DIR=build/lanes2/dft/scan || status=1; \
+	$(MAKE) metrics $(LANES2_OWN) METRICS_DIR=build/lanes2/metrics || status=1; \
+	$(MAKE) fourstate FOURSTATE_SRC=build/lanes2/src FOURSTATE_DIR=build/lanes2/fourstate || status=1; \
+	$(MAKE) reset-fanout RESET_NETLISTS="$(LANES2_FINAL)/6_final.v build/lanes2/synth/$(TOP).v" \
+	    RESET_DESIGN=build/lanes2/src/design.json RESET_DIR=build/lanes2/dft/resets || status=1; \
+	$(MAKE) spare-distance spare-distance-bad SPARE_DEF=$(LANES2_FINAL)/6_final.def SPARE_DIR=build/lanes2/spares \
+	    || status=1; \
+	$(MAKE) revision-trace REVISION_NETLIST=$(LANES2_FINAL)/6_final.v REVISION_EXPECT=0 REVISION_GRADE=2 \
+	    REVISION_DIR=build/lanes2/revision || status=1; \
+	$(MAKE) start-util start-util-bad || status=1; \
+	$(MAKE) lanes2-bench lanes2-cases lanes2-cases-mutants || status=1; \
+	$(MAKE) eqcheck-lanes2 || status=1; \
+	$(MAKE) paths $(LANES2_RECORDS) PATHS_OUT=runs/paths_2lane.rst PATHS_DESIGN=$(TOP)_2lane || status=1; \
+	$(MAKE) density-image $(LANES2_RECORDS) DENSITY_OUT=runs/layout_density_2lane.png || status=1; \
+	exit $$status
+
+# The derivative's bench and design checks alone, for CI
+signoff-2lane-ci: lanes2-copy
+	signoff run signoff/$(TOP)_2lane.toml --only design,bench --out build/signoff/2lane-ci

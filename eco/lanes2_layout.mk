@@ -105,3 +105,10 @@ lanes2-image: $(LANES2_RESULTS)/6_final.def
 	QT_QPA_PLATFORM=offscreen FLOW_LEFS='$(FLOW_LEFS)' FLOW_DEF=$< FLOW_IMAGE=$(abspath runs/layout_2lane.png) \
 		FLOW_IMAGE_WIRES=1 FLOW_IMAGE_WIDTH=800 \
 		$(OPENROAD) -exit -no_splash flow/layout_image.tcl > $(FLOW_ROOT)/$(LANES2_STAGE_WORK)/logs/asap7/dibber_udc/base/6_image.log 2>&1
+
+# The three power runs on the derivative's final layout, with its extracted
+# parasitics
+.PHONY: lanes2-power
+
+lanes2-power:
+	$(MAKE) power LAYOUT_STAGE=final LAYOUT_RESULTS=$(LANES2_FINAL) POWER_DIR=build/lanes2/power $(LANES2_POWER)
