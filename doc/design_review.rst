@@ -13,7 +13,9 @@ before its layout was made. Rows 32 to 36 are the findings on the plan of the
 1.5 GHz grade (release 2.0), and rows 37 to 41 the cases that its new
 pipeline stages raise, both written before the grade's layout work. Row 42
 is the finding of the 1.3 review on the bench's timing of the row rebuild
-interrupt.
+interrupt. Rows 43 to 47 are the findings on the plan of the two-lane
+derivative (release 3.0), and rows 48 to 52 the cases that its kernel buffer
+and four-word commits raise.
 
 The fix column gives the rule as the Dibber-UDC design plan, the Dibber-UDC
 interface and Dibber-UDC floorplan now state it, and says so where they do not
@@ -639,6 +641,119 @@ only in part, the cell says so.
        a cycle late and on a toggle flipped a cycle late. R2 of a list abort
        is still found from ``irq``.
 
+   * - 43
+     - A bank fetch is announced, as in 1.3, only in a cycle without a kernel
+       read. With a read every cycle at two lanes, pausing the reads before
+       each fetch costs two cycles a fetch: 128 fetches leave 768 engine
+       cycles a row, 92 highlights, and at 108 the input stalls 128 cycles a
+       row (1,778 px per 1,000 cycles against 1,990).
+     - Serious
+     - A buffer of two kernel words between the macros and the lanes, reads
+       running ahead into it, and every fetch going out directly, so a fetch
+       costs the engine exactly one cycle (Dibber-UDC design plan, Two-lane
+       derivative, Fetches).
+     - ``+test=fullload`` (108 highlights a frame with ``s_axis_tready``
+       never low, 2,000 px per 1,000 cycles, and 256 highlights against the
+       model) and ``+test=fetchphase`` (a fetch in each of a highlight's
+       eight steps and between highlights), both failing on a fetch that
+       costs two cycles (``tests/faults/lanes2_fetch_two_cycles.patch``).
+   * - 44
+     - KERNEL_LANES 2 with REVISION 0 and GRADE 0 reads 0x5544_C002, which
+       the interface maps to release 1.0, so a 1.3 driver never reads the
+       drop count or enables the rebuild bit, and the derivative's first
+       metal revision would read as 1.1.
+     - Serious
+     - GRADE reads 2 on the derivative's line (0x5544_C202) from tie cells
+       of its own, and the interface lists the features of each GRADE and
+       REVISION pair (Dibber-UDC interface, Registers).
+     - The bench's ID checks on the derivative's copy (``+test=registers``
+       and the others that read ID), and ``make revision-trace`` with
+       ``REVISION_GRADE=2``, which traces GRADE as well and fails on the
+       1.5 GHz grade, whose GRADE is a constant
+       (``make revision-trace-grade-bad``).
+   * - 45
+     - Scaled by sample updates, full load falls to about 37.9 mW and half
+       rate stays near 21.0 mW, about 55% against 50%, and the tree above the
+       gates and the gates cannot give the 2.1 mW needed.
+     - Serious
+     - Measured first: the three power runs with the table by unit at the
+       first placement and clock tree, then per-stage gates in the pixel
+       path and correction gates opened by each unit's own work (Dibber-UDC
+       design plan, Two-lane derivative, Workload and power).
+     - ``make lanes2-power`` on the layout and the run record Two-lane
+       derivative, first layout. Not met: half rate is 50.9% of full load
+       on the routed layout, listed in ``signoff/pending``.
+   * - 46
+     - A commit of eight taps becomes four words of a single-port macro that
+       the engine reads half the time. A rebuild raised at the first word
+       breaks the rebuild interrupt's relation to the write response, and a
+       core reset between the words leaves half a row torn with no stated
+       outcome.
+     - Serious
+     - A commit stays one event: four words in consecutive cycles in which
+       the engine does not read that macro, one written pulse and one
+       response after the last, and the interface states what a core reset
+       in a commit leaves (Dibber-UDC interface, Two-lane derivative).
+     - ``+test=rebuildphase`` (a late commit in every engine step, R2 at the
+       rise of the commit's BVALID), failing on the rebuild raised at the
+       first word (``tests/faults/lanes2_rebuild_first_word.patch``), and
+       ``+test=commitreset`` (a core reset in each cycle of a commit, then
+       frames against the model, the half row read back as the interface
+       states).
+   * - 47
+     - The interface gives software "up to about 600 cycles" of input hold
+       for a row 0 rebuild. At two lanes it is 960 cycles at 108 highlights
+       and 2,144 at 256.
+     - Moderate
+     - The bound is 64 + N x ceil(16/L) + 32 cycles, in the specification,
+       the interface and the integration notes.
+     - ``+test=rebuildhold`` (a late kernel write at 108 and 256 highlights,
+       the measured hold against the bound), failing on a row swept twice
+       (``tests/faults/lanes2_row_sweep_twice.patch``).
+   * - 48
+     - ``m_axis_tready`` falls for one cycle or for many while kernel words
+       wait in the new buffer or a commit is half written, and a word or a
+       product is lost or repeated when the engine holds.
+     - Moderate
+     - The buffer and the commit move on the engine's own advance and the
+       banks' fetch, not on the output's ready, which reaches them only as
+       a stall of the pixel path and so of the fetches.
+     - ``+test=backpressure`` on the derivative's copy (random ready and
+       long stalls), against the model.
+   * - 49
+     - A frame's first or last beat meets a buffer that still holds words of
+       the previous row, or a commit that straddles the end of a frame.
+     - Moderate
+     - A job's flush empties the buffer, a commit survives any flush, and
+       rows keep their 1.3 start and end rules.
+     - ``+test=workload`` and ``+test=fullload`` (back-to-back frames) and
+       ``+test=framing`` on the derivative's copy.
+   * - 50
+     - A core reset arrives while words sit in the buffer or a commit is
+       between its words.
+     - Moderate
+     - The buffer's count and the commit's state take the core's reset, and
+       the words written before it stay (Dibber-UDC interface, Two-lane
+       derivative).
+     - ``+test=resets`` and ``+test=commitreset`` on the derivative's copy.
+   * - 51
+     - Scan shift with ``scan_en`` high writes a kernel macro or disturbs the
+       buffer, or a chain breaks at a cell that the new logic brings.
+     - Moderate
+     - The macro wrappers hold chip and write enables off under ``scan_en``
+       as in 1.x, and the derivative's layout bars the clock inverters that
+       repair had taken for data on its chains (Dibber-UDC floorplan,
+       Two-lane derivative).
+     - ``make scan-sim`` through all 16 chains of the derivative's layout.
+   * - 52
+     - A kernel load between frames lands while the last row's commits or
+       reads are still in the buffer, so the next frame's row 0 mixes old and
+       new taps.
+     - Moderate
+     - A highlight reads a half row wholly before or wholly after a commit,
+       and a commit after row 0 was begun rebuilds it, as in 1.3.
+     - ``+test=tables``, ``+test=rebuild`` and ``+test=rebuildphase`` on the
+       derivative's copy.
 
 Release 1.2 risks
 -----------------

@@ -550,6 +550,67 @@ core's mean arrival, from which the port budgets count, at SS and about
 40 ps after it at FF, so hold repair pads their paths, and it padded them for
 a tree that the spares' taps then moved (run record 1.5 GHz grade).
 
+Two-lane derivative (release 3.0)
+---------------------------------
+
+The derivative has an outline of its own, fixed at its RTL freeze in the same
+way as 1.0's, with the pin order, edges and layers of 1.x. Its settings are
+``flow/lanes2/config.mk``, which reads the block's own and changes what
+follows.
+
+Outline. The frozen netlist has 34,380 cells (5,679.7 um2), and the 18
+macros take 10,674.0 um2, so 62% of their sum is 26,377 um2. The width is
+the square root of 1.6 times that, 205.43 um, which rounds to 476 steps of
+0.432 um, 205.632 um, and the height is 476 rows, 128.520 um. The core holds
+26,428 um2 (61.9% used at the start) and the die, with the 1.08 um margin,
+is 207.792 x 130.680 um, 27,154 um2, against the limit of 28,550 um2
+(``make start-util`` measures the three figures on the routed layout, and
+fails on the 1.x outline).
+
+Macros. The data flow is that of 1.x: the pixel band along the south edge
+feeds the luma lines, the delay columns and the banks above it, the engine
+reads the kernels and the highlight lists and writes the banks, and the
+detector fills the lists. The kernels are now 256x64 macros, 16.7 um wide
+instead of 33 um, and the engine has two lanes instead of eight. So the
+plan's tiers stand, and ``flow/macros.tcl`` places them from the
+derivative's own netlist:
+
+============================ ============================ =================================
+Tier                         Height (um)                  Contents
+============================ ============================ =================================
+South band                   30.0                         pixel datapath, output stage fence
+Lower tier                   42.0 (banks 33.6)            luma lines, eight banks in pairs
+Engine band                  22.9 above the banks         kernel engine, bank pipelines
+North row                    42.0                         tiles, lists, kernels
+============================ ============================ =================================
+
+The delay columns stand against the west and east edges from the band to
+115.1 um. Between their channels the lower tier has 164.4 um, of which the
+luma macros and their channels take 41.6 um and the eight banks 66.9 um,
+which leaves four bank channels of 11.45 um. A channel's pins and hold
+buffers need 4.3 um, so 11% of the pipelines' logic fits beside the banks
+and the rest goes into the band above them, which is 22.9 um high because
+the banks are 8.4 um shorter than the luma macros. The band holds both,
+and it is the densest part of the core in the density picture
+(``runs/layout_density_2lane.png``).
+The north row needs 6 x 16.7 um of macros and 28.6 um of channels, 128.8 um
+of the 164.4 um between the columns, with the kernel pair's channel of
+8.0 um in the centre over the engine.
+
+Output stage, scan and ties. The output stage is fenced beside the
+``m_axis_tready`` pin as in the 1.5 GHz grade, the chains begin and end at
+the flops nearest their ports, and the four REVISION and four GRADE ties are
+held before the floorplan's tie repair (``flow/lanes2/pins.tcl``).
+
+Cells. Repair took clock inverters (``CKINVDCx16`` and ``CKINVDCx20``) for
+data paths on the first run, three of them on scan chains, where the spare
+stage's walk of the chains stops. The derivative's layout bars them.
+
+Spares. The spare plan of 1.2 on the derivative's routed layout gives 43
+clusters, 36 on ``clk_core`` and 7 on ``clk_reg``, with 171 flops and 996
+cells in all, and every ID tie, REVISION and GRADE, gets a tie of the other
+value beside it on a net of its own, as in the grade.
+
 Checking the floorplan
 ----------------------
 
