@@ -66,14 +66,14 @@
       "+test=idle",
       "+test=halfrate",
       "+test=backpressure",
-      "+test=narrow",
-      "+test=framing",
-      "+test=registers",
-      "+test=tables",
+      "+test=narrow,framing",
+      "+test=registers,tables",
       "+test=highlights",
-      "+test=resets",
+      "+test=resets,commitreset",
       "+test=rebuild,rebuildtime",
-      "+test=sameword,rowready"
+      "+test=sameword,rowready",
+      "+test=fullload,fetchphase",
+      "+test=rebuildphase,rebuildhold"
     ]
   },
   "spec": "doc/plan.rst",

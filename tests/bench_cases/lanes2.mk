@@ -22,9 +22,12 @@ LANES2_EIGHT_SUMS    := $(LANES2_EIGHT_SRC)/sources.sha256
 
 .PHONY: lanes2-cases lanes2-cases-eight lanes2-cases-mutants lanes2-eight-copy
 
+# The phase runs' own build adds the probes of the bank read ports
+LANES2_PROBE := tb/bank_probe.sv
+
 lanes2-cases: lanes2-copy
-	$(MAKE) --no-print-directory -C $(LANES2_SRC) -f tb/bench.mk bench BENCH_DIR=$(abspath $(LANES2_DIR))/tb \
-	    BENCH_RUNS="$(LANES2_RUNS)"
+	$(MAKE) --no-print-directory -C $(LANES2_SRC) -f tb/bench.mk bench BENCH_DIR=$(abspath $(LANES2_DIR))/tb_probe \
+	    BENCH_RUNS="$(LANES2_RUNS)" BENCH_FILES="$$(tr '\n' ' ' < $(LANES2_SRC)/tb/files.f) $(LANES2_PROBE)"
 
 lanes2-eight-copy: $(LANES2_EIGHT_SRC)/patched.stamp
 
@@ -38,14 +41,15 @@ $(LANES2_EIGHT_SRC)/patched.stamp: $(LANES2_EIGHT_SUMS)
 
 lanes2-cases-eight: lanes2-eight-copy
 	$(MAKE) --no-print-directory -C $(LANES2_EIGHT_SRC) -f tb/bench.mk bench \
-	    BENCH_DIR=$(abspath $(LANES2_EIGHT_DIR))/bench BENCH_RUNS="$(LANES2_EIGHT_RUNS)"
+	    BENCH_DIR=$(abspath $(LANES2_EIGHT_DIR))/bench BENCH_RUNS="$(LANES2_EIGHT_RUNS)" \
+	    BENCH_FILES="$$(tr '\n' ' ' < $(LANES2_EIGHT_SRC)/tb/files.f) $(LANES2_PROBE)"
 
 # Each bug is planted in a copy of its own, built and run on every run above
 lanes2-cases-mutants: lanes2-copy
 	@[ -n "$(LANES2_MUTANTS)" ] || { echo "no lanes2 bug patches found"; exit 1; }
 	@missed=0; \
 	for bug in $(LANES2_MUTANTS); do \
-	    BENCH_JOBS=$(BENCH_JOBS) tests/bench_cases/mutant.sh $(LANES2_SRC) $$bug \
+	    BENCH_JOBS=$(BENCH_JOBS) BENCH_EXTRA=$(LANES2_PROBE) tests/bench_cases/mutant.sh $(LANES2_SRC) $$bug \
 	        $(LANES2_DIR)/tb_mutants/$$(basename $$bug .patch) $(LANES2_RUNS) || missed=$$((missed + 1)); \
 	done; \
 	echo "$$missed of $(words $(LANES2_MUTANTS)) bugs missed or broken"; \

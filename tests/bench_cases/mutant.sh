@@ -35,8 +35,13 @@ if ! patch -d "$folder/src" -p1 --forward --no-backup-if-mismatch < "$patch_file
 fi
 
 # A bench that does not build is a break, not a catch
+# BENCH_EXTRA names bench files beyond tb/files.f, such as the bank probes
+extra=()
+if [ -n "${BENCH_EXTRA:-}" ]; then
+    extra=(BENCH_FILES="$(tr '\n' ' ' < "$folder/src/tb/files.f") $BENCH_EXTRA")
+fi
 if ! make --no-print-directory -C "$folder/src" -f tb/bench.mk bench-build BENCH_DIR="$folder/tb" \
-        BENCH_JOBS="${BENCH_JOBS:-2}" > "$folder/build.log" 2>&1; then
+        BENCH_JOBS="${BENCH_JOBS:-2}" "${extra[@]}" > "$folder/build.log" 2>&1; then
     echo "$name: the bench does not build"
     tail -20 "$folder/build.log"
     exit 2
