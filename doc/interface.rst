@@ -338,16 +338,19 @@ rest old, and the committing write answers SLVERR. The staging registers keep
 their taps, so writing the committing tap (7 or 15) again once the core is out
 of reset writes the whole half row.
 
-The figures below are those of the bench's runs on the derivative's copy at
-W = 1,024.
+The figures below are those of the specification and of the bench's runs on
+the derivative's copy at W = 1,024. The bench measures 927 and 2,110 cycles
+of input hold for a late kernel write at 108 and 256 highlights, within the
+bounds (``+test=rebuildhold``), and the frames of 256 highlights run at
+1,106 pixels per 1,000 cycles, a data-sheet figure.
 
 ========================================== ================== ==================
 Figure                                     Release 1.3        Derivative
 ========================================== ================== ==================
 Output after input, nothing stalling       W/2 + 15 cycles    W/2 + 15 cycles
 Highlights a row with no input stall       432                108
-Row 0 rebuild hold, 108 highlights         312 cycles         960 cycles
-Row 0 rebuild hold, 256 highlights         608 cycles         2,144 cycles
+Row 0 rebuild hold bound, 108 highlights   312 cycles         960 cycles
+Row 0 rebuild hold bound, 256 highlights   608 cycles         2,144 cycles
 R2 after the commit's write response       at the rise of     the same
                                            ``s_axil_bvalid``
 Throughput, 108 highlights a frame         2,000 px per       at least 1,990 px

@@ -55,3 +55,45 @@ reason = "raw resets from outside, each taken through a two-stage synchronizer o
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
 reason = "registers are word-aligned, so address bits 1:0 are ignored, and no register or table entry has bits 31:30"
+
+# Faults
+# Deliberate bugs planted in the derivative's patched copy by make
+# lanes2-plant: a bank fetch that holds the engine two cycles, the bank
+# path's forwarding with one compare dropped, the rebuild raised at the first
+# word of a commit instead of after the last, a commit cut short by a core
+# reset answered OKAY, and row 0 swept twice on a rebuild
+
+[[fault]]
+name = "fetch_two_cycles"
+build = "make lanes2-plant MUTANT=tests/faults/lanes2_fetch_two_cycles.patch"
+fails = "bench:run/test=fullload,fetchphase"
+
+[[fault]]
+name = "compare_dropped_oldest"
+build = "make lanes2-plant MUTANT=tests/faults/lanes2_compare_dropped_oldest.patch"
+fails = "bench:run/test=sameword,rowready"
+
+[[fault]]
+name = "compare_dropped_middle"
+build = "make lanes2-plant MUTANT=tests/faults/lanes2_compare_dropped_middle.patch"
+fails = "bench:run/test=sameword,rowready"
+
+[[fault]]
+name = "compare_dropped_youngest"
+build = "make lanes2-plant MUTANT=tests/faults/lanes2_compare_dropped_youngest.patch"
+fails = "bench:run/test=sameword,rowready"
+
+[[fault]]
+name = "rebuild_first_word"
+build = "make lanes2-plant MUTANT=tests/faults/lanes2_rebuild_first_word.patch"
+fails = "bench:run/test=rebuildphase,rebuildhold"
+
+[[fault]]
+name = "commit_cut_okay"
+build = "make lanes2-plant MUTANT=tests/faults/lanes2_commit_cut_okay.patch"
+fails = "bench:run/test=resets,commitreset"
+
+[[fault]]
+name = "row_sweep_twice"
+build = "make lanes2-plant MUTANT=tests/faults/lanes2_row_sweep_twice.patch"
+fails = "bench:run/test=rebuildphase,rebuildhold"
