@@ -45,6 +45,8 @@ Run                          Stage      Cells  WNS (ps)   TNS (ps) Hold   Overfl
                              666 ps            (s/o)                                       standard cells)
 `release_2_0`_ (daf9312)     final,     60,493 +14.8      0        +6.5   0         0      22,074 (9,692 in
                              666 ps            (s/o)                                       standard cells)
+`lanes2_first`_ (5eaa178)    final, two 49,995 +18.5      0        +9.9   0         0      18,455 (7,781 in
+                             lanes             (s/o)                                       standard cells)
 ============================ ========== ====== ========== ======== ====== ========= ====== =================
 
 .. _synth_full_rtl: synth_full_rtl.rst
@@ -65,3 +67,4 @@ Run                          Stage      Cells  WNS (ps)   TNS (ps) Hold   Overfl
 .. _release_1_3: release_1_3.rst
 .. _grade_1500: grade_1500.rst
 .. _release_2_0: release_2_0.rst
+.. _lanes2_first: lanes2_first.rst

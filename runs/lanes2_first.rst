@@ -150,3 +150,12 @@ scan-enable``, ``make fourstate`` (after the engine's checks were made to
 wait for a known reset), ``make reset-fanout``, ``make spare-distance``,
 ``make revision-trace REVISION_GRADE=2`` and ``make start-util`` pass, and
 each of their bad inputs fails as it must.
+
+After the probes moved to a file of their own that only ``make
+lanes2-cases`` compiles (``eco/lanes2/cases_probe.patch``) and seven of the
+eight deliberate bugs were listed as faults, ``signoff run
+signoff/dibber_udc_2lane.toml --record`` on the same layout (6_final.def
+sha256 93ddcbc2...) gave SIGNOFF PASS with 29 checks, faults 7 of 7 (figures
+in ``runs/signoff.csv``, worst paths in ``runs/paths_2lane.rst``). The eighth
+bug, a row marked ready a cycle early, passes every run of the derivative's
+bench and is listed in the README as open.
