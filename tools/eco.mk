@@ -71,15 +71,7 @@ ECO1_EQCHECK_DIR := $(EQCHECK_DIR)/eco1
 .PHONY: eqcheck-eco1
 
 eqcheck-eco1: $(ECO1_SYNTH_NETLIST)
-	test -n "$(FLOW_HOME)"
-	rm -rf $(ECO1_EQCHECK_DIR)
-	mkdir -p $(ECO1_EQCHECK_DIR)/in
-	gatesyn ref --top dibber_udc $(addprefix --lib ,$(EQCHECK_LIBS)) \
-	    --findings $(ECO1_EQCHECK_DIR)/in/ref.findings -o $(ECO1_EQCHECK_DIR)/in/ref.v $$(ls $(ECO1_SRC)/rtl/*.sv | sort) \
-	    > $(ECO1_EQCHECK_DIR)/ref.log 2>&1 || { tail -n 20 $(ECO1_EQCHECK_DIR)/ref.log; exit 1; }
-	cp -r $(ECO1_SYNTH_DIR)/hints $(ECO1_EQCHECK_DIR)/in/hints
-	cp $(ECO1_SYNTH_NETLIST) $(ECO1_EQCHECK_DIR)/in/dibber_udc.v
-	$(call eqcheck_run,$(ECO1_EQCHECK_DIR),tools/eqcheck/synth.yaml)
+	$(call eqcheck_patched,$(ECO1_EQCHECK_DIR),$(ECO1_SRC),$(ECO1_SYNTH_DIR))
 
 # The removed start cells into the sign-off configuration's frozen table
 .PHONY: eco1-except

@@ -39,6 +39,20 @@ define eqcheck_run
 	    if [ $$status -ne 0 ]; then echo "eqcheck exit $$status: not proved"; exit 1; fi
 endef
 
+# A patched copy's synthesis against that copy's RTL, with the synthesis
+# hints: $(1) job folder, $(2) the copy, $(3) its synthesis folder
+define eqcheck_patched
+	test -n "$(FLOW_HOME)"
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	gatesyn ref --top dibber_udc $(addprefix --lib ,$(EQCHECK_LIBS)) \
+	    --findings $(1)/in/ref.findings -o $(1)/in/ref.v $$(ls $(2)/rtl/*.sv | sort) \
+	    > $(1)/ref.log 2>&1 || { tail -n 20 $(1)/ref.log; exit 1; }
+	cp -r $(3)/hints $(1)/in/hints
+	cp $(3)/dibber_udc.v $(1)/in/dibber_udc.v
+	$(call eqcheck_run,$(1),tools/eqcheck/synth.yaml)
+endef
+
 # Synthesized netlist
 eqcheck-synth: $(SYNTH_NETLIST)
 	test -n "$(FLOW_HOME)"
