@@ -100,10 +100,26 @@ Offset Name          Access Reset        Fields
                                          list, saturating at 0xFFFF (from release 1.1)
 ====== ============= ====== ============ ======================================================
 
-``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. FRAME_DONE is
-set when the last beat of an output frame transfers, FRAME_ERROR on a framing
-error and HL_OVERFLOW when a highlight is dropped because its list is full.
-An event and a write of 1 to the same bit in the same cycle leave the bit set.
+``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. FRAME_DONE
+reports that the last beat of an output frame transferred, FRAME_ERROR a
+framing error and HL_OVERFLOW a highlight dropped because its list is full.
+Each of these events crosses from the core to the register slave as
+ROW_REBUILD does, with the edges E0, R1 and R2 named in Row rebuild interrupt.
+Here E0 is the ``clk_core`` edge that ends the cycle after the event, which
+for FRAME_DONE is the edge after the one at which the frame's last output
+beat transfers. The bit is set at R2, and a core or register reset around the
+event keeps or loses it as the table in that section gives. An event and a
+write of 1 to the same bit in the same cycle leave the bit set.
+
+FRAME_COUNT counts each FRAME_DONE event at its R2, so a frame is counted
+exactly when its FRAME_DONE event survives a core reset by that table.
+``rst_reg_n`` clears FRAME_COUNT, and ``rst_core_n`` leaves it as it was.
+
+FRAME_ERROR is set before the output stream reaches the faulty beat's place
+in the frame, and its latency is free within that bound. The design sets it
+6 or 7 ``clk_core`` cycles after the faulty beat transfers when nothing
+stalls, and later while the pipeline is stalled, at two lanes up to about
+500 cycles when the engine holds the pixel path.
 
 The geometry is in range when WIDTH is 32 to 1,024 and HEIGHT is 32 to 4,094.
 While ENABLE is 1 with a geometry out of range the core stays stopped and
@@ -190,13 +206,12 @@ whether it falls on a ``clk_reg`` edge or between two. A rebuild after a list
 abort has no such edge, because the abort reaches the banks through the pixel
 path's stages, which move with the output stream.
 
-Read data is registered, so a read's data is taken at the edge at which
-``s_axil_rvalid`` rises. A read whose data is taken at R2 still returns the
-bit as 0, and any later read returns 1 until it is cleared. Each reset passes
-a two-stage synchronizer: the domain's registers take their reset values from
-the third rising edge of their clock at which the reset input is low (EC for
-the core, ER for the register slave) up to the second edge at which it is high
-again.
+Register reads and writes meet these edges as Responses gives. A read whose
+data is taken at R2 still returns the bit as 0, and any later read returns 1
+until it is cleared. Each reset passes a two-stage synchronizer: the domain's
+registers take their reset values from the third rising edge of their clock
+at which the reset input is low (EC for the core, ER for the register slave)
+up to the second edge at which it is high again.
 
 ================================================ ======================================
 Around a rebuild                                 IRQ_STATUS bit 3 afterwards
@@ -256,12 +271,14 @@ Offset Name          Layout
 0x2000 KERNEL        tap (q, u, t) at ``0x2000 + 4 * (q * 256 + u * 16 + t)``; bits 9:0 R, 19:10 G, 29:20 B
 ====== ============= ==================================================================================
 
-A tile entry with bit 1 of tx clear is held in a staging register of its lane
-and written to the macro together with entry tx + 2, whose write commits the
-word. A kernel tap with t mod 8 below 7 is held in a staging register for its
-position, and the write of tap 7 or 15 commits the eight taps of that half
-row. Writing every table in ascending address order therefore writes every
-word completely.
+A tile entry with bit 1 of tx clear is held in the staging register of its
+lane and written to the macro together with entry tx + 2, whose write commits
+the word. A kernel tap with t mod 8 below 7 is held in the staging register
+of its position t mod 8, and the write of tap 7 or 15 commits the eight taps
+of that half row. The two lanes' and the seven positions' staging registers
+are each shared by every word, so a commit writes whatever its staging
+registers last took, whichever words those writes addressed. Writing every
+table in ascending address order therefore writes every word completely.
 
 Responses
 ---------
@@ -273,6 +290,9 @@ Read or write of a register                               OKAY    as the table a
 Write to a read-only register                             OKAY    ignored
 Table write that only stages                              OKAY    the staging register takes the value
 Table write that commits                                  OKAY    response once the word is in the macro
+Table write that commits, core reset while it waits       SLVERR  the word may or may not be in the macro,
+                                                                  staging unchanged, so the same write
+                                                                  after the reset writes the word
 Table write with WSTRB other than 0xF                     SLVERR  nothing written
 Table write while the core domain is in reset             SLVERR  nothing written, staging unchanged
 Read of a table window                                    SLVERR  data 0
@@ -282,11 +302,14 @@ Access to any other address                               SLVERR  read data 0, w
 From release 1.1, 0x030 is a read-only register, so a read of it answers OKAY
 and a write answers OKAY and is ignored.
 
-The slave handles one write and one read at a time. AW and W may arrive in
-either order, and the write is performed when both have. A read and a write
-of the same register performed in the same cycle give the read the value
-from before the write. A committing table write waits at most a few core
-cycles for a free cycle of its macro, and never stalls the pixel path.
+A register write takes effect at the ``clk_reg`` edge at which
+``s_axil_bvalid`` rises to answer it. Read data is registered, so a read's
+data is taken at the edge at which ``s_axil_rvalid`` rises. The slave handles
+one write and one read at a time. AW and W may arrive in either order, and
+the write is performed when both have. A read and a write of the same
+register performed in the same cycle give the read the value from before the
+write. A committing table write waits at most a few core cycles for a free
+cycle of its macro, and never stalls the pixel path.
 
 1.5 GHz grade
 -------------
