@@ -499,9 +499,11 @@ The register map is in the Dibber-UDC interface. To start the block:
 #. Set CTRL.ENABLE. STATUS.ACTIVE reads 1 once the core has started, and
    STATUS.CONFIG_ERROR reads 1 if the geometry is out of range.
 
-The core then clears its correction rows and highlight lists for 128 cycles
-with the input held. Each frame is corrected with the highlights found in the
-frame before it, so the first frame after every start gets no correction.
+The core then clears its correction rows and highlight lists with the input
+held, and ``s_axis_tready`` rises a fixed number of cycles after the response
+to the write of ENABLE (Dibber-UDC interface, Pixel streams). Each frame is
+corrected with the highlights found in the frame before it, so the first
+frame after every start gets no correction.
 
 Tables are rewritten after the frame-done interrupt. A frame that is already
 streaming while they are written uses a mix of old and new words. For a
@@ -511,7 +513,9 @@ row 0 of the next frame, and before that frame's first output beat takes its
 correction sample, makes the engine rebuild the row, which can hold the frame
 for up to ``64 + N * ceil(16/L) + 32`` cycles for a row 0 covered by N
 highlights: 608 cycles at eight lanes and 256 highlights, and on the two-lane
-derivative 960 at 108 highlights and 2,144 at 256.
+derivative 960 at 108 highlights and 2,144 at 256. Each late commit starts
+the rebuild again, so a reload of many half rows holds the frame until up to
+one such bound after its last late commit.
 
 From release 1.3 such a rebuild sets ROW_REBUILD (IRQ_STATUS bit 3), and so
 does one after the abort of the highlight list that row 0 is built from.
@@ -520,10 +524,13 @@ kernel write has been answered: a 1 says that the write came too late and
 that the input was held, so the next reload should start earlier, or the
 source should wait for the answer before it starts the frame. With ENABLE
 set, a reload after the frame-done interrupt always meets a row 0 that the
-engine has begun, so it always sets the bit. Write 1 to
-clear it. IRQ_ENABLE bit 3 puts it on ``irq``, which few drivers will want,
-since the hold is a loss of time and not of data. A reload with ENABLE
-cleared (clear ENABLE, write the kernels, set ENABLE) never sets it.
+engine has begun, so it always sets the bit. So does a kernel commit after
+the start-up clear and before the first frame's first output beat takes its
+sample, since the engine has begun row 0 of the first frame once the clear
+is done. Write 1 to clear it. IRQ_ENABLE bit 3 puts it on ``irq``, which few
+drivers will want, since the hold is a loss of time and not of data. A
+reload with ENABLE cleared (clear ENABLE, write the kernels, set ENABLE)
+never sets it.
 
 Geometry, threshold, centre, phase and weight are taken only when the core
 starts. To change them, write the new values, then clear ENABLE and set it

@@ -62,11 +62,17 @@ beat and TLAST the last beat of each row.
 
 The output carries the same frame size, with TUSER and TLAST in the same
 places, one row and at most 24 cycles after the input when nothing stalls.
-The output never waits for the input once a row is formed, and the input may
-be held (TREADY low) by output backpressure, by a correction row that is not
-ready, by the start-up clear and a kernel rebuild, and while the core is
-stopped or in reset.
-``s_axis_tready`` changes only at clock edges.
+Output row y goes out in step with input row y+1. The last row of a frame is
+taken in step with the next frame's row 0 when that frame's TUSER beat is
+waiting as the row starts, and it then pauses whenever the source pauses.
+Otherwise the last row goes out alone.
+
+The input may be held (TREADY low) by output backpressure, by a correction
+row that is not ready, by the start-up clear and a kernel rebuild, and while
+the core is stopped or in reset. ``s_axis_tready`` changes only at clock
+edges. When a write sets ENABLE while the core is stopped, out of reset and
+with the geometry in range, ``s_axis_tready`` first rises 145 ``clk_core``
+cycles after the rise of ``s_axil_bvalid`` that answers the write.
 
 Registers
 ---------
@@ -175,12 +181,18 @@ by N highlights (608 at eight lanes and 256 highlights, 960 on the two-lane
 derivative at 108 and 2,144 at 256). The engine rebuilds row 0 when a
 kernel write, or the abort of the highlight list that the row is built from,
 lands after it has begun the row and before the frame's first output beat has
-taken its correction sample (Dibber-UDC design plan, Correction banks). Only
-a rebuild while the core is running counts: started, past its start-up
-clear, and not stopping. A rebuild while the core is stopped, clearing or
-draining (ENABLE cleared, the frame in progress finishing) holds no frame and
-leaves the bit alone. Software that clears ENABLE, loads kernels and sets
-ENABLE again therefore never sees it.
+taken its correction sample (Dibber-UDC design plan, Correction banks). Each
+late commit starts the rebuild again, so a reload of many half rows holds the
+input until up to one such bound after its last late commit. Only a rebuild
+while the core is running counts: started, past its start-up clear, and not
+stopping. A rebuild while the core is stopped, clearing or draining (ENABLE
+cleared and the frame in progress finishing, which lasts to the frame's end
+even when ENABLE is set again before it) holds no frame and leaves the bit
+alone. Software that clears ENABLE, loads kernels and sets ENABLE again
+therefore never sees it. Once the start-up clear is done, the engine has
+begun row 0 of the first frame, so a kernel commit after that and before the
+first frame's first output beat takes its sample rebuilds the row and sets
+the bit.
 
 The event goes from the core to the register slave as the other three do.
 With the clock edges of a rebuild named as below, the bit is set at R2, and
@@ -319,8 +331,9 @@ release 1.3 and runs ``clk_core`` at 666 ps and ``clk_reg`` at 1,332 ps, with
 the same port budgets in ps. Its new pipeline stages change the cycle
 figures below and nothing else. Each figure lies within the bound that this
 interface gives, so software and the chip around the block need no change
-but the clock. The figures are those of the bench's runs on both patched
-copies at W = 1,024.
+but the clock. The start is counted from the edges that Pixel streams names,
+and the other figures are those of the bench's runs on both patched copies
+at W = 1,024.
 
 ========================================== ================== ==================
 Figure                                     Release 1.3        1.5 GHz grade
@@ -330,7 +343,8 @@ Output after input, nothing stalling       one row + 15       one row + 17
 Correction row built from highlights       engine job         one cycle longer,
                                                               two when a fetch
                                                               holds the engine
-Row of zeros swept by the start-up clear   131 cycles         132 cycles
+Start, ``s_axis_tready`` first high after  145 cycles         146 cycles
+the response to the write of ENABLE
 R2 after the commit's write response       at the rise of     the same
                                            ``s_axil_bvalid``
 Throughput at full rate                    2,000 px per       the same
@@ -371,6 +385,8 @@ bounds (``+test=rebuildhold``), and the frames of 256 highlights run at
 Figure                                     Release 1.3        Derivative
 ========================================== ================== ==================
 Output after input, nothing stalling       W/2 + 15 cycles    W/2 + 15 cycles
+Start, ``s_axis_tready`` first high after  145 cycles         the same
+the response to the write of ENABLE
 Highlights a row with no input stall       432                108
 Row 0 rebuild hold bound, 108 highlights   312 cycles         960 cycles
 Row 0 rebuild hold bound, 256 highlights   608 cycles         2,144 cycles

@@ -284,9 +284,10 @@ Width, height, threshold, field centre, tile phase and blend weight are taken
 when the core starts and hold until it stops, because the engine builds row 0
 of a frame before its TUSER. The core starts when ``ENABLE`` is 1, the core
 domain is out of reset, and the geometry is in range. It then clears both
-correction rows and empties both highlight lists (128 cycles), with
-``s_axis_tready`` low, and then accepts frames. The first frame after a start
-therefore gets no correction.
+correction rows and empties both highlight lists, with ``s_axis_tready`` low,
+and then accepts frames. Dibber-UDC interface, Pixel streams, gives the edge
+at which the input opens. The first frame after a start therefore gets no
+correction.
 
 A fall of ``ENABLE`` acts at the end of the current frame: a frame in progress
 is completed at the input and drained at the output with its correction, and
@@ -309,7 +310,9 @@ write that lands after that sample was taken counts as a write during that
 frame. For a row 0 covered by N highlights the rebuild holds the next frame
 for at most ``64 + N * ceil(16/L) + 32`` cycles: the clear of the row, the
 highlights' steps and the row overhead. That is 608 cycles at eight lanes
-and 256 highlights.
+and 256 highlights. Each late commit starts the rebuild again, so a reload of
+many half rows holds the next frame until at most one such bound after its
+last late commit.
 
 Release 1.1 states the late case, with the RTL unchanged. Once the first beat
 of output row 0 has taken its sample, a kernel write no longer makes the
