@@ -378,8 +378,16 @@ of reset writes the whole half row.
 The figures below are those of the specification and of the bench's runs on
 the derivative's copy at W = 1,024. The bench measures 927 and 2,110 cycles
 of input hold for a late kernel write at 108 and 256 highlights, within the
-bounds (``+test=rebuildhold``), and the frames of 256 highlights run at
-1,106 pixels per 1,000 cycles, a data-sheet figure.
+bounds (``+test=rebuildhold``). Four back-to-back frames of 1,024 x 32 pixels
+with 256 highlights each run at 1,106 pixels per 1,000 cycles after a start
+(``+test=fullload``), a data-sheet figure that holds for the bench's
+placement alone, since the engine's time for a row follows the highlights
+that cover it. Each frame has 128 highlights on each of two image rows, at
+x = 1 + 8i + a on the first and x = 5 + 8i + b on the second for i = 0 to
+127, with a drawn from 0 to 2 and b from 0 to 1, so neighbours on a row are
+about 8 pixels apart. The rows are 14 and 16 in the second and fourth frames,
+and in the first and third a row drawn from 14 to 16 and one 2 or 3 rows
+below it.
 
 ========================================== ================== ==================
 Figure                                     Release 1.3        Derivative
