@@ -136,9 +136,9 @@ Power, workload, idle, half     43.3, 1.38,       43.3, 1.39,
 rate (mW)                       20.7              20.7
 =============================== ================= ======================
 
-The crossings from ``clk_core`` now end at 31 registers of ``clk_reg``, the
-16 more being the register side of the drop count, timed like the highlight
-count's. The hand-off views of 1.1 are rebuilt from the ECO layout, and
+The register side of the drop count adds 16 registers of ``clk_reg`` to the
+crossings from ``clk_core`` (Clocks), timed like the highlight count's. The
+hand-off views of 1.1 are rebuilt from the ECO layout, and
 ``handoff/MANIFEST.rst`` lists them beside the kept manifest of 1.0
 (``handoff/1.0/MANIFEST.rst``). Software tells the releases apart by ID
 bits 7:4, which read 1 from release 1.1 on.
@@ -305,22 +305,33 @@ of 35.5 ps and 70.9 ps. The worst clock-pin slew is 31.9 ps at TT.
 Both clocks must come from one source. ``clk_reg`` is ``clk_core`` divided by
 two, and it rises together with every other rising edge of ``clk_core``. The
 block has no synchronizer between the two domains, and every crossing is
-timed as a single-cycle 709 ps path with the two clocks aligned at the
-block's pins. The chip must therefore deliver both clocks to the pins with
-matched arrival, at every corner. Sign-off's timing of run record Release run
-leaves these margins on the crossings, which end at 15 registers of
-``clk_reg`` (31 from release 1.1) and 330 of ``clk_core``:
+timed as a single-cycle path of one ``clk_core`` period with the two clocks
+aligned at the block's pins. The hand-off views carry no relation between the
+two clock pins, so the chip's own timing does not see the crossings. The
+chip must therefore deliver both clocks to the pins with matched arrival, at
+every corner, and the crossings' hold margins, beyond the 8 ps of hold
+uncertainty already counted, are the only bound on the skew between the
+pins. The crossings end at these registers of each release's RTL:
 
-=============================== ================ ================
-Crossing                        Setup, at SS     Hold, at FF
-=============================== ================ ================
-``clk_core`` to ``clk_reg``     339.3 ps         50.2 ps
-``clk_reg`` to ``clk_core``     257.4 ps         22.6 ps
-=============================== ================ ================
+================= ================================= ==========================
+Release           ``clk_reg`` registers, from       ``clk_core`` registers,
+                  ``clk_core``                      from ``clk_reg``
+================= ================================= ==========================
+1.0               15                                331
+1.1 and 1.2       31, the drop count's 16 added     331
+1.3, 2.0 and 3.0  32, ROW_REBUILD's ``event_q[3]``  331
+                  added
+================= ================================= ==========================
 
-The hold margins bound the skew between the pins. ``clk_core`` may arrive at
-most 22 ps after ``clk_reg``, and ``clk_reg`` at most 50 ps after
-``clk_core``, beyond the 8 ps of hold uncertainty already counted.
+Of the margins, the run records hold only those of the crossing that release
+1.3 added. On the 1.3 layout the ROW_REBUILD toggle into ``u_regs.event_q[3]``
+has +459.9 ps of setup at SS and +28.3 ps of hold at FF (run record Third
+ECO, Timing of the new paths), so there ``clk_reg`` may arrive at most 28 ps
+after ``clk_core``, and less if another crossing has less hold. No run record
+gives the margins of the other crossings of 1.3, or of any crossing on the
+layouts of 1.0, 1.1, 1.2 and 2.0 and on the derivative's first layout, so no
+bound is stated for those (Open items). The grade and the derivative have
+clock trees of their own, and no figure of a 1.x layout stands for them.
 
 Resets
 ------
@@ -345,15 +356,17 @@ from the pin to the synchronizer.
      - 8 cycles (5.7 ns)
      - The frame in progress is dropped at both streams at once and
        ``s_axis_tready`` is low. Table writes answer SLVERR and
-       STATUS.CORE_RESET reads 1. The tables keep their contents. When the
-       reset ends the core starts again if ENABLE is 1.
+       STATUS.CORE_RESET reads 1. The tables and FRAME_COUNT keep their
+       contents, and a frame is counted only if its FRAME_DONE event
+       survives the reset (Dibber-UDC interface, Registers). When the reset
+       ends the core starts again if ENABLE is 1.
    * - ``rst_reg_n``
      - ``clk_reg``
      - 8 cycles (11.4 ns)
-     - The registers return to their reset values, so ENABLE falls. The
-       frame in progress completes on the values taken at its start, and then
-       the core stops. This is the port's ARESETn, so the AXI4-Lite master
-       must be reset with it.
+     - The registers return to their reset values, so ENABLE falls and
+       FRAME_COUNT reads 0. The frame in progress completes on the values
+       taken at its start, and then the core stops. This is the port's
+       ARESETn, so the AXI4-Lite master must be reset with it.
 
 The readies of each port are low while its domain's synchronized reset is
 active.
@@ -692,6 +705,10 @@ Open items
   block.
 * The IR drop is static only. No dynamic drop or current density has been
   judged.
+* The run records give the margins of one crossing between the two clocks,
+  the 1.3 ROW_REBUILD toggle (Clocks). The setup and hold margins of the
+  other crossings of each layout, in both directions, are not recorded, so
+  the chip has no other stated bound on the skew between its clock pins.
 * The routed netlist was compared with the RTL with ``scan_en`` and
   ``scan_mode`` at 0 only, and ``scan_out`` was not compared. Of the 38,637
   compare points, 910 rest on 20,000 random cycles rather than a proof.
