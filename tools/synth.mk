@@ -133,3 +133,42 @@ $(LANES2_SYNTH_NETLIST): tools/synth.tcl flow/constraints/func.sdc build/lanes2/
 	    > $(LANES2_SYNTH_DIR)/reports/revision_trace.txt \
 	    || { cat $(LANES2_SYNTH_DIR)/reports/revision_trace.txt; rm -f $@; exit 1; }
 	tail -n 8 $(LANES2_SYNTH_DIR)/reports/revision_trace.txt
+
+# A line's new base-layer release: its copy against the line's functional
+# SDC, with the ID ties kept as in 1.2 and traced for the values they read
+# $(1) folder, $(2) copy, $(3) SDC, $(4) trace options
+define synth_line
+	rm -rf $(1)/hints $(1)/reports
+	mkdir -p $(1)
+	SYNTH_RTL_DIR=$(2)/rtl SYNTH_SDC=$(3) SYNTH_KEEP_NETS='$(ECO2_SYNTH_KEEP_NETS)' \
+	    TMPDIR=/tmp gatesyn tools/synth.tcl $(1) > $(1)/synth.log 2>&1 \
+	    || { tail -n 30 $(1)/synth.log; exit 1; }
+	grep -h 'FLOW-040\|PROOF-001' $(1)/synth.log >> $(1)/reports/summary.txt
+	cat $(1)/reports/summary.txt
+	python3 tests/revision/revision_trace.py --platform $(FLOW_HOME)/platforms/asap7 $(4) $(1)/dibber_udc.v \
+	    > $(1)/reports/revision_trace.txt \
+	    || { cat $(1)/reports/revision_trace.txt; rm -f $(1)/dibber_udc.v; exit 1; }
+	tail -n 8 $(1)/reports/revision_trace.txt
+endef
+
+# Release 1.4, REVISION 4 on the 1.x constraints
+ECO4_SYNTH_DIR     := build/eco4/synth
+ECO4_SYNTH_NETLIST := $(ECO4_SYNTH_DIR)/dibber_udc.v
+
+.PHONY: eco4-synth
+
+eco4-synth: $(ECO4_SYNTH_NETLIST)
+
+$(ECO4_SYNTH_NETLIST): tools/synth.tcl build/eco4/constraints/func.sdc build/eco4/src/rtl.sha256 tests/revision/revision_trace.py
+	$(call synth_line,$(ECO4_SYNTH_DIR),build/eco4/src,build/eco4/constraints/func.sdc,--revision 4)
+
+# Release 2.1, REVISION 1 of the grade on its constraints
+GRADE21_SYNTH_DIR     := build/grade21/synth
+GRADE21_SYNTH_NETLIST := $(GRADE21_SYNTH_DIR)/dibber_udc.v
+
+.PHONY: grade21-synth
+
+grade21-synth: $(GRADE21_SYNTH_NETLIST)
+
+$(GRADE21_SYNTH_NETLIST): tools/synth.tcl build/grade21/constraints/func.sdc build/grade21/src/rtl.sha256 tests/revision/revision_trace.py
+	$(call synth_line,$(GRADE21_SYNTH_DIR),build/grade21/src,build/grade21/constraints/func.sdc,--revision 1)
