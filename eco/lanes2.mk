@@ -8,8 +8,10 @@
 
 LANES2_DIR     := build/lanes2
 LANES2_SRC     := $(LANES2_DIR)/src
+LANES2_PORTS   := eco/lanes2/rtl_ports.patch
 LANES2_PATCHES := $(ECO3_PATCHES) $(GRADE1500_CASES) $(sort $(wildcard eco/lanes2/cases*.patch)) \
-	$(sort $(wildcard eco/lanes2/rtl*.patch)) $(wildcard eco/lanes2/model.patch eco/lanes2/tb.patch)
+	$(filter-out $(LANES2_PORTS),$(sort $(wildcard eco/lanes2/rtl*.patch))) \
+	$(wildcard eco/lanes2/model.patch eco/lanes2/tb.patch) $(LANES2_PORTS)
 LANES2_SUMS    := $(LANES2_SRC)/sources.sha256
 
 .PHONY: lanes2-copy lanes2-bench lanes2-sources lanes2-plant
