@@ -46,6 +46,11 @@ include eco/grade1500.mk
 include eco/grade1500_layout.mk
 include eco/lanes2.mk
 include eco/lanes2_layout.mk
+include eco/line_layout.mk
+include eco/eco4.mk
+include eco/eco4_layout.mk
+include eco/grade21.mk
+include eco/grade21_layout.mk
 include tests/grade/grade.mk
 include tests/outline/outline.mk
 include tests/bench_cases/cases.mk

@@ -1,0 +1,21 @@
+# Release 1.4 layout: the block's own floorplan and flow on the 1.4 netlist,
+# with the 1.x constraints and the register reset's way to the responses
+#
+#   make eco4-place, eco4-base, eco4, eco4-image, eco4-power (eco/line_layout.mk)
+
+ECO4_NETLIST     ?= build/eco4/synth/dibber_udc.v
+ECO4_CONSTRAINTS := build/eco4/constraints
+ECO4_SDC         := $(ECO4_CONSTRAINTS)/func.sdc
+ECO4_CONFIG      := flow/config.mk
+ECO4_FLOW        := FLOW_WORK=build/eco4/flow FLOW_NETLIST=$(ECO4_NETLIST) FLOW_SDC=$(ECO4_SDC) \
+	FLOW_CONSTRAINTS_DIR=$(ECO4_CONSTRAINTS) FLOW_CONFIG=$(ECO4_CONFIG) FLOW_IMAGE=runs/layout_place_eco4.png
+ECO4_TIES        := $(ECO2_REVISION_TIES)
+ECO4_POWER       := POWER_SRC=build/eco4/src POWER_TOOL=laypnr POWER_PERIOD_PS=709 POWER_SDC=$(ECO4_SDC)
+
+# Each mode's constraints under one folder, as the reports read them
+$(ECO4_SDC): flow/constraints/func.sdc flow/constraints/reset_responses.sdc
+	mkdir -p $(@D)
+	cat $^ > $@
+	cp flow/constraints/shift.sdc $(@D)/shift.sdc
+
+$(eval $(call line_layout,ECO4,eco4))
