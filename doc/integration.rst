@@ -549,7 +549,13 @@ Geometry, threshold, centre, phase and weight are taken only when the core
 starts. To change them, write the new values, then clear ENABLE and set it
 again. The frame in progress completes on the old values, the core then
 starts anew with the new ones, and that start costs one frame of correction
-as above.
+as above. From releases 1.4 and 2.1, and in the derivative, the frame in
+progress is the one whose TUSER beat transferred by the edge that
+Dibber-UDC interface, Pixel streams, gives against the write response of the
+write that clears ENABLE, and no beat of a later frame leaves the source
+until the core has started again, so a spine that routes the stream around a
+stopped block loses nothing. In earlier releases the block may take the first
+beats of the next frame as it stops and hold them until the next start.
 
 HL_OVERFLOW means a frame had more than 256 highlights, of which only the
 first 256 in raster order are used. A higher THRESHOLD brings the count down.

@@ -35,14 +35,14 @@ s_axil_wstrb        in    4      clk_reg
 s_axil_wvalid       in    1      clk_reg
 s_axil_wready       out   1      clk_reg
 s_axil_bresp        out   2      clk_reg   OKAY (0) or SLVERR (2)
-s_axil_bvalid       out   1      clk_reg
+s_axil_bvalid       out   1      clk_reg   low while rst_reg_n is low (from 1.4 and 2.1)
 s_axil_bready       in    1      clk_reg
 s_axil_araddr       in    14     clk_reg
 s_axil_arvalid      in    1      clk_reg
 s_axil_arready      out   1      clk_reg
 s_axil_rdata        out   32     clk_reg
 s_axil_rresp        out   2      clk_reg   OKAY (0) or SLVERR (2)
-s_axil_rvalid       out   1      clk_reg
+s_axil_rvalid       out   1      clk_reg   low while rst_reg_n is low (from 1.4 and 2.1)
 s_axil_rready       in    1      clk_reg
 irq                 out   1      clk_reg   level, high while an enabled status bit is set
 scan_en             in    1                scan shift enable, 0 in functional mode
@@ -65,7 +65,10 @@ places, one row and at most 24 cycles after the input when nothing stalls.
 Output row y goes out in step with input row y+1. The last row of a frame is
 taken in step with the next frame's row 0 when that frame's TUSER beat is
 waiting as the row starts, and it then pauses whenever the source pauses.
-Otherwise the last row goes out alone.
+Otherwise the last row goes out alone. From releases 1.4 and 2.1, and in the
+derivative, it also goes out alone after a framing error in the frame's last
+row, so that the abort of the frame's list reaches the next frame's row 0
+before that row's first output beat takes its correction sample.
 
 The input may be held (TREADY low) by output backpressure, by a correction
 row that is not ready, by the start-up clear and a kernel rebuild, and while
@@ -73,6 +76,22 @@ the core is stopped or in reset. ``s_axis_tready`` changes only at clock
 edges. When a write sets ENABLE while the core is stopped, out of reset and
 with the geometry in range, ``s_axis_tready`` first rises 145 ``clk_core``
 cycles after the rise of ``s_axil_bvalid`` that answers the write.
+
+A frame is in progress at the input from the transfer of its TUSER beat
+until its last beat has transferred. That includes a frame whose TUSER beat
+came early inside a broken frame and waits for the padding. From releases 1.4
+and 2.1, and in the derivative, a fall of ENABLE is judged at this port
+against the rise of ``s_axil_bvalid`` that answers the write clearing ENABLE
+(edge 0, counting ``clk_core`` edges from it). A frame whose TUSER beat
+transfers in a cycle that begins at or before edge 1 is completed at the
+input and drained at the output on the old values. No beat of a frame whose
+TUSER beat is offered from edge 4 on transfers until the core has started
+again and its start-up clear is over. In between the outcome is free, and
+the design completes a frame whose TUSER beat transfers in a cycle that
+begins at or before edge 2. A beat that the frame in progress still owes is
+taken, so a TUSER beat offered inside it, a framing error, starts a frame in
+progress of its own. A register reset alone clears ENABLE at its edge ER
+(Row rebuild interrupt) with the same effect.
 
 Registers
 ---------
@@ -98,8 +117,9 @@ Offset Name          Access Reset        Fields
 0x020  BLEND         RW     0x0000_0000  7:0 WEIGHT (U0.8)
 0x024  HL_COUNT      RO     0x0000_0000  8:0, records in the last closed highlight list
 0x028  FRAME_COUNT   RO     0x0000_0000  15:0, output frames completed, wrapping
-0x02C  ID            RO     0x5544_C03n  3:0 KERNEL_LANES (n), 7:4 REVISION (3 from release 1.3,
-                                         2 in 1.2, 1 in 1.1, 0 in 1.0), 11:8 GRADE (0 for the
+0x02C  ID            RO     0x5544_C04n  3:0 KERNEL_LANES (n), 7:4 REVISION (4 from release 1.4,
+                                         3 in 1.3, 2 in 1.2, 1 in 1.1, 0 in 1.0; 1 in the grade's 2.1,
+                                         0 in 2.0), 11:8 GRADE (0 for the
                                          1.41 GHz line, 1 for the 1.5 GHz grade, 2 for the
                                          two-lane derivative), 31:12 0x5544_C
 0x030  HL_DROPPED    RO     0x0000_0000  15:0 DROPPED, highlights dropped from the last closed
@@ -132,8 +152,9 @@ While ENABLE is 1 with a geometry out of range the core stays stopped and
 CONFIG_ERROR reads 1.
 
 ID reads 0x5544_C00n in release 1.0, 0x5544_C01n in release 1.1,
-0x5544_C02n in release 1.2 and 0x5544_C03n from release 1.3, so software
-tells the releases apart by REVISION. A 1.0 block answers a read of 0x030 with SLVERR.
+0x5544_C02n in release 1.2, 0x5544_C03n in release 1.3 and 0x5544_C04n from
+release 1.4, so software tells the releases apart by REVISION. A 1.0 block
+answers a read of 0x030 with SLVERR.
 
 From release 1.2 each of the four REVISION bits is set by a tie cell of its
 own, with a tie cell of the other value beside it in the layout. Release 1.2
@@ -141,6 +162,8 @@ is a new base-layer revision and reads 2. A later revision that changes only
 metal layers moves each bit that has to change onto its other tie, so the
 first such revision reads 3, the next 4, and so on, all on the base layers
 of release 1.2. Release 1.3 is that first one: bit 4 is on its other tie.
+Release 1.4 is a new base-layer revision again, laid out afresh with the port
+mends, and reads 4 from ties of its own with their alternates beside them.
 
 The 1.5 GHz grade (release 2.0) is a layout of its own with the function of
 release 1.3. GRADE reads 1 there and 0 in every 1.x release, so software tells
@@ -148,8 +171,10 @@ the grade apart by GRADE and the metal revisions of each line by REVISION. The
 grade starts at REVISION 0 (ID 0x5544_C10n), its four REVISION bits again on
 tie cells of their own with a tie of the other value beside each, and a later
 metal-only revision of the grade counts up from there as the 1.x line does.
+Release 2.1, the grade laid out afresh with the port mends, reads REVISION 1
+(ID 0x5544_C11n).
 
-The two-lane derivative (release 3.0) has the function of release 1.3 with
+The two-lane derivative (release 3.0) has the function of release 1.4 with
 two kernel lanes. GRADE reads 2 there, so its ID reads 0x5544_C202 at REVISION
 0, and its GRADE and REVISION bits are again set by tie cells of their own.
 Software finds a block's features by GRADE and REVISION as below, and a driver
@@ -164,10 +189,15 @@ GRADE REVISION Release Clock (core, reg)    Kernel     HL_DROPPED,
 0     1        1.1     709 ps, 1,418 ps     8          HL_DROPPED
 0     2        1.2     709 ps, 1,418 ps     8          HL_DROPPED
 0     3        1.3     709 ps, 1,418 ps     8          both
+0     4        1.4     709 ps, 1,418 ps     8          both
 1     0        2.0     666 ps, 1,332 ps     8          both
+1     1        2.1     666 ps, 1,332 ps     8          both
 2     0        3.0     709 ps, 1,418 ps     2          both
 ===== ======== ======= ==================== ========== =============
 
+Releases 1.4, 2.1 and 3.0 also carry the port mends: a fall of ENABLE judged
+at the input port (Pixel streams), the drain row alone after a framing error
+in a frame's last row, and BVALID and RVALID low while ``rst_reg_n`` is low.
 A later metal-only revision of a line keeps the features of the revision
 before it unless its release notes say otherwise.
 

@@ -293,7 +293,15 @@ A fall of ``ENABLE`` acts at the end of the current frame: a frame in progress
 is completed at the input and drained at the output with its correction, and
 no further frame is accepted. If ``ENABLE`` is 1 again by then, the core starts
 anew with the values in the registers at that moment. So clearing and setting
-``ENABLE`` during a frame reconfigures the block at the frame's end.
+``ENABLE`` during a frame reconfigures the block at the frame's end. A frame
+is in progress from the transfer of its TUSER beat at the input, also when
+that beat came early inside a broken frame and waits for the padding, and
+the input port keeps count of it. From releases 1.4 and 2.1, and in the
+derivative, the port decides: once the fall has reached the core it takes the
+beats that the frame in progress still owes and no beat of a later frame, and
+the core stops when the port owes nothing and the path is empty.
+Dibber-UDC interface, Pixel streams, gives the edges from which the fall
+counts.
 
 Tile and kernel words can be written at any time while the core domain is out
 of reset. Each write waits for a free cycle of its macro and never stalls the
@@ -340,6 +348,11 @@ after it gets no correction, and if row 0 of that frame was already built from
 the list it is cleared and built again from the empty list. The emptied list
 closes at the end of the padded frame, so ``HL_COUNT`` and, from release 1.1,
 ``HL_DROPPED`` read 0 after it, whatever the frame dropped before the error.
+The abort travels with the faulty beat and reaches the list a few slots after
+the beat's column has passed the window stage. From releases 1.4 and 2.1, and
+in the derivative, the drain row of a frame with an error in its last row
+therefore runs alone, and the next frame's row 0 follows it a row later, so
+the abort always lands before that row takes its first correction sample.
 
 Clocks, resets and modes
 ------------------------
