@@ -6,7 +6,8 @@
 #   make place-report   placement timing in func and shift, and the placed DEF
 #   make place-image    runs/layout_place.png from the placed DEF
 #   make place-ir       static drop of the grid at the typical corner
-#   make floorplan-check
+#   make floorplan-check  the floorplan and scan check of FLOORPLAN_DEF against the
+#                       settings FLOORPLAN_CONFIG
 #
 # FLOW_NETLIST, FLOW_SDC and FLOW_WORK point a run elsewhere, such as a stub,
 # and FLOW_CONFIG names the settings of a derived layout, such as a speed grade.
@@ -110,8 +111,18 @@ final-image: $(FLOW_RESULTS)/6_final.def
 		FLOW_IMAGE_WIRES=1 FLOW_IMAGE_WIDTH=800 \
 		$(OPENROAD) -exit -no_splash flow/layout_image.tcl > $(FLOW_ROOT)/$(FLOW_WORK)/logs/asap7/dibber_udc/$(FLOW_VARIANT)/6_image.log 2>&1
 
-FLOW_CHECK_DEF ?= $(FLOW_RESULTS)/3_place.def
+# Floorplan check of a layout's DEF against the settings it was laid out
+# with. FLOORPLAN_STAGE is final for a routed DEF, whose hold-buffer strips
+# the clock tree stage took off. The log goes to FLOORPLAN_WORK.
+FLOORPLAN_DEF    ?= $(FLOW_RESULTS)/3_place.def
+FLOORPLAN_CONFIG ?= $(FLOW_CONFIG)
+FLOORPLAN_STAGE  ?= place
+FLOORPLAN_WORK   ?= $(FLOW_WORK)
+FLOORPLAN_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(FLOORPLAN_CONFIG)) WORK_HOME=$(abspath $(FLOORPLAN_WORK)) FLOW_VARIANT=$(FLOW_VARIANT) \
+	FLOW_NETLIST=$(FLOW_ROOT)/$(FLOW_NETLIST) FLOW_SDC=$(FLOW_ROOT)/$(FLOW_SDC) OPENROAD_EXE=$(OPENROAD)
 
-floorplan-check: $(FLOW_CHECK_DEF)
-	FLOW_DEF=$(abspath $(FLOW_CHECK_DEF)) $(FLOW_MAKE) run OPENROAD_EXE=$(OPENROAD) \
+floorplan-check:
+	test -s $(FLOORPLAN_DEF) || { echo "No layout at $(FLOORPLAN_DEF)"; exit 1; }
+	FLOW_DEF=$(abspath $(FLOORPLAN_DEF)) FLOW_CHECK_STAGE=$(FLOORPLAN_STAGE) $(FLOORPLAN_MAKE) run \
 		RUN_SCRIPT=$(FLOW_ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check
