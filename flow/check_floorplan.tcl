@@ -1,5 +1,6 @@
-# Floorplan check on a placed DEF: outline and utilization, keep-outs, pins,
-# macro orientation, scan chains and layers. Exits 1 on any failure.
+# Floorplan check on a placed or routed DEF: outline and utilization,
+# keep-outs, pins, macro orientation, scan chains and layers. Exits 1 on any
+# failure.
 
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
@@ -13,6 +14,14 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set failures 0
 set passes 0
+
+# The hold-buffer strips are taken off before the clock tree, so a routed
+# layout keeps only the closed gaps among its blockages.
+set stage $::env(FLOW_CHECK_STAGE)
+if {$stage ni {place final}} {
+    puts "FAIL stage: $stage is neither place nor final"
+    exit 1
+}
 
 proc check {name ok detail} {
     global failures passes
@@ -42,18 +51,25 @@ set core_height [um [$core dy]]
 
 # Outline
 set aspect [expr {$core_width / $core_height}]
-check outline [expr {abs($aspect - $::env(FLOW_ASPECT)) < 0.01}] \
-    [format "core %.3f x %.3f um, aspect %.3f" $core_width $core_height $aspect]
+lassign $::env(FLOW_CORE_SIZE) planned_width planned_height
+set sized [expr {abs($core_width - $planned_width) < 0.0005 && abs($core_height - $planned_height) < 0.0005}]
+check outline [expr {$sized && abs($aspect - $::env(FLOW_ASPECT)) < 0.01}] \
+    [format "core %.3f x %.3f um, aspect %.3f, planned %s x %s um" $core_width $core_height $aspect \
+        $planned_width $planned_height]
 
 # Utilization
 set cell_area 0.0
 set macro_area 0.0
 set macros [list]
 set cells [list]
+set fillers 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master isBlock]} {
+    if {[$master getType] eq "CORE_SPACER"} {
+        incr fillers
+        lappend cells $inst
+    } elseif {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
     } else {
@@ -63,8 +79,8 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 check utilization [expr {$utilization <= $::env(FLOW_MAX_UTILIZATION)}] \
-    [format "%.1f%% of the core (cells %.0f um2, macros %.0f um2), at most %s%%" \
-        $utilization $cell_area $macro_area $::env(FLOW_MAX_UTILIZATION)]
+    [format "%.1f%% of the core (cells %.0f um2, macros %.0f um2, %d fillers left out), at most %s%%" \
+        $utilization $cell_area $macro_area $fillers $::env(FLOW_MAX_UTILIZATION)]
 check macro_count [expr {[llength $macros] == 18}] "[llength $macros] macros, 18 planned"
 
 set unplaced 0
@@ -108,16 +124,55 @@ foreach inst $macros {
 }
 check macros [expr {[llength $bad] == 0}] [expr {[llength $bad] ? [join [lrange $bad 0 4] "; "] : "18 unrotated, pins toward their channels"}]
 
-# Register slave in the north-west quarter of the core
-set bad 0
+# Register slave in the north-west quarter of the core, the cells furthest
+# out named first
+set bad [list]
 set members 0
+set east [expr {[$core xMin] + [$core dx] / 4}]
+set south [expr {[$core yMin] + [$core dy] / 2}]
 foreach inst $cells {
     if {![string match $::env(FLOW_REGISTER_SLAVE) [$inst getName]]} continue
     incr members
     lassign [$inst getLocation] x y
-    if {$x > [$core xMin] + [$core dx] / 4 || $y < [$core yMin] + [$core dy] / 2} { incr bad }
+    set out [expr {max(0, $x - $east) + max(0, $south - $y)}]
+    if {$out > 0} { lappend bad [list [$inst getName] [um $out]] }
 }
-check register_slave [expr {$members > 0 && $bad == 0}] "$bad of $members registers outside the north-west quarter"
+set bad [lsort -real -decreasing -index 1 $bad]
+set furthest [join [lmap item [lrange $bad 0 2] { format "%s %.1f um" {*}$item }] ", "]
+check register_slave [expr {$members > 0 && [llength $bad] == 0}] \
+    "[llength $bad] of $members registers outside the north-west quarter[expr {[llength $bad] ? ", furthest $furthest" : ""}]"
+
+# Output stage in its fence on the south edge, where the settings fence it
+if {[info exists ::env(FLOW_OUTPUT_STAGE)]} {
+    lassign $::env(FLOW_OUTPUT_STAGE_BOX) box_width box_height
+    set region [$block findRegion output_stage]
+    set boxes [expr {$region eq "NULL" ? {} : [$region getBoundaries]}]
+    set bad [list]
+    set members 0
+    if {[llength $boxes] != 1} {
+        lappend bad "[llength $boxes] fence boxes"
+    } else {
+        set fence [lindex $boxes 0]
+        if {abs([um [$fence getDX]] - $box_width) > 0.0005 || abs([um [$fence getDY]] - $box_height) > 0.0005} {
+            lappend bad [format "fence %.3f x %.3f um" [um [$fence getDX]] [um [$fence getDY]]]
+        }
+        if {[$fence yMin] != [$core yMin]} {
+            lappend bad "fence off the south edge of the core"
+        }
+        foreach inst $cells {
+            if {![string match $::env(FLOW_OUTPUT_STAGE) [$inst getName]]} continue
+            incr members
+            if {![inside [$inst getBBox] [$fence xMin] [$fence yMin] [$fence xMax] [$fence yMax]]} {
+                lappend bad "[$inst getName] outside the fence"
+            }
+        }
+        if {$members == 0} {
+            lappend bad "no cell matches $::env(FLOW_OUTPUT_STAGE)"
+        }
+    }
+    check output_stage [expr {[llength $bad] == 0}] [expr {[llength $bad] ? [join [lrange $bad 0 4] "; "] \
+        : "$members cells inside the $box_width x $box_height um fence"}]
+}
 
 # Keep-outs: no cell on a macro or in a blockage, the hold-buffer strips
 # beside every macro's pin edge among them
@@ -133,9 +188,16 @@ foreach inst $cells {
         }
     }
 }
-check keepouts [expr {[llength $blockages] >= 18 && [llength $bad] == 0}] \
-    [expr {[llength $bad] ? "[llength $bad] cells in keep-outs: [join [lrange $bad 0 4] {; }]" \
-        : "[llength $blockages] blockages and 18 macros clear"}]
+set faults [list]
+if {[llength $bad]} {
+    lappend faults "[llength $bad] cells in keep-outs: [join [lrange $bad 0 4] {; }]"
+}
+set strips [expr {$stage eq "place" ? [llength $macros] : 0}]
+if {[llength $blockages] < $strips} {
+    lappend faults "[llength $blockages] blockages, fewer than the $strips hold-buffer strips"
+}
+check keepouts [expr {[llength $faults] == 0}] \
+    [expr {[llength $faults] ? [join $faults "; "] : "[llength $blockages] blockages and [llength $macros] macros clear"}]
 
 # Pins: edge, layer and order as the committed pin order gives
 proc pin_box {bterm} {
@@ -207,13 +269,20 @@ foreach bterm [$block getBTerms] {
         lappend bad "[$bterm getName] on $layer"
     }
 }
+# Each path, branch and via of a wire sets the layer that its next segment
+# runs on
+set decoder [odb::dbWireDecoder]
+set layer_codes [lmap code {PATH JUNCTION SHORT VWIRE VIA TECH_VIA} { set ::odb::dbWireDecoder_$code }]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [odb::getWireShapes $wire] {
-        if {[[$shape getTechLayer] getName] ni $signal_layers} {
-            lappend bad "[$net getName] routed on [[$shape getTechLayer] getName]"
+    $decoder begin $wire
+    for {set code [$decoder next]} {$code != $::odb::dbWireDecoder_END_DECODE} {set code [$decoder next]} {
+        if {$code ni $layer_codes} continue
+        set name [[$decoder getLayer] getName]
+        if {$name ni $signal_layers} {
+            lappend bad "[$net getName] routed on $name"
             break
         }
     }
