@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .PHONY: all ci early signoff signoff-ci signoff-eco1-ci signoff-eco2-ci signoff-eco3-ci eco1-equiv eco2-equiv eco3-equiv \
 	signoff-mutants \
-	check-floorplan route-check
+	check-floorplan
 
 all: bench synth place place-report place-image check-floorplan early final final-image eqcheck \
 	eco1-bench eco1 eco1-image eco1-equiv eco2-bench eco2 eco2-image eco2-equiv eco3-bench eco3 eco3-image eco3-equiv
@@ -55,6 +55,7 @@ include tools/eqcheck_eco2.mk
 include tools/eqcheck_eco3.mk
 include tools/eqcheck_grade1500.mk
 include tools/eqcheck_lanes2.mk
+include tests/ci/ci.mk
 
 # Placed layout checks, on the DEF that the placement report writes
 PLACED_DEF ?= build/flow/results/asap7/$(TOP)/base/3_place.def
@@ -110,10 +111,6 @@ signoff-eco3-ci: eco3-copy
 
 ci:
 	bash .ci/run
-
-# Routed layout: no router DRC marker and no negative slack unless listed
-route-check: final
-	python3 tests/ci/route_check.py
 
 # Whole sign-off: the layout from a clean checkout, the sign-off command, the
 # project's own checks that the command does not make, the records of the
@@ -224,13 +221,10 @@ signoff-eco3: eco3 eco3-image
 
 # Whole sign-off of release 2.0, the 1.5 GHz grade: the 1.x layouts rebuilt
 # on the way and held to their released DEF digests, the grade's layout, the
-# sign-off command with its configuration, the project's own checks on the
-# grade's layout and patched sources, the bench cases on the 1.3 and grade
-# copies with their mutants, its records and the grade's hand-off views
-RELEASED_DEFS := 7f0a4c72236decb96d1285d5e6ad17c0dcd199180b2023e9c2450c67a0d1f257 $(FLOW_RESULTS)/6_final.def \
-	2272f7410f7a89a437bbd1bc5112c8355fc6edfcbf5d53cec1a3c2e52435b6ce $(ECO1_RESULTS)/6_final.def \
-	4708a5b457b5a1aea2e7646e97b0699542bfc6528b77827507c8240254acb00c $(ECO2_RESULTS)/6_final.def \
-	d2490d6167a40cc99c722720982f7d6bfad35c9caa33ba402bd5215fe7af7a04 $(ECO3_RESULTS)/6_final.def
+# sign-off command with its configuration, the route and floorplan checks and
+# the project's own checks on the grade's layout and patched sources, the
+# bench cases on the 1.3 and grade copies with their mutants, its records and
+# the grade's hand-off views
 GRADE1500_OWN := LAYOUT_STAGE=final LAYOUT_RESULTS=$(GRADE1500_FINAL) POWER_DIR=build/grade1500/power
 GRADE1500_RECORDS := RECORDS_RESULTS=$(GRADE1500_FINAL) RECORDS_DIR=build/grade1500/records
 
@@ -242,6 +236,7 @@ released-layouts: eco3
 signoff-1500: released-layouts grade1500 grade1500-image
 	status=0; \
 	signoff run signoff/$(TOP)_1500.toml --out build/signoff/1500 || status=1; \
+	$(MAKE) route-check-1500 floorplan-check-1500 || status=1; \
 	$(MAKE) power $(GRADE1500_OWN) POWER_SRC=build/grade1500/src POWER_TOOL=laypnr POWER_PERIOD_PS=666 \
 	    POWER_SDC=flow/constraints/func_1500.sdc || status=1; \
 	$(MAKE) scan-sim scan-enable $(GRADE1500_OWN) SCAN_REPORT=build/grade1500/layout/reports/asap7/dibber_udc/base/scan_chains.txt \
@@ -288,8 +283,8 @@ grade1500-route:
 grade1500-cts:
 	$(MAKE) cts ROUTE_FROM_PLACE=0 $(GRADE1500_FLOW)
 
-# Release 3.0: the two-lane derivative's whole sign-off and the project's own
-# checks on its layout
+# Release 3.0: the two-lane derivative's whole sign-off, the route and
+# floorplan checks and the project's own checks on its layout
 LANES2_OWN := LAYOUT_STAGE=final LAYOUT_RESULTS=$(LANES2_FINAL) POWER_DIR=build/lanes2/power
 LANES2_RECORDS := RECORDS_RESULTS=$(LANES2_FINAL) RECORDS_DIR=build/lanes2/records
 
@@ -298,6 +293,7 @@ LANES2_RECORDS := RECORDS_RESULTS=$(LANES2_FINAL) RECORDS_DIR=build/lanes2/recor
 signoff-2lane: 2lane lanes2-image
 	status=0; \
 	signoff run signoff/$(TOP)_2lane.toml --out build/signoff/2lane || status=1; \
+	$(MAKE) route-check-2lane floorplan-check-2lane || status=1; \
 	$(MAKE) lanes2-power || status=1; \
 	$(MAKE) scan-sim scan-enable $(LANES2_OWN) SCAN_REPORT=build/lanes2/layout/reports/asap7/dibber_udc/base/scan_chains.txt \
 	    SCAN_DIR=build/lanes2/dft/scan || status=1; \
