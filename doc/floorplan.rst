@@ -614,18 +614,41 @@ value beside it on a net of its own, as in the grade.
 Checking the floorplan
 ----------------------
 
-``make floorplan-check`` runs ``flow/check_floorplan.tcl`` on the placed DEF
-and fails on any of these:
+``make floorplan-check`` runs ``flow/check_floorplan.tcl`` on a layout's DEF
+with the settings that it was laid out with, by default the placed DEF of
+release 1.0 and ``flow/config.mk``. It fails on any of these:
 
-* an outline that is not 1.6:1, or more than 75% of the core in cells and
-  macros,
+* a core that is not the size in the settings (``FLOW_CORE_SIZE``) or not
+  1.6:1, or more than 75% of the core in cells and macros, filler cells left
+  out,
 * a macro that is missing, rotated, outside the core, overlapping another,
   facing the die edge or facing another macro within 3 um,
-* a cell in a blockage or on a macro, or a register-slave register outside
-  the north-west quarter of the core,
+* a cell in a blockage or on a macro, fewer blockages than macros in a placed
+  DEF, or a register-slave register outside the north-west quarter of the
+  core,
+* where the settings fence the output stage, a fence of another size or off
+  the south edge of the core, or a cell of the stage outside it,
 * a pin that is missing, on the wrong edge or layer, or out of order, or a
   south pitch other than 0.96 um,
 * a signal pin or wire above M7, or a supply net without M8 and M9 straps,
 * a scan chain that does not run from ``scan_in[i]`` to ``scan_out[i]``,
   mixes clock domains, ends on a synchronizer flop, or is out of balance,
   and any scan flop outside the chains.
+
+The hold-buffer strips come off before the clock tree, so a routed DEF
+(``FLOORPLAN_STAGE=final``) is held to its remaining blockages alone.
+
+Each layout is checked as follows, and ``make floorplan-check-NAME`` runs the
+check on it together with ``make floorplan-check-bad``, which plants a fault
+for each of the outline, macro, keep-out, register slave, pin, scan and
+output stage items in a copy of the DEF and fails unless the check fails each
+item on its planted object.
+
+========== ===================================== =============================
+Layout     DEF                                   Settings
+========== ===================================== =============================
+1.0        placed                                ``flow/config.mk``
+1.1 to 1.3 routed, since an ECO has no placement ``flow/config.mk``
+2.0        placed                                ``flow/grade1500/config.mk``
+3.0        placed                                ``flow/lanes2/config.mk``
+========== ===================================== =============================
