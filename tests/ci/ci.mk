@@ -41,7 +41,8 @@ route-check-bad:
 	python3 tests/ci/route_check_bad.py $(ROUTE_CHECK_DIR) $(ROUTE_CHECK_REPORTS) $(ROUTE_CHECK_PENDING) \
 	    --drc $(ROUTE_CHECK_DRC) --level $(ROUTE_CHECK_LEVEL)
 
-# Floorplan check with planted faults
+# Floorplan check with planted faults; the planted DEF, as large as the
+# layout's, is kept only where the check misjudges it
 FLOORPLAN_BAD_DIR ?= build/ci/floorplan_bad
 
 floorplan-check-bad:
@@ -54,6 +55,7 @@ floorplan-check-bad:
 	    echo "The floorplan check passed $(FLOORPLAN_BAD_DIR)/planted.def"; exit 1; \
 	fi
 	python3 tests/ci/bad_floorplan.py expect $(FLOORPLAN_BAD_DIR)/check.log $(FLOORPLAN_BAD_DIR)/planted.expect
+	rm $(FLOORPLAN_BAD_DIR)/planted.def
 
 # Released layouts
 # The 1.1, 1.2 and 1.3 ECOs check their start against the digest before
