@@ -113,16 +113,20 @@ final-image: $(FLOW_RESULTS)/6_final.def
 
 # Floorplan check of a layout's DEF against the settings it was laid out
 # with. FLOORPLAN_STAGE is final for a routed DEF, whose hold-buffer strips
-# the clock tree stage took off. The log goes to FLOORPLAN_WORK.
+# the clock tree stage took off. The log goes to FLOORPLAN_WORK. An item that
+# fails stands as pending where signoff/pending lists it under
+# FLOORPLAN_PENDING_KEY, an underscore and the item's name.
 FLOORPLAN_DEF    ?= $(FLOW_RESULTS)/3_place.def
 FLOORPLAN_CONFIG ?= $(FLOW_CONFIG)
 FLOORPLAN_STAGE  ?= place
 FLOORPLAN_WORK   ?= $(FLOW_WORK)
+FLOORPLAN_PENDING_KEY ?=
 FLOORPLAN_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(FLOORPLAN_CONFIG)) WORK_HOME=$(abspath $(FLOORPLAN_WORK)) FLOW_VARIANT=$(FLOW_VARIANT) \
 	FLOW_NETLIST=$(FLOW_ROOT)/$(FLOW_NETLIST) FLOW_SDC=$(FLOW_ROOT)/$(FLOW_SDC) OPENROAD_EXE=$(OPENROAD)
 
 floorplan-check:
 	test -s $(FLOORPLAN_DEF) || { echo "No layout at $(FLOORPLAN_DEF)"; exit 1; }
-	FLOW_DEF=$(abspath $(FLOORPLAN_DEF)) FLOW_CHECK_STAGE=$(FLOORPLAN_STAGE) $(FLOORPLAN_MAKE) run \
+	FLOW_DEF=$(abspath $(FLOORPLAN_DEF)) FLOW_CHECK_STAGE=$(FLOORPLAN_STAGE) \
+	FLOW_CHECK_PENDING=$(abspath signoff/pending) FLOW_CHECK_PENDING_KEY=$(FLOORPLAN_PENDING_KEY) $(FLOORPLAN_MAKE) run \
 		RUN_SCRIPT=$(FLOW_ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check
