@@ -60,6 +60,7 @@ include tools/eqcheck_eco2.mk
 include tools/eqcheck_eco3.mk
 include tools/eqcheck_grade1500.mk
 include tools/eqcheck_lanes2.mk
+include tools/eqcheck_lines.mk
 include tests/ci/ci.mk
 
 # Placed layout checks, on the DEF that the placement report writes

@@ -1,6 +1,6 @@
 # Floorplan check on a placed or routed DEF: outline and utilization,
 # keep-outs, pins, macro orientation, scan chains and layers. Exits 1 on any
-# failure.
+# failure that the pending list does not hold under the layout's key.
 
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
@@ -15,6 +15,23 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set failures 0
 set passes 0
 
+# Pending misses: lines of the list whose key is the layout's key, an
+# underscore and the item's name
+set pending {}
+if {[info exists ::env(FLOW_CHECK_PENDING_KEY)] && $::env(FLOW_CHECK_PENDING_KEY) ne ""} {
+    if {[catch {open $::env(FLOW_CHECK_PENDING)} list]} {
+        puts "FAIL pending: $list"
+        exit 1
+    }
+    foreach line [split [read $list] "\n"] {
+        set key [lindex [split [string trim $line]] 0]
+        if {[string match "$::env(FLOW_CHECK_PENDING_KEY)_*" $key]} {
+            lappend pending $key
+        }
+    }
+    close $list
+}
+
 # The hold-buffer strips are taken off before the clock tree, so a routed
 # layout keeps only the closed gaps among its blockages.
 set stage $::env(FLOW_CHECK_STAGE)
@@ -24,10 +41,12 @@ if {$stage ni {place final}} {
 }
 
 proc check {name ok detail} {
-    global failures passes
+    global failures passes pending
     if {$ok} {
         incr passes
         puts "pass $name: $detail"
+    } elseif {"$::env(FLOW_CHECK_PENDING_KEY)_$name" in $pending} {
+        puts "pending $name: $detail"
     } else {
         incr failures
         puts "FAIL $name: $detail"

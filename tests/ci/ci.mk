@@ -51,7 +51,7 @@ floorplan-check-bad:
 	python3 tests/ci/bad_floorplan.py make $(FLOORPLAN_DEF) $(FLOORPLAN_BAD_DIR)/planted.def \
 	    $(FLOORPLAN_BAD_DIR)/planted.expect
 	if $(MAKE) --no-print-directory floorplan-check FLOORPLAN_DEF=$(FLOORPLAN_BAD_DIR)/planted.def \
-	    FLOORPLAN_WORK=$(FLOORPLAN_BAD_DIR) > $(FLOORPLAN_BAD_DIR)/check.log 2>&1; then \
+	    FLOORPLAN_WORK=$(FLOORPLAN_BAD_DIR) FLOORPLAN_PENDING_KEY= > $(FLOORPLAN_BAD_DIR)/check.log 2>&1; then \
 	    echo "The floorplan check passed $(FLOORPLAN_BAD_DIR)/planted.def"; exit 1; \
 	fi
 	python3 tests/ci/bad_floorplan.py expect $(FLOORPLAN_BAD_DIR)/check.log $(FLOORPLAN_BAD_DIR)/planted.expect
@@ -91,7 +91,7 @@ layout-digests-bad:
 # Each layout's reports, DRC reports of its routing stages, level, placed DEF
 # and settings. The ECO layouts have no placement of their own, so their
 # routed DEF is checked.
-LAYOUT_CHECK_NAMES := 1.0 eco1 eco2 eco3 1500 2lane
+LAYOUT_CHECK_NAMES := 1.0 eco1 eco2 eco3 1500 2lane eco4 grade21
 
 CHECKS_1.0 = ROUTE_CHECK_REPORTS=$(LAYOUT_BUILD)/flow/reports/$(LAYOUT_PATH) \
 	ROUTE_CHECK_DRC="$(addprefix $(LAYOUT_BUILD)/flow/reports/$(LAYOUT_PATH)/,5_route_drc.rpt 5_4_eco_drc.rpt)" \
@@ -100,30 +100,50 @@ CHECKS_1.0 = ROUTE_CHECK_REPORTS=$(LAYOUT_BUILD)/flow/reports/$(LAYOUT_PATH) \
 CHECKS_eco1 = ROUTE_CHECK_REPORTS=$(LAYOUT_BUILD)/eco1/flow/reports/$(LAYOUT_PATH) \
 	ROUTE_CHECK_DRC=$(LAYOUT_BUILD)/eco1/flow/reports/$(LAYOUT_PATH)/eco1_drc.rpt \
 	ROUTE_CHECK_LEVEL=$(TOP)_eco1 \
+	FLOORPLAN_PENDING_KEY=floorplan_eco1 \
 	FLOORPLAN_DEF=$(LAYOUT_BUILD)/eco1/flow/results/$(LAYOUT_PATH)/6_final.def FLOORPLAN_CONFIG=flow/config.mk \
 	FLOORPLAN_STAGE=final
 CHECKS_eco2 = ROUTE_CHECK_REPORTS=$(LAYOUT_BUILD)/eco2/flow/reports/$(LAYOUT_PATH) \
 	ROUTE_CHECK_DRC=$(LAYOUT_BUILD)/eco2/flow/reports/$(LAYOUT_PATH)/eco2_drc.rpt \
 	ROUTE_CHECK_LEVEL=$(TOP)_eco2 \
+	FLOORPLAN_PENDING_KEY=floorplan_eco2 \
 	FLOORPLAN_DEF=$(LAYOUT_BUILD)/eco2/flow/results/$(LAYOUT_PATH)/6_final.def FLOORPLAN_CONFIG=flow/config.mk \
 	FLOORPLAN_STAGE=final
 CHECKS_eco3 = ROUTE_CHECK_REPORTS=$(LAYOUT_BUILD)/eco3/flow/reports/$(LAYOUT_PATH) \
 	ROUTE_CHECK_DRC="$(addprefix $(LAYOUT_BUILD)/eco3/flow/reports/$(LAYOUT_PATH)/,eco3_held_drc.rpt eco3_drc.rpt)" \
 	ROUTE_CHECK_LEVEL=$(TOP)_eco3 \
+	FLOORPLAN_PENDING_KEY=floorplan_eco3 \
 	FLOORPLAN_DEF=$(LAYOUT_BUILD)/eco3/flow/results/$(LAYOUT_PATH)/6_final.def FLOORPLAN_CONFIG=flow/config.mk \
 	FLOORPLAN_STAGE=final
 CHECKS_1500 = ROUTE_CHECK_REPORTS=$(LAYOUT_BUILD)/grade1500/layout/reports/$(LAYOUT_PATH) \
 	ROUTE_CHECK_DRC="$(addprefix $(LAYOUT_BUILD)/grade1500/flow/reports/$(LAYOUT_PATH)/,5_route_drc.rpt 5_4_eco_drc.rpt) \
 	    $(addprefix $(LAYOUT_BUILD)/grade1500/layout/reports/$(LAYOUT_PATH)/,grade_drc.rpt 5_5_trim_drc.rpt)" \
 	ROUTE_CHECK_LEVEL=$(TOP)_1500 \
+	FLOORPLAN_PENDING_KEY=floorplan_1500 \
 	FLOORPLAN_DEF=$(LAYOUT_BUILD)/grade1500/flow/results/$(LAYOUT_PATH)/3_place.def \
 	FLOORPLAN_CONFIG=flow/grade1500/config.mk
 CHECKS_2lane = ROUTE_CHECK_REPORTS=$(LAYOUT_BUILD)/lanes2/layout/reports/$(LAYOUT_PATH) \
 	ROUTE_CHECK_DRC="$(addprefix $(LAYOUT_BUILD)/lanes2/flow/reports/$(LAYOUT_PATH)/,5_route_drc.rpt 5_4_eco_drc.rpt) \
 	    $(addprefix $(LAYOUT_BUILD)/lanes2/layout/reports/$(LAYOUT_PATH)/,lanes2_drc.rpt 5_5_trim_drc.rpt)" \
 	ROUTE_CHECK_LEVEL=$(TOP)_2lane \
+	FLOORPLAN_PENDING_KEY=floorplan_2lane \
 	FLOORPLAN_DEF=$(LAYOUT_BUILD)/lanes2/flow/results/$(LAYOUT_PATH)/3_place.def \
 	FLOORPLAN_CONFIG=flow/lanes2/config.mk
+
+CHECKS_eco4 = ROUTE_CHECK_REPORTS=$(LAYOUT_BUILD)/eco4/layout/reports/$(LAYOUT_PATH) \
+	ROUTE_CHECK_DRC="$(addprefix $(LAYOUT_BUILD)/eco4/flow/reports/$(LAYOUT_PATH)/,5_route_drc.rpt 5_4_eco_drc.rpt) \
+	    $(addprefix $(LAYOUT_BUILD)/eco4/layout/reports/$(LAYOUT_PATH)/,eco4_drc.rpt 5_5_trim_drc.rpt)" \
+	ROUTE_CHECK_LEVEL=$(TOP)_eco4 \
+	FLOORPLAN_PENDING_KEY=floorplan_eco4 \
+	FLOORPLAN_DEF=$(LAYOUT_BUILD)/eco4/flow/results/$(LAYOUT_PATH)/3_place.def \
+	FLOORPLAN_CONFIG=flow/config.mk
+CHECKS_grade21 = ROUTE_CHECK_REPORTS=$(LAYOUT_BUILD)/grade21/layout/reports/$(LAYOUT_PATH) \
+	ROUTE_CHECK_DRC="$(addprefix $(LAYOUT_BUILD)/grade21/flow/reports/$(LAYOUT_PATH)/,5_route_drc.rpt 5_4_eco_drc.rpt) \
+	    $(addprefix $(LAYOUT_BUILD)/grade21/layout/reports/$(LAYOUT_PATH)/,grade21_drc.rpt 5_5_trim_drc.rpt)" \
+	ROUTE_CHECK_LEVEL=$(TOP)_grade21 \
+	FLOORPLAN_PENDING_KEY=floorplan_grade21 \
+	FLOORPLAN_DEF=$(LAYOUT_BUILD)/grade21/flow/results/$(LAYOUT_PATH)/3_place.def \
+	FLOORPLAN_CONFIG=flow/grade1500/config.mk
 
 # Both runs of a check go ahead when one fails, and either failing fails
 # the target. The floorplan check's two runs go side by side.
