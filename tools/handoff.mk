@@ -13,6 +13,9 @@
 #                               build/handoff-1.1, against handoff/1.1/MANIFEST.rst
 #   make handoff-1.2            release 1.2 again from the second ECO's layout, in
 #                               build/handoff-1.2, against handoff/1.2/MANIFEST.rst
+#   make handoff-eco4, handoff-grade21
+#                               releases 1.4 and 2.1 from their own layouts, in
+#                               build/handoff-1.4 and -2.1, text views in handoff/1.4 and handoff/2.1
 #   make handoff-1500           release 2.0, the 1.5 GHz grade, from its own layout, in
 #                               build/handoff-2.0, with its text views and manifest in handoff/2.0
 #   make handoff-router-trial   laypnr's extraction and flat timing against
@@ -394,3 +397,28 @@ handoff-router-trial: $(HANDOFF_OUT)/$(HANDOFF_TOP)_SS.spef $(HANDOFF_WORK)/chec
 	python3 tests/handoff/model_timing.py differ $(HANDOFF_WORK)/check/func/layout_SS.tsv $(HANDOFF_TRIAL)/layout_SS.tsv \
 	    $(HANDOFF_TRIAL_SLACK_PS) || status=1; \
 	exit $$status
+
+# Releases 1.4 and 2.1
+# Each new layout's views in a folder of their own, as for release 2.0
+# $(1) release, $(2) layout results, $(3) power reports, $(4) constraints, $(5) target
+define handoff_line
+	rm -rf build/handoff-$(1)/out build/handoff-$(1)/work build/handoff-$(1)/check
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) HANDOFF_RELEASE=$(1) HANDOFF_JOINT_INPUTS=0 \
+	    HANDOFF_RESULTS=$(2) HANDOFF_POWER=$(3) HANDOFF_WORK=build/handoff-$(1) HANDOFF_CONSTRAINTS=$(4) \
+	    HANDOFF_MANIFEST_EXTRA="--views handoff/$(1)/ --kept-names 1.3=handoff/MANIFEST.rst" \
+	    HANDOFF_MANIFEST_TARGET='make $(5)' HANDOFF_COMPARE_TARGET='make $(5)' \
+	    HANDOFF_KEPT='$(HANDOFF_1_0_MANIFEST) $(HANDOFF_1_1_MANIFEST) $(HANDOFF_1_2_MANIFEST)' \
+	    handoff-build handoff-check
+	mkdir -p handoff/$(1)
+	rm -f $(addprefix handoff/$(1)/,$(HANDOFF_COMMITTED))
+	cd build/handoff-$(1)/out && cp $(HANDOFF_COMMITTED) MANIFEST.rst $(abspath handoff/$(1))/
+	@echo "$(5): views in build/handoff-$(1)/out, text views in handoff/$(1)"
+endef
+
+.PHONY: handoff-eco4 handoff-grade21
+
+handoff-eco4:
+	$(call handoff_line,1.4,$(ECO4_FINAL),build/eco4/power,$(ECO4_CONSTRAINTS),handoff-eco4)
+
+handoff-grade21:
+	$(call handoff_line,2.1,$(GRADE21_FINAL),build/grade21/power,$(GRADE21_CONSTRAINTS),handoff-grade21)
