@@ -321,3 +321,41 @@ signoff-2lane: 2lane lanes2-image
 # The derivative's bench and design checks alone, for CI
 signoff-2lane-ci: lanes2-copy
 	signoff run signoff/$(TOP)_2lane.toml --only design,bench --out build/signoff/2lane-ci
+
+# Whole sign-off of a line's new base-layer release (1.4, 2.1): the released
+# layouts held to their digests, the new layout, the sign-off command with
+# its configuration, the route and floorplan checks, and the project's own
+# checks, bench cases, records and hand-off views
+# $(1) target, $(2) make prefix, $(3) REVISION, $(4) cases run on the present
+# RTL as well as on the mended copy
+define signoff_line
+.PHONY: signoff-$(1)
+
+signoff-$(1): released-layouts $(1) $(1)-image
+	status=0; \
+	signoff run signoff/$$(TOP)_$(1).toml --out build/signoff/$(1) || status=1; \
+	$$(MAKE) route-check-$(1) floorplan-check-$(1) || status=1; \
+	$$(MAKE) $(1)-power || status=1; \
+	$$(MAKE) scan-sim scan-enable LAYOUT_STAGE=final LAYOUT_RESULTS=$$($(2)_FINAL) POWER_DIR=build/$(1)/power \
+	    SCAN_REPORT=build/$(1)/layout/reports/asap7/dibber_udc/base/scan_chains.txt SCAN_DIR=build/$(1)/dft/scan || status=1; \
+	$$(MAKE) metrics LAYOUT_STAGE=final LAYOUT_RESULTS=$$($(2)_FINAL) POWER_DIR=build/$(1)/power \
+	    METRICS_DIR=build/$(1)/metrics || status=1; \
+	$$(MAKE) fourstate FOURSTATE_SRC=build/$(1)/src FOURSTATE_DIR=build/$(1)/fourstate || status=1; \
+	$$(MAKE) reset-fanout RESET_NETLISTS="$$($(2)_FINAL)/6_final.v build/$(1)/synth/$$(TOP).v" \
+	    RESET_DESIGN=build/$(1)/src/design.json RESET_DIR=build/$(1)/dft/resets || status=1; \
+	$$(MAKE) spare-distance spare-distance-bad SPARE_DEF=$$($(2)_FINAL)/6_final.def SPARE_DIR=build/$(1)/spares \
+	    || status=1; \
+	$$(MAKE) revision-trace REVISION_NETLIST=$$($(2)_FINAL)/6_final.v REVISION_EXPECT=$(3) \
+	    REVISION_DIR=build/$(1)/revision || status=1; \
+	$$(MAKE) $(1)-bench $(4) || status=1; \
+	$$(MAKE) eqcheck-$(1) || status=1; \
+	$$(MAKE) paths RECORDS_RESULTS=$$($(2)_FINAL) RECORDS_DIR=build/$(1)/records PATHS_OUT=runs/paths_$(1).rst \
+	    PATHS_DESIGN=$$(TOP)_$(1) PATHS_SDC=$$($(2)_SDC) || status=1; \
+	$$(MAKE) density-image RECORDS_RESULTS=$$($(2)_FINAL) RECORDS_DIR=build/$(1)/records \
+	    DENSITY_OUT=runs/layout_density_$(1).png || status=1; \
+	$$(MAKE) handoff-$(1) || status=1; \
+	exit $$$$status
+endef
+
+$(eval $(call signoff_line,eco4,ECO4,4,eco4-cases-on-eco3))
+$(eval $(call signoff_line,grade21,GRADE21,1,grade21-cases-on-grade1500))
