@@ -359,3 +359,12 @@ endef
 
 $(eval $(call signoff_line,eco4,ECO4,4,eco4-cases-on-eco3))
 $(eval $(call signoff_line,grade21,GRADE21,1,grade21-cases-on-grade1500))
+
+# The bench and design checks alone of 1.4 and 2.1, for CI
+.PHONY: signoff-eco4-ci signoff-grade21-ci
+
+signoff-eco4-ci: eco4-copy
+	signoff run signoff/$(TOP)_eco4.toml --only design,bench --out build/signoff/eco4-ci
+
+signoff-grade21-ci: grade21-copy
+	signoff run signoff/$(TOP)_grade21.toml --only design,bench --out build/signoff/grade21-ci
