@@ -5,12 +5,20 @@
 #   make paths-broken    the table writer on a cut list, a bad line, a missing list, a
 #                        scan path among the functional ones, a sign-off run of another
 #                        layout and one whose figure the table misses, each of which must fail
+#   make crossings       CROSSINGS_NAME's rows in runs/crossings.rst: the worst setup at SS and
+#                        hold at FF of the crossings between clk_core and clk_reg, both ways,
+#                        and the bound on clk_reg's arrival that follows
+#   make crossings-broken  the crossing table's writer on a missing list, a path without its
+#                        slack and a line it cannot parse, each of which must fail
 # RECORDS_RESULTS points at another layout's results and RECORDS_RUN names it.
 # PATHS_OUT is the table's file, DENSITY_OUT the picture's, and PATHS_SIGNOFF
 # and PATHS_DESIGN the recorded sign-off figures that the table is held
 # against. PATHS_SIGNOFF_RUN is the report of a sign-off run on the same
 # layout, whose figures for the table's mode and corners the table must meet
 # within PATHS_TOLERANCE ps; set it empty to leave that comparison out.
+# CROSSINGS_NAME names the layout in the crossing table, and CROSSINGS_DIGEST,
+# when given, is the start of the released DEF's sha256, which the copy must
+# match.
 
 RECORDS_DIR      ?= build/records
 RECORDS_RESULTS  ?= build/flow/results/asap7/dibber_udc/base
@@ -20,7 +28,7 @@ RECORDS_MACROS   := $(shell sed -n 's/^FLOW_MACROS *= *//p' flow/config.mk)
 RECORDS_LAYOUT    = $(RECORDS_DIR)/layout
 RECORDS_OPENROAD     := TMPDIR=/tmp QT_QPA_PLATFORM=offscreen timeout 1800 openroad -no_init -no_splash -threads 2
 
-.PHONY: density-image paths paths-broken records-force
+.PHONY: density-image paths paths-broken crossings crossings-broken records-force
 
 # Copy of the layout, so that every record reads one layout while the flow
 # goes on writing its own. A change of RECORDS_RESULTS copies anew, even
@@ -128,3 +136,47 @@ paths-broken: $(PATHS_LISTS) tests/paths/path_table.py tests/paths/bad_signoff_r
 	grep -q 'worst setup slack at $(PATHS_MODE) SS .* by 2.0 ps, more than' $(RECORDS_DIR)/broken/missed_setup.err
 	@echo "paths-broken: the cut list, the bad line, the missing list, the scan path, the other layout's"
 	@echo "sign-off run and the setup figure 2 ps off sign-off's all failed"
+
+# Crossings between the clocks, one corner a run
+$(RECORDS_DIR)/crossings/%.tsv: $(RECORDS_LAYOUT)/6_final.def $(RECORDS_LAYOUT)/signoff.spef \
+                                tests/paths/crossings.tcl tests/paths/layout.tcl $(PATHS_SDC)
+	mkdir -p $(@D)
+	PATHS_CORNER=$* PATHS_DEF=$< PATHS_SPEF=$(RECORDS_LAYOUT)/signoff.spef PATHS_SDC=$(PATHS_SDC) \
+	PATHS_DELAY=$(paths_delay_$*) PATHS_REPORT=$@.part \
+	ASAP7_PLATFORM=$(RECORDS_PLATFORM) PATHS_MACROS='$(RECORDS_MACROS)' \
+	    $(RECORDS_OPENROAD) -exit tests/paths/crossings.tcl > $(@D)/$*.log 2>&1 \
+	    || { tail -n 20 $(@D)/$*.log; rm -f $@.part; exit 1; }
+	mv $@.part $@
+
+CROSSINGS_OUT    ?= runs/crossings.rst
+CROSSINGS_NAME   ?=
+CROSSINGS_DIGEST ?=
+CROSSINGS_LISTS   = $(RECORDS_DIR)/crossings/SS.tsv $(RECORDS_DIR)/crossings/FF.tsv
+CROSSINGS_TABLE   = python3 tests/paths/crossing_table.py --name '$(CROSSINGS_NAME)' --digest '$(CROSSINGS_DIGEST)' \
+	--layout $(RECORDS_LAYOUT)/6_final.def --constraints $(PATHS_SDC) \
+	--sources tests/paths/crossings.tcl tests/paths/layout.tcl tests/paths/crossing_table.py $(PATHS_SDC)
+
+crossings: $(CROSSINGS_LISTS) tests/paths/crossing_table.py
+	$(CROSSINGS_TABLE) --setup $(RECORDS_DIR)/crossings/SS.tsv --hold $(RECORDS_DIR)/crossings/FF.tsv --out $(CROSSINGS_OUT)
+
+# A missing list, a path line without its slack and a line that is none of
+# the list's kinds must each fail, for that reason, on a copy of the table
+crossings-broken: $(CROSSINGS_LISTS) tests/paths/crossing_table.py
+	mkdir -p $(RECORDS_DIR)/broken
+	rm -f $(RECORDS_DIR)/broken/missing.tsv
+	cp $(CROSSINGS_OUT) $(RECORDS_DIR)/broken/crossings.rst
+	awk -F'\t' -v OFS='\t' '$$1 == "path" && !done { $$2 = ""; done = 1 } 1' $(RECORDS_DIR)/crossings/SS.tsv \
+	    > $(RECORDS_DIR)/broken/no_slack.tsv
+	awk 'NR == 4 { print "slack 0.0412 ps" } 1' $(RECORDS_DIR)/crossings/FF.tsv > $(RECORDS_DIR)/broken/unparsed.tsv
+	! $(CROSSINGS_TABLE) --name broken --setup $(RECORDS_DIR)/broken/missing.tsv --hold $(RECORDS_DIR)/crossings/FF.tsv \
+	    --out $(RECORDS_DIR)/broken/crossings.rst 2> $(RECORDS_DIR)/broken/missing.err
+	grep -q 'missing.tsv: cannot read' $(RECORDS_DIR)/broken/missing.err
+	! $(CROSSINGS_TABLE) --name broken --setup $(RECORDS_DIR)/broken/no_slack.tsv --hold $(RECORDS_DIR)/crossings/FF.tsv \
+	    --out $(RECORDS_DIR)/broken/crossings.rst 2> $(RECORDS_DIR)/broken/no_slack.err
+	grep -q "no_slack.tsv:[0-9]*: '' is not a number" $(RECORDS_DIR)/broken/no_slack.err
+	! $(CROSSINGS_TABLE) --name broken --setup $(RECORDS_DIR)/crossings/SS.tsv --hold $(RECORDS_DIR)/broken/unparsed.tsv \
+	    --out $(RECORDS_DIR)/broken/crossings.rst 2> $(RECORDS_DIR)/broken/unparsed.err
+	grep -q 'unparsed.tsv:4: cannot parse' $(RECORDS_DIR)/broken/unparsed.err
+	cmp $(CROSSINGS_OUT) $(RECORDS_DIR)/broken/crossings.rst
+	@cat $(RECORDS_DIR)/broken/missing.err $(RECORDS_DIR)/broken/no_slack.err $(RECORDS_DIR)/broken/unparsed.err
+	@echo "crossings-broken: the missing list, the path without its slack and the unparsed line all failed"
