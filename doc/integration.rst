@@ -309,9 +309,9 @@ timed as a single-cycle path of one ``clk_core`` period with the two clocks
 aligned at the block's pins. The hand-off views carry no relation between the
 two clock pins, so the chip's own timing does not see the crossings. The
 chip must therefore deliver both clocks to the pins with matched arrival, at
-every corner, and the crossings' hold margins, beyond the 8 ps of hold
-uncertainty already counted, are the only bound on the skew between the
-pins. The crossings end at these registers of each release's RTL:
+every corner, and the crossings' margins are the only bound on the skew
+between the pins. The crossings end at these registers of each release's
+RTL:
 
 ================= ================================= ==========================
 Release           ``clk_reg`` registers, from       ``clk_core`` registers,
@@ -323,15 +323,47 @@ Release           ``clk_reg`` registers, from       ``clk_core`` registers,
                   added
 ================= ================================= ==========================
 
-Of the margins, the run records hold only those of the crossing that release
-1.3 added. On the 1.3 layout the ROW_REBUILD toggle into ``u_regs.event_q[3]``
-has +459.9 ps of setup at SS and +28.3 ps of hold at FF (run record Third
-ECO, Timing of the new paths), so there ``clk_reg`` may arrive at most 28 ps
-after ``clk_core``, and less if another crossing has less hold. No run record
-gives the margins of the other crossings of 1.3, or of any crossing on the
-layouts of 1.0, 1.1, 1.2 and 2.0 and on the derivative's first layout, so no
-bound is stated for those (Open items). The grade and the derivative have
-clock trees of their own, and no figure of a 1.x layout stands for them.
+The layouts have no register for ``u_core_ctrl.cfg_width[0]``, which
+synthesis removed, so 330 registers of ``clk_core`` end a crossing there.
+
+The margins below are the worst slacks of the crossings from a register of
+one clock to a register of the other, setup at SS and hold at FF. They come
+from each layout's routed DEF with parasitics extracted as sign-off extracts
+them and the func constraints of its grade, and they already count the clock
+uncertainties (43 ps of setup into ``clk_reg``, 21 ps into ``clk_core`` and
+8 ps of hold each way). Scan pins and ports are left out. A ``clk_reg`` that
+arrives later than ``clk_core`` uses up the hold margin of the crossings into
+``clk_reg`` and the setup margin of those out of it, and an earlier one uses
+up the other two, so each bound is the smaller margin of its pair. The
+figures, in ps, are from run record Crossings between the clocks
+(``runs/crossings.rst``), which ``make crossings`` writes one layout at a
+time.
+
+======= ========== ======== ======== ======== ======== ========== ==========
+\                  Into ``clk_reg``  Into ``clk_core`` ``clk_reg`` at most
+------------------ ----------------- ----------------- ---------------------
+Release DEF sha256 Setup SS Hold FF  Setup SS Hold FF  Later      Earlier
+======= ========== ======== ======== ======== ======== ========== ==========
+1.0     7f0a4c72   +339.3   +50.2    +257.4   +22.6    50.2       22.6
+1.1     2272f741   +269.3   +46.1    +214.9   +22.9    46.1       22.9
+1.2     4708a5b4   +291.6   +35.5    +191.8   +21.1    35.5       21.1
+1.3     d2490d61   +291.1   +28.3    +191.8   +21.1    28.3       21.1
+2.0     e399575d   +269.0   +35.1    +225.1   +24.3    35.1       24.3
+======= ========== ======== ======== ======== ======== ========== ==========
+
+Every bound is set by a hold margin. The least hold into ``clk_core`` is at a
+bit of ``u_core_ctrl.table_word`` on every layout. Into ``clk_reg`` it is at
+``u_regs.core_active_q`` on 1.0, 1.1 and 1.2 and at ``u_regs.event_q[3]`` on
+1.3 and 2.0. On 1.3 that register is the spare flop ``spare_c047_flop0``,
+which the ROW_REBUILD toggle reaches with +28.3 ps of hold and +459.9 ps of
+setup, the figures of run record Third ECO, Timing of the new paths. Its
+spare clock gate has its enable on a high tie, through which the timer passes
+no clock, so the 1.3 runs cut the three such gates' enables from their tie,
+as that record's runs did.
+
+The derivative's first layout has no recorded margins, so no bound is stated
+for it (Open items). It has clock trees of its own, and no figure of another
+layout stands for it.
 
 Resets
 ------
@@ -711,10 +743,9 @@ Open items
   block.
 * The IR drop is static only. No dynamic drop or current density has been
   judged.
-* The run records give the margins of one crossing between the two clocks,
-  the 1.3 ROW_REBUILD toggle (Clocks). The setup and hold margins of the
-  other crossings of each layout, in both directions, are not recorded, so
-  the chip has no other stated bound on the skew between its clock pins.
+* The crossing margins of the derivative's first layout are not recorded
+  (Clocks), so the chip has no stated bound on the skew between the
+  derivative's clock pins.
 * The routed netlist was compared with the RTL with ``scan_en`` and
   ``scan_mode`` at 0 only, and ``scan_out`` was not compared. Of the 38,637
   compare points, 910 rest on 20,000 random cycles rather than a proof.
