@@ -20,15 +20,17 @@ and constraints, with a + where they differed from it.
 Layouts
 -------
 
-====== ========== ======== ============================== ========== ========= ================
-Layout DEF sha256 Commit   Constraints                    SDC sha256 Gates cut Written (UTC)
-====== ========== ======== ============================== ========== ========= ================
-1.0    7f0a4c72   7f76c2b0 flow/constraints/func.sdc      7cea6544   0         2026-12-25 14:40
-1.1    2272f741   7f76c2b0 flow/constraints/func.sdc      7cea6544   0         2026-12-25 14:40
-1.2    4708a5b4   7f76c2b0 flow/constraints/func.sdc      7cea6544   0         2026-12-25 14:41
-1.3    d2490d61   7f76c2b0 flow/constraints/func.sdc      7cea6544   3         2026-12-25 14:41
-2.0    e399575d   7f76c2b0 flow/constraints/func_1500.sdc 1ddf1227   0         2026-12-25 14:41
-====== ========== ======== ============================== ========== ========= ================
+====== ========== ======== ================================== ========== ========= ================
+Layout DEF sha256 Commit   Constraints                        SDC sha256 Gates cut Written (UTC)
+====== ========== ======== ================================== ========== ========= ================
+1.0    7f0a4c72   7f76c2b0 flow/constraints/func.sdc          7cea6544   0         2026-12-25 14:40
+1.1    2272f741   7f76c2b0 flow/constraints/func.sdc          7cea6544   0         2026-12-25 14:40
+1.2    4708a5b4   7f76c2b0 flow/constraints/func.sdc          7cea6544   0         2026-12-25 14:41
+1.3    d2490d61   7f76c2b0 flow/constraints/func.sdc          7cea6544   3         2026-12-25 14:41
+2.0    e399575d   7f76c2b0 flow/constraints/func_1500.sdc     1ddf1227   0         2026-12-25 14:41
+1.4    65861f2a   801ceca0 build/eco4/constraints/func.sdc    5e7a5514   0         2026-12-25 14:47
+2.1    6bd87950   801ceca0 build/grade21/constraints/func.sdc 3d71b368   0         2026-12-25 14:47
+====== ========== ======== ================================== ========== ========= ================
 
 Margins
 -------
@@ -46,6 +48,10 @@ Layout From     To       Endpoints Setup SS (ps) Hold FF (ps) Worst setup endpoi
 1.3    clk_reg  clk_core 330       +191.8        +21.1        ``u_core_ctrl.cfg_blend_weight[4]$_DFFE_PP_/D`` ``u_core_ctrl.table_word[232]$_DFFE_PP_/D``
 2.0    clk_core clk_reg  32        +269.0        +35.1        ``u_regs.hl_dropped_q[15]$_DFF_P_/D``           ``u_regs.event_q[3]$_DFF_P_/D``
 2.0    clk_reg  clk_core 330       +225.1        +24.3        ``u_core_ctrl.start_ok$_DFFE_PP_/D``            ``u_core_ctrl.table_word[19]$_DFFE_PP_/D``
+1.4    clk_core clk_reg  32        +359.1        +34.3        ``u_regs.hl_dropped_q[15]$_DFF_P_/D``           ``u_regs.hl_dropped_q[8]$_DFF_P_/D``
+1.4    clk_reg  clk_core 330       +255.1        +20.6        ``u_core_ctrl.start_ok$_DFFE_PP_/D``            ``u_core_ctrl.table_word[187]$_DFFE_PP_/D``
+2.1    clk_core clk_reg  32        +264.7        +41.5        ``u_regs.hl_count_q[5]$_DFF_P_/D``              ``u_regs.hl_dropped_q[4]$_DFF_P_/D``
+2.1    clk_reg  clk_core 330       +257.2        +24.7        ``u_core_ctrl.table_word[102]$_DFFE_PP_/D``     ``u_core_ctrl.table_word[63]$_DFFE_PP_/D``
 ====== ======== ======== ========= ============= ============ =============================================== ===========================================
 
 Bound on clk_reg's arrival
@@ -65,4 +71,6 @@ Layout Later by at most (ps) Set by                    Earlier by at most (ps) S
 1.2    35.5                  hold, clk_core to clk_reg 21.1                    hold, clk_reg to clk_core
 1.3    28.3                  hold, clk_core to clk_reg 21.1                    hold, clk_reg to clk_core
 2.0    35.1                  hold, clk_core to clk_reg 24.3                    hold, clk_reg to clk_core
+1.4    34.3                  hold, clk_core to clk_reg 20.6                    hold, clk_reg to clk_core
+2.1    41.5                  hold, clk_core to clk_reg 24.7                    hold, clk_reg to clk_core
 ====== ===================== ========================= ======================= =========================
