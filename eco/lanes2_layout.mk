@@ -13,10 +13,12 @@ LANES2_NETLIST ?= build/lanes2/synth/dibber_udc.v
 # Repair took clock inverters (CKINVDCx16 and x20) for data, some of them on
 # scan chains, where the ECO stage's walk of the chains stops at them. The
 # placement's own setup repair needs the bar too, since its stage sets none.
+# The clock tree stage's repair holds the input ports' buffers.
 LANES2_FLOW    := FLOW_WORK=build/lanes2/flow FLOW_NETLIST=$(LANES2_NETLIST) \
 	FLOW_SDC=flow/constraints/func.sdc FLOW_CONFIG=flow/lanes2/config.mk \
 	FLOW_GRADE_FLOORPLAN=flow/lanes2/pins.tcl FLOW_GRADE_SCRIPTS=flow/grade1500/blockages.tcl \
-	FLOW_IMAGE=runs/layout_place_2lane.png FLOW_EXTRA_DONT_USE='CKINVDC*' FLOW_PLACE_DONT_USE='CKINVDC*'
+	FLOW_IMAGE=runs/layout_place_2lane.png FLOW_EXTRA_DONT_USE='CKINVDC*' FLOW_PLACE_DONT_USE='CKINVDC*' \
+	FLOW_KEEP_PORT_BUFFERS=1
 LANES2_LAYOUT  := build/lanes2/flow/results/asap7/dibber_udc/base
 
 .PHONY: lanes2-place lanes2-cts lanes2-base

@@ -131,6 +131,25 @@ foreach port {rst_core_n rst_reg_n} {
     }
 }
 
+# Port buffers
+# A derived layout may hold the input ports' buffers as they are, since this
+# repair can fold one into its load: the two-lane derivative's new netlist
+# lost the buffer of s_axil_awaddr[10] to an AO22 here, which sign-off's
+# electrical check fails.
+if {[info exists ::env(FLOW_KEEP_PORT_BUFFERS)] && $::env(FLOW_KEEP_PORT_BUFFERS)} {
+    set kept 0
+    foreach port [get_ports -filter "direction == input"] {
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {[string match BUF* [get_property $cell ref_name]]} {
+                set_dont_touch $cell
+                incr kept
+            }
+        }
+    }
+    puts "Input port buffers held: $kept"
+}
+
 # Setup and hold repair
 repair_timing_helper
 detailed_placement
