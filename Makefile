@@ -305,8 +305,8 @@ signoff-2lane: 2lane lanes2-image
 	    SCAN_DIR=build/lanes2/dft/scan || status=1; \
 	$(MAKE) metrics $(LANES2_OWN) METRICS_DIR=build/lanes2/metrics || status=1; \
 	$(MAKE) fourstate FOURSTATE_SRC=build/lanes2/src FOURSTATE_DIR=build/lanes2/fourstate || status=1; \
-	$(MAKE) reset-fanout RESET_NETLISTS="$(LANES2_FINAL)/6_final.v build/lanes2/synth/$(TOP).v" \
-	    RESET_DESIGN=build/lanes2/src/design.json RESET_DIR=build/lanes2/dft/resets || status=1; \
+	$(MAKE) reset-fanout reset-outputs-bad RESET_NETLISTS="$(LANES2_FINAL)/6_final.v build/lanes2/synth/$(TOP).v" \
+	    RESET_DESIGN=build/lanes2/src/design.json RESET_DIR=build/lanes2/dft/resets RESET_OUTPUTS='$(RESET_GATED)' || status=1; \
 	$(MAKE) spare-distance spare-distance-bad SPARE_DEF=$(LANES2_FINAL)/6_final.def SPARE_DIR=build/lanes2/spares \
 	    || status=1; \
 	$(MAKE) revision-trace REVISION_NETLIST=$(LANES2_FINAL)/6_final.v REVISION_EXPECT=0 REVISION_GRADE=2 \
@@ -321,6 +321,10 @@ signoff-2lane: 2lane lanes2-image
 # The derivative's bench and design checks alone, for CI
 signoff-2lane-ci: lanes2-copy
 	signoff run signoff/$(TOP)_2lane.toml --only design,bench --out build/signoff/2lane-ci
+
+# The register reset gates the AXI responses from releases 1.4 and 2.1 and in
+# the derivative
+RESET_GATED := rst_reg_n:s_axil_bvalid rst_reg_n:s_axil_rvalid
 
 # Whole sign-off of a line's new base-layer release (1.4, 2.1): the released
 # layouts held to their digests, the new layout, the sign-off command with
@@ -341,8 +345,8 @@ signoff-$(1): released-layouts $(1) $(1)-image
 	$$(MAKE) metrics LAYOUT_STAGE=final LAYOUT_RESULTS=$$($(2)_FINAL) POWER_DIR=build/$(1)/power \
 	    METRICS_DIR=build/$(1)/metrics || status=1; \
 	$$(MAKE) fourstate FOURSTATE_SRC=build/$(1)/src FOURSTATE_DIR=build/$(1)/fourstate || status=1; \
-	$$(MAKE) reset-fanout RESET_NETLISTS="$$($(2)_FINAL)/6_final.v build/$(1)/synth/$$(TOP).v" \
-	    RESET_DESIGN=build/$(1)/src/design.json RESET_DIR=build/$(1)/dft/resets || status=1; \
+	$$(MAKE) reset-fanout reset-outputs-bad RESET_NETLISTS="$$($(2)_FINAL)/6_final.v build/$(1)/synth/$$(TOP).v" \
+	    RESET_DESIGN=build/$(1)/src/design.json RESET_DIR=build/$(1)/dft/resets RESET_OUTPUTS='$$(RESET_GATED)' || status=1; \
 	$$(MAKE) spare-distance spare-distance-bad SPARE_DEF=$$($(2)_FINAL)/6_final.def SPARE_DIR=build/$(1)/spares \
 	    || status=1; \
 	$$(MAKE) revision-trace REVISION_NETLIST=$$($(2)_FINAL)/6_final.v REVISION_EXPECT=$(3) \

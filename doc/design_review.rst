@@ -754,6 +754,44 @@ only in part, the cell says so.
        and a commit after row 0 was begun rebuilds it, as in 1.3.
      - ``+test=tables``, ``+test=rebuild`` and ``+test=rebuildphase`` on the
        derivative's copy.
+   * - 53
+     - A framing error on one of a frame's last three beats: the abort of its
+       list travels with the faulty beat and lands after the next frame's
+       row 0, taken in step with the drain row, has taken its first
+       correction sample, so that row goes out with the broken list's
+       correction and no rebuild.
+     - Serious
+     - After a framing error in a frame's last row the drain row runs alone
+       and the next frame's row 0 follows it a row later (Dibber-UDC design
+       plan, Enable, tables and errors; from 1.4 and 2.1, and in the
+       derivative).
+     - ``+test=lastbeaterror``: early TLAST, missing TLAST and early TUSER on
+       each of the last three beats, with pauses at the source and the sink;
+       it fails on the 1.3, 2.0 and unmended derivative copies.
+   * - 54
+     - A fall of ENABLE is judged by the slot sequencer, which runs behind
+       the port, so the port takes the first beats of the next frame, or a
+       frame whose TUSER beat has transferred is held until the next start
+       and then run on the new values.
+     - Serious
+     - A frame is in progress from the transfer of its TUSER beat, and the
+       port takes the beats it still owes and no beat of a later frame, with
+       the edges given against the write response (Dibber-UDC interface,
+       Pixel streams).
+     - ``+test=enablefall``: a fall during a frame with the source always
+       valid, a fall just after the next frame's TUSER beat with the source
+       valid every other cycle and a new weight, and a TUSER beat waiting for
+       a broken frame's padding; it fails on the unmended copies.
+   * - 55
+     - BVALID and RVALID stay high for two ``clk_reg`` edges after
+       ``rst_reg_n`` falls, against the AXI rule that a slave drives both low
+       during reset.
+     - Moderate
+     - Both outputs are gated by the raw ``rst_reg_n`` (Dibber-UDC
+       interface, Ports).
+     - ``+test=axilreset``: a write and a read answered and held, then the
+       reset between two ``clk_reg`` edges and at two phases; it fails on the
+       unmended copies.
 
 Release 1.2 risks
 -----------------

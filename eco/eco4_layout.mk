@@ -6,7 +6,7 @@
 ECO4_NETLIST     ?= build/eco4/synth/dibber_udc.v
 ECO4_CONSTRAINTS := build/eco4/constraints
 ECO4_SDC         := $(ECO4_CONSTRAINTS)/func.sdc
-ECO4_CONFIG      := flow/config.mk
+ECO4_CONFIG      := flow/eco4/config.mk
 ECO4_FLOW        := FLOW_WORK=build/eco4/flow FLOW_NETLIST=$(ECO4_NETLIST) FLOW_SDC=$(ECO4_SDC) \
 	FLOW_CONSTRAINTS_DIR=$(ECO4_CONSTRAINTS) FLOW_CONFIG=$(ECO4_CONFIG) FLOW_IMAGE=runs/layout_place_eco4.png
 ECO4_TIES        := $(ECO2_REVISION_TIES)

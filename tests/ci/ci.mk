@@ -136,7 +136,7 @@ CHECKS_eco4 = ROUTE_CHECK_REPORTS=$(LAYOUT_BUILD)/eco4/layout/reports/$(LAYOUT_P
 	ROUTE_CHECK_LEVEL=$(TOP)_eco4 \
 	FLOORPLAN_PENDING_KEY=floorplan_eco4 \
 	FLOORPLAN_DEF=$(LAYOUT_BUILD)/eco4/flow/results/$(LAYOUT_PATH)/3_place.def \
-	FLOORPLAN_CONFIG=flow/config.mk
+	FLOORPLAN_CONFIG=flow/eco4/config.mk
 CHECKS_grade21 = ROUTE_CHECK_REPORTS=$(LAYOUT_BUILD)/grade21/layout/reports/$(LAYOUT_PATH) \
 	ROUTE_CHECK_DRC="$(addprefix $(LAYOUT_BUILD)/grade21/flow/reports/$(LAYOUT_PATH)/,5_route_drc.rpt 5_4_eco_drc.rpt) \
 	    $(addprefix $(LAYOUT_BUILD)/grade21/layout/reports/$(LAYOUT_PATH)/,grade21_drc.rpt 5_5_trim_drc.rpt)" \

@@ -369,8 +369,9 @@ def flop_outputs(instance, cell):
             for bit in instance.pins.get(pin, []) if bit is not None]
 
 
-def check_port(port, netlist, cells, loads, drivers):
-    """Verdict lines for one raw reset port, and whether it passes."""
+def check_port(port, netlist, cells, loads, drivers, outputs=()):
+    """Verdict lines for one raw reset port, and whether it passes. The
+    output ports in outputs may be reached through gates alone."""
     lines = []
     if port not in netlist.inputs:
         return ['%s: no such input in the netlist' % port], False
@@ -390,6 +391,8 @@ def check_port(port, netlist, cells, loads, drivers):
     for kind, instance, pin in endpoints:
         if kind == 'flop':
             flops.setdefault(instance.name, (instance, []))[1].append(pin)
+        elif kind == 'port' and instance is None and pin in outputs:
+            lines.append('%s: reaches %s, %s: ok, a gated output' % (port, kind, pin))
         else:
             where = pin if instance is None else '%s of %s (%s)' % (pin, instance.name, instance.cell)
             lines.append('%s: reaches %s, %s: not allowed' % (port, kind, where))
@@ -449,8 +452,14 @@ def check(arguments):
     print('%s: %d instances, %d of them of %d cells without Liberty' % (
         arguments.netlist, len(netlist.instances), sum(unknown.values()), len(unknown)))
     passing = True
+    outputs = {}
+    for pair in arguments.outputs:
+        port, _, output = pair.partition(':')
+        if not output:
+            raise SystemExit('--outputs takes PORT:OUTPUT pairs, not %r' % pair)
+        outputs.setdefault(port, set()).add(output)
     for port in arguments.ports:
-        lines, good = check_port(port, netlist, cells, loads, drivers)
+        lines, good = check_port(port, netlist, cells, loads, drivers, outputs.get(port, set()))
         print('\n'.join(lines))
         print('%s: %s' % (port, 'PASS' if good else 'FAIL'))
         passing = passing and good
@@ -489,6 +498,8 @@ checking.add_argument('netlist')
 checking.add_argument('--top', required=True)
 checking.add_argument('--ports', nargs='+', required=True)
 checking.add_argument('--liberty', nargs='+', required=True)
+checking.add_argument('--outputs', nargs='*', default=[],
+                      help='PORT:OUTPUT pairs of output ports that a raw reset may gate')
 checking.set_defaults(run=check)
 feeding = commands.add_parser('feed', help='write a copy with the port on one more flop')
 feeding.add_argument('netlist')

@@ -4,6 +4,9 @@
 #                              raw reset also drives another flop, which must fail
 # Another design's netlists, such as an ECO's:
 #   make reset-fanout RESET_NETLISTS="FINAL.v SYNTH.v" RESET_DESIGN=design.json RESET_DIR=OUT
+# RESET_OUTPUTS names the output ports that a raw reset gates (PORT:OUTPUT),
+# as rst_reg_n gates BVALID and RVALID from releases 1.4 and 2.1; make
+# reset-outputs-bad checks that the same netlists fail without them.
 
 RESET_DIR      ?= build/dft/resets
 RESET_DESIGN   ?= design.json
@@ -16,15 +19,17 @@ RESET_PORTS    := $(shell python3 -c "import json, sys; design = json.load(open(
                       print(' '.join(reset['port'] for reset in [design['reset']] + design.get('more_resets', [])))" \
                       $(RESET_DESIGN))
 RESET_FANOUT    = python3 tests/resets/reset_fanout.py
+RESET_OUTPUTS  ?=
 
-.PHONY: reset-fanout reset-fanout-broken
+.PHONY: reset-fanout reset-fanout-broken reset-outputs-bad
 
 # Run on netlist $(1) with log $(2). The netlists are read where their own
 # runs leave them and are never prerequisites, so that no check starts a
 # synthesis or layout run.
 reset_run = mkdir -p $(RESET_DIR) && \
 	{ [ -f $(1) ] || { echo "RESET FANOUT FAIL: no netlist $(1)" | tee $(2); false; }; } && \
-	{ $(RESET_FANOUT) check $(1) --top $(RESET_TOP) --ports $(RESET_PORTS) --liberty $(RESET_LIBERTY) > $(2) 2>&1; \
+	{ $(RESET_FANOUT) check $(1) --top $(RESET_TOP) --ports $(RESET_PORTS) --liberty $(RESET_LIBERTY) \
+	      $(if $(strip $(RESET_OUTPUTS)),--outputs $(RESET_OUTPUTS)) > $(2) 2>&1; \
 	  status=$$?; cat $(2); [ $$status -eq 0 ] && [ "$$(tail -n 1 $(2))" = "RESET FANOUT PASS" ]; }
 
 reset-fanout: tests/resets/reset_fanout.py
@@ -34,6 +39,16 @@ reset-fanout: tests/resets/reset_fanout.py
 	    $(call reset_run,$$netlist,$(RESET_DIR)/$$(basename $$netlist .v).log) || status=1; \
 	done; \
 	exit $$status
+
+reset-outputs-bad: tests/resets/reset_fanout.py
+	mkdir -p $(RESET_DIR)/bad
+	for netlist in $(RESET_NETLISTS); do \
+	    if $(RESET_FANOUT) check $$netlist --top $(RESET_TOP) --ports $(RESET_PORTS) --liberty $(RESET_LIBERTY) \
+	        > $(RESET_DIR)/bad/$$(basename $$netlist .v).log 2>&1; then \
+	        echo "$$netlist passes with no gated output allowed"; exit 1; \
+	    fi; \
+	    grep -m2 'not allowed' $(RESET_DIR)/bad/$$(basename $$netlist .v).log; \
+	done
 
 reset-fanout-broken: tests/resets/reset_fanout.py
 	mkdir -p $(RESET_DIR)
