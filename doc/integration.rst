@@ -319,7 +319,7 @@ Release           ``clk_reg`` registers, from       ``clk_core`` registers,
 ================= ================================= ==========================
 1.0               15                                331
 1.1 and 1.2       31, the drop count's 16 added     331
-1.3, 2.0 and 3.0  32, ROW_REBUILD's ``event_q[3]``  331
+1.3 to 3.0        32, ROW_REBUILD's ``event_q[3]``  331
                   added
 ================= ================================= ==========================
 
@@ -349,6 +349,9 @@ Release DEF sha256 Setup SS Hold FF  Setup SS Hold FF  Later      Earlier
 1.2     4708a5b4   +291.6   +35.5    +191.8   +21.1    35.5       21.1
 1.3     d2490d61   +291.1   +28.3    +191.8   +21.1    28.3       21.1
 2.0     e399575d   +269.0   +35.1    +225.1   +24.3    35.1       24.3
+1.4     2bf01a85   +329.4   +32.5    +275.6   +20.8    32.5       20.8
+2.1     6bd87950   +264.7   +41.5    +257.2   +24.7    41.5       24.7
+3.0     71721319   +300.2   +27.7    +260.1   +27.3    27.7       27.3
 ======= ========== ======== ======== ======== ======== ========== ==========
 
 Every bound is set by a hold margin. The least hold into ``clk_core`` is at a
@@ -361,9 +364,8 @@ spare clock gate has its enable on a high tie, through which the timer passes
 no clock, so the 1.3 runs cut the three such gates' enables from their tie,
 as that record's runs did.
 
-The derivative's first layout has no recorded margins, so no bound is stated
-for it (Open items). It has clock trees of its own, and no figure of another
-layout stands for it.
+The 3.0 row is that of the derivative's layout with the port mends, which
+stands until the derivative's release.
 
 Resets
 ------
@@ -743,9 +745,6 @@ Open items
   block.
 * The IR drop is static only. No dynamic drop or current density has been
   judged.
-* The crossing margins of the derivative's first layout are not recorded
-  (Clocks), so the chip has no stated bound on the skew between the
-  derivative's clock pins.
 * The routed netlist was compared with the RTL with ``scan_en`` and
   ``scan_mode`` at 0 only, and ``scan_out`` was not compared. Of the 38,637
   compare points, 910 rest on 20,000 random cycles rather than a proof.

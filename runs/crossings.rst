@@ -28,8 +28,9 @@ Layout DEF sha256 Commit   Constraints                        SDC sha256 Gates c
 1.2    4708a5b4   7f76c2b0 flow/constraints/func.sdc          7cea6544   0         2026-12-25 14:41
 1.3    d2490d61   7f76c2b0 flow/constraints/func.sdc          7cea6544   3         2026-12-25 14:41
 2.0    e399575d   7f76c2b0 flow/constraints/func_1500.sdc     1ddf1227   0         2026-12-25 14:41
-1.4    65861f2a   801ceca0 build/eco4/constraints/func.sdc    5e7a5514   0         2026-12-25 14:47
+1.4    2bf01a85   5189af14 build/eco4/constraints/func.sdc    5e7a5514   0         2026-12-25 17:48
 2.1    6bd87950   801ceca0 build/grade21/constraints/func.sdc 3d71b368   0         2026-12-25 14:47
+3.0    71721319   5189af14 flow/constraints/func.sdc          7cea6544   0         2026-12-25 17:48
 ====== ========== ======== ================================== ========== ========= ================
 
 Margins
@@ -48,10 +49,12 @@ Layout From     To       Endpoints Setup SS (ps) Hold FF (ps) Worst setup endpoi
 1.3    clk_reg  clk_core 330       +191.8        +21.1        ``u_core_ctrl.cfg_blend_weight[4]$_DFFE_PP_/D`` ``u_core_ctrl.table_word[232]$_DFFE_PP_/D``
 2.0    clk_core clk_reg  32        +269.0        +35.1        ``u_regs.hl_dropped_q[15]$_DFF_P_/D``           ``u_regs.event_q[3]$_DFF_P_/D``
 2.0    clk_reg  clk_core 330       +225.1        +24.3        ``u_core_ctrl.start_ok$_DFFE_PP_/D``            ``u_core_ctrl.table_word[19]$_DFFE_PP_/D``
-1.4    clk_core clk_reg  32        +359.1        +34.3        ``u_regs.hl_dropped_q[15]$_DFF_P_/D``           ``u_regs.hl_dropped_q[8]$_DFF_P_/D``
-1.4    clk_reg  clk_core 330       +255.1        +20.6        ``u_core_ctrl.start_ok$_DFFE_PP_/D``            ``u_core_ctrl.table_word[187]$_DFFE_PP_/D``
+1.4    clk_core clk_reg  32        +329.4        +32.5        ``u_regs.core_ready_q$_DFF_P_/D``               ``u_regs.hl_dropped_q[13]$_DFF_P_/D``
+1.4    clk_reg  clk_core 330       +275.6        +20.8        ``u_core_ctrl.start_ok$_DFFE_PP_/D``            ``u_core_ctrl.table_word[157]$_DFFE_PP_/D``
 2.1    clk_core clk_reg  32        +264.7        +41.5        ``u_regs.hl_count_q[5]$_DFF_P_/D``              ``u_regs.hl_dropped_q[4]$_DFF_P_/D``
 2.1    clk_reg  clk_core 330       +257.2        +24.7        ``u_core_ctrl.table_word[102]$_DFFE_PP_/D``     ``u_core_ctrl.table_word[63]$_DFFE_PP_/D``
+3.0    clk_core clk_reg  32        +300.2        +27.7        ``u_regs.hl_count_q[0]$_DFF_P_/D``              ``u_regs.hl_dropped_q[12]$_DFF_P_/D``
+3.0    clk_reg  clk_core 330       +260.1        +27.3        ``u_core_ctrl.table_word[142]$_DFFE_PP_/D``     ``u_core_ctrl.table_word[177]$_DFFE_PP_/D``
 ====== ======== ======== ========= ============= ============ =============================================== ===========================================
 
 Bound on clk_reg's arrival
@@ -71,6 +74,7 @@ Layout Later by at most (ps) Set by                    Earlier by at most (ps) S
 1.2    35.5                  hold, clk_core to clk_reg 21.1                    hold, clk_reg to clk_core
 1.3    28.3                  hold, clk_core to clk_reg 21.1                    hold, clk_reg to clk_core
 2.0    35.1                  hold, clk_core to clk_reg 24.3                    hold, clk_reg to clk_core
-1.4    34.3                  hold, clk_core to clk_reg 20.6                    hold, clk_reg to clk_core
+1.4    32.5                  hold, clk_core to clk_reg 20.8                    hold, clk_reg to clk_core
 2.1    41.5                  hold, clk_core to clk_reg 24.7                    hold, clk_reg to clk_core
+3.0    27.7                  hold, clk_core to clk_reg 27.3                    hold, clk_reg to clk_core
 ====== ===================== ========================= ======================= =========================

@@ -69,7 +69,7 @@
       "+test=narrow,framing",
       "+test=registers,tables",
       "+test=highlights",
-      "+test=resets,commitreset",
+      "+test=resets,commitreset,lastbeaterror,enablefall,axilreset",
       "+test=rebuild,rebuildtime",
       "+test=sameword,rowready",
       "+test=fullload,fetchphase",
