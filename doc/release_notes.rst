@@ -1,6 +1,55 @@
 Dibber-UDC release notes
 ========================
 
+Releases 1.4 and 2.1
+--------------------
+
+Releases 1.4 and 2.1 mend three defects at the ports that release 1.3 and
+the 1.5 GHz grade 2.0 share, and the two-lane derivative carries the same
+mends.
+Release 1.4 is a new layout of the 1.3 function at 709 ps and release 2.1 a
+new layout of the grade at 666 ps, each from its own synthesis, in the die,
+core, pins, pin order and supply pins of 1.x. Both drop into the slot of the
+block they replace, and the layouts of 1.0 to 1.3 and 2.0 still rebuild byte
+for byte. The figures come from the run record Port mends (``runs/port_mends.rst``).
+
+For software:
+
+- ID reads 0x5544_C04n in 1.4 (REVISION 4) and 0x5544_C11n in 2.1 (GRADE 1,
+  REVISION 1). Registers, tables and figures are those of 1.3 and 2.0.
+- A fall of ENABLE is judged at the input port: the frame whose TUSER beat
+  has transferred by the edge that Dibber-UDC interface, Pixel streams, gives
+  against the write response completes on the old values, and no beat of a
+  later frame leaves the source until the core has started again. Earlier
+  releases took up to three beats of the next frame, or held a frame whose
+  TUSER beat had transferred and ran it on the new values after the restart.
+- After a framing error in a frame's last row, the next frame gets no
+  correction in any row, and ROW_REBUILD is set where its row 0 was begun.
+  Earlier releases corrected rows 0 and 1 of that frame from the broken list
+  when the error fell on one of the last three beats. The drain row of such
+  a frame goes out alone, which costs the next frame one row time.
+- BVALID and RVALID are low while ``rst_reg_n`` is low, as AXI asks.
+
+For the integrator: the same abstract, pins and port budgets; each release's
+timing views and power reports in ``handoff/1.4`` and ``handoff/2.1``. The
+constraints gain one bound, from ``rst_reg_n`` to ``s_axil_bvalid`` and
+``s_axil_rvalid`` (``flow/constraints/reset_responses.sdc``). The clock pin
+bounds of each layout are in Dibber-UDC integration notes, Clocks.
+
+What they contain beside 1.3 and 2.0:
+
+- The mends as patches (``eco/eco4/rtl.patch``, ``eco/grade21/rtl.patch``)
+  with the bench runs ``lastbeaterror``, ``enablefall`` and ``axilreset``,
+  each seen to fail on the unmended copy (``make eco4-cases-on-eco3``,
+  ``make grade21-cases-on-grade1500``).
+- Their layouts (``make eco4``, ``make grade21``): the grade's floorplan
+  settings, with the REVISION ties held through the tie repair and their
+  alternates beside them, spare clusters, and a last routed ECO as in 2.0.
+- Sign-off configurations ``signoff/dibber_udc_eco4.toml`` and
+  ``signoff/dibber_udc_grade21.toml``, which include the locked limits of
+  their lines, and ``make signoff-eco4``, ``make signoff-grade21``,
+  ``make handoff-eco4`` and ``make handoff-grade21``.
+
 Release 2.0
 -----------
 
