@@ -18,7 +18,7 @@ ECO4_SUMS    := $(ECO4_SRC)/sources.sha256
 
 ECO4_ON_ECO3_DIR     := build/eco4_on_eco3
 ECO4_ON_ECO3_SRC     := $(ECO4_ON_ECO3_DIR)/src
-ECO4_ON_ECO3_PATCHES := $(filter-out eco/eco4/rtl%.patch,$(ECO4_PATCHES))
+ECO4_ON_ECO3_PATCHES := $(filter-out eco/eco4/rtl%.patch eco/eco4/id.patch,$(ECO4_PATCHES))
 ECO4_ON_ECO3_SUMS    := $(ECO4_ON_ECO3_SRC)/sources.sha256
 
 # Runs to take in place of those that tests/bench_cases/cases_fail.txt names,

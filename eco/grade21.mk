@@ -14,7 +14,7 @@ GRADE21_SUMS    := $(GRADE21_SRC)/sources.sha256
 
 GRADE21_ON_GRADE1500_DIR     := build/grade21_on_grade1500
 GRADE21_ON_GRADE1500_SRC     := $(GRADE21_ON_GRADE1500_DIR)/src
-GRADE21_ON_GRADE1500_PATCHES := $(filter-out eco/grade21/rtl%.patch,$(GRADE21_PATCHES))
+GRADE21_ON_GRADE1500_PATCHES := $(filter-out eco/grade21/rtl%.patch eco/grade21/id.patch,$(GRADE21_PATCHES))
 GRADE21_ON_GRADE1500_SUMS    := $(GRADE21_ON_GRADE1500_SRC)/sources.sha256
 
 .PHONY: grade21-copy grade21-bench grade21-sources grade21-on-grade1500-copy grade21-cases-on-grade1500

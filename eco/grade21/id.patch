@@ -12,3 +12,14 @@
    localparam int ID_BASE     = 'h5544_c000 | ID_GRADE << 8 | ID_REVISION << 4;
  
    typedef struct {
+--- a/tb/dibber_udc_tb.sv
++++ b/tb/dibber_udc_tb.sv
+@@ -2223,7 +2223,7 @@
+   localparam int ROUND_BOTH  = 3;
+   localparam int ROUND_CLEAR = 4;
+ 
+-  localparam int ID_GRADE_1500 = 'h5544_c100;
++  localparam int ID_GRADE_1500 = 'h5544_c110;
+ 
+   // Edges are numbered as core_cycle counts them, and clk_reg rises at the odd ones
+   function automatic longint first_reg_edge_from(longint number);
