@@ -1,0 +1,147 @@
+Port mends: releases 1.4 and 2.1, and the derivative
+=====================================================
+
+Three defects at the ports were found in the release 1.3 function, so the
+1.41 GHz line (1.3), the 1.5 GHz grade (2.0) and the two-lane derivative all
+had them. Each now has a bench case that fails on the unmended copy, and one
+RTL change, carried as ``eco/eco4/rtl.patch`` (1.4), ``eco/grade21/rtl.patch``
+(2.1) and ``eco/lanes2/rtl_ports.patch`` (the derivative). Releases 1.4 and
+2.1 are new layouts of their lines, made by ``make eco4`` and
+``make grade21`` with the flow and floorplan of 1.0 and of the grade, and the
+derivative's layout was built again from its patches.
+
+Framing error in a frame's last beats
+-------------------------------------
+
+The abort of a broken frame's highlight list travels with the faulty beat
+through the row delay and reaches the store at the detector's last stage. The
+next frame's row 0, taken in step with the broken frame's drain row, takes
+its first correction sample at the window stage one to three slots after the
+faulty beat's column has passed it, so the sample was taken before the abort
+could rebuild the row, and rows 0 and 1 of the next frame went out with the
+broken list's correction and no ROW_REBUILD.
+
+The first trial sent the sequencer's abort of a last-row error straight to
+the store. On the 1.3 copy it failed two runs that passed before,
+``framing`` and ``rebuild`` (``IRQ_STATUS 3, expected b`` for a list aborted
+in row 31): the abort then landed before the engine had begun row 0, so no
+rebuild took place, while the specification counts an abort as landing with
+its beat. The mend keeps the abort's path and moves the next frame instead.
+After a framing error in a frame's last row the drain row runs on its own,
+and the next frame's row 0 starts a row later, so its first correction sample
+comes a whole row after the abort. Only a frame broken in its last row pays
+the row, and the flow of whole frames is unchanged.
+
+Fall of ENABLE
+--------------
+
+The ready was ``run & (in_frame | ~stop_req)``, with ``in_frame`` the slot
+sequencer's, which runs behind the port register and the three-beat buffer,
+and a frame could start only while ``stop_req`` was low. So the port took
+the first beats of the next frame after the fall, and a frame whose TUSER
+beat waited in the buffer as the fall arrived was held, three beats deep,
+until the next start. The port now counts the frame in progress from the
+transfer of its TUSER beat (an early TUSER starts the count again) until its
+last beat has transferred. Once ``stop_req`` is up, the ready lets in only
+the beats that the frame in progress still owes. Every frame whose TUSER
+beat has transferred is started, also during the drain, and the core stops
+only when the port owes nothing and the path is empty.
+
+Counting ``clk_core`` edges from the rise of ``s_axil_bvalid`` for the write
+that clears ENABLE (edge 0), ``stop_req`` rises at edge 2, so a TUSER beat
+that transfers in a cycle beginning at edge 2 or before is taken and its
+frame completed. A characterization on the 1.4 copy, with 64 x 32 frames back
+to back and the write answered at each of the clk_reg edges around the next
+frame's TUSER beat, took the frame with the beat one edge after the rise and
+held it three edges after (no bench run lands on two). The interface gives
+edge 1 and edge 4 as the bounds and leaves the cycles between free.
+
+Responses in the register reset
+-------------------------------
+
+``s_axil_bvalid`` and ``s_axil_rvalid`` came straight from their flops, which
+see ``rst_reg_n`` only through the two-stage synchronizer, so they stayed
+high for two ``clk_reg`` edges after the reset fell. Both are now gated by
+the raw ``rst_reg_n``. The new path from the port to the two outputs is
+bounded at one ``clk_reg`` period with the port's output budget
+(``flow/constraints/reset_responses.sdc``), as the reset's other paths are.
+
+Bench
+-----
+
+Each line's bench gained three runs, written from the specification and the
+defects' descriptions: ``lastbeaterror`` (an early TLAST, a missing TLAST or
+an early TUSER on each of a frame's last three beats, and an early TLAST on
+beat 30 of row 31 with seeded pauses at the source and the sink),
+``enablefall`` (a fall of ENABLE during a frame with the source always
+valid, left at 0 and set again, one just after the next frame's TUSER beat
+with the source valid every other cycle and a new blend weight, and one with
+a TUSER beat waiting for a broken frame's padding) and ``axilreset`` (a
+write and a read answered and held, then ``rst_reg_n`` low between two
+``clk_reg`` edges at two phases). ``tests/bench_cases/cases_fail.txt`` gives
+the failure each run must show on a copy without the mends, and the failures
+that would mean a fault of the bench instead.
+
+====================================== ===================================================
+Run                                    Result
+====================================== ===================================================
+``make eco4-cases-on-eco3``            each of the 3 runs fails as it must (24, 21 and 4
+                                       failed checks)
+``make lanes2-cases-on-present``       each of the 3 runs fails as it must (14, 21 and 4)
+``make eco4-bench``                    14 passed, 0 failed
+``make lanes2-bench``                  22 passed, 0 failed
+====================================== ===================================================
+
+On 1.3 without the mends, ``lastbeaterror`` reports output row 0 of the frame
+after the broken one corrected from the broken list and ``IRQ_STATUS 3,
+expected b``; ``enablefall`` a beat of the next frame taken one edge after the
+last beat of the frame in progress; ``axilreset`` BVALID high at 12 of 41
+checks while ``rst_reg_n`` was low. Before the new runs, the mended copies
+with REVISION held at the released value passed every earlier run: the
+eleven of 1.3 (2,000 pixels per 1,000 cycles, latency 527 cycles, no stall),
+the fourteen of the grade and the nineteen of the derivative.
+
+Layouts
+-------
+
+Each line was laid out anew from its own synthesis. The synthesis chose
+other structures for the mended RTL than for the released one, most in the
+grade (47,098 cells against 44,365 for 2.0).
+
+======= ============= =============== ============== ============== =========================
+Layout  Synthesized   Setup at SS     Hold at FF     Routing, DRC   6_final.def sha256
+        cells         (flow, final)   (flow, final)
+======= ============= =============== ============== ============== =========================
+1.4     43,442        +13.9 ps        +9.1 ps        0, 0           2bf01a85...
+2.1     47,098        +11.2 ps        +8.9 ps        0, 0           6bd87950...
+3.0     36,475        +15.9 ps        +9.9 ps        0, 0           71721319...
+======= ============= =============== ============== ============== =========================
+
+Release 1.4 took three runs. On the block's own settings (flow/config.mk)
+the floorplan's tie repair replaced the four REVISION ties, so the spares
+stage found none to put an alternate beside, and the revision trace failed
+on all four bits (``no spare_revision_4_alt in the netlist``). Holding the
+ties alone left eight ``u_core_ctrl.table_word`` registers by the top edge,
+near x = 65 um, where no spare cluster of ``clk_core`` fitted within reach,
+so the spare plan stopped (worst 26.41 um against its 21.5 um bound). The
+grade's settings, which hold the ties and fence the output stage, passed the
+plan at the 1.x clocks, but repair put a clock inverter (CKINVDCx14) on scan
+chain 12, where the spares stage's walk of the chains stops (FLW-0951).
+With clock inverters barred from repair the third run completed: 50 spare
+clusters, four tie alternates, every check below passing.
+
+The derivative's rebuild met two faults of its own. Placement's setup repair,
+whose stage sets no cell bar, put a CKINVDCx16 on scan chain 14 (FLW-0951),
+so that stage now takes the derivative's bar (FLOW_PLACE_DONT_USE). The clock
+tree stage's repair then folded the input buffer of ``s_axil_awaddr[10]``
+into an AO22, which sign-off's electrical check failed (``1 ports meet logic
+with no buffer or pad between``), so that repair now holds the input ports'
+buffers where a layout asks (FLOW_KEEP_PORT_BUFFERS). 1.4 takes both.
+
+Sign-off's layout, logic and timing groups (size, equivalence, RTL,
+structure, crossings, frozen, placement, macros, grid, routing, DRC, LVS,
+corners, parasitics, slack, clocks, electrical, SDC, constrained and
+exceptions) passed on each of the three layouts, 20 of 20, antenna not
+applicable. The route check, the floorplan check (the derivative's slave
+fence aside, listed in signoff/pending), the spare distance, the revision
+trace and the reset fan-out with the two gated responses pass on 1.4 and 2.1.
