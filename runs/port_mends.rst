@@ -87,8 +87,10 @@ Run                                    Result
 ====================================== ===================================================
 ``make eco4-cases-on-eco3``            each of the 3 runs fails as it must (24, 21 and 4
                                        failed checks)
+``make grade21-cases-on-grade1500``    each of the 3 runs fails as it must (24, 21 and 4)
 ``make lanes2-cases-on-present``       each of the 3 runs fails as it must (14, 21 and 4)
 ``make eco4-bench``                    14 passed, 0 failed
+``make grade21-bench``                 17 passed, 0 failed
 ``make lanes2-bench``                  22 passed, 0 failed
 ====================================== ===================================================
 
@@ -145,3 +147,17 @@ exceptions) passed on each of the three layouts, 20 of 20, antenna not
 applicable. The route check, the floorplan check (the derivative's slave
 fence aside, listed in signoff/pending), the spare distance, the revision
 trace and the reset fan-out with the two gated responses pass on 1.4 and 2.1.
+
+Power
+-----
+
+``make eco4-power`` and ``make grade21-power`` on the final layouts with
+their extracted parasitics, TT, standard cells only, macros left out of the
+ratios:
+
+======= =========== =============== ===============
+Layout  Full load   Idle            Half rate
+======= =========== =============== ===============
+1.4     43.10 mW    1.698 mW, 3.9%  20.79 mW, 48.2%
+2.1     51.00 mW    1.760 mW, 3.5%  23.65 mW, 46.4%
+======= =========== =============== ===============
