@@ -47,6 +47,12 @@ Run                          Stage      Cells  WNS (ps)   TNS (ps) Hold   Overfl
                              666 ps            (s/o)                                       standard cells)
 `lanes2_first`_ (5eaa178)    final, two 49,995 +18.5      0        +9.9   0         0      18,455 (7,781 in
                              lanes             (s/o)                                       standard cells)
+`port_mends`_ 1.4 (5189af1)  final      \-     +13.9      0        +9.1   0         0      \-
+                                               (flow)
+`port_mends`_ 2.1 (2c7c52c)  final,     \-     +11.2      0        +8.9   0         0      \-
+                             666 ps            (flow)
+`port_mends`_ 3.0 (168eafa)  final, two \-     +15.9      0        +9.9   0         0      \-
+                             lanes             (flow)
 ============================ ========== ====== ========== ======== ====== ========= ====== =================
 
 .. _synth_full_rtl: synth_full_rtl.rst
@@ -68,3 +74,4 @@ Run                          Stage      Cells  WNS (ps)   TNS (ps) Hold   Overfl
 .. _grade_1500: grade_1500.rst
 .. _release_2_0: release_2_0.rst
 .. _lanes2_first: lanes2_first.rst
+.. _port_mends: port_mends.rst
