@@ -23,13 +23,21 @@ foreach {direction ports} [list in [all_inputs -no_clocks] out [all_outputs]] {
     foreach port [lsort [lmap port $ports { get_full_name $port }]] {
         foreach side {max min} {
             set through [expr {$direction eq "in" ? "-from" : "-to"}]
-            set path [find_timing_paths $through [get_ports $port] -path_delay $side -group_path_count 1]
-            if {![llength $path]} {
+            # A port with clocked paths and a path delay exception has a
+            # group of each, and the clocked one is the figure
+            set paths [find_timing_paths $through [get_ports $port] -path_delay $side -group_path_count 1 -sort_by_slack]
+            set clocked {}
+            foreach path $paths {
+                if {![$path is_path_delay]} {
+                    lappend clocked $path
+                }
+            }
+            if {![llength $paths]} {
                 set slack none
-            } elseif {[$path is_path_delay]} {
+            } elseif {![llength $clocked]} {
                 set slack exception
             } else {
-                set slack [format %.3f [get_property $path slack]]
+                set slack [format %.3f [get_property [lindex $clocked 0] slack]]
             }
             puts $table "$direction $port $side $slack"
         }
