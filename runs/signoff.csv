@@ -103,3 +103,19 @@ dibber_udc_eco3,setup_slack_ns,0.003877
 dibber_udc_eco3,synth_cells,43219
 dibber_udc_eco3,timed_endpoints,50641
 dibber_udc_eco3,wire_length_um,539502
+dibber_udc_eco4,bench_latency_cycles,527
+dibber_udc_eco4,bench_pixels_per_kcycle,2000
+dibber_udc_eco4,bench_stall_cycles,0
+dibber_udc_eco4,cell_area_um2,9080.66
+dibber_udc_eco4,core_area_um2,30935.8
+dibber_udc_eco4,die_area_um2,31721.4
+dibber_udc_eco4,excepted_endpoints,10
+dibber_udc_eco4,exceptions,8
+dibber_udc_eco4,hold_slack_ns,0.009153
+dibber_udc_eco4,max_delays_ns,2.127
+dibber_udc_eco4,period_ns,0.709
+dibber_udc_eco4,power_mw,118.402
+dibber_udc_eco4,setup_slack_ns,0.018069
+dibber_udc_eco4,synth_cells,43442
+dibber_udc_eco4,timed_endpoints,50721
+dibber_udc_eco4,wire_length_um,555221
