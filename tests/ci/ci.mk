@@ -59,15 +59,17 @@ floorplan-check-bad:
 
 # Released layouts
 # The 1.1, 1.2 and 1.3 ECOs check their start against the digest before
-# they build on it, and these hold the same DEFs and those of 1.3 and 2.0
-# wherever they were built.
+# they build on it, and these hold the same DEFs and those of 1.3, 2.0, 1.4
+# and 2.1 wherever they were built.
 RELEASED_DEFS = \
 	7f0a4c72236decb96d1285d5e6ad17c0dcd199180b2023e9c2450c67a0d1f257 $(LAYOUT_BUILD)/flow/results/$(LAYOUT_PATH)/6_final.def \
 	2272f7410f7a89a437bbd1bc5112c8355fc6edfcbf5d53cec1a3c2e52435b6ce $(LAYOUT_BUILD)/eco1/flow/results/$(LAYOUT_PATH)/6_final.def \
 	4708a5b457b5a1aea2e7646e97b0699542bfc6528b77827507c8240254acb00c $(LAYOUT_BUILD)/eco2/flow/results/$(LAYOUT_PATH)/6_final.def \
 	d2490d6167a40cc99c722720982f7d6bfad35c9caa33ba402bd5215fe7af7a04 $(LAYOUT_BUILD)/eco3/flow/results/$(LAYOUT_PATH)/6_final.def
 RELEASED_GRADE_DEF = \
-	e399575d5490050bfe0a1ca89d42690440d6d02990feb2c362f253a05e45db30 $(LAYOUT_BUILD)/grade1500/layout/results/$(LAYOUT_PATH)/6_final.def
+	e399575d5490050bfe0a1ca89d42690440d6d02990feb2c362f253a05e45db30 $(LAYOUT_BUILD)/grade1500/layout/results/$(LAYOUT_PATH)/6_final.def \
+	2bf01a85a8586f8c43927c0e411e601e2d43929a014a11065344ef560c445575 $(LAYOUT_BUILD)/eco4/layout/results/$(LAYOUT_PATH)/6_final.def \
+	6bd87950e3cc6b922a557488acc7e21477663e55b9f050a481f71ef4296d7da8 $(LAYOUT_BUILD)/grade21/layout/results/$(LAYOUT_PATH)/6_final.def
 LAYOUT_DIGESTS_DIR ?= build/ci/digests
 
 layout-digests:
