@@ -49,3 +49,11 @@ grade21-bench: grade21-copy
 grade21-cases-on-grade1500: grade21-on-grade1500-copy
 	BENCH_PERIOD_NS=0.666 tests/bench_cases/cases_fail.sh $(GRADE21_ON_GRADE1500_SRC) $(GRADE21_ON_GRADE1500_DIR) \
 	    $(CASES_FAIL_RUNS)
+
+# A deliberate bug planted in the 2.1 copy (MUTANT=...), for sign-off's faults
+.PHONY: grade21-plant
+
+grade21-plant: grade21-copy
+	test -n "$(MUTANT)"
+	head -n 1 $(MUTANT) | grep -q '^deliberate test bug'
+	patch -d $(GRADE21_SRC) -p1 --forward --no-backup-if-mismatch < $(MUTANT)
