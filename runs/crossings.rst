@@ -29,7 +29,7 @@ Layout DEF sha256 Commit   Constraints                        SDC sha256 Gates c
 1.3    d2490d61   7f76c2b0 flow/constraints/func.sdc          7cea6544   3         2026-12-25 14:41
 2.0    e399575d   7f76c2b0 flow/constraints/func_1500.sdc     1ddf1227   0         2026-12-25 14:41
 1.4    2bf01a85   5189af14 build/eco4/constraints/func.sdc    5e7a5514   0         2026-12-25 17:48
-2.1    6bd87950   801ceca0 build/grade21/constraints/func.sdc 3d71b368   0         2026-12-25 14:47
+2.1    6bd87950   202f6c3f build/grade21/constraints/func.sdc 3d71b368   0         2026-12-25 19:10
 3.0    71721319   5189af14 flow/constraints/func.sdc          7cea6544   0         2026-12-25 17:48
 ====== ========== ======== ================================== ========== ========= ================
 

@@ -161,3 +161,38 @@ Layout  Full load   Idle            Half rate
 1.4     43.10 mW    1.698 mW, 3.9%  20.79 mW, 48.2%
 2.1     51.00 mW    1.760 mW, 3.5%  23.65 mW, 46.4%
 ======= =========== =============== ===============
+
+Sign-off
+--------
+
+``signoff run signoff/dibber_udc_eco4.toml --record`` on the 1.4 layout:
+
+::
+
+    PASS  bench        16 of 16 items passed
+    PASS  slack        33 of 33 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  faults       6 of 6 items passed
+    SIGNOFF PASS dibber_udc_eco4: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Setup +18.1 ps at SS and hold +9.2 ps at FF, IR drop 2.36%, mutants 96.7%
+(control 95.0%), 58,534 placed cells at 69.9% of the core; the figures are in
+``runs/signoff.csv`` and the worst paths in ``runs/paths_eco4.rst``.
+
+``signoff run signoff/dibber_udc_grade21.toml --record`` on the 2.1 layout:
+
+::
+
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    ERROR faults       0 of 8 items passed
+            error rebuild_toggle_core_late: the fault's build failed, ... make: *** No rule to make target 'grade21-plant'.
+    SIGNOFF FAIL dibber_udc_grade21 (not signed off): 29 passed; failed: faults
+
+Every other check passed: setup +11.5 ps at SS, hold +8.8 ps at FF, IR drop
+2.51%, mutants 96.7% (control 90.0%), 62,358 placed cells at 72.2%. The
+configuration's faults are planted by ``make grade21-plant``, which did not
+exist when the run started; it was added after it, and the faults group was
+run again on its own. A whole run after that is still owed, so 2.1 is not
+signed off. The derivative's whole sign-off was not run again on its
+rebuilt layout.

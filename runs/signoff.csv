@@ -119,3 +119,19 @@ dibber_udc_eco4,setup_slack_ns,0.018069
 dibber_udc_eco4,synth_cells,43442
 dibber_udc_eco4,timed_endpoints,50721
 dibber_udc_eco4,wire_length_um,555221
+dibber_udc_grade21,bench_latency_cycles,529
+dibber_udc_grade21,bench_pixels_per_kcycle,2000
+dibber_udc_grade21,bench_stall_cycles,0
+dibber_udc_grade21,cell_area_um2,9799.54
+dibber_udc_grade21,core_area_um2,30935.8
+dibber_udc_grade21,die_area_um2,31721.4
+dibber_udc_grade21,excepted_endpoints,10
+dibber_udc_grade21,exceptions,8
+dibber_udc_grade21,hold_slack_ns,0.008758
+dibber_udc_grade21,max_delays_ns,1.998
+dibber_udc_grade21,period_ns,0.666
+dibber_udc_grade21,power_mw,129.07
+dibber_udc_grade21,setup_slack_ns,0.011546
+dibber_udc_grade21,synth_cells,47098
+dibber_udc_grade21,timed_endpoints,56091
+dibber_udc_grade21,wire_length_um,591060
