@@ -192,7 +192,7 @@ Setup +18.1 ps at SS and hold +9.2 ps at FF, IR drop 2.36%, mutants 96.7%
 Every other check passed: setup +11.5 ps at SS, hold +8.8 ps at FF, IR drop
 2.51%, mutants 96.7% (control 90.0%), 62,358 placed cells at 72.2%. The
 configuration's faults are planted by ``make grade21-plant``, which did not
-exist when the run started; it was added after it, and the faults group was
-run again on its own. A whole run after that is still owed, so 2.1 is not
-signed off. The derivative's whole sign-off was not run again on its
+exist when the run started; it was added after it, and the faults group run
+on its own then passed (``--only faults``: ``PASS faults 8 of 8 items
+passed``). A whole run after that is still owed, so 2.1 is not signed off. The derivative's whole sign-off was not run again on its
 rebuilt layout.
