@@ -765,9 +765,10 @@ only in part, the cell says so.
        and the next frame's row 0 follows it a row later (Dibber-UDC design
        plan, Enable, tables and errors; from 1.4 and 2.1, and in the
        derivative).
-     - ``+test=lastbeaterror``: early TLAST, missing TLAST and early TUSER on
-       each of the last three beats, with pauses at the source and the sink;
-       it fails on the 1.3, 2.0 and unmended derivative copies.
+     - ``+test=lastbeaterror``: a missing TLAST on the last beat, an early
+       TUSER on each of beats 28 to 31 of the last row, and an early TLAST on
+       beat 30 with seeded pauses at the source and the sink; it fails on
+       the 1.3, 2.0 and unmended derivative copies.
    * - 54
      - A fall of ENABLE is judged by the slot sequencer, which runs behind
        the port, so the port takes the first beats of the next frame, or a

@@ -70,9 +70,9 @@ Bench
 -----
 
 Each line's bench gained three runs, written from the specification and the
-defects' descriptions: ``lastbeaterror`` (an early TLAST, a missing TLAST or
-an early TUSER on each of a frame's last three beats, and an early TLAST on
-beat 30 of row 31 with seeded pauses at the source and the sink),
+defects' descriptions: ``lastbeaterror`` (a missing TLAST on a frame's last
+beat, an early TUSER on each of beats 28 to 31 of its last row, and an early
+TLAST on beat 30 of row 31 with seeded pauses at the source and the sink),
 ``enablefall`` (a fall of ENABLE during a frame with the source always
 valid, left at 0 and set again, one just after the next frame's TUSER beat
 with the source valid every other cycle and a new blend weight, and one with
