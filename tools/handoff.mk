@@ -402,25 +402,22 @@ handoff-router-trial: $(HANDOFF_OUT)/$(HANDOFF_TOP)_SS.spef $(HANDOFF_WORK)/chec
 # Each new layout's views in a folder of their own, as for release 2.0. The
 # views are copied before their checks run, so that a listed miss of a check
 # leaves them in place while it still fails the target.
-# $(1) release, $(2) layout results, $(3) power reports, $(4) constraints, $(5) target
+# $(1) release, $(2) layout results, $(3) power reports, $(4) constraints,
+# $(5) target, and for handoff_line_make $(6) the targets of the inner make
+handoff_line_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) HANDOFF_RELEASE=$(1) \
+	HANDOFF_JOINT_INPUTS=0 HANDOFF_RESULTS=$(2) HANDOFF_POWER=$(3) HANDOFF_WORK=build/handoff-$(1) \
+	HANDOFF_CONSTRAINTS=$(4) HANDOFF_MANIFEST_EXTRA="--views handoff/$(1)/ --kept-names 1.3=handoff/MANIFEST.rst" \
+	HANDOFF_MANIFEST_TARGET='make $(5)' HANDOFF_COMPARE_TARGET='make $(5)' \
+	HANDOFF_KEPT='$(HANDOFF_1_0_MANIFEST) $(HANDOFF_1_1_MANIFEST) $(HANDOFF_1_2_MANIFEST)' $(6)
+
 define handoff_line
 	rm -rf build/handoff-$(1)/out build/handoff-$(1)/work build/handoff-$(1)/check
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) HANDOFF_RELEASE=$(1) HANDOFF_JOINT_INPUTS=0 \
-	    HANDOFF_RESULTS=$(2) HANDOFF_POWER=$(3) HANDOFF_WORK=build/handoff-$(1) HANDOFF_CONSTRAINTS=$(4) \
-	    HANDOFF_MANIFEST_EXTRA="--views handoff/$(1)/ --kept-names 1.3=handoff/MANIFEST.rst" \
-	    HANDOFF_MANIFEST_TARGET='make $(5)' HANDOFF_COMPARE_TARGET='make $(5)' \
-	    HANDOFF_KEPT='$(HANDOFF_1_0_MANIFEST) $(HANDOFF_1_1_MANIFEST) $(HANDOFF_1_2_MANIFEST)' \
-	    handoff-build
+	$(call handoff_line_make,$(1),$(2),$(3),$(4),$(5),handoff-build)
 	mkdir -p handoff/$(1)
 	rm -f $(addprefix handoff/$(1)/,$(HANDOFF_COMMITTED))
 	cd build/handoff-$(1)/out && cp $(HANDOFF_COMMITTED) MANIFEST.rst $(abspath handoff/$(1))/
 	@echo "$(5): views in build/handoff-$(1)/out, text views in handoff/$(1)"
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) HANDOFF_RELEASE=$(1) HANDOFF_JOINT_INPUTS=0 \
-	    HANDOFF_RESULTS=$(2) HANDOFF_POWER=$(3) HANDOFF_WORK=build/handoff-$(1) HANDOFF_CONSTRAINTS=$(4) \
-	    HANDOFF_MANIFEST_EXTRA="--views handoff/$(1)/ --kept-names 1.3=handoff/MANIFEST.rst" \
-	    HANDOFF_MANIFEST_TARGET='make $(5)' HANDOFF_COMPARE_TARGET='make $(5)' \
-	    HANDOFF_KEPT='$(HANDOFF_1_0_MANIFEST) $(HANDOFF_1_1_MANIFEST) $(HANDOFF_1_2_MANIFEST)' \
-	    handoff-check
+	$(call handoff_line_make,$(1),$(2),$(3),$(4),$(5),handoff-check)
 endef
 
 .PHONY: handoff-eco4 handoff-grade21
