@@ -194,5 +194,12 @@ Every other check passed: setup +11.5 ps at SS, hold +8.8 ps at FF, IR drop
 configuration's faults are planted by ``make grade21-plant``, which did not
 exist when the run started; it was added after it, and the faults group run
 on its own then passed (``--only faults``: ``PASS faults 8 of 8 items
-passed``). A whole run after that is still owed, so 2.1 is not signed off. The derivative's whole sign-off was not run again on its
+passed``). The whole run was then repeated at commit 43d6ea7:
+
+::
+
+    PASS  faults       8 of 8 items passed
+    SIGNOFF PASS dibber_udc_grade21: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+with the same figures as the first run, so 2.1 is signed off. The derivative's whole sign-off was not run again on its
 rebuilt layout.
