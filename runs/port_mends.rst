@@ -194,7 +194,7 @@ Every other check passed: setup +11.5 ps at SS, hold +8.8 ps at FF, IR drop
 configuration's faults are planted by ``make grade21-plant``, which did not
 exist when the run started; it was added after it, and the faults group run
 on its own then passed (``--only faults``: ``PASS faults 8 of 8 items
-passed``). The whole run was then repeated at commit 43d6ea7:
+passed``). The whole run was then repeated at commit 8c2d90e:
 
 ::
 
