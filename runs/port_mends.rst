@@ -201,5 +201,11 @@ passed``). The whole run was then repeated at commit 8c2d90e:
     PASS  faults       8 of 8 items passed
     SIGNOFF PASS dibber_udc_grade21: 30 passed; not applicable: antenna, rebuilt, levels, record
 
-with the same figures as the first run, so 2.1 is signed off. The derivative's whole sign-off was not run again on its
-rebuilt layout.
+with the same figures as the first run, so 2.1 is signed off.
+
+On the derivative's rebuilt layout the whole run first failed ``faults``:
+its commit-cut fault named the bench run ``resets,commitreset``, which now
+also holds the three port cases, so the fault was caught under the run's new
+name only. With the name mended in ``signoff/dibber_udc_2lane.toml`` the
+whole run at commit 4fdeaf3 gives ``SIGNOFF PASS dibber_udc_2lane: 29
+passed`` (setup +22.6 ps, hold +9.8 ps, IR 1.85%, mutants 93.3%).
