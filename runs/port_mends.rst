@@ -207,5 +207,5 @@ On the derivative's rebuilt layout the whole run first failed ``faults``:
 its commit-cut fault named the bench run ``resets,commitreset``, which now
 also holds the three port cases, so the fault was caught under the run's new
 name only. With the name mended in ``signoff/dibber_udc_2lane.toml`` the
-whole run at commit 4fdeaf3 gives ``SIGNOFF PASS dibber_udc_2lane: 29
+whole run at commit 111e1ce gives ``SIGNOFF PASS dibber_udc_2lane: 29
 passed`` (setup +22.6 ps, hold +9.8 ps, IR 1.85%, mutants 93.3%).
