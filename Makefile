@@ -343,7 +343,7 @@ signoff-$(1): released-layouts $(1) $(1)-image
 	$$(MAKE) scan-sim scan-enable LAYOUT_STAGE=final LAYOUT_RESULTS=$$($(2)_FINAL) POWER_DIR=build/$(1)/power \
 	    SCAN_REPORT=build/$(1)/layout/reports/asap7/dibber_udc/base/scan_chains.txt SCAN_DIR=build/$(1)/dft/scan || status=1; \
 	$$(MAKE) metrics LAYOUT_STAGE=final LAYOUT_RESULTS=$$($(2)_FINAL) POWER_DIR=build/$(1)/power \
-	    METRICS_DIR=build/$(1)/metrics || status=1; \
+	    METRICS_DIR=build/$(1)/metrics METRICS_SDC=$$($(2)_SDC) || status=1; \
 	$$(MAKE) fourstate FOURSTATE_SRC=build/$(1)/src FOURSTATE_DIR=build/$(1)/fourstate || status=1; \
 	$$(MAKE) reset-fanout reset-outputs-bad RESET_NETLISTS="$$($(2)_FINAL)/6_final.v build/$(1)/synth/$$(TOP).v" \
 	    RESET_DESIGN=build/$(1)/src/design.json RESET_DIR=build/$(1)/dft/resets RESET_OUTPUTS='$$(RESET_GATED)' || status=1; \

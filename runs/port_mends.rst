@@ -209,3 +209,25 @@ also holds the three port cases, so the fault was caught under the run's new
 name only. With the name mended in ``signoff/dibber_udc_2lane.toml`` the
 whole run at commit 111e1ce gives ``SIGNOFF PASS dibber_udc_2lane: 29
 passed`` (setup +22.6 ps, hold +9.8 ps, IR 1.85%, mutants 93.3%).
+
+Own checks
+----------
+
+``make metrics`` at first stopped on 1.4 and 2.1 (``get_property wants one
+object``) at the path from ``rst_reg_n`` to the responses, which no clock
+launches; it now leaves such paths out of the port registers, and
+``make signoff-eco4`` and ``signoff-grade21`` give it each line's constraints.
+Then, on the final layouts:
+
+======= ============ =========== ============ =============================
+Layout  Gated flops  SLVT cells  Utilization Port-register balance (SS, FF)
+======= ============ =========== ============ =============================
+1.4     97.7%        17.7%       69.9%        12.8 ps, 15.3 ps
+2.1     97.9%        15.3%       72.2%        13.4 ps, 18.0 ps
+======= ============ =========== ============ =============================
+
+``make fourstate`` and ``make eqcheck-eco4`` and ``eqcheck-grade21``
+(EQUIVALENT) pass on both, and so do the scan shift through all 16 chains,
+the spare distance, the revision trace and the reset fan-out with the two
+gated responses (and its check without them failing, ``make
+reset-outputs-bad``).

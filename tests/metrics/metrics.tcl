@@ -243,8 +243,11 @@ foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 
     set inst [[get_property $path endpoint] instance]
     dict set registers [get_full_name $inst] [get_name [get_property $path endpoint_clock]]
 }
+# A path that no clock launches, as from the register reset to the AXI
+# responses that it gates, has no register at its start.
 foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
         -unique_paths_to_endpoint] {
+    if {[get_property $path startpoint_clock] eq ""} continue
     set inst [[get_property $path startpoint] instance]
     dict set registers [get_full_name $inst] [get_name [get_property $path startpoint_clock]]
 }
