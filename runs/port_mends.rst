@@ -219,12 +219,12 @@ launches; it now leaves such paths out of the port registers, and
 ``make signoff-eco4`` and ``signoff-grade21`` give it each line's constraints.
 Then, on the final layouts:
 
-======= ============ =========== ============ =============================
-Layout  Gated flops  SLVT cells  Utilization Port-register balance (SS, FF)
-======= ============ =========== ============ =============================
-1.4     97.7%        17.7%       69.9%        12.8 ps, 15.3 ps
-2.1     97.9%        15.3%       72.2%        13.4 ps, 18.0 ps
-======= ============ =========== ============ =============================
+======= =========== ========== =========== ===============================
+Layout  Gated flops SLVT cells Utilization Port-register balance (SS, FF)
+======= =========== ========== =========== ===============================
+1.4     97.7%       17.7%      69.9%       12.8 ps, 15.3 ps
+2.1     97.9%       15.3%      72.2%       13.4 ps, 18.0 ps
+======= =========== ========== =========== ===============================
 
 ``make fourstate`` and ``make eqcheck-eco4`` and ``eqcheck-grade21``
 (EQUIVALENT) pass on both, and so do the scan shift through all 16 chains,
