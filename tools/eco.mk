@@ -19,9 +19,7 @@ ECO1_MAKE          = $(ROUTE_MAKE) WORK_HOME=$(FLOW_ROOT)/$(ECO1_FLOW_WORK) ECO_
 # Start: the rebuilt 1.0 database, checked against the release
 eco1-start: $(ECO1_RESULTS)/6_start.odb
 
-# The release layout is built once, when it is missing
-$(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v:
-	$(MAKE) --no-print-directory final
+# The release layout is built once, when it is missing (tools/route.mk)
 
 $(ECO1_RESULTS)/6_start.odb: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v
 	@echo "$(ECO1_START_SHA256)  $(FLOW_RESULTS)/6_final.def" | sha256sum --check --quiet \

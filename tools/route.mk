@@ -54,3 +54,8 @@ eco: route $(FLOW_STAMPS)/eco
 final: eco $(FLOW_STAMPS)/final
 	$(ROUTE_MAKE) finish
 	$(ROUTE_MAKE) run RUN_SCRIPT=$(FLOW_ROOT)/flow/final_clocks.tcl RUN_LOG_NAME_STEM=6_clocks
+
+# The release layout's results are built once, when they are missing, for
+# the targets that read them
+$(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v:
+	$(MAKE) --no-print-directory final
