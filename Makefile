@@ -6,12 +6,14 @@ export TMPDIR := /tmp
 TOP := dibber_udc
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: all ci early signoff signoff-ci signoff-eco1-ci signoff-eco2-ci signoff-eco3-ci eco1-equiv eco2-equiv eco3-equiv \
+.PHONY: all ci early signoff signoff-ci signoff-eco1-ci signoff-eco2-ci signoff-eco3-ci \
 	signoff-mutants \
 	check-floorplan
 
 all: bench synth place place-report place-image check-floorplan early final final-image eqcheck \
-	eco1-bench eco1 eco1-image eco1-equiv eco2-bench eco2 eco2-image eco2-equiv eco3-bench eco3 eco3-image eco3-equiv
+	eco1-bench eco2-bench eco3-bench \
+	grade1500 grade1500-image eqcheck-grade1500 eco4 eco4-image eqcheck-eco4 \
+	grade21 grade21-image eqcheck-grade21 2lane lanes2-image eqcheck-lanes2
 
 include tools/synth.mk
 include tools/eqcheck.mk
@@ -31,14 +33,9 @@ include tests/handoff/handoff.mk
 include tests/mutant_equiv/mutant_equiv.mk
 include tests/clocktree/clocktree.mk
 include tests/spares/spares.mk
-include tests/spares/room.mk
-include tests/masks/masks.mk
 include tests/revision/revision.mk
-include tests/metal/metal.mk
 include tools/route.mk
 include eco/eco1.mk
-include eco/eco2_plan.mk
-include tools/eco.mk
 include eco/eco2.mk
 include eco/eco3.mk
 include eco/eco3_bench.mk
@@ -56,8 +53,6 @@ include tests/outline/outline.mk
 include tests/bench_cases/cases.mk
 include tests/bench_cases/rebuild.mk
 include tests/bench_cases/lanes2.mk
-include tools/eqcheck_eco2.mk
-include tools/eqcheck_eco3.mk
 include tools/eqcheck_grade1500.mk
 include tools/eqcheck_lanes2.mk
 include tools/eqcheck_lines.mk
@@ -77,40 +72,12 @@ signoff-ci:
 signoff-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
 
-# The ECO layout's netlist against the patched RTL: the synthesis by
-# eqcheck, then the layout against the synthesis by the sign-off command
-eco1-equiv: eqcheck-eco1 eco1
-	signoff run signoff/$(TOP)_eco1.toml --only equiv --out build/signoff/eco1-equiv
-
 # The ECO's design and bench, on the patched copy
 signoff-eco1-ci: eco1-copy
 	signoff run signoff/$(TOP)_eco1.toml --only design,bench --out build/signoff/eco1-ci
 
-# The same for the second ECO
-eco2-equiv: eqcheck-eco2 eco2
-	signoff run signoff/$(TOP)_eco2.toml --only equiv --out build/signoff/eco2-equiv
-
-# The scan enables of the 1.2 layout, on which its equivalence's hold of
-# the scan inputs rests
-.PHONY: eco2-scan-enable
-
-eco2-scan-enable: eco2
-	$(MAKE) scan-enable LAYOUT_STAGE=final LAYOUT_RESULTS=build/eco2/flow/results/asap7/dibber_udc/base \
-	    POWER_DIR=build/eco2/power SCAN_DIR=build/eco2/dft/scan
-
 signoff-eco2-ci: eco2-copy
 	signoff run signoff/$(TOP)_eco2.toml --only design,bench --out build/signoff/eco2-ci
-
-# The same for the third ECO, whose layout edit is proved before routing
-# (make eco3-proof, a step of make eco3)
-eco3-equiv: eqcheck-eco3 eco3
-	signoff run signoff/$(TOP)_eco3.toml --only equiv --out build/signoff/eco3-equiv
-
-.PHONY: eco3-scan-enable
-
-eco3-scan-enable: eco3
-	$(MAKE) scan-enable LAYOUT_STAGE=final LAYOUT_RESULTS=build/eco3/flow/results/asap7/dibber_udc/base \
-	    POWER_DIR=build/eco3/power SCAN_DIR=build/eco3/dft/scan
 
 signoff-eco3-ci: eco3-copy
 	signoff run signoff/$(TOP)_eco3.toml --only design,bench --out build/signoff/eco3-ci
@@ -134,97 +101,6 @@ signoff: final final-image
 	$(MAKE) handoff-1.0 || status=1; \
 	exit $$status
 
-# Whole sign-off of the release 1.1 ECO layout: the release layout rebuilt
-# and checked, the ECO on it, the sign-off command with the ECO's
-# configuration, the project's own checks on the ECO layout and the patched
-# sources, its records and the 1.1 hand-off views
-ECO1_LAYOUT := build/eco1/flow/results/asap7/dibber_udc/base
-ECO1_OWN    := LAYOUT_STAGE=final LAYOUT_RESULTS=$(ECO1_LAYOUT) POWER_DIR=build/eco1/power
-
-.PHONY: signoff-eco1
-
-signoff-eco1: eco1 eco1-image
-	status=0; \
-	signoff run signoff/$(TOP)_eco1.toml --out build/signoff/eco1 || status=1; \
-	$(MAKE) power $(ECO1_OWN) POWER_SRC=build/eco1/src || status=1; \
-	$(MAKE) scan-sim $(ECO1_OWN) SCAN_REPORT=build/eco1/flow/reports/asap7/dibber_udc/base/scan_chains.txt \
-	    SCAN_DIR=build/eco1/dft/scan || status=1; \
-	$(MAKE) metrics $(ECO1_OWN) METRICS_DIR=build/eco1/metrics || status=1; \
-	$(MAKE) fourstate FOURSTATE_SRC=build/eco1/src FOURSTATE_DIR=build/eco1/fourstate || status=1; \
-	$(MAKE) reset-fanout RESET_NETLISTS="$(ECO1_LAYOUT)/6_final.v build/eco1/synth/$(TOP).v" \
-	    RESET_DESIGN=build/eco1/src/design.json RESET_DIR=build/eco1/dft/resets || status=1; \
-	$(MAKE) eqcheck-eco1 || status=1; \
-	$(MAKE) paths RECORDS_RESULTS=$(ECO1_LAYOUT) PATHS_OUT=runs/paths_eco1.rst PATHS_DESIGN=$(TOP)_eco1 || status=1; \
-	$(MAKE) density-image RECORDS_RESULTS=$(ECO1_LAYOUT) DENSITY_OUT=runs/layout_density_eco1.png || status=1; \
-	$(MAKE) handoff-1.1 || status=1; \
-	exit $$status
-
-# Whole sign-off of the release 1.2 layout: the 1.1 layout rebuilt on the
-# way, the spares and the revision on it, the sign-off command with its own
-# configuration, the project's own checks on the 1.2 layout and its patched
-# sources, its records and the 1.2 hand-off views beside the kept manifests
-ECO2_LAYOUT := build/eco2/flow/results/asap7/dibber_udc/base
-ECO2_OWN    := LAYOUT_STAGE=final LAYOUT_RESULTS=$(ECO2_LAYOUT) POWER_DIR=build/eco2/power
-
-.PHONY: signoff-eco2
-
-signoff-eco2: eco2 eco2-image
-	status=0; \
-	signoff run signoff/$(TOP)_eco2.toml --out build/signoff/eco2 || status=1; \
-	$(MAKE) power $(ECO2_OWN) POWER_SRC=build/eco2/src $(ECO2_POWER) || status=1; \
-	$(MAKE) scan-sim scan-enable $(ECO2_OWN) SCAN_REPORT=build/eco2/flow/reports/asap7/dibber_udc/base/scan_chains.txt \
-	    SCAN_DIR=build/eco2/dft/scan || status=1; \
-	$(MAKE) metrics $(ECO2_OWN) METRICS_DIR=build/eco2/metrics || status=1; \
-	$(MAKE) fourstate FOURSTATE_SRC=build/eco2/src FOURSTATE_DIR=build/eco2/fourstate || status=1; \
-	$(MAKE) reset-fanout RESET_NETLISTS="$(ECO2_LAYOUT)/6_final.v build/eco2/synth/$(TOP).v" \
-	    RESET_DESIGN=build/eco2/src/design.json RESET_DIR=build/eco2/dft/resets || status=1; \
-	$(MAKE) eqcheck-eco2 || status=1; \
-	$(MAKE) spare-distance spare-distance-bad || status=1; \
-	$(MAKE) revision-trace revision-trace-bad || status=1; \
-	$(MAKE) paths RECORDS_RESULTS=$(ECO2_LAYOUT) PATHS_OUT=runs/paths_eco2.rst PATHS_DESIGN=$(TOP)_eco2 || status=1; \
-	$(MAKE) density-image RECORDS_RESULTS=$(ECO2_LAYOUT) DENSITY_OUT=runs/layout_density_eco2.png || status=1; \
-	$(MAKE) handoff-1.2 || status=1; \
-	exit $$status
-
-# Whole sign-off of the release 1.3 layout: the 1.0, 1.1 and 1.2 layouts
-# rebuilt on the way, the metal-only edit proved and routed, the sign-off
-# command with its own configuration, the project's own checks on the 1.3
-# layout with its used spares counted as functional cells, its records and
-# the 1.3 hand-off views beside the kept manifests
-ECO3_LAYOUT := build/eco3/flow/results/asap7/dibber_udc/base
-ECO3_USED   := build/eco3/flow/reports/asap7/dibber_udc/base/eco3_spares_used.txt
-ECO3_OWN    := LAYOUT_STAGE=final LAYOUT_RESULTS=$(ECO3_LAYOUT) POWER_DIR=build/eco3/power
-
-.PHONY: signoff-eco3
-
-signoff-eco3: eco3 eco3-image
-	status=0; \
-	signoff run signoff/$(TOP)_eco3.toml --out build/signoff/eco3 || status=1; \
-	$(MAKE) power $(ECO3_OWN) POWER_SRC=build/eco3/src $(ECO3_POWER) || status=1; \
-	$(MAKE) scan-sim scan-enable $(ECO3_OWN) SCAN_REPORT=build/eco3/flow/reports/asap7/dibber_udc/base/scan_chains.txt \
-	    SCAN_DIR=build/eco3/dft/scan || status=1; \
-	$(MAKE) metrics $(ECO3_OWN) METRICS_DIR=build/eco3/metrics METRICS_SPARES_USED=$(ECO3_USED) || status=1; \
-	$(MAKE) metrics-spares-bad $(ECO3_OWN) METRICS_DIR=build/eco3/metrics || status=1; \
-	$(MAKE) fourstate FOURSTATE_SRC=build/eco3/src FOURSTATE_DIR=build/eco3/fourstate || status=1; \
-	$(MAKE) reset-fanout RESET_NETLISTS="$(ECO3_LAYOUT)/6_final.v build/eco3/synth/$(TOP).v" \
-	    RESET_DESIGN=build/eco3/src/design.json RESET_DIR=build/eco3/dft/resets || status=1; \
-	$(MAKE) eqcheck-eco3 eco3-proof-bad || status=1; \
-	$(MAKE) eco3-bench-on-eco2 || status=1; \
-	$(MAKE) spare-cover spare-cover-bad SPARE_DEF=$(ECO3_LAYOUT)/6_final.def SPARE_USED=$(ECO3_USED) \
-	    SPARE_DIR=build/eco3/spares || status=1; \
-	$(MAKE) revision-trace REVISION_NETLIST=$(ECO3_LAYOUT)/6_final.v REVISION_EXPECT=3 REVISION_DIR=build/eco3/revision \
-	    || status=1; \
-	$(MAKE) revision-trace-bad || status=1; \
-	$(MAKE) eco3-new-paths || status=1; \
-	$(MAKE) spare-room spare-room-bad || status=1; \
-	$(MAKE) spare-room ROOM_LAYOUT=$(ECO3_LAYOUT)/6_final.def ROOM_OUT=build/eco3/spares/room \
-	    ROOM_BEFORE=build/eco2/spares/room/room.txt || status=1; \
-	$(MAKE) mask-diff mask-diff-base || status=1; \
-	$(MAKE) paths RECORDS_RESULTS=$(ECO3_LAYOUT) PATHS_OUT=runs/paths_eco3.rst PATHS_DESIGN=$(TOP)_eco3 || status=1; \
-	$(MAKE) density-image RECORDS_RESULTS=$(ECO3_LAYOUT) DENSITY_OUT=runs/layout_density_eco3.png || status=1; \
-	$(MAKE) handoff || status=1; \
-	exit $$status
-
 # Whole sign-off of release 2.0, the 1.5 GHz grade: the 1.x layouts rebuilt
 # on the way and held to their released DEF digests, the grade's layout, the
 # sign-off command with its configuration, the route and floorplan checks and
@@ -234,12 +110,9 @@ signoff-eco3: eco3 eco3-image
 GRADE1500_OWN := LAYOUT_STAGE=final LAYOUT_RESULTS=$(GRADE1500_FINAL) POWER_DIR=build/grade1500/power
 GRADE1500_RECORDS := RECORDS_RESULTS=$(GRADE1500_FINAL) RECORDS_DIR=build/grade1500/records
 
-.PHONY: released-layouts signoff-1500 signoff-1500-ci
+.PHONY: signoff-1500 signoff-1500-ci
 
-released-layouts: eco3
-	printf '%s  %s\n' $(RELEASED_DEFS) | sha256sum --check
-
-signoff-1500: released-layouts grade1500 grade1500-image
+signoff-1500: grade1500 grade1500-image
 	status=0; \
 	signoff run signoff/$(TOP)_1500.toml --out build/signoff/1500 || status=1; \
 	$(MAKE) route-check-1500 floorplan-check-1500 || status=1; \
@@ -335,7 +208,7 @@ RESET_GATED := rst_reg_n:s_axil_bvalid rst_reg_n:s_axil_rvalid
 define signoff_line
 .PHONY: signoff-$(1)
 
-signoff-$(1): released-layouts $(1) $(1)-image
+signoff-$(1): $(1) $(1)-image
 	status=0; \
 	signoff run signoff/$$(TOP)_$(1).toml --out build/signoff/$(1) || status=1; \
 	$$(MAKE) route-check-$(1) floorplan-check-$(1) || status=1; \

@@ -22,8 +22,8 @@ eco2-copy: $(ECO2_SRC)/patched.stamp
 # that the copy follows their content and not their time stamps
 $(ECO2_SUMS): eco2-sources
 	@mkdir -p $(ECO2_SRC)
-	@sha256sum $(ECO2_PATCHES) $(ECO2_BASE) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sums=$$(mktemp $@.XXXXXX); sha256sum $(ECO2_PATCHES) $(ECO2_BASE) > $$sums; \
+	    if cmp -s $$sums $@; then rm $$sums; else mv $$sums $@; fi
 
 # Patches in order: those of release 1.1, then those of release 1.2
 $(ECO2_SRC)/patched.stamp: $(ECO2_SUMS)

@@ -33,13 +33,13 @@ eco4-on-eco3-copy: $(ECO4_ON_ECO3_SRC)/patched.stamp
 # Digests of the patches and sources, rewritten only when one differs
 $(ECO4_SUMS): eco4-sources
 	@mkdir -p $(ECO4_SRC)
-	@sha256sum $(ECO4_PATCHES) $(ECO4_SOURCES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sums=$$(mktemp $@.XXXXXX); sha256sum $(ECO4_PATCHES) $(ECO4_SOURCES) > $$sums; \
+	    if cmp -s $$sums $@; then rm $$sums; else mv $$sums $@; fi
 
 $(ECO4_ON_ECO3_SUMS): eco4-sources
 	@mkdir -p $(ECO4_ON_ECO3_SRC)
-	@sha256sum $(ECO4_ON_ECO3_PATCHES) $(ECO4_SOURCES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sums=$$(mktemp $@.XXXXXX); sha256sum $(ECO4_ON_ECO3_PATCHES) $(ECO4_SOURCES) > $$sums; \
+	    if cmp -s $$sums $@; then rm $$sums; else mv $$sums $@; fi
 
 # $(1) folder, $(2) patches in order
 define eco4_copy

@@ -31,13 +31,13 @@ eco3-cases-copy: $(ECO3_CASES_SRC)/patched.stamp
 # write one file at once.
 $(GRADE1500_SUMS): grade1500-sources
 	@mkdir -p $(GRADE1500_SRC)
-	@sha256sum $(GRADE1500_PATCHES) $(ECO1_BASE) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sums=$$(mktemp $@.XXXXXX); sha256sum $(GRADE1500_PATCHES) $(ECO1_BASE) > $$sums; \
+	    if cmp -s $$sums $@; then rm $$sums; else mv $$sums $@; fi
 
 $(ECO3_CASES_SUMS): grade1500-sources
 	@mkdir -p $(ECO3_CASES_SRC)
-	@sha256sum $(ECO3_CASES_PATCHES) $(ECO1_BASE) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sums=$$(mktemp $@.XXXXXX); sha256sum $(ECO3_CASES_PATCHES) $(ECO1_BASE) > $$sums; \
+	    if cmp -s $$sums $@; then rm $$sums; else mv $$sums $@; fi
 
 # $(1) folder, $(2) patches
 # The RTL's own digest changes only with its content, so that a bench edit

@@ -24,13 +24,13 @@ grade21-on-grade1500-copy: $(GRADE21_ON_GRADE1500_SRC)/patched.stamp
 
 $(GRADE21_SUMS): grade21-sources
 	@mkdir -p $(GRADE21_SRC)
-	@sha256sum $(GRADE21_PATCHES) $(ECO1_BASE) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sums=$$(mktemp $@.XXXXXX); sha256sum $(GRADE21_PATCHES) $(ECO1_BASE) > $$sums; \
+	    if cmp -s $$sums $@; then rm $$sums; else mv $$sums $@; fi
 
 $(GRADE21_ON_GRADE1500_SUMS): grade21-sources
 	@mkdir -p $(GRADE21_ON_GRADE1500_SRC)
-	@sha256sum $(GRADE21_ON_GRADE1500_PATCHES) $(ECO1_BASE) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sums=$$(mktemp $@.XXXXXX); sha256sum $(GRADE21_ON_GRADE1500_PATCHES) $(ECO1_BASE) > $$sums; \
+	    if cmp -s $$sums $@; then rm $$sums; else mv $$sums $@; fi
 
 $(GRADE21_SRC)/rtl.sha256: $(GRADE21_SRC)/patched.stamp
 

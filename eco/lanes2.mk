@@ -29,13 +29,13 @@ lanes2-copy: $(LANES2_SRC)/patched.stamp
 
 $(LANES2_SUMS): lanes2-sources
 	@mkdir -p $(LANES2_SRC)
-	@sha256sum $(LANES2_PATCHES) $(ECO1_BASE) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sums=$$(mktemp $@.XXXXXX); sha256sum $(LANES2_PATCHES) $(ECO1_BASE) > $$sums; \
+	    if cmp -s $$sums $@; then rm $$sums; else mv $$sums $@; fi
 
 $(LANES2_PRESENT_SUMS): lanes2-sources
 	@mkdir -p $(LANES2_PRESENT_SRC)
-	@sha256sum $(LANES2_PRESENT_PATCHES) $(ECO1_BASE) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sums=$$(mktemp $@.XXXXXX); sha256sum $(LANES2_PRESENT_PATCHES) $(ECO1_BASE) > $$sums; \
+	    if cmp -s $$sums $@; then rm $$sums; else mv $$sums $@; fi
 
 $(LANES2_SRC)/rtl.sha256: $(LANES2_SRC)/patched.stamp
 

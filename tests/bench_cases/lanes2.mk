@@ -33,8 +33,8 @@ lanes2-eight-copy: $(LANES2_EIGHT_SRC)/patched.stamp
 
 $(LANES2_EIGHT_SUMS): lanes2-sources
 	@mkdir -p $(LANES2_EIGHT_SRC)
-	@sha256sum $(LANES2_EIGHT_PATCHES) $(ECO1_BASE) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sums=$$(mktemp $@.XXXXXX); sha256sum $(LANES2_EIGHT_PATCHES) $(ECO1_BASE) > $$sums; \
+	    if cmp -s $$sums $@; then rm $$sums; else mv $$sums $@; fi
 
 $(LANES2_EIGHT_SRC)/patched.stamp: $(LANES2_EIGHT_SUMS)
 	$(call grade1500_copy,$(LANES2_EIGHT_SRC),$(LANES2_EIGHT_PATCHES))

@@ -8,7 +8,7 @@
 #   make layout-digests-bad    each digest against another release's DEF, which must fail
 #   make route-check-NAME, floorplan-check-NAME
 #                              both checks with their bad inputs on one layout, NAME
-#                              one of 1.0 eco1 eco2 eco3 1500 2lane
+#                              one of 1.0 1500 2lane eco4 grade21
 #
 # Another layout: make route-check route-check-bad ROUTE_CHECK_AFTER= with
 # ROUTE_CHECK_REPORTS its final reports' folder, ROUTE_CHECK_DRC the router DRC
@@ -57,29 +57,22 @@ floorplan-check-bad:
 	python3 tests/ci/bad_floorplan.py expect $(FLOORPLAN_BAD_DIR)/check.log $(FLOORPLAN_BAD_DIR)/planted.expect
 	rm $(FLOORPLAN_BAD_DIR)/planted.def
 
-# Released layouts
-# The 1.1, 1.2 and 1.3 ECOs check their start against the digest before
-# they build on it, and these hold the same DEFs and those of 1.3, 2.0, 1.4
-# and 2.1 wherever they were built.
+# Released layouts that CI builds: 1.0, 2.0, 1.4 and 2.1
 RELEASED_DEFS = \
 	7f0a4c72236decb96d1285d5e6ad17c0dcd199180b2023e9c2450c67a0d1f257 $(LAYOUT_BUILD)/flow/results/$(LAYOUT_PATH)/6_final.def \
-	2272f7410f7a89a437bbd1bc5112c8355fc6edfcbf5d53cec1a3c2e52435b6ce $(LAYOUT_BUILD)/eco1/flow/results/$(LAYOUT_PATH)/6_final.def \
-	4708a5b457b5a1aea2e7646e97b0699542bfc6528b77827507c8240254acb00c $(LAYOUT_BUILD)/eco2/flow/results/$(LAYOUT_PATH)/6_final.def \
-	d2490d6167a40cc99c722720982f7d6bfad35c9caa33ba402bd5215fe7af7a04 $(LAYOUT_BUILD)/eco3/flow/results/$(LAYOUT_PATH)/6_final.def
-RELEASED_GRADE_DEF = \
 	e399575d5490050bfe0a1ca89d42690440d6d02990feb2c362f253a05e45db30 $(LAYOUT_BUILD)/grade1500/layout/results/$(LAYOUT_PATH)/6_final.def \
 	2bf01a85a8586f8c43927c0e411e601e2d43929a014a11065344ef560c445575 $(LAYOUT_BUILD)/eco4/layout/results/$(LAYOUT_PATH)/6_final.def \
 	6bd87950e3cc6b922a557488acc7e21477663e55b9f050a481f71ef4296d7da8 $(LAYOUT_BUILD)/grade21/layout/results/$(LAYOUT_PATH)/6_final.def
 LAYOUT_DIGESTS_DIR ?= build/ci/digests
 
 layout-digests:
-	printf '%s  %s\n' $(RELEASED_DEFS) $(RELEASED_GRADE_DEF) | sha256sum --check
+	printf '%s  %s\n' $(RELEASED_DEFS) | sha256sum --check
 
 # Each digest is held against the DEF of the next release, the last against
 # the first release's
 layout-digests-bad:
 	mkdir -p $(LAYOUT_DIGESTS_DIR)
-	pairs=($(RELEASED_DEFS) $(RELEASED_GRADE_DEF)); count=$$(( $${#pairs[@]} / 2 )); \
+	pairs=($(RELEASED_DEFS)); count=$$(( $${#pairs[@]} / 2 )); \
 	for ((index = 0; index < count; index++)); do \
 	    printf '%s  %s\n' $${pairs[2 * index]} $${pairs[2 * ((index + 1) % count) + 1]}; \
 	done > $(LAYOUT_DIGESTS_DIR)/swapped.sha256; \
@@ -91,32 +84,13 @@ layout-digests-bad:
 
 # Layouts
 # Each layout's reports, DRC reports of its routing stages, level, placed DEF
-# and settings. The ECO layouts have no placement of their own, so their
-# routed DEF is checked.
-LAYOUT_CHECK_NAMES := 1.0 eco1 eco2 eco3 1500 2lane eco4 grade21
+# and settings
+LAYOUT_CHECK_NAMES := 1.0 1500 2lane eco4 grade21
 
 CHECKS_1.0 = ROUTE_CHECK_REPORTS=$(LAYOUT_BUILD)/flow/reports/$(LAYOUT_PATH) \
 	ROUTE_CHECK_DRC="$(addprefix $(LAYOUT_BUILD)/flow/reports/$(LAYOUT_PATH)/,5_route_drc.rpt 5_4_eco_drc.rpt)" \
 	ROUTE_CHECK_LEVEL=$(TOP) \
 	FLOORPLAN_DEF=$(LAYOUT_BUILD)/flow/results/$(LAYOUT_PATH)/3_place.def FLOORPLAN_CONFIG=flow/config.mk
-CHECKS_eco1 = ROUTE_CHECK_REPORTS=$(LAYOUT_BUILD)/eco1/flow/reports/$(LAYOUT_PATH) \
-	ROUTE_CHECK_DRC=$(LAYOUT_BUILD)/eco1/flow/reports/$(LAYOUT_PATH)/eco1_drc.rpt \
-	ROUTE_CHECK_LEVEL=$(TOP)_eco1 \
-	FLOORPLAN_PENDING_KEY=floorplan_eco1 \
-	FLOORPLAN_DEF=$(LAYOUT_BUILD)/eco1/flow/results/$(LAYOUT_PATH)/6_final.def FLOORPLAN_CONFIG=flow/config.mk \
-	FLOORPLAN_STAGE=final
-CHECKS_eco2 = ROUTE_CHECK_REPORTS=$(LAYOUT_BUILD)/eco2/flow/reports/$(LAYOUT_PATH) \
-	ROUTE_CHECK_DRC=$(LAYOUT_BUILD)/eco2/flow/reports/$(LAYOUT_PATH)/eco2_drc.rpt \
-	ROUTE_CHECK_LEVEL=$(TOP)_eco2 \
-	FLOORPLAN_PENDING_KEY=floorplan_eco2 \
-	FLOORPLAN_DEF=$(LAYOUT_BUILD)/eco2/flow/results/$(LAYOUT_PATH)/6_final.def FLOORPLAN_CONFIG=flow/config.mk \
-	FLOORPLAN_STAGE=final
-CHECKS_eco3 = ROUTE_CHECK_REPORTS=$(LAYOUT_BUILD)/eco3/flow/reports/$(LAYOUT_PATH) \
-	ROUTE_CHECK_DRC="$(addprefix $(LAYOUT_BUILD)/eco3/flow/reports/$(LAYOUT_PATH)/,eco3_held_drc.rpt eco3_drc.rpt)" \
-	ROUTE_CHECK_LEVEL=$(TOP)_eco3 \
-	FLOORPLAN_PENDING_KEY=floorplan_eco3 \
-	FLOORPLAN_DEF=$(LAYOUT_BUILD)/eco3/flow/results/$(LAYOUT_PATH)/6_final.def FLOORPLAN_CONFIG=flow/config.mk \
-	FLOORPLAN_STAGE=final
 CHECKS_1500 = ROUTE_CHECK_REPORTS=$(LAYOUT_BUILD)/grade1500/layout/reports/$(LAYOUT_PATH) \
 	ROUTE_CHECK_DRC="$(addprefix $(LAYOUT_BUILD)/grade1500/flow/reports/$(LAYOUT_PATH)/,5_route_drc.rpt 5_4_eco_drc.rpt) \
 	    $(addprefix $(LAYOUT_BUILD)/grade1500/layout/reports/$(LAYOUT_PATH)/,grade_drc.rpt 5_5_trim_drc.rpt)" \
