@@ -9,7 +9,11 @@
 # layouts byte for byte (make eco1, eco2, eco3, signoff-eco1 to
 # signoff-eco3). The patched sources and benches of 1.1 to 1.3
 # (eco/eco1.mk to eco/eco3.mk) stay in the build, since 1.4, 2.0, 2.1 and
-# the derivative apply the same patches.
+# the derivative apply the same patches. Of flow/eco, only these make files
+# use eco_edits.py, cells.py, smt.py, metal_edits.py, metal_proof.py,
+# eco_metal.tcl, route_held.py, route_held.tcl, route_held_load.tcl and
+# frozen_except.py; the spare, trim and latency scripts serve every new
+# layout's last stages.
 
 include tools/eco.mk
 include eco/eco2_plan.mk

@@ -231,3 +231,32 @@ Layout  Gated flops SLVT cells Utilization Port-register balance (SS, FF)
 the spare distance, the revision trace and the reset fan-out with the two
 gated responses (and its check without them failing, ``make
 reset-outputs-bad``).
+
+Hand-off views
+--------------
+
+``make handoff-eco4`` and ``make handoff-grade21`` wrote the views of
+``handoff/1.4`` and ``handoff/2.1`` and checked each mode's SS model against
+flat timing of the layout with every port delay at zero (2 ps of optimism
+allowed). Both func models and 2.1's shift model pass on every port figure.
+1.4's shift model gives 4.02 ps more setup slack from ``s_axil_wvalid``
+(4,982.26 ps against 4,978.24), so that check stops there.
+
+Cause, read afterwards on the path to ``u_regs.w_full`` at SS, in the flat
+timer (OpenSTA, ``report_checks -from s_axil_wvalid``) and in the model
+writer's timer with the views' shift constraints: both give the same clock
+latency (237.6 ps) and setup time (32.4 ps), but the data path is 176.93 ps
+in the flat timer and 172.97 ps in the writer's. The difference is the
+output slew of the NOR2xp33 ``_054217_``: 67.9 ps against 52.9 ps. Its other
+input, ``net1745``, comes from the register reset synchronizer, which
+``scan_mode`` holds by case analysis in the shift mode. The flat timer keeps
+that held net's slew from its driver (96.4 ps) and takes it into the gate's
+output slew; the writer's timer gives a held net 8.2 ps. In the func mode the
+net is live and both timers give 67.9 ps, which is why the func model meets
+flat timing.
+
+OpenSTA's own model writer, run once on the same layout, parasitics and
+shift constraints, missed 650 of the 678 shift figures at SS (hold up to
+47 ps optimistic, setup up to 33 ps pessimistic), so it does not stand in
+for the writer. The views stand with the miss, listed in ``signoff/pending``
+as ``handoff_model_eco4_shift``.
