@@ -36,3 +36,8 @@ $(ECO2_SRC)/patched.stamp: $(ECO2_SUMS)
 
 eco2-bench: eco2-copy
 	$(MAKE) --no-print-directory -C $(ECO2_SRC) -f tb/bench.mk bench BENCH_DIR=$(abspath $(ECO2_DIR))/tb
+
+# The tie cells that set REVISION (bits 7:4 of ID), from release 1.2 on; the
+# spares stage of every later layout gives each an alternate of the other
+# value
+ECO2_REVISION_TIES := u_revision.*bit.([4-7])
