@@ -107,7 +107,7 @@ ECO2_SPARE_SITES  ?= build/eco2/plan/spare_sites.txt
 # would otherwise keep the constant folded into the 1.1 read logic.
 ECO2_FORCE_PINS   := u_regs.rdata_q[[][4-7][]]*/D
 ECO2_FRESH_CELLS  := u_regs.u_revision*
-ECO2_REVISION_TIES := u_revision.*bit.([4-7])
+# ECO2_REVISION_TIES, the REVISION tie cells' names, is in eco/eco2.mk
 
 # The first ECO hung its new clock gates on copies of leaf buffers, a level
 # below their neighbours, which set the 1.1 clock skew (76.1 ps). The copies
