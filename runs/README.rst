@@ -53,6 +53,8 @@ Run                          Stage      Cells  WNS (ps)   TNS (ps) Hold   Overfl
                              666 ps            (flow)
 `port_mends`_ 3.0 (168eafa)  final, two \-     +15.9      0        +9.9   0         0      \-
                              lanes             (flow)
+`ci_lanes`_ (da3e80e)        CI, five   \-     \-         \-       \-     \-        0      \-
+                             layouts
 ============================ ========== ====== ========== ======== ====== ========= ====== =================
 
 .. _synth_full_rtl: synth_full_rtl.rst
@@ -75,3 +77,4 @@ Run                          Stage      Cells  WNS (ps)   TNS (ps) Hold   Overfl
 .. _release_2_0: release_2_0.rst
 .. _lanes2_first: lanes2_first.rst
 .. _port_mends: port_mends.rst
+.. _ci_lanes: ci_lanes.rst
