@@ -21,6 +21,10 @@
 #   make handoff-router-trial   laypnr's extraction and flat timing against
 #                               openroad's on the built folder
 #
+# make handoff, handoff-compare, handoff-1.1 and handoff-1.2 read the 1.1 to
+# 1.3 ECO layouts, which are outside the build since release 1.4
+# (eco/released_ecos.mk), so they run at commit 3c6d6ca.
+#
 # laypnr writes the netlists, constraints, abstract and timing models from
 # its own database (6_final.odb). openroad extracts the parasitics from the
 # DEF, as sign-off does, and times the flat layout in the model check: on the
