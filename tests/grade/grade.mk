@@ -2,7 +2,9 @@
 #   make grade1500-whatif       endpoint lists of the 1.3 layout at 666 and 709 ps (SS),
 #                               at FF and in shift, and the class table
 #   make grade1500-whatif-bad   a list cut short and a line out of form must fail
-# WHATIF_LAYOUT names another routed layout, such as the grade's own.
+# WHATIF_LAYOUT names another routed layout, such as the grade's own. The
+# 1.3 layout is outside the build since release 1.4 and is built at commit
+# 3c6d6ca.
 
 WHATIF_DIR      ?= build/grade1500/whatif
 WHATIF_LAYOUT   ?= build/eco3/flow/results/asap7/dibber_udc/base/6_final.def

@@ -5,7 +5,10 @@
 #                              REVISION as a constant, which must fail
 #   make revision-trace-grade-bad  the same for GRADE on the 1.5 GHz grade's layout
 # Another layout: make revision-trace REVISION_NETLIST=FINAL.v REVISION_DEF=FINAL.def,
-# with REVISION_EXPECT its revision (3 for release 1.3)
+# with REVISION_EXPECT its revision (3 for release 1.3). The defaults name
+# the 1.1 and 1.2 ECO layouts, which are outside the build since release 1.4
+# and are built at commit 3c6d6ca; CI gives each current layout's files and
+# takes its bad input from revision-trace-grade-bad.
 
 REVISION_DIR      ?= build/eco2/revision
 REVISION_NETLIST  ?= build/eco2/flow/results/asap7/dibber_udc/base/6_final.v

@@ -7,6 +7,10 @@
 #   make spare-cover               the check on SPARE_DEF with the used spares list SPARE_USED,
 #                                  listing the registers that lost their cover as a result
 #   make spare-cover-bad           lists made from SPARE_DEF that the check must fail or report
+#
+# The defaults name the 1.1 to 1.3 ECO layouts, which are outside the build
+# since release 1.4 and are built at commit 3c6d6ca; CI gives each current
+# layout's SPARE_DEF and SPARE_DIR.
 
 SPARE_DEF ?= build/eco2/flow/results/asap7/dibber_udc/base/6_final.def
 SPARE_DIR ?= build/eco2/spares
