@@ -23,7 +23,8 @@ power_timer_openroad = openroad -no_init -exit
 power_timer_laypnr   = laypnr -threads 1 -no_init -exit
 POWER_TIMER = $(or $(power_timer_$(POWER_TOOL)),$(error POWER_TOOL=$(POWER_TOOL) names no timer: openroad or laypnr))
 
-# Power runs of releases 1.2 and 1.3 (make signoff-eco2, make signoff-eco3)
+# Power runs of releases 1.2 and 1.3 (make signoff-eco2, make signoff-eco3,
+# at commit 3c6d6ca)
 ECO2_POWER = POWER_TOOL=laypnr
 ECO3_POWER = POWER_TOOL=laypnr
 
