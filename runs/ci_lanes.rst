@@ -51,6 +51,8 @@ b9dd47d   Five bench lanes. The 1.4 and 2.1 layouts     44 of 44   19 min 43 s
           itself.
 da3e80e   Every step ran.                               52 of 52   19 min 17 s
                                                         passed
+420c698   Comments and documents only since da3e80e.    52 of 52   21 min 33 s
+                                                        passed
 ========= ============================================= ========== ============
 
 In the run of da3e80e the layouts took 444 to 508 s each, their checks 2 to
