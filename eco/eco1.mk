@@ -7,6 +7,13 @@
 # The released rtl/, model/ and tb/ stay as they are, so that make still
 # builds the release 1.0 layout from them.
 
+# Digests of the files $(1) into the target, rewritten only when one differs,
+# so that a patched copy follows their content and not their time stamps.
+# Each make writes a temporary file of its own, so that makes side by side
+# do not clash, and a missing file stops the recipe.
+write_sums = mkdir -p $(@D) && sums=$$(mktemp $@.XXXXXX) && sha256sum $(1) > $$sums && \
+	{ if cmp -s $$sums $@; then rm $$sums; else mv $$sums $@; fi; }
+
 ECO1_DIR     := build/eco1
 ECO1_SRC     := $(ECO1_DIR)/src
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))

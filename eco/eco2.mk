@@ -21,9 +21,7 @@ eco2-copy: $(ECO2_SRC)/patched.stamp
 # Digests of the patches and sources, rewritten only when one differs, so
 # that the copy follows their content and not their time stamps
 $(ECO2_SUMS): eco2-sources
-	@mkdir -p $(ECO2_SRC)
-	@sums=$$(mktemp $@.XXXXXX); sha256sum $(ECO2_PATCHES) $(ECO2_BASE) > $$sums; \
-	    if cmp -s $$sums $@; then rm $$sums; else mv $$sums $@; fi
+	@$(call write_sums,$(ECO2_PATCHES) $(ECO2_BASE))
 
 # Patches in order: those of release 1.1, then those of release 1.2
 $(ECO2_SRC)/patched.stamp: $(ECO2_SUMS)

@@ -20,9 +20,7 @@ eco3-copy: $(ECO3_SRC)/patched.stamp
 
 # Digests of the patches and sources, rewritten only when one differs
 $(ECO3_SUMS): eco3-sources
-	@mkdir -p $(ECO3_SRC)
-	@sums=$$(mktemp $@.XXXXXX); sha256sum $(ECO3_PATCHES) $(ECO3_BASE) > $$sums; \
-	    if cmp -s $$sums $@; then rm $$sums; else mv $$sums $@; fi
+	@$(call write_sums,$(ECO3_PATCHES) $(ECO3_BASE))
 
 # Patches in order: those of releases 1.1 and 1.2, then those of release 1.3
 $(ECO3_SRC)/patched.stamp: $(ECO3_SUMS)

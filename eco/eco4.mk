@@ -32,14 +32,10 @@ eco4-on-eco3-copy: $(ECO4_ON_ECO3_SRC)/patched.stamp
 
 # Digests of the patches and sources, rewritten only when one differs
 $(ECO4_SUMS): eco4-sources
-	@mkdir -p $(ECO4_SRC)
-	@sums=$$(mktemp $@.XXXXXX); sha256sum $(ECO4_PATCHES) $(ECO4_SOURCES) > $$sums; \
-	    if cmp -s $$sums $@; then rm $$sums; else mv $$sums $@; fi
+	@$(call write_sums,$(ECO4_PATCHES) $(ECO4_SOURCES))
 
 $(ECO4_ON_ECO3_SUMS): eco4-sources
-	@mkdir -p $(ECO4_ON_ECO3_SRC)
-	@sums=$$(mktemp $@.XXXXXX); sha256sum $(ECO4_ON_ECO3_PATCHES) $(ECO4_SOURCES) > $$sums; \
-	    if cmp -s $$sums $@; then rm $$sums; else mv $$sums $@; fi
+	@$(call write_sums,$(ECO4_ON_ECO3_PATCHES) $(ECO4_SOURCES))
 
 # $(1) folder, $(2) patches in order
 define eco4_copy

@@ -30,14 +30,10 @@ eco3-cases-copy: $(ECO3_CASES_SRC)/patched.stamp
 # copy has a rule of its own, so that makes running side by side do not
 # write one file at once.
 $(GRADE1500_SUMS): grade1500-sources
-	@mkdir -p $(GRADE1500_SRC)
-	@sums=$$(mktemp $@.XXXXXX); sha256sum $(GRADE1500_PATCHES) $(ECO1_BASE) > $$sums; \
-	    if cmp -s $$sums $@; then rm $$sums; else mv $$sums $@; fi
+	@$(call write_sums,$(GRADE1500_PATCHES) $(ECO1_BASE))
 
 $(ECO3_CASES_SUMS): grade1500-sources
-	@mkdir -p $(ECO3_CASES_SRC)
-	@sums=$$(mktemp $@.XXXXXX); sha256sum $(ECO3_CASES_PATCHES) $(ECO1_BASE) > $$sums; \
-	    if cmp -s $$sums $@; then rm $$sums; else mv $$sums $@; fi
+	@$(call write_sums,$(ECO3_CASES_PATCHES) $(ECO1_BASE))
 
 # $(1) folder, $(2) patches
 # The RTL's own digest changes only with its content, so that a bench edit

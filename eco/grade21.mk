@@ -23,14 +23,10 @@ grade21-copy: $(GRADE21_SRC)/patched.stamp
 grade21-on-grade1500-copy: $(GRADE21_ON_GRADE1500_SRC)/patched.stamp
 
 $(GRADE21_SUMS): grade21-sources
-	@mkdir -p $(GRADE21_SRC)
-	@sums=$$(mktemp $@.XXXXXX); sha256sum $(GRADE21_PATCHES) $(ECO1_BASE) > $$sums; \
-	    if cmp -s $$sums $@; then rm $$sums; else mv $$sums $@; fi
+	@$(call write_sums,$(GRADE21_PATCHES) $(ECO1_BASE))
 
 $(GRADE21_ON_GRADE1500_SUMS): grade21-sources
-	@mkdir -p $(GRADE21_ON_GRADE1500_SRC)
-	@sums=$$(mktemp $@.XXXXXX); sha256sum $(GRADE21_ON_GRADE1500_PATCHES) $(ECO1_BASE) > $$sums; \
-	    if cmp -s $$sums $@; then rm $$sums; else mv $$sums $@; fi
+	@$(call write_sums,$(GRADE21_ON_GRADE1500_PATCHES) $(ECO1_BASE))
 
 $(GRADE21_SRC)/rtl.sha256: $(GRADE21_SRC)/patched.stamp
 

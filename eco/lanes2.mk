@@ -28,14 +28,10 @@ LANES2_PRESENT_SUMS    := $(LANES2_PRESENT_SRC)/sources.sha256
 lanes2-copy: $(LANES2_SRC)/patched.stamp
 
 $(LANES2_SUMS): lanes2-sources
-	@mkdir -p $(LANES2_SRC)
-	@sums=$$(mktemp $@.XXXXXX); sha256sum $(LANES2_PATCHES) $(ECO1_BASE) > $$sums; \
-	    if cmp -s $$sums $@; then rm $$sums; else mv $$sums $@; fi
+	@$(call write_sums,$(LANES2_PATCHES) $(ECO1_BASE))
 
 $(LANES2_PRESENT_SUMS): lanes2-sources
-	@mkdir -p $(LANES2_PRESENT_SRC)
-	@sums=$$(mktemp $@.XXXXXX); sha256sum $(LANES2_PRESENT_PATCHES) $(ECO1_BASE) > $$sums; \
-	    if cmp -s $$sums $@; then rm $$sums; else mv $$sums $@; fi
+	@$(call write_sums,$(LANES2_PRESENT_PATCHES) $(ECO1_BASE))
 
 $(LANES2_SRC)/rtl.sha256: $(LANES2_SRC)/patched.stamp
 

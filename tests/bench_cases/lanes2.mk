@@ -32,9 +32,7 @@ lanes2-cases: lanes2-copy
 lanes2-eight-copy: $(LANES2_EIGHT_SRC)/patched.stamp
 
 $(LANES2_EIGHT_SUMS): lanes2-sources
-	@mkdir -p $(LANES2_EIGHT_SRC)
-	@sums=$$(mktemp $@.XXXXXX); sha256sum $(LANES2_EIGHT_PATCHES) $(ECO1_BASE) > $$sums; \
-	    if cmp -s $$sums $@; then rm $$sums; else mv $$sums $@; fi
+	@$(call write_sums,$(LANES2_EIGHT_PATCHES) $(ECO1_BASE))
 
 $(LANES2_EIGHT_SRC)/patched.stamp: $(LANES2_EIGHT_SUMS)
 	$(call grade1500_copy,$(LANES2_EIGHT_SRC),$(LANES2_EIGHT_PATCHES))
