@@ -53,6 +53,8 @@ da3e80e   Every step ran.                               52 of 52   19 min 17 s
                                                         passed
 420c698   Comments and documents only since da3e80e.    52 of 52   21 min 33 s
                                                         passed
+2e37279   The copies' digest recipes in one make        52 of 52   22 min 37 s
+          function, the fourth bench lane written once. passed
 ========= ============================================= ========== ============
 
 In the run of da3e80e the layouts took 444 to 508 s each, their checks 2 to
