@@ -48,6 +48,8 @@ include eco/eco4.mk
 include eco/eco4_layout.mk
 include eco/grade21.mk
 include eco/grade21_layout.mk
+include eco/eco5.mk
+include eco/grade22.mk
 include tests/grade/grade.mk
 include tests/outline/outline.mk
 include tests/bench_cases/cases.mk

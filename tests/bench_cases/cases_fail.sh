@@ -2,8 +2,9 @@
 # Bench runs that must fail on the RTL before their mend:
 #   tests/bench_cases/cases_fail.sh SOURCE FOLDER [RUN...]
 # SOURCE is a patched copy with design.json, rtl, model, tb and sim, whose
-# bench is built in FOLDER/tb. Without RUN, the runs are those that
-# tests/bench_cases/cases_fail.txt names. Each run goes on past its first
+# bench is built in FOLDER/tb. The patterns are those of
+# tests/bench_cases/cases_fail.txt, or of the file that CASES_FAIL_PATTERNS
+# names. Without RUN, the runs are those that the file names. Each run goes on past its first
 # failed check. It fails as it must when it ends in BENCH FAIL with a failure
 # for each pattern that the file requires of it and none that it forbids.
 # Exit 0 when every run fails so, 1 when a run passes or fails in another
@@ -14,7 +15,7 @@ export TMPDIR=/tmp
 source=${1:?source copy}
 folder=${2:?folder}
 shift 2
-patterns=$(dirname "$(realpath "$0")")/cases_fail.txt
+patterns=${CASES_FAIL_PATTERNS:-$(dirname "$(realpath "$0")")/cases_fail.txt}
 period=${BENCH_PERIOD_NS:-0.709}
 
 [ -r "$patterns" ] || { echo "cases_fail.sh: $patterns is missing"; exit 2; }
