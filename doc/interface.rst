@@ -89,9 +89,23 @@ TUSER beat is offered from edge 4 on transfers until the core has started
 again and its start-up clear is over. In between the outcome is free, and
 the design completes a frame whose TUSER beat transfers in a cycle that
 begins at or before edge 2. A beat that the frame in progress still owes is
-taken, so a TUSER beat offered inside it, a framing error, starts a frame in
-progress of its own. A register reset alone clears ENABLE at its edge ER
-(Row rebuild interrupt) with the same effect.
+taken. In releases 1.4 and 2.1 a TUSER beat offered inside it, a framing
+error, starts a frame in progress of its own. A register reset alone clears
+ENABLE at its edge ER (Row rebuild interrupt) with the same effect.
+
+From releases 1.5 and 2.2, and in the derivative, a TUSER beat among the beats
+owed after the fall starts no frame. The frame in progress ends at the input
+there and goes out padded from that beat, as after an early TUSER, and the
+TUSER beat and at most one beat after it transfer and are dropped. So after
+the fall the input takes at most W/2 x H beats, counted from the TUSER beat of
+the frame in progress, and one more, and the core stops once the path has
+drained. A source that sends 32 x 32 frames to a core set to 64 x 32, for
+example, has the first of them taken and padded to 64 x 32, and the TUSER
+beat of the second ends it. A fall of ENABLE during the start-up clear, with
+edge 0 three or more edges before the input would open, stops the core as the
+clear ends, and no beat transfers. If ENABLE is 1 again by then, the core
+starts anew on the values in the registers at that moment, with a clear of
+its own. A later edge 0 acts as on a running core.
 
 Registers
 ---------
@@ -152,8 +166,9 @@ While ENABLE is 1 with a geometry out of range the core stays stopped and
 CONFIG_ERROR reads 1.
 
 ID reads 0x5544_C00n in release 1.0, 0x5544_C01n in release 1.1,
-0x5544_C02n in release 1.2, 0x5544_C03n in release 1.3 and 0x5544_C04n from
-release 1.4, so software tells the releases apart by REVISION. A 1.0 block
+0x5544_C02n in release 1.2, 0x5544_C03n in release 1.3, 0x5544_C04n in
+release 1.4 and 0x5544_C05n from release 1.5, so software tells the releases
+apart by REVISION. A 1.0 block
 answers a read of 0x030 with SLVERR.
 
 From release 1.2 each of the four REVISION bits is set by a tie cell of its
@@ -164,6 +179,7 @@ first such revision reads 3, the next 4, and so on, all on the base layers
 of release 1.2. Release 1.3 is that first one: bit 4 is on its other tie.
 Release 1.4 is a new base-layer revision again, laid out afresh with the port
 mends, and reads 4 from ties of its own with their alternates beside them.
+Release 1.5, laid out afresh with the ENABLE mends, reads 5 in the same way.
 
 The 1.5 GHz grade (release 2.0) is a layout of its own with the function of
 release 1.3. GRADE reads 1 there and 0 in every 1.x release, so software tells
@@ -172,9 +188,10 @@ grade starts at REVISION 0 (ID 0x5544_C10n), its four REVISION bits again on
 tie cells of their own with a tie of the other value beside each, and a later
 metal-only revision of the grade counts up from there as the 1.x line does.
 Release 2.1, the grade laid out afresh with the port mends, reads REVISION 1
-(ID 0x5544_C11n).
+(ID 0x5544_C11n), and release 2.2, laid out afresh with the ENABLE mends,
+reads REVISION 2 (ID 0x5544_C12n).
 
-The two-lane derivative (release 3.0) has the function of release 1.4 with
+The two-lane derivative (release 3.0) has the function of release 1.5 with
 two kernel lanes. GRADE reads 2 there, so its ID reads 0x5544_C202 at REVISION
 0, and its GRADE and REVISION bits are again set by tie cells of their own.
 Software finds a block's features by GRADE and REVISION as below, and a driver
@@ -190,14 +207,20 @@ GRADE REVISION Release Clock (core, reg)    Kernel     HL_DROPPED,
 0     2        1.2     709 ps, 1,418 ps     8          HL_DROPPED
 0     3        1.3     709 ps, 1,418 ps     8          both
 0     4        1.4     709 ps, 1,418 ps     8          both
+0     5        1.5     709 ps, 1,418 ps     8          both
 1     0        2.0     666 ps, 1,332 ps     8          both
 1     1        2.1     666 ps, 1,332 ps     8          both
+1     2        2.2     666 ps, 1,332 ps     8          both
 2     0        3.0     709 ps, 1,418 ps     2          both
 ===== ======== ======= ==================== ========== =============
 
-Releases 1.4, 2.1 and 3.0 also carry the port mends: a fall of ENABLE judged
-at the input port (Pixel streams), the drain row alone after a framing error
-in a frame's last row, and BVALID and RVALID low while ``rst_reg_n`` is low.
+Releases 1.4, 2.1 and later also carry the port mends: a fall of ENABLE
+judged at the input port (Pixel streams), the drain row alone after a framing
+error in a frame's last row, and BVALID and RVALID low while ``rst_reg_n`` is
+low. Releases 1.5, 2.2 and 3.0 also carry the ENABLE mends: a fall during the
+start-up clear stops the core as the clear ends, and after a fall the input
+takes a bounded number of beats whatever framing errors the source makes
+(Pixel streams).
 A later metal-only revision of a line keeps the features of the revision
 before it unless its release notes say otherwise.
 

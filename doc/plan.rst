@@ -303,6 +303,18 @@ the core stops when the port owes nothing and the path is empty.
 Dibber-UDC interface, Pixel streams, gives the edges from which the fall
 counts.
 
+The port counts those beats by the geometry, so a source whose frames are
+shorter could keep it owing forever if each early TUSER started the count
+again. From releases 1.5 and 2.2, and in the derivative, the port marks each
+beat that it took only because the frame in progress owed it. A marked TUSER
+beat ends the count and starts no frame. The sequencer treats it as an early
+TUSER of the frame in progress, which it pads to the end, and then drops it
+with the strays after it. From the fall on the port therefore takes at most
+one frame's beats and one more, whatever the source sends. A fall during the
+start-up clear is remembered until the clear ends. The core then stops
+instead of running, and starts anew at once if ``ENABLE`` is 1 again, so the
+values written inside the clear take effect as after any restart.
+
 Tile and kernel words can be written at any time while the core domain is out
 of reset. Each write waits for a free cycle of its macro and never stalls the
 pixel path. Software writes the tables between frames, after the frame-done

@@ -73,7 +73,8 @@
       "+test=rebuild,rebuildtime",
       "+test=sameword,rowready",
       "+test=fullload,fetchphase",
-      "+test=rebuildphase,rebuildhold"
+      "+test=rebuildphase,rebuildhold",
+      "+test=clearfall,shortframes"
     ]
   },
   "spec": "doc/plan.rst",
