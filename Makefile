@@ -12,8 +12,8 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 all: bench synth place place-report place-image check-floorplan early final final-image eqcheck \
 	eco1-bench eco2-bench eco3-bench \
-	grade1500 grade1500-image eqcheck-grade1500 eco4 eco4-image eqcheck-eco4 \
-	grade21 grade21-image eqcheck-grade21 2lane lanes2-image eqcheck-lanes2
+	grade1500 grade1500-image eqcheck-grade1500 eco5 eco5-image eqcheck-eco5 \
+	grade22 grade22-image eqcheck-grade22 2lane lanes2-image eqcheck-lanes2
 
 include tools/synth.mk
 include tools/eqcheck.mk
@@ -45,11 +45,11 @@ include eco/lanes2.mk
 include eco/lanes2_layout.mk
 include eco/line_layout.mk
 include eco/eco4.mk
-include eco/eco4_layout.mk
 include eco/grade21.mk
-include eco/grade21_layout.mk
 include eco/eco5.mk
+include eco/eco5_layout.mk
 include eco/grade22.mk
+include eco/grade22_layout.mk
 include tests/grade/grade.mk
 include tests/outline/outline.mk
 include tests/bench_cases/cases.mk
@@ -187,7 +187,7 @@ signoff-2lane: 2lane lanes2-image
 	$(MAKE) revision-trace REVISION_NETLIST=$(LANES2_FINAL)/6_final.v REVISION_EXPECT=0 REVISION_GRADE=2 \
 	    REVISION_DIR=build/lanes2/revision || status=1; \
 	$(MAKE) start-util start-util-bad || status=1; \
-	$(MAKE) lanes2-bench lanes2-cases lanes2-cases-mutants || status=1; \
+	$(MAKE) lanes2-bench lanes2-cases lanes2-cases-on-present lanes2-cases-on-ports lanes2-cases-mutants || status=1; \
 	$(MAKE) eqcheck-lanes2 || status=1; \
 	$(MAKE) paths $(LANES2_RECORDS) PATHS_OUT=runs/paths_2lane.rst PATHS_DESIGN=$(TOP)_2lane || status=1; \
 	$(MAKE) density-image $(LANES2_RECORDS) DENSITY_OUT=runs/layout_density_2lane.png || status=1; \
@@ -201,7 +201,7 @@ signoff-2lane-ci: lanes2-copy
 # the derivative
 RESET_GATED := rst_reg_n:s_axil_bvalid rst_reg_n:s_axil_rvalid
 
-# Whole sign-off of a line's new base-layer release (1.4, 2.1): the released
+# Whole sign-off of a line's new base-layer release (1.5, 2.2): the released
 # layouts held to their digests, the new layout, the sign-off command with
 # its configuration, the route and floorplan checks, and the project's own
 # checks, bench cases, records and hand-off views
@@ -236,8 +236,8 @@ signoff-$(1): $(1) $(1)-image
 	exit $$$$status
 endef
 
-$(eval $(call signoff_line,eco4,ECO4,4,eco4-cases-on-eco3))
-$(eval $(call signoff_line,grade21,GRADE21,1,grade21-cases-on-grade1500))
+$(eval $(call signoff_line,eco5,ECO5,5,eco5-cases-on-eco4))
+$(eval $(call signoff_line,grade22,GRADE22,2,grade22-cases-on-grade21))
 
 # The bench and design checks alone of 1.4 and 2.1, for CI
 .PHONY: signoff-eco4-ci signoff-grade21-ci
@@ -247,3 +247,12 @@ signoff-eco4-ci: eco4-copy
 
 signoff-grade21-ci: grade21-copy
 	signoff run signoff/$(TOP)_grade21.toml --only design,bench --out build/signoff/grade21-ci
+
+# The same for 1.5 and 2.2
+.PHONY: signoff-eco5-ci signoff-grade22-ci
+
+signoff-eco5-ci: eco5-copy
+	signoff run signoff/$(TOP)_eco5.toml --only design,bench --out build/signoff/eco5-ci
+
+signoff-grade22-ci: grade22-copy
+	signoff run signoff/$(TOP)_grade22.toml --only design,bench --out build/signoff/grade22-ci

@@ -8,7 +8,7 @@
 #   make layout-digests-bad    each digest against another release's DEF, which must fail
 #   make route-check-NAME, floorplan-check-NAME
 #                              both checks with their bad inputs on one layout, NAME
-#                              one of 1.0 1500 2lane eco4 grade21
+#                              one of 1.0 1500 2lane eco5 grade22
 #
 # Another layout: make route-check route-check-bad ROUTE_CHECK_AFTER= with
 # ROUTE_CHECK_REPORTS its final reports' folder, ROUTE_CHECK_DRC the router DRC
@@ -57,12 +57,12 @@ floorplan-check-bad:
 	python3 tests/ci/bad_floorplan.py expect $(FLOORPLAN_BAD_DIR)/check.log $(FLOORPLAN_BAD_DIR)/planted.expect
 	rm $(FLOORPLAN_BAD_DIR)/planted.def
 
-# Released layouts that CI builds: 1.0, 2.0, 1.4 and 2.1
+# Released layouts that CI builds: 1.0, 2.0, 1.5 and 2.2
 RELEASED_DEFS = \
 	7f0a4c72236decb96d1285d5e6ad17c0dcd199180b2023e9c2450c67a0d1f257 $(LAYOUT_BUILD)/flow/results/$(LAYOUT_PATH)/6_final.def \
 	e399575d5490050bfe0a1ca89d42690440d6d02990feb2c362f253a05e45db30 $(LAYOUT_BUILD)/grade1500/layout/results/$(LAYOUT_PATH)/6_final.def \
-	2bf01a85a8586f8c43927c0e411e601e2d43929a014a11065344ef560c445575 $(LAYOUT_BUILD)/eco4/layout/results/$(LAYOUT_PATH)/6_final.def \
-	6bd87950e3cc6b922a557488acc7e21477663e55b9f050a481f71ef4296d7da8 $(LAYOUT_BUILD)/grade21/layout/results/$(LAYOUT_PATH)/6_final.def
+	b2d6b6afcc11b4b2046e2ab89d62e089846cca79cef342c7755014d57440e91b $(LAYOUT_BUILD)/eco5/layout/results/$(LAYOUT_PATH)/6_final.def \
+	0019ab6d58642a4df25bd3c82888d7e4f5a877d86d809709621bddadf2eeba2a $(LAYOUT_BUILD)/grade22/layout/results/$(LAYOUT_PATH)/6_final.def
 LAYOUT_DIGESTS_DIR ?= build/ci/digests
 
 layout-digests:
@@ -85,7 +85,7 @@ layout-digests-bad:
 # Layouts
 # Each layout's reports, DRC reports of its routing stages, level, placed DEF
 # and settings
-LAYOUT_CHECK_NAMES := 1.0 1500 2lane eco4 grade21
+LAYOUT_CHECK_NAMES := 1.0 1500 2lane eco5 grade22
 
 CHECKS_1.0 = ROUTE_CHECK_REPORTS=$(LAYOUT_BUILD)/flow/reports/$(LAYOUT_PATH) \
 	ROUTE_CHECK_DRC="$(addprefix $(LAYOUT_BUILD)/flow/reports/$(LAYOUT_PATH)/,5_route_drc.rpt 5_4_eco_drc.rpt)" \
@@ -106,19 +106,19 @@ CHECKS_2lane = ROUTE_CHECK_REPORTS=$(LAYOUT_BUILD)/lanes2/layout/reports/$(LAYOU
 	FLOORPLAN_DEF=$(LAYOUT_BUILD)/lanes2/flow/results/$(LAYOUT_PATH)/3_place.def \
 	FLOORPLAN_CONFIG=flow/lanes2/config.mk
 
-CHECKS_eco4 = ROUTE_CHECK_REPORTS=$(LAYOUT_BUILD)/eco4/layout/reports/$(LAYOUT_PATH) \
-	ROUTE_CHECK_DRC="$(addprefix $(LAYOUT_BUILD)/eco4/flow/reports/$(LAYOUT_PATH)/,5_route_drc.rpt 5_4_eco_drc.rpt) \
-	    $(addprefix $(LAYOUT_BUILD)/eco4/layout/reports/$(LAYOUT_PATH)/,eco4_drc.rpt 5_5_trim_drc.rpt)" \
-	ROUTE_CHECK_LEVEL=$(TOP)_eco4 \
-	FLOORPLAN_PENDING_KEY=floorplan_eco4 \
-	FLOORPLAN_DEF=$(LAYOUT_BUILD)/eco4/flow/results/$(LAYOUT_PATH)/3_place.def \
+CHECKS_eco5 = ROUTE_CHECK_REPORTS=$(LAYOUT_BUILD)/eco5/layout/reports/$(LAYOUT_PATH) \
+	ROUTE_CHECK_DRC="$(addprefix $(LAYOUT_BUILD)/eco5/flow/reports/$(LAYOUT_PATH)/,5_route_drc.rpt 5_4_eco_drc.rpt) \
+	    $(addprefix $(LAYOUT_BUILD)/eco5/layout/reports/$(LAYOUT_PATH)/,eco5_drc.rpt 5_5_trim_drc.rpt)" \
+	ROUTE_CHECK_LEVEL=$(TOP)_eco5 \
+	FLOORPLAN_PENDING_KEY=floorplan_eco5 \
+	FLOORPLAN_DEF=$(LAYOUT_BUILD)/eco5/flow/results/$(LAYOUT_PATH)/3_place.def \
 	FLOORPLAN_CONFIG=flow/eco4/config.mk
-CHECKS_grade21 = ROUTE_CHECK_REPORTS=$(LAYOUT_BUILD)/grade21/layout/reports/$(LAYOUT_PATH) \
-	ROUTE_CHECK_DRC="$(addprefix $(LAYOUT_BUILD)/grade21/flow/reports/$(LAYOUT_PATH)/,5_route_drc.rpt 5_4_eco_drc.rpt) \
-	    $(addprefix $(LAYOUT_BUILD)/grade21/layout/reports/$(LAYOUT_PATH)/,grade21_drc.rpt 5_5_trim_drc.rpt)" \
-	ROUTE_CHECK_LEVEL=$(TOP)_grade21 \
-	FLOORPLAN_PENDING_KEY=floorplan_grade21 \
-	FLOORPLAN_DEF=$(LAYOUT_BUILD)/grade21/flow/results/$(LAYOUT_PATH)/3_place.def \
+CHECKS_grade22 = ROUTE_CHECK_REPORTS=$(LAYOUT_BUILD)/grade22/layout/reports/$(LAYOUT_PATH) \
+	ROUTE_CHECK_DRC="$(addprefix $(LAYOUT_BUILD)/grade22/flow/reports/$(LAYOUT_PATH)/,5_route_drc.rpt 5_4_eco_drc.rpt) \
+	    $(addprefix $(LAYOUT_BUILD)/grade22/layout/reports/$(LAYOUT_PATH)/,grade22_drc.rpt 5_5_trim_drc.rpt)" \
+	ROUTE_CHECK_LEVEL=$(TOP)_grade22 \
+	FLOORPLAN_PENDING_KEY=floorplan_grade22 \
+	FLOORPLAN_DEF=$(LAYOUT_BUILD)/grade22/flow/results/$(LAYOUT_PATH)/3_place.def \
 	FLOORPLAN_CONFIG=flow/grade1500/config.mk
 
 # Both runs of a check go ahead when one fails, and either failing fails
