@@ -13,9 +13,9 @@
 #                               build/handoff-1.1, against handoff/1.1/MANIFEST.rst
 #   make handoff-1.2            release 1.2 again from the second ECO's layout, in
 #                               build/handoff-1.2, against handoff/1.2/MANIFEST.rst
-#   make handoff-eco4, handoff-grade21
-#                               releases 1.4 and 2.1 from their own layouts, in
-#                               build/handoff-1.4 and -2.1, text views in handoff/1.4 and handoff/2.1
+#   make handoff-eco5, handoff-grade22
+#                               releases 1.5 and 2.2 from their own layouts, in
+#                               build/handoff-1.5 and -2.2, text views in handoff/1.5 and handoff/2.2
 #   make handoff-1500           release 2.0, the 1.5 GHz grade, from its own layout, in
 #                               build/handoff-2.0, with its text views and manifest in handoff/2.0
 #   make handoff-router-trial   laypnr's extraction and flat timing against
@@ -24,6 +24,9 @@
 # make handoff, handoff-compare, handoff-1.1 and handoff-1.2 read the 1.1 to
 # 1.3 ECO layouts, which are outside the build since release 1.4
 # (eco/released_ecos.mk), so they run at commit 3c6d6ca.
+# make handoff-eco4 and handoff-grade21, the views of releases 1.4 and 2.1,
+# read layouts that are outside the build since releases 1.5 and 2.2
+# (tools/released_lines.mk), so they run at commit ed046fe.
 #
 # laypnr writes the netlists, constraints, abstract and timing models from
 # its own database (6_final.odb). openroad extracts the parasitics from the
@@ -402,7 +405,7 @@ handoff-router-trial: $(HANDOFF_OUT)/$(HANDOFF_TOP)_SS.spef $(HANDOFF_WORK)/chec
 	    $(HANDOFF_TRIAL_SLACK_PS) || status=1; \
 	exit $$status
 
-# Releases 1.4 and 2.1
+# New layouts of a line (1.4 and 2.1, then 1.5 and 2.2)
 # Each new layout's views in a folder of their own, as for release 2.0. The
 # views are copied before their checks run, so that a listed miss of a check
 # leaves them in place while it still fails the target.
@@ -424,10 +427,10 @@ define handoff_line
 	$(call handoff_line_make,$(1),$(2),$(3),$(4),$(5),handoff-check)
 endef
 
-.PHONY: handoff-eco4 handoff-grade21
+.PHONY: handoff-eco5 handoff-grade22
 
-handoff-eco4:
-	$(call handoff_line,1.4,$(ECO4_FINAL),build/eco4/power,$(ECO4_CONSTRAINTS),handoff-eco4)
+handoff-eco5:
+	$(call handoff_line,1.5,$(ECO5_FINAL),build/eco5/power,$(ECO5_CONSTRAINTS),handoff-eco5)
 
-handoff-grade21:
-	$(call handoff_line,2.1,$(GRADE21_FINAL),build/grade21/power,$(GRADE21_CONSTRAINTS),handoff-grade21)
+handoff-grade22:
+	$(call handoff_line,2.2,$(GRADE22_FINAL),build/grade22/power,$(GRADE22_CONSTRAINTS),handoff-grade22)

@@ -151,24 +151,24 @@ define synth_line
 	tail -n 8 $(1)/reports/revision_trace.txt
 endef
 
-# Release 1.4, REVISION 4 on the 1.x constraints
-ECO4_SYNTH_DIR     := build/eco4/synth
-ECO4_SYNTH_NETLIST := $(ECO4_SYNTH_DIR)/dibber_udc.v
+# Release 1.5, REVISION 5 on the 1.x constraints
+ECO5_SYNTH_DIR     := build/eco5/synth
+ECO5_SYNTH_NETLIST := $(ECO5_SYNTH_DIR)/dibber_udc.v
 
-.PHONY: eco4-synth
+.PHONY: eco5-synth
 
-eco4-synth: $(ECO4_SYNTH_NETLIST)
+eco5-synth: $(ECO5_SYNTH_NETLIST)
 
-$(ECO4_SYNTH_NETLIST): tools/synth.tcl build/eco4/constraints/func.sdc build/eco4/src/rtl.sha256 tests/revision/revision_trace.py
-	$(call synth_line,$(ECO4_SYNTH_DIR),build/eco4/src,build/eco4/constraints/func.sdc,--revision 4)
+$(ECO5_SYNTH_NETLIST): tools/synth.tcl build/eco5/constraints/func.sdc build/eco5/src/rtl.sha256 tests/revision/revision_trace.py
+	$(call synth_line,$(ECO5_SYNTH_DIR),build/eco5/src,build/eco5/constraints/func.sdc,--revision 5)
 
-# Release 2.1, REVISION 1 of the grade on its constraints
-GRADE21_SYNTH_DIR     := build/grade21/synth
-GRADE21_SYNTH_NETLIST := $(GRADE21_SYNTH_DIR)/dibber_udc.v
+# Release 2.2, REVISION 2 of the grade on its constraints
+GRADE22_SYNTH_DIR     := build/grade22/synth
+GRADE22_SYNTH_NETLIST := $(GRADE22_SYNTH_DIR)/dibber_udc.v
 
-.PHONY: grade21-synth
+.PHONY: grade22-synth
 
-grade21-synth: $(GRADE21_SYNTH_NETLIST)
+grade22-synth: $(GRADE22_SYNTH_NETLIST)
 
-$(GRADE21_SYNTH_NETLIST): tools/synth.tcl build/grade21/constraints/func.sdc build/grade21/src/rtl.sha256 tests/revision/revision_trace.py
-	$(call synth_line,$(GRADE21_SYNTH_DIR),build/grade21/src,build/grade21/constraints/func.sdc,--revision 1)
+$(GRADE22_SYNTH_NETLIST): tools/synth.tcl build/grade22/constraints/func.sdc build/grade22/src/rtl.sha256 tests/revision/revision_trace.py
+	$(call synth_line,$(GRADE22_SYNTH_DIR),build/grade22/src,build/grade22/constraints/func.sdc,--revision 2)
