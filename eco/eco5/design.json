@@ -75,7 +75,8 @@
       "+test=resets",
       "+test=rebuild",
       "+test=lastbeaterror,enablefall,axilreset",
-      "+test=clearfall,shortframes"
+      "+test=clearfall",
+      "+test=shortframes"
     ]
   },
   "spec": "doc/plan.rst",

@@ -75,7 +75,8 @@
       "+test=resets,lastbeaterror,enablefall,axilreset",
       "+test=rebuild,rebuildtime",
       "+test=sameword,rowready",
-      "+test=clearfall,shortframes"
+      "+test=clearfall",
+      "+test=shortframes"
     ]
   },
   "spec": "doc/plan.rst",

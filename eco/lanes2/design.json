@@ -74,7 +74,8 @@
       "+test=sameword,rowready",
       "+test=fullload,fetchphase",
       "+test=rebuildphase,rebuildhold",
-      "+test=clearfall,shortframes"
+      "+test=clearfall",
+      "+test=shortframes"
     ]
   },
   "spec": "doc/plan.rst",
