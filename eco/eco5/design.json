@@ -74,9 +74,7 @@
       "+test=highlights",
       "+test=resets",
       "+test=rebuild",
-      "+test=lastbeaterror,enablefall,axilreset",
-      "+test=clearfall",
-      "+test=shortframes"
+      "+test=lastbeaterror,enablefall,axilreset,clearfall,shortframes"
     ]
   },
   "spec": "doc/plan.rst",

@@ -460,7 +460,7 @@
        endcase
      end
      port_busy = 0;
-@@ -2921,9 +3333,11 @@
+@@ -2921,14 +3333,21 @@
        "highlights":   begin watchdog_limit = 600_000;   run_highlights();   end
        "resets":       begin watchdog_limit = 400_000;   run_resets();       end
        "rebuild":      begin watchdog_limit = 600_000;   run_rebuild();      end
@@ -475,3 +475,13 @@
        // Joined runs for sign-off, which takes twelve runs at most
        "lastbeaterror,enablefall,axilreset": begin
          watchdog_limit = 420_000;
+         run_in_port_process('{PORT_RUN_LAST_BEAT, PORT_RUN_ENABLE, PORT_RUN_AXIL_RESET});
+       end
++      "lastbeaterror,enablefall,axilreset,clearfall,shortframes": begin
++        watchdog_limit = 720_000;
++        run_in_port_process('{PORT_RUN_LAST_BEAT, PORT_RUN_ENABLE, PORT_RUN_AXIL_RESET, PORT_RUN_CLEAR_FALL,
++                              PORT_RUN_SHORT_FRAMES});
++      end
+       default: fail($sformatf("unknown test %s", test_name));
+     endcase
+ 

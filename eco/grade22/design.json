@@ -72,11 +72,9 @@
       "+test=registers",
       "+test=tables",
       "+test=highlights",
-      "+test=resets,lastbeaterror,enablefall,axilreset",
+      "+test=resets,lastbeaterror,enablefall,axilreset,clearfall,shortframes",
       "+test=rebuild,rebuildtime",
-      "+test=sameword,rowready",
-      "+test=clearfall",
-      "+test=shortframes"
+      "+test=sameword,rowready"
     ]
   },
   "spec": "doc/plan.rst",

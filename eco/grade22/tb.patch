@@ -464,7 +464,7 @@
        endcase
      end
      port_busy = 0;
-@@ -3247,9 +3659,11 @@
+@@ -3247,14 +3659,21 @@
        "rebuildtime":  begin watchdog_limit = 200_000;   run_rebuildtime();  end
        "sameword":     begin watchdog_limit = 600_000;   run_sameword();     end
        "rowready":     begin watchdog_limit = 300_000;   run_rowready();     end
@@ -479,3 +479,13 @@
        // Joined runs for sign-off, which takes twelve runs at most
        "resets,lastbeaterror,enablefall,axilreset": begin
          watchdog_limit = 820_000;
+         run_in_port_process('{PORT_RUN_RESETS, PORT_RUN_LAST_BEAT, PORT_RUN_ENABLE, PORT_RUN_AXIL_RESET});
+       end
++      "resets,lastbeaterror,enablefall,axilreset,clearfall,shortframes": begin
++        watchdog_limit = 1_120_000;
++        run_in_port_process('{PORT_RUN_RESETS, PORT_RUN_LAST_BEAT, PORT_RUN_ENABLE, PORT_RUN_AXIL_RESET,
++                              PORT_RUN_CLEAR_FALL, PORT_RUN_SHORT_FRAMES});
++      end
+       "rebuild,rebuildtime": begin
+         watchdog_limit = 800_000;
+         run_rebuild();

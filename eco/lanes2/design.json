@@ -69,13 +69,11 @@
       "+test=narrow,framing",
       "+test=registers,tables",
       "+test=highlights",
-      "+test=resets,commitreset,lastbeaterror,enablefall,axilreset",
+      "+test=resets,commitreset,lastbeaterror,enablefall,axilreset,clearfall,shortframes",
       "+test=rebuild,rebuildtime",
       "+test=sameword,rowready",
       "+test=fullload,fetchphase",
-      "+test=rebuildphase,rebuildhold",
-      "+test=clearfall",
-      "+test=shortframes"
+      "+test=rebuildphase,rebuildhold"
     ]
   },
   "spec": "doc/plan.rst",
