@@ -30,7 +30,9 @@ Layout DEF sha256 Commit   Constraints                        SDC sha256 Gates c
 2.0    e399575d   7f76c2b0 flow/constraints/func_1500.sdc     1ddf1227   0         2026-12-25 14:41
 1.4    2bf01a85   5189af14 build/eco4/constraints/func.sdc    5e7a5514   0         2026-12-25 17:48
 2.1    6bd87950   202f6c3f build/grade21/constraints/func.sdc 3d71b368   0         2026-12-25 19:10
-3.0    71721319   5189af14 flow/constraints/func.sdc          7cea6544   0         2026-12-25 17:48
+3.0    59837de7   db618718 flow/constraints/func.sdc          7cea6544   0         2026-12-26 04:43
+1.5    b2d6b6af   db618718 build/eco5/constraints/func.sdc    5e7a5514   0         2026-12-26 04:36
+2.2    0019ab6d   db618718 build/grade22/constraints/func.sdc 3d71b368   0         2026-12-26 04:40
 ====== ========== ======== ================================== ========== ========= ================
 
 Margins
@@ -53,8 +55,12 @@ Layout From     To       Endpoints Setup SS (ps) Hold FF (ps) Worst setup endpoi
 1.4    clk_reg  clk_core 330       +275.6        +20.8        ``u_core_ctrl.start_ok$_DFFE_PP_/D``            ``u_core_ctrl.table_word[157]$_DFFE_PP_/D``
 2.1    clk_core clk_reg  32        +264.7        +41.5        ``u_regs.hl_count_q[5]$_DFF_P_/D``              ``u_regs.hl_dropped_q[4]$_DFF_P_/D``
 2.1    clk_reg  clk_core 330       +257.2        +24.7        ``u_core_ctrl.table_word[102]$_DFFE_PP_/D``     ``u_core_ctrl.table_word[63]$_DFFE_PP_/D``
-3.0    clk_core clk_reg  32        +300.2        +27.7        ``u_regs.hl_count_q[0]$_DFF_P_/D``              ``u_regs.hl_dropped_q[12]$_DFF_P_/D``
-3.0    clk_reg  clk_core 330       +260.1        +27.3        ``u_core_ctrl.table_word[142]$_DFFE_PP_/D``     ``u_core_ctrl.table_word[177]$_DFFE_PP_/D``
+3.0    clk_core clk_reg  32        +279.1        +34.8        ``u_regs.hl_count_q[2]$_DFF_P_/D``              ``u_regs.core_active_q$_DFF_P_/D``
+3.0    clk_reg  clk_core 330       +273.6        +25.4        ``u_core_ctrl.table_word[208]$_DFFE_PP_/D``     ``u_core_ctrl.table_word[24]$_DFFE_PP_/D``
+1.5    clk_core clk_reg  32        +359.1        +26.5        ``u_regs.hl_count_q[3]$_DFF_P_/D``              ``u_regs.hl_dropped_q[1]$_DFF_P_/D``
+1.5    clk_reg  clk_core 330       +260.1        +30.2        ``u_core_ctrl.table_word[103]$_DFFE_PP_/D``     ``u_core_ctrl.table_word[185]$_DFFE_PP_/D``
+2.2    clk_core clk_reg  32        +315.7        +29.4        ``u_regs.hl_count_q[1]$_DFF_P_/D``              ``u_regs.hl_dropped_q[1]$_DFF_P_/D``
+2.2    clk_reg  clk_core 330       +217.8        +19.0        ``u_core_ctrl.start_ok$_DFFE_PP_/D``            ``u_core_ctrl.table_word[207]$_DFFE_PP_/D``
 ====== ======== ======== ========= ============= ============ =============================================== ===========================================
 
 Bound on clk_reg's arrival
@@ -76,5 +82,7 @@ Layout Later by at most (ps) Set by                    Earlier by at most (ps) S
 2.0    35.1                  hold, clk_core to clk_reg 24.3                    hold, clk_reg to clk_core
 1.4    32.5                  hold, clk_core to clk_reg 20.8                    hold, clk_reg to clk_core
 2.1    41.5                  hold, clk_core to clk_reg 24.7                    hold, clk_reg to clk_core
-3.0    27.7                  hold, clk_core to clk_reg 27.3                    hold, clk_reg to clk_core
+3.0    34.8                  hold, clk_core to clk_reg 25.4                    hold, clk_reg to clk_core
+1.5    26.5                  hold, clk_core to clk_reg 30.2                    hold, clk_reg to clk_core
+2.2    29.4                  hold, clk_core to clk_reg 19.0                    hold, clk_reg to clk_core
 ====== ===================== ========================= ======================= =========================

@@ -119,6 +119,22 @@ dibber_udc_eco4,setup_slack_ns,0.018069
 dibber_udc_eco4,synth_cells,43442
 dibber_udc_eco4,timed_endpoints,50721
 dibber_udc_eco4,wire_length_um,555221
+dibber_udc_eco5,bench_latency_cycles,527
+dibber_udc_eco5,bench_pixels_per_kcycle,2000
+dibber_udc_eco5,bench_stall_cycles,0
+dibber_udc_eco5,cell_area_um2,9168.4
+dibber_udc_eco5,core_area_um2,30935.8
+dibber_udc_eco5,die_area_um2,31721.4
+dibber_udc_eco5,excepted_endpoints,10
+dibber_udc_eco5,exceptions,8
+dibber_udc_eco5,hold_slack_ns,0.009552
+dibber_udc_eco5,max_delays_ns,2.127
+dibber_udc_eco5,period_ns,0.709
+dibber_udc_eco5,power_mw,118.265
+dibber_udc_eco5,setup_slack_ns,0.017424
+dibber_udc_eco5,synth_cells,44110
+dibber_udc_eco5,timed_endpoints,50733
+dibber_udc_eco5,wire_length_um,549343
 dibber_udc_grade21,bench_latency_cycles,529
 dibber_udc_grade21,bench_pixels_per_kcycle,2000
 dibber_udc_grade21,bench_stall_cycles,0
@@ -135,3 +151,19 @@ dibber_udc_grade21,setup_slack_ns,0.011546
 dibber_udc_grade21,synth_cells,47098
 dibber_udc_grade21,timed_endpoints,56091
 dibber_udc_grade21,wire_length_um,591060
+dibber_udc_grade22,bench_latency_cycles,529
+dibber_udc_grade22,bench_pixels_per_kcycle,2000
+dibber_udc_grade22,bench_stall_cycles,0
+dibber_udc_grade22,cell_area_um2,9647.69
+dibber_udc_grade22,core_area_um2,30935.8
+dibber_udc_grade22,die_area_um2,31721.4
+dibber_udc_grade22,excepted_endpoints,10
+dibber_udc_grade22,exceptions,8
+dibber_udc_grade22,hold_slack_ns,0.00789
+dibber_udc_grade22,max_delays_ns,1.998
+dibber_udc_grade22,period_ns,0.666
+dibber_udc_grade22,power_mw,129.916
+dibber_udc_grade22,setup_slack_ns,0.023977
+dibber_udc_grade22,synth_cells,43982
+dibber_udc_grade22,timed_endpoints,56123
+dibber_udc_grade22,wire_length_um,565524
