@@ -91,7 +91,7 @@ fails = "bench:run/test=rebuildphase,rebuildhold"
 [[fault]]
 name = "commit_cut_okay"
 build = "make lanes2-plant MUTANT=tests/faults/lanes2_commit_cut_okay.patch"
-fails = "bench:run/test=resets,commitreset,lastbeaterror,enablefall,axilreset"
+fails = "bench:run/test=resets,commitreset,lastbeaterror,enablefall,axilreset,clearfall,shortframes"
 
 [[fault]]
 name = "row_sweep_twice"
