@@ -793,6 +793,31 @@ only in part, the cell says so.
      - ``+test=axilreset``: a write and a read answered and held, then the
        reset between two ``clk_reg`` edges and at two phases; it fails on the
        unmended copies.
+   * - 56
+     - A fall of ENABLE during the start-up clear is not seen until the clear
+       ends, so a waiting frame is taken and completed, and a fall and rise
+       inside the clear leave the values written there unused.
+     - Serious
+     - A fall seen during the clear is kept to its end, and the core then
+       stops, and starts anew if ENABLE is 1 again (Dibber-UDC interface,
+       Pixel streams; from 1.5 and 2.2, and in the derivative).
+     - ``+test=clearfall``: falls issued at B + 10 and answered from B + 70
+       to B + 136, a register reset, BLEND, CTRL 0 and CTRL 1 inside the
+       clear, and falls inside a restart's clear; it fails on the 1.4, 2.1
+       and derivative copies without the mend.
+   * - 57
+     - After a fall, every early TUSER among the beats owed starts the
+       port's count again, so a source whose frames are shorter than the
+       geometry keeps the core from ever stopping.
+     - Serious
+     - A TUSER beat that the port took only because the frame in progress
+       owed it ends the count and starts no frame, so the input takes at most
+       one frame's beats and one more after a fall (Dibber-UDC interface,
+       Pixel streams).
+     - ``+test=shortframes``: 32 x 32 frames to a core set to 64 x 32, ENABLE
+       cleared after the first short frame's TUSER beat, once left at 0 and
+       once after FRAME_SIZE 32 x 32 with ENABLE set again; it fails on the
+       copies without the mend.
 
 Release 1.2 risks
 -----------------

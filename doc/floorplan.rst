@@ -606,9 +606,9 @@ Cells. Repair took clock inverters (``CKINVDCx16`` and ``CKINVDCx20``) for
 data paths on the first run, three of them on scan chains, where the spare
 stage's walk of the chains stops. The derivative's layout bars them.
 
-Spares. The spare plan of 1.2 on the derivative's routed layout gives 43
-clusters, 36 on ``clk_core`` and 7 on ``clk_reg``, with 171 flops and 996
-cells in all, and every ID tie, REVISION and GRADE, gets a tie of the other
+Spares. The spare plan of 1.2 on the derivative's routed layout, rebuilt
+with the ENABLE mends, gives 44 clusters, 38 on ``clk_core`` and 6 on
+``clk_reg``, with 132 flops and 1,012 cells in all, and every ID tie, REVISION and GRADE, gets a tie of the other
 value beside it on a net of its own, as in the grade.
 
 Checking the floorplan

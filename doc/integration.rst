@@ -9,6 +9,35 @@ row later. The block is closed flat on ASAP7 at 709 ps (1.41 GHz) at SS,
 224.640 x 141.210 um. Its ports and registers are listed in the Dibber-UDC
 interface. These notes cover what the chip has to provide around it.
 
+Releases 1.5 and 2.2
+--------------------
+
+Releases 1.5 and 2.2 are new layouts of the 1.41 GHz line and of the 1.5 GHz
+grade with the ENABLE mends (Dibber-UDC interface, Pixel streams). Nothing
+changes for the chip around the block: the die, core, pins, pin order, supply
+pins, constraints and port budgets are those of 1.x, and each sign-off holds
+ports, pin shapes, pin order and outline to the 1.0 layout. Software reads
+REVISION 5 on 1.5 and GRADE 1 with REVISION 2 on 2.2. The views, with timing
+models of the func and shift modes at SS, TT and FF and the three power
+reports, are in ``handoff/1.5`` and ``handoff/2.2``. Each model meets flat
+timing of its layout within the 2 ps allowed on every port figure at SS. The
+figures below come from the run record ENABLE mends, on the layouts made at
+commit cbd19e8 and signed off at commit db61871.
+
+=============================== ====================== ======================
+Figure                          Release 1.5            Release 2.2
+=============================== ====================== ======================
+Period of ``clk_core``          709 ps                 666 ps
+Standard cells placed           59,243                 59,732
+Setup, func, SS (sign-off)      +17.4 ps               +24.0 ps
+Hold, FF (sign-off)             +9.6 ps                +7.9 ps
+Power, workload, idle, half     43.10, 1.84,           51.90, 1.62,
+rate (mW, standard cells)       20.77                  24.62
+Static IR drop                  2.35%                  2.88%
+``clk_reg`` pin at most later,  26.5 ps, 30.2 ps       29.4 ps, 19.0 ps
+earlier than ``clk_core``
+=============================== ====================== ======================
+
 Release 2.0
 -----------
 
@@ -351,21 +380,23 @@ Release DEF sha256 Setup SS Hold FF  Setup SS Hold FF  Later      Earlier
 2.0     e399575d   +269.0   +35.1    +225.1   +24.3    35.1       24.3
 1.4     2bf01a85   +329.4   +32.5    +275.6   +20.8    32.5       20.8
 2.1     6bd87950   +264.7   +41.5    +257.2   +24.7    41.5       24.7
-3.0     71721319   +300.2   +27.7    +260.1   +27.3    27.7       27.3
+1.5     b2d6b6af   +359.1   +26.5    +260.1   +30.2    26.5       30.2
+2.2     0019ab6d   +315.7   +29.4    +217.8   +19.0    29.4       19.0
+3.0     59837de7   +279.1   +34.8    +273.6   +25.4    34.8       25.4
 ======= ========== ======== ======== ======== ======== ========== ==========
 
 Every bound is set by a hold margin. The least hold into ``clk_core`` is at a
 bit of ``u_core_ctrl.table_word`` on every layout. Into ``clk_reg`` it is at
-``u_regs.core_active_q`` on 1.0, 1.1 and 1.2 and at ``u_regs.event_q[3]`` on
-1.3 and 2.0. On 1.3 that register is the spare flop ``spare_c047_flop0``,
+``u_regs.core_active_q`` on 1.0, 1.1, 1.2 and 3.0, at ``u_regs.event_q[3]`` on
+1.3 and 2.0, and at a bit of ``u_regs.hl_dropped_q`` on 1.5 and 2.2. On 1.3 that register is the spare flop ``spare_c047_flop0``,
 which the ROW_REBUILD toggle reaches with +28.3 ps of hold and +459.9 ps of
 setup, the figures of run record Third ECO, Timing of the new paths. Its
 spare clock gate has its enable on a high tie, through which the timer passes
 no clock, so the 1.3 runs cut the three such gates' enables from their tie,
 as that record's runs did.
 
-The 3.0 row is that of the derivative's layout with the port mends, which
-stands until the derivative's release.
+The 3.0 row is that of the derivative's layout with the port and ENABLE
+mends, which stands until the derivative's release.
 
 Resets
 ------
@@ -590,6 +621,13 @@ write that clears ENABLE, and no beat of a later frame leaves the source
 until the core has started again, so a spine that routes the stream around a
 stopped block loses nothing. In earlier releases the block may take the first
 beats of the next frame as it stops and hold them until the next start.
+From releases 1.5 and 2.2, and in the derivative, the sequence also holds
+when it falls inside a start-up clear, and a source that sends frames shorter
+than FRAME_SIZE no longer keeps the core from stopping: after the fall the
+block takes at most one frame's beats and one more, and the restart brings
+the new geometry (Dibber-UDC interface, Pixel streams). In releases 1.4 and
+2.1 a fall inside the clear was lost, and such a source kept the core running
+on the old values.
 
 HL_OVERFLOW means a frame had more than 256 highlights, of which only the
 first 256 in raster order are used. A higher THRESHOLD brings the count down.

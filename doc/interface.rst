@@ -102,10 +102,10 @@ the frame in progress, and one more, and the core stops once the path has
 drained. A source that sends 32 x 32 frames to a core set to 64 x 32, for
 example, has the first of them taken and padded to 64 x 32, and the TUSER
 beat of the second ends it. A fall of ENABLE during the start-up clear, with
-edge 0 three or more edges before the input would open, stops the core as the
+edge 0 ten or more edges before the input would open, stops the core as the
 clear ends, and no beat transfers. If ENABLE is 1 again by then, the core
 starts anew on the values in the registers at that moment, with a clear of
-its own. A later edge 0 acts as on a running core.
+its own. A fall closer to the opening may act as on a running core instead.
 
 Registers
 ---------

@@ -616,8 +616,8 @@ Two-lane derivative
 -------------------
 
 Release 3.0 is a cost-down derivative for cameras that need fewer highlights
-a row. It has the function of release 1.3 at 709 ps with ``KERNEL_LANES`` at
-2, the kernels in two 256x64 macros instead of two 64x256, and an outline of
+a row. It has the function of release 1.3, with the port mends of 1.4 and
+the ENABLE mends of 1.5, at 709 ps with ``KERNEL_LANES`` at 2, the kernels in two 256x64 macros instead of two 64x256, and an outline of
 its own. Ports, port budgets, clocks, modes, the register map, the table
 addresses and the order in which software writes taps are those of 1.3. Every
 rule above holds at L = 2 unless this section says otherwise. The ID tells the

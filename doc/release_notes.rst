@@ -1,6 +1,56 @@
 Dibber-UDC release notes
 ========================
 
+Releases 1.5 and 2.2
+--------------------
+
+Releases 1.5 and 2.2 mend two cases in which a fall of ENABLE broke the rule
+of releases 1.4 and 2.1, and the two-lane derivative carries the same mends.
+Release 1.5 is a new layout of the 1.4 function at 709 ps and release 2.2 a
+new layout of the 2.1 function at 666 ps, each from its own synthesis, in the
+die, core, pins, pin order and supply pins of 1.x, so both drop into the slot
+of the block they replace. The figures come from the run record ENABLE mends
+(``runs/enable_mends.rst``): the layouts were made at commit cbd19e8 and
+signed off at commit db61871.
+
+For software:
+
+- ID reads 0x5544_C05n in 1.5 (REVISION 5) and 0x5544_C12n in 2.2 (GRADE 1,
+  REVISION 2). Registers, tables and figures are those of 1.4 and 2.1.
+- A fall of ENABLE during the start-up clear stops the core when the clear
+  ends, and no beat transfers. If ENABLE is 1 again by then, the core starts
+  anew on the values written meanwhile. Releases 1.4 and 2.1 opened the input
+  at the clear's end whatever ENABLE was, took a waiting frame whole, and lost
+  a fall and rise inside the clear together with the values written there.
+- After a fall, a TUSER beat among the beats that the frame in progress still
+  owes starts no frame: the frame goes out padded from there and the beat is
+  dropped, so the input takes at most one frame's beats and one more.
+  Releases 1.4 and 2.1 started the count again at each such beat, so a source
+  that sent frames shorter than FRAME_SIZE kept the core running, on the old
+  geometry, for as long as it sent them.
+
+For the integrator: the same abstract, pins, constraints and port budgets;
+each release's timing views and power reports in ``handoff/1.5`` and
+``handoff/2.2``. The clock pin bounds of each layout are in Dibber-UDC
+integration notes, Clocks.
+
+What they contain beside 1.4 and 2.1:
+
+- The mends as patches (``eco/eco5/rtl.patch``, ``eco/grade22/rtl.patch``)
+  with the bench runs ``clearfall`` and ``shortframes``, each seen to fail on
+  the unmended copy (``make eco5-cases-on-eco4``,
+  ``make grade22-cases-on-grade21``).
+- Their layouts (``make eco5``, ``make grade22``), with the settings of 1.4 and
+  2.1; the grade's repair now bars clock inverters as 1.4's does.
+- Sign-off configurations ``signoff/dibber_udc_eco5.toml`` and
+  ``signoff/dibber_udc_grade22.toml``, which include the locked limits of
+  their lines, and ``make signoff-eco5``, ``make signoff-grade22``,
+  ``make handoff-eco5`` and ``make handoff-grade22``.
+
+The layouts of 1.4 and 2.1 leave the build and CI. Their make files stay in
+the tree (``eco/released_lines.mk``) and run at commit ed046fe, where CI
+rebuilt both byte for byte.
+
 Releases 1.4 and 2.1
 --------------------
 

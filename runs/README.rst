@@ -55,6 +55,14 @@ Run                          Stage      Cells  WNS (ps)   TNS (ps) Hold   Overfl
                              lanes             (flow)
 `ci_lanes`_ (da3e80e)        CI, five   \-     \-         \-       \-     \-        0      \-
                              layouts
+`enable_mends`_ 1.5          final      59,243 +17.4      0        +9.6   0         0      21,550 (9,168 in
+(db61871)                                      (s/o)                                       standard cells)
+`enable_mends`_ 2.2          final,     59,732 +24.0      0        +7.9   0         0      22,029 (9,648 in
+(db61871)                    666 ps            (s/o)                                       standard cells)
+`enable_mends`_ 3.0          final, two 51,711 +16.0      0        +7.3   0         0      18,551 (7,877 in
+(270a649)                    lanes             (s/o)                                       standard cells)
+`ci_lanes`_ (f5bb057)        CI, five   \-     \-         \-       \-     \-        0      \-
+                             layouts
 ============================ ========== ====== ========== ======== ====== ========= ====== =================
 
 .. _synth_full_rtl: synth_full_rtl.rst
@@ -78,3 +86,4 @@ Run                          Stage      Cells  WNS (ps)   TNS (ps) Hold   Overfl
 .. _lanes2_first: lanes2_first.rst
 .. _port_mends: port_mends.rst
 .. _ci_lanes: ci_lanes.rst
+.. _enable_mends: enable_mends.rst

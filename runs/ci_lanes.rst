@@ -68,7 +68,38 @@ planted cases rightly (10 each on 1.4 and 2.1), every floorplan check failed
 every planted fault, and the grade's revision trace failed on its constant
 GRADE bit 8.
 
+After releases 1.5 and 2.2
+--------------------------
+
+CI builds the layouts of 1.5 and 2.2 in place of 1.4 and 2.1, whose make
+files left the build for ``eco/released_lines.mk`` and run at commit ed046fe.
+It holds the DEFs of 1.0, 2.0, 1.5 and 2.2 to their digests, and adds the
+copies of 1.5, 2.2 and the derivative's port-mended copy, the design and
+bench checks of 1.5 and 2.2, and the ENABLE runs on the copies without the
+mend (``eco5-cases-on-eco4``, ``grade22-cases-on-grade21``,
+``lanes2-cases-on-ports``). The benches run in seven lanes, the derivative's
+three long builds each in a lane of its own. That makes 57 steps.
+
+========= ============================================= ========== ============
+Commit    What happened                                 Steps      Time
+========= ============================================= ========== ============
+f5bb057   Every step passed. The derivative's whole     57 of 57   38 min 0 s
+          sign-off ran on the machine at the same       passed
+          time, so the bench lanes took longer than on
+          a quiet machine.
+========= ============================================= ========== ============
+
+The layouts took 727 to 945 s each beside the bench builds and the sign-off
+run. The longest lanes were the three derivative builds (1,754 to 1,891 s)
+and the grade's cases on the copies before the mends (1,647 and 1,711 s).
+The DEFs of 1.0, 2.0, 1.5 (b2d6b6af...) and 2.2 (0019ab6d...) matched their
+digests, each digest failed against another release's DEF (4 of 4), and the
+derivative's DEF was 59837de7..., the layout its sign-off ran on. Each
+cases-on-previous step failed every run as it must: the three port runs on
+1.3, 2.0 and the derivative without its port mend, and ``clearfall`` and
+``shortframes`` on 1.4, 2.1 and the derivative without the ENABLE mend.
+
 CI still leaves out the whole sign-off command, the three power runs and the
 hand-off views of each release and the releases' own bug runs, which
-``make signoff``, ``signoff-1500``, ``signoff-eco4``, ``signoff-grade21`` and
+``make signoff``, ``signoff-1500``, ``signoff-eco5``, ``signoff-grade22`` and
 ``signoff-2lane`` run, as ``.ci/run`` says.

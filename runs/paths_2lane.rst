@@ -1,7 +1,7 @@
 Worst paths of the final layout
 ===============================
 
-Written by ``make paths`` on 2026-12-25 04:15 UTC from
+Written by ``make paths`` on 2026-12-26 06:40 UTC from
 build/lanes2/layout/results/asap7/dibber_udc/base/6_final.def. The timer read
 the routed DEF, parasitics extracted from it as sign-off extracts them (the
 kit's rules with the platform's via resistances, one set for every corner),
@@ -13,33 +13,33 @@ endpoint.
 Setup at SS, func mode, 10 worst endpoints
 ------------------------------------------
 
-== ==================== ========== =========================================================================== =======================================================================
-#  Class                Slack (ps) Start                                                                       End
-== ==================== ========== =========================================================================== =======================================================================
-1  port                 +18.5      ``m_axis_tready``                                                           ``u_pixel_path.u_axis_out.ev_frame_done$_DFFE_PP_/D``
-2  other                +20.9      ``u_correction.u_corr_banks.sample_q[40]$_DFFE_PP_/QN``                     ``u_pixel_path.u_correct.s7_difference[2][0]$_DFFE_PP_/D``
-3  other                +23.7      ``u_pixel_path.u_luma_window.window_luma[96]$_DFFE_PP_/QN``                 ``u_pixel_path.u_detector.s7_peak[1]$_DFFE_PP_/D``
-4  bank forwarding loop +24.5      ``u_correction.u_corr_banks.gen_bank[1].u_pipe.forward2_q[0]$_DFFE_PP_/QN`` ``u_correction.u_corr_banks.gen_bank[1].u_pipe.sum3_q[29]$_DFFE_PP_/D``
-5  port                 +24.9      ``m_axis_tready``                                                           ``u_pixel_path.u_axis_out.m_axis_tvalid$_DFFE_PP_/D``
-6  other                +26.2      ``u_core_ctrl.cfg_blend_weight[3]$_DFFE_PP_/QN``                            ``u_pixel_path.u_correct.s9_blend[0][28]$_DFFE_PP_/D``
-7  port                 +26.2      ``m_axis_tready``                                                           ``u_pixel_path.u_axis_out.skid_valid$_DFFE_PP_/D``
-8  other                +27.1      ``u_pixel_path.u_shading.shade_pixels[105]$_DFFE_PP_/QN``                   ``u_pixel_path.u_luma_window.s4_luma[1][15]$_DFFE_PP_/D``
-9  other                +28.0      ``u_core_ctrl.cfg_blend_weight[3]$_DFFE_PP_/QN``                            ``u_pixel_path.u_correct.s9_blend[0][16]$_DFFE_PP_/D``
-10 other                +28.4      ``u_pixel_path.u_shading.s1_gain[1][5]$_DFFE_PP_/QN``                       ``u_pixel_path.u_shading.s2_upper[3][20]$_DFFE_PP_/D``
-== ==================== ========== =========================================================================== =======================================================================
+== ==================== ========== ================================================================================ ===========================================================================
+#  Class                Slack (ps) Start                                                                            End
+== ==================== ========== ================================================================================ ===========================================================================
+1  kernel multiply      +16.0      ``u_correction.u_kernel_engine.gen_lane[0].u_lane.high_q[0]$_DFFE_PP_/QN``       ``u_correction.u_corr_banks.gen_bank[1].u_pipe.product2_q[18]$_DFFE_PP_/D``
+2  kernel multiply      +19.6      ``u_correction.u_kernel_engine.gen_lane[0].u_lane.high_q[0]$_DFFE_PP_/QN``       ``u_correction.u_corr_banks.gen_bank[5].u_pipe.product2_q[18]$_DFFE_PP_/D``
+3  kernel multiply      +19.9      ``u_correction.u_kernel_engine.gen_lane[0].u_lane.high_q[0]$_DFFE_PP_/QN``       ``u_correction.u_corr_banks.gen_bank[5].u_pipe.product2_q[15]$_DFFE_PP_/D``
+4  kernel multiply      +19.9      ``u_correction.u_kernel_engine.gen_lane[0].u_lane.high_q[0]$_DFFE_PP_/QN``       ``u_correction.u_corr_banks.gen_bank[0].u_pipe.product2_q[18]$_DFFE_PP_/D``
+5  kernel multiply      +20.4      ``u_correction.u_kernel_engine.gen_lane[0].u_lane.high_q[0]$_DFFE_PP_/QN``       ``u_correction.u_corr_banks.gen_bank[7].u_pipe.product2_q[14]$_DFFE_PP_/D``
+6  kernel multiply      +20.5      ``u_correction.u_kernel_engine.gen_lane[0].u_lane.high_q[0]$_DFFE_PP_/QN``       ``u_correction.u_corr_banks.gen_bank[7].u_pipe.product2_q[15]$_DFFE_PP_/D``
+7  kernel multiply      +21.4      ``u_correction.u_kernel_engine.gen_lane[0].u_lane.high_q[38]$_DFFE_PP_/QN``      ``u_correction.u_corr_banks.gen_bank[0].u_pipe.product2_q[56]$_DFFE_PP_/D``
+8  kernel multiply      +21.6      ``u_correction.u_kernel_engine.gen_lane[1].u_lane.operand_tap[26]$_DFFE_PP_/QN`` ``u_correction.u_kernel_engine.gen_lane[1].u_lane.high_q[55]$_DFFE_PP_/D``
+9  bank forwarding loop +21.6      ``u_correction.u_corr_banks.gen_bank[4].u_pipe.forward2_q[1]$_DFFE_PP_/QN``      ``u_correction.u_corr_banks.gen_bank[4].u_pipe.sum3_q[15]$_DFFE_PP_/D``
+10 kernel multiply      +22.4      ``u_correction.u_kernel_engine.gen_lane[0].u_lane.high_q[0]$_DFFE_PP_/QN``       ``u_correction.u_corr_banks.gen_bank[3].u_pipe.product2_q[15]$_DFFE_PP_/D``
+== ==================== ========== ================================================================================ ===========================================================================
 
 Hold at FF, func mode, 5 worst endpoints
 ----------------------------------------
 
-= ===== ========== =========================================================================== ============================================================================
-# Class Slack (ps) Start                                                                       End
-= ===== ========== =========================================================================== ============================================================================
-1 other +9.9       ``spare_c023_flop3/QN``                                                     ``u_correction.u_corr_banks.gen_bank[5].u_pipe.address3_q[0]$_DFFE_PP_/SI``
-2 other +10.6      ``u_correction.u_corr_banks.sample_q[23]$_DFFE_PP_/QN``                     ``u_correction.u_corr_banks.sample_q[26]$_DFFE_PP_/SI``
-3 other +10.9      ``u_correction.u_corr_banks.gen_bank[7].u_pipe.forward2_q[2]$_DFFE_PP_/QN`` ``u_correction.u_corr_banks.gen_bank[7].u_pipe.product2_q[51]$_DFFE_PP_/SI``
-4 other +10.9      ``u_pixel_path.u_correct.s9_difference[3][2]$_DFFE_PP_/QN``                 ``u_pixel_path.u_correct.s9_difference[4][14]$_DFFE_PP_/SI``
-5 other +11.0      ``u_pixel_path.u_axis_out.m_axis_tdata[56]$_DFFE_PP_/QN``                   ``u_pixel_path.u_axis_out.skid_data[51]$_DFFE_PP_/SI``
-= ===== ========== =========================================================================== ============================================================================
+= ===== ========== =============================================================== ================================================================
+# Class Slack (ps) Start                                                           End
+= ===== ========== =============================================================== ================================================================
+1 other +7.3       ``spare_c043_flop1/QN``                                         ``u_regs.w_data[6]$_DFFE_PP_/SI``
+2 port  +9.0       ``s_axil_wdata[0]``                                             ``u_regs.w_data[0]$_DFFE_PP_/D``
+3 other +9.7       ``u_correction.u_kernel_engine.buffer_word_q[54]$_DFFE_PP_/QN`` ``u_correction.u_kernel_engine.buffer_word_q[114]$_DFFE_PP_/SI``
+4 other +10.0      ``u_correction.u_kernel_engine.buffer_word_q[59]$_DFFE_PP_/QN`` ``u_correction.u_kernel_engine.buffer_word_q[111]$_DFFE_PP_/SI``
+5 other +10.1      ``u_pixel_path.u_axis_out.m_axis_tdata[83]$_DFFE_PP_/QN``       ``u_pixel_path.u_axis_out.m_axis_tdata[71]$_DFFE_PP_/SI``
+= ===== ========== =============================================================== ================================================================
 
 Functional paths
 ----------------
@@ -54,33 +54,33 @@ which leaves the paths that a functional transfer takes.
 Functional setup at SS, func mode, 10 worst endpoints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-== ==================== ========== =========================================================================== =======================================================================
-#  Class                Slack (ps) Start                                                                       End
-== ==================== ========== =========================================================================== =======================================================================
-1  port                 +18.5      ``m_axis_tready``                                                           ``u_pixel_path.u_axis_out.ev_frame_done$_DFFE_PP_/D``
-2  other                +20.9      ``u_correction.u_corr_banks.sample_q[40]$_DFFE_PP_/QN``                     ``u_pixel_path.u_correct.s7_difference[2][0]$_DFFE_PP_/D``
-3  other                +23.7      ``u_pixel_path.u_luma_window.window_luma[96]$_DFFE_PP_/QN``                 ``u_pixel_path.u_detector.s7_peak[1]$_DFFE_PP_/D``
-4  bank forwarding loop +24.5      ``u_correction.u_corr_banks.gen_bank[1].u_pipe.forward2_q[0]$_DFFE_PP_/QN`` ``u_correction.u_corr_banks.gen_bank[1].u_pipe.sum3_q[29]$_DFFE_PP_/D``
-5  port                 +24.9      ``m_axis_tready``                                                           ``u_pixel_path.u_axis_out.m_axis_tvalid$_DFFE_PP_/D``
-6  other                +26.2      ``u_core_ctrl.cfg_blend_weight[3]$_DFFE_PP_/QN``                            ``u_pixel_path.u_correct.s9_blend[0][28]$_DFFE_PP_/D``
-7  port                 +26.2      ``m_axis_tready``                                                           ``u_pixel_path.u_axis_out.skid_valid$_DFFE_PP_/D``
-8  other                +27.1      ``u_pixel_path.u_shading.shade_pixels[105]$_DFFE_PP_/QN``                   ``u_pixel_path.u_luma_window.s4_luma[1][15]$_DFFE_PP_/D``
-9  other                +28.0      ``u_core_ctrl.cfg_blend_weight[3]$_DFFE_PP_/QN``                            ``u_pixel_path.u_correct.s9_blend[0][16]$_DFFE_PP_/D``
-10 other                +28.4      ``u_pixel_path.u_shading.s1_gain[1][5]$_DFFE_PP_/QN``                       ``u_pixel_path.u_shading.s2_upper[3][20]$_DFFE_PP_/D``
-== ==================== ========== =========================================================================== =======================================================================
+== ==================== ========== ================================================================================ ===========================================================================
+#  Class                Slack (ps) Start                                                                            End
+== ==================== ========== ================================================================================ ===========================================================================
+1  kernel multiply      +16.0      ``u_correction.u_kernel_engine.gen_lane[0].u_lane.high_q[0]$_DFFE_PP_/QN``       ``u_correction.u_corr_banks.gen_bank[1].u_pipe.product2_q[18]$_DFFE_PP_/D``
+2  kernel multiply      +19.6      ``u_correction.u_kernel_engine.gen_lane[0].u_lane.high_q[0]$_DFFE_PP_/QN``       ``u_correction.u_corr_banks.gen_bank[5].u_pipe.product2_q[18]$_DFFE_PP_/D``
+3  kernel multiply      +19.9      ``u_correction.u_kernel_engine.gen_lane[0].u_lane.high_q[0]$_DFFE_PP_/QN``       ``u_correction.u_corr_banks.gen_bank[5].u_pipe.product2_q[15]$_DFFE_PP_/D``
+4  kernel multiply      +19.9      ``u_correction.u_kernel_engine.gen_lane[0].u_lane.high_q[0]$_DFFE_PP_/QN``       ``u_correction.u_corr_banks.gen_bank[0].u_pipe.product2_q[18]$_DFFE_PP_/D``
+5  kernel multiply      +20.4      ``u_correction.u_kernel_engine.gen_lane[0].u_lane.high_q[0]$_DFFE_PP_/QN``       ``u_correction.u_corr_banks.gen_bank[7].u_pipe.product2_q[14]$_DFFE_PP_/D``
+6  kernel multiply      +20.5      ``u_correction.u_kernel_engine.gen_lane[0].u_lane.high_q[0]$_DFFE_PP_/QN``       ``u_correction.u_corr_banks.gen_bank[7].u_pipe.product2_q[15]$_DFFE_PP_/D``
+7  kernel multiply      +21.4      ``u_correction.u_kernel_engine.gen_lane[0].u_lane.high_q[38]$_DFFE_PP_/QN``      ``u_correction.u_corr_banks.gen_bank[0].u_pipe.product2_q[56]$_DFFE_PP_/D``
+8  kernel multiply      +21.6      ``u_correction.u_kernel_engine.gen_lane[1].u_lane.operand_tap[26]$_DFFE_PP_/QN`` ``u_correction.u_kernel_engine.gen_lane[1].u_lane.high_q[55]$_DFFE_PP_/D``
+9  bank forwarding loop +21.6      ``u_correction.u_corr_banks.gen_bank[4].u_pipe.forward2_q[1]$_DFFE_PP_/QN``      ``u_correction.u_corr_banks.gen_bank[4].u_pipe.sum3_q[15]$_DFFE_PP_/D``
+10 kernel multiply      +22.4      ``u_correction.u_kernel_engine.gen_lane[0].u_lane.high_q[0]$_DFFE_PP_/QN``       ``u_correction.u_corr_banks.gen_bank[3].u_pipe.product2_q[15]$_DFFE_PP_/D``
+== ==================== ========== ================================================================================ ===========================================================================
 
 Functional hold at FF, func mode, 5 worst endpoints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-= ===== ========== ======================================================== =======================================================
-# Class Slack (ps) Start                                                    End
-= ===== ========== ======================================================== =======================================================
-1 port  +11.7      ``m_axis_tready``                                        ``u_pixel_path.u_axis_out.m_axis_tuser$_DFFE_PP_/D``
-2 port  +13.1      ``m_axis_tready``                                        ``u_pixel_path.u_axis_out.m_axis_tlast$_DFFE_PP_/D``
-3 other +14.3      ``u_correction.u_corr_banks.b_data_q[67]$_DFFE_PP_/QN``  ``u_correction.u_corr_banks.a_data_q[67]$_DFFE_PP_/D``
-4 port  +14.6      ``m_axis_tready``                                        ``u_pixel_path.u_axis_out.port_frame_end$_DFFE_PP_/D``
-5 other +15.2      ``u_correction.u_corr_banks.b_data_q[286]$_DFFE_PP_/QN`` ``u_correction.u_corr_banks.a_data_q[286]$_DFFE_PP_/D``
-= ===== ========== ======================================================== =======================================================
+= ===== ========== ==================== =================================
+# Class Slack (ps) Start                End
+= ===== ========== ==================== =================================
+1 port  +9.0       ``s_axil_wdata[0]``  ``u_regs.w_data[0]$_DFFE_PP_/D``
+2 port  +11.1      ``s_axil_wdata[15]`` ``u_regs.w_data[15]$_DFFE_PP_/D``
+3 port  +11.9      ``s_axil_wdata[10]`` ``u_regs.w_data[10]$_DFFE_PP_/D``
+4 port  +12.2      ``s_axil_wdata[29]`` ``u_regs.w_data[29]$_DFFE_PP_/D``
+5 port  +12.8      ``s_axil_wdata[25]`` ``u_regs.w_data[25]$_DFFE_PP_/D``
+= ===== ========== ==================== =================================
 
 Against sign-off
 ----------------
@@ -93,15 +93,15 @@ table's own mode and corner, and each of the table's figures must come within
 ================= ==== ====== ========== ======== ========== =========== =========
 Figure (ps)       Mode Corner This table Sign-off Difference Within 1 ps Same path
 ================= ==== ====== ========== ======== ========== =========== =========
-Worst setup slack func SS     +18.5      +18.5    +0.0       yes         yes
-Worst hold slack  func FF     +9.9       +9.9     +0.0       yes         yes
+Worst setup slack func SS     +16.0      +16.0    +0.0       yes         yes
+Worst hold slack  func FF     +7.3       +7.3     +0.0       yes         yes
 ================= ==== ====== ========== ======== ========== =========== =========
 
 ====================================== ======== ================= ============== ==========
 Recorded figure (ps)                   Recorded Met at            This table     Difference
 ====================================== ======== ================= ============== ==========
-Worst setup slack (``setup_slack_ns``) +18.5    func SS           +18.5, func SS +0.0
-Worst hold slack (``hold_slack_ns``)   +9.9     func FF, shift FF +9.9, func FF  +0.0
+Worst setup slack (``setup_slack_ns``) +16.0    func SS           +16.0, func SS +0.0
+Worst hold slack (``hold_slack_ns``)   +7.3     func FF, shift FF +7.3, func FF  +0.0
 ====================================== ======== ================= ============== ==========
 
 The recorded figures are the last recorded sign-off run's for

@@ -42,19 +42,19 @@ dibber_udc_2lane,bench_rebuild_hold_bound_256,2144
 dibber_udc_2lane,bench_stall_cycles,0
 dibber_udc_2lane,bench_stall_cycles_108,0
 dibber_udc_2lane,bench_stall_cycles_256,52886
-dibber_udc_2lane,cell_area_um2,7906.91
+dibber_udc_2lane,cell_area_um2,7876.99
 dibber_udc_2lane,core_area_um2,26427.8
 dibber_udc_2lane,die_area_um2,27154.3
 dibber_udc_2lane,excepted_endpoints,8
 dibber_udc_2lane,exceptions,7
-dibber_udc_2lane,hold_slack_ns,0.009785
+dibber_udc_2lane,hold_slack_ns,0.007338
 dibber_udc_2lane,max_delays_ns,2.127
 dibber_udc_2lane,period_ns,0.709
-dibber_udc_2lane,power_mw,102.14
-dibber_udc_2lane,setup_slack_ns,0.02258
-dibber_udc_2lane,synth_cells,36475
-dibber_udc_2lane,timed_endpoints,45703
-dibber_udc_2lane,wire_length_um,466453
+dibber_udc_2lane,power_mw,102.129
+dibber_udc_2lane,setup_slack_ns,0.015968
+dibber_udc_2lane,synth_cells,36330
+dibber_udc_2lane,timed_endpoints,45727
+dibber_udc_2lane,wire_length_um,466229
 dibber_udc_eco1,bench_latency_cycles,527
 dibber_udc_eco1,bench_pixels_per_kcycle,2000
 dibber_udc_eco1,bench_stall_cycles,0
