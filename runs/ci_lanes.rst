@@ -87,11 +87,14 @@ f5bb057   Every step passed. The derivative's whole     57 of 57   38 min 0 s
           sign-off ran on the machine at the same       passed
           time, so the bench lanes took longer than on
           a quiet machine.
+5651273   Documents and the derivative's fault name     57 of 57   25 min 20 s
+          only since f5bb057, on a quiet machine.       passed
 ========= ============================================= ========== ============
 
-The layouts took 727 to 945 s each beside the bench builds and the sign-off
-run. The longest lanes were the three derivative builds (1,754 to 1,891 s)
-and the grade's cases on the copies before the mends (1,647 and 1,711 s).
+In the run of f5bb057 the layouts took 727 to 945 s each beside the bench
+builds and the sign-off run, and the longest lanes were the three derivative
+builds (1,754 to 1,891 s). In the quiet run of 5651273 the layouts took 617
+to 742 s and the derivative's builds 1,216 to 1,285 s, the longest lanes.
 The DEFs of 1.0, 2.0, 1.5 (b2d6b6af...) and 2.2 (0019ab6d...) matched their
 digests, each digest failed against another release's DEF (4 of 4), and the
 derivative's DEF was 59837de7..., the layout its sign-off ran on. Each
