@@ -25,6 +25,10 @@ ECO4_ON_ECO3_SUMS    := $(ECO4_ON_ECO3_SRC)/sources.sha256
 # here and in the grade's and the derivative's targets of the same kind
 CASES_FAIL_RUNS ?=
 
+# Failure patterns of the runs that the ENABLE mends of 1.5, 2.2 and the
+# derivative add, for the same targets of those copies
+ENABLE_FAIL_PATTERNS := tests/bench_cases/enable_fail.txt
+
 .PHONY: eco4-copy eco4-bench eco4-sources eco4-on-eco3-copy eco4-cases-on-eco3
 
 eco4-copy: $(ECO4_SRC)/patched.stamp

@@ -17,9 +17,6 @@ ECO5_ON_ECO4_SRC     := $(ECO5_ON_ECO4_DIR)/src
 ECO5_ON_ECO4_PATCHES := $(filter-out eco/eco5/rtl%.patch eco/eco5/id.patch,$(ECO5_PATCHES))
 ECO5_ON_ECO4_SUMS    := $(ECO5_ON_ECO4_SRC)/sources.sha256
 
-# Failure patterns of the runs that the mends of 1.5, 2.2 and the derivative add
-ENABLE_FAIL_PATTERNS := tests/bench_cases/enable_fail.txt
-
 .PHONY: eco5-copy eco5-bench eco5-sources eco5-on-eco4-copy eco5-cases-on-eco4
 
 eco5-copy: $(ECO5_SRC)/patched.stamp

@@ -21,7 +21,7 @@ LANES2_ENABLE  := eco/lanes2/rtl_enable.patch
 LANES2_PATCHES := $(ECO3_PATCHES) $(GRADE1500_CASES) $(sort $(wildcard eco/lanes2/cases*.patch)) \
 	$(filter-out $(LANES2_PORTS) $(LANES2_ENABLE),$(sort $(wildcard eco/lanes2/rtl*.patch))) \
 	$(wildcard eco/lanes2/model.patch eco/lanes2/tb.patch) $(LANES2_PORTS) eco/lanes2/tb_ports.patch \
-	$(wildcard $(LANES2_ENABLE) eco/lanes2/tb_enable.patch)
+	$(LANES2_ENABLE) eco/lanes2/tb_enable.patch
 LANES2_SUMS    := $(LANES2_SRC)/sources.sha256
 
 LANES2_PRESENT_DIR     := build/lanes2_present
