@@ -151,24 +151,23 @@ define synth_line
 	tail -n 8 $(1)/reports/revision_trace.txt
 endef
 
-# Release 1.5, REVISION 5 on the 1.x constraints
-ECO5_SYNTH_DIR     := build/eco5/synth
-ECO5_SYNTH_NETLIST := $(ECO5_SYNTH_DIR)/dibber_udc.v
+# A line's new layout release: its copy's RTL on the line's constraints with
+# the REVISION that the trace must find
+# $(1) make prefix, $(2) target and folder name, $(3) REVISION
+define line_synth
+$(1)_SYNTH_DIR     := build/$(2)/synth
+$(1)_SYNTH_NETLIST := $$($(1)_SYNTH_DIR)/dibber_udc.v
 
-.PHONY: eco5-synth
+.PHONY: $(2)-synth
 
-eco5-synth: $(ECO5_SYNTH_NETLIST)
+$(2)-synth: $$($(1)_SYNTH_NETLIST)
 
-$(ECO5_SYNTH_NETLIST): tools/synth.tcl build/eco5/constraints/func.sdc build/eco5/src/rtl.sha256 tests/revision/revision_trace.py
-	$(call synth_line,$(ECO5_SYNTH_DIR),build/eco5/src,build/eco5/constraints/func.sdc,--revision 5)
+$$($(1)_SYNTH_NETLIST): tools/synth.tcl build/$(2)/constraints/func.sdc build/$(2)/src/rtl.sha256 \
+	    tests/revision/revision_trace.py
+	$$(call synth_line,$$($(1)_SYNTH_DIR),build/$(2)/src,build/$(2)/constraints/func.sdc,--revision $(3))
+endef
 
-# Release 2.2, REVISION 2 of the grade on its constraints
-GRADE22_SYNTH_DIR     := build/grade22/synth
-GRADE22_SYNTH_NETLIST := $(GRADE22_SYNTH_DIR)/dibber_udc.v
-
-.PHONY: grade22-synth
-
-grade22-synth: $(GRADE22_SYNTH_NETLIST)
-
-$(GRADE22_SYNTH_NETLIST): tools/synth.tcl build/grade22/constraints/func.sdc build/grade22/src/rtl.sha256 tests/revision/revision_trace.py
-	$(call synth_line,$(GRADE22_SYNTH_DIR),build/grade22/src,build/grade22/constraints/func.sdc,--revision 2)
+# Release 1.5, REVISION 5 on the 1.x constraints, and release 2.2, REVISION 2
+# of the grade on its constraints
+$(eval $(call line_synth,ECO5,eco5,5))
+$(eval $(call line_synth,GRADE22,grade22,2))
