@@ -89,6 +89,8 @@ f5bb057   Every step passed. The derivative's whole     57 of 57   38 min 0 s
           a quiet machine.
 5651273   Documents and the derivative's fault name     57 of 57   25 min 20 s
           only since f5bb057, on a quiet machine.       passed
+a353f8e   The review's make file mends since 5651273,   57 of 57   25 min 15 s
+          on a quiet machine.                           passed
 ========= ============================================= ========== ============
 
 In the run of f5bb057 the layouts took 727 to 945 s each beside the bench
